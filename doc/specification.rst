@@ -1,0 +1,267 @@
+Combining demodulator specification
+===================================
+
+cdm_chip recovers two QPSK TDM satellite carriers, A and B, each at
+1.64 Msym/s, from the four outputs of a quad tuner, and combines the four
+antennas of each carrier so that shadowing on one antenna costs no
+symbols.  It is built in IHP SG13G2 with the kit's standard cells, SRAMs
+and I/O cells, as one flat level named cdm_chip that holds the pad ring and
+the core module cdm_core.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - core clock
+     - 115 MHz, 8.695 ns
+     - specified
+   * - symbol period
+     - 609.8 ns, 70.12 core cycles
+     - 1 / 1.64 MHz
+   * - streams
+     - 8
+     - 4 antennas x 2 carriers
+   * - samples per stream
+     - 3.28 Msps, one every 35.06 core cycles
+     - 2 per symbol
+   * - sample port
+     - 26.24 MHz, one complex sample per smp_clk cycle
+     - 8 streams x 3.28 Msps
+   * - bank depth
+     - 2048 samples, 1024 symbols, 624 us
+     - 512 words x 4 samples of 16 bits
+   * - filter work per slot
+     - 272 lane-cycles
+     - 8 streams x 2 outputs x 17 folded taps
+   * - slot time
+     - 272 / LANES + 6 cycles
+     - must stay below 70
+   * - replay gain
+     - 0.37 symbol per symbol time at LANES = 6
+     - 70.12 / 51.3 - 1
+
+A slot is two samples of every stream, which is one nominal symbol of both
+carriers on all four antennas.  LANES is a parameter of cdm_core with a
+legal range of 5 to 8.
+
+Streams, banks and slots
+------------------------
+
+Stream ``s`` in 0 to 7 carries carrier ``c = s[2]`` (0 for A, 1 for B) from
+antenna ``a = s[1:0]``, so ``s = 4c + a``.  The sample port sends the streams
+in the order 0 to 7, one complex sample per smp_clk cycle, and smp_sync is
+high in the cycle of stream 0.
+
+A sample is 16 bits, ``{Q[7:0], I[7:0]}``, both signed two's complement.
+History bank ``n`` holds stream ``n``.  Sample index ``k`` of a stream lies
+in word ``k[10:2]`` at bits ``16*k[1:0] + 15`` down to ``16*k[1:0]``.
+
+The writer's slot count ``write_slot`` is a 16-bit count of slots whose
+sixteen samples have all been written.  Slot ``j`` of every stream holds
+sample indices ``2j`` and ``2j + 1`` (modulo 2048).  Each carrier has a
+16-bit processing pointer, the next slot whose filter jobs are issued.
+Lag and age comparisons are made modulo 2^16.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance in cdm_core
+     - clock
+   * - capture and sample FIFO
+     - smp_capture
+     - u_capture
+     - smp_clk (write side), core (read side)
+   * - bank writer
+     - bank_writer
+     - u_writer
+     - core
+   * - history banks
+     - history_bank x 8
+     - g_bank[n].u_bank, macro u_sram inside
+     - core
+   * - crossbar
+     - bank_xbar
+     - u_xbar
+     - core
+   * - job scheduler and lane collector
+     - mf_sched
+     - u_sched
+     - core
+   * - filter lanes
+     - mf_lane x LANES
+     - g_lane[n].u_lane
+     - core
+   * - interpolator
+     - cubic_interp
+     - u_interp
+     - core
+   * - timing recovery
+     - gardner_timing
+     - u_timing
+     - core
+   * - beamformer
+     - beamformer
+     - u_beam
+     - core
+   * - adaptation and carrier loop
+     - weight_adapt x 2
+     - u_adapt_a, u_adapt_b
+     - core
+   * - replay control
+     - replay_ctrl
+     - u_replay
+     - core
+   * - soft-symbol output
+     - symbol_out, two symbol_ram
+     - u_symbol_out, with u_ram_a and u_ram_b, macro u_sram inside each
+     - core
+   * - AGC
+     - agc
+     - u_agc
+     - core
+   * - control
+     - spi_regs
+     - u_regs
+     - core
+   * - test access
+     - jtag_tap
+     - u_tap
+     - jtag_tck
+   * - memory BIST
+     - mbist_ctrl x 5
+     - g_bist[n].u_bist
+     - core
+
+Library wrappers, each in a file of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+     - cell
+   * - clock_gate
+     - clk, enable, test_enable, gated_clk
+     - sg13g2_slgcp_1 (instance u_cell)
+   * - clock_mux
+     - clk0, clk1, select, clk_out
+     - sg13g2_mux2_2 (instance u_cell)
+   * - clock_buffer
+     - clk_in, clk_out
+     - sg13g2_buf_8 (instance u_cell)
+   * - synchronizer
+     - clk, rst_n, d, q (parameter WIDTH)
+     - two flip-flops a bit, first stage named sync_stage1
+   * - reset_sync
+     - clk, rst_in_n, test_mode, rst_out_n
+     - asynchronous assertion, two-stage release, bypassed in test mode
+
+Root clock gates sit in cdm_core as ``u_cg_<unit>``.  Every clock gate's
+test enable is driven by test_scan_en.
+
+Front end and back end
+~~~~~~~~~~~~~~~~~~~~~~
+
+The filter results leave mf_sched as one stream, in slot order for each
+stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - mf_valid, mf_ready
+     - front to back, back to front
+     - handshake; a result moves when both are high
+   * - mf_stream[2:0]
+     - front to back
+     - stream of the result
+   * - mf_slot[15:0]
+     - front to back
+     - slot of the result
+   * - mf_i0, mf_q0, mf_i1, mf_q1 [11:0]
+     - front to back
+     - filter outputs at sample indices 2j and 2j + 1, signed
+   * - write_slot[15:0]
+     - front to back
+     - the writer's slot count
+   * - stream_enable[7:0]
+     - control to front
+     - a stream's jobs are issued only while its bit is high
+   * - rewind_valid, rewind_carrier, rewind_slot[15:0], rewind_ack
+     - back to front, front to back
+     - sets a carrier's processing pointer; jobs already issued still finish
+   * - proc_slot_a, proc_slot_b [15:0]
+     - front to back
+     - each carrier's processing pointer
+
+The back end drops a result whose slot is not the next one it expects for
+that stream, which removes results issued before a rewind.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - core_clk
+     - pad core_clk
+     - 8.695 ns (func, mbist), 40 ns (shift)
+     - all core logic, SRAMs, BIST
+   * - smp_clk
+     - pad smp_clk, through clock_mux u_smp_clk_mux
+     - 38.10 ns
+     - DDR capture and the write side of the sample FIFO
+   * - jtag_tck
+     - pad jtag_tck
+     - 50 ns
+     - TAP
+   * - sym_clk
+     - core_clk / 4 from u_sym_div, through clock_buffer u_sym_clk_buf to pad sym_clk
+     - 34.78 ns
+     - none inside
+
+In shift mode (test_mode high) u_smp_clk_mux selects core_clk, so the
+sample-domain registers shift on core_clk.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - test_scan_en
+     - core_clk
+   * - func
+     - 0
+     - 0
+     - 115 MHz
+   * - mbist
+     - 0
+     - 0
+     - 115 MHz, BIST started through the TAP
+   * - shift
+     - 1
+     - 1
+     - 25 MHz
+
+Scan has eight chains, from smp_data[7:0] to sym_data[7:0].  cdm_core holds
+the output multiplexer: sym_data carries scan_out while test_mode and
+test_scan_en are both high.  The TAP registers are not on a chain.
