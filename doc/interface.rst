@@ -84,14 +84,77 @@ Pins
      - north
      - OR of the latched BIST fail flags
 
-SPI registers
--------------
+Outputs on the symbol clock
+---------------------------
+
+sym_clk is core_clk divided by 4 with a 50% duty cycle.  sym_data,
+sym_valid, sym_carrier, agc_rf, agc_if, sts_lock and sts_irq change only
+on the core edge one core cycle (8.70 ns) after the core edge that raises
+sym_clk, and hold for one sym_clk period.  The board samples them on the
+rising edge of sym_clk.  agc_rf[a] and agc_if[a] are pulse density
+modulated, one bit per sym_clk period, and the fraction of ones is the
+antenna's gain word divided by 256.  A higher density asks for more gain.
+With the AGC disabled every gain output has a density of one half.
+
+SPI port
+--------
 
 A frame is 24 bits, most significant bit first, while spi_cs_n is low: a
-read flag (1 for a read), a 7-bit address and 16 data bits.  Data is
-sampled on the rising edge of spi_sclk and driven after the falling edge.
-A write takes effect when the 24th bit is received.  A frame cut short by
-spi_cs_n going high has no effect.
+read flag (1 for a read), a 7-bit address and 16 data bits.  The port uses
+SPI mode 0.  spi_mosi is sampled on the rising edge of spi_sclk, and
+spi_miso changes after the falling edge.  For a read, the register is
+sampled in the core cycle after the eighth rising edge is seen, and its
+bit 15 is driven after the eighth falling edge, so the master reads data
+bits 15 to 0 on rising edges 9 to 24.  A write takes effect when the 24th
+bit is received.  A frame cut short by spi_cs_n going high has no effect,
+and bits after the 24th are ignored until spi_cs_n goes high.  spi_miso
+is low outside the data phase of a read.
+
+The pins are oversampled by the core clock, so the timing below is given
+at the pins for core_clk at 115 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - min
+     - max
+   * - spi_sclk frequency
+     -
+     - 10 MHz
+   * - spi_sclk high time, low time
+     - 45 ns
+     -
+   * - spi_cs_n low to first rising edge of spi_sclk
+     - 30 ns
+     -
+   * - last rising edge of spi_sclk to spi_cs_n high
+     - 30 ns
+     -
+   * - spi_cs_n high between frames
+     - 30 ns
+     -
+   * - spi_mosi setup to the rising edge of spi_sclk
+     - 10 ns
+     -
+   * - spi_mosi hold after the rising edge of spi_sclk
+     - 15 ns
+     -
+   * - falling edge of spi_sclk to spi_miso valid
+     -
+     - 40 ns
+   * - spi_cs_n high to spi_miso low
+     -
+     - 40 ns
+   * - core_rst_n high to spi_cs_n low for the first frame
+     - 50 ns
+     -
+
+The port accepts no frame while core_rst_n is low, and a frame in
+progress when core_rst_n falls is lost without effect.
+
+SPI registers
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -184,4 +247,150 @@ spi_cs_n going high has no effect.
      - 0x0000
      - symbols of carrier B sent, modulo 2^16
 
-An address that is not listed reads 0 and ignores writes.
+An address that is not listed reads 0 and ignores writes.  Bits outside
+the listed fields read 0 and ignore writes.  Writes to a read-only
+register are ignored.  A write to LOST_A or LOST_B clears the counter
+whatever its data.  sts_irq is high while any IRQ_STATUS bit is set
+together with its IRQ_ENABLE bit.  An IRQ_STATUS bit is set by its event
+whatever IRQ_ENABLE holds.  The magnitude that AGC_LEVEL sets is
+``max(|I|, |Q|) + min(|I|, |Q|) / 2``, averaged over an antenna's
+samples.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+A register write takes effect on one core edge.  Where a hardware update
+falls on the same edge, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - requests on one edge
+     - outcome
+   * - IRQ_STATUS
+     - an event and a write of 1 to its bit
+     - the bit is set
+   * - IRQ_STATUS
+     - events on several bits
+     - every bit is set
+   * - IRQ_STATUS, IRQ_ENABLE
+     - an event and a write to IRQ_ENABLE
+     - sts_irq follows the new status and the new enable on that edge
+   * - LOST_A, LOST_B
+     - an increment by n and a clearing write
+     - the counter reads n
+   * - CAPTURE
+     - a write of 1 while a restart is in progress
+     - the write is ignored and the restart in progress goes on
+   * - STATUS, SENT_A, SENT_B, LOST_A, LOST_B, CAPTURE
+     - a read and a change of the value
+     - the read returns the value in the core cycle after the eighth rising edge of spi_sclk
+   * - CTRL and the gain and level registers
+     - a write and the data path using the field
+     - the new value applies from the core cycle after the write
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with jtag_tck up to 20 MHz, a 4-bit
+instruction register that captures 0001, and no boundary-scan register
+(EXTEST, SAMPLE and PRELOAD are not provided).  jtag_tdi and jtag_tms are
+sampled on the rising edge of jtag_tck, and jtag_tdo changes on the
+falling edge.  jtag_tdo is driven low outside Shift-IR and Shift-DR.
+Data registers shift least significant bit first.  The TAP is reset by
+jtag_trst_n low, by core_rst_n low, and by five jtag_tck cycles with
+jtag_tms high.  After core_rst_n rises the TAP stays in Test-Logic-Reset
+for two more jtag_tck cycles.  jtag_trst_n must be released while
+jtag_tms is high or jtag_tck is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+     - length
+   * - 0x1
+     - IDCODE (after reset)
+     - IDCODE
+     - 32
+   * - 0x8
+     - MBIST_CONFIG
+     - MBIST_CONFIG
+     - 9
+   * - 0x9
+     - MBIST_STATUS
+     - MBIST_STATUS
+     - 10
+   * - 0xA
+     - MBIST_LOG
+     - MBIST_LOG
+     - 24
+   * - 0xF and every other code
+     - BYPASS
+     - BYPASS
+     - 1
+
+IDCODE reads 0x1CD01001: version 1, part number 0xCD01 and manufacturer
+field 0x000, which is a placeholder with no JEDEC assignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - field
+   * - MBIST_CONFIG
+     - [4:0]
+     - controller enable mask, bit n for controller n
+   * - MBIST_CONFIG
+     - [5]
+     - run: a rising edge starts a test, a falling edge before the end aborts it
+   * - MBIST_CONFIG
+     - [8:6]
+     - log select, the controller whose log MBIST_LOG reads
+   * - MBIST_STATUS
+     - [4:0]
+     - done, bit n set when controller n finished its sequence
+   * - MBIST_STATUS
+     - [9:5]
+     - fail, bit n set when controller n found a mismatch
+   * - MBIST_LOG
+     - [0]
+     - valid, the selected controller has logged a failure
+   * - MBIST_LOG
+     - [2:1]
+     - failing memories at the first failure, bit 0 for memory 0 and bit 1 for memory 1
+   * - MBIST_LOG
+     - [11:3]
+     - address of the first failure
+   * - MBIST_LOG
+     - [17:12]
+     - lowest failing bit, in memory 0 if it failed, else in memory 1
+   * - MBIST_LOG
+     - [20:18]
+     - March element, 0 to 5 for March C- and 6 for the bit-mask element
+   * - MBIST_LOG
+     - [23:21]
+     - data background
+
+Controller n tests banks n and n + 4 for n from 0 to 3 (memory 0 and
+memory 1 in that order), and controller 4 tests the symbol FIFOs of
+carriers A and B.  Update-DR of MBIST_CONFIG writes the run bit and the
+log select, and writes the enable mask only while the run bit it replaces
+is 0, so the mask cannot change under a running test.  Capture-DR of
+MBIST_CONFIG reads the register back.  A run clears done, fail and the
+log of every controller and starts the enabled ones.  To run again, the
+run bit is written 0 and then 1.  MBIST_STATUS and MBIST_LOG reflect the
+core two jtag_tck cycles late.  MBIST_LOG reads all zeros until the
+selected controller's fail flag has crossed.  test_bist_fail is the OR of
+the five fail flags, on the core clock.
+
+A falling run bit, a TAP reset or five jtag_tck cycles with jtag_tms high
+abort a running test.  Every SRAM then returns to functional access
+through the same sequence as a normal exit, done stays 0, and fail flags
+and logs already written remain readable.  While a test runs, the
+memories of the enabled groups serve no functional access.  A test takes
+38,400 core cycles for the banks and 14,080 for the FIFOs, plus a few
+cycles for the sequence and the synchronizers.

@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by readers who had no
+part in it.  Each finding below was shown with a failing case, and each row
+names the test or run that covers it.  Bench runs are named by their
+plusargs (``test=workload``).  Findings R1 to R10 come from the first review
+of the plan, and C1 to C4 from a second reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A bank takes a sample write every 35 cycles while a filter job reads
+       9 or 10 words in a row.  With the write winning, about two jobs per
+       slot read a stale or written-through word, and the lanes cannot stall.
+     - serious
+     - Reads win.  The writer holds one sample per bank and writes it in the
+       next free cycle.  A bank serves at most one job per slot, so the wait
+       is at most 10 cycles.
+     - test=workload compared with the reference model; the RTL assertion on
+       the pending write's wait, active in every run
+   * - R2
+     - The FIFO rolls back to the commit pointer while the replay restarts at
+       the marked outage start, so the symbols between the two are lost or
+       sent twice.
+     - serious
+     - The replay rewinds to the first uncommitted symbol and restores the
+       state saved there.  The outage start only counts lost symbols.
+     - test=outage, with marked starts before, at and after the commit point
+   * - R3
+     - Slots follow the sample clock, but each carrier's symbol rate follows
+       its transmitter.  At 20 ppm one slot must yield two symbols every
+       30.5 ms, which a fixed 16 interpolants per slot cannot do.
+     - serious
+     - Each NCO strobes zero, one or two symbols in a slot.  Interpolator and
+       weight loop are sized for two symbols of a carrier in a slot.
+     - test=offset at plus and minus 100 ppm
+   * - R4
+     - With one adaptation multiplier shared by both carriers, carrier B's
+       weights are written 16 cycles after its combiner output when it
+       follows A by four cycles.
+     - serious
+     - One weight_adapt, with its own complex multiplier, per carrier.
+     - the RTL assertion of the 14-cycle bound per carrier, in every run
+   * - R5
+     - A capture restart reset only the write side of the sample FIFO.  The
+       read pointer stayed, so the writer popped up to 11 stale samples and
+       every stream slipped.
+     - serious
+     - The restart resets both sides of the FIFO with their synchronizers and
+       the writer's stream state.  The sample domain leaves reset after the
+       core side acknowledges, and the writer waits for smp_sync.
+     - test=restart with the FIFO empty, half full and full
+   * - R6
+     - A TAP reset aborts March C- in mid-access and flips A_BIST_EN while
+       A_MEN or A_BIST_MEN is high, which the macro forbids.
+     - serious
+     - A_BIST_EN changes only through the sequencer in mbist_ctrl, which holds
+       both memory enables low for a cycle on each side.  A TAP reset is a
+       request to that sequencer.
+     - test=bist with jtag_trst_n asserted during a run; the RTL assertion on
+       the enable protocol at every SRAM
+   * - R7
+     - The SRAM clock lies below its unit's root gate.  With no carrier
+       enabled the gate is closed, and BIST reads power-up data.
+     - serious
+     - A group's BIST enable is ORed into the root gate enables of its bank
+       interfaces and FIFO outputs.
+     - test=bist from reset with no carrier enabled, on the RTL and on the
+       final netlist
+   * - R8
+     - The replay limit was judged on the outage length.  A second outage
+       during a replay rewinds with a lag of 1048 symbols and sends about 30
+       symbols filtered from overwritten samples.
+     - serious
+     - At every rewind the lag must stay below 1024 symbols, else the pointer
+       moves to the oldest intact symbol and the rest are counted lost.
+     - model check of the bank and replay rules; test=outage
+   * - R9
+     - The trunk from the southwest pad to the centre is about 2.0 mm, and the
+       root gates lie up to 1.35 mm from the root.  At the stock tree's rate
+       the insertion delay is 4.0 to 4.6 ns against 3.5 ns.
+     - serious
+     - Trunk and distribution are built by script on Metal4 and Metal5 with a
+       double-width rule and sg13g2_buf_16 about every 500 um.
+     - the insertion-delay and skew script on the routed database
+   * - R10
+     - An SRAM clock tapped 0.4 ns early does not cover the input hold of
+       A_DIN and A_BM, and it uses most of the skew target.
+     - minor
+     - SRAMs are clocked with the registers around them, and a delay cell on
+       each SRAM input net meets hold.
+     - sign-off hold at the fast and slow corners in every mode; the skew
+       script

@@ -1,0 +1,426 @@
+module beamformer (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_en,
+  input  logic [3:0]        antenna_enable,
+  input  logic [1:0]        carrier_active,
+  input  logic [1:0]        cp_enable,
+  input  logic              ctrl_valid,
+  input  logic              ctrl_carrier,
+  input  logic              ctrl_restore,
+  input  logic [15:0]       ctrl_slot,
+  input  logic              strobe_valid,
+  input  logic [2:0]        strobe_stream,
+  input  logic [11:0]       strobe_i,
+  input  logic [11:0]       strobe_q,
+  input  logic [12:0]       strobe_time,
+  input  logic              strobe_restored,
+  input  logic              slot_done_valid,
+  input  logic              slot_done_carrier,
+  input  logic [15:0]       slot_done_slot,
+  input  logic              slot_done_saved,
+  output logic [7:0]        queue_room,
+  input  logic [3:0][31:0]  weights_a,
+  input  logic [3:0][31:0]  weights_b,
+  output logic              y_valid,
+  output logic              y_carrier,
+  output logic [9:0]        y_i,
+  output logic [9:0]        y_q,
+  output logic [15:0]       y_slot,
+  output logic [3:0][23:0]  symbol_z_a,
+  output logic [3:0][23:0]  symbol_z_b,
+  input  logic [1:0]        symbol_done,
+  output logic [1:0]        busy,
+  output logic              slot_end_valid,
+  output logic              slot_end_carrier,
+  output logic [15:0]       slot_end_slot,
+  output logic              slot_end_saved
+);
+
+  // strobe queues, four entries per stream
+  logic [7:0][1:0]  head;
+  logic [7:0][2:0]  count;
+  logic [7:0]       push;
+  logic [7:0]       pop;
+  logic [7:0]       clear;
+  logic [7:0][36:0] head_entry;
+  logic [1:0][3:0]  restore_mask;
+  logic [1:0][3:0]  members;
+
+  genvar s;
+  genvar e;
+  generate
+    for (s = 0; s < 8; s++) begin : g_queue
+      logic [3:0][36:0] entry;
+      logic [1:0]       tail;
+
+      assign tail = 2'(head[s] + 2'(count[s]));
+      assign push[s] = strobe_valid && (strobe_stream == 3'(s))
+                     && (!strobe_restored || restore_mask[s / 4][s % 4]);
+      assign pop[s] = symbol_done[s / 4] && members[s / 4][s % 4];
+      assign clear[s] = ctrl_valid && (ctrl_carrier == 1'(s / 4));
+      assign head_entry[s] = entry[head[s]];
+      assign queue_room[s] = (count[s] <= 3'd2);
+
+      for (e = 0; e < 4; e++) begin : g_entry
+        logic entry_clk;
+
+        clock_gate u_cg_entry (
+          .clk         (clk),
+          .enable      (push[s] && (tail == 2'(e))),
+          .test_enable (test_en),
+          .gated_clk   (entry_clk)
+        );
+
+        logic [36:0] value;
+
+        always_ff @(posedge entry_clk) begin
+          value <= {strobe_i, strobe_q, strobe_time};
+        end
+
+        assign entry[e] = value;
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          head[s] <= 2'd0;
+          count[s] <= 3'd0;
+        end else if (clear[s]) begin
+          head[s] <= 2'd0;
+          count[s] <= 3'd0;
+        end else begin
+          if (pop[s]) begin
+            head[s] <= head[s] + 2'd1;
+          end
+          count[s] <= count[s] + 3'(push[s]) - 3'(pop[s]);
+        end
+      end
+    end
+  endgenerate
+
+  // per carrier slot tracking
+  logic [1:0][15:0] timing_slot;
+  logic [1:0][15:0] work_slot;
+  logic [1:0]       grid_saved;
+  logic [1:0][1:0][3:0] pending_flags;
+  logic [1:0]       ready;
+  logic [15:0]      slot_ahead [2];
+
+  // scheduler: ages in the first cycle, decision in the second
+  logic             evaluate;
+  logic             decide;
+  logic             decide_carrier;
+  logic             turn;
+  logic [3:0]       age_valid;
+  logic [3:0][12:0] age;
+  logic [3:0]       head_valid;
+  logic [3:0][12:0] head_age;
+  logic [12:0]      horizon;
+  logic             evaluate_carrier;
+  logic [12:0]      oldest;
+  logic [3:0]       in_cluster;
+  logic             form;
+  logic             end_slot;
+  logic [1:0]       issue_count;
+  logic             issuing;
+  logic             issue_carrier;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      slot_ahead[c] = timing_slot[c] - work_slot[c];
+      ready[c] = carrier_active[c] && !busy[c] && !slot_ahead[c][15];
+    end
+  end
+
+  assign evaluate = !decide && !issuing && (ready != 2'b00);
+  assign evaluate_carrier = (ready == 2'b11) ? turn : ready[1];
+  assign horizon = {work_slot[evaluate_carrier][3:0], 9'd0};
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      head_valid[a] = antenna_enable[a] && (count[4 * evaluate_carrier + a] != 3'd0);
+      head_age[a] = horizon - head_entry[4 * evaluate_carrier + a][12:0];
+    end
+  end
+
+  logic evaluate_clk;
+
+  clock_gate u_cg_evaluate (
+    .clk         (clk),
+    .enable      (evaluate),
+    .test_enable (test_en),
+    .gated_clk   (evaluate_clk)
+  );
+
+  always_ff @(posedge evaluate_clk) begin
+    age_valid <= head_valid;
+    age <= head_age;
+    decide_carrier <= evaluate_carrier;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide <= 1'b0;
+      turn <= 1'b0;
+    end else begin
+      decide <= evaluate;
+      if (evaluate) begin
+        turn <= ~evaluate_carrier;
+      end
+    end
+  end
+
+  // oldest head and the strobes within one sample of it
+  always_comb begin
+    oldest = 13'h1000;
+    for (int a = 0; a < 4; a++) begin
+      if (age_valid[a] && (signed'(age[a]) > signed'(oldest))) begin
+        oldest = age[a];
+      end
+    end
+    for (int a = 0; a < 4; a++) begin
+      in_cluster[a] = age_valid[a] && (signed'(age[a]) > signed'(13'(oldest - 13'd256)));
+    end
+  end
+
+  assign form = decide && (age_valid != 4'b0000) && (signed'(oldest) > 13'sd256);
+  assign end_slot = decide && !form;
+
+  // slot state
+  genvar c;
+  generate
+    for (c = 0; c < 2; c++) begin : g_carrier
+      logic control;
+      logic done_here;
+      logic end_here;
+      logic start_here;
+      logic member_clk;
+      logic flags_clk;
+
+      assign control = ctrl_valid && (ctrl_carrier == 1'(c));
+      assign done_here = slot_done_valid && (slot_done_carrier == 1'(c));
+      assign end_here = end_slot && (decide_carrier == 1'(c));
+      assign start_here = form && (decide_carrier == 1'(c));
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          timing_slot[c] <= 16'd0;
+          work_slot[c] <= 16'd1;
+          grid_saved[c] <= 1'b0;
+          busy[c] <= 1'b0;
+          restore_mask[c] <= 4'd0;
+        end else if (control) begin
+          timing_slot[c] <= ctrl_slot + 16'd1;
+          work_slot[c] <= ctrl_slot + 16'd2;
+          grid_saved[c] <= 1'b0;
+          restore_mask[c] <= ctrl_restore ? pending_flags[c][(ctrl_slot + 16'd1) >> 6 & 16'd1] : 4'd0;
+          if (!ctrl_restore) begin
+            busy[c] <= 1'b0;
+          end
+        end else begin
+          if (done_here) begin
+            timing_slot[c] <= slot_done_slot;
+            if (slot_done_saved) begin
+              grid_saved[c] <= 1'b1;
+            end
+          end
+          if (end_here) begin
+            work_slot[c] <= work_slot[c] + 16'd1;
+            if (work_slot[c][5:0] == 6'd63) begin
+              grid_saved[c] <= 1'b0;
+            end
+          end
+          if (start_here) begin
+            busy[c] <= 1'b1;
+          end else if (symbol_done[c]) begin
+            busy[c] <= 1'b0;
+          end
+        end
+      end
+
+      clock_gate u_cg_member (
+        .clk         (clk),
+        .enable      (start_here | control),
+        .test_enable (test_en),
+        .gated_clk   (member_clk)
+      );
+
+      logic [3:0] member_mask;
+      logic [1:0][3:0] flags;
+
+      always_ff @(posedge member_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          member_mask <= 4'd0;
+        end else if (control) begin
+          member_mask <= 4'd0;
+        end else begin
+          member_mask <= in_cluster;
+        end
+      end
+
+      assign members[c] = member_mask;
+      assign pending_flags[c] = flags;
+
+      // antennas still holding a strobe older than the horizon at a checkpoint
+      clock_gate u_cg_flags (
+        .clk         (clk),
+        .enable      (end_here && grid_saved[c] && work_slot[c][5:0] == 6'd63 && cp_enable[c]),
+        .test_enable (test_en),
+        .gated_clk   (flags_clk)
+      );
+
+      always_ff @(posedge flags_clk) begin
+        for (int a = 0; a < 4; a++) begin
+          flags[work_slot[c][6]][a] <= age_valid[a] && !age[a][12] && (age[a] != 13'd0);
+        end
+      end
+    end
+  endgenerate
+
+  assign slot_end_valid = end_slot;
+  assign slot_end_carrier = decide_carrier;
+  assign slot_end_slot = work_slot[decide_carrier];
+  assign slot_end_saved = grid_saved[decide_carrier] && (work_slot[decide_carrier][5:0] == 6'd63);
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      symbol_z_a[a] = members[0][a] ? head_entry[a][36:13] : 24'd0;
+      symbol_z_b[a] = members[1][a] ? head_entry[4 + a][36:13] : 24'd0;
+    end
+  end
+
+  // combiner: one antenna per cycle through the shared multiplier
+  logic               issue_clk;
+  logic [15:0]        issue_slot;
+  logic [1:0]         issue_antenna;
+  logic [31:0]        issue_weight;
+  logic [23:0]        issue_z;
+  logic               product_valid;
+  logic signed [28:0] product_i;
+  logic signed [28:0] product_q;
+  logic [1:0]         stage_first;
+  logic [1:0]         stage_last;
+  logic               accumulate_last;
+  logic signed [30:0] accumulator_i;
+  logic signed [30:0] accumulator_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      issue_count <= 2'd0;
+      stage_first <= 2'd0;
+      stage_last <= 2'd0;
+      accumulate_last <= 1'b0;
+      y_valid <= 1'b0;
+    end else begin
+      if (form) begin
+        issuing <= 1'b1;
+        issue_count <= 2'd0;
+      end else if (issuing) begin
+        issue_count <= issue_count + 2'd1;
+        if (issue_count == 2'd3) begin
+          issuing <= 1'b0;
+        end
+      end
+      stage_first <= {stage_first[0], issuing && issue_count == 2'd0};
+      stage_last <= {stage_last[0], issuing && issue_count == 2'd3};
+      accumulate_last <= stage_last[1];
+      y_valid <= accumulate_last;
+    end
+  end
+
+  clock_gate u_cg_issue (
+    .clk         (clk),
+    .enable      (form),
+    .test_enable (test_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_carrier <= decide_carrier;
+    issue_slot <= work_slot[decide_carrier];
+  end
+
+  assign issue_antenna = issue_count;
+  assign issue_weight = issue_carrier ? weights_b[issue_antenna] : weights_a[issue_antenna];
+  assign issue_z = issue_carrier ? symbol_z_b[issue_antenna] : symbol_z_a[issue_antenna];
+
+  complex_mult #(
+    .A_WIDTH (16),
+    .B_WIDTH (12)
+  ) u_mult (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_en   (test_en),
+    .in_valid  (issuing),
+    .a_i       (issue_weight[31:16]),
+    .a_q       (issue_weight[15:0]),
+    .b_i       (issue_z[23:12]),
+    .b_q       (issue_z[11:0]),
+    .out_valid (product_valid),
+    .out_i     (product_i),
+    .out_q     (product_q)
+  );
+
+  logic accumulate_clk;
+  logic output_clk;
+  logic signed [30:0] rounded_i;
+  logic signed [30:0] rounded_q;
+
+  clock_gate u_cg_accumulate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (test_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    accumulator_i <= (stage_first[1] ? 31'sd0 : accumulator_i) + 31'(product_i);
+    accumulator_q <= (stage_first[1] ? 31'sd0 : accumulator_q) + 31'(product_q);
+  end
+
+  // the next symbol may be issued before this one leaves the accumulator
+  logic        tag_clk;
+  logic        accumulate_carrier;
+  logic [15:0] accumulate_slot;
+
+  clock_gate u_cg_tag (
+    .clk         (clk),
+    .enable      (stage_first[1]),
+    .test_enable (test_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    accumulate_carrier <= issue_carrier;
+    accumulate_slot <= issue_slot;
+  end
+
+  assign rounded_i = (accumulator_i + 31'sd8192) >>> 14;
+  assign rounded_q = (accumulator_q + 31'sd8192) >>> 14;
+
+  function automatic logic [9:0] saturate10(input logic signed [30:0] value);
+    if (value > 31'sd511) begin
+      return 10'h1ff;
+    end else if (value < -31'sd512) begin
+      return 10'h200;
+    end else begin
+      return value[9:0];
+    end
+  endfunction
+
+  clock_gate u_cg_output (
+    .clk         (clk),
+    .enable      (accumulate_last),
+    .test_enable (test_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    y_i <= saturate10(rounded_i);
+    y_q <= saturate10(rounded_q);
+    y_carrier <= accumulate_carrier;
+    y_slot <= accumulate_slot;
+  end
+
+endmodule

@@ -1,0 +1,604 @@
+module replay_ctrl (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_en,
+  input  logic [1:0]        carrier_enable,
+  input  logic              replay_enable,
+  input  logic [7:0]        lock_level,
+  input  logic [7:0]        outage_level,
+  input  logic              restart_busy,
+  input  logic [15:0]       write_slot,
+  input  logic [1:0]        lost_clear,
+  input  logic              y_valid,
+  input  logic              y_carrier,
+  input  logic [15:0]       y_slot,
+  input  logic [1:0]        decision_valid,
+  input  logic [1:0][7:0]   soft_i,
+  input  logic [1:0][7:0]   soft_q,
+  input  logic [1:0][1:0]   quadrant,
+  input  logic [1:0][7:0]   error_metric,
+  input  logic [1:0]        weights_done,
+  input  logic              slot_end_valid,
+  input  logic              slot_end_carrier,
+  input  logic [15:0]       slot_end_slot,
+  input  logic              slot_end_saved,
+  input  logic [1:0]        busy,
+  output logic              ctrl_valid,
+  output logic              ctrl_carrier,
+  output logic              ctrl_restore,
+  output logic [15:0]       ctrl_slot,
+  input  logic              ctrl_done,
+  output logic [1:0]        adapt_start,
+  output logic [1:0]        adapt_hold,
+  output logic [1:0]        loop_freeze,
+  output logic [1:0]        quarter_valid,
+  output logic [1:0]        quarter_a,
+  output logic [1:0]        quarter_b,
+  output logic [1:0]        carrier_active,
+  output logic [1:0]        cp_enable,
+  output logic [1:0]        symbol_done,
+  output logic              rewind_valid,
+  output logic              rewind_carrier,
+  output logic [15:0]       rewind_slot,
+  input  logic              rewind_ack,
+  output logic              fifo_write,
+  output logic              fifo_carrier,
+  output logic [8:0]        fifo_addr,
+  output logic [15:0]       fifo_data,
+  input  logic              fifo_ready,
+  output logic              compare_read,
+  output logic              compare_carrier,
+  output logic [7:0]        compare_addr,
+  input  logic              compare_ready,
+  input  logic              compare_valid,
+  input  logic [1:0]        compare_quadrant,
+  output logic [8:0]        commit_a,
+  output logic [8:0]        commit_b,
+  output logic [1:0]        fifo_clear,
+  output logic [1:0]        lock,
+  output logic [1:0]        outage,
+  output logic [1:0]        replay_active,
+  output logic [1:0]        lock_gained,
+  output logic [1:0]        lock_lost,
+  output logic [1:0]        symbols_lost_event,
+  output logic [15:0]       lost_a,
+  output logic [15:0]       lost_b
+);
+
+  localparam logic [1:0] OFF = 2'd0;
+  localparam logic [1:0] ACQUIRING = 2'd1;
+  localparam logic [1:0] LOCKED = 2'd2;
+  localparam logic [1:0] OUTAGE = 2'd3;
+
+  localparam logic [2:0] P_IDLE = 3'd0;
+  localparam logic [2:0] P_SYMBOL = 3'd1;
+  localparam logic [2:0] P_DONE = 3'd2;
+  localparam logic [2:0] P_START = 3'd3;
+  localparam logic [2:0] P_CTRL = 3'd4;
+  localparam logic [2:0] P_CTRL_WAIT = 3'd5;
+  localparam logic [2:0] P_REWIND = 3'd6;
+
+  // shared buses: requests per carrier, carrier A first
+  logic [1:0]       ctrl_request;
+  logic [1:0]       rewind_request;
+  logic [1:0]       write_request;
+  logic [1:0]       compare_request;
+  logic [1:0][15:0] target_slot;
+  logic [1:0]       target_restore;
+  logic [1:0][8:0]  write_addr;
+  logic [1:0][15:0] write_data;
+  logic [1:0][7:0]  read_addr;
+  logic             ctrl_owner;
+  logic             ctrl_busy;
+  logic             rewind_owner;
+  logic             compare_owner;
+  logic             compare_waiting;
+  logic [1:0]       ctrl_granted;
+  logic [1:0]       ctrl_finished;
+  logic [1:0]       rewind_finished;
+  logic [1:0]       write_granted;
+  logic [1:0]       compare_returned;
+
+  assign ctrl_granted[0] = !ctrl_busy && ctrl_request[0];
+  assign ctrl_granted[1] = !ctrl_busy && ctrl_request[1] && !ctrl_request[0];
+  assign ctrl_valid = ctrl_granted != 2'b00;
+  assign ctrl_carrier = ctrl_granted[1];
+  assign ctrl_restore = target_restore[ctrl_granted[1]];
+  assign ctrl_slot = target_slot[ctrl_granted[1]];
+  assign ctrl_finished[0] = ctrl_done && ctrl_owner == 1'b0;
+  assign ctrl_finished[1] = ctrl_done && ctrl_owner == 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_busy <= 1'b0;
+      ctrl_owner <= 1'b0;
+      rewind_valid <= 1'b0;
+      rewind_owner <= 1'b0;
+      compare_waiting <= 1'b0;
+      compare_owner <= 1'b0;
+    end else begin
+      if (ctrl_valid) begin
+        ctrl_busy <= 1'b1;
+        ctrl_owner <= ctrl_carrier;
+      end else if (ctrl_done) begin
+        ctrl_busy <= 1'b0;
+      end
+      if (rewind_valid && rewind_ack) begin
+        rewind_valid <= 1'b0;
+      end else if (!rewind_valid && rewind_request != 2'b00) begin
+        rewind_valid <= 1'b1;
+        rewind_owner <= !rewind_request[0];
+      end
+      if (compare_read && compare_ready) begin
+        compare_waiting <= 1'b1;
+        compare_owner <= compare_carrier;
+      end else if (compare_valid) begin
+        compare_waiting <= 1'b0;
+      end
+    end
+  end
+
+  assign rewind_carrier = rewind_owner;
+  assign rewind_slot = target_slot[rewind_owner];
+  assign rewind_finished[0] = rewind_valid && rewind_ack && rewind_owner == 1'b0;
+  assign rewind_finished[1] = rewind_valid && rewind_ack && rewind_owner == 1'b1;
+
+  assign fifo_write = write_request != 2'b00;
+  assign fifo_carrier = !write_request[0];
+  assign fifo_addr = write_addr[fifo_carrier];
+  assign fifo_data = write_data[fifo_carrier];
+  assign write_granted[0] = fifo_ready && write_request[0];
+  assign write_granted[1] = fifo_ready && write_request[1] && !write_request[0];
+
+  assign compare_read = !compare_waiting && compare_request != 2'b00;
+  assign compare_carrier = !compare_request[0];
+  assign compare_addr = read_addr[compare_carrier];
+  assign compare_returned[0] = compare_valid && compare_owner == 1'b0;
+  assign compare_returned[1] = compare_valid && compare_owner == 1'b1;
+
+  logic [1:0][15:0] lost;
+  logic [1:0][8:0]  commit;
+  logic [1:0][1:0]  quarter;
+
+  assign lost_a = lost[0];
+  assign lost_b = lost[1];
+  assign commit_a = commit[0];
+  assign commit_b = commit[1];
+  assign quarter_a = quarter[0];
+  assign quarter_b = quarter[1];
+
+  genvar c;
+  generate
+    for (c = 0; c < 2; c++) begin : g_carrier
+      logic [1:0]  state;
+      logic [2:0]  phase;
+      logic [11:0] average;
+      logic [15:0] number;
+      logic [15:0] commit_number;
+      logic [15:0] write_start;
+      logic [15:0] offset;
+      logic [8:0]  fifo_next;
+      logic [8:0]  commit_addr;
+      logic        write_on;
+      logic        gap;
+      logic        protect;
+      logic        replaying;
+      logic [15:0] return_slot;
+      logic [15:0] symbol_slot;
+      logic [3:0][5:0] counts;
+      logic [1:0]  cp_valid;
+      logic [1:0][15:0] cp_number;
+      logic [1:0][15:0] cp_slot;
+      logic        enabled;
+      logic        enabled_seen;
+      logic        enable_seen;
+      logic        fresh;
+      logic        start_pending;
+      logic        need_write;
+      logic        need_compare;
+      logic        need_quarter;
+      logic        need_rewind;
+      logic        weights_seen;
+      logic        restore_sequence;
+      logic [1:0]  replay_quadrant;
+      logic        active;
+      logic        protect_at_symbol;
+      logic        after_commit;
+      logic        freeze;
+
+      // lock detector with this symbol's metric
+      logic signed [12:0] average_step;
+      logic [11:0] average_next;
+      logic        high_next;
+      logic        low_next;
+      logic        high_now;
+      logic [15:0] n;
+      logic [15:0] n_next;
+      logic [15:0] to_commit;
+      logic [15:0] from_start;
+      logic        before_commit;
+      logic        in_window;
+      logic        was_written;
+      logic [8:0]  symbol_addr;
+      logic        symbol_event;
+      logic        end_event;
+
+      assign symbol_event = decision_valid[c];
+      assign end_event = slot_end_valid && (slot_end_carrier == 1'(c));
+      assign average_step = (13'(signed'({1'b0, error_metric[c], 4'd0})) - 13'(signed'({1'b0, average}))) >>> 3;
+      assign average_next = 12'(13'(signed'({1'b0, average})) + average_step);
+      assign high_next = average_next[11:4] > outage_level;
+      assign low_next = average_next[11:4] < lock_level;
+      assign high_now = average[11:4] > outage_level;
+      assign n = number;
+      assign n_next = number + 16'd1;
+      assign to_commit = n - commit_number;
+      assign from_start = n - write_start;
+      assign before_commit = to_commit[15];
+      assign in_window = signed'(to_commit) >= -16'sd32;
+      assign was_written = signed'(from_start) >= 16'sd0;
+      assign symbol_addr = 9'(n - offset);
+      assign enabled = carrier_enable[c] && !restart_busy;
+
+      // restore point: newest valid checkpoint at or before the commit point
+      logic [1:0]  candidate;
+      logic        best;
+      logic [15:0] best_k_diff;
+      logic [15:0] lag;
+      logic        rewind_ok;
+      logic [15:0] cm_minus_0;
+      logic [15:0] cm_minus_1;
+
+      assign cm_minus_0 = commit_number - cp_number[0];
+      assign cm_minus_1 = commit_number - cp_number[1];
+      assign candidate[0] = cp_valid[0] && (signed'(cm_minus_0) >= 16'sd0);
+      assign candidate[1] = cp_valid[1] && (signed'(cm_minus_1) >= 16'sd0);
+      assign best_k_diff = cp_number[1] - cp_number[0];
+      assign best = (candidate == 2'b11) ? (signed'(best_k_diff) > 16'sd0) : candidate[1];
+      assign lag = write_slot - (cp_slot[best] - 16'd1);
+      assign rewind_ok = replay_enable && (candidate != 2'b00) && (signed'(lag) <= 16'sd1000);
+
+      // most frequent quarter, lowest on a tie
+      logic [1:0] best_quarter;
+
+      always_comb begin
+        best_quarter = 2'd0;
+        for (int q = 1; q < 4; q++) begin
+          if (counts[q] > counts[best_quarter]) begin
+            best_quarter = 2'(q);
+          end
+        end
+      end
+
+      assign quarter[c] = best_quarter;
+
+      // lost counter
+      logic [15:0] lost_add;
+      logic [16:0] lost_sum;
+      logic [15:0] lost_base;
+
+      assign lost_base = lost_clear[c] ? 16'd0 : lost[c];
+      assign lost_sum = 17'(lost_base) + 17'(lost_add);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lost[c] <= 16'd0;
+        end else begin
+          lost[c] <= lost_sum[16] ? 16'hffff : lost_sum[15:0];
+        end
+      end
+
+      assign symbols_lost_event[c] = lost_add != 16'd0;
+
+      always_comb begin
+        lost_add = 16'd0;
+        if (symbol_event && gap && (state == ACQUIRING || (state == LOCKED && !write_on))) begin
+          lost_add = 16'd1;
+        end
+        if (symbol_event && state == OUTAGE && low_next && !rewind_ok) begin
+          lost_add = n_next - commit_number;
+        end
+      end
+
+      assign lock_gained[c] = symbol_event && low_next
+                            && (state == ACQUIRING || state == OUTAGE);
+      assign lock_lost[c] = symbol_event && high_next && state == LOCKED
+                          && (!write_on || (!before_commit && !protect));
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          state <= OFF;
+          phase <= P_IDLE;
+          average <= 12'd4080;
+          number <= 16'd0;
+          commit_number <= 16'd0;
+          write_start <= 16'd0;
+          offset <= 16'd0;
+          fifo_next <= 9'd0;
+          commit_addr <= 9'd0;
+          write_on <= 1'b0;
+          gap <= 1'b0;
+          protect <= 1'b0;
+          replaying <= 1'b0;
+          return_slot <= 16'd0;
+          symbol_slot <= 16'd0;
+          counts <= '0;
+          cp_valid <= 2'b00;
+          enabled_seen <= 1'b0;
+          enable_seen <= 1'b0;
+          fresh <= 1'b0;
+          start_pending <= 1'b0;
+          need_write <= 1'b0;
+          need_compare <= 1'b0;
+          need_quarter <= 1'b0;
+          need_rewind <= 1'b0;
+          weights_seen <= 1'b0;
+          restore_sequence <= 1'b0;
+          replay_quadrant <= 2'd0;
+          active <= 1'b0;
+          protect_at_symbol <= 1'b0;
+          after_commit <= 1'b0;
+          freeze <= 1'b0;
+          target_slot[c] <= 16'd0;
+          target_restore[c] <= 1'b0;
+          fifo_clear[c] <= 1'b0;
+          adapt_start[c] <= 1'b0;
+          quarter_valid[c] <= 1'b0;
+          symbol_done[c] <= 1'b0;
+        end else begin
+          fifo_clear[c] <= 1'b0;
+          adapt_start[c] <= 1'b0;
+          quarter_valid[c] <= 1'b0;
+          symbol_done[c] <= 1'b0;
+          enabled_seen <= enabled;
+          enable_seen <= carrier_enable[c];
+
+          if (y_valid && y_carrier == 1'(c)) begin
+            symbol_slot <= y_slot;
+          end
+
+          // symbol rules, in cycle 1 of the adaptation schedule
+          if (symbol_event) begin
+            protect_at_symbol <= protect;
+            after_commit <= !before_commit;
+            freeze <= (state == LOCKED) && before_commit;
+            phase <= P_SYMBOL;
+            weights_seen <= 1'b0;
+            average <= average_next;
+            number <= n_next;
+            case (state)
+              ACQUIRING: begin
+                if (low_next) begin
+                  state <= LOCKED;
+                end
+              end
+              LOCKED: begin
+                if (!write_on) begin
+                  if (high_next) begin
+                    state <= ACQUIRING;
+                  end
+                end else if (before_commit) begin
+                  if (in_window && was_written) begin
+                    need_compare <= 1'b1;
+                    replay_quadrant <= quadrant[c];
+                  end
+                  if (n_next == commit_number) begin
+                    need_quarter <= 1'b1;
+                  end
+                end else if (!protect && high_next) begin
+                  state <= OUTAGE;
+                  fifo_next <= commit_addr;
+                end else begin
+                  need_write <= 1'b1;
+                  fifo_next <= symbol_addr + 9'd1;
+                  if (protect) begin
+                    commit_number <= n_next;
+                    commit_addr <= symbol_addr + 9'd1;
+                  end else if (!to_commit[15] && to_commit >= 16'd32) begin
+                    commit_number <= n_next - 16'd32;
+                    commit_addr <= symbol_addr + 9'd1 - 9'd32;
+                  end
+                end
+              end
+              OUTAGE: begin
+                if (low_next) begin
+                  state <= LOCKED;
+                  if (rewind_ok) begin
+                    number <= cp_number[best];
+                    protect <= 1'b1;
+                    replaying <= 1'b1;
+                    return_slot <= symbol_slot;
+                    counts <= '0;
+                    need_rewind <= 1'b1;
+                    target_slot[c] <= cp_slot[best] - 16'd1;
+                    target_restore[c] <= 1'b1;
+                  end else begin
+                    cp_valid <= 2'b00;
+                    write_on <= 1'b0;
+                    gap <= 1'b1;
+                  end
+                end
+              end
+              default: begin
+              end
+            endcase
+          end
+
+          // committed decision back from the FIFO
+          if (compare_returned[c]) begin
+            need_compare <= 1'b0;
+            counts[2'(compare_quadrant - replay_quadrant)] <= counts[2'(compare_quadrant - replay_quadrant)] + 6'd1;
+          end
+
+          if (write_granted[c]) begin
+            need_write <= 1'b0;
+          end
+
+          if (weights_done[c]) begin
+            weights_seen <= 1'b1;
+          end
+
+          // finishing a symbol
+          if (phase == P_SYMBOL && !symbol_event && weights_seen && !need_write && !need_compare) begin
+            if (need_quarter) begin
+              need_quarter <= 1'b0;
+              quarter_valid[c] <= 1'b1;
+              phase <= P_DONE;
+            end else if (need_rewind) begin
+              need_rewind <= 1'b0;
+              restore_sequence <= 1'b1;
+              phase <= P_CTRL;
+            end else begin
+              phase <= P_DONE;
+            end
+          end
+
+          if (phase == P_DONE) begin
+            symbol_done[c] <= 1'b1;
+            phase <= P_IDLE;
+          end
+
+          // start after an enable or the end of a capture restart
+          if (carrier_enable[c] && !enable_seen) begin
+            fresh <= 1'b1;
+          end
+          if (enabled && !enabled_seen) begin
+            start_pending <= 1'b1;
+          end
+          if (phase == P_IDLE && start_pending && !symbol_event) begin
+            start_pending <= 1'b0;
+            phase <= P_START;
+          end
+
+          if (phase == P_START && !busy[c] && enabled) begin
+            state <= ACQUIRING;
+            average <= 12'd4080;
+            number <= 16'd0;
+            write_on <= 1'b0;
+            gap <= 1'b0;
+            protect <= 1'b0;
+            replaying <= 1'b0;
+            counts <= '0;
+            cp_valid <= 2'b00;
+            need_write <= 1'b0;
+            need_compare <= 1'b0;
+            need_quarter <= 1'b0;
+            need_rewind <= 1'b0;
+            fresh <= 1'b0;
+            if (fresh) begin
+              fifo_next <= 9'd0;
+              commit_addr <= 9'd0;
+              fifo_clear[c] <= 1'b1;
+            end else begin
+              fifo_next <= commit_addr;
+            end
+            adapt_start[c] <= 1'b1;
+            target_slot[c] <= write_slot + 16'd16;
+            target_restore[c] <= 1'b0;
+            restore_sequence <= 1'b0;
+            phase <= P_CTRL;
+          end
+
+          if (phase == P_CTRL && ctrl_granted[c]) begin
+            phase <= P_CTRL_WAIT;
+          end
+
+          if (phase == P_CTRL_WAIT && ctrl_finished[c]) begin
+            phase <= P_REWIND;
+          end
+
+          if (phase == P_REWIND && rewind_finished[c]) begin
+            if (restore_sequence) begin
+              phase <= P_DONE;
+            end else begin
+              phase <= P_IDLE;
+              active <= enabled;
+            end
+          end
+
+          // slot end: checkpoint record, start of writing, end of protection
+          if (end_event) begin
+            if (slot_end_saved) begin
+              if (state == ACQUIRING || state == LOCKED) begin
+                cp_valid[slot_end_slot[6]] <= 1'b1;
+                if (state == LOCKED && !write_on) begin
+                  write_on <= 1'b1;
+                  gap <= 1'b0;
+                  commit_number <= number;
+                  write_start <= number;
+                  offset <= number - 16'(fifo_next);
+                end
+              end else begin
+                cp_valid[slot_end_slot[6]] <= 1'b0;
+              end
+            end
+            if (protect && signed'(slot_end_minus_return) >= 16'sd0) begin
+              protect <= 1'b0;
+            end
+            if (replaying && signed'(write_slot - slot_end_slot) <= 16'sd2) begin
+              replaying <= 1'b0;
+            end
+          end
+
+          // a disable stops the carrier at once; a running sequence still finishes
+          if (!enabled) begin
+            state <= OFF;
+            active <= 1'b0;
+          end
+        end
+      end
+
+      logic [15:0] slot_end_minus_return;
+      logic        record_clk;
+      logic        symbol_clk;
+
+      // checkpoint records and the symbol's FIFO access
+      clock_gate u_cg_record (
+        .clk         (clk),
+        .enable      (end_event && slot_end_saved && (state == ACQUIRING || state == LOCKED)),
+        .test_enable (test_en),
+        .gated_clk   (record_clk)
+      );
+
+      always_ff @(posedge record_clk) begin
+        cp_number[slot_end_slot[6]] <= number;
+        cp_slot[slot_end_slot[6]] <= slot_end_slot;
+      end
+
+      clock_gate u_cg_symbol (
+        .clk         (clk),
+        .enable      (symbol_event),
+        .test_enable (test_en),
+        .gated_clk   (symbol_clk)
+      );
+
+      logic [8:0]  symbol_addr_reg;
+      logic [15:0] symbol_data_reg;
+
+      always_ff @(posedge symbol_clk) begin
+        symbol_addr_reg <= symbol_addr;
+        symbol_data_reg <= {soft_q[c], soft_i[c]};
+      end
+
+      assign write_addr[c] = symbol_addr_reg;
+      assign write_data[c] = symbol_data_reg;
+      assign read_addr[c] = symbol_addr_reg[7:0];
+
+      assign slot_end_minus_return = slot_end_slot - return_slot;
+
+      assign ctrl_request[c] = (phase == P_CTRL);
+      assign rewind_request[c] = (phase == P_REWIND) && !(rewind_valid && rewind_owner != 1'(c));
+      assign write_request[c] = need_write;
+      assign compare_request[c] = need_compare && !(compare_waiting && compare_owner == 1'(c));
+      assign commit[c] = commit_addr;
+      assign carrier_active[c] = active;
+      assign cp_enable[c] = (state == ACQUIRING) || (state == LOCKED);
+      assign adapt_hold[c] = protect_at_symbol && after_commit && high_now;
+      assign loop_freeze[c] = freeze;
+      assign lock[c] = (state == LOCKED);
+      assign outage[c] = (state == OUTAGE);
+      assign replay_active[c] = replaying;
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,371 @@
+module weight_adapt (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_en,
+  input  logic               start,
+  input  logic [3:0]         antenna_enable,
+  input  logic               adapt_enable,
+  input  logic               adapt_hold,
+  input  logic               loop_freeze,
+  input  logic [3:0]         mu_shift,
+  input  logic [3:0]         carrier_kp_shift,
+  input  logic [3:0]         carrier_ki_shift,
+  input  logic               y_valid,
+  input  logic signed [9:0]  y_i,
+  input  logic signed [9:0]  y_q,
+  input  logic [3:0][23:0]   symbol_z,
+  output logic               decision_valid,
+  output logic [7:0]         soft_i,
+  output logic [7:0]         soft_q,
+  output logic [1:0]         quadrant,
+  output logic [7:0]         error_metric,
+  output logic               weights_done,
+  input  logic               quarter_valid,
+  input  logic [1:0]         quarter,
+  output logic [3:0][31:0]   weights
+);
+
+  logic [3:0] step;
+  logic       stage1_clk;
+  logic       stage2_clk;
+  logic       loop_clk;
+  logic       square_clk;
+  logic       factor_clk;
+
+  // schedule counter, cycle 1 to 12 after the combiner output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 4'd0;
+    end else if (y_valid) begin
+      step <= 4'd1;
+    end else if (step == 4'd12) begin
+      step <= 4'd0;
+    end else if (step != 4'd0) begin
+      step <= step + 4'd1;
+    end
+  end
+
+  assign decision_valid = (step == 4'd1);
+  assign weights_done = (step == 4'd12);
+
+  // slicer and error
+  logic signed [9:0]  y_i_reg;
+  logic signed [9:0]  y_q_reg;
+  logic signed [10:0] error_i;
+  logic signed [10:0] error_q;
+  logic signed [10:0] error_i_next;
+  logic signed [10:0] error_q_next;
+  logic [10:0]        error_i_abs;
+  logic [10:0]        error_q_abs;
+  logic [11:0]        error_sum;
+  logic [9:0]         error_quarter;
+
+  assign error_i_next = (y_i[9] ? -11'sd256 : 11'sd256) - 11'(y_i);
+  assign error_q_next = (y_q[9] ? -11'sd256 : 11'sd256) - 11'(y_q);
+  assign error_i_abs = error_i_next[10] ? 11'(-error_i_next) : 11'(error_i_next);
+  assign error_q_abs = error_q_next[10] ? 11'(-error_q_next) : 11'(error_q_next);
+  assign error_sum = 12'(error_i_abs) + 12'(error_q_abs);
+  assign error_quarter = 10'(error_sum >> 2);
+
+  clock_gate u_cg_stage1 (
+    .clk         (clk),
+    .enable      (y_valid),
+    .test_enable (test_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    y_i_reg <= y_i;
+    y_q_reg <= y_q;
+    error_i <= error_i_next;
+    error_q <= error_q_next;
+    soft_i <= y_i[9:2];
+    soft_q <= y_q[9:2];
+    quadrant <= {y_q[9], y_i[9] ^ y_q[9]};
+    error_metric <= (error_quarter > 10'd255) ? 8'd255 : error_quarter[7:0];
+  end
+
+  // phase error and mu e
+  logic signed [11:0] phase_error;
+  logic signed [15:0] step_i;
+  logic signed [15:0] step_q;
+  logic signed [11:0] phase_error_next;
+
+  assign phase_error_next = (y_i_reg[9] ? -12'(y_q_reg) : 12'(y_q_reg))
+                          - (y_q_reg[9] ? -12'(y_i_reg) : 12'(y_i_reg));
+
+  clock_gate u_cg_stage2 (
+    .clk         (clk),
+    .enable      (step == 4'd1),
+    .test_enable (test_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    phase_error <= phase_error_next;
+    step_i <= (16'(error_i) <<< 5) >>> mu_shift;
+    step_q <= (16'(error_q) <<< 5) >>> mu_shift;
+  end
+
+  // carrier loop
+  logic signed [17:0] freq;
+  logic signed [12:0] dphi;
+  logic               hold;
+  logic signed [17:0] phase_scaled;
+  logic signed [18:0] freq_sum;
+  logic signed [17:0] freq_next;
+  logic signed [18:0] dphi_sum;
+  logic signed [12:0] dphi_next;
+  logic               freq_load;
+  logic signed [17:0] freq_used;
+
+  assign phase_scaled = 18'(phase_error) <<< 5;
+  assign freq_sum = 19'(freq) + 19'(phase_scaled >>> carrier_ki_shift);
+  assign freq_next = (freq_sum > 19'sd131071) ? 18'sd131071
+                   : (freq_sum < -19'sd131072) ? -18'sd131072 : freq_sum[17:0];
+  assign freq_used = loop_freeze ? freq : freq_next;
+  assign dphi_sum = adapt_hold ? 19'(freq >>> 4)
+                  : 19'(phase_scaled >>> carrier_kp_shift) + 19'(freq_used >>> 4);
+  assign dphi_next = (dphi_sum > 19'sd2048) ? 13'sd2048
+                   : (dphi_sum < -19'sd2048) ? -13'sd2048 : dphi_sum[12:0];
+  assign freq_load = start | ((step == 4'd2) & ~adapt_hold & ~loop_freeze);
+
+  clock_gate u_cg_loop (
+    .clk         (clk),
+    .enable      (step == 4'd2),
+    .test_enable (test_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    dphi <= dphi_next;
+    hold <= adapt_hold;
+  end
+
+  logic freq_clk;
+
+  clock_gate u_cg_freq (
+    .clk         (clk),
+    .enable      (freq_load),
+    .test_enable (test_en),
+    .gated_clk   (freq_clk)
+  );
+
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq <= 18'sd0;
+    end else if (start) begin
+      freq <= 18'sd0;
+    end else begin
+      freq <= freq_next;
+    end
+  end
+
+  // rotation factor, second order
+  logic signed [25:0] dphi_square;
+  logic signed [15:0] factor_c;
+  logic signed [15:0] factor_s;
+
+  clock_gate u_cg_square (
+    .clk         (clk),
+    .enable      (step == 4'd3),
+    .test_enable (test_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    dphi_square <= 26'(dphi) * 26'(dphi);
+  end
+
+  clock_gate u_cg_factor (
+    .clk         (clk),
+    .enable      (step == 4'd4),
+    .test_enable (test_en),
+    .gated_clk   (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    factor_c <= 16'sd16384 - 16'(dphi_square >>> 15);
+    factor_s <= -16'(dphi);
+  end
+
+  // shared two-stage complex multiplier
+  logic               mult_valid;
+  logic [1:0]         mult_antenna;
+  logic               mult_rotate;
+  logic signed [15:0] mult_a_i;
+  logic signed [15:0] mult_a_q;
+  logic signed [15:0] mult_b_i;
+  logic signed [15:0] mult_b_q;
+  logic               product_valid;
+  logic signed [32:0] product_i;
+  logic signed [32:0] product_q;
+  logic signed [11:0] z_i;
+  logic signed [11:0] z_q;
+
+  assign mult_valid = (step >= 4'd2) && (step <= 4'd9);
+  assign mult_rotate = (step >= 4'd6);
+  assign mult_antenna = 2'(step - 4'd2);
+  assign z_i = symbol_z[mult_antenna][23:12];
+  assign z_q = symbol_z[mult_antenna][11:0];
+
+  always_comb begin
+    if (mult_rotate) begin
+      mult_a_i = weights[mult_antenna][31:16];
+      mult_a_q = weights[mult_antenna][15:0];
+      mult_b_i = factor_c;
+      mult_b_q = factor_s;
+    end else begin
+      mult_a_i = step_i;
+      mult_a_q = step_q;
+      mult_b_i = 16'(z_i);
+      mult_b_q = -16'(z_q);
+    end
+  end
+
+  complex_mult #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_mult (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_en   (test_en),
+    .in_valid  (mult_valid),
+    .a_i       (mult_a_i),
+    .a_q       (mult_a_q),
+    .b_i       (mult_b_i),
+    .b_q       (mult_b_q),
+    .out_valid (product_valid),
+    .out_i     (product_i),
+    .out_q     (product_q)
+  );
+
+  // results: update in cycles 4 to 7, rotation in cycles 8 to 11
+  logic [1:0]         result_antenna;
+  logic               result_rotate;
+  logic               result_update;
+  logic signed [21:0] update_i;
+  logic signed [21:0] update_q;
+  logic signed [18:0] rotated_i;
+  logic signed [18:0] rotated_q;
+  logic signed [15:0] weight_i_next;
+  logic signed [15:0] weight_q_next;
+  logic [3:0]         weight_load;
+  logic signed [15:0] quarter_i [4];
+  logic signed [15:0] quarter_q [4];
+  logic [1:0]         reference;
+
+  assign result_antenna = 2'(step - 4'd4);
+  assign result_rotate = product_valid && (step >= 4'd8);
+  assign result_update = product_valid && (step < 4'd8) && adapt_enable && !hold;
+
+  assign update_i = 22'(signed'(weights[result_antenna][31:16])) + 22'((product_i + 33'sd1024) >>> 11);
+  assign update_q = 22'(signed'(weights[result_antenna][15:0])) + 22'((product_q + 33'sd1024) >>> 11);
+  assign rotated_i = 19'((product_i + 33'sd8192) >>> 14);
+  assign rotated_q = 19'((product_q + 33'sd8192) >>> 14);
+
+  function automatic logic signed [15:0] saturate16(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
+      return 16'sd32767;
+    end else if (value < -22'sd32768) begin
+      return -16'sd32768;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] negate16(input logic signed [15:0] value);
+    return (value == -16'sd32768) ? 16'sd32767 : -value;
+  endfunction
+
+  assign weight_i_next = result_rotate ? saturate16(22'(rotated_i)) : saturate16(update_i);
+  assign weight_q_next = result_rotate ? saturate16(22'(rotated_q)) : saturate16(update_q);
+
+  always_comb begin
+    reference = 2'd0;
+    for (int a = 3; a >= 0; a--) begin
+      if (antenna_enable[a]) begin
+        reference = 2'(a);
+      end
+    end
+  end
+
+  genvar a;
+  generate
+    for (a = 0; a < 4; a++) begin : g_weight
+      logic weight_clk;
+      logic signed [15:0] weight_i;
+      logic signed [15:0] weight_q;
+
+      assign weight_load[a] = start | quarter_valid
+                            | ((result_rotate | result_update) & (result_antenna == 2'(a)));
+
+      always_comb begin
+        case (quarter)
+          2'd1: begin
+            quarter_i[a] = negate16(weight_q);
+            quarter_q[a] = weight_i;
+          end
+          2'd2: begin
+            quarter_i[a] = negate16(weight_i);
+            quarter_q[a] = negate16(weight_q);
+          end
+          2'd3: begin
+            quarter_i[a] = weight_q;
+            quarter_q[a] = negate16(weight_i);
+          end
+          default: begin
+            quarter_i[a] = weight_i;
+            quarter_q[a] = weight_q;
+          end
+        endcase
+      end
+
+      clock_gate u_cg_weight (
+        .clk         (clk),
+        .enable      (weight_load[a]),
+        .test_enable (test_en),
+        .gated_clk   (weight_clk)
+      );
+
+      always_ff @(posedge weight_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          weight_i <= 16'sd0;
+          weight_q <= 16'sd0;
+        end else if (start) begin
+          weight_i <= (reference == 2'(a) && antenna_enable[a]) ? 16'sd8192 : 16'sd0;
+          weight_q <= 16'sd0;
+        end else if (quarter_valid) begin
+          weight_i <= quarter_i[a];
+          weight_q <= quarter_q[a];
+        end else begin
+          weight_i <= weight_i_next;
+          weight_q <= weight_q_next;
+        end
+      end
+
+      assign weights[a] = {weight_i, weight_q};
+    end
+  endgenerate
+
+  // the rotated weights of a symbol are written within 14 cycles (design review R4)
+  logic [3:0] bound_count;
+  logic       bound_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_open <= 1'b0;
+      bound_count <= 4'd0;
+    end else if (y_valid) begin
+      bound_open <= 1'b1;
+      bound_count <= 4'd0;
+    end else if (weights_done) begin
+      bound_open <= 1'b0;
+    end else if (bound_open && bound_count != 4'd15) begin
+      bound_count <= bound_count + 4'd1;
+    end
+  end
+
+  assert property (@(posedge clk) !(bound_open && bound_count >= 4'd14));
+
+endmodule
