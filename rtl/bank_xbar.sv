@@ -10,9 +10,25 @@ module bank_xbar #(
   output logic [LANES-1:0][63:0] lane_data
 );
 
+  // one-hot select and an and-or tree, since the indexed form maps to a chain of mux2 stages per bit
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [7:0]  select;
+    logic [63:0] selected;
     logic        lane_clk;
     logic [63:0] lane_word;
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 8; b++) begin
+        select[b] <= lane_bank[l] == 3'(b);
+      end
+    end
+
+    always_comb begin
+      selected = '0;
+      for (int b = 0; b < 8; b++) begin
+        selected = selected | (bank_data[b] & {64{select[b]}});
+      end
+    end
 
     clock_gate u_lane_gate (
       .clk         (clk),
@@ -22,7 +38,7 @@ module bank_xbar #(
     );
 
     always_ff @(posedge lane_clk) begin
-      lane_word <= bank_data[lane_bank[l]];
+      lane_word <= selected;
     end
 
     assign lane_data[l] = lane_word;

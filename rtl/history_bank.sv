@@ -94,6 +94,6 @@ module history_bank (
     end
   end
 
-  assert property (@(posedge clk) write_wait < 4'd10);
+  assert property (@(posedge clk) write_wait < 4'd3);
 
 endmodule

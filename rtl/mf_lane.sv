@@ -21,66 +21,95 @@ module mf_lane (
 
   localparam logic signed [18:0] ROUNDING = 19'sd32;
 
-  // load sequence: words arrive at load_step 3 to 11, offsets 8 0 7 1 6 2 5 3 4
-  logic [3:0]  load_step;
-  logic        load_write;
-  logic [3:0]  load_position;
-  logic        next_odd;
-  logic        pending;
-  logic        loaded;
+  // load sequence, counted from job_start: fetch and store of the nine words, start at step 6
+  logic [4:0] load_step;
+  logic       low_write;
+  logic       low_index;
+  logic       high_write;
+  logic       high_index;
+  logic       job_toggle;
+  logic       mac_toggle;
+  logic       next_odd;
+  logic       pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_step <= 4'd0;
+      load_step <= 5'd0;
     end else if (job_start) begin
-      load_step <= 4'd1;
-    end else if (load_step == 4'd11) begin
-      load_step <= 4'd0;
-    end else if (load_step != 4'd0) begin
-      load_step <= load_step + 4'd1;
+      load_step <= 5'd1;
+    end else if (load_step == 5'd30) begin
+      load_step <= 5'd0;
+    end else if (load_step != 5'd0) begin
+      load_step <= load_step + 5'd1;
     end
   end
 
-  assign fetch = (load_step >= 4'd2) && (load_step <= 4'd10);
-
   always_comb begin
-    load_write = 1'b1;
     case (load_step)
-      4'd3: load_position = 4'd8;
-      4'd4: load_position = 4'd0;
-      4'd5: load_position = 4'd7;
-      4'd6: load_position = 4'd1;
-      4'd7: load_position = 4'd6;
-      4'd8: load_position = 4'd2;
-      4'd9: load_position = 4'd5;
-      4'd10: load_position = 4'd3;
-      4'd11: load_position = 4'd4;
-      default: begin
-        load_position = 4'd0;
-        load_write = 1'b0;
-      end
+      5'd2, 5'd3, 5'd5, 5'd7, 5'd13, 5'd15, 5'd21, 5'd23, 5'd29: fetch = 1'b1;
+      default: fetch = 1'b0;
     endcase
   end
 
-  // window buffer
-  logic [63:0] window [9];
+  // word k of a job goes to buffer word k[0] xor job_toggle on its side, word 4 to both sides
+  always_comb begin
+    low_write = 1'b0;
+    low_index = job_toggle;
+    high_write = 1'b0;
+    high_index = job_toggle;
+    case (load_step)
+      5'd3, 5'd16: low_write = 1'b1;
+      5'd8, 5'd24: begin
+        low_write = 1'b1;
+        low_index = !job_toggle;
+      end
+      5'd4, 5'd14: high_write = 1'b1;
+      5'd6, 5'd22: begin
+        high_write = 1'b1;
+        high_index = !job_toggle;
+      end
+      5'd30: begin
+        low_write = 1'b1;
+        high_write = 1'b1;
+      end
+      default: ;
+    endcase
+  end
 
-  for (genvar p = 0; p < 9; p++) begin : g_word
-    logic        word_clk;
-    logic [63:0] word;
+  // window buffer, two words a side
+  logic [1:0][63:0] low_buffer;
+  logic [1:0][63:0] high_buffer;
 
-    clock_gate u_word_gate (
+  for (genvar p = 0; p < 2; p++) begin : g_word
+    logic        low_clk;
+    logic        high_clk;
+    logic [63:0] low_word;
+    logic [63:0] high_word;
+
+    clock_gate u_low_gate (
       .clk         (clk),
-      .enable      (load_write && (load_position == 4'(p))),
+      .enable      (low_write && (low_index == p[0])),
       .test_enable (test_en),
-      .gated_clk   (word_clk)
+      .gated_clk   (low_clk)
     );
 
-    always_ff @(posedge word_clk) begin
-      word <= load_data;
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_write && (high_index == p[0])),
+      .test_enable (test_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_word <= load_data;
     end
 
-    assign window[p] = word;
+    always_ff @(posedge high_clk) begin
+      high_word <= load_data;
+    end
+
+    assign low_buffer[p] = low_word;
+    assign high_buffer[p] = high_word;
   end
 
   // job control
@@ -90,27 +119,29 @@ module mf_lane (
   logic [4:0] low_position;
   logic [5:0] high_position;
   logic       start;
-  logic       result_room;
-  logic [1:0] unretired;
   logic       sums_final;
   logic       sums_waiting;
   logic       retire;
 
+  // the start is fixed at six cycles after job_start, because the bank reads follow a fixed schedule;
+  // ready therefore waits for the last eight cycles of the current job and for an empty result register
   assign mac_last = mac_busy && (mac_count == 6'd33);
-  assign loaded = pending && ((load_step == 4'd0) || (load_step >= 4'd4));
-  assign result_room = !result_valid || (unretired == 2'd0);
-  assign start = loaded && (!mac_busy || mac_last) && result_room;
-  assign ready = !pending && !job_start && (!mac_busy || (mac_count >= 6'd21));
+  assign start = load_step == 5'd6;
+  assign ready = !pending && !job_start && (!mac_busy || (mac_count >= 6'd26)) && !result_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_odd <= 1'b0;
       pending <= 1'b0;
+      job_toggle <= 1'b0;
+      mac_toggle <= 1'b0;
     end else if (job_start) begin
       next_odd <= job_odd;
       pending <= 1'b1;
+      job_toggle <= !job_toggle;
     end else if (start) begin
       pending <= 1'b0;
+      mac_toggle <= job_toggle;
     end
   end
 
@@ -139,38 +170,30 @@ module mf_lane (
     end
   end
 
-  // sample selection
-  logic [63:0] low_word;
-  logic [63:0] high_word;
+  // sample selection, and-or over the eight samples of a side
+  logic [7:0]  low_select;
+  logic [7:0]  high_select;
   logic [15:0] low_sample;
   logic [15:0] high_sample;
 
   always_comb begin
-    case (low_position[4:2])
-      3'd0: low_word = window[0];
-      3'd1: low_word = window[1];
-      3'd2: low_word = window[2];
-      3'd3: low_word = window[3];
-      default: low_word = window[4];
-    endcase
+    for (int k = 0; k < 8; k++) begin
+      low_select[k] = {low_position[2] ^ mac_toggle, low_position[1:0]} == 3'(k);
+      high_select[k] = {high_position[2] ^ mac_toggle, high_position[1:0]} == 3'(k);
+    end
   end
 
   always_comb begin
-    case (high_position[5:2])
-      4'd4: high_word = window[4];
-      4'd5: high_word = window[5];
-      4'd6: high_word = window[6];
-      4'd7: high_word = window[7];
-      default: high_word = window[8];
-    endcase
+    low_sample = '0;
+    high_sample = '0;
+    for (int k = 0; k < 8; k++) begin
+      low_sample = low_sample | (low_buffer[k / 4][16 * (k % 4) +: 16] & {16{low_select[k]}});
+      high_sample = high_sample | (high_buffer[k / 4][16 * (k % 4) +: 16] & {16{high_select[k]}});
+    end
   end
-
-  assign low_sample = low_word[{low_position[1:0], 4'd0} +: 16];
-  assign high_sample = high_word[{high_position[1:0], 4'd0} +: 16];
 
   // stage 1: selected pair
   logic        select_valid;
-  logic        select_odd;
   logic        select_first;
   logic        select_last;
   logic [4:0]  select_tap;
@@ -186,7 +209,6 @@ module mf_lane (
   );
 
   always_ff @(posedge select_clk) begin
-    select_odd <= mac_count[0];
     select_first <= mac_count[5:1] == 5'd0;
     select_last <= mac_count == 6'd33;
     select_tap <= mac_count[5:1];
@@ -196,7 +218,6 @@ module mf_lane (
 
   // stage 2: pre-add and coefficient
   logic              sum_valid;
-  logic              sum_odd;
   logic              sum_first;
   logic              sum_last;
   logic signed [8:0] sum_i;
@@ -237,7 +258,6 @@ module mf_lane (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_odd <= select_odd;
     sum_first <= select_first;
     sum_last <= select_last;
     sum_i <= $signed({select_low[7], select_low[7:0]}) + $signed({select_high[7], select_high[7:0]});
@@ -247,7 +267,6 @@ module mf_lane (
 
   // stage 3: products
   logic               product_valid;
-  logic               product_odd;
   logic               product_first;
   logic               product_last;
   logic signed [18:0] product_i;
@@ -262,7 +281,6 @@ module mf_lane (
   );
 
   always_ff @(posedge product_clk) begin
-    product_odd <= sum_odd;
     product_first <= sum_first;
     product_last <= sum_last;
     product_i <= sum_i * coefficient;
@@ -283,52 +301,43 @@ module mf_lane (
     end
   end
 
-  // accumulators, one pair per output
-  logic signed [18:0] accumulator_i0;
-  logic signed [18:0] accumulator_q0;
-  logic signed [18:0] accumulator_i1;
-  logic signed [18:0] accumulator_q1;
-  logic               even_clk;
-  logic               odd_clk;
+  // two accumulators in rotation: outputs alternate every cycle, so the register that was
+  // loaded two cycles ago belongs to the same output; after the last product the newest
+  // holds output 2j + 1 and the older one output 2j
+  logic signed [18:0] newest_i;
+  logic signed [18:0] newest_q;
+  logic signed [18:0] older_i;
+  logic signed [18:0] older_q;
+  logic               accumulator_clk;
 
-  clock_gate u_even_gate (
+  clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (product_valid && !product_odd),
+    .enable      (product_valid),
     .test_enable (test_en),
-    .gated_clk   (even_clk)
+    .gated_clk   (accumulator_clk)
   );
 
-  clock_gate u_odd_gate (
-    .clk         (clk),
-    .enable      (product_valid && product_odd),
-    .test_enable (test_en),
-    .gated_clk   (odd_clk)
-  );
-
-  always_ff @(posedge even_clk) begin
-    accumulator_i0 <= (product_first ? ROUNDING : accumulator_i0) + product_i;
-    accumulator_q0 <= (product_first ? ROUNDING : accumulator_q0) + product_q;
+  always_ff @(posedge accumulator_clk) begin
+    newest_i <= (product_first ? ROUNDING : older_i) + product_i;
+    newest_q <= (product_first ? ROUNDING : older_q) + product_q;
+    older_i <= newest_i;
+    older_q <= newest_q;
   end
 
-  always_ff @(posedge odd_clk) begin
-    accumulator_i1 <= (product_first ? ROUNDING : accumulator_i1) + product_i;
-    accumulator_q1 <= (product_first ? ROUNDING : accumulator_q1) + product_q;
-  end
-
-  // retire into the result register; a job starts only when its predecessor's result has room
+  // retire into the result register; ready keeps the next job's first product from arriving before it
   assign retire = (sums_final || sums_waiting) && !result_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sums_waiting <= 1'b0;
-      unretired <= 2'd0;
       result_valid <= 1'b0;
     end else begin
       sums_waiting <= (sums_final || sums_waiting) && !retire;
-      unretired <= unretired + {1'b0, start} - {1'b0, retire};
       result_valid <= retire || (result_valid && !result_take);
     end
   end
+
+  assert property (@(posedge clk) !((sums_final || sums_waiting) && !retire && product_valid));
 
   // the caller drops the six fraction bits, with the rounding constant already added
   function automatic logic [11:0] saturate(input logic signed [12:0] shifted);
@@ -351,13 +360,13 @@ module mf_lane (
   );
 
   always_ff @(posedge result_clk) begin
-    result_i0 <= saturate(accumulator_i0[18:6]);
-    result_q0 <= saturate(accumulator_q0[18:6]);
-    result_i1 <= saturate(accumulator_i1[18:6]);
-    result_q1 <= saturate(accumulator_q1[18:6]);
+    result_i0 <= saturate(older_i[18:6]);
+    result_q0 <= saturate(older_q[18:6]);
+    result_i1 <= saturate(newest_i[18:6]);
+    result_q1 <= saturate(newest_q[18:6]);
   end
 
-  assign busy = pending || mac_busy || (load_step != 4'd0) || select_valid || sum_valid || product_valid
-                || sums_final || sums_waiting || result_valid || (unretired != 2'd0);
+  assign busy = pending || mac_busy || (load_step != 5'd0) || select_valid || sum_valid || product_valid
+                || sums_final || sums_waiting || result_valid;
 
 endmodule

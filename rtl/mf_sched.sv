@@ -192,13 +192,13 @@ module mf_sched #(
   assign proc_slot_a = pointer[0];
   assign proc_slot_b = pointer[1];
 
-  // bank read windows: nine reads, then one free cycle
+  // bank read windows: nine reads spread over 28 cycles, in step with the lane's use of the words
   logic [7:0] window_active;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic       open;
     logic       stepping;
-    logic [3:0] window_count;
+    logic [4:0] window_count;
     logic [8:0] window_base;
     logic [8:0] word_offset;
     logic       base_clk;
@@ -206,37 +206,42 @@ module mf_sched #(
     logic [8:0] address;
 
     assign open = dispatch && (dispatch_stream == 3'(b));
-    assign stepping = (window_count >= 4'd1) && (window_count <= 4'd8);
-    assign bank_free[b] = (window_count == 4'd0) || (window_count == 4'd10);
-    assign window_active[b] = window_count != 4'd0;
+    assign bank_free[b] = window_count == 5'd0;
+    assign window_active[b] = window_count != 5'd0;
+
+    // the next read's word offset from the base word, for the read in the following cycle
+    always_comb begin
+      stepping = 1'b1;
+      case (window_count)
+        5'd1: word_offset = 9'd8;
+        5'd3: word_offset = 9'd7;
+        5'd5: word_offset = 9'd1;
+        5'd11: word_offset = 9'd6;
+        5'd13: word_offset = 9'd2;
+        5'd19: word_offset = 9'd5;
+        5'd21: word_offset = 9'd3;
+        5'd27: word_offset = 9'd4;
+        default: begin
+          stepping = 1'b0;
+          word_offset = 9'd0;
+        end
+      endcase
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        window_count <= 4'd0;
+        window_count <= 5'd0;
         read_en[b] <= 1'b0;
       end else begin
         read_en[b] <= open || stepping;
         if (open) begin
-          window_count <= 4'd1;
-        end else if (window_count == 4'd10) begin
-          window_count <= 4'd0;
-        end else if (window_count != 4'd0) begin
-          window_count <= window_count + 4'd1;
+          window_count <= 5'd1;
+        end else if (window_count == 5'd28) begin
+          window_count <= 5'd0;
+        end else if (window_count != 5'd0) begin
+          window_count <= window_count + 5'd1;
         end
       end
-    end
-
-    always_comb begin
-      case (window_count)
-        4'd1: word_offset = 9'd0;
-        4'd2: word_offset = 9'd7;
-        4'd3: word_offset = 9'd1;
-        4'd4: word_offset = 9'd6;
-        4'd5: word_offset = 9'd2;
-        4'd6: word_offset = 9'd5;
-        4'd7: word_offset = 9'd3;
-        default: word_offset = 9'd4;
-      endcase
     end
 
     clock_gate u_base_gate (
@@ -258,7 +263,7 @@ module mf_sched #(
     );
 
     always_ff @(posedge address_clk) begin
-      address <= open ? dispatch_base + 9'd8 : window_base + word_offset;
+      address <= open ? dispatch_base : window_base + word_offset;
     end
 
     assign read_addr[b] = address;
