@@ -265,3 +265,13 @@ Modes
 Scan has eight chains, from smp_data[7:0] to sym_data[7:0].  cdm_core holds
 the output multiplexer: sym_data carries scan_out while test_mode and
 test_scan_en are both high.  The TAP registers are not on a chain.
+
+.. include:: spec_front.rst
+
+.. include:: spec_back.rst
+
+.. include:: spec_control.rst
+
+Floorplan, clocking and power are specified in the floorplan document, and
+the checked rules of the bank, replay and commit protocol in the model
+check chapter below.

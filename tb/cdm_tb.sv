@@ -1,0 +1,866 @@
+`timescale 1ns / 1ps
+
+module cdm_tb;
+
+  localparam logic [6:0] CHIP_ID = 7'h00;
+  localparam logic [6:0] CTRL = 7'h01;
+  localparam logic [6:0] CAPTURE = 7'h02;
+  localparam logic [6:0] STATUS = 7'h03;
+  localparam logic [6:0] IRQ_STATUS = 7'h04;
+  localparam logic [6:0] IRQ_ENABLE = 7'h05;
+  localparam logic [6:0] ADAPT_MU = 7'h06;
+  localparam logic [6:0] CARRIER_GAIN = 7'h07;
+  localparam logic [6:0] TIMING_GAIN = 7'h08;
+  localparam logic [6:0] LOCK_LEVEL = 7'h09;
+  localparam logic [6:0] AGC_LEVEL = 7'h0A;
+  localparam logic [6:0] AGC_GAIN = 7'h0B;
+  localparam logic [6:0] LOST_A = 7'h0C;
+  localparam logic [6:0] LOST_B = 7'h0D;
+  localparam logic [6:0] SENT_A = 7'h0E;
+  localparam logic [6:0] SENT_B = 7'h0F;
+
+  localparam logic [31:0] IDCODE = 32'h1CD01001;
+
+  localparam real SMP_HALF_NS = 19.05;
+  localparam real TCK_HALF_NS = 25.0;
+  localparam real SLOT_NS = 16 * 2 * SMP_HALF_NS;
+
+  localparam int EV_SPI_WRITE = 16;
+  localparam int EV_MARK = 32;
+  localparam int MARK_EXCUSE = 1;
+  localparam int MARK_RESTART = 3;
+
+  // pins
+  logic       core_clk;
+  logic       core_rst_n;
+  logic       smp_clk;
+  logic       smp_sync;
+  logic [7:0] smp_data;
+  logic [3:0] agc_rf;
+  logic [3:0] agc_if;
+  logic       sym_clk;
+  logic [7:0] sym_data;
+  logic       sym_valid;
+  logic       sym_carrier;
+  logic [1:0] sts_lock;
+  logic       sts_irq;
+  logic       spi_sclk;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  logic       spi_miso;
+  logic       jtag_tck;
+  logic       jtag_tms;
+  logic       jtag_tdi;
+  logic       jtag_tdo;
+  logic       jtag_trst_n;
+  logic       test_mode;
+  logic       test_scan_en;
+  logic       test_bist_fail;
+
+  cdm_chip dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .smp_clk        (smp_clk),
+    .smp_sync       (smp_sync),
+    .smp_data       (smp_data),
+    .agc_rf         (agc_rf),
+    .agc_if         (agc_if),
+    .sym_clk        (sym_clk),
+    .sym_data       (sym_data),
+    .sym_valid      (sym_valid),
+    .sym_carrier    (sym_carrier),
+    .sts_lock       (sts_lock),
+    .sts_irq        (sts_irq),
+    .spi_sclk       (spi_sclk),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso),
+    .jtag_tck       (jtag_tck),
+    .jtag_tms       (jtag_tms),
+    .jtag_tdi       (jtag_tdi),
+    .jtag_tdo       (jtag_tdo),
+    .jtag_trst_n    (jtag_trst_n),
+    .test_mode      (test_mode),
+    .test_scan_en   (test_scan_en),
+    .test_bist_fail (test_bist_fail)
+  );
+
+  sample_source u_source (
+    .smp_clk  (smp_clk),
+    .smp_data (smp_data),
+    .smp_sync (smp_sync)
+  );
+
+  symbol_sink u_sink (
+    .sym_clk     (sym_clk),
+    .sym_data    (sym_data),
+    .sym_valid   (sym_valid),
+    .sym_carrier (sym_carrier),
+    .sts_lock    (sts_lock),
+    .sts_irq     (sts_irq),
+    .agc_rf      (agc_rf),
+    .agc_if      (agc_if)
+  );
+
+  spi_master u_spi (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  jtag_master u_jtag (
+    .jtag_tck (jtag_tck),
+    .jtag_tms (jtag_tms),
+    .jtag_tdi (jtag_tdi),
+    .jtag_tdo (jtag_tdo)
+  );
+
+  real core_period;
+  bit core_hold;
+  string test;
+  int errors;
+
+  // clocks, each free-running from its own phase
+  initial begin
+    core_hold = 1'b0;
+    core_clk = 1'b0;
+    #(1.3);
+    forever begin
+      #(core_period / 2.0);
+      if (!core_hold || core_clk) core_clk = ~core_clk;
+    end
+  end
+
+  bit smp_hold;
+
+  initial begin
+    smp_hold = 1'b0;
+    smp_clk = 1'b0;
+    #(7.77);
+    forever begin
+      #(SMP_HALF_NS);
+      if (!smp_hold || smp_clk) smp_clk = ~smp_clk;
+    end
+  end
+
+  initial begin
+    jtag_tck = 1'b0;
+    #(3.1);
+    forever #(TCK_HALF_NS) jtag_tck = ~jtag_tck;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s at %0t ns", message, $time);
+  endfunction
+
+  task automatic finish();
+    int total;
+    total = errors + u_sink.errors + u_spi.errors + u_jtag.errors;
+    if (u_source.loaded && u_source.slot >= u_source.scene_slots) begin
+      if (u_source.checksum != u_source.expected_checksum) begin
+        total++;
+        $display("BENCH FAIL stimulus checksum %08h differs from the generator's %08h", u_source.checksum[31:0],
+                 u_source.expected_checksum);
+      end
+    end
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d", total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic watchdog(input real limit_us);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test, limit_us));
+        finish();
+      end
+    join_none
+  endtask
+
+  // reset and configuration
+
+  // both resets are first released and then asserted, because a two-state simulator starts every
+  // flop at 0 and a reset that is low from time 0 gives the asynchronous clears no falling edge
+  task automatic chip_reset();
+    #(120.0);
+    core_rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    #(200.0);
+    jtag_trst_n = 1'b1;
+    #(37.3);
+    core_rst_n = 1'b1;
+    u_sink.set_core_period(core_period);
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
+    u_spi.write(address, data);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    u_spi.read(address, data);
+  endtask
+
+  task automatic spi_check(input logic [6:0] address, input logic [15:0] expected, input logic [15:0] mask,
+                           input string what);
+    u_spi.check(address, expected, mask, what);
+  endtask
+
+  // control events of the scene at slot 0 are applied before the first sample
+  task automatic configure();
+    for (int i = 64; i < 64 + 4 * u_source.event_count; i += 4) begin
+      if (u_source.scene[i] == 0 && u_source.scene[i + 1] == EV_SPI_WRITE)
+        spi_write(u_source.scene[i + 2][6:0], u_source.scene[i + 3][15:0]);
+    end
+  endtask
+
+  task automatic take_marks();
+    for (int i = 64; i < 64 + 4 * u_source.event_count; i += 4) begin
+      int slot;
+      logic [31:0] value;
+      slot = int'(u_source.scene[i]);
+      value = u_source.scene[i + 3];
+      if (u_source.scene[i + 1] == EV_MARK && u_source.scene[i + 2] == MARK_EXCUSE)
+        u_sink.add_excuse(int'(value[31]), slot, slot + int'(value[28:0]), value[30], value[29]);
+    end
+  endtask
+
+  task automatic control_events();
+    for (int i = 64; i < 64 + 4 * u_source.event_count; i += 4) begin
+      int slot;
+      int code;
+      slot = int'(u_source.scene[i]);
+      code = int'(u_source.scene[i + 1]);
+      if (slot == 0 || code != EV_SPI_WRITE) continue;
+      wait (u_source.slot >= slot);
+      spi_write(u_source.scene[i + 2][6:0], u_source.scene[i + 3][15:0]);
+    end
+  endtask
+
+  // register values that the model gives for the end of the scene
+  task automatic model_registers();
+    for (int i = 0; i < u_sink.expect_registers; i++) begin
+      logic [31:0] word;
+      word = u_sink.expect_word[8 + i];
+      spi_check(word[22:16], word[15:0], 16'hFFFF, "model register value");
+    end
+  endtask
+
+  task automatic start_scene(input string name, input bit data_a, input bit data_b);
+    u_source.load(name);
+    u_sink.load_expect(name);
+    u_sink.check_data[0] = data_a;
+    u_sink.check_data[1] = data_b;
+    take_marks();
+    watchdog(real'(u_source.scene_slots + 1500) * SLOT_NS / 1000.0 + 400.0);
+    configure();
+    fork
+      u_source.run();
+      control_events();
+    join_none
+    wait (u_source.running);
+  endtask
+
+  // the tail goes on until every symbol of the model has come out, or for at most 1500 slots
+  task automatic end_scene(input bit expect_all);
+    wait (u_source.slot >= u_source.scene_slots + u_source.TAIL_SLOTS || !u_source.running);
+    while (expect_all && !u_sink.model_complete() && u_source.slot < u_source.scene_slots + 1500) @(posedge sym_clk);
+    u_source.stop_request = 1'b1;
+    wait (!u_source.running);
+
+    // the port drains what the last samples produced; wait until it has been quiet for 5 us
+    begin
+      int seen;
+      do begin
+        seen = u_sink.count[0] + u_sink.count[1];
+        #(5000.0);
+      end while (u_sink.count[0] + u_sink.count[1] != seen);
+    end
+    u_sink.finish_checks(expect_all, u_source.slot - u_source.scene_slots);
+  endtask
+
+  // SENT counters against the symbols seen at the port
+  task automatic check_sent();
+    logic [15:0] sent;
+    spi_read(SENT_A, sent);
+    if (sent != 16'(u_sink.count[0])) fail($sformatf("SENT_A reads %0d, %0d symbols of carrier A seen", sent, u_sink.count[0]));
+    spi_read(SENT_B, sent);
+    if (sent != 16'(u_sink.count[1])) fail($sformatf("SENT_B reads %0d, %0d symbols of carrier B seen", sent, u_sink.count[1]));
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    logic [15:0] status;
+    realtime window_start;
+    realtime window_end;
+    bit in_window;
+    bit window_done;
+    realtime poll_time;
+
+    start_scene("workload", 1'b1, 1'b1);
+    in_window = 1'b0;
+    window_done = 1'b0;
+    window_start = 0;
+    window_end = 0;
+    while (u_source.slot < u_source.scene_slots) begin
+      poll_time = $realtime;
+      spi_read(STATUS, status);
+      if (!in_window && !window_done && status[5:4] == 2'b11) begin
+        in_window = 1'b1;
+        window_start = poll_time;
+      end
+      if (in_window && status[5:4] != 2'b11) begin
+        in_window = 1'b0;
+        window_done = 1'b1;
+        window_end = poll_time;
+      end
+    end
+    end_scene(1'b1);
+    model_registers();
+    check_sent();
+
+    if (!window_done) begin
+      fail("workload: STATUS never showed both carriers replaying, so slot_cycles is not measured");
+    end else begin
+      real cycles [0:1];
+      for (int c = 0; c < 2; c++) begin
+        int first;
+        int last;
+        first = -1;
+        last = -1;
+        for (int m = 0; m < u_sink.count[c] && m < u_sink.MAX_SYMBOLS; m++) begin
+          if (u_sink.arrival[c][m] >= window_start && u_sink.arrival[c][m] <= window_end) begin
+            if (first < 0) first = m;
+            last = m;
+          end
+        end
+        if (first < 0 || last - first < 16) begin
+          fail($sformatf("workload: too few symbols of carrier %0d in the replay window", c));
+          cycles[c] = 0.0;
+        end else begin
+          cycles[c] = (u_sink.arrival[c][last] - u_sink.arrival[c][first]) / core_period / real'(last - first);
+        end
+      end
+      $display("FIGURE workload_start_ns %0.0f", window_start);
+      $display("FIGURE workload_end_ns %0.0f", window_end);
+      $display("replay window: carrier A %0.2f, carrier B %0.2f core cycles per symbol", cycles[0], cycles[1]);
+      $display("FIGURE slot_cycles %0.2f", (cycles[0] + cycles[1]) / 2.0);
+    end
+  endtask
+
+  task automatic test_idle();
+    logic [15:0] status;
+    start_scene("idle", 1'b0, 1'b0);
+    wait (u_source.slot >= u_source.scene_slots / 2);
+    spi_read(STATUS, status);
+    if (status[6] != 1'b1) fail($sformatf("idle: STATUS 0x%04h, capture not running", status));
+    if (status[5:0] != 6'h00) fail($sformatf("idle: STATUS 0x%04h shows lock, outage or replay", status));
+    end_scene(1'b1);
+    if (u_sink.count[0] != 0 || u_sink.count[1] != 0)
+      fail($sformatf("idle: %0d and %0d symbols sent with no carrier enabled", u_sink.count[0], u_sink.count[1]));
+    if (u_sink.toggles_rf[0] < 4 || u_sink.toggles_if[0] < 4)
+      fail($sformatf("idle: AGC outputs of antenna 0 toggled %0d (RF) and %0d (IF) times", u_sink.toggles_rf[0],
+                     u_sink.toggles_if[0]));
+    if (sts_lock != 2'b00) fail("idle: sts_lock set with no carrier enabled");
+    check_sent();
+  endtask
+
+  task automatic test_partial();
+    start_scene("partial", 1'b1, 1'b0);
+    end_scene(1'b1);
+    model_registers();
+    if (u_sink.count[1] != 0) fail($sformatf("partial: %0d symbols of carrier B, which is off", u_sink.count[1]));
+    if (u_sink.toggles_rf[0] < 4 || u_sink.toggles_rf[1] < 4) fail("partial: AGC of antennas 0 and 1 not running");
+    check_sent();
+  endtask
+
+
+  typedef struct {
+    logic [6:0] address;
+    logic [15:0] reset_value;
+    logic [15:0] mask;
+  } register_t;
+
+  // read-write registers and their fields
+  register_t rw_registers [0:7] = '{
+    '{CTRL, 16'h0000, 16'h01FF},
+    '{IRQ_ENABLE, 16'h0000, 16'h00FF},
+    '{ADAPT_MU, 16'h0006, 16'h000F},
+    '{CARRIER_GAIN, 16'h0064, 16'h00FF},
+    '{TIMING_GAIN, 16'h0085, 16'h00FF},
+    '{LOCK_LEVEL, 16'h2010, 16'hFFFF},
+    '{AGC_LEVEL, 16'h0040, 16'h00FF},
+    '{AGC_GAIN, 16'h0035, 16'h00FF}
+  };
+
+  // every listed register at its reset value
+  task automatic check_reset_values(input string when);
+    logic [15:0] reset_value [0:15];
+    reset_value = '{16'hCD01, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0006, 16'h0064,
+                    16'h0085, 16'h2010, 16'h0040, 16'h0035, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+    for (int a = 0; a < 16; a++) spi_check(7'(a), reset_value[a], 16'hFFFF, $sformatf("reset value %s", when));
+  endtask
+
+  task automatic unlisted_address(input logic [6:0] address);
+    spi_write(address, 16'hFFFF);
+    spi_check(address, 16'h0000, 16'hFFFF, "unlisted address");
+  endtask
+
+  task automatic hold_core_clock(input int smp_cycles);
+    core_hold = 1'b1;
+    repeat (smp_cycles) @(posedge smp_clk);
+    core_hold = 1'b0;
+  endtask
+
+  task automatic test_spi();
+    logic [15:0] data;
+    logic [15:0] snapshot [0:15];
+    logic [15:0] unused;
+
+    u_spi.watch_miso = 1'b1;
+    check_reset_values("after core_rst_n");
+
+    // unlisted addresses read 0 and ignore writes: each address bit alone, and the ends
+    for (int b = 4; b < 7; b++) unlisted_address(7'(1 << b));
+    unlisted_address(7'h11);
+    unlisted_address(7'h1F);
+    unlisted_address(7'h55);
+    unlisted_address(7'h6A);
+    unlisted_address(7'h7F);
+    check_reset_values("after writes to unlisted addresses");
+
+    // read-write fields
+    foreach (rw_registers[i]) begin
+      register_t r;
+      r = rw_registers[i];
+      spi_write(r.address, 16'hFFFF);
+      spi_check(r.address, r.mask, 16'hFFFF, "all ones");
+      spi_write(r.address, 16'h0000);
+      spi_check(r.address, 16'h0000, 16'hFFFF, "all zeros");
+      spi_write(r.address, 16'hA5C3);
+      spi_check(r.address, 16'hA5C3 & r.mask, 16'hFFFF, "pattern A5C3");
+      spi_write(r.address, r.reset_value);
+    end
+
+    // read-only registers ignore writes; LOST_A and LOST_B clear on a write
+    foreach (snapshot[a]) spi_read(7'(a), snapshot[a]);
+    spi_write(CHIP_ID, 16'h0000);
+    spi_write(STATUS, 16'hFFFF);
+    spi_write(SENT_A, 16'hFFFF);
+    spi_write(SENT_B, 16'hFFFF);
+    spi_write(LOST_A, 16'hFFFF);
+    spi_write(LOST_B, 16'hFFFF);
+    spi_write(IRQ_STATUS, 16'hFFFF);
+    check_reset_values("after writes to read-only registers");
+
+    // a frame cut short has no effect
+    for (int bits = 1; bits < 24; bits += 7) begin
+      u_spi.frame({1'b0, CTRL, 16'h01FF}, bits, unused);
+      spi_check(CTRL, 16'h0000, 16'hFFFF, $sformatf("CTRL after a write cut at %0d bits", bits));
+    end
+    u_spi.frame({1'b0, ADAPT_MU, 16'h000F}, 23, unused);
+    spi_check(ADAPT_MU, 16'h0006, 16'hFFFF, "ADAPT_MU after a write cut at 23 bits");
+    u_spi.frame({1'b1, CHIP_ID, 16'h0000}, 12, unused);
+    spi_check(CHIP_ID, 16'hCD01, 16'hFFFF, "CHIP_ID after a read cut at 12 bits");
+
+    // CAPTURE reads 1 while a restart waits for smp_clk
+    smp_hold = 1'b1;
+    spi_write(CAPTURE, 16'h0001);
+    spi_check(CAPTURE, 16'h0001, 16'hFFFF, "CAPTURE during a restart with smp_clk stopped");
+    smp_hold = 1'b0;
+    #(2000.0);
+    spi_check(CAPTURE, 16'h0000, 16'hFFFF, "CAPTURE after the restart");
+
+    // sample FIFO overflow with the core clock held, then write 1 to clear
+    spi_write(IRQ_ENABLE, 16'h0080);
+    spi_write(CTRL, 16'h0110);
+    fork
+      u_source.idle(64);
+      begin
+        repeat (4) @(posedge smp_clk);
+        hold_core_clock(20);
+      end
+    join
+    #(500.0);
+    spi_check(IRQ_STATUS, 16'h0080, 16'h0080, "sample FIFO overflow");
+    if (sts_irq !== 1'b1) fail("sts_irq low with IRQ_STATUS[7] set and enabled");
+    spi_write(IRQ_STATUS, 16'hFF7F);
+    spi_check(IRQ_STATUS, 16'h0080, 16'h0080, "overflow after writing 0 to its bit");
+    spi_write(IRQ_STATUS, 16'h0080);
+    spi_check(IRQ_STATUS, 16'h0000, 16'h0080, "overflow after writing 1 to its bit");
+    #(200.0);
+    if (sts_irq !== 1'b0) fail("sts_irq high after IRQ_STATUS was cleared");
+    spi_write(CTRL, 16'h0000);
+    spi_write(IRQ_ENABLE, 16'h0000);
+
+    // lock gained on carrier A, with its interrupt
+    start_scene("spi", 1'b1, 1'b0);
+    spi_write(IRQ_ENABLE, 16'h0001);
+    wait (u_source.slot >= u_source.scene_slots - 40);
+    spi_read(STATUS, data);
+    if (data[6] != 1'b1) fail($sformatf("STATUS 0x%04h: capture not running during the scene", data));
+    if (data[0] != 1'b1) fail($sformatf("STATUS 0x%04h: carrier A not locked", data));
+    if (data[1] != 1'b0) fail($sformatf("STATUS 0x%04h: carrier B locked while off", data));
+    if (sts_lock !== data[1:0]) fail($sformatf("sts_lock %b differs from STATUS[1:0] %b", sts_lock, data[1:0]));
+    spi_check(IRQ_STATUS, 16'h0001, 16'h0003, "lock gained");
+    if (sts_irq !== 1'b1) fail("sts_irq low with IRQ_STATUS[0] set and enabled");
+    spi_write(IRQ_ENABLE, 16'h0000);
+    #(200.0);
+    if (sts_irq !== 1'b0) fail("sts_irq high with every interrupt disabled");
+    spi_write(IRQ_STATUS, 16'h0001);
+    spi_check(IRQ_STATUS, 16'h0000, 16'h0001, "lock gained after writing 1 to its bit");
+    end_scene(1'b1);
+    model_registers();
+    check_sent();
+    spi_check(SENT_B, 16'h0000, 16'hFFFF, "SENT_B with carrier B off");
+  endtask
+
+  int sent_base [0:1];
+
+  // SENT counters against the symbols seen at the port since the last core reset; in mid-traffic
+  // the count is taken at the read's eighth rising edge of spi_sclk, and one symbol may be on its way
+  task automatic check_sent_since_reset(input bit moving);
+    logic [15:0] sent;
+    int seen;
+    for (int c = 0; c < 2; c++) begin
+      fork
+        spi_read(c == 0 ? SENT_A : SENT_B, sent);
+        begin
+          repeat (8) @(posedge spi_sclk);
+          seen = u_sink.count[c] - sent_base[c];
+        end
+      join
+      if (moving ? (int'(sent) < seen - 1 || int'(sent) > seen + 1) : int'(sent) != seen)
+        fail($sformatf("SENT of carrier %0d reads %0d, %0d symbols seen since the last core reset", c, sent, seen));
+    end
+  endtask
+
+  task automatic model_ends_here();
+    u_sink.end_model();
+  endtask
+
+  task automatic read_idcode(output logic [31:0] idcode);
+    logic [63:0] out;
+    u_jtag.shift_dr(64'h0, 32, out);
+    idcode = out[31:0];
+  endtask
+
+  task automatic wait_for_slot(input int slot);
+    wait (u_source.slot >= slot);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] idcode_before;
+    logic [31:0] idcode_after;
+    logic [15:0] data;
+    bit valid_in_reset;
+
+    u_jtag.reset_logic();
+    read_idcode(idcode_before);
+    if (idcode_before !== IDCODE) fail($sformatf("IDCODE 0x%08h after reset", idcode_before));
+    sent_base = '{0, 0};
+    start_scene("resets", 1'b1, 1'b1);
+
+    // TAP reset alone: the symbol stream goes on untouched; jtag_trst_n is released with jtag_tms high,
+    // and the first edge after it keeps the TAP in Test-Logic-Reset
+    wait_for_slot(200);
+    u_jtag.jtag_tms = 1'b1;
+    @(negedge jtag_tck);
+    #(7.0);
+    jtag_trst_n = 1'b0;
+    repeat (3) @(posedge jtag_tck);
+    #(11.0);
+    jtag_trst_n = 1'b1;
+    u_jtag.idle(1);
+    read_idcode(idcode_after);
+    if (idcode_after !== IDCODE) fail($sformatf("IDCODE 0x%08h after jtag_trst_n", idcode_after));
+    spi_check(CTRL, 16'h01FF, 16'hFFFF, "CTRL after jtag_trst_n");
+
+    // capture restart alone
+    wait_for_slot(300);
+    model_ends_here();
+    spi_write(CAPTURE, 16'h0001);
+    spi_check(CAPTURE, 16'h0000, 16'h0001, "CAPTURE after the restart");
+    spi_check(STATUS, 16'h0040, 16'h0040, "STATUS capture running after the restart");
+    spi_check(CTRL, 16'h01FF, 16'hFFFF, "CTRL after the restart");
+
+    // core reset alone, with a write during it and a read in the first cycle after it
+    wait_for_slot(450);
+    check_sent_since_reset(1'b1);
+    u_sink.check_timing = 1'b0;
+    @(posedge core_clk);
+    #(1.0);
+    core_rst_n = 1'b0;
+    valid_in_reset = 1'b0;
+    fork
+      begin
+        spi_write(CTRL, 16'h0013);
+      end
+      begin
+        repeat (100) begin
+          #(30.0);
+          if (sym_valid !== 1'b0 || sts_lock !== 2'b00) valid_in_reset = 1'b1;
+        end
+      end
+    join
+    if (valid_in_reset) fail("sym_valid or sts_lock high during core_rst_n");
+    @(posedge core_clk);
+    #(1.0);
+    u_jtag.jtag_tms = 1'b0;
+    core_rst_n = 1'b1;
+    fork
+      begin
+        @(posedge core_clk);
+        spi_check(CHIP_ID, 16'hCD01, 16'hFFFF, "CHIP_ID read from the first cycle after core_rst_n");
+      end
+      begin
+        // the TAP leaves the chip reset two jtag_tck edges after core_rst_n rises
+        repeat (2) @(posedge jtag_tck);
+        u_jtag.idle(1);
+        read_idcode(idcode_after);
+        if (idcode_after !== IDCODE) fail($sformatf("IDCODE 0x%08h from the first TAP cycle after core_rst_n", idcode_after));
+      end
+    join
+    spi_check(CTRL, 16'h0000, 16'hFFFF, "CTRL after a write during core_rst_n");
+    spi_check(SENT_A, 16'h0000, 16'hFFFF, "SENT_A after core_rst_n");
+    sent_base[0] = u_sink.count[0];
+    sent_base[1] = u_sink.count[1];
+    for (int c = 0; c < 2; c++) u_sink.forget(c);
+    repeat (8) @(posedge sym_clk);
+    u_sink.check_timing = 1'b1;
+    spi_write(CTRL, 16'h01FF);
+    spi_check(CTRL, 16'h01FF, 16'hFFFF, "CTRL written after core_rst_n");
+    wait_for_slot(690);
+    spi_check(STATUS, 16'h0043, 16'h0043, "STATUS 250 slots after core_rst_n");
+
+    end_scene(1'b0);
+    check_sent_since_reset(1'b0);
+  endtask
+
+  // capture restart written at the start of the given slot, with the core clock held for some
+  // sample clocks first to fill the sample FIFO; smp_sync stays low until the slot after next
+  task automatic capture_restart(input int slot, input int hold);
+    logic [23:0] command;
+    command = {1'b0, CAPTURE, 16'h0001};
+    u_source.quiet_first = 2 * slot + 1;
+    u_source.quiet_last = 2 * slot + 5;
+    wait_for_slot(slot - 6);
+    u_spi.frame_open(command);
+    do @(u_source.sync_coming); while (u_source.coming_sample != 2 * slot);
+    if (hold > 0) begin
+      core_hold = 1'b1;
+      repeat (hold) @(posedge smp_clk);
+    end
+    u_spi.frame_last_edge();
+    #(1.0);
+    core_hold = 1'b0;
+    u_spi.frame_close();
+    wait_for_slot(slot + 3);
+    spi_check(CAPTURE, 16'h0000, 16'hFFFF, $sformatf("CAPTURE after the restart at slot %0d", slot));
+    wait_for_slot(slot + 30);
+    u_sink.next_segment();
+  endtask
+
+  task automatic scene_restarts();
+    for (int i = 64; i < 64 + 4 * u_source.event_count; i += 4) begin
+      if (u_source.scene[i + 1] == EV_MARK && u_source.scene[i + 2] == MARK_RESTART)
+        capture_restart(int'(u_source.scene[i]), int'(u_source.scene[i + 3]));
+    end
+  endtask
+
+  task automatic test_restart();
+    start_scene("restart", 1'b1, 1'b1);
+    scene_restarts();
+    end_scene(1'b1);
+    model_registers();
+    check_sent();
+  endtask
+
+  // runs whose checks are the model, the transmitted data and the port protocol
+  task automatic test_scene(input string name);
+    start_scene(name, 1'b1, 1'b1);
+    end_scene(1'b1);
+    model_registers();
+    check_sent();
+  endtask
+
+  task automatic test_outage();
+    logic [15:0] data;
+    start_scene("outage", 1'b1, 1'b1);
+    end_scene(1'b1);
+    model_registers();
+    check_sent();
+
+    // symbols counted as lost are exactly those missing from the port
+    spi_read(LOST_A, data);
+    if (data != 16'(u_sink.gaps[0])) fail($sformatf("LOST_A reads %0d, %0d symbols of carrier A missing at the port", data, u_sink.gaps[0]));
+    if (data == 0) fail("LOST_A reads 0 after an outage beyond the lag limit");
+    spi_read(LOST_B, data);
+    if (data != 16'(u_sink.gaps[1])) fail($sformatf("LOST_B reads %0d, %0d symbols of carrier B missing at the port", data, u_sink.gaps[1]));
+    spi_check(IRQ_STATUS, 16'h001F, 16'h001F, "lock gained, lock lost and symbols lost of carrier A");
+    spi_write(LOST_A, 16'h0000);
+    spi_check(LOST_A, 16'h0000, 16'hFFFF, "LOST_A after a write");
+  endtask
+
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_MBIST_CONFIG = 4'h8;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
+  localparam logic [3:0] IR_MBIST_LOG = 4'hA;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [63:0] out;
+    u_jtag.shift_ir(64'(code), 4, out);
+    if (out[3:0] !== 4'b0001) fail($sformatf("instruction register captured %b, not 0001", out[3:0]));
+  endtask
+
+  task automatic bist_config(input logic [4:0] mask, input bit run, input logic [2:0] select);
+    logic [63:0] out;
+    tap_instruction(IR_MBIST_CONFIG);
+    u_jtag.shift_dr(64'({select, run, mask}), 9, out);
+  endtask
+
+  task automatic bist_status(output logic [4:0] done, output logic [4:0] failed);
+    logic [63:0] out;
+    tap_instruction(IR_MBIST_STATUS);
+    u_jtag.shift_dr(64'h0, 10, out);
+    done = out[4:0];
+    failed = out[9:5];
+  endtask
+
+  // one test of the masked controllers to its end, polled through the TAP
+  task automatic bist_complete(input logic [4:0] mask, input real limit_us);
+    logic [4:0] done;
+    logic [4:0] failed;
+    logic [63:0] out;
+    realtime start;
+
+    bist_config(mask, 1'b0, 3'd0);
+    bist_config(mask, 1'b1, 3'd0);
+    tap_instruction(IR_MBIST_CONFIG);
+    u_jtag.shift_dr(64'({3'd0, 1'b1, mask}), 9, out);
+    if (out[8:0] !== {3'd0, 1'b1, mask}) fail($sformatf("MBIST_CONFIG reads 0x%03h, 0x%03h written", out[8:0], {3'd0, 1'b1, mask}));
+    start = $realtime;
+    do begin
+      #(20000.0);
+      bist_status(done, failed);
+    end while (done != mask && $realtime - start < limit_us * 1000.0);
+    if (done !== mask || failed !== 5'b0)
+      fail($sformatf("BIST of controllers %b: done %b, fail %b after %0.0f us", mask, done, failed, ($realtime - start) / 1000.0));
+    if (test_bist_fail !== 1'b0) fail($sformatf("test_bist_fail high after a passing BIST of controllers %b", mask));
+    for (int n = 0; n < 5; n++) begin
+      if (mask[n]) begin
+        bist_config(mask, 1'b1, 3'(n));
+        tap_instruction(IR_MBIST_LOG);
+        u_jtag.shift_dr(64'h0, 24, out);
+        if (out[23:0] !== 24'h0) fail($sformatf("MBIST_LOG of controller %0d reads 0x%06h after a pass", n, out[23:0]));
+      end
+    end
+    bist_config(mask, 1'b0, 3'd0);
+    $display("BIST of controllers %b passed in %0.0f us", mask, ($realtime - start) / 1000.0);
+  endtask
+
+  // one controller for part of its run, then a falling run bit; every bank is read back within the first
+  // 1,100 cycles, so a memory clocked too little or not at all shows as a fail
+  task automatic bist_partial(input logic [4:0] mask, input real run_us);
+    logic [4:0] done;
+    logic [4:0] failed;
+    bist_config(mask, 1'b0, 3'd0);
+    bist_config(mask, 1'b1, 3'd0);
+    #(run_us * 1000.0);
+    bist_status(done, failed);
+    if (done !== 5'b0 || failed !== 5'b0)
+      fail($sformatf("BIST of controllers %b after %0.0f us: done %b, fail %b", mask, run_us, done, failed));
+    if (test_bist_fail !== 1'b0) fail($sformatf("test_bist_fail high during a BIST of controllers %b", mask));
+    bist_config(mask, 1'b0, 3'd0);
+    #(2000.0);
+    bist_status(done, failed);
+    if (done !== 5'b0 || failed !== 5'b0)
+      fail($sformatf("BIST of controllers %b stopped by its run bit: done %b, fail %b", mask, done, failed));
+  endtask
+
+  // a TAP reset in the middle of a test of every controller
+  task automatic bist_abort(input real after_us);
+    logic [4:0] done;
+    logic [4:0] failed;
+    bist_config(5'h1F, 1'b0, 3'd0);
+    bist_config(5'h1F, 1'b1, 3'd0);
+    #(after_us * 1000.0);
+    u_jtag.jtag_tms = 1'b1;
+    @(negedge jtag_tck);
+    #(9.0);
+    jtag_trst_n = 1'b0;
+    repeat (2) @(posedge jtag_tck);
+    #(13.0);
+    jtag_trst_n = 1'b1;
+    u_jtag.idle(2);
+    #(2000.0);
+    bist_status(done, failed);
+    if (done !== 5'b0 || failed !== 5'b0)
+      fail($sformatf("BIST aborted by jtag_trst_n after %0.1f us: done %b, fail %b", after_us, done, failed));
+    if (test_bist_fail !== 1'b0) fail("test_bist_fail high after an aborted BIST");
+  endtask
+
+  task automatic test_bist();
+    logic [63:0] out;
+    logic [31:0] idcode;
+
+    // from reset with no carrier enabled
+    u_jtag.reset_logic();
+    read_idcode(idcode);
+    if (idcode !== IDCODE) fail($sformatf("IDCODE 0x%08h after reset", idcode));
+    tap_instruction(IR_BYPASS);
+    u_jtag.shift_dr(64'hB2, 8, out);
+    if (out[7:0] !== 8'h64) fail($sformatf("BYPASS shifted 0x%02h out of 0xB2", out[7:0]));
+    for (int n = 0; n < 4; n++) bist_partial(5'(1 << n), 25.0);
+    bist_complete(5'h10, 200.0);
+    bist_complete(5'h1F, 450.0);
+
+    // TAP resets during a test with capture running, then the banks in functional use again
+    start_scene("bist", 1'b1, 1'b1);
+    wait_for_slot(20);
+    bist_abort(3.0);
+    bist_abort(61.0);
+    if (u_source.slot > 370) fail("BIST part of the run ended after slot 370");
+    spi_write(IRQ_STATUS, 16'h00FF);
+    scene_restarts();
+    end_scene(1'b1);
+    model_registers();
+    check_sent();
+  endtask
+
+  initial begin
+    errors = 0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
+    core_rst_n = 1'b1;
+    jtag_trst_n = 1'b1;
+    test_mode = 1'b0;
+    test_scan_en = 1'b0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    $display("test %s, core_clk period %0.3f ns", test, core_period);
+    watchdog(30000.0);
+    chip_reset();
+    case (test)
+      "workload": test_workload();
+      "idle": test_idle();
+      "partial": test_partial();
+      "spi": test_spi();
+      "resets": test_resets();
+      "restart": test_restart();
+      "outage": test_outage();
+      "bist": test_bist();
+      "offset", "shadow", "replay": test_scene(test);
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule
