@@ -272,6 +272,4 @@ test_scan_en are both high.  The TAP registers are not on a chain.
 
 .. include:: spec_control.rst
 
-Floorplan, clocking and power are specified in the floorplan document, and
-the checked rules of the bank, replay and commit protocol in the model
-check chapter below.
+.. include:: spec_model_check.rst
