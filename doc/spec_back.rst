@@ -189,7 +189,7 @@ The decision's quadrant is 0, 1, 2, 3 for ``(+,+)``, ``(-,+)``, ``(-,-)``,
 Adaptation and carrier loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each weight_adapt has its own two-stage complex multiplier (16 x 16 bits,
+Each weight_adapt has its own two-stage complex multiplier (16 x 13 bits,
 products registered, then the complex sums registered).
 
 * LMS (with adaptation enabled and not held):
@@ -206,7 +206,10 @@ products registered, then the complex sums registered).
   is kept and ``dphi = clamp(freq >>> 4, -2048, 2048)``.
 * Rotation factor ``r = (16384 - ((dphi * dphi) >>> 15), -dphi)``, which is
   ``exp(-j dphi)`` to second order.
-* ``w(a) = sat_16((u(a) r + 8192) >>> 14)`` per component.
+* ``w(a) = sat_16((u(a) r + 8192) >>> 14)`` per component.  The multiplier
+  takes ``r - 16384`` in place of ``r``, so both parts of the factor fit in
+  13 bits, and ``u(a)`` is added back after the product, which gives
+  ``sat_16(u(a) + ((u(a) (r - 16384) + 8192) >>> 14))``, the same value.
 
 A start sets ``w = (8192, 0)`` for the lowest enabled antenna, 0 for the
 others, and ``freq = 0``.  A quarter turn ``q`` multiplies all four
@@ -617,7 +620,7 @@ replay_ctrl:
      - saturating counts
 
 complex_mult (parameters A_WIDTH, B_WIDTH), the two-stage complex
-multiplier of the beamformer (16 x 12) and of each weight_adapt (16 x 16):
+multiplier of the beamformer (16 x 12) and of each weight_adapt (16 x 13):
 
 .. list-table::
    :header-rows: 1

@@ -53,13 +53,20 @@ module beamformer (
     for (s = 0; s < 8; s++) begin : g_queue
       logic [3:0][36:0] entry;
       logic [1:0]       tail;
+      logic [3:0]       head_select;
 
       assign tail = 2'(head[s] + 2'(count[s]));
       assign push[s] = strobe_valid && (strobe_stream == 3'(s))
                      && (!strobe_restored || restore_mask[s / 4][s % 4]);
       assign pop[s] = symbol_done[s / 4] && members[s / 4][s % 4];
       assign clear[s] = ctrl_valid && (ctrl_carrier == 1'(s / 4));
-      assign head_entry[s] = entry[head[s]];
+      // one-hot copy of the head pointer for the read mux
+      always_comb begin
+        head_entry[s] = '0;
+        for (int k = 0; k < 4; k++) begin
+          head_entry[s] = head_entry[s] | (head_select[k] ? entry[k] : 37'd0);
+        end
+      end
       assign queue_room[s] = (count[s] <= 3'd2);
 
       for (e = 0; e < 4; e++) begin : g_entry
@@ -84,13 +91,16 @@ module beamformer (
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           head[s] <= 2'd0;
+          head_select <= 4'b0001;
           count[s] <= 3'd0;
         end else if (clear[s]) begin
           head[s] <= 2'd0;
+          head_select <= 4'b0001;
           count[s] <= 3'd0;
         end else begin
           if (pop[s]) begin
             head[s] <= head[s] + 2'd1;
+            head_select <= {head_select[2:0], head_select[3]};
           end
           count[s] <= count[s] + 3'(push[s]) - 3'(pop[s]);
         end
@@ -292,7 +302,6 @@ module beamformer (
   // combiner: one antenna per cycle through the shared multiplier
   logic               issue_clk;
   logic [15:0]        issue_slot;
-  logic [1:0]         issue_antenna;
   logic [31:0]        issue_weight;
   logic [23:0]        issue_z;
   logic               product_valid;
@@ -341,9 +350,29 @@ module beamformer (
     issue_slot <= work_slot[decide_carrier];
   end
 
-  assign issue_antenna = issue_count;
-  assign issue_weight = issue_carrier ? weights_b[issue_antenna] : weights_a[issue_antenna];
-  assign issue_z = issue_carrier ? symbol_z_b[issue_antenna] : symbol_z_a[issue_antenna];
+  // the operand mux uses a one-hot copy of the carrier and antenna being issued
+  logic [7:0] issue_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_select <= 8'd0;
+    end else if (form) begin
+      issue_select <= decide_carrier ? 8'h10 : 8'h01;
+    end else if (issuing) begin
+      issue_select <= (issue_count == 2'd3) ? 8'd0 : {issue_select[6:0], 1'b0};
+    end
+  end
+
+  always_comb begin
+    issue_weight = '0;
+    issue_z = '0;
+    for (int a = 0; a < 4; a++) begin
+      issue_weight = issue_weight | (issue_select[a] ? weights_a[a] : 32'd0)
+                                  | (issue_select[4 + a] ? weights_b[a] : 32'd0);
+      issue_z = issue_z | (issue_select[a] ? symbol_z_a[a] : 24'd0)
+                        | (issue_select[4 + a] ? symbol_z_b[a] : 24'd0);
+    end
+  end
 
   complex_mult #(
     .A_WIDTH (16),
@@ -375,8 +404,8 @@ module beamformer (
   );
 
   always_ff @(posedge accumulate_clk) begin
-    accumulator_i <= (stage_first[1] ? 31'sd0 : accumulator_i) + 31'(product_i);
-    accumulator_q <= (stage_first[1] ? 31'sd0 : accumulator_q) + 31'(product_q);
+    accumulator_i <= (stage_first[1] ? 31'sd8192 : accumulator_i) + 31'(product_i);
+    accumulator_q <= (stage_first[1] ? 31'sd8192 : accumulator_q) + 31'(product_q);
   end
 
   // the next symbol may be issued before this one leaves the accumulator
@@ -396,8 +425,9 @@ module beamformer (
     accumulate_slot <= issue_slot;
   end
 
-  assign rounded_i = (accumulator_i + 31'sd8192) >>> 14;
-  assign rounded_q = (accumulator_q + 31'sd8192) >>> 14;
+  // the accumulator starts at the rounding constant
+  assign rounded_i = accumulator_i >>> 14;
+  assign rounded_q = accumulator_q >>> 14;
 
   function automatic logic [9:0] saturate10(input logic signed [30:0] value);
     if (value > 31'sd511) begin

@@ -66,6 +66,7 @@ module gardner_timing (
   logic [1:0]  antenna;
   logic        stream_on;
   logic        slot_match;
+  logic [15:0] slot_following;
   logic        priming;
   logic        grid_slot;
   logic        issue_free;
@@ -89,6 +90,7 @@ module gardner_timing (
   assign stream_on = carrier_active[carrier] && antenna_enable[antenna]
                    && !(ctrl_pending && ctrl_carrier_reg == carrier);
   assign slot_match = (mf_slot == expected_slot[mf_stream]);
+  assign slot_following = mf_slot + 16'd1;
   assign priming = (prime[mf_stream] != 2'd0);
   assign grid_slot = (mf_slot[5:0] == 6'd63);
   assign issue_free = !interp_valid || issue_last;
@@ -438,13 +440,11 @@ module gardner_timing (
   assign wb_complete = write_back && (done_count[wb_carrier] + 3'd1 == enabled_count);
 
   // checkpoint storage: carrier, index, antenna
+  // each entry only ever holds one stream, so it loads that stream's next state without a stream mux
   logic [STATE_WIDTH-1:0] saved [2][2][4];
-  logic [STATE_WIDTH-1:0] wb_state;
+  logic [7:0][STATE_WIDTH-1:0] stream_next;
   logic                   wb_save;
 
-  assign wb_state = {wb_position, wb_strobe ? correction : adjust[wb_stream],
-                     wb_strobe ? integ_chain : integ[wb_stream],
-                     prev[wb_stream], prev_valid[wb_stream], last_time[wb_stream]};
   assign wb_save = write_back && ctx_save[wb_ctx];
 
   genvar cp_carrier;
@@ -467,7 +467,7 @@ module gardner_timing (
           );
 
           always_ff @(posedge save_clk) begin
-            value <= wb_state;
+            value <= stream_next[4 * cp_carrier + cp_antenna];
           end
 
           assign saved[cp_carrier][cp_index][cp_antenna] = value;
@@ -579,6 +579,9 @@ module gardner_timing (
       assign taken = (accept || prime_take) && (mf_stream == 3'(s));
       assign stored = interp_out_valid && (out_kind == 2'd2) && (out_stream == 3'(s));
       assign restore_value = saved[s / 4][ctrl_index][s % 4];
+      assign stream_next[s] = {wb_position, wb_strobe ? correction : adjust_reg,
+                               wb_strobe ? integ_chain : integ_reg,
+                               prev_reg, prev_valid_reg, last_time_reg};
 
       clock_gate u_cg_state (
         .clk         (clk),
@@ -595,7 +598,7 @@ module gardner_timing (
           adjust_reg <= 13'd0;
           integ_reg <= 16'd0;
         end else begin
-          {position_reg, adjust_reg, integ_reg} <= wb_state[84:38];
+          {position_reg, adjust_reg, integ_reg} <= stream_next[s][84:38];
         end
       end
 
@@ -644,8 +647,9 @@ module gardner_timing (
           prime[s] <= 2'd2;
           busy[s] <= 1'b0;
         end else begin
+          // a taken result matched this stream's slot, so its successor is the result's slot plus one
           if (taken) begin
-            expected_slot[s] <= expected_slot[s] + 16'd1;
+            expected_slot[s] <= slot_following;
           end
           if (prime_take && mf_stream == 3'(s)) begin
             prime[s] <= prime[s] - 2'd1;

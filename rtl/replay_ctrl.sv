@@ -296,7 +296,7 @@ module replay_ctrl (
           lost_add = 16'd1;
         end
         if (symbol_event && state == OUTAGE && low_next && !rewind_ok) begin
-          lost_add = n_next - commit_number;
+          lost_add = to_commit + 16'd1;
         end
       end
 

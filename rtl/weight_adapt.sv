@@ -32,6 +32,19 @@ module weight_adapt (
   logic       square_clk;
   logic       factor_clk;
 
+  // squarer from the symmetric partial products
+  function automatic logic [22:0] square12(input logic [11:0] value);
+    logic [22:0] total;
+    total = '0;
+    for (int i = 0; i < 12; i++) begin
+      total = total + ((23'(value[i]) << (2 * i)));
+      for (int j = i + 1; j < 12; j++) begin
+        total = total + ((23'(value[i] & value[j]) << (i + j + 1)));
+      end
+    end
+    return total;
+  endfunction
+
   // schedule counter, cycle 1 to 12 after the combiner output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,9 +175,13 @@ module weight_adapt (
   end
 
   // rotation factor, second order
-  logic signed [25:0] dphi_square;
-  logic signed [15:0] factor_c;
-  logic signed [15:0] factor_s;
+  // the cosine term is kept as its offset from 16384, so the multiplier takes 13-bit operands
+  logic [11:0]        dphi_magnitude;
+  logic [22:0]        dphi_square;
+  logic signed [8:0]  factor_c_offset;
+  logic signed [12:0] factor_s;
+
+  assign dphi_magnitude = dphi[12] ? 12'(-dphi) : 12'(dphi);
 
   clock_gate u_cg_square (
     .clk         (clk),
@@ -174,7 +191,7 @@ module weight_adapt (
   );
 
   always_ff @(posedge square_clk) begin
-    dphi_square <= 26'(dphi) * 26'(dphi);
+    dphi_square <= square12(dphi_magnitude);
   end
 
   clock_gate u_cg_factor (
@@ -185,8 +202,8 @@ module weight_adapt (
   );
 
   always_ff @(posedge factor_clk) begin
-    factor_c <= 16'sd16384 - 16'(dphi_square >>> 15);
-    factor_s <= -16'(dphi);
+    factor_c_offset <= -9'(dphi_square >> 15);
+    factor_s <= -dphi;
   end
 
   // shared two-stage complex multiplier
@@ -195,11 +212,11 @@ module weight_adapt (
   logic               mult_rotate;
   logic signed [15:0] mult_a_i;
   logic signed [15:0] mult_a_q;
-  logic signed [15:0] mult_b_i;
-  logic signed [15:0] mult_b_q;
+  logic signed [12:0] mult_b_i;
+  logic signed [12:0] mult_b_q;
   logic               product_valid;
-  logic signed [32:0] product_i;
-  logic signed [32:0] product_q;
+  logic signed [29:0] product_i;
+  logic signed [29:0] product_q;
   logic signed [11:0] z_i;
   logic signed [11:0] z_q;
 
@@ -213,19 +230,19 @@ module weight_adapt (
     if (mult_rotate) begin
       mult_a_i = weights[mult_antenna][31:16];
       mult_a_q = weights[mult_antenna][15:0];
-      mult_b_i = factor_c;
+      mult_b_i = 13'(factor_c_offset);
       mult_b_q = factor_s;
     end else begin
       mult_a_i = step_i;
       mult_a_q = step_q;
-      mult_b_i = 16'(z_i);
-      mult_b_q = -16'(z_q);
+      mult_b_i = 13'(z_i);
+      mult_b_q = -13'(z_q);
     end
   end
 
   complex_mult #(
     .A_WIDTH (16),
-    .B_WIDTH (16)
+    .B_WIDTH (13)
   ) u_mult (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -244,10 +261,10 @@ module weight_adapt (
   logic [1:0]         result_antenna;
   logic               result_rotate;
   logic               result_update;
-  logic signed [21:0] update_i;
-  logic signed [21:0] update_q;
-  logic signed [18:0] rotated_i;
-  logic signed [18:0] rotated_q;
+  logic signed [32:0] product_aligned_i;
+  logic signed [32:0] product_aligned_q;
+  logic signed [18:0] sum_i;
+  logic signed [18:0] sum_q;
   logic signed [15:0] weight_i_next;
   logic signed [15:0] weight_q_next;
   logic [3:0]         weight_load;
@@ -259,15 +276,18 @@ module weight_adapt (
   assign result_rotate = product_valid && (step >= 4'd8);
   assign result_update = product_valid && (step < 4'd8) && adapt_enable && !hold;
 
-  assign update_i = 22'(signed'(weights[result_antenna][31:16])) + 22'((product_i + 33'sd1024) >>> 11);
-  assign update_q = 22'(signed'(weights[result_antenna][15:0])) + 22'((product_q + 33'sd1024) >>> 11);
-  assign rotated_i = 19'((product_i + 33'sd8192) >>> 14);
-  assign rotated_q = 19'((product_q + 33'sd8192) >>> 14);
+  // a rotation adds back the weight for the 16384 taken out of the cosine term.  The weight still
+  // holds the value that was issued, since nothing writes that antenna in between.  An update
+  // is scaled by 8 so both share one rounding point, and one adder takes the weight and the rounding
+  assign product_aligned_i = result_rotate ? 33'(product_i) : 33'(product_i) <<< 3;
+  assign product_aligned_q = result_rotate ? 33'(product_q) : 33'(product_q) <<< 3;
+  assign sum_i = 19'((product_aligned_i + 33'(signed'({weights[result_antenna][31:16], 14'h2000}))) >>> 14);
+  assign sum_q = 19'((product_aligned_q + 33'(signed'({weights[result_antenna][15:0], 14'h2000}))) >>> 14);
 
-  function automatic logic signed [15:0] saturate16(input logic signed [21:0] value);
-    if (value > 22'sd32767) begin
+  function automatic logic signed [15:0] saturate16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
       return 16'sd32767;
-    end else if (value < -22'sd32768) begin
+    end else if (value < -19'sd32768) begin
       return -16'sd32768;
     end else begin
       return value[15:0];
@@ -278,8 +298,8 @@ module weight_adapt (
     return (value == -16'sd32768) ? 16'sd32767 : -value;
   endfunction
 
-  assign weight_i_next = result_rotate ? saturate16(22'(rotated_i)) : saturate16(update_i);
-  assign weight_q_next = result_rotate ? saturate16(22'(rotated_q)) : saturate16(update_q);
+  assign weight_i_next = saturate16(sum_i);
+  assign weight_q_next = saturate16(sum_q);
 
   always_comb begin
     reference = 2'd0;
