@@ -1,5 +1,5 @@
 module cdm_core #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic       core_clk,
   input  logic       core_rst_n,
