@@ -69,6 +69,8 @@ module beamformer (
       end
       assign queue_room[s] = (count[s] <= 3'd2);
 
+      assert property (@(posedge clk) !(push[s] && !pop[s] && count[s] == 3'd4));
+
       for (e = 0; e < 4; e++) begin : g_entry
         logic entry_clk;
 

@@ -46,12 +46,12 @@ module gardner_timing (
   output logic              slot_done_saved
 );
 
-  localparam int STATE_WIDTH = 85;
+  localparam int STATE_WIDTH = 86;
   localparam logic signed [17:0] STEP = 18'sd131072;
 
   // per-stream state
   logic [7:0][17:0] position;
-  logic [7:0][12:0] adjust;
+  logic [7:0][13:0] adjust;
   logic [7:0][15:0] integ;
   logic [7:0][23:0] prev;
   logic [7:0]       prev_valid;
@@ -103,6 +103,7 @@ module gardner_timing (
 
   // strobe positions of the accepted slot
   logic signed [17:0] position_a;
+  logic signed [18:0] position_sum;
   logic signed [17:0] position_b;
   logic               strobe_a;
   logic               strobe_b;
@@ -111,9 +112,11 @@ module gardner_timing (
   logic [12:0]        time_b;
 
   assign position_a = position[mf_stream];
-  assign position_b = position_a + STEP + 18'(signed'(adjust[mf_stream]));
+  // P1 reaches 131072 + 4096 when strobe A lies just before the slot edge, so its sign needs a 19th bit
+  assign position_sum = 19'(position_a) + 19'sd131072 + 19'(signed'(adjust[mf_stream]));
+  assign position_b = position_sum[17:0];
   assign strobe_a = position_a[17];
-  assign strobe_b = strobe_a && position_b[17];
+  assign strobe_b = strobe_a && position_sum[18];
   assign position_base = strobe_b ? position_b : (strobe_a ? position_b - STEP : position_a - STEP);
   assign time_a = {mf_slot[3:0], 9'd0} + 13'(position_a >>> 8);
   assign time_b = {mf_slot[3:0], 9'd0} + 13'(position_b >>> 8);
@@ -299,13 +302,13 @@ module gardner_timing (
   logic signed [25:0] error_sum;
   logic signed [21:0] error_shifted;
   logic signed [15:0] integ_chain;
-  logic signed [12:0] correction;
-  logic signed [12:0] correction_a;
+  logic signed [13:0] correction;
+  logic signed [13:0] correction_a;
   logic signed [15:0] integ_in;
   logic signed [16:0] integ_sum;
   logic signed [15:0] integ_next;
   logic signed [17:0] correction_sum;
-  logic signed [12:0] correction_next;
+  logic signed [13:0] correction_next;
   logic               loop_step;
   logic               g4_strobe;
 
@@ -404,8 +407,8 @@ module gardner_timing (
   assign integ_next = (integ_sum > 17'sd32767) ? 16'sd32767
                     : (integ_sum < -17'sd32768) ? -16'sd32768 : integ_sum[15:0];
   assign correction_sum = 18'(error >>> timing_kp_shift) + 18'(integ_next >>> 4);
-  assign correction_next = (correction_sum > 18'sd4096) ? 13'sd4096
-                         : (correction_sum < -18'sd4096) ? -13'sd4096 : correction_sum[12:0];
+  assign correction_next = (correction_sum > 18'sd4096) ? 14'sd4096
+                         : (correction_sum < -18'sd4096) ? -14'sd4096 : correction_sum[13:0];
 
   always_ff @(posedge g4_clk) begin
     if (loop_step) begin
@@ -567,7 +570,7 @@ module gardner_timing (
       logic history_clk;
       logic [STATE_WIDTH-1:0] restore_value;
       logic [17:0] position_reg;
-      logic [12:0] adjust_reg;
+      logic [13:0] adjust_reg;
       logic [15:0] integ_reg;
       logic [23:0] prev_reg;
       logic        prev_valid_reg;
@@ -592,13 +595,13 @@ module gardner_timing (
 
       always_ff @(posedge state_clk) begin
         if (loaded && ctrl_restore_reg) begin
-          {position_reg, adjust_reg, integ_reg} <= restore_value[84:38];
+          {position_reg, adjust_reg, integ_reg} <= restore_value[85:38];
         end else if (loaded) begin
           position_reg <= -18'sd65536;
-          adjust_reg <= 13'd0;
+          adjust_reg <= 14'd0;
           integ_reg <= 16'd0;
         end else begin
-          {position_reg, adjust_reg, integ_reg} <= stream_next[s][84:38];
+          {position_reg, adjust_reg, integ_reg} <= stream_next[s][85:38];
         end
       end
 
@@ -705,5 +708,9 @@ module gardner_timing (
       end
     end
   endgenerate
+
+  // P stays below 4096, and strobe B lies within 4096 of the slot edge
+  assert property (@(posedge clk) !accept || (signed'(position_a) < 18'sd4096));
+  assert property (@(posedge clk) !(accept && strobe_b) || (signed'(position_b) >= -18'sd4096));
 
 endmodule
