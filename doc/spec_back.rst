@@ -33,7 +33,7 @@ Each stream has this state:
      - 18 signed
      - 2^-16 sample; time of the next strobe after sample ``2j``, where ``j`` is the next slot
    * - ``adj``
-     - 13 signed
+     - 14 signed
      - 2^-16 sample; step correction for the step after the next strobe
    * - ``integ``
      - 16 signed
@@ -56,7 +56,9 @@ result is processed as follows:
 
 #. Strobe A exists when ``P < 0``, at ``pos = P``.
 #. ``P1 = P + 131072 + adj``.  Strobe B exists when A exists and
-   ``P1 < 0``, at ``pos = P1``.
+   ``P1 < 0``, at ``pos = P1``.  Note that ``P1`` reaches 135167 when
+   strobe A lies just before sample ``2j``, so its sign needs 19 bits.
+   When strobe B exists, ``P1`` lies in ``[-4096, 0)``.
 #. For each strobe, ``base = 4 + (pos >>> 16)`` (2 or 3) and
    ``mu = pos[15:8]``.  The on-time interpolant uses ``x[base-1]`` to
    ``x[base+2]`` and the mid-point interpolant ``x[base-2]`` to
@@ -265,7 +267,7 @@ FIFO is written without gaps.
 Checkpoints are taken on a grid of slots.  At the end of every slot ``g``
 with ``g mod 64 = 63``, gardner_timing copies the state of the carrier's
 four streams (``P``, ``adj``, ``integ``, ``prev``, ``prev_valid``,
-``last_time``, 85 bits each) into checkpoint ``g[6]`` of that carrier.
+``last_time``, 86 bits each) into checkpoint ``g[6]`` of that carrier.
 It takes the first result of slot ``g`` only after the beamformer has
 ended slot ``g - 1`` (or at once when ``g`` is the first slot after a
 start), and saves when checkpoints are enabled at that moment, so the
@@ -288,23 +290,38 @@ symbol, after the lock detector has taken its ``m``:
 * Locked, ``n < cm`` (replay before the commit point): not written, and
   the carrier loop is frozen so that pulling in the phase of the current
   weights does not wind up ``freq``.  When
-  ``n >= cm - 32`` and ``n`` was written earlier (``n`` at or after the
-  point where writing last started), its decision is compared with the
-  committed soft symbol in the FIFO, and the quarter ``(q_committed -
-  q_replay) mod 4`` is counted.  After symbol ``cm - 1`` the carrier's
-  weights turn by the most frequent quarter (the lowest on a tie) before
-  symbol ``cm`` is formed (second review, case 2).
+  ``n >= cm - 32`` and ``n`` is at or after the reference point ``rp``,
+  its decision is compared with the committed soft symbol in the FIFO,
+  and the quarter ``(q_committed - q_replay) mod 4`` is counted.  After
+  symbol ``cm - 1`` the carrier's weights turn by the most frequent
+  quarter (the lowest on a tie, so no turn when nothing was compared)
+  before symbol ``cm`` is formed (second review, case 2).
 * Locked, ``n >= cm``, writing: the symbol is written tentatively.  Then
   ``cm = max(cm, n + 1 - 32)``, so a symbol is committed when 32 later
   symbols exist, or ``cm = n + 1`` while protected (below).
 * Locked, not protected, ``avg`` high: lock is lost (lock_lost), the state
   is outage, the FIFO write address returns to the commit point and the
   symbol is not written.
-* Outage: nothing is written.  When ``avg`` is low, lock returns
-  (lock_gained) and the rewind rule below is applied.
+* Outage: nothing is written, and the carrier loop is frozen, so
+  ``freq`` keeps the value that it had in lock.  When ``avg`` is low,
+  lock returns (lock_gained) and the rewind rule below is applied.
 
 While writing has not started after a loss, each symbol formed is counted
 as lost.
+
+The reference point ``rp`` is set to ``n`` of the next symbol where
+writing starts and at the slot end that ends a protected replay.  Only
+decisions committed in lock after the last start of writing (after a
+start, a capture restart or a loss) and outside a protected replay are
+therefore compared, since a decision committed in a protected replay may
+come from held weights on a blocked stretch (model check, M4).
+
+replay_ctrl applies these rules in cycle 2 of the adaptation schedule,
+from ``avg`` updated in cycle 1, and adds lost symbols to LOST_A or LOST_B
+one cycle later.  The restore point and the lag test below are computed
+ahead in registers.  The checkpoints and ``cm`` never change while a
+symbol of the carrier is in flight, and an assertion checks that no
+symbol follows a slot end of its carrier within two cycles.
 
 Rewind rule
 ~~~~~~~~~~~
@@ -318,7 +335,8 @@ leaves the front end's bound of 1006 for the first job).  Then:
 * the carrier's pipeline is drained, gardner_timing and the beamformer
   restore checkpoint ``g[6]`` and the front end's pointer is rewound to
   ``g - 1``, so processing resumes with slot ``g + 1``;
-* ``n = k``, and the replay uses the current weights and carrier loop;
+* ``n = k``, and the replay uses the current weights and carrier loop,
+  whose ``freq`` is the one found in lock because the outage froze it;
 * the replay is protected until its slot end at or after ``s_r``: the
   outage test is off, symbols are committed as they are written, and for
   a symbol at or after the commit point whose ``avg`` (this symbol
@@ -337,7 +355,8 @@ an outage withdraws are always replayed (design review R2, R8).
 
 A carrier enable, and the end of a capture restart for an enabled carrier,
 start the carrier: the state is acquiring, timing, pairing and weights
-are started, every checkpoint is invalidated and the front end's pointer
+are started, ``n``, ``cm`` and ``rp`` return to 0, every checkpoint is
+invalidated and the front end's pointer
 is rewound to ``write_slot + 16`` (second review, case 4: the history
 before the restart is never read).  An enable also empties the FIFO; a
 restart keeps committed symbols that are not yet sent.  A carrier disable
@@ -364,7 +383,9 @@ ahead of the read pointer is dropped and symbol_overflow pulses; at the
 rates here the port drains 9.6 Msym/s against at most 4.5 Msym/s.
 
 The output registers (sym_data, sym_valid, sym_carrier, sts_lock) are on
-core_clk and load only in cycles with sym_tick.  A symbol takes three
+core_clk and load only in cycles with sym_tick, which an assertion in
+symbol_out checks, since the output constraints time them as multicycle
+paths.  A symbol takes three
 beats: I with sym_valid high, Q with sym_valid high, then an idle beat
 with sym_valid, sym_data and sym_carrier low.  When both carriers have
 committed symbols waiting, they alternate, starting with A after reset.

@@ -467,10 +467,12 @@ the plan where noted below, and those parts are not model-checked.
   slot (M5, M10).  When the lag is too large it does not replay at all and
   counts every withdrawn symbol as lost, unlike the plan's move to the
   oldest intact slot, which the models check.
-* The back end compares a replayed decision with any symbol written since
-  writing last started, which includes symbols committed in a protected
-  replay.  M4 shows that such a decision can come from held weights on a
-  blocked stretch.  The comparison should skip protected symbols.
+* The back end compares a replayed decision only with decisions at or
+  after its reference point, which is set where writing starts and where
+  a protected replay ends, so protected symbols are skipped as M4
+  requires.  It freezes the carrier loop's integrator during an outage, so
+  that a protected replay holds the weights at the frequency found in
+  lock.  Neither rule is in the models.
 * The front end spreads a job's nine reads over 28 cycles, never reads a
   bank in more than two cycles in a row, and keeps one window per bank at
   a time without the one-job-per-slot rule.  Its pending wait is two

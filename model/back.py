@@ -236,7 +236,7 @@ class Carrier:
         self.protected = False
         self.return_slot = 0
         self.commit = 0
-        self.write_start = 0
+        self.reference = 0
         self.counts = [0, 0, 0, 0]
         if not keep_fifo:
             self.fifo_write = 0
@@ -347,12 +347,13 @@ class Carrier:
                     self.write_on = True
                     self.gap = False
                     self.commit = self.number
-                    self.write_start = self.number
+                    self.reference = self.number
                     self.offset = (self.number - self.fifo_write) & 0xFFFF
             else:
                 self.checkpoints[index] = None
         if self.protected and wrap_signed(slot - self.return_slot, 16) >= 0:
             self.protected = False
+            self.reference = self.number
 
     # one symbol
 
@@ -370,7 +371,9 @@ class Carrier:
         n = self.number
         before_commit = wrap_signed(n - self.commit, 16) < 0
         hold = self.protected and self.high() and not before_commit
-        adapter.update(y, e, z, self.settings, hold, self.state == LOCKED and before_commit)
+        # the integrator is also frozen in an outage, so a replay holds at the frequency found in lock
+        freeze = (self.state == LOCKED and before_commit) or self.state == OUTAGE
+        adapter.update(y, e, z, self.settings, hold, freeze)
         self.number = (n + 1) & 0xFFFF
         outcome = None
 
@@ -388,8 +391,9 @@ class Carrier:
                 self.events.append(("lock_lost", n))
         elif self.state == LOCKED and before_commit:
             in_window = wrap_signed(n - self.commit, 16) >= -COMPARE_WINDOW
-            written = wrap_signed(n - self.write_start, 16) >= 0
-            if in_window and written:
+            # only decisions committed in lock since the last start of writing or protected replay
+            reference = wrap_signed(n - self.reference, 16) >= 0
+            if in_window and reference:
                 committed = self.fifo[(n - self.offset) & 0xFF]
                 q_committed = [[0, 3], [1, 2]][committed[0] < 0][committed[1] < 0]
                 self.counts[(q_committed - quadrant) & 3] += 1

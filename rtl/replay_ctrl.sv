@@ -175,7 +175,7 @@ module replay_ctrl (
       logic [11:0] average;
       logic [15:0] number;
       logic [15:0] commit_number;
-      logic [15:0] write_start;
+      logic [15:0] reference;
       logic [15:0] offset;
       logic [8:0]  fifo_next;
       logic [8:0]  commit_addr;
@@ -205,20 +205,21 @@ module replay_ctrl (
       logic        protect_at_symbol;
       logic        after_commit;
       logic        freeze;
+      logic        symbol_rules;
+      logic [15:0] lost_add;
 
-      // lock detector with this symbol's metric
+      // lock detector, loaded with this symbol's metric in cycle 1
       logic signed [12:0] average_step;
       logic [11:0] average_next;
-      logic        high_next;
-      logic        low_next;
-      logic        high_now;
+      logic        high;
+      logic        low;
       logic [15:0] n;
       logic [15:0] n_next;
       logic [15:0] to_commit;
-      logic [15:0] from_start;
+      logic [15:0] from_reference;
       logic        before_commit;
       logic        in_window;
-      logic        was_written;
+      logic        is_reference;
       logic [8:0]  symbol_addr;
       logic        symbol_event;
       logic        end_event;
@@ -227,36 +228,65 @@ module replay_ctrl (
       assign end_event = slot_end_valid && (slot_end_carrier == 1'(c));
       assign average_step = (13'(signed'({1'b0, error_metric[c], 4'd0})) - 13'(signed'({1'b0, average}))) >>> 3;
       assign average_next = 12'(13'(signed'({1'b0, average})) + average_step);
-      assign high_next = average_next[11:4] > outage_level;
-      assign low_next = average_next[11:4] < lock_level;
-      assign high_now = average[11:4] > outage_level;
+      assign high = average[11:4] > outage_level;
+      assign low = average[11:4] < lock_level;
       assign n = number;
       assign n_next = number + 16'd1;
       assign to_commit = n - commit_number;
-      assign from_start = n - write_start;
+      assign from_reference = n - reference;
       assign before_commit = to_commit[15];
       assign in_window = signed'(to_commit) >= -16'sd32;
-      assign was_written = signed'(from_start) >= 16'sd0;
+      assign is_reference = signed'(from_reference) >= 16'sd0;
       assign symbol_addr = 9'(n - offset);
       assign enabled = carrier_enable[c] && !restart_busy;
 
-      // restore point: newest valid checkpoint at or before the commit point
+      // restore point: newest valid checkpoint at or before the commit point.  It is worked out
+      // in two register stages ahead of the symbol rules, since neither the checkpoints nor the
+      // commit point can change while a symbol of this carrier is in flight
       logic [1:0]  candidate;
-      logic        best;
+      logic        best_next;
       logic [15:0] best_k_diff;
-      logic [15:0] lag;
-      logic        rewind_ok;
       logic [15:0] cm_minus_0;
       logic [15:0] cm_minus_1;
+      logic        best;
+      logic        any_candidate;
+      logic [15:0] restore_slot;
+      logic [15:0] lag;
+      logic        rewind_ok;
 
       assign cm_minus_0 = commit_number - cp_number[0];
       assign cm_minus_1 = commit_number - cp_number[1];
       assign candidate[0] = cp_valid[0] && (signed'(cm_minus_0) >= 16'sd0);
       assign candidate[1] = cp_valid[1] && (signed'(cm_minus_1) >= 16'sd0);
       assign best_k_diff = cp_number[1] - cp_number[0];
-      assign best = (candidate == 2'b11) ? (signed'(best_k_diff) > 16'sd0) : candidate[1];
-      assign lag = write_slot - (cp_slot[best] - 16'd1);
-      assign rewind_ok = replay_enable && (candidate != 2'b00) && (signed'(lag) <= 16'sd1000);
+      assign best_next = (candidate == 2'b11) ? (signed'(best_k_diff) > 16'sd0) : candidate[1];
+      assign restore_slot = cp_slot[best] - 16'd1;
+      assign lag = write_slot - restore_slot;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          best <= 1'b0;
+          any_candidate <= 1'b0;
+          rewind_ok <= 1'b0;
+        end else begin
+          best <= best_next;
+          any_candidate <= candidate != 2'b00;
+          rewind_ok <= replay_enable && any_candidate && (signed'(lag) <= 16'sd1000);
+        end
+      end
+
+      // no symbol may follow its slot end within two cycles, or the decision above would be stale
+      logic [1:0] end_recent;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          end_recent <= 2'b00;
+        end else begin
+          end_recent <= {end_recent[0], end_event};
+        end
+      end
+
+      assert property (@(posedge clk) (end_recent != 2'b00) |-> !symbol_event);
 
       // most frequent quarter, lowest on a tie
       logic [1:0] best_quarter;
@@ -270,10 +300,16 @@ module replay_ctrl (
         end
       end
 
-      assign quarter[c] = best_quarter;
+      // registered, since the counts settle at least two cycles before quarter_valid
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          quarter[c] <= 2'd0;
+        end else begin
+          quarter[c] <= best_quarter;
+        end
+      end
 
-      // lost counter
-      logic [15:0] lost_add;
+      // lost counter, one cycle behind the symbol rules
       logic [16:0] lost_sum;
       logic [15:0] lost_base;
 
@@ -290,19 +326,8 @@ module replay_ctrl (
 
       assign symbols_lost_event[c] = lost_add != 16'd0;
 
-      always_comb begin
-        lost_add = 16'd0;
-        if (symbol_event && gap && (state == ACQUIRING || (state == LOCKED && !write_on))) begin
-          lost_add = 16'd1;
-        end
-        if (symbol_event && state == OUTAGE && low_next && !rewind_ok) begin
-          lost_add = to_commit + 16'd1;
-        end
-      end
-
-      assign lock_gained[c] = symbol_event && low_next
-                            && (state == ACQUIRING || state == OUTAGE);
-      assign lock_lost[c] = symbol_event && high_next && state == LOCKED
+      assign lock_gained[c] = symbol_rules && low && (state == ACQUIRING || state == OUTAGE);
+      assign lock_lost[c] = symbol_rules && high && state == LOCKED
                           && (!write_on || (!before_commit && !protect));
 
       always_ff @(posedge clk or negedge rst_n) begin
@@ -312,7 +337,7 @@ module replay_ctrl (
           average <= 12'd4080;
           number <= 16'd0;
           commit_number <= 16'd0;
-          write_start <= 16'd0;
+          reference <= 16'd0;
           offset <= 16'd0;
           fifo_next <= 9'd0;
           commit_addr <= 9'd0;
@@ -339,6 +364,8 @@ module replay_ctrl (
           protect_at_symbol <= 1'b0;
           after_commit <= 1'b0;
           freeze <= 1'b0;
+          symbol_rules <= 1'b0;
+          lost_add <= 16'd0;
           target_slot[c] <= 16'd0;
           target_restore[c] <= 1'b0;
           fifo_clear[c] <= 1'b0;
@@ -350,42 +377,56 @@ module replay_ctrl (
           adapt_start[c] <= 1'b0;
           quarter_valid[c] <= 1'b0;
           symbol_done[c] <= 1'b0;
+          lost_add <= 16'd0;
           enabled_seen <= enabled;
           enable_seen <= carrier_enable[c];
+          symbol_rules <= symbol_event;
 
           if (y_valid && y_carrier == 1'(c)) begin
             symbol_slot <= y_slot;
           end
 
-          // symbol rules, in cycle 1 of the adaptation schedule
+          // cycle 1: lock detector and the controls that weight_adapt takes in cycle 2.  The loop
+          // integrator is frozen in an outage as well, so that a replay holds the weights at the
+          // frequency found in lock and not at one pulled by noise
           if (symbol_event) begin
             protect_at_symbol <= protect;
             after_commit <= !before_commit;
-            freeze <= (state == LOCKED) && before_commit;
+            freeze <= ((state == LOCKED) && before_commit) || (state == OUTAGE);
             phase <= P_SYMBOL;
             weights_seen <= 1'b0;
             average <= average_next;
+          end
+
+          // cycle 2: symbol rules, with the metric of this symbol in average
+          if (symbol_rules) begin
             number <= n_next;
             case (state)
               ACQUIRING: begin
-                if (low_next) begin
+                if (gap) begin
+                  lost_add <= 16'd1;
+                end
+                if (low) begin
                   state <= LOCKED;
                 end
               end
               LOCKED: begin
                 if (!write_on) begin
-                  if (high_next) begin
+                  if (gap) begin
+                    lost_add <= 16'd1;
+                  end
+                  if (high) begin
                     state <= ACQUIRING;
                   end
                 end else if (before_commit) begin
-                  if (in_window && was_written) begin
+                  if (in_window && is_reference) begin
                     need_compare <= 1'b1;
                     replay_quadrant <= quadrant[c];
                   end
                   if (n_next == commit_number) begin
                     need_quarter <= 1'b1;
                   end
-                end else if (!protect && high_next) begin
+                end else if (!protect && high) begin
                   state <= OUTAGE;
                   fifo_next <= commit_addr;
                 end else begin
@@ -401,7 +442,7 @@ module replay_ctrl (
                 end
               end
               OUTAGE: begin
-                if (low_next) begin
+                if (low) begin
                   state <= LOCKED;
                   if (rewind_ok) begin
                     number <= cp_number[best];
@@ -410,9 +451,10 @@ module replay_ctrl (
                     return_slot <= symbol_slot;
                     counts <= '0;
                     need_rewind <= 1'b1;
-                    target_slot[c] <= cp_slot[best] - 16'd1;
+                    target_slot[c] <= restore_slot;
                     target_restore[c] <= 1'b1;
                   end else begin
+                    lost_add <= to_commit + 16'd1;
                     cp_valid <= 2'b00;
                     write_on <= 1'b0;
                     gap <= 1'b1;
@@ -439,7 +481,7 @@ module replay_ctrl (
           end
 
           // finishing a symbol
-          if (phase == P_SYMBOL && !symbol_event && weights_seen && !need_write && !need_compare) begin
+          if (phase == P_SYMBOL && !symbol_event && !symbol_rules && weights_seen && !need_write && !need_compare) begin
             if (need_quarter) begin
               need_quarter <= 1'b0;
               quarter_valid[c] <= 1'b1;
@@ -470,10 +512,14 @@ module replay_ctrl (
             phase <= P_START;
           end
 
+          // numbering starts again at 0, so the commit and reference points of the earlier
+          // capture are cleared with it
           if (phase == P_START && !busy[c] && enabled) begin
             state <= ACQUIRING;
             average <= 12'd4080;
             number <= 16'd0;
+            commit_number <= 16'd0;
+            reference <= 16'd0;
             write_on <= 1'b0;
             gap <= 1'b0;
             protect <= 1'b0;
@@ -516,7 +562,8 @@ module replay_ctrl (
             end
           end
 
-          // slot end: checkpoint record, start of writing, end of protection
+          // slot end: checkpoint record, start of writing, end of protection.  Only decisions
+          // committed in lock after the last loss, restart or protected replay are compared
           if (end_event) begin
             if (slot_end_saved) begin
               if (state == ACQUIRING || state == LOCKED) begin
@@ -525,7 +572,7 @@ module replay_ctrl (
                   write_on <= 1'b1;
                   gap <= 1'b0;
                   commit_number <= number;
-                  write_start <= number;
+                  reference <= number;
                   offset <= number - 16'(fifo_next);
                 end
               end else begin
@@ -534,6 +581,7 @@ module replay_ctrl (
             end
             if (protect && signed'(slot_end_minus_return) >= 16'sd0) begin
               protect <= 1'b0;
+              reference <= number;
             end
             if (replaying && signed'(write_slot - slot_end_slot) <= 16'sd2) begin
               replaying <= 1'b0;
@@ -593,7 +641,7 @@ module replay_ctrl (
       assign commit[c] = commit_addr;
       assign carrier_active[c] = active;
       assign cp_enable[c] = (state == ACQUIRING) || (state == LOCKED);
-      assign adapt_hold[c] = protect_at_symbol && after_commit && high_now;
+      assign adapt_hold[c] = protect_at_symbol && after_commit && high;
       assign loop_freeze[c] = freeze;
       assign lock[c] = (state == LOCKED);
       assign outage[c] = (state == OUTAGE);

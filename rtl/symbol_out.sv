@@ -248,6 +248,24 @@ module symbol_out (
     end
   end
 
+  // the pins change only on the edge after sym_tick, which the multicycle paths of the output
+  // constraints (3 setup, 2 hold from core_clk) rely on.  The earlier values are kept in
+  // registers with the pins' own reset, because $past would miss a reset while the clock is gated
+  logic [11:0] pins_before;
+  logic        tick_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pins_before <= 12'd0;
+      tick_before <= 1'b0;
+    end else begin
+      pins_before <= {sym_data, sym_valid, sym_carrier, sts_lock};
+      tick_before <= sym_tick;
+    end
+  end
+
+  assert property (@(posedge clk) ({sym_data, sym_valid, sym_carrier, sts_lock} != pins_before) |-> tick_before);
+
   // sent counts at the Q beat
   logic sent_clk;
 
