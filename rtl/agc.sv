@@ -206,4 +206,20 @@ module agc (
     end
   end
 
+  // the sdc times agc_rf and agc_if as a multicycle from core_clk, which holds only if they change after sym_tick
+  logic [7:0] gains_before;
+  logic       tick_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gains_before <= 8'd0;
+      tick_before <= 1'b0;
+    end else begin
+      gains_before <= {agc_rf, agc_if};
+      tick_before <= sym_tick;
+    end
+  end
+
+  assert property (@(posedge clk) ({agc_rf, agc_if} != gains_before) |-> tick_before);
+
 endmodule

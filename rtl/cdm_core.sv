@@ -400,8 +400,6 @@ module cdm_core #(
   logic                   rewind_carrier;
   logic [15:0]            rewind_slot;
   logic                   rewind_ack;
-  logic [15:0]            proc_slot_a;
-  logic [15:0]            proc_slot_b;
   logic                   sched_busy;
   logic [LANES-1:0]       job_start;
   logic [LANES-1:0]       job_odd;
@@ -444,8 +442,8 @@ module cdm_core #(
     .rewind_carrier (rewind_carrier),
     .rewind_slot    (rewind_slot),
     .rewind_ack     (rewind_ack),
-    .proc_slot_a    (proc_slot_a),
-    .proc_slot_b    (proc_slot_b),
+    .proc_slot_a    (),
+    .proc_slot_b    (),
     .busy           (sched_busy),
     .read_en        (read_en),
     .read_addr      (read_addr),
@@ -945,6 +943,22 @@ module cdm_core #(
       sts_irq <= irq;
     end
   end
+
+  // the sdc times sts_irq as a multicycle from core_clk, which holds only if it changes after sym_tick
+  logic irq_before;
+  logic irq_tick_before;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_before <= 1'b0;
+      irq_tick_before <= 1'b0;
+    end else begin
+      irq_before <= sts_irq;
+      irq_tick_before <= sym_tick;
+    end
+  end
+
+  assert property (@(posedge core_clk) (sts_irq != irq_before) |-> irq_tick_before);
 
   // scan outputs share the symbol pins
 
