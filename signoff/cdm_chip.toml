@@ -146,3 +146,11 @@ output_ns = [0.0, 10.0]
 
 [power]
 workload = "test=workload"
+
+# the floorplan check must fail on a bank turned by 90 degrees
+[[fault]]
+name = "rotated_bank"
+build = "openroad -exit -no_init flow/faults/rotate_macro.tcl"
+command = "make check-floorplan"
+says = "not R0 or MX"
+needs = ["build/pnr/6_place.odb"]

@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+THREADS ?= 8
+BUILD := build
+SYNTH_DIR ?= $(BUILD)/synth
+PNR_DIR ?= $(BUILD)/pnr
+STAMP_DIR := $(BUILD)/stamps/$(notdir $(PNR_DIR))
+export THREADS SYNTH_DIR PNR_DIR
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc))
+COMMON := flow/common.tcl
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+SIGNOFF_CONFIG := signoff/cdm_chip.toml
+
+.PHONY: FORCE all synth floorplan scan_replace pdn gplace stitch place check-floorplan early ci signoff
+
+# a stage reruns when the content of its inputs changes, whatever their dates
+# $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
+define inputs
+$(STAMP_DIR)/$(1).sha: $(filter $(BUILD)/%,$(2)) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run a stage into its log, and show the log's end when it fails
+define stage
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if $(OPENROAD) $(2) > $(PNR_DIR)/logs/$(1).log 2>&1; then \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(PNR_DIR)/logs/$(1).log; echo "$(1): failed, see $(PNR_DIR)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+all: place
+
+# synthesis
+
+$(eval $(call inputs,synth,flow/synth.tcl $(RTL)))
+
+synth: $(SYNTH_DIR)/cdm_chip.v
+
+# abc hangs with an unset TERM and a long TMPDIR
+$(SYNTH_DIR)/cdm_chip.v: $(STAMP_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: flow/synth.tcl"
+	@TMPDIR=/tmp yosys -c flow/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/units.txt
+
+# placement stages, one checkpoint each
+
+$(eval $(call inputs,floorplan,flow/floorplan.tcl $(COMMON) $(SYNTH_DIR)/cdm_chip.v))
+$(eval $(call inputs,scan_replace,flow/scan_replace.tcl $(COMMON) $(PNR_DIR)/1_floorplan.odb))
+$(eval $(call inputs,pdn,flow/pdn.tcl $(COMMON) $(PNR_DIR)/2_scan.odb))
+$(eval $(call inputs,gplace,flow/global_place.tcl $(COMMON) $(SDC) $(PNR_DIR)/3_pdn.odb))
+$(eval $(call inputs,stitch,flow/scan_stitch.tcl $(COMMON) $(PNR_DIR)/4_gplace.odb))
+$(eval $(call inputs,place,flow/detail_place.tcl $(COMMON) $(SDC) $(PNR_DIR)/5_stitch.odb))
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+scan_replace: $(PNR_DIR)/2_scan.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+gplace: $(PNR_DIR)/4_gplace.odb
+stitch: $(PNR_DIR)/5_stitch.odb
+place: $(PNR_DIR)/6_place.odb
+
+$(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	$(call stage,floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/2_scan.odb: $(STAMP_DIR)/scan_replace.sha
+	$(call stage,scan_replace,flow/scan_replace.tcl)
+
+$(PNR_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha
+	$(call stage,pdn,flow/pdn.tcl)
+
+$(PNR_DIR)/4_gplace.odb: $(STAMP_DIR)/gplace.sha
+	$(call stage,gplace,flow/global_place.tcl)
+
+$(PNR_DIR)/5_stitch.odb: $(STAMP_DIR)/stitch.sha
+	$(call stage,stitch,flow/scan_stitch.tcl)
+
+$(PNR_DIR)/6_place.odb: $(STAMP_DIR)/place.sha
+	$(call stage,place,flow/detail_place.tcl)
+
+# checks on the placed database
+
+# judges the placed database as it stands, so that a damaged copy is never rebuilt before the check
+check-floorplan:
+	@mkdir -p $(PNR_DIR)/logs
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_floorplan.log
+
+early: $(PNR_DIR)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.odb
+
+include tb/bench.mk
+include model/model.mk
+
+# continuous integration: each step is counted by .ci/run
+
+CI_STEPS := signoff-function place check-flow early check-floorplan
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: $(CI_STEPS)
+
+# the flow's own gates: every mode's constraints match and constrain, macros are legal, supplies are connected
+check-flow:
+	@mkdir -p $(PNR_DIR)/logs
+	@for mode in flow func mbist shift; do \
+	  CHECK_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(PNR_DIR)/logs/check_sdc_$$mode.log | grep -E "^ |pass|FAIL" || exit 1; \
+	done
+	$(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(PNR_DIR)/logs/check_flow.log | grep -E "^ |pass|FAIL|CHECK"

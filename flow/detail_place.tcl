@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 5_stitch
+read_constraints
+set_cell_choices
+
+# electrical repair
+# synthesis leaves one tie of each kind, and repair_design builds the shared net's buffer tree
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# setup repair at the slow corner
+repair_timing -setup -setup_margin 0.1 -max_passes 10
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+timing_reports 6_place
+report_design_area
+
+save_checkpoint 6_place
