@@ -165,14 +165,17 @@ for it.
 Combiner
 ~~~~~~~~
 
-For each symbol the beamformer issues the four antennas to one two-stage
+When a symbol is formed, the members' strobes are copied from the queue
+heads into the carrier's symbol_z register, with zero for the other
+antennas.  The beamformer then issues the four antennas to one two-stage
 complex multiplier shared by both carriers (weights 16 bits with 14
-fractional bits, ``z`` 12 bits; non-members enter as zero):
+fractional bits, ``z`` 12 bits), one per cycle, through an operand
+register that holds the selected weight and strobe:
 ``acc = sum over a of w(a) z(a)``, with every product registered and the
 complex sums registered before the accumulator.
 ``y = sat_10((acc + 8192) >>> 14)`` for I and Q.  The registered ``y`` is
-cycle 0 of the adaptation schedule, seven cycles after the first antenna
-is issued.  The beamformer starts a carrier's next symbol only after
+cycle 0 of the adaptation schedule, nine cycles after the cycle in which
+the symbol is formed.  The beamformer starts a carrier's next symbol only after
 replay_ctrl has finished the previous one (symbol_done), which comes after
 the weights are written.  The front end must deliver a carrier's results
 in slot order over its antennas (as mf_sched's dispatch order does), since
@@ -192,7 +195,11 @@ Adaptation and carrier loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each weight_adapt has its own two-stage complex multiplier (16 x 13 bits,
-products registered, then the complex sums registered).
+products registered, then the complex sums registered).  Its operands
+are selected from symbol_z, the weights and the rotation factor one cycle
+before their issue cycle in the schedule below and held in an operand
+register.  That register holds ``me`` for the four update products in
+cycles 2 to 5.
 
 * LMS (with adaptation enabled and not held):
   ``me = ((eI << 5) >>> mu_shift, (eQ << 5) >>> mu_shift)``,
@@ -518,7 +525,7 @@ beamformer:
    * - symbol_z_a, symbol_z_b
      - out
      - 4 x 24 each
-     - the members' strobes, held until symbol_done
+     - the members' strobes, registered when the symbol is formed and cleared by ctrl_valid for the carrier
    * - symbol_done
      - in
      - 2

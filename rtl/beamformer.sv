@@ -46,6 +46,7 @@ module beamformer (
   logic [7:0][36:0] head_entry;
   logic [1:0][3:0]  restore_mask;
   logic [1:0][3:0]  members;
+  logic [1:0][3:0][23:0] symbol_z;
 
   genvar s;
   genvar e;
@@ -183,19 +184,26 @@ module beamformer (
   end
 
   // oldest head and the strobes within one sample of it
+  logic [3:0][12:0] age_floor;
+  logic [1:0][12:0] oldest_pair;
+  logic [3:0]       due;
+
   always_comb begin
-    oldest = 13'h1000;
     for (int a = 0; a < 4; a++) begin
-      if (age_valid[a] && (signed'(age[a]) > signed'(oldest))) begin
-        oldest = age[a];
-      end
+      age_floor[a] = age_valid[a] ? age[a] : 13'h1000;
+      due[a] = age_valid[a] && (signed'(age[a]) > 13'sd256);
     end
+    for (int p = 0; p < 2; p++) begin
+      oldest_pair[p] = (signed'(age_floor[2 * p + 1]) > signed'(age_floor[2 * p])) ? age_floor[2 * p + 1] : age_floor[2 * p];
+    end
+    oldest = (signed'(oldest_pair[1]) > signed'(oldest_pair[0])) ? oldest_pair[1] : oldest_pair[0];
     for (int a = 0; a < 4; a++) begin
       in_cluster[a] = age_valid[a] && (signed'(age[a]) > signed'(13'(oldest - 13'd256)));
     end
   end
 
-  assign form = decide && (age_valid != 4'b0000) && (signed'(oldest) > 13'sd256);
+  // the oldest head is due exactly when any head is, so form does not wait for the maximum
+  assign form = decide && (due != 4'b0000);
   assign end_slot = decide && !form;
 
   // slot state
@@ -258,19 +266,27 @@ module beamformer (
       );
 
       logic [3:0] member_mask;
+      logic [3:0][23:0] member_z;
       logic [1:0][3:0] flags;
 
+      // the members' strobes are copied out of the queues, so the multipliers never read the queue mux
       always_ff @(posedge member_clk or negedge rst_n) begin
         if (!rst_n) begin
           member_mask <= 4'd0;
+          member_z <= '0;
         end else if (control) begin
           member_mask <= 4'd0;
+          member_z <= '0;
         end else begin
           member_mask <= in_cluster;
+          for (int a = 0; a < 4; a++) begin
+            member_z[a] <= in_cluster[a] ? head_entry[4 * c + a][36:13] : 24'd0;
+          end
         end
       end
 
       assign members[c] = member_mask;
+      assign symbol_z[c] = member_z;
       assign pending_flags[c] = flags;
 
       // antennas still holding a strobe older than the horizon at a checkpoint
@@ -294,12 +310,8 @@ module beamformer (
   assign slot_end_slot = work_slot[decide_carrier];
   assign slot_end_saved = grid_saved[decide_carrier] && (work_slot[decide_carrier][5:0] == 6'd63);
 
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      symbol_z_a[a] = members[0][a] ? head_entry[a][36:13] : 24'd0;
-      symbol_z_b[a] = members[1][a] ? head_entry[4 + a][36:13] : 24'd0;
-    end
-  end
+  assign symbol_z_a = symbol_z[0];
+  assign symbol_z_b = symbol_z[1];
 
   // combiner: one antenna per cycle through the shared multiplier
   logic               issue_clk;
@@ -309,8 +321,8 @@ module beamformer (
   logic               product_valid;
   logic signed [28:0] product_i;
   logic signed [28:0] product_q;
-  logic [1:0]         stage_first;
-  logic [1:0]         stage_last;
+  logic [2:0]         stage_first;
+  logic [2:0]         stage_last;
   logic               accumulate_last;
   logic signed [30:0] accumulator_i;
   logic signed [30:0] accumulator_q;
@@ -319,8 +331,8 @@ module beamformer (
     if (!rst_n) begin
       issuing <= 1'b0;
       issue_count <= 2'd0;
-      stage_first <= 2'd0;
-      stage_last <= 2'd0;
+      stage_first <= 3'd0;
+      stage_last <= 3'd0;
       accumulate_last <= 1'b0;
       y_valid <= 1'b0;
     end else begin
@@ -333,9 +345,9 @@ module beamformer (
           issuing <= 1'b0;
         end
       end
-      stage_first <= {stage_first[0], issuing && issue_count == 2'd0};
-      stage_last <= {stage_last[0], issuing && issue_count == 2'd3};
-      accumulate_last <= stage_last[1];
+      stage_first <= {stage_first[1:0], issuing && issue_count == 2'd0};
+      stage_last <= {stage_last[1:0], issuing && issue_count == 2'd3};
+      accumulate_last <= stage_last[2];
       y_valid <= accumulate_last;
     end
   end
@@ -376,6 +388,32 @@ module beamformer (
     end
   end
 
+  // operand register, since the weights come from the adaptation units across the core
+  logic        operand_clk;
+  logic        operand_valid;
+  logic [31:0] operand_weight;
+  logic [23:0] operand_z;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= issuing;
+    end
+  end
+
+  clock_gate u_cg_operand (
+    .clk         (clk),
+    .enable      (issuing),
+    .test_enable (test_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_weight <= issue_weight;
+    operand_z <= issue_z;
+  end
+
   complex_mult #(
     .A_WIDTH (16),
     .B_WIDTH (12)
@@ -383,11 +421,11 @@ module beamformer (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_en   (test_en),
-    .in_valid  (issuing),
-    .a_i       (issue_weight[31:16]),
-    .a_q       (issue_weight[15:0]),
-    .b_i       (issue_z[23:12]),
-    .b_q       (issue_z[11:0]),
+    .in_valid  (operand_valid),
+    .a_i       (operand_weight[31:16]),
+    .a_q       (operand_weight[15:0]),
+    .b_i       (operand_z[23:12]),
+    .b_q       (operand_z[11:0]),
     .out_valid (product_valid),
     .out_i     (product_i),
     .out_q     (product_q)
@@ -406,8 +444,8 @@ module beamformer (
   );
 
   always_ff @(posedge accumulate_clk) begin
-    accumulator_i <= (stage_first[1] ? 31'sd8192 : accumulator_i) + 31'(product_i);
-    accumulator_q <= (stage_first[1] ? 31'sd8192 : accumulator_q) + 31'(product_q);
+    accumulator_i <= (stage_first[2] ? 31'sd8192 : accumulator_i) + 31'(product_i);
+    accumulator_q <= (stage_first[2] ? 31'sd8192 : accumulator_q) + 31'(product_q);
   end
 
   // the next symbol may be issued before this one leaves the accumulator
@@ -417,7 +455,7 @@ module beamformer (
 
   clock_gate u_cg_tag (
     .clk         (clk),
-    .enable      (stage_first[1]),
+    .enable      (stage_first[2]),
     .test_enable (test_en),
     .gated_clk   (tag_clk)
   );

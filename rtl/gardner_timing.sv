@@ -681,9 +681,23 @@ module gardner_timing (
     for (c = 0; c < 2; c++) begin : g_carrier
       logic loaded;
       logic grid_end;
+      logic grid_end_reg;
+      logic grid_save_reg;
 
       assign loaded = ctrl_load && (ctrl_carrier_reg == 1'(c));
       assign grid_end = slot_end_valid && (slot_end_carrier == 1'(c)) && (slot_end_slot[5:0] == 6'd62);
+
+      // the slot end comes late out of the beamformer's decision logic, so it is registered first.
+      // cp_enable of the same cycle goes with it, which keeps the save decision of the slot end
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          grid_end_reg <= 1'b0;
+          grid_save_reg <= 1'b0;
+        end else begin
+          grid_end_reg <= grid_end && !loaded;
+          grid_save_reg <= cp_enable[c];
+        end
+      end
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -698,9 +712,9 @@ module gardner_timing (
           if (write_back && wb_carrier == 1'(c)) begin
             done_count[c] <= wb_complete ? 3'd0 : done_count[c] + 3'd1;
           end
-          if (grid_end) begin
+          if (grid_end_reg) begin
             grid_ready[c] <= 1'b1;
-            save_latch[c] <= cp_enable[c];
+            save_latch[c] <= grid_save_reg;
           end else if (wb_complete && wb_carrier == 1'(c) && ctx_slot[wb_ctx][5:0] == 6'd63) begin
             grid_ready[c] <= 1'b0;
           end

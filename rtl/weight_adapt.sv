@@ -104,6 +104,9 @@ module weight_adapt (
   logic signed [15:0] step_q;
   logic signed [11:0] phase_error_next;
 
+  assign step_i = (16'(error_i) <<< 5) >>> mu_shift;
+  assign step_q = (16'(error_q) <<< 5) >>> mu_shift;
+
   assign phase_error_next = (y_i_reg[9] ? -12'(y_q_reg) : 12'(y_q_reg))
                           - (y_q_reg[9] ? -12'(y_i_reg) : 12'(y_i_reg));
 
@@ -116,8 +119,6 @@ module weight_adapt (
 
   always_ff @(posedge stage2_clk) begin
     phase_error <= phase_error_next;
-    step_i <= (16'(error_i) <<< 5) >>> mu_shift;
-    step_q <= (16'(error_q) <<< 5) >>> mu_shift;
   end
 
   // carrier loop
@@ -207,9 +208,16 @@ module weight_adapt (
   end
 
   // shared two-stage complex multiplier
-  logic               mult_valid;
+  // operands are selected one cycle ahead into a register, so the issue cycles stay 2 to 9
+  logic               operand_next;
+  logic               operand_rotate;
   logic [1:0]         mult_antenna;
-  logic               mult_rotate;
+  logic               operand_a_load;
+  logic               operand_a_clk;
+  logic               operand_b_clk;
+  logic signed [11:0] z_i;
+  logic signed [11:0] z_q;
+  logic               mult_valid;
   logic signed [15:0] mult_a_i;
   logic signed [15:0] mult_a_q;
   logic signed [12:0] mult_b_i;
@@ -217,26 +225,54 @@ module weight_adapt (
   logic               product_valid;
   logic signed [29:0] product_i;
   logic signed [29:0] product_q;
-  logic signed [11:0] z_i;
-  logic signed [11:0] z_q;
 
-  assign mult_valid = (step >= 4'd2) && (step <= 4'd9);
-  assign mult_rotate = (step >= 4'd6);
-  assign mult_antenna = 2'(step - 4'd2);
+  assign operand_next = (step >= 4'd1) && (step <= 4'd8);
+  assign operand_rotate = (step >= 4'd5);
+  assign mult_antenna = 2'(step - 4'd1);
+  assign operand_a_load = (step == 4'd1) || (operand_next && operand_rotate);
   assign z_i = symbol_z[mult_antenna][23:12];
   assign z_q = symbol_z[mult_antenna][11:0];
 
-  always_comb begin
-    if (mult_rotate) begin
-      mult_a_i = weights[mult_antenna][31:16];
-      mult_a_q = weights[mult_antenna][15:0];
-      mult_b_i = 13'(factor_c_offset);
-      mult_b_q = factor_s;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mult_valid <= 1'b0;
     end else begin
-      mult_a_i = step_i;
-      mult_a_q = step_q;
-      mult_b_i = 13'(z_i);
-      mult_b_q = -13'(z_q);
+      mult_valid <= operand_next;
+    end
+  end
+
+  clock_gate u_cg_operand_a (
+    .clk         (clk),
+    .enable      (operand_a_load),
+    .test_enable (test_en),
+    .gated_clk   (operand_a_clk)
+  );
+
+  clock_gate u_cg_operand_b (
+    .clk         (clk),
+    .enable      (operand_next),
+    .test_enable (test_en),
+    .gated_clk   (operand_b_clk)
+  );
+
+  // mu e is taken once, in cycle 1, and serves the four update products
+  always_ff @(posedge operand_a_clk) begin
+    if (operand_rotate) begin
+      mult_a_i <= weights[mult_antenna][31:16];
+      mult_a_q <= weights[mult_antenna][15:0];
+    end else begin
+      mult_a_i <= step_i;
+      mult_a_q <= step_q;
+    end
+  end
+
+  always_ff @(posedge operand_b_clk) begin
+    if (operand_rotate) begin
+      mult_b_i <= 13'(factor_c_offset);
+      mult_b_q <= factor_s;
+    end else begin
+      mult_b_i <= 13'(z_i);
+      mult_b_q <= -13'(z_q);
     end
   end
 
