@@ -72,8 +72,9 @@ proc set_layers {} {
 }
 
 # cells that repair must not pick
+# sg13g2_buf_1 is left out because fanout repair strung it along the 13,000-pin reset net, 1 ns a stage
 proc set_cell_choices {} {
-  set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+  set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 }
 
 proc load_checkpoint {name} {

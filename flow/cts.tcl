@@ -103,4 +103,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 timing_reports 7_cts
+global_connect
 save_checkpoint 7_cts

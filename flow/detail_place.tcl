@@ -12,6 +12,18 @@ repair_design -slew_margin 10 -cap_margin 10
 # setup repair at the slow corner
 repair_timing -setup -setup_margin 0.1 -max_passes 10
 
+# Repair strings dozens of rebuffer cells along side paths and then fails on them, so the chains are taken out and
+# the paths are repaired again by sizing, pin swaps and cloning alone.
+set rebuffers {}
+foreach cell [get_cells -quiet rebuffer*] {
+  lappend rebuffers [get_full_name $cell]
+}
+puts "rebuffer cells removed: [llength $rebuffers]"
+if {[llength $rebuffers] > 0} {
+  remove_buffers {*}$rebuffers
+}
+repair_timing -setup -setup_margin 0.1 -max_passes 10 -skip_buffering
+
 # legalization
 detailed_placement
 optimize_mirroring
@@ -21,4 +33,6 @@ estimate_parasitics -placement
 timing_reports 6_place
 report_design_area
 
+# buffers from repair join the supply nets
+global_connect
 save_checkpoint 6_place

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_checkpoint 3_pdn
 read_constraints
+set_cell_choices
 
 # The chains are stitched after this stage, so the shift nets do not pull on the placement.
 set density 0.60

@@ -89,7 +89,7 @@ close $fh
 
 # the back end's loops keep the delay-biased map; every other unit has nanoseconds to spare and takes a pure area map,
 # which saves about 6,000 cells in the crossbar, lanes and interpolator
-set timing_units {u_timing u_beam u_adapt_a u_adapt_b u_replay}
+set timing_units {u_timing u_beam u_adapt_a u_adapt_b u_replay u_interp}
 set timing_modules {}
 foreach {instance module} $units {
   if {$instance in $timing_units} {
