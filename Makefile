@@ -16,7 +16,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE all synth floorplan scan_replace pdn gplace stitch place check-floorplan early ci signoff
+.PHONY: FORCE all synth floorplan scan_replace pdn gplace stitch place cts grt check-floorplan check-flow early ci signoff-function
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -63,12 +63,17 @@ $(eval $(call inputs,gplace,flow/global_place.tcl $(COMMON) $(SDC) $(PNR_DIR)/3_
 $(eval $(call inputs,stitch,flow/scan_stitch.tcl $(COMMON) $(PNR_DIR)/4_gplace.odb))
 $(eval $(call inputs,place,flow/detail_place.tcl $(COMMON) $(SDC) $(PNR_DIR)/5_stitch.odb))
 
+$(eval $(call inputs,cts,flow/cts.tcl $(COMMON) $(SDC) $(PNR_DIR)/6_place.odb))
+$(eval $(call inputs,grt,flow/global_route.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_cts.odb))
+
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan_replace: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 gplace: $(PNR_DIR)/4_gplace.odb
 stitch: $(PNR_DIR)/5_stitch.odb
 place: $(PNR_DIR)/6_place.odb
+cts: $(PNR_DIR)/7_cts.odb
+grt: $(PNR_DIR)/8_grt.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(call stage,floorplan,flow/floorplan.tcl)
@@ -87,6 +92,12 @@ $(PNR_DIR)/5_stitch.odb: $(STAMP_DIR)/stitch.sha
 
 $(PNR_DIR)/6_place.odb: $(STAMP_DIR)/place.sha
 	$(call stage,place,flow/detail_place.tcl)
+
+$(PNR_DIR)/7_cts.odb: $(STAMP_DIR)/cts.sha
+	$(call stage,cts,flow/cts.tcl)
+
+$(PNR_DIR)/8_grt.odb: $(STAMP_DIR)/grt.sha
+	$(call stage,grt,flow/global_route.tcl)
 
 # checks on the placed database
 
@@ -114,6 +125,6 @@ ci: $(CI_STEPS)
 check-flow:
 	@mkdir -p $(PNR_DIR)/logs
 	@for mode in flow func mbist shift; do \
-	  CHECK_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(PNR_DIR)/logs/check_sdc_$$mode.log | grep -E "^ |pass|FAIL" || exit 1; \
+	  CHECK_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(PNR_DIR)/logs/check_sdc_$$mode.log | grep -E "^    |pass|FAIL" || exit 1; \
 	done
 	$(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(PNR_DIR)/logs/check_flow.log | grep -E "^ |pass|FAIL|CHECK"

@@ -99,3 +99,72 @@ of the plan, and C1 to C4 from a second reading.
        each SRAM input net meets hold.
      - sign-off hold at the fast and slow corners in every mode; the skew
        script
+   * - C1
+     - A shadowed antenna's Gardner loop runs on noise and slips a whole
+       symbol, which the detector cannot see.  Paired by symbol count, the
+       antenna then combines the wrong symbols and adaptation drives its
+       weight to zero for good.
+     - serious
+     - Strobes are paired by their time in the bank, counted in 1/256
+       sample, and a symbol's members are the strobes within one sample of
+       the oldest.  Only the carrier keeps a symbol count.
+     - test=shadow; the strobe-position assertion in gardner_timing
+   * - C2
+     - A replay with reconverged weights starts a quarter turn away when the
+       carrier has turned during the outage (1 kHz over 400 symbols is 88
+       degrees), and every replayed symbol lands in the wrong quadrant.
+     - serious
+     - The replay starts before the commit point, compares its decisions
+       with committed ones and turns the four weights by the matching
+       multiple of 90 degrees before any new symbol is written.  Only
+       decisions committed in lock after the last restart of writing are
+       compared (model check M4), and the loop integrator is frozen during
+       an outage.
+     - test=replay and test=outage
+   * - C3
+     - A fully blocked stretch raises a new outage inside its own replay and
+       is rewound again and again, so the port stays silent for about 1000
+       symbols longer than needed.
+     - serious
+     - Until the replay passes the point where lock returned, weights and
+       loops hold while the error is high, symbols are committed, and no
+       rewind is made.
+     - test=outage and test=replay; model check M5
+   * - C4
+     - A capture restart resets the writer but not the carriers' pointers,
+       so the pipeline replays 304 symbols of the previous lap as good ones.
+     - serious
+     - A restart resets the write address, empties the history, drops
+       tentative symbols and moves both carriers' processing and rewind
+       points to the new start.  A start clears the symbol count, commit
+       point and reference point.
+     - test=restart; model check M7 and M8.  The rule of M9 (the restart
+       clears a rewind that is not yet acknowledged) is not in replay_ctrl
+       yet and no test covers it.
+   * - M2
+     - The lag test made at the first uncommitted symbol lets a replay that
+       starts earlier (for the quarter comparison) read a slot that the
+       writer has overwritten.
+     - serious
+     - The lag test uses the slot where the replay starts, with margin for
+       the slots written during the rewind (model check M3).
+     - model check; test=outage at and beyond the lag limit
+   * - M10
+     - Dropping stale results only by their slot number can deadlock the
+       single result stream after a rewind.
+     - serious
+     - The rewind acknowledge follows the drain of results issued before it.
+     - model check; test=outage and test=replay
+   * - P1
+     - Under one job per bank and slot, a pending sample write waits up to
+       two windows, not one.
+     - minor
+     - Window reads are spread over the job at fixed cycles, so a write
+       waits at most two cycles.
+     - the history_bank assertion (fires at a bound of two), every run
+   * - T1
+     - The second-strobe test P + 131072 + adj reaches 135,167 and wrapped
+       in 18 bits, giving a false strobe at NCO wraps.
+     - serious
+     - The sum is 19 bits wide, and adj is clamped in 14 bits.
+     - test=offset; the strobe-position assertion

@@ -16,19 +16,21 @@ Die and core
 The core is sized for 52% utilization, counting standard cells and macros
 over the core area.  The ten macros take 1.257 mm2 (eight
 RM_IHPSG13_1P_512x64_c2_bm_bist of 784.48 x 191.34 um and two
-RM_IHPSG13_1P_256x16_c2_bm_bist of 236.8 x 118.78 um).  With about 0.8 mm2
-of cells after scan, clock tree and repair, the core needs
+RM_IHPSG13_1P_256x16_c2_bm_bist of 236.8 x 118.78 um).  Synthesis gives
+1.35 mm2 of cells at LANES = 5, scan replacement and placement repair bring
+it to 1.63 mm2 (run 05), and the clock tree and hold repair are allowed
+another 0.12 mm2, so the core needs
 
 .. math::
 
-   S = \sqrt{(1.257 + 0.8)\ \mathrm{mm^2} / 0.52} = 1989\ \mathrm{um}
+   S = \sqrt{(1.257 + 1.75)\ \mathrm{mm^2} / 0.52} = 2405\ \mathrm{um}
 
-on a side.  The side is rounded to a whole number of 30.24 um steps, the
+on a side.  The side is rounded up to a whole number of 30.24 um steps, the
 least common multiple of the row height (3.78 um) and the site width
-(0.48 um), so that rows and sites fill the core exactly.  The default is 66
-steps, 1995.84 um, and the value is fixed at RTL freeze from the measured
-cell area (variable ``core_side`` in flow/floorplan.tcl, or ``CORE_SIDE`` on
-the make command line).
+(0.48 um), so that rows and sites fill the core exactly: 80 steps, 2419.2 um
+(variable ``core_side`` in flow/floorplan.tcl, or ``CORE_SIDE`` on the make
+command line).  The plan's 0.8 mm2 of cells and 2.0 mm core assumed about
+31,000 cells; the design synthesizes to about 83,000.
 
 From the die edge inwards the ring holds the seal ring (70 um), the bond
 pads (70 um), the pads (180 um) and a margin of 42.88 um for the core ring.
@@ -44,20 +46,20 @@ micrometre.
      - value
      - derivation
    * - core side
-     - 1995.84 um
-     - 66 x 30.24 um, nearest to 1989 um
+     - 2419.2 um
+     - 80 x 30.24 um, next above 2405 um
    * - core area
-     - 3.983 mm2
-     - utilization 51.6% at 0.8 mm2 of cells
+     - 5.853 mm2
+     - utilization 51.4% at 1.75 mm2 of cells
    * - core origin
      - 362.88 um
      - 70 + 70 + 180 + 42.88
    * - die side
-     - 2722 um
-     - 2 x 362.88 + 1995.84, rounded up
+     - 3145 um
+     - 2 x 362.88 + 2419.2, rounded up
    * - pad row between corners
-     - 2082 um
-     - 2722 - 2 x (140 + 180)
+     - 2505 um
+     - 3145 - 2 x (140 + 180)
    * - least die for the west edge
      - 2480 um
      - 23 pads x 80 um + 2 x (140 + 180)

@@ -194,12 +194,39 @@ module cdm_core #(
   logic [7:0][63:0] write_mask;
   logic [7:0]       write_ack;
 
+  logic capture_smp_clk;
+  logic capture_clk;
+  logic writer_clk;
+
+  // The capture and the writer take every sample whatever the enables, so their root gates stay open.
+  // The gates keep their registers two gates below the clock root, level with the gated units.
+  clock_gate u_cg_capture_smp (
+    .clk         (smp_clk_int),
+    .enable      (1'b1),
+    .test_enable (test_scan_en),
+    .gated_clk   (capture_smp_clk)
+  );
+
+  clock_gate u_cg_capture (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (test_scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  clock_gate u_cg_writer (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (test_scan_en),
+    .gated_clk   (writer_clk)
+  );
+
   smp_capture u_capture (
-    .smp_clk         (smp_clk_int),
+    .smp_clk         (capture_smp_clk),
     .smp_rst_n       (smp_rst_n),
     .smp_sync        (smp_sync),
     .smp_data        (smp_data),
-    .clk             (core_clk),
+    .clk             (capture_clk),
     .rst_n           (rst_n),
     .test_en         (test_scan_en),
     .restart         (capture_restart),
@@ -213,7 +240,7 @@ module cdm_core #(
   );
 
   bank_writer u_writer (
-    .clk             (core_clk),
+    .clk             (writer_clk),
     .rst_n           (rst_n),
     .test_en         (test_scan_en),
     .restart_busy    (restart_busy),

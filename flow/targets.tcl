@@ -1,0 +1,131 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# the specification's targets that the sign-off command does not measure
+set stage 6_place
+if {[info exists ::env(TARGET_STAGE)] && $::env(TARGET_STAGE) ne ""} {
+  set stage $::env(TARGET_STAGE)
+}
+if {![file exists $pnr_dir/$stage.odb]} {
+  puts "database           FAIL  $pnr_dir/$stage.odb is missing"
+  exit 1
+}
+load_checkpoint $stage
+set block [ord::get_db_block]
+set failures 0
+set report $pnr_dir/reports/targets_$stage.txt
+set fh [open $report w]
+
+proc result {name ok value target} {
+  global failures fh
+  set word [expr {$ok ? "pass" : "FAIL"}]
+  if {!$ok} {
+    incr failures
+  }
+  set line [format "%-22s %-4s  %-28s target %s" $name $word $value $target]
+  puts $line
+  puts $fh $line
+}
+
+# utilization over the true core area, standard cells and macros
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set logic_cells 0
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {![string match sg13g2_* $name] || [string match sg13g2_IOPad* $name] || [string match sg13g2_fill* $name] \
+      || [string match sg13g2_decap* $name] || [string match sg13g2_Filler* $name] || $name eq "sg13g2_Corner"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {![regexp {^sg13g2_(buf|tie|dlygate|antenna)} $name]} {
+    incr logic_cells
+  }
+  if {[regexp {^sg13g2_s?dfr} $name]} {
+    lappend flops $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+result utilization [expr {abs($utilization - 52.0) <= 3.0}] [format "%.1f%%" $utilization] "52% (within 3 points)"
+result cells [expr {$logic_cells <= 31000}] "$logic_cells logic, $cells in all" "about 31,000"
+
+# clock gating: the gates on each flop's clock path, counted back to the net of the clock pad
+proc clock_gates_above {iterm} {
+  set levels 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      incr levels
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv|mux2)} $master]} {
+      set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm A0]}]
+      set net [$input getNet]
+    } else {
+      break
+    }
+  }
+  return $levels
+}
+set core_flops 0
+set two_levels 0
+foreach flop $flops {
+  if {[string match u_core.u_tap.* [$flop getName]]} {
+    incr core_flops
+    continue
+  }
+  incr core_flops
+  if {[clock_gates_above [$flop findITerm CLK]] >= 2} {
+    incr two_levels
+  }
+}
+set share [expr {$core_flops == 0 ? 0.0 : 100.0 * $two_levels / $core_flops}]
+result gated_two_levels [expr {$share >= 90.0}] [format "%.1f%% of %d flops" $share $core_flops] "at least 90%"
+
+# insertion delay and skew of core_clk, once the tree is built
+if {[llength [get_cells -quiet clk_root_buf]] > 0} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::redirect_string_begin
+  report_clock_latency -clock core_clk
+  set text [sta::redirect_string_end]
+  puts $fh $text
+  if {[regexp {([\d.]+)\s+([\d.]+)\s+latency} $text match low high]} {
+    result insertion_delay [expr {$high <= 3.5}] "$high ns" "3.5 ns"
+    result skew [expr {$high - $low <= 0.7}] [format "%.2f ns" [expr {$high - $low}]] "0.7 ns"
+  } else {
+    result insertion_delay 0 "latency report not read" "3.5 ns"
+  }
+} else {
+  puts "insertion_delay        not measured: no clock tree in $stage"
+  puts $fh "insertion_delay        not measured: no clock tree in $stage"
+}
+
+close $fh
+if {$failures > 0} {
+  puts "TARGETS FAIL ($failures missed), see $report"
+  exit 1
+}
+puts "TARGETS PASS"

@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is a run of the flow that decided something.  Slack is at the
+slow corner in func mode, with 5% derates and 0.3 ns of setup uncertainty,
+and with wires estimated from placement.  Area is standard-cell area.  The
+records beside this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - cells
+     - area mm2
+   * - 01 first synthesis
+     - 5daba8e
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none routed
+     - none routed
+     - 111,732
+     - 1.734
+   * - 02 area passes
+     - b62fd1b
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none routed
+     - none routed
+     - 93,015
+     - 1.63
+   * - 03 ABC map, LANES = 5
+     - 8ca63fa
+     - synthesis
+     - -0.24 (before wires)
+     - not recorded
+     - not timed
+     - none routed
+     - none routed
+     - 82,640
+     - 1.334
+   * - 04 first placement
+     - 280ea1e
+     - placement
+     - -9.11
+     - -13,650
+     - not timed
+     - 0 (trial global route)
+     - none routed
+     - 105,000
+     - 1.996
+   * - 05 timing-driven placement
+     - 8ca63fa
+     - placement
+     - -3.25
+     - -460.7
+     - not timed
+     - not routed
+     - none routed
+     - 95,405 placed
+     - 1.63
+   * - 06 rebuffer chains
+     - e59a5db
+     - placement
+     - -3.59
+     - -324.0
+     - not timed
+     - not routed
+     - none routed
+     - 95,000 placed
+     - 1.62
+   * - 07 clock tree trials
+     - bec7da1
+     - clock tree, no repair
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - none routed
+     - as run 04
+     - as run 04
