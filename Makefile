@@ -16,7 +16,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE all synth floorplan scan_replace pdn gplace stitch place cts grt check-floorplan check-flow early ci signoff-function
+.PHONY: FORCE picture all synth floorplan scan_replace pdn gplace stitch place cts grt check-floorplan check-flow early ci signoff-function
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -128,3 +128,11 @@ check-flow:
 	  CHECK_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(PNR_DIR)/logs/check_sdc_$$mode.log | grep -E "^    |pass|FAIL" || exit 1; \
 	done
 	$(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(PNR_DIR)/logs/check_flow.log | grep -E "^ |pass|FAIL|CHECK"
+
+# layout picture of a stage, for the records
+PICTURE_STAGE ?= 6_place
+picture:
+	@mkdir -p runs/figures
+	echo 'read_db $(PNR_DIR)/$(PICTURE_STAGE).odb; write_def $(PNR_DIR)/$(PICTURE_STAGE).def' > $(PNR_DIR)/picture.tcl
+	$(OPENROAD) $(PNR_DIR)/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
+	$$PYTHON_EXE flow/picture.py $(PNR_DIR)/$(PICTURE_STAGE).def runs/figures/$(PICTURE_STAGE).png

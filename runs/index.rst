@@ -89,3 +89,13 @@ records beside this table give the cause and the fix.
      - none routed
      - as run 04
      - as run 04
+   * - 08 placement within the bar
+     - 895d5f8
+     - placement
+     - -0.07
+     - -0.70
+     - not timed
+     - not routed
+     - none routed
+     - 83,059 synthesized
+     - 1.356 synthesized, 1.607 placed
