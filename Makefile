@@ -117,7 +117,7 @@ include model/model.mk
 CI_STEPS := signoff-function place check-flow early check-floorplan
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci: $(CI_STEPS)
 
