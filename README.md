@@ -1,0 +1,62 @@
+# cdm_chip
+
+cdm_chip is a four-antenna combining demodulator for two QPSK TDM satellite
+carriers of 1.64 Msym/s, built in IHP SG13G2 with a 115 MHz core clock.  An
+8-bit I/Q DDR port brings eight interleaved streams (four antennas, two
+carriers, two samples per symbol) into eight 512x64 history banks.  A pool of
+folded 33-tap root-raised-cosine filter lanes reads the banks through a
+crossbar, a shared cubic interpolator and per-stream Gardner loops recover
+timing, and a beamformer with decision-directed weights and a carrier loop
+combines the antennas of each carrier.  After an outage the combiner
+reconverges and replays the history, so the soft-symbol port never carries a
+symbol that the outage withdraws.  Control is SPI, and memory BIST runs from
+a JTAG TAP.
+
+![placed layout](runs/figures/6_place.png)
+
+The picture is the placed database of run 08, drawn by `make picture` (flow/picture.py).
+
+## Targets and results
+
+The design is **not signed off**.  The flow runs from the RTL to a placed
+database that meets the placement timing bar; the clock tree, routing, GDS
+and the whole `signoff run` are still to come, and every open item stands in
+`signoff/pending` with its figure.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner, placement | 8.695 ns, WNS no worse than -0.43 ns before the tree | WNS -0.07 ns, TNS -0.70 ns in func and mbist | run 08, commit 895d5f8 |
+| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | bench workload run, `signoff --only bench` |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 11 of 11 runs pass; coverage and mutants pass | `signoff --only bench,coverage,mutants` |
+| utilization | 52% | 49% after placement | run 08 |
+| cell count | about 31,000 | 83,059 (77,044 logic) | synthesis of run 08 |
+| flops behind two levels of clock gates | at least 90% | 86.6% before the capture and writer root gates | run 06, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | 5.98 ns in a tree trial | run 07 |
+| core clock skew | 0.7 ns | 3.2 to 4.7 ns in tree trials | run 07 |
+| idle power / full load | at most 15% | not measured (no routed netlist) | |
+| partial load / full load | at most 45% | not measured (no routed netlist) | |
+| static IR drop | 2% per rail at 1.25 x full load | not measured (no routed database) | |
+
+The design is one flat level, so there is no flat timing across levels to
+run.  The cell count is about 2.7 times the plan's estimate: the back end's
+per-stream timing state, checkpoints and multipliers are larger than the
+plan assumed (runs 01 to 03 give the figures), and LANES is set to 5, the
+legal value that comes nearest the planned count.
+
+## Using the repository
+
+The project needs the machine's `signoff` command (the project's sign-off),
+Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout,
+rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: function sign-off (lock, design, bench), the flow through placement, the flow's own checks, `signoff run --early` and the floorplan check |
+| `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
+| `make bench` | every bench run on the RTL |
+| `make model` | the Murphi models of the bank, replay and commit rules |
+
+A stage reruns when the content of its inputs changes, whatever their dates.
+Documents are in `doc/`: the specification (with the floorplan and clocking),
+the interface, the design review, verification and the floorplan.  Runs that
+decided something are recorded in `runs/`.
