@@ -1,5 +1,5 @@
 Floorplan and power grid
-========================
+------------------------
 
 cdm_chip is a square die with the kit's I/O ring around one core.  The ten
 SRAMs sit against the core's edges in two strips and two pairs, each with
@@ -11,7 +11,7 @@ and TopMetal2, which carry nothing else.  Signals route on Metal2 to Metal5,
 and Metal1 carries the cells' pins and rails.
 
 Die and core
-------------
+~~~~~~~~~~~~
 
 The core is sized for 52% utilization, counting standard cells and macros
 over the core area.  The ten macros take 1.257 mm2 (eight
@@ -65,7 +65,7 @@ micrometre.
      - 23 pads x 80 um + 2 x (140 + 180)
 
 Pad ring
---------
+~~~~~~~~
 
 The ring uses the kit's sg13g2_IOPad cells on IO sites 140 um inside the die
 edge, sg13g2_Corner in the four corners and bondpad_70x70 outside each pad.
@@ -106,7 +106,7 @@ scripts place every pad by name.  sym_clk sits between the data bits, so
 that the board sees the forwarded clock and its data with matched traces.
 
 Macros
-------
+~~~~~~
 
 Every SRAM has its signal pins on Metal2 along the bottom edge of its
 abstract, with Metal1 to Metal4 obstructed above it, so a macro is only
@@ -178,7 +178,7 @@ its memory group.  The flow places all cells freely and does not fence any
 unit.
 
 Keep-outs
----------
+~~~~~~~~~
 
 Every macro has a hard placement blockage over its outline grown by 20 um
 on each side (clipped to the core), and the rows under it are cut with the
@@ -193,7 +193,7 @@ west halo of bank 3's keep-out takes the corridor's east 20 um from the
 cells but not from routing.
 
 Power grid
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ the measure, and these figures are estimates until it has run on a placed
 and powered design.
 
 Flow stages
------------
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,7 @@ add a net at every flop.  The placed stage repairs slew, capacitance and fanout
 and spreads the tie cells before legalization.
 
 Floorplan check
----------------
+~~~~~~~~~~~~~~~
 
 ``make -f flow/pnr.mk check-floorplan`` runs flow/check_floorplan.tcl on
 ``$PNR_DIR/6_place.odb`` (or ``CHECK_ODB``).  It prints one line per check,

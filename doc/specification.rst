@@ -42,12 +42,14 @@ Rates
      - 272 / LANES + 6 cycles
      - must stay below 70
    * - replay gain
-     - 0.37 symbol per symbol time at LANES = 6
-     - 70.12 / 51.3 - 1
+     - 0.16 symbol per symbol time at LANES = 5
+     - 70.12 / 60.4 - 1
 
 A slot is two samples of every stream, which is one nominal symbol of both
 carriers on all four antennas.  LANES is a parameter of cdm_core with a
-legal range of 5 to 8.
+legal range of 5 to 8.  It is set to 5, the legal value whose cell count
+comes nearest the planned 31,000 (run 03 of the run records).  The bench
+measures 60.48 core cycles per slot while both carriers replay.
 
 Streams, banks and slots
 ------------------------
@@ -271,5 +273,7 @@ test_scan_en are both high.  The TAP registers are not on a chain.
 .. include:: spec_back.rst
 
 .. include:: spec_control.rst
+
+.. include:: floorplan.rst
 
 .. include:: spec_model_check.rst
