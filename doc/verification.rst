@@ -93,11 +93,14 @@ Received symbols are checked in two independent ways:
   A skip is allowed only where the scene says so, and its length is
   reported.
 
-After a scene's last slot the samples go on for at least 64 slots, and
-for up to 1500 until every symbol of the model has come out; the run then
-waits until the port has been quiet for 5 us.  SENT_A and SENT_B must then
-equal the symbols seen at the port, and the registers for which the model
-gives values (LOST_A, LOST_B) are read and compared.
+After a scene's last slot the samples go on with the same signal (the
+scene's last gains, delays and frequencies) for at least 64 slots, and for
+up to 1500 until every symbol of the model has come out.  smp_data then
+stays at 0 with no smp_sync, and the run waits until the port has been
+quiet for 5 us.  A carrier may send more symbols than the model by at most
+one for each tail slot plus 40.  SENT_A and SENT_B must then equal the
+symbols seen at the port, and the registers for which the model gives
+values (LOST_A, LOST_B) are read and compared.
 
 Runs
 ----
@@ -114,11 +117,16 @@ those of the scene, which equal the transmitted symbol numbers.
      - checks beyond the common ones
    * - test=workload
      - full load for 660 slots, every antenna of both carriers blocked
-       from slot 260 to 300, so that both carriers replay together
-     - model and data checks, SENT counts, LOST counts; STATUS is polled to
-       find the window in which both carriers replay, and the run prints
-       FIGURE slot_cycles (mean core cycles per symbol at the port in that
-       window), FIGURE workload_start_ns and FIGURE workload_end_ns
+       from slot 280 to 296, so that both carriers replay together.  The
+       block is placed so that the commit point falls just after the
+       checkpoint of slot 255, which keeps the lag at the rewind near 80
+       slots, and both replays end before the scene does
+     - model and data checks, SENT counts, LOST counts.  STATUS is polled to
+       find the window in which both carriers replay, which must close
+       before the scene's last slot.  The run prints FIGURE slot_cycles
+       (mean core cycles per symbol at the port in that window, averaged
+       over the two carriers), FIGURE workload_start_ns and FIGURE
+       workload_end_ns, which bound the full-load window used for power
    * - test=idle
      - CTRL = 0x0110 (antenna 0 and AGC, no carrier) for 100 slots
      - no symbols, STATUS shows capture running and nothing else, agc_rf[0]
@@ -170,7 +178,9 @@ those of the scene, which equal the transmitted symbol numbers.
    * - test=spi
      - registers from reset, then carrier A on antennas 0 and 1 for 300
        slots
-     - reset value of every register; unlisted addresses (each address bit
+     - reset value of every register; every agc_rf and agc_if output at a
+       density of one half (within one beat in 64) after core_rst_n and
+       after the AGC is disabled again; unlisted addresses (each address bit
        alone and five others) read 0 after a write; every read-write
        register with three patterns, all 16 bits compared; read-only
        registers ignore writes; frames cut at 1, 8, 15, 22 and 23 bits and
@@ -183,21 +193,27 @@ those of the scene, which equal the transmitted symbol numbers.
      - BIST through the TAP from reset with no carrier enabled, then a
        450-slot scene with the banks written (CTRL = 0x01F0), a capture
        restart at slot 170 and full load
-     - IDCODE and BYPASS; each bank controller alone for 25 us and stopped
-       by its run bit (no fail, no done); the FIFO controller alone and all
-       five together to the end (done, no fail, test_bist_fail low,
-       MBIST_LOG zero, MBIST_CONFIG read back); jtag_trst_n 3 us and 61 us
-       into a test of all five with capture running (done and fail stay 0);
-       then the model and data checks after the restart, which read the
-       banks and FIFOs in functional use again
+     - IDCODE and BYPASS; scans that stop in Pause-IR or Pause-DR (with
+       jtag_tdo low there) and go on, and scans of no bits from Capture-IR
+       and Capture-DR, after which IDCODE is read; each bank controller
+       alone for 25 us and stopped by its run bit (no fail, no done); the
+       FIFO controller alone and all five together to the end (done, no
+       fail, test_bist_fail low, MBIST_LOG zero, MBIST_CONFIG read back);
+       jtag_trst_n 3 us and 61 us into a test of all five with capture
+       running (done and fail stay 0); then the model and data checks after
+       the restart, which read the banks and FIFOs in functional use again
    * - test=shadow
-     - full load for 950 slots; antenna 2 of both carriers falls to a
+     - full load for 950 slots.  Antenna 2 of both carriers falls to a
        quarter of its gain from slot 250 while its path delay grows by a
-       whole symbol, and comes back at slot 450 with the original delay;
-       from slot 550 the other three antennas fade out over 300 slots
-     - model and data checks with no excused stretch: no symbol lost while
-       three antennas have signal, and the symbols continue on antenna 2
-       alone at the end
+       whole symbol, and comes back at slot 450 with the original delay.
+       From slot 500 the other three antennas fade out over 200 slots.
+       Lock is lost near the end of the fade, found again on antenna 2
+       alone about 160 symbols later, and the history from slot 638 is
+       replayed
+     - model and data checks with no excused stretch: the shadow of
+       antenna 2 costs no symbol, the replay after the fade sends every
+       symbol once, and the symbols continue on antenna 2 alone for the
+       last 100 slots of the scene
    * - test=replay
      - full load for 650 slots with carrier offsets of +3000 Hz and
        -2500 Hz, every antenna blocked from slot 260 to 300
@@ -207,67 +223,266 @@ those of the scene, which equal the transmitted symbol numbers.
 Design review cases
 -------------------
 
+Each case of the design review (R1 to R10, and C1 to C4 of the second
+reading) and each bench case that the model check asks for (M1 to M10,
+P1 and P2) is covered as follows.  An RTL assertion counts in every run,
+since a failed assertion fails the run.
+
 .. list-table::
    :header-rows: 1
 
    * - case
-     - run
+     - run or check that covers it
    * - R1, reads win over writes
-     - test=workload and every run with both carriers, compared with the
-       model; the assertion on the pending write's wait in history_bank
+     - test=workload and every run with both carriers, compared bit for bit
+       with the model with asynchronous sample timing; the assertion on the
+       pending write's wait in history_bank
    * - R2, rewind point and commit point
-     - test=outage (carrier A, outages seen after, at and before the commit
-       point)
+     - test=outage, carrier A, with outages seen after, at and before the
+       commit point, and the port checked for gaps and repeats
    * - R3, zero or two strobes in a slot
-     - test=offset
+     - test=offset, at +100 and -100 ppm
    * - R4, 14-cycle weight bound
-     - the assertion in weight_adapt, active in every run; test=workload
-       and test=outage give the carriers many relative offsets
+     - the assertion in weight_adapt; test=workload, test=outage and
+       test=offset give the carriers many relative offsets
    * - R5, restart of both FIFO sides
-     - test=restart
+     - test=restart, with the FIFO empty, about half full and full
    * - R6, TAP reset during BIST
-     - test=bist
+     - test=bist (jtag_trst_n 3 us and 61 us into a test of all five
+       controllers, with capture running); the enable assertion in
+       mbist_ctrl
    * - R7, BIST with no carrier enabled
-     - test=bist
+     - test=bist, each bank controller alone and all five together from
+       reset.  The run on the final netlist is the sign-off gate
+       simulation, not this bench
    * - R8, lag limit at every rewind
-     - test=outage (carrier B near the limit and a second outage in its
-       replay, carrier A beyond the limit)
-   * - R9, R10
-     - not covered by the testbench (clock tree and hold)
+     - test=outage: carrier B rewinds with a lag of 972 slots, and carrier
+       A's last outage starts in a replay and ends beyond the limit
+   * - R9, clock insertion delay
+     - not covered by the testbench; the insertion-delay and skew script
+   * - R10, SRAM input hold
+     - not covered by the testbench; sign-off hold timing
    * - C1, an antenna whose loop slipped a symbol
-     - test=shadow
+     - test=shadow: after antenna 2's delay has grown by a symbol and come
+       back, the symbols rest on antenna 2 alone with no skip allowed
    * - C2, the quarter of the decisions after a replay
-     - test=replay, test=outage
+     - test=replay, test=workload, test=outage and test=shadow, where a
+       change of quarter fails the run, except after test=outage's outage
+       beyond the lag limit
    * - C3, a blocked stretch replayed once
-     - test=workload, test=replay
+     - test=workload, test=replay (no repeated symbol, model compared)
    * - C4, no history from before a restart is read
-     - test=restart, test=bist
+     - test=restart, test=bist (each segment compared with the model run
+       from the restart)
+   * - M1, slow outage at several offsets from the commit point
+     - test=outage, carrier A (fades of 58 and 70 slots)
+   * - M2, M3, lag at the bound and beyond
+     - test=outage, at a lag 28 slots inside the bound and 24 beyond it; a
+       rewind at exactly the bound is not run
+   * - M4, second outage after a protected replay
+     - test=outage, where lock is lost again in the symbol after the
+       protected stretch ends, on both carriers; compared with the model
+   * - M5, a blocked stretch replayed once
+     - test=workload and test=replay (16 and 40 slots); that
+       replay_active rises only once is not checked
+   * - M6
+     - as R2
+   * - M7, M8, M9, restart with jobs in flight
+     - test=restart under full load, where jobs are always in the lanes;
+       no run requests a rewind during a restart (a surviving mutant on
+       rewind_ack shows it)
+   * - M10, rewind with results in flight
+     - every rewind under full load (test=workload, test=replay,
+       test=outage, test=shadow)
+   * - P1, pending write wait
+     - the assertion in history_bank
+   * - P2, dispatch after write_slot moves
+     - every run with both carriers, compared with the model; the cycle is
+       not aimed at
 
 Running
 -------
 
 ``make -f tb/bench.mk bench`` builds the bench with Verilator
 (``--binary --timing``, the kit's cell, pad and SRAM models with
-FUNCTIONAL defined) and runs every test.  ``make -f tb/bench.mk bench-one
+FUNCTIONAL defined) and runs every test, in build/bench unless
+``BENCH_DIR`` names another folder.  ``make -f tb/bench.mk bench-one
 TEST=outage`` runs one.  A run passes when its last line, apart from
 Verilator's own closing report, is BENCH PASS and no line holds BENCH
 FAIL, %Error or %Fatal.  ``python3 tests/cases/gen_cases.py`` writes the
 scenes again.
+
+Results
+-------
+
+Every run passes on the RTL with LANES = 5 in the sign-off bench check
+(``signoff run signoff/cdm_chip.toml --only bench``).  The symbol counts
+are those compared bit for bit with the model, and the times are the
+simulated time and the wall-clock time of each run in that check's logs.
+The check gave rtl_simulation_s = 42.7 in the run below, and between
+35.8 and 45.8 in four runs of the same scenes on the same, shared
+machine, the last of them on the RTL after its latest change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - symbols compared, A / B
+     - simulated
+     - wall clock
+   * - test=workload
+     - pass
+     - 500 / 564
+     - 470 us
+     - 2.9 s
+   * - test=idle
+     - pass
+     - 0 / 0
+     - 114 us
+     - 0.7 s
+   * - test=partial
+     - pass
+     - 240 / 0
+     - 312 us
+     - 1.6 s
+   * - test=resets
+     - pass
+     - 137 / 202
+     - 553 us
+     - 4.0 s
+   * - test=outage
+     - pass
+     - 597 / 1704
+     - 2 ms
+     - 10.3 s
+   * - test=offset
+     - pass
+     - 712 / 648
+     - 678 us
+     - 4.3 s
+   * - test=restart
+     - pass
+     - 217 / 601
+     - 672 us
+     - 4.1 s
+   * - test=spi
+     - pass
+     - 140 / 0
+     - 679 us
+     - 2.8 s
+   * - test=bist
+     - pass
+     - 117 / 117
+     - 975 us
+     - 5.2 s
+   * - test=shadow
+     - pass
+     - 790 / 854
+     - 759 us
+     - 5.1 s
+   * - test=replay
+     - pass
+     - 490 / 554
+     - 507 us
+     - 3.3 s
+
+test=workload prints:
+
+.. code-block:: text
+
+   FIGURE workload_start_ns 205223
+   FIGURE workload_end_ns 358823
+   replay window: carrier A 60.40, carrier B 60.56 core cycles per symbol
+   FIGURE slot_cycles 60.48
+
+Both carriers replay from slot 335 to about slot 588 of the scene.  The
+window is found by polling STATUS, one SPI frame at a time.  Its end was
+2.6 us earlier in the first sign-off run, which gave 60.53.
+The measured 60.5 cycles per slot is close to the specification's
+272 / 5 + 6 = 60.4 and within the goal of 70, which leaves a replay gain
+of 70.12 / 60.5 - 1 = 0.16 symbol per symbol time.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/cdm_chip.toml --only coverage`` gives 98.5% of the
+RTL's lines (1809 of 1837) and 96.6% of its branches (773 of 800), against
+90% for each.  Most of what no run reaches is saturation (the interpolator
+output, the timing and carrier loop filters, the frequency integrator, the
+lock metric, the lost counters and the negation of -32768), case defaults,
+the BIST failure log, and an abort in the first two cycles of a BIST run.
+The choice between two carriers with symbols waiting in symbol_out and the
+test-mode arm of reset_sync are not reached either.
+
+``signoff run signoff/cdm_chip.toml --only mutants`` catches 25 of 30
+mutants drawn over all modules (83.3%, against 85%, with four more proved
+equivalent) and 14 of 20 in control logic (70%, against 70%), so the
+first bar is missed by one mutant.  The draw follows the RTL, and on the
+RTL before its latest change the same bench caught 26 of 30.  The density
+check of the gain outputs in test=spi catches the mutant on the top bit
+of antenna 0's IF gain, which survived before that check was added.  The
+survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - place and change
+     - why no run sees it
+   * - all
+     - mf_sched.sv:60, restart_busy stuck at 0 in the rewind_ack term
+     - no rewind is requested while a capture restart is in progress
+   * - all
+     - gardner_timing.sv:492, emit_index[1] stuck at 0 in ctrl_load
+     - emit_index is probably 0 whenever the control load can happen, so
+       the change may be equivalent, which the check did not prove
+   * - all
+     - symbol_ram.sv:45, bist_ren stuck at 1 in read_issued
+     - probably that the extra loads of the FIFO's read data register
+       during BIST are overwritten before any functional read uses them
+   * - all
+     - mbist_ctrl.sv:351, bit 1 of the logged failing bit stuck at 0
+     - no run makes a memory fail, so the log is never written
+   * - all
+     - replay_ctrl.sv, the ACQUIRING label of carrier B's lost count
+       changed
+     - only carrier A goes beyond the lag limit (test=outage), so carrier
+       B never acquires again with symbols to count as lost
+   * - control
+     - replay_ctrl.sv:132, the comparison read condition inverted
+     - not analysed
+   * - control
+     - symbol_out.sv:180, fetch_pending inverted
+     - probably that a second fetch matters only with several symbols
+       waiting, which no run reaches
+   * - control
+     - mbist_ctrl.sv:335, fail flag of bank controller 3 stuck at 0
+     - no run makes a memory fail
+   * - control
+     - mbist_ctrl.sv:262, func_hold of the FIFO controller stuck at 0
+     - the FIFO controller runs only while no carrier is enabled, so no
+       functional access meets it
+   * - control
+     - mf_lane.sv:161, mac_last stuck at 0 in lane 3
+     - not analysed
+   * - control
+     - mbist_ctrl.sv:376, the status enable on a first failure stuck at 0
+     - no run makes a memory fail
 
 What is not checked
 -------------------
 
 * Scan shift and test_mode are not simulated.
 * The 0 ns end of the sample port's input window (see Stimulus).
-* The AGC loops are open: the bench has no tuner, so agc_rf and agc_if
-  are only seen to toggle, and their direction and level are not checked.
-* The read-write registers are checked in their listed fields only;
-  unlisted bits are not checked.
+* The AGC loops are open: the bench has no tuner, so with the AGC enabled
+  agc_rf and agc_if are only seen to toggle, and their direction and
+  level are not checked.
 * The sample FIFO fill at a restart is set by holding the core clock, and
   the FIFO's read side drains a few words before the restart takes
   effect, so "half full" and "full" are approximate.
 * The capture restart in test=resets keeps smp_sync running, so the first
-  sample after it is not known in advance; that run compares with the
+  sample after it is not known in advance.  That run compares with the
   model only up to the restart and checks the symbols after it against
   the transmitted data.
 * Symbols after core_rst_n in test=resets are checked against the
@@ -277,33 +492,53 @@ What is not checked
   writer is further ahead, which changes no outcome of the lag test in
   these scenes (the margins are 28 and 24 slots at the two rewinds near
   the limit).
+* A rewind at exactly the lag bound, and one a slot beyond it, are not
+  run.  test=outage rewinds 28 slots inside the bound and gives up 24
+  slots beyond it.
 * Each bank controller runs alone for 25 us only, long enough to read
   every word of its banks in the first March element; the FIFO
   controller alone and all five together run to the end.
 * A TAP reset by five cycles with jtag_tms high, and a falling run bit
   during a test of all five controllers, are not run; jtag_trst_n is.
-* After a scene's samples end, smp_clk keeps running with smp_data at 0,
-  so the carriers then see a blocked signal; nothing is checked after that
-  point except the SENT counts.
+* The model's samples end with the scene.  Symbols formed from the tail
+  (see Checks) are checked against the transmitted data and counted in
+  SENT, but not compared with the model.
 * The alternation of the two carriers on the port, when both have symbols
-  waiting, is not checked.
+  waiting, is not checked, and coverage shows that no run reaches it (the
+  choice of fetch_carrier in symbol_out).
+* Carrier A takes 100 to 150 slots to lock after a start or a capture
+  restart, against about 40 for carrier B, and in test=restart the
+  excused stretches of the three restarts join.  Carrier A's decisions in
+  that run are checked against the transmitted data before slot 210 and
+  after it is found again near transmitted symbol 926, and only the model
+  comparison covers the rest.
+* STATUS is read only where a run says so.  In particular, that
+  replay_active rises once for one blocked stretch, and that the shadow
+  in test=shadow costs no lock, are not checked.
 
 Known weaknesses
 ----------------
 
-* test=outage fails on the model itself.  After carrier B's outage near
-  the lag limit (slots 300 to 1100), the protected replay commits the
-  symbols in which the timing loops find the signal again, about 100
-  wrong decisions after the blocked stretch, and the decisions come back
-  a quarter turn away from those before the outage (near transmitted
-  symbol 1244).  The bench excuses the wrong decisions up to slot 1240 but
-  not the quarter turn, since the quarter count of a replay exists to
-  prevent it.
+* The combiner's weights move slowly at the reset value of ADAPT_MU.  In
+  the model's run of the test=shadow scene, antenna 0 still holds most of
+  the weight after 500 symbols (a magnitude of about 7,400 against 500 on
+  each other antenna), so the run's shadow on antenna 2 costs little, and
+  the fade of the other three antennas loses lock until the weight on
+  antenna 2 has grown.  A model run of the same scene with antenna 0
+  shadowed in place of antenna 2 (not kept as a scene) loses lock on both
+  carriers when the shadow starts and again when it ends.  The replays
+  send every symbol, but no run shadows antenna 0.
+* A replay sends the symbols of a fully blocked stretch as decisions on
+  noise, and the stretch is not counted as lost.  The runs excuse these
+  decisions in the data check (carrier B in test=outage has about 600
+  inside its excused stretch), and only the model comparison covers them.
 * After an outage beyond the lag limit, writing starts again with no
   quarter comparison, so the decisions may come back in any quarter.
   test=outage allows this for carrier A's last outage.
-* The runs take about 83 s together with the kit's Verilog cell models
-  (``make -f tb/bench.mk bench``, measured on a loaded machine), against
-  a target of 40 s, and 43 s with the cell models of the sign-off bench
-  check (37 s after the tail was cut from 96 to 64 slots).  Most of the time
-  goes to evaluating the gated clocks.
+* The eleven runs take 35.8 to 45.8 s together as sign-off measures them
+  (rtl_simulation_s), against a target of 40 s, depending on the load of
+  the machine.  Over 40 s, sign-off notes that gate simulation and
+  mutants become slow.  With the kit's Verilog cell models (``make -f
+  tb/bench.mk bench``) they take 60 to 68 s.  Most of the time goes to
+  evaluating the gated clocks, and test=outage alone takes about a
+  fifth of it.

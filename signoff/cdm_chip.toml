@@ -146,6 +146,8 @@ output_ns = [0.0, 10.0]
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # the floorplan check must fail on a bank turned by 90 degrees
 [[fault]]

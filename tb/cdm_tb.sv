@@ -420,6 +420,18 @@ module cdm_tb;
     core_hold = 1'b0;
   endtask
 
+  // with the AGC disabled every gain output has a density of one half
+  task automatic check_half_density(input string when);
+    u_sink.clear_density();
+    repeat (64) @(posedge sym_clk);
+    for (int a = 0; a < 4; a++) begin
+      if (2 * u_sink.ones_rf[a] - u_sink.density_beats > 2 || u_sink.density_beats - 2 * u_sink.ones_rf[a] > 2)
+        fail($sformatf("agc_rf[%0d] high in %0d of %0d beats %s", a, u_sink.ones_rf[a], u_sink.density_beats, when));
+      if (2 * u_sink.ones_if[a] - u_sink.density_beats > 2 || u_sink.density_beats - 2 * u_sink.ones_if[a] > 2)
+        fail($sformatf("agc_if[%0d] high in %0d of %0d beats %s", a, u_sink.ones_if[a], u_sink.density_beats, when));
+    end
+  endtask
+
   task automatic test_spi();
     logic [15:0] data;
     logic [15:0] snapshot [0:15];
@@ -427,6 +439,7 @@ module cdm_tb;
 
     u_spi.watch_miso = 1'b1;
     check_reset_values("after core_rst_n");
+    check_half_density("after core_rst_n");
 
     // unlisted addresses read 0 and ignore writes: each address bit alone, and the ends
     for (int b = 4; b < 7; b++) unlisted_address(7'(1 << b));
@@ -500,6 +513,7 @@ module cdm_tb;
     if (sts_irq !== 1'b0) fail("sts_irq high after IRQ_STATUS was cleared");
     spi_write(CTRL, 16'h0000);
     spi_write(IRQ_ENABLE, 16'h0000);
+    check_half_density("after the AGC was disabled");
 
     // lock gained on carrier A, with its interrupt
     start_scene("spi", 1'b1, 1'b0);
@@ -809,6 +823,21 @@ module cdm_tb;
     if (test_bist_fail !== 1'b0) fail("test_bist_fail high after an aborted BIST");
   endtask
 
+  // scans through the pause states, and scans of no bits, which update the captured value
+  task automatic tap_pauses();
+    logic [63:0] out;
+    u_jtag.scan(1'b1, 64'(IR_BYPASS), 4, 2, 1'b1, out);
+    if (out[3:0] !== 4'b0001) fail($sformatf("instruction register captured %b in a paused scan", out[3:0]));
+    u_jtag.scan(1'b0, 64'h5, 3, 1, 1'b0, out);
+    if (out[2:0] !== 3'b010) fail($sformatf("BYPASS gave %b in a paused scan of 101", out[2:0]));
+    u_jtag.scan(1'b1, 64'h0, 0, 0, 1'b0, out);
+    u_jtag.scan(1'b0, 64'h0, 32, 13, 1'b1, out);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE 0x%08h after an instruction scan of no bits", out[31:0]));
+    u_jtag.scan(1'b0, 64'h0, 0, 0, 1'b1, out);
+    u_jtag.shift_dr(64'h0, 32, out);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE 0x%08h after a data scan of no bits", out[31:0]));
+  endtask
+
   task automatic test_bist();
     logic [63:0] out;
     logic [31:0] idcode;
@@ -820,6 +849,7 @@ module cdm_tb;
     tap_instruction(IR_BYPASS);
     u_jtag.shift_dr(64'hB2, 8, out);
     if (out[7:0] !== 8'h64) fail($sformatf("BYPASS shifted 0x%02h out of 0xB2", out[7:0]));
+    tap_pauses();
     for (int n = 0; n < 4; n++) bist_partial(5'(1 << n), 25.0);
     bist_complete(5'h10, 200.0);
     bist_complete(5'h1F, 450.0);

@@ -41,6 +41,9 @@ module symbol_sink (
   int sym_beats;
   int toggles_rf [0:3];
   int toggles_if [0:3];
+  int ones_rf [0:3];
+  int ones_if [0:3];
+  int density_beats;
   logic [3:0] last_rf;
   logic [3:0] last_if;
 
@@ -107,7 +110,17 @@ module symbol_sink (
       toggles_rf[a] = 0;
       toggles_if[a] = 0;
     end
+    clear_density();
   end
+
+  // ones of each gain output, over the beats since the last clear
+  function automatic void clear_density();
+    density_beats = 0;
+    for (int a = 0; a < 4; a++) begin
+      ones_rf[a] = 0;
+      ones_if[a] = 0;
+    end
+  endfunction
 
   function automatic void model_fail(input string message);
     errors++;
@@ -144,9 +157,12 @@ module symbol_sink (
       beat = 0;
       idle_beats++;
     end
+    density_beats++;
     for (int a = 0; a < 4; a++) begin
       if (agc_rf[a] != last_rf[a]) toggles_rf[a]++;
       if (agc_if[a] != last_if[a]) toggles_if[a]++;
+      if (agc_rf[a]) ones_rf[a]++;
+      if (agc_if[a]) ones_if[a]++;
     end
     last_rf = agc_rf;
     last_if = agc_if;

@@ -49,9 +49,12 @@ def restart(scene, slot, hold):
 def workload():
     scene = Scene("workload", 660, BETA)
     scene.spi_write(0, CTRL, FULL_LOAD)
-    block(scene, range(8), 260, 300)
+
+    # a short block whose commit point falls just after the checkpoint of slot 255, so that the
+    # lag at the rewind is about 80 slots and both replays end near slot 585 at LANES = 5
+    block(scene, range(8), 280, 296)
     for carrier in range(2):
-        excuse(scene, carrier, 250, 320)
+        excuse(scene, carrier, 270, 316)
     return scene
 
 
@@ -158,9 +161,11 @@ def shadow():
         scene.set_gain(450, stream, scene.gain[stream], 10)
         scene.set_delay(450, stream, 0.0)
 
-    # then the other three fade out slowly, so the symbols rest on antenna 2 alone
+    # then the other three fade out, so the symbols rest on antenna 2 alone; lock is lost near the
+    # end of the fade and found again on antenna 2 about 140 slots later, and the replay must
+    # send every symbol once
     for stream in (0, 1, 3, 4, 5, 7):
-        scene.set_gain(550, stream, BLOCKED, 300)
+        scene.set_gain(500, stream, BLOCKED, 200)
     return scene
 
 
