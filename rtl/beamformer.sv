@@ -91,23 +91,37 @@ module beamformer (
         assign entry[e] = value;
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic       pointer_clk;
+      logic [1:0] head_reg;
+      logic [2:0] count_reg;
+
+      clock_gate u_cg_pointer (
+        .clk         (clk),
+        .enable      (clear[s] | push[s] | pop[s]),
+        .test_enable (test_en),
+        .gated_clk   (pointer_clk)
+      );
+
+      always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
-          head[s] <= 2'd0;
+          head_reg <= 2'd0;
           head_select <= 4'b0001;
-          count[s] <= 3'd0;
+          count_reg <= 3'd0;
         end else if (clear[s]) begin
-          head[s] <= 2'd0;
+          head_reg <= 2'd0;
           head_select <= 4'b0001;
-          count[s] <= 3'd0;
+          count_reg <= 3'd0;
         end else begin
           if (pop[s]) begin
-            head[s] <= head[s] + 2'd1;
+            head_reg <= head_reg + 2'd1;
             head_select <= {head_select[2:0], head_select[3]};
           end
-          count[s] <= count[s] + 3'(push[s]) - 3'(pop[s]);
+          count_reg <= count_reg + 3'(push[s]) - 3'(pop[s]);
         end
       end
+
+      assign head[s] = head_reg;
+      assign count[s] = count_reg;
     end
   endgenerate
 
@@ -222,33 +236,56 @@ module beamformer (
       assign end_here = end_slot && (decide_carrier == 1'(c));
       assign start_here = form && (decide_carrier == 1'(c));
 
+      logic        slot_clk;
+      logic [15:0] timing_slot_reg;
+      logic [15:0] work_slot_reg;
+      logic [3:0]  restore_mask_reg;
+
+      clock_gate u_cg_slot (
+        .clk         (clk),
+        .enable      (control | done_here | end_here),
+        .test_enable (test_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          timing_slot_reg <= 16'd0;
+          work_slot_reg <= 16'd1;
+          restore_mask_reg <= 4'd0;
+        end else if (control) begin
+          timing_slot_reg <= ctrl_slot + 16'd1;
+          work_slot_reg <= ctrl_slot + 16'd2;
+          restore_mask_reg <= ctrl_restore ? pending_flags[c][(ctrl_slot + 16'd1) >> 6 & 16'd1] : 4'd0;
+        end else begin
+          if (done_here) begin
+            timing_slot_reg <= slot_done_slot;
+          end
+          if (end_here) begin
+            work_slot_reg <= work_slot_reg + 16'd1;
+          end
+        end
+      end
+
+      assign timing_slot[c] = timing_slot_reg;
+      assign work_slot[c] = work_slot_reg;
+      assign restore_mask[c] = restore_mask_reg;
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          timing_slot[c] <= 16'd0;
-          work_slot[c] <= 16'd1;
           grid_saved[c] <= 1'b0;
           busy[c] <= 1'b0;
-          restore_mask[c] <= 4'd0;
         end else if (control) begin
-          timing_slot[c] <= ctrl_slot + 16'd1;
-          work_slot[c] <= ctrl_slot + 16'd2;
           grid_saved[c] <= 1'b0;
-          restore_mask[c] <= ctrl_restore ? pending_flags[c][(ctrl_slot + 16'd1) >> 6 & 16'd1] : 4'd0;
           if (!ctrl_restore) begin
             busy[c] <= 1'b0;
           end
         end else begin
-          if (done_here) begin
-            timing_slot[c] <= slot_done_slot;
-            if (slot_done_saved) begin
-              grid_saved[c] <= 1'b1;
-            end
+          if (done_here && slot_done_saved) begin
+            grid_saved[c] <= 1'b1;
           end
-          if (end_here) begin
-            work_slot[c] <= work_slot[c] + 16'd1;
-            if (work_slot[c][5:0] == 6'd63) begin
-              grid_saved[c] <= 1'b0;
-            end
+          if (end_here && work_slot[c][5:0] == 6'd63) begin
+            grid_saved[c] <= 1'b0;
           end
           if (start_here) begin
             busy[c] <= 1'b1;

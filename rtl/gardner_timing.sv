@@ -494,12 +494,30 @@ module gardner_timing (
   assign emit_stream = {ctrl_carrier_reg, emit_index[1:0]};
   assign emit_pick = emitting && !(interp_out_valid && out_kind == 2'd1 && !suppress);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ctrl_clk;
+
+  clock_gate u_cg_ctrl (
+    .clk         (clk),
+    .enable      (ctrl_valid),
+    .test_enable (test_en),
+    .gated_clk   (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_pending <= 1'b0;
       ctrl_carrier_reg <= 1'b0;
       ctrl_restore_reg <= 1'b0;
       ctrl_slot_reg <= 16'd0;
+    end else begin
+      ctrl_carrier_reg <= ctrl_carrier;
+      ctrl_restore_reg <= ctrl_restore;
+      ctrl_slot_reg <= ctrl_slot;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_pending <= 1'b0;
       emitting <= 1'b0;
       emit_index <= 3'd0;
       ctrl_done <= 1'b0;
@@ -507,9 +525,6 @@ module gardner_timing (
       ctrl_done <= 1'b0;
       if (ctrl_valid) begin
         ctrl_pending <= 1'b1;
-        ctrl_carrier_reg <= ctrl_carrier;
-        ctrl_restore_reg <= ctrl_restore;
-        ctrl_slot_reg <= ctrl_slot;
       end else if (ctrl_load) begin
         if (ctrl_restore_reg) begin
           emitting <= 1'b1;
@@ -640,20 +655,35 @@ module gardner_timing (
         history_reg <= {history_reg[1:0], {mf_i0, mf_q0}, {mf_i1, mf_q1}};
       end
 
+      logic        slot_clk;
+      logic [15:0] expected_slot_reg;
+
+      clock_gate u_cg_slot (
+        .clk         (clk),
+        .enable      (loaded | taken),
+        .test_enable (test_en),
+        .gated_clk   (slot_clk)
+      );
+
+      // a taken result matched this stream's slot, so its successor is the result's slot plus one
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          expected_slot_reg <= 16'd0;
+        end else if (loaded) begin
+          expected_slot_reg <= ctrl_slot_reg;
+        end else begin
+          expected_slot_reg <= slot_following;
+        end
+      end
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          expected_slot[s] <= 16'd0;
           prime[s] <= 2'd0;
           busy[s] <= 1'b0;
         end else if (loaded) begin
-          expected_slot[s] <= ctrl_slot_reg;
           prime[s] <= 2'd2;
           busy[s] <= 1'b0;
         end else begin
-          // a taken result matched this stream's slot, so its successor is the result's slot plus one
-          if (taken) begin
-            expected_slot[s] <= slot_following;
-          end
           if (prime_take && mf_stream == 3'(s)) begin
             prime[s] <= prime[s] - 2'd1;
           end
@@ -665,6 +695,7 @@ module gardner_timing (
         end
       end
 
+      assign expected_slot[s] = expected_slot_reg;
       assign position[s] = position_reg;
       assign adjust[s] = adjust_reg;
       assign integ[s] = integ_reg;

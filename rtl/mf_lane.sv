@@ -32,7 +32,16 @@ module mf_lane (
   logic       next_odd;
   logic       pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (job_start || load_step != 5'd0),
+    .test_enable (test_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_step <= 5'd0;
     end else if (job_start) begin
@@ -129,7 +138,8 @@ module mf_lane (
   assign start = load_step == 5'd6;
   assign ready = !pending && !job_start && (!mac_busy || (mac_count >= 6'd26)) && !result_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // start falls on load step 6, so the load gate is open for it
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_odd <= 1'b0;
       pending <= 1'b0;
@@ -146,7 +156,16 @@ module mf_lane (
   end
 
   // even cycles take w[t] and w[32-t], odd cycles w[t+1] and w[33-t]
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic mac_clk;
+
+  clock_gate u_mac_gate (
+    .clk         (clk),
+    .enable      (start || mac_busy),
+    .test_enable (test_en),
+    .gated_clk   (mac_clk)
+  );
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_busy <= 1'b0;
       mac_count <= 6'd0;

@@ -228,12 +228,23 @@ module mf_sched #(
       endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic window_clk;
+    logic read_enable;
+
+    // steps fall inside the window, so read_en is already low whenever this gate is shut
+    clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (open || window_count != 5'd0),
+      .test_enable (test_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n) begin
         window_count <= 5'd0;
-        read_en[b] <= 1'b0;
+        read_enable <= 1'b0;
       end else begin
-        read_en[b] <= open || stepping;
+        read_enable <= open || stepping;
         if (open) begin
           window_count <= 5'd1;
         end else if (window_count == 5'd28) begin
@@ -267,6 +278,7 @@ module mf_sched #(
     end
 
     assign read_addr[b] = address;
+    assign read_en[b] = read_enable;
   end
 
   // lanes
@@ -392,7 +404,16 @@ module mf_sched #(
     assign result_take[l] = pop && (head_lane == 3'(l));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (dispatch || pop),
+    .test_enable (test_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;

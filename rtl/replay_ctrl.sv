@@ -312,42 +312,81 @@ module replay_ctrl (
       // lost counter, one cycle behind the symbol rules
       logic [16:0] lost_sum;
       logic [15:0] lost_base;
+      logic        lost_clk;
+      logic [15:0] lost_count;
 
-      assign lost_base = lost_clear[c] ? 16'd0 : lost[c];
+      assign lost_base = lost_clear[c] ? 16'd0 : lost_count;
       assign lost_sum = 17'(lost_base) + 17'(lost_add);
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      // lost_add is zero outside the cycle after the symbol rules, so lost holds while the gate is shut
+      clock_gate u_cg_lost (
+        .clk         (clk),
+        .enable      (symbol_rules || symbols_lost_event[c] || lost_clear[c]),
+        .test_enable (test_en),
+        .gated_clk   (lost_clk)
+      );
+
+      always_ff @(posedge lost_clk or negedge rst_n) begin
         if (!rst_n) begin
-          lost[c] <= 16'd0;
+          lost_add <= 16'd0;
+          lost_count <= 16'd0;
         end else begin
-          lost[c] <= lost_sum[16] ? 16'hffff : lost_sum[15:0];
+          lost_add <= 16'd0;
+          lost_count <= lost_sum[16] ? 16'hffff : lost_sum[15:0];
+          if (symbol_rules) begin
+            case (state)
+              ACQUIRING: begin
+                if (gap) begin
+                  lost_add <= 16'd1;
+                end
+              end
+              LOCKED: begin
+                if (!write_on && gap) begin
+                  lost_add <= 16'd1;
+                end
+              end
+              OUTAGE: begin
+                if (low && !rewind_ok) begin
+                  lost_add <= to_commit + 16'd1;
+                end
+              end
+              default: begin
+              end
+            endcase
+          end
         end
       end
 
+      assign lost[c] = lost_count;
       assign symbols_lost_event[c] = lost_add != 16'd0;
 
       assign lock_gained[c] = symbol_rules && low && (state == ACQUIRING || state == OUTAGE);
       assign lock_lost[c] = symbol_rules && high && state == LOCKED
                           && (!write_on || (!before_commit && !protect));
 
+      logic        start_taken;
+      logic        locked_writing;
+      logic        rewind_taken;
+      logic        write_opened;
+      logic [15:0] slot_end_minus_return;
+      logic        protect_ends;
+
+      assign start_taken = phase == P_START && !busy[c] && enabled;
+      assign locked_writing = symbol_rules && state == LOCKED && write_on && !before_commit;
+      assign rewind_taken = symbol_rules && state == OUTAGE && low && rewind_ok;
+      assign write_opened = end_event && slot_end_saved && state == LOCKED && !write_on;
+      assign slot_end_minus_return = slot_end_slot - return_slot;
+      assign protect_ends = end_event && protect && signed'(slot_end_minus_return) >= 16'sd0;
+
+      // control flags and sequencing
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           state <= OFF;
           phase <= P_IDLE;
-          average <= 12'd4080;
-          number <= 16'd0;
-          commit_number <= 16'd0;
-          reference <= 16'd0;
-          offset <= 16'd0;
-          fifo_next <= 9'd0;
-          commit_addr <= 9'd0;
           write_on <= 1'b0;
           gap <= 1'b0;
           protect <= 1'b0;
           replaying <= 1'b0;
-          return_slot <= 16'd0;
-          symbol_slot <= 16'd0;
-          counts <= '0;
           cp_valid <= 2'b00;
           enabled_seen <= 1'b0;
           enable_seen <= 1'b0;
@@ -365,9 +404,6 @@ module replay_ctrl (
           after_commit <= 1'b0;
           freeze <= 1'b0;
           symbol_rules <= 1'b0;
-          lost_add <= 16'd0;
-          target_slot[c] <= 16'd0;
-          target_restore[c] <= 1'b0;
           fifo_clear[c] <= 1'b0;
           adapt_start[c] <= 1'b0;
           quarter_valid[c] <= 1'b0;
@@ -377,14 +413,9 @@ module replay_ctrl (
           adapt_start[c] <= 1'b0;
           quarter_valid[c] <= 1'b0;
           symbol_done[c] <= 1'b0;
-          lost_add <= 16'd0;
           enabled_seen <= enabled;
           enable_seen <= carrier_enable[c];
           symbol_rules <= symbol_event;
-
-          if (y_valid && y_carrier == 1'(c)) begin
-            symbol_slot <= y_slot;
-          end
 
           // cycle 1: lock detector and the controls that weight_adapt takes in cycle 2.  The loop
           // integrator is frozen in an outage as well, so that a replay holds the weights at the
@@ -395,26 +426,18 @@ module replay_ctrl (
             freeze <= ((state == LOCKED) && before_commit) || (state == OUTAGE);
             phase <= P_SYMBOL;
             weights_seen <= 1'b0;
-            average <= average_next;
           end
 
           // cycle 2: symbol rules, with the metric of this symbol in average
           if (symbol_rules) begin
-            number <= n_next;
             case (state)
               ACQUIRING: begin
-                if (gap) begin
-                  lost_add <= 16'd1;
-                end
                 if (low) begin
                   state <= LOCKED;
                 end
               end
               LOCKED: begin
                 if (!write_on) begin
-                  if (gap) begin
-                    lost_add <= 16'd1;
-                  end
                   if (high) begin
                     state <= ACQUIRING;
                   end
@@ -428,33 +451,18 @@ module replay_ctrl (
                   end
                 end else if (!protect && high) begin
                   state <= OUTAGE;
-                  fifo_next <= commit_addr;
                 end else begin
                   need_write <= 1'b1;
-                  fifo_next <= symbol_addr + 9'd1;
-                  if (protect) begin
-                    commit_number <= n_next;
-                    commit_addr <= symbol_addr + 9'd1;
-                  end else if (!to_commit[15] && to_commit >= 16'd32) begin
-                    commit_number <= n_next - 16'd32;
-                    commit_addr <= symbol_addr + 9'd1 - 9'd32;
-                  end
                 end
               end
               OUTAGE: begin
                 if (low) begin
                   state <= LOCKED;
                   if (rewind_ok) begin
-                    number <= cp_number[best];
                     protect <= 1'b1;
                     replaying <= 1'b1;
-                    return_slot <= symbol_slot;
-                    counts <= '0;
                     need_rewind <= 1'b1;
-                    target_slot[c] <= restore_slot;
-                    target_restore[c] <= 1'b1;
                   end else begin
-                    lost_add <= to_commit + 16'd1;
                     cp_valid <= 2'b00;
                     write_on <= 1'b0;
                     gap <= 1'b1;
@@ -469,7 +477,6 @@ module replay_ctrl (
           // committed decision back from the FIFO
           if (compare_returned[c]) begin
             need_compare <= 1'b0;
-            counts[2'(compare_quadrant - replay_quadrant)] <= counts[2'(compare_quadrant - replay_quadrant)] + 6'd1;
           end
 
           if (write_granted[c]) begin
@@ -512,19 +519,12 @@ module replay_ctrl (
             phase <= P_START;
           end
 
-          // numbering starts again at 0, so the commit and reference points of the earlier
-          // capture are cleared with it
-          if (phase == P_START && !busy[c] && enabled) begin
+          if (start_taken) begin
             state <= ACQUIRING;
-            average <= 12'd4080;
-            number <= 16'd0;
-            commit_number <= 16'd0;
-            reference <= 16'd0;
             write_on <= 1'b0;
             gap <= 1'b0;
             protect <= 1'b0;
             replaying <= 1'b0;
-            counts <= '0;
             cp_valid <= 2'b00;
             need_write <= 1'b0;
             need_compare <= 1'b0;
@@ -532,15 +532,9 @@ module replay_ctrl (
             need_rewind <= 1'b0;
             fresh <= 1'b0;
             if (fresh) begin
-              fifo_next <= 9'd0;
-              commit_addr <= 9'd0;
               fifo_clear[c] <= 1'b1;
-            end else begin
-              fifo_next <= commit_addr;
             end
             adapt_start[c] <= 1'b1;
-            target_slot[c] <= write_slot + 16'd16;
-            target_restore[c] <= 1'b0;
             restore_sequence <= 1'b0;
             phase <= P_CTRL;
           end
@@ -568,20 +562,16 @@ module replay_ctrl (
             if (slot_end_saved) begin
               if (state == ACQUIRING || state == LOCKED) begin
                 cp_valid[slot_end_slot[6]] <= 1'b1;
-                if (state == LOCKED && !write_on) begin
-                  write_on <= 1'b1;
-                  gap <= 1'b0;
-                  commit_number <= number;
-                  reference <= number;
-                  offset <= number - 16'(fifo_next);
-                end
               end else begin
                 cp_valid[slot_end_slot[6]] <= 1'b0;
               end
             end
-            if (protect && signed'(slot_end_minus_return) >= 16'sd0) begin
+            if (write_opened) begin
+              write_on <= 1'b1;
+              gap <= 1'b0;
+            end
+            if (protect_ends) begin
               protect <= 1'b0;
-              reference <= number;
             end
             if (replaying && signed'(write_slot - slot_end_slot) <= 16'sd2) begin
               replaying <= 1'b0;
@@ -596,7 +586,116 @@ module replay_ctrl (
         end
       end
 
-      logic [15:0] slot_end_minus_return;
+      // symbol counts, commit point, FIFO pointers and rewind target change only on these events
+      logic        track_clk;
+      logic [15:0] carrier_target_slot;
+      logic        carrier_target_restore;
+
+      clock_gate u_cg_track (
+        .clk         (clk),
+        .enable      (symbol_event || symbol_rules || end_event || compare_returned[c] || start_taken),
+        .test_enable (test_en),
+        .gated_clk   (track_clk)
+      );
+
+      always_ff @(posedge track_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          average <= 12'd4080;
+          number <= 16'd0;
+          commit_number <= 16'd0;
+          reference <= 16'd0;
+          offset <= 16'd0;
+          fifo_next <= 9'd0;
+          commit_addr <= 9'd0;
+          return_slot <= 16'd0;
+          counts <= '0;
+          carrier_target_slot <= 16'd0;
+          carrier_target_restore <= 1'b0;
+        end else begin
+          if (symbol_event) begin
+            average <= average_next;
+          end
+
+          if (symbol_rules) begin
+            number <= n_next;
+          end
+
+          if (locked_writing) begin
+            if (!protect && high) begin
+              fifo_next <= commit_addr;
+            end else begin
+              fifo_next <= symbol_addr + 9'd1;
+              if (protect) begin
+                commit_number <= n_next;
+                commit_addr <= symbol_addr + 9'd1;
+              end else if (!to_commit[15] && to_commit >= 16'd32) begin
+                commit_number <= n_next - 16'd32;
+                commit_addr <= symbol_addr + 9'd1 - 9'd32;
+              end
+            end
+          end
+
+          if (rewind_taken) begin
+            number <= cp_number[best];
+            return_slot <= symbol_slot;
+            counts <= '0;
+            carrier_target_slot <= restore_slot;
+            carrier_target_restore <= 1'b1;
+          end
+
+          if (compare_returned[c]) begin
+            counts[2'(compare_quadrant - replay_quadrant)] <= counts[2'(compare_quadrant - replay_quadrant)] + 6'd1;
+          end
+
+          if (start_taken) begin
+            average <= 12'd4080;
+            number <= 16'd0;
+            commit_number <= 16'd0;
+            reference <= 16'd0;
+            counts <= '0;
+            if (fresh) begin
+              fifo_next <= 9'd0;
+              commit_addr <= 9'd0;
+            end else begin
+              fifo_next <= commit_addr;
+            end
+            carrier_target_slot <= write_slot + 16'd16;
+            carrier_target_restore <= 1'b0;
+          end
+
+          if (write_opened) begin
+            commit_number <= number;
+            reference <= number;
+            offset <= number - 16'(fifo_next);
+          end
+
+          if (protect_ends) begin
+            reference <= number;
+          end
+        end
+      end
+
+      assign target_slot[c] = carrier_target_slot;
+      assign target_restore[c] = carrier_target_restore;
+
+      // symbol slot of the combiner output
+      logic slot_clk;
+
+      clock_gate u_cg_slot (
+        .clk         (clk),
+        .enable      (y_valid && y_carrier == 1'(c)),
+        .test_enable (test_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          symbol_slot <= 16'd0;
+        end else begin
+          symbol_slot <= y_slot;
+        end
+      end
+
       logic        record_clk;
       logic        symbol_clk;
 
@@ -631,8 +730,6 @@ module replay_ctrl (
       assign write_addr[c] = symbol_addr_reg;
       assign write_data[c] = symbol_data_reg;
       assign read_addr[c] = symbol_addr_reg[7:0];
-
-      assign slot_end_minus_return = slot_end_slot - return_slot;
 
       assign ctrl_request[c] = (phase == P_CTRL);
       assign rewind_request[c] = (phase == P_REWIND) && !(rewind_valid && rewind_owner != 1'(c));

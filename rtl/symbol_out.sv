@@ -150,8 +150,17 @@ module symbol_out (
   assign compare_sign_q = ram_read_data[compare_from[1]][15];
   assign compare_quadrant = {compare_sign_q, compare_sign_q ^ compare_sign_i};
 
-  // read pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read pointers, gated on the fetch request so that the write arbitration stays off the gate enable
+  logic pointer_clk;
+
+  clock_gate u_cg_pointer (
+    .clk         (clk),
+    .enable      (fetch_wanted || fifo_clear != 2'b00),
+    .test_enable (test_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
     end else begin
