@@ -99,3 +99,13 @@ records beside this table give the cause and the fix.
      - none routed
      - 83,059 synthesized
      - 1.356 synthesized, 1.607 placed
+   * - 09 placement of the current RTL
+     - 000b1f9
+     - placement
+     - 0.00
+     - 0.00
+     - not timed
+     - not routed
+     - none routed
+     - 82,866 synthesized, 88,455 placed
+     - 1.352 synthesized, 1.600 placed

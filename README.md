@@ -14,7 +14,7 @@ a JTAG TAP.
 
 ![placed layout](runs/figures/6_place.png)
 
-The picture is the placed database of run 08, drawn by `make picture` (flow/picture.py).
+The picture is the placed database of run 09, drawn by `make picture` (flow/picture.py).
 
 ## Targets and results
 
@@ -25,12 +25,12 @@ and the whole `signoff run` are still to come, and every open item stands in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placement | 8.695 ns, WNS no worse than -0.43 ns before the tree | WNS -0.07 ns, TNS -0.70 ns in func and mbist | run 08, commit 895d5f8 |
+| core clock, slow corner, placement | 8.695 ns, WNS no worse than -0.43 ns before the tree | WNS 0.00 ns, TNS 0.00 ns in func and mbist | run 09, commit 000b1f9 |
 | slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | bench workload run, `signoff --only bench` |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 11 of 11 runs pass; coverage and mutants pass | `signoff --only bench,coverage,mutants` |
-| utilization | 52% | 49% after placement | run 08 |
-| cell count | about 31,000 | 83,059 (77,044 logic) | synthesis of run 08 |
-| flops behind two levels of clock gates | at least 90% | 86.6% before the capture and writer root gates | run 06, flow/targets.tcl |
+| utilization | 52% | 48.8% after placement, before the tree and hold repair | run 09, flow/targets.tcl |
+| cell count | about 31,000 | 82,866 synthesized, 88,455 placed (76,878 logic) | run 09 |
+| flops behind two levels of clock gates | at least 90% | 96.3% of 13,806 flops | run 09, flow/targets.tcl |
 | core insertion delay from the pad | 3.5 ns | 5.98 ns in a tree trial | run 07 |
 | core clock skew | 0.7 ns | 3.2 to 4.7 ns in tree trials | run 07 |
 | idle power / full load | at most 15% | not measured (no routed netlist) | |
