@@ -109,3 +109,13 @@ records beside this table give the cause and the fix.
      - none routed
      - 82,866 synthesized, 88,455 placed
      - 1.352 synthesized, 1.600 placed
+   * - 10 clock tree on run 09
+     - 9e58004
+     - clock tree and repair
+     - -0.70
+     - -39.29
+     - -0.903
+     - not routed
+     - none routed
+     - 96,426 placed
+     - 1.62 placed
