@@ -16,7 +16,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE picture all synth floorplan scan_replace pdn gplace stitch place cts grt check-floorplan check-flow early ci signoff-function
+.PHONY: FORCE picture targets all synth floorplan scan_replace pdn gplace stitch place cts grt check-floorplan check-flow early ci signoff-function
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -136,3 +136,9 @@ picture:
 	echo 'read_db $(PNR_DIR)/$(PICTURE_STAGE).odb; write_def $(PNR_DIR)/$(PICTURE_STAGE).def' > $(PNR_DIR)/picture.tcl
 	$(OPENROAD) $(PNR_DIR)/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 	$$PYTHON_EXE flow/picture.py $(PNR_DIR)/$(PICTURE_STAGE).def runs/figures/$(PICTURE_STAGE).png
+
+# the specification's targets that the sign-off command does not measure
+TARGET_STAGE ?= 6_place
+targets:
+	@mkdir -p $(PNR_DIR)/logs
+	TARGET_STAGE=$(TARGET_STAGE) $(OPENROAD) flow/targets.tcl 2>&1 | tee $(PNR_DIR)/logs/targets.log | grep -E "pass|FAIL|not measured|TARGETS"

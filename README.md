@@ -19,8 +19,9 @@ The picture is the placed database of run 09, drawn by `make picture` (flow/pict
 ## Targets and results
 
 The design is **not signed off**.  The flow runs from the RTL to a placed
-database that meets the placement timing bar; the clock tree, routing, GDS
-and the whole `signoff run` are still to come, and every open item stands in
+database that meets the placement timing bar.  A first clock tree is built
+by `make cts` but its skew breaks hold, and routing, GDS and the whole
+`signoff run` are still to come.  Every open item stands in
 `signoff/pending` with its figure.
 
 | target | specification | measured | run |
@@ -31,8 +32,8 @@ and the whole `signoff run` are still to come, and every open item stands in
 | utilization | 52% | 48.8% after placement, before the tree and hold repair | run 09, flow/targets.tcl |
 | cell count | about 31,000 | 82,866 synthesized, 88,455 placed (76,878 logic) | run 09 |
 | flops behind two levels of clock gates | at least 90% | 96.3% of 13,806 flops | run 09, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | 5.98 ns in a tree trial | run 07 |
-| core clock skew | 0.7 ns | 3.2 to 4.7 ns in tree trials | run 07 |
+| core insertion delay from the pad | 3.5 ns | 6.22 ns | run 10 (tree on run 09) |
+| core clock skew | 0.7 ns | 4.48 ns; after the tree setup reads -0.70 ns and hold -0.90 ns | run 10 |
 | idle power / full load | at most 15% | not measured (no routed netlist) | |
 | partial load / full load | at most 45% | not measured (no routed netlist) | |
 | static IR drop | 2% per rail at 1.25 x full load | not measured (no routed database) | |
@@ -53,10 +54,17 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: function sign-off (lock, design, bench), the flow through placement, the flow's own checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
+| `make cts`, `make grt` | the clock tree with setup and hold repair, and global routing, from the placed database |
+| `make check-flow`, `make check-floorplan` | the flow's own gates (constraints of every mode, macros, supplies) and the floorplan and scan check |
+| `make targets` | utilization, cell count, clock gating, insertion delay and skew against the specification (`TARGET_STAGE=7_cts` after the tree) |
+| `make picture` | the layout picture of a stage into runs/figures |
 | `make bench` | every bench run on the RTL |
 | `make model` | the Murphi models of the bank, replay and commit rules |
 
 A stage reruns when the content of its inputs changes, whatever their dates.
+`make ci` takes about an hour on this machine's 15 cores: the function
+sign-off (bench, coverage and mutants) takes about 20 minutes and synthesis
+with placement about 30.
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
 decided something are recorded in `runs/`.
