@@ -143,7 +143,8 @@ rotated.  Bank n holds stream n.
      - against the east edge, 200 um above the east pair, level with the
        sym_* pads
 
-At the default core side the lower left corners are these:
+With the core side of 2419.2 um the lower left corners are these (placed
+database of run 09):
 
 .. list-table::
    :header-rows: 1
@@ -152,24 +153,24 @@ At the default core side the lower left corners are these:
      - x (um)
      - y (um)
    * - bank 1, bank 5
-     - 556.32, 1380.48
-     - 2167.38
+     - 768.00, 1592.16
+     - 2590.74
    * - bank 3, bank 7
      - 443.04, 1267.20
      - 362.88
    * - bank 0, bank 4
      - 362.88
-     - 1069.46, 1460.80
+     - 1281.14, 1672.48
    * - bank 2, bank 6
-     - 1573.92
-     - 1069.46, 1460.80
+     - 1997.28
+     - 1281.14, 1672.48
    * - u_ram_a, u_ram_b
-     - 1845.12, 2121.60
-     - 1852.14
+     - 2268.48, 2544.96
+     - 2063.82
 
 Macro x positions are snapped to the 0.48 um site grid, towards the core's
-centre.  The two pairs leave a centre column of 426 um between them, and
-the strips and pairs leave a band of 515 um above and below the pairs.  The
+centre.  The two pairs leave a centre column of 850 um between them, and the strips
+and pairs leave a band of 727 um above and below the pairs.  The
 lanes, crossbar, scheduler, interpolator, beamformer and adaptation are
 expected in the centre and those bands, capture, bank writer and AGC at the
 west edge, symbol_out beside the FIFO pair, and SPI, TAP and the register
@@ -288,6 +289,11 @@ covers the uneven current of the SRAMs and the gaps in the rails beside the
 macros.  The sign-off static drop analysis, fed at the supply pads, is
 the measure, and these figures are estimates until it has run on a placed
 and powered design.
+
+The estimate was derived for the plan's 2.0 mm core.  The core is now
+2419.2 um on a side, so the ring segments between supply pads are about a
+fifth longer and the mesh covers more area; the drop has not been run
+again on the larger core.
 
 Flow stages
 ~~~~~~~~~~~
