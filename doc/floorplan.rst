@@ -292,7 +292,7 @@ and powered design.
 
 The estimate was derived for the plan's 2.0 mm core.  The core is now
 2419.2 um on a side, so the ring segments between supply pads are about a
-fifth longer and the mesh covers more area; the drop has not been run
+fifth longer and the mesh covers more area.  The drop has not been run
 again on the larger core.
 
 Flow stages
