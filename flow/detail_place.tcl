@@ -5,7 +5,10 @@ read_constraints
 set_cell_choices
 
 # electrical repair
-# synthesis leaves one tie of each kind, and repair_design builds the shared net's buffer tree
+# Synthesis leaves one tie of each kind, and a tie is placed here beside every pin it holds.  Repair leaves a
+# constant net alone, so the shared tie would otherwise drive 10,800 reset pins across the core.
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 

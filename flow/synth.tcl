@@ -146,8 +146,7 @@ setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
 
-# one tie of each kind: the reset pins of flops without a reset would otherwise take 13,000 tie cells, and placement
-# buffers the shared net instead
+# one tie of each kind, which placement replaces by a tie beside each pin once the cells have places
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 splitnets
