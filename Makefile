@@ -125,7 +125,7 @@ ci: $(CI_STEPS)
 check-flow:
 	@mkdir -p $(PNR_DIR)/logs
 	@for mode in flow func mbist shift; do \
-	  CHECK_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(PNR_DIR)/logs/check_sdc_$$mode.log | grep -E "^    |pass|FAIL" || exit 1; \
+	  CHECK_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(PNR_DIR)/logs/check_sdc_$$mode.log | grep -E "^    |pass|FAIL|note" || exit 1; \
 	done
 	$(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(PNR_DIR)/logs/check_flow.log | grep -E "^ |pass|FAIL|CHECK"
 

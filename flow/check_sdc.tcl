@@ -31,6 +31,13 @@ if {[llength $warnings] == 0} {
   incr failures
 }
 
+# The flow's own constraints leave test_scan_en free, so that hold repair sees the shift paths, and its paths to
+# the SE pins are judged in the sign-off modes instead.
+if {$check_mode eq "flow"} {
+  puts [format "%-18s note  %s" endpoints_flow "not judged: test_scan_en is free here, endpoints are judged in func, mbist and shift"]
+  exit 0
+}
+
 # endpoints without a check; an asynchronous input bounded by set_max_delay alone and the forwarded clock's own
 # port have no check of their own, so they are taken out after the timer confirms the bound or the clock
 sta::redirect_string_begin
