@@ -119,3 +119,13 @@ records beside this table give the cause and the fix.
      - none routed
      - 96,426 placed
      - 1.62 placed
+   * - 11 CI trial, ties per pin
+     - 4c6e5f9
+     - placement (global route of run 10 stopped)
+     - -0.00
+     - -0.00
+     - not timed
+     - not converged after 30 min (run 10's database)
+     - none routed
+     - 99,300 placed
+     - 1.68 placed

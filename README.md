@@ -26,11 +26,11 @@ by `make cts` but its skew breaks hold, and routing, GDS and the whole
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placement | 8.695 ns, WNS no worse than -0.43 ns before the tree | WNS 0.00 ns, TNS 0.00 ns in func and mbist | run 09, commit 000b1f9 |
+| core clock, slow corner, placement | 8.695 ns, WNS no worse than -0.43 ns before the tree | WNS 0.00 ns, TNS 0.00 ns in func and mbist (run 09); -0.00 ns with a tie per pin (run 11) | runs 09 and 11 |
 | slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | bench workload run, `signoff --only bench` |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 11 of 11 runs pass; coverage and mutants pass | `signoff --only bench,coverage,mutants` |
-| utilization | 52% | 48.8% after placement, before the tree and hold repair | run 09, flow/targets.tcl |
-| cell count | about 31,000 | 82,866 synthesized, 88,455 placed (76,878 logic) | run 09 |
+| utilization | 52% | 50.2% after placement, before the tree and hold repair | run 11, flow/targets.tcl |
+| cell count | about 31,000 | 82,866 synthesized, 99,301 placed with a tie per pin (76,878 logic) | runs 09 and 11 |
 | flops behind two levels of clock gates | at least 90% | 96.3% of 13,806 flops | run 09, flow/targets.tcl |
 | core insertion delay from the pad | 3.5 ns | 6.22 ns | run 10 (tree on run 09) |
 | core clock skew | 0.7 ns | 4.48 ns; after the tree setup reads -0.70 ns and hold -0.90 ns | run 10 |
