@@ -62,9 +62,10 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make model` | the Murphi models of the bank, replay and commit rules |
 
 A stage reruns when the content of its inputs changes, whatever their dates.
-`make ci` takes about an hour on this machine's 15 cores: the function
-sign-off (bench, coverage and mutants) takes about 20 minutes and synthesis
-with placement about 30.
+`make ci` took 35 minutes on a clean clone of this machine's kind: 13
+minutes for the function sign-off (bench, coverage and mutants), 16 for
+synthesis and placement at six threads, and 6 for the checks.  That is over
+the 20 minutes that CI aims at.
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
 decided something are recorded in `runs/`.
