@@ -129,3 +129,13 @@ records beside this table give the cause and the fix.
      - none routed
      - 99,300 placed
      - 1.68 placed
+   * - 12 tree and route trial
+     - 43b2699
+     - clock tree and repair; global route stopped
+     - -0.56
+     - -17.95
+     - -0.902
+     - not converged after 20 min
+     - none routed
+     - run 11's and the tree's, not counted
+     - not measured

@@ -32,8 +32,8 @@ by `make cts` but its skew breaks hold, and routing, GDS and the whole
 | utilization | 52% | 50.2% after placement, before the tree and hold repair | run 11, flow/targets.tcl |
 | cell count | about 31,000 | 82,866 synthesized, 99,301 placed with a tie per pin (76,878 logic) | runs 09 and 11 |
 | flops behind two levels of clock gates | at least 90% | 96.3% of 13,806 flops | run 09, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | 6.22 ns | run 10 (tree on run 09) |
-| core clock skew | 0.7 ns | 4.48 ns; after the tree setup reads -0.70 ns and hold -0.90 ns | run 10 |
+| core insertion delay from the pad | 3.5 ns | 6.09 ns | run 12 |
+| core clock skew | 0.7 ns | 4.35 ns; after the tree setup reads -0.56 ns and hold -0.90 ns | run 12 |
 | idle power / full load | at most 15% | not measured (no routed netlist) | |
 | partial load / full load | at most 45% | not measured (no routed netlist) | |
 | static IR drop | 2% per rail at 1.25 x full load | not measured (no routed database) | |
