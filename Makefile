@@ -16,7 +16,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE picture targets all synth floorplan scan_replace pdn gplace stitch place cts grt check-floorplan check-flow early ci signoff-function
+.PHONY: FORCE gds signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts grt route finish check-floorplan check-flow early ci signoff-function function-and-place
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -63,8 +63,11 @@ $(eval $(call inputs,gplace,flow/global_place.tcl $(COMMON) $(SDC) $(PNR_DIR)/3_
 $(eval $(call inputs,stitch,flow/scan_stitch.tcl $(COMMON) $(PNR_DIR)/4_gplace.odb))
 $(eval $(call inputs,place,flow/detail_place.tcl $(COMMON) $(SDC) $(PNR_DIR)/5_stitch.odb))
 
-$(eval $(call inputs,cts,flow/cts.tcl $(COMMON) $(SDC) $(PNR_DIR)/6_place.odb))
+$(eval $(call inputs,tree,flow/cts.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/6_place.odb))
+$(eval $(call inputs,cts,flow/cts_repair.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_tree.odb))
 $(eval $(call inputs,grt,flow/global_route.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_cts.odb))
+$(eval $(call inputs,route,flow/detail_route.tcl $(COMMON) $(PNR_DIR)/8_grt.odb))
+$(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/9_route.odb))
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan_replace: $(PNR_DIR)/2_scan.odb
@@ -72,8 +75,11 @@ pdn: $(PNR_DIR)/3_pdn.odb
 gplace: $(PNR_DIR)/4_gplace.odb
 stitch: $(PNR_DIR)/5_stitch.odb
 place: $(PNR_DIR)/6_place.odb
+tree: $(PNR_DIR)/7_tree.odb
 cts: $(PNR_DIR)/7_cts.odb
 grt: $(PNR_DIR)/8_grt.odb
+route: $(PNR_DIR)/9_route.odb
+finish: $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(call stage,floorplan,flow/floorplan.tcl)
@@ -93,11 +99,42 @@ $(PNR_DIR)/5_stitch.odb: $(STAMP_DIR)/stitch.sha
 $(PNR_DIR)/6_place.odb: $(STAMP_DIR)/place.sha
 	$(call stage,place,flow/detail_place.tcl)
 
+$(PNR_DIR)/7_tree.odb: $(STAMP_DIR)/tree.sha
+	$(call stage,tree,flow/cts.tcl)
+
 $(PNR_DIR)/7_cts.odb: $(STAMP_DIR)/cts.sha
-	$(call stage,cts,flow/cts.tcl)
+	$(call stage,cts,flow/cts_repair.tcl)
 
 $(PNR_DIR)/8_grt.odb: $(STAMP_DIR)/grt.sha
 	$(call stage,grt,flow/global_route.tcl)
+
+$(PNR_DIR)/9_route.odb: $(STAMP_DIR)/route.sha
+	$(call stage,route,flow/detail_route.tcl)
+
+$(PNR_DIR)/final.odb: $(STAMP_DIR)/finish.sha
+	$(call stage,finish,flow/finish.tcl)
+
+# the GDS: the kit's cell layouts, the seal ring and metal fill
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/stream.py flow/fill.py flow/gds.mk
+	$(MAKE) --no-print-directory -f flow/gds.mk gds DEF=$(PNR_DIR)/final.def GDS=$@
+
+# the project's own scripts on the final netlist
+scan-shift reset-x: $(PNR_DIR)/final.odb
+	$(MAKE) --no-print-directory -f tb/gate.mk $@ NETLIST=$(PNR_DIR)/final.v
+
+power-shares: $(PNR_DIR)/final.odb
+	$(MAKE) --no-print-directory -f flow/power.mk $@ NETLIST=$(PNR_DIR)/final.v ODB=$(PNR_DIR)/final.odb
+
+# The whole sign-off: every stage to the GDS, the sign-off command in every mode and corner, and the project's own
+# scripts.  Each part runs whatever the others gave, and any miss fails the target.
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	for target in scan-shift reset-x power-shares; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	$(MAKE) --no-print-directory targets TARGET_STAGE=final || status=1; \
+	exit $$status
 
 # checks on the placed database
 
@@ -114,7 +151,11 @@ include model/model.mk
 
 # continuous integration: each step is counted by .ci/run
 
-CI_STEPS := signoff-function place check-flow early check-floorplan
+CI_STEPS := function-and-place check-flow early check-floorplan
+
+# the function sign-off and the flow share nothing, so they run side by side
+function-and-place:
+	$(MAKE) --no-print-directory -j2 signoff-function place
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants

@@ -136,15 +136,15 @@ rotated.  Bank n holds stream n.
    * - east pair
      - bank 2 below bank 6
      - MX, R0
-     - against the east edge, centred on mid-height, 200 um channel
+     - 60 um from the east edge, centred on mid-height, 200 um channel
    * - FIFO pair
      - u_ram_a, u_ram_b
      - R0
-     - against the east edge, 200 um above the east pair, level with the
-       sym_* pads
+     - 60 um from the east edge, 200 um above the east pair, level with
+       the sym_* pads
 
 With the core side of 2419.2 um the lower left corners are these (placed
-database of run 09):
+database of run 14):
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +162,18 @@ database of run 09):
      - 362.88
      - 1281.14, 1672.48
    * - bank 2, bank 6
-     - 1997.28
+     - 1937.28
      - 1281.14, 1672.48
    * - u_ram_a, u_ram_b
-     - 2268.48, 2544.96
+     - 2208.48, 2484.96
      - 2063.82
 
 Macro x positions are snapped to the 0.48 um site grid, towards the core's
-centre.  The two pairs leave a centre column of 850 um between them, and the strips
+centre.  The east pair and the FIFO pair stand 60 um back from the east
+edge.  Against the edge, the output pads' nets and bank 2's read data had
+no vertical track past the banks, whose obstructions cover Metal1 to
+Metal4, and global routing overflowed over the banks and the pads (run 14).
+The two pairs leave a centre column of 790 um between them, and the strips
 and pairs leave a band of 727 um above and below the pairs.  The
 lanes, crossbar, scheduler, interpolator, beamformer and adaptation are
 expected in the centre and those bands, capture, bank writer and AGC at the

@@ -268,6 +268,16 @@ Scan has eight chains, from smp_data[7:0] to sym_data[7:0].  cdm_core holds
 the output multiplexer: sym_data carries scan_out while test_mode and
 test_scan_en are both high.  The TAP registers are not on a chain.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 000b1f9, the last change to rtl/.  The layout
+runs from run 09 on are built from it.  From the freeze on, a change to
+rtl/ needs a reason from a report, a review or a failing test, and its
+commit names that reason.  Known open points of the frozen RTL are listed
+in the design review (M9) and in the verification document (the surviving
+mutants and the weaknesses).
+
 .. include:: spec_front.rst
 
 .. include:: spec_back.rst

@@ -470,10 +470,163 @@ survivors are:
      - mbist_ctrl.sv:376, the status enable on a first failure stuck at 0
      - no run makes a memory fail
 
+Gate-level simulations
+----------------------
+
+Two short Icarus runs check a netlist of the chip: the synthesized
+netlist, a netlist written from a placed database, or the final netlist
+(``NETLIST``, build/pnr/final.v unless given).  They read the kit's cell,
+pad and SRAM models, the SRAMs with FUNCTIONAL defined.
+
+The kit's cell models have no delay in Icarus, so a flop behind a deeper
+clock tree would take the value that its neighbour launched on the same
+edge.  tb/gate_netlist.py therefore writes a copy of the cell models into
+the run's folder in which the output buffer of every flip-flop and latch
+has a delay of 0.1 ns, and every other cell keeps none.  The clock then
+reaches every flop before any data moves, whatever the depth of the
+clock tree.  Each run fails when a flop output moves with the clock edge
+itself, which shows that the copy was not read.  Cells without a model
+(the bond pads) become passive modules, and only if they touch nothing
+but chip ports and unused nets.
+
+.. code-block:: text
+
+   make -f tb/gate.mk scan-shift NETLIST=build/pnr/final.v
+   make -f tb/gate.mk reset-x NETLIST=build/synth/cdm_chip.v
+   make -f tb/gate.mk gate-netlist ODB=build/pnr/7_cts.odb
+
+The last command writes build/gate/7_cts.v from a database, without fill,
+decap and I/O filler cells.  Each run keeps its logs in
+build/gate/<netlist>/scan_shift or reset_x.
+
+Scan shift
+~~~~~~~~~~
+
+tb/gate_netlist.py finds each chain in the netlist.  It starts at the core
+side of the smp_data pad and follows buffers, inverters, lockup latches and
+the SCD pins of the scan flops to the A1 input of the scan-out multiplexer
+in front of the sym_data pad of the same number.  A chain that branches,
+loops or ends at another pad fails the trace, and so does a scan flop on
+no chain.  The clock of every element is followed back to the core_clk
+pad with test_mode high, through the clock gates and the clock
+multiplexers, which gives the edge on which it moves.  The delay of a chain
+in core_clk cycles follows from these edges.  A rising-edge flop adds one
+cycle and a lockup latch adds none.  The falling-edge capture flops of the
+sample port head every chain and take their bit half a cycle early, so a
+chain's delay is one cycle less than its flop count.
+
+tb/scan_shift_tb.sv holds test_mode and test_scan_en high and runs core_clk
+at 40 ns.  core_rst_n and jtag_trst_n are low for the first four cycles.
+Each chain then gets its own 31-bit pseudo-random sequence on smp_data,
+driven 5 ns after every rising edge, and sym_data is strobed 35 ns after
+it, for the longest chain's delay plus 128 cycles.  A chain passes when
+every bit strobed from its delay onwards equals the bit driven that many
+cycles earlier, so at least 128 bits pass through every flop.  An X
+counts as a difference.  A failing chain is reported with the delay that its last
+128 bits show, if any.  The run ends in SCAN SHIFT PASS only when all
+eight chains pass, and the target fails on any other ending.
+
+Reset with unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+tb/reset_x_tb.sv runs four-state from power-up with no flop initialised.
+core_clk runs at 8.695 ns, smp_clk at 38.10 ns and jtag_tck at 50 ns, from
+unrelated phases.  test_mode and test_scan_en are low, spi_cs_n and
+jtag_tms are high, and the other inputs are low.  core_rst_n and
+jtag_trst_n go low at 100 ns, core_rst_n rises at 600 ns and jtag_trst_n
+at 637 ns, and the run goes on for 4 us.  Every judged output is sampled
+each nanosecond from the rise of core_rst_n to the end, and one X or Z
+sample fails the run.  sym_clk must also toggle in that time.  The run
+ends in RESET X PASS or RESET X FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - judged because
+   * - agc_rf[3:0], agc_if[3:0]
+     - they set the tuner's gains
+   * - sym_clk
+     - forwarded clock of the symbol port
+   * - sym_valid, sym_carrier
+     - they qualify sym_data
+   * - sts_lock[1:0], sts_irq
+     - status and interrupt seen by the host
+   * - spi_miso
+     - must be low while spi_cs_n is high
+   * - jtag_tdo
+     - driven low outside Shift-IR and Shift-DR
+   * - test_bist_fail
+     - the BIST result pin
+
+sym_data is data qualified by sym_valid, so its state is printed but not
+judged.
+
+Gate-level results
+~~~~~~~~~~~~~~~~~~
+
+Every chain has 1712 or 1713 flops and one lockup latch, between the
+sample clock's domain and the core clock's, which matches the chain
+report of flow/scan_stitch.tcl.  The times are wall-clock times of the
+make targets, from the trace to the verdict, with two runs sharing the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - run
+     - result
+     - time
+   * - synthesized (build/synth/cdm_chip.v)
+     - reset-x
+     - pass
+     - 25 s
+   * - placed (6_place.odb)
+     - reset-x
+     - pass
+     - 36 s
+   * - placed (6_place.odb)
+     - scan-shift
+     - pass, 1840 cycles, delays 1711 and 1712
+     - 212 s
+   * - clock tree (7_cts.odb)
+     - reset-x
+     - pass
+     - 30 s
+   * - clock tree (7_cts.odb)
+     - scan-shift
+     - pass, 1840 cycles, delays 1711 and 1712
+     - 240 s and 265 s in two runs
+
+The final netlist was not yet written when these runs were made, so
+neither run has been made on it.
+
+Each check was seen to fail on a damaged input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - outcome
+   * - scan flop u_core.u_beam.age[43] given the SCD net of a flop on
+       another chain (placed netlist)
+     - the trace fails: chain 4 reaches two scan inputs
+   * - the same flop's SCE tied low (placed netlist)
+     - chain 7 fails with 48 of 128 bits different and no delay matching
+   * - the expected delay of chain 2 raised by one cycle
+     - chain 2 fails, and its output shows a delay of 1711
+   * - RESET_B of the sts_irq flop tied high (synthesized netlist)
+     - sts_irq is unknown at the release of core_rst_n
+   * - the kit's cell models read without the copy's delay
+     - sym_clk moves with the core_clk edge 230 times
+
 What is not checked
 -------------------
 
-* Scan shift and test_mode are not simulated.
+* The top-level testbench runs with test_mode and test_scan_en low.  Scan
+  shift is simulated on the netlist only (see Gate-level simulations), and
+  no capture cycle with test_scan_en low is run.
 * The 0 ns end of the sample port's input window (see Stimulus).
 * The AGC loops are open: the bench has no tuner, so with the AGC enabled
   agc_rf and agc_if are only seen to toggle, and their direction and

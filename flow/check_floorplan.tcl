@@ -199,7 +199,7 @@ check clock_corridor {
     [expr {[llength $problems] ? [join $problems {; }] : "[fmt $width] um between the core's west edge and bank 3"}]
 }
 
-proc check_pair {name lower upper flush} {
+proc check_pair {name lower upper flush {edge_gap 0.0}} {
   global core_x0 core_x1 core_y0 core_y1 pair_channel
   set problems {}
   lassign [box_um [$lower getBBox]] lx0 ly0 lx1 ly1
@@ -208,8 +208,8 @@ proc check_pair {name lower upper flush} {
     if {$flush eq "west" && ![near $x0 $core_x0]} {
       lappend problems "[$inst getName] is [fmt [expr {$x0 - $core_x0}]] um off the west edge"
     }
-    if {$flush eq "east" && ![near $x1 $core_x1]} {
-      lappend problems "[$inst getName] is [fmt [expr {$core_x1 - $x1}]] um off the east edge"
+    if {$flush eq "east" && ![near $x1 [expr {$core_x1 - $edge_gap}]]} {
+      lappend problems "[$inst getName] is [fmt [expr {$core_x1 - $x1}]] um from the east edge, not [fmt $edge_gap]"
     }
   }
   if {[pin_side $lower] ne "north"} {
@@ -227,7 +227,7 @@ proc check_pair {name lower upper flush} {
     lappend problems "pair centre [fmt $offset] um from mid-height"
   }
   result $name [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems {; }] :
-    "stacked against the $flush edge, pins facing a [fmt $channel] um channel, centre [fmt $offset] um from mid-height"}]
+    "stacked [fmt $edge_gap] um from the $flush edge, pins facing a [fmt $channel] um channel, centre [fmt $offset] um from mid-height"}]
 }
 
 check west_pair {
@@ -235,7 +235,7 @@ check west_pair {
 }
 
 check east_pair {
-  check_pair east_pair [bank_instance 2] [bank_instance 6] east
+  check_pair east_pair [bank_instance 2] [bank_instance 6] east 60.0
 }
 
 # FIFO RAMs against the east edge and level with the symbol output pads

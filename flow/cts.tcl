@@ -1,10 +1,22 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 load_checkpoint 6_place
 read_constraints
 set_cell_choices
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# gate copies
+# Each gate drives the registers of its group wherever placement put them, up to 1.4 mm apart, so the tree under a
+# leaf gate took ten stages.  Copies of leaf gates serve squares of 150 um and copies of root gates squares of 400 um.
+set leaf_copies [clone_clock_gates 150 1]
+set root_copies [clone_clock_gates 400 0]
+puts "clock gate copies: $leaf_copies leaf, $root_copies root"
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
 
 # trunk from the southwest clock pad to the root at the core's centre
 # sg13g2_buf_16 about every 500 um, on a double-width, double-spacing rule
@@ -78,13 +90,13 @@ foreach net [lrange $trunk_nets 0 end-1] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# the tree builder keeps the trunk and builds from the root down, through the root and leaf gates, with the gated
-# branches balanced against the free ones
+# the tree builder keeps the trunk and builds from the root down, through the root and leaf gates
+# Buffers every 100 um strung ten stages between the root and the far gates, so they stand 250 um apart.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -balance_levels
+  -distance_between_buffers 250 -dont_use_dummy_load
 detailed_placement
 
 # port budgets follow the built tree
@@ -92,16 +104,16 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+report_clock_latency -clock core_clk
+
+# The tree builder leaves the gated branches up to 1.2 ns apart, so every branch that is early against the 97th
+# percentile gets delay cells below its gate.
+set balance_cells [balance_clock [$block findNet clk_root] 97 0.15 4]
+puts "clock balance: $balance_cells delay cells"
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# setup, then hold with margin, at the slow corner
-repair_timing -setup -setup_margin 0.05 -max_passes 10
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-timing_reports 7_cts
 global_connect
-save_checkpoint 7_cts
+save_checkpoint 7_tree

@@ -162,7 +162,10 @@ put_macro [bank_instance 7] [expr {$south_x + $bank_width + $strip_gap}] $core_o
 set pair_height [expr {2 * $bank_height + $pair_channel}]
 set pair_y [expr {$core_origin + ($core_side - $pair_height) / 2}]
 set upper_y [expr {$pair_y + $bank_height + $pair_channel}]
-set east_x [expr {$core_end - $bank_width}]
+# The east pair and the FIFOs stand back from the core's east edge, so that the output pads' nets and the banks'
+# read data can run north and south past them.  Flush with the edge, their routes crossed the banks and the pads.
+set east_channel 60.0
+set east_x [expr {$core_end - $east_channel - $bank_width}]
 put_macro [bank_instance 0] $core_origin $pair_y MX
 put_macro [bank_instance 4] $core_origin $upper_y R0
 put_macro [bank_instance 2] $east_x $pair_y MX
@@ -170,8 +173,8 @@ put_macro [bank_instance 6] $east_x $upper_y R0
 
 # symbol FIFOs at the east edge above the east pair, next to the output pads, pins facing south
 set fifo_y [expr {$upper_y + $bank_height + $pair_channel}]
-put_macro [fifo_instance b] [expr {$core_end - $fifo_width}] $fifo_y R0
-put_macro [fifo_instance a] [expr {$core_end - 2 * $fifo_width - $strip_gap}] $fifo_y R0
+put_macro [fifo_instance b] [expr {$core_end - $east_channel - $fifo_width}] $fifo_y R0
+put_macro [fifo_instance a] [expr {$core_end - $east_channel - 2 * $fifo_width - $strip_gap}] $fifo_y R0
 
 # keep-outs
 set block [ord::get_db_block]

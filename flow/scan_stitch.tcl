@@ -142,7 +142,7 @@ for {set band 0} {$band < $chains} {incr band} {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
       }
-      set high_net [odb::dbNet_create $block "scan_tie_${chain}_$chain_lockups"]
+      set high_net [odb::dbNet_create $block "scan_tie_net_${chain}_$chain_lockups"]
       [$high findITerm L_HI] connect $high_net
       [$lockup findITerm RESET_B] connect $high_net
       [$lockup findITerm D] connect $previous_net
