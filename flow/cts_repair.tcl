@@ -14,17 +14,9 @@ set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 report_clock_skew
 
-# setup, with repair's rebuffer chains taken out as in placement, then hold with margin
+# setup, then hold with margin
+# Unlike placement, taking repair's rebuffer cells out here lost more than it gained (-1.07 ns became -1.82 ns).
 repair_timing -setup -setup_margin 0.05 -max_passes 10
-set rebuffers {}
-foreach cell [get_cells -quiet rebuffer*] {
-  lappend rebuffers [get_full_name $cell]
-}
-puts "rebuffer cells removed: [llength $rebuffers]"
-if {[llength $rebuffers] > 0} {
-  remove_buffers {*}$rebuffers
-}
-repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_buffering
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

@@ -27,7 +27,8 @@ if {[llength $rebuffers] > 0} {
 }
 repair_timing -setup -setup_margin 0.1 -max_passes 10 -skip_buffering
 
-# legalization
+# legalization, with the padding of global placement
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
