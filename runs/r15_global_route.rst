@@ -34,7 +34,9 @@ The driver sits just above bank 6 and its loads in the channel between
 banks 2 and 6, 280 um apart in a straight line.  No vertical track crosses
 a bank, so the route goes round it, and 0.32 pF is about 1.6 mm of wire.
 Placement does not see the banks as obstructions to routing, so it puts
-connected cells on both sides of a bank.  Global routing now repairs
-timing with the routes' own parasitics (incremental routing around
-repair_design and repair_timing, both corners), and the next step is to
-keep the pair channels for the banks' own logic.
+connected cells on both sides of a bank.  A repair with the routes' own
+parasitics (incremental routing around repair_design and repair_timing,
+both corners) was tried on run 16's placement and stopped after 35 minutes
+without finishing its first pass.  This database went on to detailed
+routing as it stands (run 17).  The cure belongs in placement: the pair
+channels should hold the banks' own logic and little else.
