@@ -107,7 +107,16 @@ result gated_two_levels [expr {$share >= 90.0}] [format "%.1f%% of %d flops" $sh
 if {[llength [get_cells -quiet clk_root_buf]] > 0} {
   read_constraints
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {[llength [get_cells -quiet sg13g2_fill*]] > 0 || [string match final* $stage] || $stage eq "9_route"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $pnr_dir/reports/targets_$stage.spef
+    read_spef $pnr_dir/reports/targets_$stage.spef
+    puts $fh "parasitics: extracted from the routed wires"
+  } else {
+    estimate_parasitics -placement
+    puts $fh "parasitics: estimated from placement"
+  }
   sta::redirect_string_begin
   report_clock_latency -clock core_clk
   set text [sta::redirect_string_end]
