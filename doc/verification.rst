@@ -621,6 +621,132 @@ Each check was seen to fail on a damaged input:
    * - the kit's cell models read without the copy's delay
      - sym_clk moves with the core_clk edge 230 times
 
+Power shares
+------------
+
+The idle and partial-load limits are checked on the final netlist with
+``make -f flow/power.mk power-shares``.  Each workload is a run of this
+testbench on the netlist (Verilator, the kit's cell, pad and SRAM models
+with FUNCTIONAL defined), which dumps the activity of every cell pin over a
+window of the run.  OpenROAD then reads the final database at the typical
+corner (1.20 V, 25 C) with the func constraints and the parasitics that
+OpenRCX extracts with the platform's rules, annotates the activity and
+reports the power.  A share is the power of the standard cells and SRAMs
+in a workload divided by the same sum at full load.  The pad ring is left
+out of both the workload and the full-load reference, and its power is
+reported apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - run
+     - window
+     - sts_lock in the window
+     - limit
+   * - full load
+     - test=workload
+     - workload_start_ns to workload_end_ns of the run on the RTL
+     - 11
+     - reference
+   * - idle
+     - test=idle (CTRL = 0x0110)
+     - slots 20 to 100 of the scene
+     - 00
+     - 15% of full load
+   * - partial load
+     - test=partial (CTRL = 0x013D)
+     - slots 200 to 400, after carrier A has locked
+     - 01
+     - 45% of full load
+
+The same runs are first made on the RTL.  At both ends of each window the
+slot, sts_lock, the symbol counts of both carriers and the bench's error
+count must be the same on the netlist as on the RTL, and the error count
+must be zero, so that activity is only taken from a netlist that runs the
+workload.  The runs on the netlist stop at the end of their window, which
+leaves the bench's closing checks to the gate-level sign-off run.  At least
+95% of the pins must be annotated, every clock pin of a register, clock
+gate and SRAM among them.
+
+Verilator needs three changes to copies of the kit's models, which the
+make file writes under build/power.  The flops take their reset through a
+delayed pin that only ``$recrem`` drives, and Verilator ignores it, so the
+specify blocks are dropped and each delayed pin is tied to its pin.  The
+flop UDP is replaced by an always block with a nonblocking assignment.
+Flop and SRAM outputs change 10 ps after the clock edge, because the order
+in which Verilator evaluates clock nets of different depth within one time
+step otherwise decides whether a capturing register sees old or new data.
+Before that change, test=partial on the netlist after clock tree synthesis
+wrote bank 0 differently from the RTL and never locked, which the state
+comparison reported.
+
+On a database without routing, ``PARASITICS=estimate`` uses the
+placement's wire estimate, and the last line reads POWER SHARES ESTIMATE
+PASS in place of POWER SHARES PASS.  The figures below are such estimates,
+in mW, on the placed database and on the database after clock tree
+synthesis.  Neither is the final netlist, and the SRAM figures rest on the
+kit's typical Liberty model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - workload
+     - cells
+     - SRAMs
+     - cells and SRAMs
+     - pads
+     - share
+   * - placed
+     - full load
+     - 34.75
+     - 2.77
+     - 37.51
+     - 12.54
+     -
+   * - placed
+     - idle
+     - 2.25
+     - 0.09
+     - 2.34
+     - 16.92
+     - 6.2%
+   * - placed
+     - partial load
+     - 11.34
+     - 0.58
+     - 11.92
+     - 12.49
+     - 31.8%
+   * - clock tree
+     - full load
+     - 75.71
+     - 2.77
+     - 78.48
+     - 12.27
+     -
+   * - clock tree
+     - idle
+     - 8.91
+     - 0.09
+     - 9.00
+     - 16.65
+     - 11.5%
+   * - clock tree
+     - partial load
+     - 39.69
+     - 0.58
+     - 40.26
+     - 12.22
+     - 51.3%
+
+The clock tree's 6,335 buffers take 38.3 mW at full load and 25.7 mW at
+partial load.  Below the root gates of the timing, beamformer and replay
+units, which serve both carriers, the tree takes the same power at partial
+load as at full load.  On that tree the partial load misses its limit of
+45%.
+
 What is not checked
 -------------------
 
