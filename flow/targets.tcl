@@ -79,7 +79,7 @@ proc clock_gates_above {iterm} {
     if {$master eq "sg13g2_slgcp_1"} {
       incr levels
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv|mux2)} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|mux2|dlygate)} $master]} {
       set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm A0]}]
       set net [$input getNet]
     } else {

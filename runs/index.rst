@@ -139,3 +139,53 @@ records beside this table give the cause and the fix.
      - none routed
      - run 11's and the tree's, not counted
      - not measured
+   * - 13 gate copies and balancing (trials)
+     - 2d0a4a9
+     - clock tree, no repair
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - none routed
+     - as run 14
+     - as run 14
+   * - 14 east channel, tree and repair
+     - 2d0a4a9
+     - clock tree and repair
+     - -2.27
+     - -226.33
+     - 0.05 (2,481 hold buffers)
+     - 2,216 before the channel (stopped trials)
+     - none routed
+     - 1,490 + 124 gate copies, 2,713 delay cells
+     - 2.12 (58% with macros)
+   * - 15 first global route
+     - 2d0a4a9
+     - global route, antennas, fill
+     - -6.16
+     - -1,566
+     - -0.72 (slow corner)
+     - 0
+     - none routed
+     - 311,671 with fill
+     - as run 14
+   * - 16 padded placement
+     - 11e8e46
+     - global route, antennas, fill
+     - -7.85 (-1.69 after the tree)
+     - -1,796 (-150 after the tree)
+     - -0.65 (slow corner)
+     - 0
+     - detailed route stopped
+     - 114,189 (78,498 logic)
+     - 2.13 (57.9% with macros)
+   * - 17 first detailed route
+     - 2d0a4a9
+     - detailed route, first iteration
+     - as run 15
+     - as run 15
+     - as run 15
+     - 0
+     - 71,676 router markers after the first iteration; no database saved
+     - as run 15
+     - as run 15
