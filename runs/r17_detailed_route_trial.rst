@@ -29,3 +29,9 @@ The next route should start on run 16's database (the committed flow),
 alone on the machine, with the full search.  Run 15's setup of -6.16 ns at
 global route also has to be brought back before routing, since the router
 does not repair timing.
+
+The picture of run 14's tree (runs/figures/7_cts.png) shows why the tree's
+legalization moved cells so far: the logic sits in one block at the
+centre, at the global placer's target density of 60%, and the core's
+corners are empty.  A lower target density would leave room beside the
+logic for the tree's cells and the repair buffers.
