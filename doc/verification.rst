@@ -201,7 +201,11 @@ those of the scene, which equal the transmitted symbol numbers.
        fail, test_bist_fail low, MBIST_LOG zero, MBIST_CONFIG read back);
        jtag_trst_n 3 us and 61 us into a test of all five with capture
        running (done and fail stay 0); then the model and data checks after
-       the restart, which read the banks and FIFOs in functional use again
+       the restart, which read the banks and FIFOs in functional use again.
+       A FIFO test through the TAP at slot 360, with both carriers
+       sending, must leave the port silent and MBIST_STATUS without done
+       or fail, and the model comparison resumes after the 41 symbols of
+       each carrier that the test overwrites
    * - test=shadow
      - full load for 950 slots.  Antenna 2 of both carriers falls to a
        quarter of its gain from slot 250 while its path delay grows by a
@@ -218,7 +222,9 @@ those of the scene, which equal the transmitted symbol numbers.
      - full load for 650 slots with carrier offsets of +3000 Hz and
        -2500 Hz, every antenna blocked from slot 260 to 300
      - model and data checks; the quarter of the decisions must be the
-       same after the replay, and no symbol may be repeated
+       same after the replay, and no symbol may be repeated.  Once carrier
+       A replays, five short FIFO tests 3 us apart hold its comparison
+       reads, and the model comparison runs through them
 
 Design review cases
 -------------------
@@ -373,9 +379,9 @@ machine, the last of them on the RTL after its latest change.
      - 2.8 s
    * - test=bist
      - pass
-     - 117 / 117
+     - 76 / 76
      - 975 us
-     - 5.2 s
+     - 4.1 s
    * - test=shadow
      - pass
      - 790 / 854
@@ -385,7 +391,7 @@ machine, the last of them on the RTL after its latest change.
      - pass
      - 490 / 554
      - 507 us
-     - 3.3 s
+     - 4.2 s
 
 test=workload prints:
 
@@ -406,69 +412,112 @@ of 70.12 / 60.5 - 1 = 0.16 symbol per symbol time.
 Coverage and mutants
 --------------------
 
-``signoff run signoff/cdm_chip.toml --only coverage`` gives 98.5% of the
-RTL's lines (1809 of 1837) and 96.6% of its branches (773 of 800), against
+``signoff run signoff/cdm_chip.toml --only coverage`` gives 98.4% of the
+RTL's lines (1840 of 1869) and 96.4% of its branches (806 of 836), against
 90% for each.  Most of what no run reaches is saturation (the interpolator
 output, the timing and carrier loop filters, the frequency integrator, the
 lock metric, the lost counters and the negation of -32768), case defaults,
 the BIST failure log, and an abort in the first two cycles of a BIST run.
-The choice between two carriers with symbols waiting in symbol_out and the
-test-mode arm of reset_sync are not reached either.
+The test-mode arm of reset_sync is not reached either.
 
-``signoff run signoff/cdm_chip.toml --only mutants`` catches 25 of 30
-mutants drawn over all modules (83.3%, against 85%, with four more proved
-equivalent) and 14 of 20 in control logic (70%, against 70%), so the
-first bar is missed by one mutant.  The draw follows the RTL, and on the
-RTL before its latest change the same bench caught 26 of 30.  The density
-check of the gain outputs in test=spi catches the mutant on the top bit
-of antenna 0's IF gain, which survived before that check was added.  The
-survivors are:
+``signoff run signoff/cdm_chip.toml --only mutants`` catches 26 of 30
+mutants drawn over all modules (86.7%, against 85%, with three more proved
+equivalent) and 17 of 20 in control logic (85%, against 70%).  Before the
+FIFO tests below were added, the same draw on the same RTL left 14 of 20
+in control logic, and the mutants on the FIFO controller's func_hold, on
+fetch_pending in symbol_out and on the comparison read of replay_ctrl
+survived, because no run tested the FIFOs while the carriers used them.
+
+Two runs now test the FIFO group while symbols flow:
+
+* test=bist starts a FIFO test at slot 360 of its scene, with both
+  carriers sending, and stops it by its run bit 3 us later.  The port must
+  send no symbol from 600 ns after the start until the stop, and
+  MBIST_STATUS must then show neither done nor fail.  The test overwrites
+  the symbols that were waiting in the FIFO, so the next 41 symbols of each
+  carrier are not compared with the model and their decisions are excused.
+  The model comparison then goes on, so a symbol lost or sent twice while
+  the port catches up shifts every later symbol against the model.
+* test=replay polls STATUS until carrier A replays and then runs five FIFO
+  tests 3 us apart, each stopped by the next 9-bit scan of MBIST_CONFIG,
+  which holds the replay's comparison reads.  A test this short ends in
+  the first March element and writes zeros to the lowest hundred FIFO
+  words at most, so only some comparisons read overwritten words, the
+  majority still finds the quarter, and the model comparison runs without
+  a break.
+
+Both tests fall inside their scenes, so neither run simulates longer.  In
+the sign-off bench check after the change, test=bist took 4.1 s and
+test=replay 4.2 s of wall clock, against 4.5 to 5.2 s and 3.0 to 3.8 s
+before, and the eleven runs took 45.4 s (rtl_simulation_s), within the
+earlier spread of load.  The serializer now also sees both carriers with
+symbols waiting, and coverage reaches the choice between them.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - place and change
-     - why no run sees it
-   * - all
-     - mf_sched.sv:60, restart_busy stuck at 0 in the rewind_ack term
-     - no rewind is requested while a capture restart is in progress
-   * - all
-     - gardner_timing.sv:492, emit_index[1] stuck at 0 in ctrl_load
-     - emit_index is probably 0 whenever the control load can happen, so
-       the change may be equivalent, which the check did not prove
-   * - all
-     - symbol_ram.sv:45, bist_ren stuck at 1 in read_issued
-     - probably that the extra loads of the FIFO's read data register
-       during BIST are overwritten before any functional read uses them
-   * - all
-     - mbist_ctrl.sv:351, bit 1 of the logged failing bit stuck at 0
-     - no run makes a memory fail, so the log is never written
-   * - all
-     - replay_ctrl.sv, the ACQUIRING label of carrier B's lost count
-       changed
-     - only carrier A goes beyond the lag limit (test=outage), so carrier
-       B never acquires again with symbols to count as lost
-   * - control
-     - replay_ctrl.sv:132, the comparison read condition inverted
-     - not analysed
-   * - control
-     - symbol_out.sv:180, fetch_pending inverted
-     - probably that a second fetch matters only with several symbols
-       waiting, which no run reaches
-   * - control
-     - mbist_ctrl.sv:335, fail flag of bank controller 3 stuck at 0
-     - no run makes a memory fail
+     - caught by
    * - control
      - mbist_ctrl.sv:262, func_hold of the FIFO controller stuck at 0
-     - the FIFO controller runs only while no carrier is enabled, so no
-       functional access meets it
+     - test=replay (model mismatch); test=bist also sees symbols sent
+       during the test
    * - control
-     - mf_lane.sv:161, mac_last stuck at 0 in lane 3
-     - not analysed
+     - symbol_out.sv:189, fetch_pending inverted
+     - test=bist, where carrier A's symbols after the test shift by one
+       against the model
    * - control
-     - mbist_ctrl.sv:376, the status enable on a first failure stuck at 0
-     - no run makes a memory fail
+     - replay_ctrl.sv:132, the comparison read condition inverted in the
+       logic of compare_owner
+     - test=replay, where carrier A's held comparison returns under the
+       wrong owner and carrier A stops sending
+
+The survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - place and change
+     - reason
+   * - all
+     - mf_sched.sv:60, restart_busy stuck at 0 in the rewind_ack term
+     - no run requests a rewind during a capture restart.  The change is
+       not expected to reach an output: write_slot starts again from 0,
+       so a stale rewind slot lies ahead of the writer and dispatches no
+       job, and the start sequence after the restart rewinds the pointer
+       to write_slot + 16 before the writer can pass it
+   * - all
+     - gardner_timing.sv:492, emit_index[1] stuck at 0 in ctrl_load
+     - equivalent.  emit_index moves only while emitting is set and
+       returns to 0 on the edge that clears it, so the term is redundant
+       beside !emitting.  The proof needs that invariant and was not
+       completed in the check's time
+   * - all
+     - symbol_ram.sv:45, bist_ren stuck at 1 in read_issued
+     - equivalent with the macro.  A_DOUT changes only on a read, so the
+       extra loads of read_data after BIST writes copy the value that it
+       already holds.  The proof cuts the macro out and cannot see this
+   * - all
+     - mbist_ctrl.sv:351, bit 1 of the logged failing bit of bank
+       controller 0 stuck at 0
+     - no run makes a memory fail.  The bench drives only the chip's pins,
+       may not reach inside the design, and the kit's SRAM model has no
+       fault input
+   * - control
+     - mbist_ctrl.sv:335, fail flag of memory 0 in bank controller 3 stuck
+       at 0
+     - as above
+   * - control
+     - mbist_ctrl.sv:376, the status enable on a first failure of bank
+       controller 0 stuck at 0
+     - as above
+   * - control
+     - mf_lane.sv:180, mac_last stuck at 0 in lane 3
+     - not analysed to the end.  Lane 3 then keeps counting after its last
+       tap until its next job starts, and no run shows a difference at the
+       port
 
 Gate-level simulations
 ----------------------
@@ -783,8 +832,8 @@ What is not checked
   (see Checks) are checked against the transmitted data and counted in
   SENT, but not compared with the model.
 * The alternation of the two carriers on the port, when both have symbols
-  waiting, is not checked, and coverage shows that no run reaches it (the
-  choice of fetch_carrier in symbol_out).
+  waiting, is reached in test=bist's FIFO test but checked only through
+  the model comparison that follows it.
 * Carrier A takes 100 to 150 slots to lock after a start or a capture
   restart, against about 40 for carrier B, and in test=restart the
   excused stretches of the three restarts join.  Carrier A's decisions in

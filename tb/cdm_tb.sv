@@ -838,6 +838,37 @@ module cdm_tb;
     if (out[31:0] !== IDCODE) fail($sformatf("IDCODE 0x%08h after a data scan of no bits", out[31:0]));
   endtask
 
+  // a FIFO test in mid-traffic: the port sends nothing while it runs, apart from a symbol already
+  // fetched, and afterwards the stream goes on with nothing lost or repeated.  The test overwrites the
+  // symbols that were waiting in the FIFO, so the next ones are neither compared nor judged
+  localparam int FIFO_OVERWRITTEN = 40;
+
+  task automatic fifo_test_in_traffic(input real run_us);
+    logic [4:0] done;
+    logic [4:0] failed;
+    int held [0:1];
+
+    bist_config(5'h10, 1'b0, 3'd0);
+    for (int c = 0; c < 2; c++) begin
+      int first;
+      first = u_sink.count[c];
+      u_sink.skip_model(c, first, first + FIFO_OVERWRITTEN);
+      if (u_sink.aligned[c])
+        u_sink.add_excuse(c, first + u_sink.offset[c], first + u_sink.offset[c] + FIFO_OVERWRITTEN, 1'b0, 1'b0);
+    end
+    bist_config(5'h10, 1'b1, 3'd0);
+    #(600.0);
+    held = u_sink.count;
+    #(run_us * 1000.0);
+    for (int c = 0; c < 2; c++)
+      if (u_sink.count[c] != held[c])
+        fail($sformatf("%0d symbols of carrier %0d sent while the FIFO test ran", u_sink.count[c] - held[c], c));
+    bist_config(5'h10, 1'b0, 3'd0);
+    bist_status(done, failed);
+    if (done !== 5'b0 || failed !== 5'b0)
+      fail($sformatf("FIFO test stopped in mid-traffic: done %b, fail %b", done, failed));
+  endtask
+
   task automatic test_bist();
     logic [63:0] out;
     logic [31:0] idcode;
@@ -862,6 +893,41 @@ module cdm_tb;
     if (u_source.slot > 370) fail("BIST part of the run ended after slot 370");
     spi_write(IRQ_STATUS, 16'h00FF);
     scene_restarts();
+    wait_for_slot(360);
+    fifo_test_in_traffic(3.0);
+    end_scene(1'b1);
+    model_registers();
+    check_sent();
+  endtask
+
+  // short FIFO tests while carrier A replays, which hold the replay's comparison reads.  Each test
+  // ends within its first March element and writes zeros to the lowest hundred FIFO words at most, so
+  // only some of the comparisons read overwritten words, and the majority still finds the quarter
+  task automatic test_replay();
+    logic [15:0] status;
+    logic [63:0] out;
+    logic [4:0] done;
+    logic [4:0] failed;
+
+    u_jtag.reset_logic();
+    start_scene("replay", 1'b1, 1'b1);
+    tap_instruction(IR_MBIST_CONFIG);
+    u_jtag.shift_dr(64'({3'd0, 1'b0, 5'h10}), 9, out);
+    do spi_read(STATUS, status);
+    while (status[4] == 1'b0 && u_source.slot < u_source.scene_slots);
+    if (status[4] == 1'b0) begin
+      fail("replay: STATUS never showed carrier A replaying");
+    end else begin
+      $display("FIFO tests during the replay from slot %0d", u_source.slot);
+      repeat (5) begin
+        u_jtag.shift_dr(64'({3'd0, 1'b1, 5'h10}), 9, out);
+        u_jtag.shift_dr(64'({3'd0, 1'b0, 5'h10}), 9, out);
+        #(3000.0);
+      end
+      bist_status(done, failed);
+      if (done !== 5'b0 || failed !== 5'b0)
+        fail($sformatf("FIFO test stopped during the replay: done %b, fail %b", done, failed));
+    end
     end_scene(1'b1);
     model_registers();
     check_sent();
@@ -887,7 +953,8 @@ module cdm_tb;
       "restart": test_restart();
       "outage": test_outage();
       "bist": test_bist();
-      "offset", "shadow", "replay": test_scene(test);
+      "replay": test_replay();
+      "offset", "shadow": test_scene(test);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

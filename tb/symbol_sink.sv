@@ -58,6 +58,9 @@ module symbol_sink (
   int segment_base [0:1];
   int compared [0:1];
   int mismatches [0:1];
+  int skip_first [0:1];
+  int skip_last [0:1];
+  int skipped [0:1];
   bit require_expect;
 
   // transmitted-data check
@@ -98,6 +101,9 @@ module symbol_sink (
       segment_base[c] = 0;
       compared[c] = 0;
       mismatches[c] = 0;
+      skip_first[c] = 0;
+      skip_last[c] = -1;
+      skipped[c] = 0;
       check_data[c] = 1'b0;
       excuse_count[c] = 0;
       restart_alignment(c);
@@ -341,7 +347,9 @@ module symbol_sink (
     end
     count[c]++;
 
-    if (have_expect && m - segment_base[c] < expect_count[c]) begin
+    if (m >= skip_first[c] && m <= skip_last[c]) begin
+      skipped[c]++;
+    end else if (have_expect && m - segment_base[c] < expect_count[c]) begin
       logic [15:0] want;
       want = symbol_word(c, m - segment_base[c]);
       compared[c]++;
@@ -388,6 +396,12 @@ module symbol_sink (
     else have_expect = 1'b0;
   endfunction
 
+  // received symbols first to last are not compared with the model, which goes on after them
+  function automatic void skip_model(input int c, input int first, input int last);
+    skip_first[c] = first;
+    skip_last[c] = last;
+  endfunction
+
   // stop comparing where the model no longer follows the chip
   function automatic void end_model();
     for (int c = 0; c < 2; c++)
@@ -421,8 +435,8 @@ module symbol_sink (
       if (have_expect && expect_all && count[c] - segment_base[c] < expect_count[c])
         fail($sformatf("carrier %0d sent %0d symbols in segment %0d, the model sends %0d", c,
                        count[c] - segment_base[c], segment, expect_count[c]));
-      $display("carrier %0d: %0d symbols received, %0d compared with the model, %0d mismatches", c, count[c],
-               compared[c], mismatches[c]);
+      $display("carrier %0d: %0d symbols received, %0d compared with the model, %0d mismatches, %0d not compared", c,
+               count[c], compared[c], mismatches[c], skipped[c]);
       if (check_data[c]) begin
         if (!acquired_once[c]) fail($sformatf("data carrier %0d: transmitted data never found in %0d symbols", c, count[c]));
         else if (!aligned[c]) fail($sformatf("data carrier %0d: transmitted data lost and not found again", c));
