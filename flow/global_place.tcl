@@ -11,6 +11,9 @@ set_placement_padding -global -left 1 -right 1
 
 # The chains are stitched after this stage, so the shift nets do not pull on the placement.
 set density 0.60
+if {[info exists ::env(GPL_DENSITY)] && $::env(GPL_DENSITY) ne ""} {
+  set density $::env(GPL_DENSITY)
+}
 global_placement -routability_driven -timing_driven -density $density
 
 estimate_parasitics -placement

@@ -5,9 +5,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_cell_choices
 
-# Metal2 carries the SRAM pins and the cells' own access, so it keeps the most room
-set adjust_m2 0.4
-set adjust_m3 0.3
+# Metal2 carries the SRAM pins and the cells' own access, so it keeps the most room. The first detailed route
+# (run 17, with 0.4 and 0.3) left 71,676 markers after its first iteration, most of them on Metal2, so Metal2 and
+# Metal3 give the global router less of their tracks. With 0.65 and 0.5 the router still had overflow after 24
+# of its 30 extra iterations (run 18).
+set adjust_m2 0.5
+set adjust_m3 0.4
 if {[info exists ::env(GRT_ADJUST)]} {
   lassign $::env(GRT_ADJUST) adjust_m2 adjust_m3
 }
@@ -23,6 +26,16 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 
 estimate_parasitics -global_routing
 timing_reports 8_grt_routed
+
+# slew and load on the routes, with the new buffers legalized and only their nets routed again
+# Run 16 lost 4.7 ns in the antenna repair's rerouting, where a nand2_1 drove a rerouted net with 3.26 ns of delay.
+# After repair_antennas, repair_design stops on an inconsistent parasitics state (EST-0104, run 18), so it runs ahead.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $pnr_dir/reports/8_grt.incremental.rpt
+estimate_parasitics -global_routing
+timing_reports 8_grt_repaired
 
 # antenna diodes, then the filler cells, which are clean when placed ahead of detailed routing
 repair_antennas sg13g2_antennanp -ratio_margin 30 -iterations 5
