@@ -22,6 +22,7 @@ module symbol_sink (
 
   int errors;
   int reports;
+  bit armed;
   int model_reports;
   int excused_run [0:1];
   bit check_timing;
@@ -89,6 +90,8 @@ module symbol_sink (
     reports = 0;
     model_reports = 0;
     check_timing = 1'b1;
+    armed = 1'b0;
+    core_period = 0.0;
     beat = 0;
     idle_beats = 1;
     sym_rise = 0;
@@ -142,8 +145,8 @@ module symbol_sink (
     reports++;
   endfunction
 
-  // beats on the forwarded clock
-  always @(posedge sym_clk) begin
+  // beats on the forwarded clock, judged once the first chip reset has acted
+  always @(posedge sym_clk) if (armed) begin
     sym_rise = $realtime;
     sym_beats++;
     if (sym_valid) begin
@@ -186,6 +189,7 @@ module symbol_sink (
 
   task automatic set_core_period(input realtime period);
     core_period = period;
+    armed = 1'b1;
   endtask
 
   function automatic void restart_alignment(input int c);
