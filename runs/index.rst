@@ -189,3 +189,13 @@ records beside this table give the cause and the fix.
      - 71,676 router markers after the first iteration; no database saved
      - as run 15
      - as run 15
+   * - 18 global-route settings
+     - 3766858
+     - global route, repair, antennas, fill
+     - -8.43 (-4.50 before antennas)
+     - -1,383 (-913 before antennas)
+     - see run 19
+     - 0
+     - see run 19
+     - as run 16
+     - as run 16
