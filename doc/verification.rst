@@ -31,6 +31,9 @@ Testbench structure
    * - jtag_master
      - tb/jtag_master.sv
      - TAP state sequences at 20 MHz
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_256x16_c2_bm_bist
+     - tb/sram_models.sv
+     - models of the two SRAM macros, with stuck-at cells on request
 
 core_clk runs at the period given by ``+period_ns`` (8.695 ns), smp_clk at
 38.10 ns and jtag_tck at 50 ns, each free-running from its own phase, so
@@ -68,6 +71,35 @@ input window is left to timing sign-off.
 Register writes that a scene gives for slot 0 are made before the first
 sample, so the carriers start with ``write_slot`` at 0, which the model
 assumes.
+
+SRAM models
+~~~~~~~~~~~
+
+The bench and the sign-off checks simulate both SRAM macros with the
+models in tb/sram_models.sv, which signoff/cdm_chip.toml registers as the
+macros' models.  They were written from the macros' datasheet and pin
+lists and behave as the kit's functional model.  A_BIST_EN selects the
+BIST port for every pin, the clock included.  A write changes the bits
+that the mask enables.  A read loads A_DOUT on the clock edge, and A_DOUT
+holds until the next read.  A write with A_REN also high is a
+write-through and returns the merged word.  A_DLY has no effect, and the
+contents start unknown (zero in a two-state simulation).  Every run other
+than test=bist_faults prints the same log with the kit's model as with
+these.
+
+Cells can be stuck at 0 or 1 with a plusarg, as a comma-separated list:
+
+.. code-block:: text
+
+   +sram_fault=<instance>:<address>:<bit>:<0|1>[,...]
+
+A fault applies to every macro whose instance path (``%m``) contains the
+instance text, for example ``g_bank[3]`` or ``u_ram_b``, which also
+matches the flattened names of a netlist.  A read of that word returns
+the stuck value in that bit whatever was written, and so does a
+write-through.  A malformed entry, or one outside the macro's words or
+bits, stops the run with $fatal.  Without the plusarg the models have no
+faults.
 
 Checks
 ~~~~~~
@@ -225,6 +257,77 @@ those of the scene, which equal the transmitted symbol numbers.
        same after the replay, and no symbol may be repeated.  Once carrier
        A replays, five short FIFO tests 3 us apart hold its comparison
        reads, and the model comparison runs through them
+   * - test=bist_faults
+     - stuck-at cells in banks 0, 3, 4, 6 and 7 and in the FIFO of
+       carrier B (see Memory faults), no carrier enabled.  All five
+       controllers start from reset, the run bit falls when the FIFO
+       controller is done, and then controller 1 runs alone for 20 us
+     - MBIST_STATUS and test_bist_fail after reset, 25 us into the test,
+       when the FIFO controller is done and after the run bit falls:
+       done only for the FIFO controller, fail for controllers 0, 2, 3
+       and 4, and test_bist_fail low 500 ns after the start.  MBIST_LOG of
+       controller 0 at 25 us, and of every controller after the abort,
+       against the first failure.  The run of controller 1 alone must
+       clear every flag and log, and test_bist_fail must be low 500 ns
+       after it starts
+
+Memory faults
+~~~~~~~~~~~~~
+
+test=bist_faults is given the faults below through ``+sram_fault`` (see
+SRAM models).  Background 0 is all zeros, so a cell stuck at 1 first fails
+in element 1 (r0) and a cell stuck at 0 in element 2 (r1), both in
+ascending address order.  The expected MBIST_LOG of each controller
+follows from that and from the field layout of the interface
+description, and the bench holds it as constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - controller
+     - stuck-at cells (memory: address, bit, value)
+     - first failure (memories, address, bit, element, background)
+   * - 0
+     - bank 0: 300, 46, 1.  Bank 4: 20, 7, 0
+     - 01, 300, 46, 1, 0
+   * - 1
+     - none
+     - none, MBIST_LOG reads 0
+   * - 2
+     - bank 6: 129, 27, 0
+     - 10, 129, 27, 2, 0
+   * - 3
+     - bank 3: 77, 35, 1 and 77, 50, 1.  Bank 7: 77, 2, 1
+     - 11, 77, 35, 1, 0
+   * - 4
+     - FIFO of carrier B: 200, 13, 0
+     - 10, 200, 13, 2, 0
+
+Three of the cases test one rule of the log each.  Bank 4's cell lies at a lower
+address than bank 0's but fails only in element 2, so controller 0 must
+keep the failure that came first in time.  Controller 2 fails in memory 1
+alone.  Controller 3 fails in both memories in one read, and the logged
+bit is the lowest failing bit of memory 0 (35), not bit 2 of memory 1.
+
+Each check was seen to fail on a wrong input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrong input
+     - outcome
+   * - no ``+sram_fault``, as with a model that has no fault input
+     - 12 failures: the missing plusarg, then MBIST_STATUS and
+       test_bist_fail at 25 us, when the FIFO controller is done and after
+       the run bit falls, and MBIST_LOG of controllers 0, 2, 3 and 4
+   * - bank 0's cell given as bit 44
+     - MBIST_LOG of controller 0 reads 0x06c963 against 0x06e963, at 25 us
+       and after the abort
+   * - a copy of the bench that waits 10 us in place of 500 ns after the
+       start, and writes the run bit of the second test as 0
+     - test_bist_fail high 10 us into the test and still high after the
+       second start, and the old flags and logs read back where a new run
+       must have cleared them
 
 Design review cases
 -------------------
@@ -310,12 +413,13 @@ Running
 -------
 
 ``make -f tb/bench.mk bench`` builds the bench with Verilator
-(``--binary --timing``, the kit's cell, pad and SRAM models with
-FUNCTIONAL defined) and runs every test, in build/bench unless
-``BENCH_DIR`` names another folder.  ``make -f tb/bench.mk bench-one
-TEST=outage`` runs one.  A run passes when its last line, apart from
-Verilator's own closing report, is BENCH PASS and no line holds BENCH
-FAIL, %Error or %Fatal.  ``python3 tests/cases/gen_cases.py`` writes the
+(``--binary --timing``, the kit's cell and pad models with FUNCTIONAL
+defined, and the SRAM models of tb/sram_models.sv) and runs every test,
+in build/bench unless ``BENCH_DIR`` names another folder.  ``make -f
+tb/bench.mk bench-one TEST=outage`` runs one.  The make file gives
+test=bist_faults the same ``+sram_fault`` list as design.json.  A run
+passes when its last line, apart from Verilator's own closing report, is
+BENCH PASS and no line holds BENCH FAIL, %Error or %Fatal.  ``python3 tests/cases/gen_cases.py`` writes the
 scenes again.
 
 Results
@@ -327,7 +431,10 @@ are those compared bit for bit with the model, and the times are the
 simulated time and the wall-clock time of each run in that check's logs.
 The check gave rtl_simulation_s = 42.7 in the run below, and between
 35.8 and 45.8 in four runs of the same scenes on the same, shared
-machine, the last of them on the RTL after its latest change.
+machine, the last of them on the RTL after its latest change.  The row of
+test=bist_faults comes from the first check with that run and the
+project's SRAM models, which gave rtl_simulation_s = 46.8 for all twelve
+runs on a heavily loaded machine and the same FIGURE lines as before.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +499,11 @@ machine, the last of them on the RTL after its latest change.
      - 490 / 554
      - 507 us
      - 4.2 s
+   * - test=bist_faults
+     - pass
+     - 0 / 0
+     - 197 us
+     - 1.1 s
 
 test=workload prints:
 
@@ -412,18 +524,21 @@ of 70.12 / 60.5 - 1 = 0.16 symbol per symbol time.
 Coverage and mutants
 --------------------
 
-``signoff run signoff/cdm_chip.toml --only coverage`` gives 98.4% of the
-RTL's lines (1840 of 1869) and 96.4% of its branches (806 of 836), against
+``signoff run signoff/cdm_chip.toml --only coverage`` gives 98.9% of the
+RTL's lines (1848 of 1869) and 96.8% of its branches (809 of 836), against
 90% for each.  Most of what no run reaches is saturation (the interpolator
 output, the timing and carrier loop filters, the frequency integrator, the
 lock metric, the lost counters and the negation of -32768), case defaults,
-the BIST failure log, and an abort in the first two cycles of a BIST run.
-The test-mode arm of reset_sync is not reached either.
+and an abort in the first two cycles of a BIST run.  The test-mode arm of
+reset_sync is not reached either.  Before test=bist_faults the figures
+were 98.4% (1840 lines) and 96.4% (806 branches), and the BIST failure
+log was not reached.
 
-``signoff run signoff/cdm_chip.toml --only mutants`` catches 26 of 30
-mutants drawn over all modules (86.7%, against 85%, with three more proved
-equivalent) and 17 of 20 in control logic (85%, against 70%).  Before the
-FIFO tests below were added, the same draw on the same RTL left 14 of 20
+``signoff run signoff/cdm_chip.toml --only mutants`` catches 27 of 30
+mutants drawn over all modules (90%, against 85%, with three more proved
+equivalent) and 19 of 20 in control logic (95%, against 70%).  Before
+test=bist_faults the same draw left 26 of 30 and 17 of 20, because no run
+made a memory fail.  Before the FIFO tests below were added, the same draw on the same RTL left 14 of 20
 in control logic, and the mutants on the FIFO controller's func_hold, on
 fetch_pending in symbol_out and on the comparison read of replay_ctrl
 survived, because no run tested the FIFOs while the carriers used them.
@@ -473,6 +588,28 @@ symbols waiting, and coverage reaches the choice between them.
      - test=replay, where carrier A's held comparison returns under the
        wrong owner and carrier A stops sending
 
+test=bist_faults (see Memory faults) catches the three mutants that
+needed a failing memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - place and change
+     - caught by
+   * - all
+     - mbist_ctrl.sv:351, bit 1 of the logged failing bit of bank
+       controller 0 stuck at 0
+     - MBIST_LOG of controller 0 gives bit 44 for bit 46
+   * - control
+     - mbist_ctrl.sv:335, fail flag of memory 0 in bank controller 3 stuck
+       at 0
+     - MBIST_LOG of controller 3 gives memory 1 alone and its bit 2
+   * - control
+     - mbist_ctrl.sv:376, the status enable on a first failure of bank
+       controller 0 stuck at 0
+     - controller 0 never sets its fail flag
+
 The survivors are:
 
 .. list-table::
@@ -499,20 +636,6 @@ The survivors are:
      - equivalent with the macro.  A_DOUT changes only on a read, so the
        extra loads of read_data after BIST writes copy the value that it
        already holds.  The proof cuts the macro out and cannot see this
-   * - all
-     - mbist_ctrl.sv:351, bit 1 of the logged failing bit of bank
-       controller 0 stuck at 0
-     - no run makes a memory fail.  The bench drives only the chip's pins,
-       may not reach inside the design, and the kit's SRAM model has no
-       fault input
-   * - control
-     - mbist_ctrl.sv:335, fail flag of memory 0 in bank controller 3 stuck
-       at 0
-     - as above
-   * - control
-     - mbist_ctrl.sv:376, the status enable on a first failure of bank
-       controller 0 stuck at 0
-     - as above
    * - control
      - mf_lane.sv:180, mac_last stuck at 0 in lane 3
      - not analysed to the end.  Lane 3 then keeps counting after its last
@@ -826,8 +949,17 @@ What is not checked
 * Each bank controller runs alone for 25 us only, long enough to read
   every word of its banks in the first March element; the FIFO
   controller alone and all five together run to the end.
-* A TAP reset by five cycles with jtag_tms high, and a falling run bit
-  during a test of all five controllers, are not run; jtag_trst_n is.
+* A TAP reset by five cycles with jtag_tms high is not run.  jtag_trst_n
+  and a falling run bit are.
+* The SRAM models have stuck-at cells only.  Coupling, transition and
+  address faults are not modelled, and every fault is found in
+  background 0, so no failure is logged in elements 3 to 6 or in a later
+  background.
+* test=bist_faults stops the bank controllers once the FIFO controller is
+  done, so done together with fail is seen for the FIFO controller only.
+  test=bist sees done from every controller without a fault.
+* When test_bist_fail rises is not checked to the cycle, only that it is
+  low 500 ns after a start and high 25 us later.
 * The model's samples end with the scene.  Symbols formed from the tail
   (see Checks) are checked against the transmitted data and counted in
   SENT, but not compared with the model.
@@ -863,10 +995,11 @@ Known weaknesses
 * After an outage beyond the lag limit, writing starts again with no
   quarter comparison, so the decisions may come back in any quarter.
   test=outage allows this for carrier A's last outage.
-* The eleven runs take 35.8 to 45.8 s together as sign-off measures them
-  (rtl_simulation_s), against a target of 40 s, depending on the load of
-  the machine.  Over 40 s, sign-off notes that gate simulation and
-  mutants become slow.  With the kit's Verilog cell models (``make -f
+* The eleven runs before test=bist_faults took 35.8 to 45.8 s together
+  as sign-off measures them (rtl_simulation_s), against a target of
+  40 s, depending on the load of the machine, and the twelve took 46.8 s
+  in one check.  test=bist_faults adds about 1.1 s.  Over 40 s, sign-off
+  notes that gate simulation and mutants become slow.  With the kit's Verilog cell models (``make -f
   tb/bench.mk bench``) they take 60 to 68 s.  Most of the time goes to
   evaluating the gated clocks, and test=outage alone takes about a
   fifth of it.

@@ -37,9 +37,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # pins and resets
 [[crossing]]

@@ -2,29 +2,30 @@
 
 BENCH_DIR ?= build/bench
 BENCH_PERIOD ?= 8.695
-BENCH_TESTS ?= workload idle partial resets outage offset restart spi bist shadow replay
+BENCH_TESTS ?= workload idle partial resets outage offset restart spi bist shadow replay bist_faults
+
+# stuck-at cells for test=bist_faults, as in design.json
+BENCH_ARGS_bist_faults = +sram_fault=g_bank[0]:300:46:1,g_bank[4]:20:7:0,g_bank[6]:129:27:0,g_bank[3]:77:50:1,g_bank[3]:77:35:1,g_bank[7]:77:2:1,u_ram_b:200:13:0
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_KIT = \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+	$(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 
 BENCH_RTL = $(wildcard rtl/*.sv)
+BENCH_MODELS = tb/sram_models.sv
 BENCH_TB = tb/cdm_tb.sv tb/sample_source.sv tb/symbol_sink.sv tb/spi_master.sv tb/jtag_master.sv
 BENCH_CASES = $(wildcard tests/cases/*.hex)
 BENCH_SIM = $(BENCH_DIR)/obj_dir/cdm_tb
 
 .PHONY: bench bench-one bench-cases
 
-$(BENCH_SIM): $(BENCH_RTL) $(BENCH_TB)
+$(BENCH_SIM): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 +define+FUNCTIONAL \
 		--top-module cdm_tb -Mdir $(BENCH_DIR)/obj_dir -o cdm_tb \
-		$(BENCH_KIT) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+		$(BENCH_KIT) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 bench-cases:
@@ -32,7 +33,7 @@ bench-cases:
 
 # a run passes when its last line, apart from the simulator's own report, is BENCH PASS
 define bench_run
-	./$(BENCH_SIM) +test=$(1) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
+	./$(BENCH_SIM) +test=$(1) $(if $(BENCH_ARGS_$(1)),'$(BENCH_ARGS_$(1))') +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
 	last=$$(grep -v '^- ' $(BENCH_DIR)/$(1).log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' -e '%Fatal' $(BENCH_DIR)/$(1).log; \
 	then echo "test=$(1): pass"; \

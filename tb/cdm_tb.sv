@@ -933,6 +933,99 @@ module cdm_tb;
     check_sent();
   endtask
 
+  // memory faults from +sram_fault, which this run must be given:
+  //   g_bank[0]:300:46:1  g_bank[4]:20:7:0  g_bank[6]:129:27:0  g_bank[3]:77:50:1  g_bank[3]:77:35:1
+  //   g_bank[7]:77:2:1  u_ram_b:200:13:0
+  // background 0 is all zeros, so a cell stuck at 1 first fails in element 1 (r0) and one stuck at 0 in
+  // element 2 (r1), both in ascending order.  Controller 0 meets bank 4's lower address only in element 2,
+  // after bank 0's failure, and controller 1 has no fault
+  localparam logic [4:0] FAULTY = 5'b11101;
+
+  function automatic logic [23:0] log_value(input logic [1:0] memories, input int address, input int position,
+                                            input int element, input int background);
+    return {3'(background), 3'(element), 6'(position), 9'(address), memories, 1'b1};
+  endfunction
+
+  task automatic bist_log(input logic [4:0] mask, input bit run, input int select, output logic [23:0] value);
+    logic [63:0] out;
+    bist_config(mask, run, 3'(select));
+    tap_instruction(IR_MBIST_LOG);
+    u_jtag.shift_dr(64'h0, 24, out);
+    value = out[23:0];
+  endtask
+
+  task automatic bist_expect(input string when, input logic [4:0] done_expected, input logic [4:0] fail_expected);
+    logic [4:0] done;
+    logic [4:0] failed;
+    bist_status(done, failed);
+    if (done !== done_expected || failed !== fail_expected)
+      fail($sformatf("MBIST_STATUS %s: done %b, fail %b, expected done %b, fail %b", when, done, failed,
+                     done_expected, fail_expected));
+    if (test_bist_fail !== |fail_expected)
+      fail($sformatf("test_bist_fail %b %s, with fail flags %b expected", test_bist_fail, when, fail_expected));
+  endtask
+
+  task automatic test_bist_faults();
+    logic [23:0] expected [5];
+    logic [23:0] entry;
+    logic [4:0] done;
+    logic [4:0] failed;
+    realtime start;
+
+    expected[0] = log_value(2'b01, 300, 46, 1, 0);
+    expected[1] = 24'h0;
+    expected[2] = log_value(2'b10, 129, 27, 2, 0);
+    expected[3] = log_value(2'b11, 77, 35, 1, 0);
+    expected[4] = log_value(2'b10, 200, 13, 2, 0);
+    if (!$test$plusargs("sram_fault=")) fail("test=bist_faults runs without the memory faults of +sram_fault");
+
+    // all five from reset; the earliest failure comes about 670 cycles after the start
+    u_jtag.reset_logic();
+    bist_expect("after reset", 5'b0, 5'b0);
+    bist_config(5'h1F, 1'b1, 3'd0);
+    start = $realtime;
+    #(500.0);
+    if (test_bist_fail !== 1'b0) fail("test_bist_fail high 500 ns into the test, before any failure");
+
+    // after every first failure and the second one of controller 0, before any controller is done
+    #(24500.0);
+    bist_expect("25 us into the test", 5'b0, FAULTY);
+    bist_log(5'h1F, 1'b1, 0, entry);
+    if (entry !== expected[0])
+      fail($sformatf("MBIST_LOG of controller 0 reads 0x%06h 25 us into the test, expected 0x%06h", entry, expected[0]));
+
+    // the FIFO controller ends with its failure logged; a falling run bit then aborts the banks' test, which
+    // leaves their done flags low and keeps their failures
+    do begin
+      #(5000.0);
+      bist_status(done, failed);
+    end while (done == 5'b0 && $realtime - start < 200000.0);
+    bist_expect("when the FIFO controller is done", 5'h10, FAULTY);
+    $display("FIFO controller done after %0.0f us", ($realtime - start) / 1000.0);
+    bist_config(5'h1F, 1'b0, 3'd0);
+    #(2000.0);
+    bist_expect("after the run bit fell", 5'h10, FAULTY);
+    for (int n = 0; n < 5; n++) begin
+      bist_log(5'h1F, 1'b0, n, entry);
+      if (entry !== expected[n])
+        fail($sformatf("MBIST_LOG of controller %0d reads 0x%06h, expected 0x%06h", n, entry, expected[n]));
+    end
+
+    // a new run clears the flags and logs of every controller, enabled or not
+    bist_config(5'h02, 1'b1, 3'd0);
+    #(500.0);
+    if (test_bist_fail !== 1'b0) fail("test_bist_fail still high 500 ns after a new run started");
+    #(19500.0);
+    bist_expect("20 us into a test of controller 1", 5'b0, 5'b0);
+    for (int n = 0; n < 5; n++) begin
+      bist_log(5'h02, 1'b1, n, entry);
+      if (entry !== 24'h0) fail($sformatf("MBIST_LOG of controller %0d reads 0x%06h after a new run", n, entry));
+    end
+    bist_config(5'h02, 1'b0, 3'd0);
+    #(2000.0);
+    bist_expect("after controller 1 was stopped", 5'b0, 5'b0);
+  endtask
+
   initial begin
     errors = 0;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
@@ -954,6 +1047,7 @@ module cdm_tb;
       "outage": test_outage();
       "bist": test_bist();
       "replay": test_replay();
+      "bist_faults": test_bist_faults();
       "offset", "shadow": test_scene(test);
       default: fail($sformatf("unknown test %s", test));
     endcase
