@@ -26,7 +26,10 @@ POWER_GATE_SIM := $(POWER_DIR)/gate/cdm_tb
 POWER_CELLS := $(POWER_DIR)/sg13g2_stdcell.v
 POWER_SRAM_CORE := $(POWER_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 POWER_MODELS := $(POWER_CELLS) $(POWER_SRAM_CORE)
-POWER_SOURCES := tb/power_dump.sv $(filter-out $(addprefix %/,$(notdir $(POWER_MODELS))),$(BENCH_KIT)) $(POWER_MODELS)
+# the kit's SRAM models, so that the netlist's macros run as the kit gives them
+POWER_SRAM := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+POWER_SOURCES := tb/power_dump.sv $(filter-out $(addprefix %/,$(notdir $(POWER_MODELS))),$(BENCH_KIT)) $(POWER_SRAM) $(POWER_MODELS)
 POWER_VERILATOR := verilator --binary -Wno-fatal -Wno-lint -Wno-style -j 4 +define+FUNCTIONAL --top-module cdm_tb
 
 # windows
