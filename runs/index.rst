@@ -199,3 +199,13 @@ records beside this table give the cause and the fix.
      - see run 19
      - as run 16
      - as run 16
+   * - 19 first routed database
+     - 3766858
+     - detailed route, GDS, whole sign-off run
+     - -13.37 (sign-off, slow corner)
+     - -4,238 (sign-off)
+     - -0.30 (fast corner)
+     - 0
+     - 0 router violations; 43 antenna nets
+     - 114,778 (78,498 logic)
+     - 2.13 (57.9% with macros)

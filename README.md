@@ -12,41 +12,40 @@ reconverges and replays the history, so the soft-symbol port never carries a
 symbol that the outage withdraws.  Control is SPI, and memory BIST runs from
 a JTAG TAP.
 
-![layout after the clock tree](runs/figures/7_cts.png)
+![layout after detailed routing](runs/figures/final.png)
 
-The picture is the database of run 14 after the clock tree, drawn by `make
-picture PICTURE_STAGE=7_cts` (flow/picture.py).  The logic sits in one
-block at the centre, at the global placer's target density of 60%, and
-leaves the core's corners empty.
+The picture is the routed database of run 19 with its filler cells, drawn
+by flow/picture.py from the final DEF.  The banks stand in strips on the
+north and south edges and in pairs on the west and east, and the logic
+fills the core between them.
 
 ## Targets and results
 
-The design is **not signed off**.  The flow runs from the RTL through
-placement, the clock tree, repair and global routing, and a GDS stage with
-seal ring and fill exists, but no detailed route has been saved yet, so
-there is no routed database, no GDS of the routed design and no whole
-`signoff run`.  The first detailed route (run 17) ended its first iteration
-with 71,676 router markers and was still running when the session's time
-for runs ended.  Every open item stands in `signoff/pending` with its
-figure.
+The design is **not signed off**.  The flow now runs from the RTL to a
+routed database and a GDS with seal ring and fill (run 19), and
+`signoff run signoff/cdm_chip.toml` has been run on it in every mode and
+corner.  Setup misses by 13.4 ns at the slow corner, the routed wires break
+the antenna rule on 43 nets, and slew, load and hold miss in places.  Every
+open item stands in `signoff/pending` with its figure, and runs/r19 gives
+the whole verdict.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | placement WNS -0.81 ns; after the tree and hold repair -1.69 ns (TNS -150 ns); at global route -3.12 ns before antenna repair and -7.85 ns after it | run 16 |
-| hold, both corners | no negative slack | 0.08 ns after 2,495 hold buffers at the tree; -0.65 ns at global route (slow corner) | run 16 |
+| core clock, slow corner | 8.695 ns | -13.37 ns, 3,122 of 31,847 endpoints (func, slow); -3.88 ns, 11 endpoints at the typical corner; -0.81 ns at placement | run 19, `signoff run` |
+| hold, every corner | no negative slack | -0.30 ns (92 endpoints at the fast corner); sym_data output hold -0.76 ns | run 19, `signoff run` |
 | slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | bench workload run, `signoff --only bench` |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 11 of 11 runs pass; coverage and mutants pass | `make ci` |
-| utilization | 52% | 50.3% after placement, 57.9% after the tree and repair | run 16, flow/targets.tcl |
-| cell count | about 31,000 | 82,866 synthesized; 114,189 after the tree (78,498 logic) | run 16, flow/targets.tcl |
-| flops behind two levels of clock gates | at least 90% | 96.3% of 13,806 flops | run 16, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | 4.21 ns (tree stage, Metal4 clock wires); 4.64 ns (flow/targets.tcl, the platform's wire model) | runs 13 and 16 |
-| core clock skew | 0.7 ns | 0.80 ns (tree stage); 1.02 ns (flow/targets.tcl) | runs 13 and 16 |
-| global route overflow | none | 0, in 5.5 minutes | runs 15 and 16 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs pass; lines 98.9%, branches 96.8%; mutants 27 of 30 and 19 of 20 | `make ci`, `signoff run` |
+| utilization | 52% | 57.9% with the banks, routed | run 19, flow/targets.tcl |
+| cell count | about 31,000 | 82,866 synthesized; 114,778 routed (78,498 logic) | run 19, flow/targets.tcl |
+| flops behind two levels of clock gates | at least 90% | 96.3% of 13,806 flops | run 19, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | 4.62 ns, extracted | run 19, flow/targets.tcl |
+| core clock skew | 0.7 ns | 1.35 ns, extracted | run 19, flow/targets.tcl |
+| global route overflow, router violations | none | 0 overflow; 0 violations after 13 iterations (2 h 5 min at 12 threads) | runs 18 and 19 |
 | idle power / full load | at most 15% | 11.5%, on a development tree with estimated parasitics, not the final netlist | flow/power.mk |
 | partial load / full load | at most 45% | 51.3%, same database; the tree's buffers take 25.7 of the 40.3 mW | flow/power.mk |
-| static IR drop | 2% per rail at 1.25 x full load | not measured (no routed database) | |
-| scan shift through every chain | every chain shifts | 8 chains of 1,712 and 1,713 flops pass on the placed netlist and a tree-stage netlist; not yet run on a final netlist | `make -f tb/gate.mk scan-shift` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on the synthesized and placed netlists and a tree-stage netlist; not yet run on a final netlist | `make -f tb/gate.mk reset-x` |
+| static IR drop | 2% per rail at 1.25 x full load | 0.67% (VDD) and 0.53% (VSS) at the workload's power, so 0.84% and 0.66% at 1.25 times, since a static drop scales with the current | run 19, `signoff run` (ir) |
+| scan shift through every chain | every chain shifts | 8 chains of 1,712 and 1,713 flops pass on the final netlist | run 19, `make scan-shift` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 19, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The cell count is about 2.7 times the plan's estimate: the back end's
@@ -54,9 +53,9 @@ per-stream timing state, checkpoints and multipliers are larger than the
 plan assumed (runs 01 to 03 give the figures), and LANES is set to 5, the
 legal value that comes nearest the planned count.  The RTL is frozen at
 commit 000b1f9 (see the specification).  Die and core: a die of 3,145 um on
-a side (9.891 mm2) and a core of 2,419.2 um on a side (5.853 mm2).  The core
-is not yet refitted to the measured cell area, since the cell area is not
-settled before the route.
+a side (9,891,025 um2) and a core of 2,419.2 um on a side (5,852,529 um2).
+The routed cells and banks fill 57.9% of the core, so 52% needs a core of
+about 2,553 um on a side; the core is not yet refitted.
 
 ## Using the repository
 
