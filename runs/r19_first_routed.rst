@@ -50,3 +50,56 @@ central column between the bank pairs.
    * - cells
      - 114,189
      - 114,778 (78,498 logic)
+
+A first ECO on the routed database (flow/eco.tcl, four threads) was tried
+beside the sign-off run.  On the extracted wires repair_design mended 186
+nets (88 buffers, 31 resized cells), and repair_timing took setup from
+-11.70 to -4.72 ns by resizing 790 cells and swapping pins on 408, while
+every buffering move failed (RSZ-0075, makeBufferedNet).  Hold repair
+added 27 buffers.  Legalization then moved cells by 0.8 um on average and
+up to 150 um, so that 9,162 nets lost their wires, and the incremental
+global route of those nets had not finished after 50 minutes, with the
+router dropping the non-default rule of clock nets to reduce congestion.
+The run was stopped.  The ECO is therefore not in the flow yet.  Its
+legalization has to keep unchanged cells where they are, so that only the
+new and resized cells' nets are routed again.
+
+Sign-off run
+------------
+
+``signoff run signoff/cdm_chip.toml -j 11`` started on the routed
+database and GDS at 20:38.  It ran beside the power-share script, the ECO
+trial and a CI trial, and after 52 minutes the kernel's out-of-memory
+killer stopped its main process (12 GB resident).  Its reports up to then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, coverage, sdc, constrained, exceptions
+     - pass
+   * - structure, crossings, placement, grid, parasitics, corners, macros,
+       power, ir, equiv
+     - every item passes; each failed only on its old row in
+       signoff/pending, which is now removed
+   * - slack
+     - setup -13.37 ns at the slow corner (3,122 of 31,847 endpoints),
+       -3.88 ns at the typical one (11 endpoints); hold -0.30 ns (fast);
+       sym_data output hold -0.76 ns
+   * - electrical
+     - 420 slew and 92 load misses at the slow corner (u_writer.sample_index
+       drives 980 fF); 8 BIST clock buffers with a fanout of 16
+   * - clocks
+     - clock slew 208 ps against 150 ps at 13 capture flops (typical)
+   * - antenna
+     - 43 nets, up to a ratio of 684
+   * - routing
+     - the 46 signal ports stand on the bond pads' TopMetal2, above Metal5
+   * - ir
+     - 0.67% on VDD and 0.53% on VSS at the workload's power
+
+The DRC deck, LVS, the gate-level runs, rtl, mutants, faults, goals and
+record had not reported when the run was stopped.  The gate-level logs that
+it left show every run passing on both netlists from every start.  The
+deck's slowest part was still running after 1 hour 53 minutes.

@@ -23,11 +23,13 @@ fills the core between them.
 
 The design is **not signed off**.  The flow now runs from the RTL to a
 routed database and a GDS with seal ring and fill (run 19), and
-`signoff run signoff/cdm_chip.toml` has been run on it in every mode and
-corner.  Setup misses by 13.4 ns at the slow corner, the routed wires break
+`signoff run signoff/cdm_chip.toml` was started on it in every mode and
+corner.  That run was stopped by the machine's out-of-memory killer after
+52 minutes, before the DRC deck, LVS and the gate-level runs reported, and
+those checks were run again on their own (runs/r19_first_routed.rst gives
+both).  Setup misses by 13.4 ns at the slow corner, the routed wires break
 the antenna rule on 43 nets, and slew, load and hold miss in places.  Every
-open item stands in `signoff/pending` with its figure, and runs/r19 gives
-the whole verdict.
+open item stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,8 +43,8 @@ the whole verdict.
 | core insertion delay from the pad | 3.5 ns | 4.62 ns, extracted | run 19, flow/targets.tcl |
 | core clock skew | 0.7 ns | 1.35 ns, extracted | run 19, flow/targets.tcl |
 | global route overflow, router violations | none | 0 overflow; 0 violations after 13 iterations (2 h 5 min at 12 threads) | runs 18 and 19 |
-| idle power / full load | at most 15% | 11.5%, on a development tree with estimated parasitics, not the final netlist | flow/power.mk |
-| partial load / full load | at most 45% | 51.3%, same database; the tree's buffers take 25.7 of the 40.3 mW | flow/power.mk |
+| idle power / full load | at most 15% | 11.3% (9.37 of 82.56 mW, cells and SRAMs), final netlist, extracted parasitics | run 19, `make power-shares` |
+| partial load / full load | at most 45% | 51.2% (42.24 of 82.56 mW), same run | run 19, `make power-shares` |
 | static IR drop | 2% per rail at 1.25 x full load | 0.67% (VDD) and 0.53% (VSS) at the workload's power, so 0.84% and 0.66% at 1.25 times, since a static drop scales with the current | run 19, `signoff run` (ir) |
 | scan shift through every chain | every chain shifts | 8 chains of 1,712 and 1,713 flops pass on the final netlist | run 19, `make scan-shift` |
 | control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 19, `make reset-x` |
@@ -80,11 +82,11 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make model` | the Murphi models of the bank, replay and commit rules |
 
 A stage reruns when the content of its inputs changes, whatever their dates.
-`make ci` runs the function sign-off (bench, coverage and mutants, 13
-minutes alone) beside synthesis and placement (about 16 minutes at eight
-threads), then the checks (5 minutes).  Its last trial on a clean clone
-took 51 minutes, at the lowest priority on a machine with a load of 20 to
-30, so the 20 minutes that CI aims at is not shown yet.
+`make ci` runs the function sign-off (bench, coverage and mutants)
+beside synthesis and placement, then the flow's checks, `signoff run
+--early` and the floorplan check.  A trial on a clean clone with an empty
+HOME passed all five steps in 1,601 s, on a machine that a sign-off run
+also loaded, so the 20 minutes that CI aims at is not shown yet.
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
 decided something are recorded in `runs/`.
