@@ -59,6 +59,11 @@ check_placement -verbose
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $pnr_dir/reports/9_eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+# antennas on the routed wires, with diodes and the router once more
+# The detailed route of run 19 left 43 nets over the ratio that global routing's repair had cleared.
+repair_antennas sg13g2_antennanp -iterations 3
+detailed_route -output_drc $pnr_dir/reports/9_eco_antenna.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $pnr_dir/reports/9_eco.antenna.rpt
 global_connect
 
