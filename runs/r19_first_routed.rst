@@ -103,3 +103,21 @@ The DRC deck, LVS, the gate-level runs, rtl, mutants, faults, goals and
 record had not reported when the run was stopped.  The gate-level logs that
 it left show every run passing on both netlists from every start.  The
 deck's slowest part was still running after 1 hour 53 minutes.
+
+The checks that had not reported were run again on their own
+(``signoff run signoff/cdm_chip.toml --only
+lvs,gatesim,rtl,mutants,faults,goals,record -j 10``), with nothing else
+large on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - gatesim
+     - every one of the 12 runs passes on the synthesized and the final
+       netlist, from three random starts and from all ones (BIST through
+       the TAP, with and without memory faults, included)
+   * - mutants
+     - pass; four survivors (mf_sched.sv:60, gardner_timing.sv:492,
+       symbol_ram.sv:45, mf_lane.sv:180 in lane 3)
