@@ -121,3 +121,8 @@ large on the machine:
    * - mutants
      - pass; four survivors (mf_sched.sv:60, gardner_timing.sv:492,
        symbol_ram.sv:45, mf_lane.sv:180 in lane 3)
+
+LVS (its extraction), rtl and faults had not reported when the session's
+time for runs ended, and the DRC deck was not run again, so neither has a
+result for the routed design.  A check of the routing with the signal ports
+moved to Metal5 (finish.tcl) was also still running.

@@ -25,9 +25,10 @@ The design is **not signed off**.  The flow now runs from the RTL to a
 routed database and a GDS with seal ring and fill (run 19), and
 `signoff run signoff/cdm_chip.toml` was started on it in every mode and
 corner.  That run was stopped by the machine's out-of-memory killer after
-52 minutes, before the DRC deck, LVS and the gate-level runs reported, and
-those checks were run again on their own (runs/r19_first_routed.rst gives
-both).  Setup misses by 13.4 ns at the slow corner, the routed wires break
+52 minutes, before the DRC deck, LVS and the gate-level runs reported.  Run
+again on their own, the gate-level runs and mutants pass; LVS, rtl and
+faults had not finished, and the DRC deck has no result for the routed
+design (runs/r19_first_routed.rst gives both runs).  Setup misses by 13.4 ns at the slow corner, the routed wires break
 the antenna rule on 43 nets, and slew, load and hold miss in places.  Every
 open item stands in `signoff/pending` with its figure.
 
