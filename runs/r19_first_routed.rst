@@ -126,3 +126,8 @@ LVS (its extraction), rtl and faults had not reported when the session's
 time for runs ended, and the DRC deck was not run again, so neither has a
 result for the routed design.  A check of the routing with the signal ports
 moved to Metal5 (finish.tcl) was also still running.
+
+That check ended afterwards: on the routed database written by the current
+finish.tcl (signal ports on Metal5), the routing check passes 6 of 6 items
+(``signoff run --only routing`` on a copy of the configuration that names
+that database; 2,712 s).
