@@ -16,7 +16,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE gds signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts grt route finish check-floorplan check-flow early ci signoff-function function-and-place
+.PHONY: FORCE gds views signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts grt route finish check-floorplan check-flow early ci signoff-function function-and-place
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -119,6 +119,15 @@ gds: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/stream.py flow/fill.py flow/gds.mk
 	$(MAKE) --no-print-directory -f flow/gds.mk gds DEF=$(PNR_DIR)/final.def GDS=$@
+
+# hand-off views: LEF abstract, Liberty per corner, SPEF, SDC and netlist, next to the GDS and final DEF
+VIEW_CORNERS := slow typical fast
+views: $(PNR_DIR)/final.gds
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(PNR_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(PNR_DIR)/views
 
 # the project's own scripts on the final netlist
 scan-shift reset-x: $(PNR_DIR)/final.odb

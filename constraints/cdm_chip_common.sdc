@@ -50,8 +50,9 @@ if {$mode ne "shift"} {
   set_output_delay -clock sym_clk -min 0.0 $symbol_outputs
   # the output registers load one core cycle after the edge that raises sym_clk, which leaves three core cycles to the next rising edge
   set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to $symbol_outputs
-  # the hold check moves back with the setup edge, to the sym_clk edge before the launch
-  set_multicycle_path -hold -start 2 -from [get_clocks core_clk] -to $symbol_outputs
+  # the hold check moves back with the setup edge, to the sym_clk edge one core cycle before the launch
+  # With 2, the check stood at the edge that raises sym_clk and read a launch there, which never happens.
+  set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to $symbol_outputs
 } else {
   set_output_delay -clock core_clk -max 10.0 $symbol_outputs
   set_output_delay -clock core_clk -min 0.0 $symbol_outputs

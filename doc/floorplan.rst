@@ -16,21 +16,22 @@ Die and core
 The core is sized for 52% utilization, counting standard cells and macros
 over the core area.  The ten macros take 1.257 mm2 (eight
 RM_IHPSG13_1P_512x64_c2_bm_bist of 784.48 x 191.34 um and two
-RM_IHPSG13_1P_256x16_c2_bm_bist of 236.8 x 118.78 um).  Synthesis gives
-1.35 mm2 of cells at LANES = 5, scan replacement and placement repair bring
-it to 1.63 mm2 (run 05), and the clock tree and hold repair are allowed
-another 0.12 mm2, so the core needs
+RM_IHPSG13_1P_256x16_c2_bm_bist of 236.8 x 118.78 um).  The first routed
+design (run 19) holds 2.132 mm2 of cells, with scan, the clock tree, repair
+buffers, antenna diodes and tie cells, so the core needs
 
 .. math::
 
-   S = \sqrt{(1.257 + 1.75)\ \mathrm{mm^2} / 0.52} = 2405\ \mathrm{um}
+   S = \sqrt{(1.257 + 2.132)\ \mathrm{mm^2} / 0.52} = 2553\ \mathrm{um}
 
-on a side.  The side is rounded up to a whole number of 30.24 um steps, the
-least common multiple of the row height (3.78 um) and the site width
-(0.48 um), so that rows and sites fill the core exactly: 80 steps, 2419.2 um
+on a side.  The side is a whole number of 30.24 um steps, the least common
+multiple of the row height (3.78 um) and the site width (0.48 um), so that
+rows and sites fill the core exactly.  The nearest is 84 steps, 2540.16 um
 (variable ``core_side`` in flow/floorplan.tcl, or ``CORE_SIDE`` on the make
-command line).  The plan's 0.8 mm2 of cells and 2.0 mm core assumed about
-31,000 cells; the design synthesizes to about 83,000.
+command line), which gives 52.5%.  Runs 01 to 19 used 2419.2 um, sized from
+the placed cell area of run 05, and routed at 57.9%.  The plan's 0.8 mm2 of
+cells and 2.0 mm core assumed about 31,000 cells; the design synthesizes to
+about 83,000.
 
 From the die edge inwards the ring holds the seal ring (70 um), the bond
 pads (70 um), the pads (180 um) and a margin of 42.88 um for the core ring.
@@ -46,20 +47,20 @@ micrometre.
      - value
      - derivation
    * - core side
-     - 2419.2 um
-     - 80 x 30.24 um, next above 2405 um
+     - 2540.16 um
+     - 84 x 30.24 um, nearest to 2553 um
    * - core area
-     - 5.853 mm2
-     - utilization 51.4% at 1.75 mm2 of cells
+     - 6.452 mm2
+     - utilization 52.5% at 2.132 mm2 of cells
    * - core origin
      - 362.88 um
      - 70 + 70 + 180 + 42.88
    * - die side
-     - 3145 um
-     - 2 x 362.88 + 2419.2, rounded up
+     - 3266 um
+     - 2 x 362.88 + 2540.16, rounded up
    * - pad row between corners
-     - 2505 um
-     - 3145 - 2 x (140 + 180)
+     - 2626 um
+     - 3266 - 2 x (140 + 180)
    * - least die for the west edge
      - 2480 um
      - 23 pads x 80 um + 2 x (140 + 180)
@@ -143,8 +144,8 @@ rotated.  Bank n holds stream n.
      - 60 um from the east edge, 200 um above the east pair, level with
        the sym_* pads
 
-With the core side of 2419.2 um the lower left corners are these (placed
-database of run 14):
+With the core side of 2540.16 um the lower left corners are these (floorplan
+of run 20):
 
 .. list-table::
    :header-rows: 1
@@ -153,28 +154,28 @@ database of run 14):
      - x (um)
      - y (um)
    * - bank 1, bank 5
-     - 768.00, 1592.16
-     - 2590.74
+     - 828.48, 1652.64
+     - 2711.70
    * - bank 3, bank 7
      - 443.04, 1267.20
      - 362.88
    * - bank 0, bank 4
      - 362.88
-     - 1281.14, 1672.48
+     - 1341.62, 1732.96
    * - bank 2, bank 6
-     - 1937.28
-     - 1281.14, 1672.48
+     - 2058.24
+     - 1341.62, 1732.96
    * - u_ram_a, u_ram_b
-     - 2208.48, 2484.96
-     - 2063.82
+     - 2329.44, 2605.92
+     - 2124.30
 
 Macro x positions are snapped to the 0.48 um site grid, towards the core's
 centre.  The east pair and the FIFO pair stand 60 um back from the east
 edge.  Against the edge, the output pads' nets and bank 2's read data had
 no vertical track past the banks, whose obstructions cover Metal1 to
 Metal4, and global routing overflowed over the banks and the pads (run 14).
-The two pairs leave a centre column of 790 um between them, and the strips
-and pairs leave a band of 727 um above and below the pairs.  The
+The two pairs leave a centre column of 911 um between them, and the strips
+and pairs leave a band of 787 um above and below the pairs.  The
 lanes, crossbar, scheduler, interpolator, beamformer and adaptation are
 expected in the centre and those bands, capture, bank writer and AGC at the
 west edge, symbol_out beside the FIFO pair, and SPI, TAP and the register
@@ -187,7 +188,14 @@ Keep-outs
 
 Every macro has a hard placement blockage over its outline grown by 20 um
 on each side (clipped to the core), and the rows under it are cut with the
-same halo.  Row pieces shorter than 20 um are removed.  The two banks of a
+same halo.  Row pieces shorter than 20 um are removed.
+
+Each pair's channel has a soft blockage over its middle 80 um, which keeps
+global placement out and leaves a band of 40 um beside each bank's pins.  In
+run 19 placement filled the whole channel, and two-pin nets of unrelated
+logic there were routed up to ten times their length around the banks
+(3.0 mm for a 339 um net), which made the worst setup paths.  Repair buffers
+may still be legalized in the blocked middle.  The two banks of a
 strip stand 39.7 um apart, so their keep-outs meet and no cells are stranded
 between them.
 
@@ -295,7 +303,7 @@ the measure, and these figures are estimates until it has run on a placed
 and powered design.
 
 The estimate was derived for the plan's 2.0 mm core.  The core is now
-2419.2 um on a side, so the ring segments between supply pads are about a
+2540.16 um on a side, so the ring segments between supply pads are about a
 fifth longer and the mesh covers more area.  The drop has not been run
 again on the larger core.
 

@@ -6,8 +6,11 @@ if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
 }
 
 # targets
+# The target holds for the routed design.  The tree, repair buffers and antenna diodes added 7.6 points between
+# placement and routing in run 19 (50.3% to 57.9%), so the placed design is held to a band that reaches that far
+# below the target.
 set utilization_target 52.0
-set utilization_low 48.0
+set utilization_low 44.0
 set utilization_high 56.0
 set halo 20.0
 set corridor 80.0

@@ -206,3 +206,78 @@ proc balance_clock {root_net percentile tolerance rounds} {
   }
   return $added
 }
+
+# fanout split: a clock buffer with more loads than the library's limit of 8 shares them with copies of itself,
+# each serving one group of loads cut in halves along their wider spread
+proc split_load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set keyed [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_load_groups [lrange $sorted $half end] $limit]]
+}
+
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      puts "clock fanout: [$buffer getName] ([$master getName]) drives [llength $loads] loads and is not split"
+      continue
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    set index 0
+    foreach group [lrange [split_load_groups $loads $limit] 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block $master "[$buffer getName]_split$index"]
+      [$copy findITerm A] connect $input_net
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm X] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      set count [llength $group]
+      $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count}]
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+  }
+  return $added
+}

@@ -110,6 +110,16 @@ report_clock_latency -clock core_clk
 # percentile gets delay cells below its gate.
 set balance_cells [balance_clock [$block findNet clk_root] 97 0.15 4]
 puts "clock balance: $balance_cells delay cells"
+
+# The tree builder gives a small gated branch one root buffer for all of its registers, up to 16 of them
+# (run 19), against the library's fanout limit of 8.
+for {set round 1} {$round <= 3} {incr round} {
+  set copies [split_clock_fanout 8]
+  puts "clock fanout round $round: $copies buffer copies"
+  if {$copies == 0} {
+    break
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

@@ -1,37 +1,63 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# slow for setup and load, fast for hold
+set ::env(CORNERS) "slow fast"
 load_checkpoint 9_route
 read_constraints
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 set_cell_choices
+set block [ord::get_db_block]
 
-# parasitics of the routed wires
+# parasitics of the routed wires, the same at both corners
+proc extract_routed {name} {
+  global pnr_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $pnr_dir/reports/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $pnr_dir/reports/$name.spef
+  }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/reports/9_route.spef
-read_spef $pnr_dir/reports/9_route.spef
+extract_routed 9_route
 timing_reports 9_route
 
 # where every cell stands before the repair
 set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # repair on the extracted wires
+# Sign-off read setup 1.7 ns worse than this extraction in run 19, so setup is repaired with a margin.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -max_passes 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.3 -max_passes 5
 repair_timing -hold -hold_margin 0.05
+
+# Only new and resized cells may move: legalization with every cell free moved 9,162 nets' cells in run 19, and
+# their incremental global route had not ended after 50 minutes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # The router keeps the wires of a net whose pins have not moved, so the nets of every new, moved or resized cell
 # lose theirs and are routed again.
 set touched [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
@@ -50,25 +76,32 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $pnr_dir/reports/9_eco.congestion.rpt
+puts "eco: [dict size $touched] nets routed again, [llength $locked] cells held in place"
+global_route -end_incremental -congestion_report_file $pnr_dir/reports/10_eco.congestion.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $pnr_dir/reports/9_eco.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $pnr_dir/reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
 
-# antennas on the routed wires, with diodes and the router once more
-# The detailed route of run 19 left 43 nets over the ratio that global routing's repair had cleared.
-repair_antennas sg13g2_antennanp -iterations 3
-detailed_route -output_drc $pnr_dir/reports/9_eco_antenna.drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $pnr_dir/reports/9_eco.antenna.rpt
+# antennas on the rerouted wires
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas -report_file $pnr_dir/reports/10_eco.antenna_$round.rpt]
+  puts "antenna round $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $pnr_dir/reports/10_eco_antenna_$round.drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $pnr_dir/reports/10_eco.antenna.rpt
 global_connect
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/reports/9_eco.spef
-read_spef $pnr_dir/reports/9_eco.spef
-timing_reports 9_eco
-save_checkpoint 9_eco
+extract_routed 10_eco
+timing_reports 10_eco
+save_checkpoint 10_eco

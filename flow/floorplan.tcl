@@ -20,9 +20,10 @@ foreach inst $wrapper_cells {
 }
 
 # die and core
-# The core side is set from the measured cell area for 52% utilization and is snapped to a whole number
+# The core side is set from the routed cell area for 52% utilization and is snapped to a whole number
 # of 30.24 um steps, the least common multiple of the row height (3.78) and the site width (0.48).
-set core_side 2419.2
+# The first routed design (114,778 cells) filled 57.9% of a 2,419.2 um core.
+set core_side 2540.16
 if {[info exists ::env(CORE_SIDE)] && $::env(CORE_SIDE) ne ""} {
   set core_side $::env(CORE_SIDE)
 }
@@ -187,6 +188,20 @@ foreach inst [concat {*}[lmap master $sram_masters {find_instances $master .}]] 
   set x1 [expr {min([$box xMax] + $halo_dbu, [$core xMax])}]
   set y1 [expr {min([$box yMax] + $halo_dbu, [$core yMax])}]
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1 $inst
+}
+
+# Placement filled the middle of each pair's channel with unrelated logic, whose two-pin nets then left the
+# channel by its east mouth and were routed ten times their length around the banks.  A soft blockage over
+# the channel's middle keeps global placement out and leaves a band along each bank's pins for the logic
+# that serves them.  Repair buffers may still be legalized there.
+set pin_band 40.0
+foreach {lower upper} [list [bank_instance 0] [bank_instance 4] [bank_instance 2] [bank_instance 6]] {
+  set lower_box [$lower getBBox]
+  set upper_box [$upper getBBox]
+  set y0 [expr {[$lower_box yMax] + [to_dbu [expr {$halo + $pin_band}]]}]
+  set y1 [expr {[$upper_box yMin] - [to_dbu [expr {$halo + $pin_band}]]}]
+  set channel_blockage [odb::dbBlockage_create $block [$lower_box xMin] $y0 [$lower_box xMax] $y1]
+  $channel_blockage setSoft
 }
 
 # rows

@@ -37,6 +37,15 @@ global_route -end_incremental -congestion_report_file $pnr_dir/reports/8_grt.inc
 estimate_parasitics -global_routing
 timing_reports 8_grt_repaired
 
+# setup on the routes, ahead of the antenna round
+# Placement's estimate missed the routes by 3 ns in run 18, where the placement stage had repaired to -0.81 ns.
+repair_timing -setup -setup_margin 0.05 -max_passes 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $pnr_dir/reports/8_grt.timing.rpt
+estimate_parasitics -global_routing
+timing_reports 8_grt_timing
+
 # antenna diodes, then the filler cells, which are clean when placed ahead of detailed routing
 repair_antennas sg13g2_antennanp -ratio_margin 30 -iterations 5
 check_antennas
