@@ -281,3 +281,28 @@ proc split_clock_fanout {limit} {
   }
   return $added
 }
+
+# Synthesis builds each falling-edge register as a rising-edge scan flop behind an inverter, and an inv_1 that
+# clocks a byte of them gave 208 ps of clock slew at the typical corner, against 150 (run 19).
+proc upsize_clock_inverters {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set swapped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_inv_[12]$} $name]} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}

@@ -120,6 +120,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+puts "clock inverters upsized: [upsize_clock_inverters sg13g2_inv_4]"
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 # slow for setup and load, fast for hold
 set ::env(CORNERS) "slow fast"
@@ -30,10 +31,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# clock inverters of the falling-edge registers
+puts "clock inverters upsized: [upsize_clock_inverters sg13g2_inv_4]"
+
+# The router's capacities and layers are those of the global route stage, so that the saved guides fit them.
+remove_fillers
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -start_incremental
+
 # repair on the extracted wires
 # Sign-off read setup 1.7 ns worse than this extraction in run 19, so setup is repaired with a margin.
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -max_passes 5
 repair_timing -hold -hold_margin 0.05
@@ -77,7 +88,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again, [llength $locked] cells held in place"
-global_route -end_incremental -congestion_report_file $pnr_dir/reports/10_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $pnr_dir/reports/10_eco.congestion.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

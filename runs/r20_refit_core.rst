@@ -1,0 +1,92 @@
+Run 20: core refitted for 52%, pair channels kept clear, repair on the global routes
+===================================================================================
+
+Run 19's routed design failed setup by 13.37 ns at sign-off.  Its worst
+paths were not long in logic.  The two-pin net from a nand2_1 at
+(1285.9, 1512.0) to an o21ai_1 at (954.2, 1504.4) is 339 um long on
+placement, and was routed for 2,991 um.  Over the whole design the routed
+wire was only 20% above the half-perimeter (7.96 m against 6.66 m), but 425
+nets were routed more than twice their half-perimeter plus 100 um, and the
+excess lay in the 500 um squares around the west pair's channel and the
+centre column.  A map of cell area in 100 um squares showed both pairs'
+channels filled to 55 to 66%, like the rest of the core, with logic that
+has no pin on the banks.  Its nets could leave the channel only at the
+mouths, since the banks block Metal1 to Metal4.
+
+Three changes went into the floorplan and the tree (commit 4bf317b):
+
+- The core side is 2540.16 um (84 steps of 30.24 um), from run 19's routed
+  cell area of 2.132 mm2 at 52%.  The die is 3,266 um on a side
+  (10,666,756 um2), the core 6,452,413 um2.
+- A soft blockage covers the middle 80 um of each pair's channel, and
+  leaves a 40 um band beside each bank's pins.
+- After the tree, clock buffers with more than eight loads share them with
+  copies of themselves.  The tree builder had given eight small gated
+  branches a single root buffer for 16 registers.
+
+Global routing now also repairs setup on the routes, ahead of the antenna
+round, and detailed routing checks the antenna rule on its wires and adds
+diodes and routes again, up to twice.
+
+Placement and tree
+------------------
+
+The map of global placement shows the blocked channel middles at 6 to 23%
+and the rest of the core at the placer's target density, as before.  The
+tree stage made 1,511 leaf and 115 root gate copies, a trunk of 2,582 um
+with six buffers, 3,005 balancing delay cells and eight buffer copies.  The
+next round of the split found no buffer over the limit.
+
+.. code-block:: text
+
+   clock core_clk, tree stage (placement wires)
+   3.47    4.58 latency
+           1.11 skew
+
+Global route
+------------
+
+The router needed 13 extra iterations to reach no overflow, against 19 in
+run 18, and its wire fell from 10.15 to 9.63 m:
+
+.. code-block:: text
+
+   Metal2          900980        267607           29.70%             0 /  0 /  0
+   Metal3         1338166        376452           28.13%             0 /  0 /  0
+   Metal4         1558057        226930           14.56%             0 /  0 /  0
+   Metal5         1874177        162847            8.69%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 9630993 um
+
+The worst path on the routes is now a multiplier in u_adapt_a
+(mult_a_q to u_mult.product_qq), with 11.8 ns of data path, of which an
+xor2_1 takes 1.90 ns.  Repair on the routes resized 631 cells, inserted 399
+buffers and swapped 395 pins, and the antenna round that followed cost
+20 ps, against 3.9 ns in run 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 16/18/19 (core 2419.2 um)
+     - run 20 (core 2540.16 um)
+   * - placement, WNS / TNS
+     - -0.81 / -7.8 ns
+     - -1.21 / -8.8 ns
+   * - tree and repair, WNS / TNS
+     - -1.69 / -150 ns
+     - -1.51 / -34 ns
+   * - global routes, before repair
+     - -4.71 / -1,227 ns
+     - -4.11 / -714 ns
+   * - global routes, after repair_design and repair_timing
+     - -4.50 / -913 ns (repair_design only)
+     - -3.66 / -226 ns
+   * - after the antenna round
+     - -8.43 / -1,383 ns
+     - -3.67 / -252 ns
+   * - extra iterations to no overflow
+     - 19
+     - 13
+   * - global-route wire
+     - 10.15 m
+     - 9.63 m
