@@ -16,7 +16,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE gds views signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts grt route finish check-floorplan check-flow early ci signoff-function function-and-place
+.PHONY: FORCE gds views signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -67,7 +67,8 @@ $(eval $(call inputs,tree,flow/cts.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PN
 $(eval $(call inputs,cts,flow/cts_repair.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_tree.odb))
 $(eval $(call inputs,grt,flow/global_route.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_cts.odb))
 $(eval $(call inputs,route,flow/detail_route.tcl $(COMMON) $(PNR_DIR)/8_grt.odb))
-$(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/9_route.odb))
+$(eval $(call inputs,eco,flow/eco.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/9_route.odb))
+$(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/10_eco.odb))
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan_replace: $(PNR_DIR)/2_scan.odb
@@ -79,6 +80,7 @@ tree: $(PNR_DIR)/7_tree.odb
 cts: $(PNR_DIR)/7_cts.odb
 grt: $(PNR_DIR)/8_grt.odb
 route: $(PNR_DIR)/9_route.odb
+eco: $(PNR_DIR)/10_eco.odb
 finish: $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
@@ -110,6 +112,9 @@ $(PNR_DIR)/8_grt.odb: $(STAMP_DIR)/grt.sha
 
 $(PNR_DIR)/9_route.odb: $(STAMP_DIR)/route.sha
 	$(call stage,route,flow/detail_route.tcl)
+
+$(PNR_DIR)/10_eco.odb: $(STAMP_DIR)/eco.sha
+	$(call stage,eco,flow/eco.tcl)
 
 $(PNR_DIR)/final.odb: $(STAMP_DIR)/finish.sha
 	$(call stage,finish,flow/finish.tcl)

@@ -22,13 +22,23 @@ proc clone_clock_gates {pitch leaf_only} {
       continue
     }
     array unset squares
+    # The original gate keeps every macro clock pin, wherever it lies, because a copy that clocked a macro left
+    # the macro's clock without a partner in the synthesized netlist for the equivalence check (run 19).
     foreach iterm $loads {
       lassign [$iterm getAvgXY] found x y
-      set key [expr {($x - [$core xMin]) / $step}],[expr {($y - [$core yMin]) / $step}]
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set key macro
+      } else {
+        set key [expr {($x - [$core xMin]) / $step}],[expr {($y - [$core yMin]) / $step}]
+      }
       lappend squares($key) $iterm
     }
+    set keys [lsort [array names squares]]
+    if {[info exists squares(macro)]} {
+      set keys [concat macro [lsearch -all -inline -exact -not $keys macro]]
+    }
     set index 0
-    foreach key [lsort [array names squares]] {
+    foreach key $keys {
       set members $squares($key)
       set sum_x 0
       set sum_y 0

@@ -88,7 +88,10 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again, [llength $locked] cells held in place"
-global_route -end_incremental -allow_congestion -congestion_report_file $pnr_dir/reports/10_eco.congestion.rpt
+# The dirty nets' maze routing ran for over 20 minutes against the saved routes without ending (run 19's
+# database), so it is cut short and the detailed router settles what overflow remains.
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $pnr_dir/reports/10_eco.congestion.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 9_route
+load_checkpoint 10_eco
 global_connect
 
 # Signal ports stand on the pad pins' Metal5 shape, since TopMetal1 and TopMetal2 carry supply only. The bond
