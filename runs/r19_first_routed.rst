@@ -131,3 +131,60 @@ That check ended afterwards: on the routed database written by the current
 finish.tcl (signal ports on Metal5), the routing check passes 6 of 6 items
 (``signoff run --only routing`` on a copy of the configuration that names
 that database; 2,712 s).
+
+Second sign-off run
+-------------------
+
+``make finish`` and ``make gds`` were run again on the routed database, so
+that the GDS carries the signal ports on Metal5, and the whole
+``signoff run signoff/cdm_chip.toml -j 6`` was started at 00:33 beside run
+20's flow.  The constraints were corrected during the run (the sym_*
+outputs' hold multicycle), which made its exceptions check read moved line
+numbers; that check has to be run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, bench, coverage, mutants, gatesim,
+       crossings, placement, grid, parasitics, corners, power, ir, macros,
+       sdc, constrained
+     - pass
+   * - slack
+     - setup -13.37 ns at the slow corner (3,122 endpoints: u_timing 1,316,
+       u_beam 913, u_sched 548, u_adapt_a 191, u_adapt_b 92); hold -0.30 ns
+       at the fast corner on scan data pins, -0.30 ns at bank 7's BIST
+       address at the slow corner, -1.39 ns on smp_sync and smp_data in
+       shift mode; the sym_* output hold of the first run is gone
+   * - electrical, clocks, antenna
+     - as in the first run
+   * - equiv
+     - 12 macro clock inputs differ: six clock-gate copies clock banks 2,
+       5, 6, 7 and the FIFOs and have no partner in the synthesized netlist
+   * - rtl
+     - 2 outputs (sts_lock), 1,305 registers and 124 macro inputs differ;
+       101 RTL registers have no partner, most of them output registers of
+       units that synthesis names inside the unit (u_core.u_symbol_out.sent_a
+       against the RTL's u_core.sent_a)
+   * - exceptions
+     - fails on the moved line numbers (see above)
+   * - drc
+     - the pad part of the deck reports 853 markers of the recommended rule
+       Pad.fR (metal leaving a bond pad must run 7 um; the bond pads'
+       stacks run 3 um into the pad cells, at all 66 pads); the front,
+       wells, density and four of the six extra parts report nothing; the
+       extra0 part had not ended after more than four hours
+   * - lvs, faults
+     - no result when the session's time for runs ended; the extraction
+       took 1 h 27 min
+
+The shift-mode hold misses are the tester's timing: the scan inputs were
+constrained to change with the clock edge at the pad, while the first
+registers see that edge through the 4.6 ns tree.  The shift constraints now
+have the tester drive them 10 to 20 ns into the 40 ns cycle.  The clock
+slew miss is an inv_1 that clocks eight falling-edge capture registers,
+which the tree stage and the ECO now upsize.  The power shares show where
+partial load goes: the tree's 6,568 buffers are all buf_16 and take 26.0 of
+the 41.7 mW of cells at partial load (38.6 of 79.8 mW at full load), 26.7
+mW of it internal power.

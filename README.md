@@ -21,31 +21,43 @@ fills the core between them.
 
 ## Targets and results
 
-The design is **not signed off**.  The flow now runs from the RTL to a
-routed database and a GDS with seal ring and fill (run 19), and
-`signoff run signoff/cdm_chip.toml` was started on it in every mode and
-corner.  That run was stopped by the machine's out-of-memory killer after
-52 minutes, before the DRC deck, LVS and the gate-level runs reported.  Run
-again on their own, the gate-level runs and mutants pass; LVS, rtl and
-faults had not finished, and the DRC deck has no result for the routed
-design (runs/r19_first_routed.rst gives both runs).  Setup misses by 13.4 ns at the slow corner, the routed wires break
-the antenna rule on 43 nets, and slew, load and hold miss in places.  Every
-open item stands in `signoff/pending` with its figure.
+The design is **not signed off**.  The flow runs from the RTL to a routed
+database and a GDS with seal ring and fill (run 19).  A second whole
+`signoff run signoff/cdm_chip.toml` on that GDS, alone on the machine,
+passes lock, design, size, structure, bench, coverage, mutants, gatesim,
+crossings, placement, grid, parasitics, corners, power, ir, macros, sdc and
+constrained.  Open are slack (setup misses by 13.4 ns at the slow corner),
+electrical, clocks, antenna, equiv (six clock-gate copies at macro clocks),
+rtl, and the DRC deck, whose pad part flags the recommended exit length of
+the bond pads' metal at all 66 pads.  LVS and faults had not reported when
+the session's time for runs ended (runs/r19_first_routed.rst).
+
+Run 20 refits the core for 52% and keeps the middle of the bank pairs'
+channels free of unrelated logic, whose nets run 19 routed up to ten times
+their length.  On its global routes setup reads -3.67 ns (TNS -252 ns),
+against -8.43 ns (TNS -1,383 ns) for run 19's placement; its detailed route
+had not ended when this was written (runs/r20_refit_core.rst).  The
+remaining setup misses are in the Gardner timing, beamformer, scheduler and
+adaptation multipliers, whose logic at the slow corner is longer than a
+cycle once routed, so closing them needs pipeline changes in the RTL.
+Every open item stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | -13.37 ns, 3,122 of 31,847 endpoints (func, slow); -3.88 ns, 11 endpoints at the typical corner; -0.81 ns at placement | run 19, `signoff run` |
-| hold, every corner | no negative slack | -0.30 ns (92 endpoints at the fast corner); sym_data output hold -0.76 ns | run 19, `signoff run` |
+| core clock, slow corner | 8.695 ns | -13.37 ns, 3,122 of 31,847 endpoints (func, slow); -3.88 ns, 11 endpoints at the typical corner | run 19, `signoff run` |
+| | | -3.67 ns (TNS -252 ns) on the global routes, after repair and the antenna round | run 20, flow/global_route.tcl |
+| hold, every corner | no negative slack | -0.30 ns (92 endpoints at the fast corner, scan data pins); sym_* output hold met once the multicycle hold check stands one core cycle before the launch | run 19, second `signoff run` |
 | slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | bench workload run, `signoff --only bench` |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs pass; lines 98.9%, branches 96.8%; mutants 27 of 30 and 19 of 20 | `make ci`, `signoff run` |
 | utilization | 52% | 57.9% with the banks, routed | run 19, flow/targets.tcl |
+| | | 52.5% at global route on the refitted core | run 20 |
 | cell count | about 31,000 | 82,866 synthesized; 114,778 routed (78,498 logic) | run 19, flow/targets.tcl |
 | flops behind two levels of clock gates | at least 90% | 96.3% of 13,806 flops | run 19, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | 4.62 ns, extracted | run 19, flow/targets.tcl |
-| core clock skew | 0.7 ns | 1.35 ns, extracted | run 19, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | 4.62 ns, extracted (run 19); 4.58 ns at the tree stage (run 20) | run 19, flow/targets.tcl |
+| core clock skew | 0.7 ns | 1.35 ns, extracted (run 19); 1.11 ns at the tree stage (run 20) | run 19, flow/targets.tcl |
 | global route overflow, router violations | none | 0 overflow; 0 violations after 13 iterations (2 h 5 min at 12 threads) | runs 18 and 19 |
 | idle power / full load | at most 15% | 11.3% (9.37 of 82.56 mW, cells and SRAMs), final netlist, extracted parasitics | run 19, `make power-shares` |
-| partial load / full load | at most 45% | 51.2% (42.24 of 82.56 mW), same run | run 19, `make power-shares` |
+| partial load / full load | at most 45% | 51.2% (42.24 of 82.56 mW), same run; the clock tree's buffers, all buf_16, take 26.0 mW of it | run 19, `make power-shares` |
 | static IR drop | 2% per rail at 1.25 x full load | 0.67% (VDD) and 0.53% (VSS) at the workload's power, so 0.84% and 0.66% at 1.25 times, since a static drop scales with the current | run 19, `signoff run` (ir) |
 | scan shift through every chain | every chain shifts | 8 chains of 1,712 and 1,713 flops pass on the final netlist | run 19, `make scan-shift` |
 | control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 19, `make reset-x` |
@@ -55,10 +67,10 @@ run.  The cell count is about 2.7 times the plan's estimate: the back end's
 per-stream timing state, checkpoints and multipliers are larger than the
 plan assumed (runs 01 to 03 give the figures), and LANES is set to 5, the
 legal value that comes nearest the planned count.  The RTL is frozen at
-commit 000b1f9 (see the specification).  Die and core: a die of 3,145 um on
-a side (9,891,025 um2) and a core of 2,419.2 um on a side (5,852,529 um2).
-The routed cells and banks fill 57.9% of the core, so 52% needs a core of
-about 2,553 um on a side; the core is not yet refitted.
+commit 000b1f9 (see the specification).  Die and core from run 20 on: a die
+of 3,266 um on a side (10,666,756 um2) and a core of 2,540.16 um on a side
+(6,452,413 um2), sized from run 19's routed cell area for 52% (doc/floorplan.rst).
+Runs 01 to 19 used a die of 3,145 um and a core of 2,419.2 um.
 
 ## Using the repository
 
@@ -71,8 +83,10 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: function sign-off (lock, design, bench), the flow through placement, the flow's own checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
 | `make tree`, `make cts` | the clock tree (gate copies, trunk, tree builder, branch balancing), then setup and hold repair at both corners |
-| `make grt`, `make route`, `make finish` | global routing with antenna repair and filler cells, detailed routing (`DRT_ITERATIONS` cuts it short), and the final database, DEF and netlist |
+| `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short) |
+| `make eco`, `make finish` | the ECO on the routed database (slew, load, setup and hold repair on extracted wires, unchanged cells held in place, rerouting and antenna rounds), then the final database, DEF and netlist |
 | `make gds` | the GDS: the kit's cell layouts, seal ring and metal fill (flow/gds.mk) |
+| `make views` | the hand-off views beside the GDS: LEF abstract, Liberty for the slow, typical and fast corners (one session each), SPEF, SDC and netlist, in `build/pnr/views` |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset simulation on the final netlist (tb/gate.mk) |
 | `make power-shares` | idle and partial-load power as shares of full load on the final netlist (flow/power.mk, about 75 minutes) |
 | `make signoff` | everything to the GDS, then `signoff run` in every mode and corner and the scripts above |
