@@ -40,10 +40,8 @@ if {$mode ne "shift"} {
   set_input_delay -clock smp_clk -clock_fall -max 8.0 -add_delay $sample_inputs
   set_input_delay -clock smp_clk -clock_fall -min 0.0 -add_delay $sample_inputs
 } else {
-  # The tester drives the scan inputs 10 to 20 ns into the 40 ns shift cycle.  Driven with the clock edge, they
-  # raced the first registers, whose clock arrives through the 4.6 ns tree (1.39 ns hold miss in run 19).
-  set_input_delay -clock core_clk -max 20.0 $sample_inputs
-  set_input_delay -clock core_clk -min 10.0 $sample_inputs
+  set_input_delay -clock core_clk -max 10.0 $sample_inputs
+  set_input_delay -clock core_clk -min 0.0 $sample_inputs
 }
 
 # symbol port

@@ -266,10 +266,7 @@ Modes
 
 Scan has eight chains, from smp_data[7:0] to sym_data[7:0].  cdm_core holds
 the output multiplexer: sym_data carries scan_out while test_mode and
-test_scan_en are both high.  The TAP registers are not on a chain.  The
-tester drives the scan inputs 10 to 20 ns after the rising edge of core_clk
-at its pad, because the first register of each chain sees that edge only
-after the clock tree's insertion delay.
+test_scan_en are both high.  The TAP registers are not on a chain.
 
 RTL freeze
 ----------

@@ -179,10 +179,13 @@ numbers; that check has to be run again.
      - no result when the session's time for runs ended; the extraction
        took 1 h 27 min
 
-The shift-mode hold misses are the tester's timing: the scan inputs were
-constrained to change with the clock edge at the pad, while the first
-registers see that edge through the 4.6 ns tree.  The shift constraints now
-have the tester drive them 10 to 20 ns into the 40 ns cycle.  The clock
+The shift-mode hold misses come from the sample inputs, which the shift
+constraints let change with the clock edge at the pad, while the capture
+registers see that edge through the 4.6 ns tree.  The flow repairs hold in
+func mode only, where those registers run on smp_clk.  Moving the inputs
+later in the shift cycle was tried, and the sdc check rejects it: an input
+budget must keep its minimum at 0 ns.  The repair has to see the shift
+mode.  The clock
 slew miss is an inv_1 that clocks eight falling-edge capture registers,
 which the tree stage and the ECO now upsize.  The power shares show where
 partial load goes: the tree's 6,568 buffers are all buf_16 and take 26.0 of

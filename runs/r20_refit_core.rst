@@ -90,3 +90,21 @@ buffers and swapped 395 pins, and the antenna round that followed cost
    * - global-route wire
      - 10.15 m
      - 9.63 m
+
+Detailed route
+--------------
+
+flow/detail_route.tcl ran at ten threads beside the second sign-off run of
+run 19 and a CI trial, so its times are longer than run 19's.  The router
+reached no violations after its tenth iteration, in 3 h 8 min:
+
+.. code-block:: text
+
+   iteration      0       1       2     3    4    5    6    7    8    9
+   violations  52,515  14,752  13,161  765   68   39   17   15   15    0
+   Total wire length = 7468211 um.
+   Total number of vias = 837117.
+
+The wire is 7.47 m, against 7.90 m in run 19, and the vias 837,117 against
+856,765.  check_antennas then found 53 nets over the ratio on the routed
+wires, against 43 in run 19, and the stage's first antenna round began.
