@@ -29,6 +29,61 @@ foreach bterm [$block getBTerms] {
   odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   $bpin setPlacementStatus FIRM
 }
+
+# Each bond pad overlaps its pad cell by 3 um, so that it covers the cell's 3 um strip of Metal3 to TopMetal2.
+# Abutting, the strip left the metal 4 um short of the kit's recommended exit length of 7 um (Pad.fR, run 19).
+set overlap [to_dbu 3.0]
+set die [$block getDieArea]
+set moves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bondpad_70x70"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set old_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set gaps [list \
+    [list west [expr {[$box xMin] - [$die xMin]}]] [list east [expr {[$die xMax] - [$box xMax]}]] \
+    [list south [expr {[$box yMin] - [$die yMin]}]] [list north [expr {[$die yMax] - [$box yMax]}]]]
+  set side [lindex [lsort -integer -index 1 $gaps] 0 0]
+  lassign [$inst getLocation] x0 y0
+  set x $x0
+  set y $y0
+  switch $side {
+    west {incr x $overlap}
+    east {incr x -$overlap}
+    south {incr y $overlap}
+    north {incr y -$overlap}
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  lappend moves [list {*}$old_box [expr {$x - $x0}] [expr {$y - $y0}]]
+}
+
+# the supply ports on the bond pads' TopMetal2 move with them
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes [$bpin getBoxes]
+    if {[llength $boxes] != 1} {
+      continue
+    }
+    set pin_box [lindex $boxes 0]
+    foreach move $moves {
+      lassign $move bx0 by0 bx1 by1 dx dy
+      if {[$pin_box xMin] >= $bx0 && [$pin_box xMax] <= $bx1 && [$pin_box yMin] >= $by0 && [$pin_box yMax] <= $by1} {
+        set layer [$pin_box getTechLayer]
+        set shifted [list [expr {[$pin_box xMin] + $dx}] [expr {[$pin_box yMin] + $dy}] \
+          [expr {[$pin_box xMax] + $dx}] [expr {[$pin_box yMax] + $dy}]]
+        odb::dbBPin_destroy $bpin
+        set moved_pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $moved_pin $layer {*}$shifted
+        $moved_pin setPlacementStatus FIRM
+        break
+      }
+    }
+  }
+}
 check_placement -verbose
 
 save_checkpoint final

@@ -146,6 +146,18 @@ result.dbu = layout.dbu
 result_top = result.create_cell(design)
 result_top.copy_tree(top)
 
+# In these pad cells the Metal2 under the bond pad starts 3.91 um into the cell, 1.09 um beside the bond pad's
+# edge, which is short of the kit's recommended exit length of 7 um (Pad.fR_M2).  A patch carries it 2 um past
+# the cell's edge, where the neighbouring filler or pad has no Metal2.
+patched_pads = {"sg13g2_IOPadIn", "sg13g2_IOPadVss", "sg13g2_IOPadIOVss"}
+metal2 = result.layer(10, 0)
+patches = 0
+for instance in result_top.each_inst():
+    if instance.cell.name in patched_pads:
+        result_top.shapes(metal2).insert(db.DBox(-2.0, 0.0, 3.91, 3.0).transformed(instance.dcplx_trans))
+        patches += 1
+print(f"stream: {patches} Metal2 patches beside the bond pads")
+
 empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not allowed_empty.match(cell.name)]
 if empty:
     fail(f"{len(empty)} cells have no layout, for example {empty[:5]}")

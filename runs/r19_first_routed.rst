@@ -191,3 +191,22 @@ which the tree stage and the ECO now upsize.  The power shares show where
 partial load goes: the tree's 6,568 buffers are all buf_16 and take 26.0 of
 the 41.7 mW of cells at partial load (38.6 of 79.8 mW at full load), 26.7
 mW of it internal power.
+
+Pad exit rule
+-------------
+
+The pad part of the deck flags metal that leaves a bond pad's pad window
+for less than 7 um (Pad.fR, a recommended rule that the sign-off deck
+runs).  The bond pads abutted their pad cells, whose Metal3 to TopMetal2
+reach the bond pad only through a 3 um strip, and in sg13g2_IOPadIn,
+IOPadVss and IOPadIOVss the Metal2 under the bond pad starts 3.91 um into
+the cell, 1.09 um beside the bond pad's edge.  On one pad of each kind with
+the kit's deck, an overlap of 3 um cleared every layer but that Metal2, and
+4 um broke the via rules.  finish.tcl now moves each bond pad, and the
+supply ports on it, 3 um onto its pad cell, and stream.py adds a Metal2
+patch from 2 um outside those cells to the start of their Metal2.  On four
+cut-outs of the pad ring of run 19's database (west, east, north and the
+southwest corner) the kit's deck found 246 Pad.fR markers before and 5
+after, all on TopMetal2, where the supply ports still stood at the bond
+pads' old place; finish.tcl now moves them with the bond pads.  The other
+markers on the cut-outs lie along the cut edges.

@@ -100,8 +100,9 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial on a clean clone with an empty
-HOME passed all five steps in 1,601 s, on a machine that a sign-off run
-also loaded, so the 20 minutes that CI aims at is not shown yet.
+HOME took 1,662 s for the function sign-off and placement and 218 s for the
+flow's checks, on a machine that a sign-off run and a detailed route also
+loaded, so the 20 minutes that CI aims at is not shown yet.
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
 decided something are recorded in `runs/`.
