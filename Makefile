@@ -165,7 +165,7 @@ include model/model.mk
 
 # continuous integration: each step is counted by .ci/run
 
-CI_STEPS := function-and-place check-flow early check-floorplan
+CI_STEPS := unit-mult function-and-place check-flow early check-floorplan
 
 # the function sign-off and the flow share nothing, so they run side by side
 function-and-place:

@@ -195,7 +195,7 @@ Adaptation and carrier loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each weight_adapt has its own two-stage complex multiplier (16 x 13 bits,
-products registered, then the complex sums registered).  Its operands
+products registered in carry-save form, then the complex sums registered).  Its operands
 are selected from symbol_z, the weights and the rotation factor one cycle
 before their issue cycle in the schedule below and held in an operand
 register.  That register holds ``me`` for the four update products in
@@ -665,6 +665,15 @@ multiplier of the beamformer (16 x 12) and of each weight_adapt (16 x 13):
      - out
      - 1, A_WIDTH + B_WIDTH + 1 each
      - ``a b``, two cycles later
+
+The first cycle forms each of the four products as radix-4 Booth rows and
+reduces them with full adders to a sum and a carry word, taken modulo
+2^(A_WIDTH + B_WIDTH + 1) and registered.  The second cycle reduces the two
+pairs of each output to two words and adds them, the subtrahend's pair
+inverted with its two increments in the free low bits of the carry words.
+The result is exact, so the split moves no bit and no cycle of either user.
+A standalone testbench (``make unit-mult``) compares both widths with
+integer products on every pair of edge operands and 4,000 random ones.
 
 symbol_out:
 

@@ -15,15 +15,11 @@ module complex_mult #(
   output logic signed [A_WIDTH+B_WIDTH:0]     out_q
 );
 
-  localparam int P_WIDTH = A_WIDTH + B_WIDTH;
+  localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
 
   logic product_valid;
   logic product_clk;
   logic sum_clk;
-  logic signed [P_WIDTH-1:0] product_ii;
-  logic signed [P_WIDTH-1:0] product_qq;
-  logic signed [P_WIDTH-1:0] product_iq;
-  logic signed [P_WIDTH-1:0] product_qi;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,17 +45,78 @@ module complex_mult #(
     .gated_clk   (sum_clk)
   );
 
-  // products registered before the sums
+  // products in carry-save form, modulo 2**WIDTH
+  // The carry-propagate adders move to the second cycle, which halves the products' path (run 20: 11.8 ns of
+  // data on a one-cycle multiply at the slow corner).
+  logic [WIDTH-1:0] sum_ii_next;
+  logic [WIDTH-1:0] carry_ii_next;
+  logic [WIDTH-1:0] sum_qq_next;
+  logic [WIDTH-1:0] carry_qq_next;
+  logic [WIDTH-1:0] sum_iq_next;
+  logic [WIDTH-1:0] carry_iq_next;
+  logic [WIDTH-1:0] sum_qi_next;
+  logic [WIDTH-1:0] carry_qi_next;
+
+  carry_save_mult #(.A_WIDTH(A_WIDTH), .B_WIDTH(B_WIDTH), .WIDTH(WIDTH)) u_ii (
+    .a(a_i), .b(b_i), .sum(sum_ii_next), .carry(carry_ii_next)
+  );
+
+  carry_save_mult #(.A_WIDTH(A_WIDTH), .B_WIDTH(B_WIDTH), .WIDTH(WIDTH)) u_qq (
+    .a(a_q), .b(b_q), .sum(sum_qq_next), .carry(carry_qq_next)
+  );
+
+  carry_save_mult #(.A_WIDTH(A_WIDTH), .B_WIDTH(B_WIDTH), .WIDTH(WIDTH)) u_iq (
+    .a(a_i), .b(b_q), .sum(sum_iq_next), .carry(carry_iq_next)
+  );
+
+  carry_save_mult #(.A_WIDTH(A_WIDTH), .B_WIDTH(B_WIDTH), .WIDTH(WIDTH)) u_qi (
+    .a(a_q), .b(b_i), .sum(sum_qi_next), .carry(carry_qi_next)
+  );
+
+  logic [WIDTH-1:0] sum_ii;
+  logic [WIDTH-1:0] carry_ii;
+  logic [WIDTH-1:0] sum_qq;
+  logic [WIDTH-1:0] carry_qq;
+  logic [WIDTH-1:0] sum_iq;
+  logic [WIDTH-1:0] carry_iq;
+  logic [WIDTH-1:0] sum_qi;
+  logic [WIDTH-1:0] carry_qi;
+
   always_ff @(posedge product_clk) begin
-    product_ii <= P_WIDTH'(a_i) * P_WIDTH'(b_i);
-    product_qq <= P_WIDTH'(a_q) * P_WIDTH'(b_q);
-    product_iq <= P_WIDTH'(a_i) * P_WIDTH'(b_q);
-    product_qi <= P_WIDTH'(a_q) * P_WIDTH'(b_i);
+    sum_ii <= sum_ii_next;
+    carry_ii <= carry_ii_next;
+    sum_qq <= sum_qq_next;
+    carry_qq <= carry_qq_next;
+    sum_iq <= sum_iq_next;
+    carry_iq <= carry_iq_next;
+    sum_qi <= sum_qi_next;
+    carry_qi <= carry_qi_next;
   end
 
+  // four rows into two, then one carry-propagate adder for each output
+  // the subtrahend's rows go in inverted, and their two +1 terms fill the free low bits of the carry rows
+  logic [WIDTH-1:0] real_sum;
+  logic [WIDTH-1:0] real_carry;
+  logic [WIDTH-1:0] real_total;
+  logic [WIDTH-1:0] real_final;
+  logic [WIDTH-1:0] imag_sum;
+  logic [WIDTH-1:0] imag_carry;
+  logic [WIDTH-1:0] imag_total;
+  logic [WIDTH-1:0] imag_final;
+
+  assign real_sum = sum_ii ^ carry_ii ^ ~sum_qq;
+  assign real_carry = (((sum_ii & carry_ii) | (sum_ii & ~sum_qq) | (carry_ii & ~sum_qq)) << 1) | WIDTH'(1);
+  assign real_total = real_sum ^ real_carry ^ ~carry_qq;
+  assign real_final = (((real_sum & real_carry) | (real_sum & ~carry_qq) | (real_carry & ~carry_qq)) << 1) | WIDTH'(1);
+
+  assign imag_sum = sum_iq ^ carry_iq ^ sum_qi;
+  assign imag_carry = ((sum_iq & carry_iq) | (sum_iq & sum_qi) | (carry_iq & sum_qi)) << 1;
+  assign imag_total = imag_sum ^ imag_carry ^ carry_qi;
+  assign imag_final = ((imag_sum & imag_carry) | (imag_sum & carry_qi) | (imag_carry & carry_qi)) << 1;
+
   always_ff @(posedge sum_clk) begin
-    out_i <= (P_WIDTH+1)'(product_ii) - (P_WIDTH+1)'(product_qq);
-    out_q <= (P_WIDTH+1)'(product_iq) + (P_WIDTH+1)'(product_qi);
+    out_i <= real_total + real_final;
+    out_q <= imag_total + imag_final;
   end
 
 endmodule

@@ -19,7 +19,7 @@ BENCH_TB = tb/cdm_tb.sv tb/sample_source.sv tb/symbol_sink.sv tb/spi_master.sv t
 BENCH_CASES = $(wildcard tests/cases/*.hex)
 BENCH_SIM = $(BENCH_DIR)/obj_dir/cdm_tb
 
-.PHONY: bench bench-one bench-cases
+.PHONY: bench bench-one bench-cases unit-mult
 
 $(BENCH_SIM): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
@@ -48,3 +48,17 @@ bench: $(BENCH_SIM)
 
 bench-one: $(BENCH_SIM)
 	@failed=0; $(call bench_run,$(TEST)); exit $$failed
+
+# complex multiplier against integer products, both widths in use
+# UNIT_DEFINES=-DBAD_MODEL gives the model an error, so that the check is seen to fail
+UNIT_DEFINES ?=
+unit-mult:
+	@mkdir -p $(BENCH_DIR)
+	@iverilog -g2012 -DFUNCTIONAL $(UNIT_DEFINES) -o $(BENCH_DIR)/complex_mult_tb \
+		tb/complex_mult_tb.sv rtl/complex_mult.sv rtl/carry_save_mult.sv rtl/clock_gate.sv \
+		$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+		> $(BENCH_DIR)/complex_mult_build.log 2>&1 || { grep -v sorry $(BENCH_DIR)/complex_mult_build.log | tail -20; exit 1; }
+	@vvp -n $(BENCH_DIR)/complex_mult_tb > $(BENCH_DIR)/complex_mult.log 2>&1; \
+	result=$$(grep -E '^COMPLEX_MULT (PASS|FAIL)' $(BENCH_DIR)/complex_mult.log); \
+	echo "$${result:-COMPLEX_MULT FAIL: no result line}"; \
+	case "$$result" in "COMPLEX_MULT PASS"*) ;; *) exit 1 ;; esac
