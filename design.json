@@ -7,6 +7,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
     "rtl/scan_out_mux.sv",
+    "rtl/carry_save_add.sv",
     "rtl/carry_save_mult.sv",
     "rtl/complex_mult.sv",
     "rtl/smp_capture.sv",

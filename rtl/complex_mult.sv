@@ -94,29 +94,20 @@ module complex_mult #(
   end
 
   // four rows into two, then one carry-propagate adder for each output
-  // the subtrahend's rows go in inverted, and their two +1 terms fill the free low bits of the carry rows
-  logic [WIDTH-1:0] real_sum;
-  logic [WIDTH-1:0] real_carry;
   logic [WIDTH-1:0] real_total;
-  logic [WIDTH-1:0] real_final;
-  logic [WIDTH-1:0] imag_sum;
-  logic [WIDTH-1:0] imag_carry;
   logic [WIDTH-1:0] imag_total;
-  logic [WIDTH-1:0] imag_final;
 
-  assign real_sum = sum_ii ^ carry_ii ^ ~sum_qq;
-  assign real_carry = (((sum_ii & carry_ii) | (sum_ii & ~sum_qq) | (carry_ii & ~sum_qq)) << 1) | WIDTH'(1);
-  assign real_total = real_sum ^ real_carry ^ ~carry_qq;
-  assign real_final = (((real_sum & real_carry) | (real_sum & ~carry_qq) | (real_carry & ~carry_qq)) << 1) | WIDTH'(1);
+  carry_save_add #(.WIDTH(WIDTH), .SUBTRACT(1'b1)) u_real (
+    .sum_a(sum_ii), .carry_a(carry_ii), .sum_b(sum_qq), .carry_b(carry_qq), .total(real_total)
+  );
 
-  assign imag_sum = sum_iq ^ carry_iq ^ sum_qi;
-  assign imag_carry = ((sum_iq & carry_iq) | (sum_iq & sum_qi) | (carry_iq & sum_qi)) << 1;
-  assign imag_total = imag_sum ^ imag_carry ^ carry_qi;
-  assign imag_final = ((imag_sum & imag_carry) | (imag_sum & carry_qi) | (imag_carry & carry_qi)) << 1;
+  carry_save_add #(.WIDTH(WIDTH), .SUBTRACT(1'b0)) u_imag (
+    .sum_a(sum_iq), .carry_a(carry_iq), .sum_b(sum_qi), .carry_b(carry_qi), .total(imag_total)
+  );
 
   always_ff @(posedge sum_clk) begin
-    out_i <= real_total + real_final;
-    out_q <= imag_total + imag_final;
+    out_i <= real_total;
+    out_q <= imag_total;
   end
 
 endmodule

@@ -55,7 +55,7 @@ UNIT_DEFINES ?=
 unit-mult:
 	@mkdir -p $(BENCH_DIR)
 	@iverilog -g2012 -DFUNCTIONAL $(UNIT_DEFINES) -o $(BENCH_DIR)/complex_mult_tb \
-		tb/complex_mult_tb.sv rtl/complex_mult.sv rtl/carry_save_mult.sv rtl/clock_gate.sv \
+		tb/complex_mult_tb.sv rtl/complex_mult.sv rtl/carry_save_mult.sv rtl/carry_save_add.sv rtl/clock_gate.sv \
 		$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 		> $(BENCH_DIR)/complex_mult_build.log 2>&1 || { grep -v sorry $(BENCH_DIR)/complex_mult_build.log | tail -20; exit 1; }
 	@vvp -n $(BENCH_DIR)/complex_mult_tb > $(BENCH_DIR)/complex_mult.log 2>&1; \
