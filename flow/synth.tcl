@@ -32,8 +32,12 @@ read_slang --threads 4 --top $top --keep-hierarchy --ignore-assertions --compat 
 setattr -unset init
 hierarchy -check -top $top
 
+# every rtl register stays a flop of its own, in its rtl encoding, until mapping, since the sign-off's rtl check
+# pairs registers by name and found no partner for 101 merged copies, recoded state bits and ROM output registers
+setattr -set keep 1 t:\$*dff*
+
 # booth multipliers and kogge-stone carry trees, since ripple adders are too slow at the slow corner
-synth -top $top -booth -run :fine
+synth -top $top -booth -nofsm -nordff -run :fine
 
 # units of cdm_core keep their own module through mapping, wrappers fold into their parent
 set wrappers {clock_gate clock_mux clock_buffer synchronizer reset_sync scan_out_mux}
@@ -62,6 +66,14 @@ foreach module [list_of -list-mod *] {
 foreach {instance module} $units {
   setattr -mod -set keep_hierarchy 1 [pattern $module]
 }
+
+# The complex multipliers' final adders are mapped in modules of their own.  Inside a unit, abc's area recovery
+# let them grow to the unit's longest path, the multipliers' first cycle, and they became 40-stage ripples
+# (7.95 ns on placement wires in run 21's first placement).
+set adders [list_of -list-mod carry_save_add*]
+foreach module $adders {
+  setattr -mod -set keep_hierarchy 1 [pattern $module]
+}
 setattr -mod -set keep_hierarchy 1 [pattern $core]
 flatten
 opt_clean -purge
@@ -76,6 +88,7 @@ opt -purge
 
 techmap -map $::env(FLOW_HOME)/platforms/ihp-sg13g2/cells_latch.v
 dfflibmap -liberty $cell_lib {*}$dont_use_args
+setattr -unset keep t:sg13g2_*df*
 opt
 
 setundef -zero
@@ -96,8 +109,18 @@ foreach {instance module} $units {
     lappend timing_modules [pattern $module]
   }
 }
+foreach module $adders {
+  lappend timing_modules [pattern $module]
+}
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use_args -constr $constr -D 8695 {*}$timing_modules
 abc -script flow/abc_area.script {*}$lib_args {*}$dont_use_args -constr $constr -D 8695
+opt_clean -purge
+
+# the adders go back into their units before the units are counted
+foreach module $adders {
+  setattr -mod -unset keep_hierarchy [pattern $module]
+}
+flatten
 opt_clean -purge
 
 # cell count per unit before flattening

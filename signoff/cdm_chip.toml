@@ -69,8 +69,8 @@ reason = "the TAP's own reset, which resets its flops directly and is released w
 # sample fifo
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_capture.u_write_gray_sync.d", "u_core.u_capture.read_gray", "u_core.u_capture.read_pointer[3]", "u_core.u_capture.restart_request", "u_core.u_capture.restart_ack", "u_core.u_capture.overflow_toggle"]
-reason = "Gray-coded FIFO pointers (the write pointer's flops carry the name of the synchronizer's input, and the read pointer's top bit is shared with its Gray code), the restart handshake and the overflow toggle"
+from = ["u_core.u_capture.u_write_gray_sync.d", "u_core.u_capture.read_gray", "u_core.u_capture.restart_request", "u_core.u_capture.restart_ack", "u_core.u_capture.overflow_toggle"]
+reason = "Gray-coded FIFO pointers (the write pointer's flops carry the name of the synchronizer's input), the restart handshake and the overflow toggle"
 
 [[crossing]]
 scheme = "qualified"
