@@ -16,7 +16,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE gds views signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place
+.PHONY: FORCE gds views signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -65,7 +65,8 @@ $(eval $(call inputs,place,flow/detail_place.tcl $(COMMON) $(SDC) $(PNR_DIR)/5_s
 
 $(eval $(call inputs,tree,flow/cts.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/6_place.odb))
 $(eval $(call inputs,cts,flow/cts_repair.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_tree.odb))
-$(eval $(call inputs,grt,flow/global_route.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_cts.odb))
+$(eval $(call inputs,hold,flow/shift_hold.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_cts.odb))
+$(eval $(call inputs,grt,flow/global_route.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_hold.odb))
 $(eval $(call inputs,route,flow/detail_route.tcl $(COMMON) $(PNR_DIR)/8_grt.odb))
 $(eval $(call inputs,eco,flow/eco.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/9_route.odb))
 $(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/10_eco.odb))
@@ -78,6 +79,7 @@ stitch: $(PNR_DIR)/5_stitch.odb
 place: $(PNR_DIR)/6_place.odb
 tree: $(PNR_DIR)/7_tree.odb
 cts: $(PNR_DIR)/7_cts.odb
+hold: $(PNR_DIR)/7_hold.odb
 grt: $(PNR_DIR)/8_grt.odb
 route: $(PNR_DIR)/9_route.odb
 eco: $(PNR_DIR)/10_eco.odb
@@ -106,6 +108,9 @@ $(PNR_DIR)/7_tree.odb: $(STAMP_DIR)/tree.sha
 
 $(PNR_DIR)/7_cts.odb: $(STAMP_DIR)/cts.sha
 	$(call stage,cts,flow/cts_repair.tcl)
+
+$(PNR_DIR)/7_hold.odb: $(STAMP_DIR)/hold.sha
+	$(call stage,hold,flow/shift_hold.tcl)
 
 $(PNR_DIR)/8_grt.odb: $(STAMP_DIR)/grt.sha
 	$(call stage,grt,flow/global_route.tcl)

@@ -422,6 +422,14 @@ passes when its last line, apart from Verilator's own closing report, is
 BENCH PASS and no line holds BENCH FAIL, %Error or %Fatal.  ``python3 tests/cases/gen_cases.py`` writes the
 scenes again.
 
+``make unit-mult`` runs a standalone testbench of complex_mult in Icarus
+Verilog.  Both operand widths in use (16 x 12 and 16 x 13) are driven with
+every combination of six edge values per operand and 4,000 random operand
+sets, and each output is compared with the integer product two cycles
+later.  It passes on the line COMPLEX_MULT PASS, and with
+``UNIT_DEFINES=-DBAD_MODEL`` the model is given an error and the run fails.
+CI runs it ahead of the function sign-off.
+
 Results
 -------
 

@@ -141,6 +141,10 @@ proc clock_units {root_net} {
     set groups($net) [lsort -unique $set]
     set latest($net) $late
   }
+  array unset ::clock_latest
+  array unset ::clock_children
+  array set ::clock_latest [array get latest]
+  array set ::clock_children [array get children]
   # a unit is the input pin of the highest cell whose subtree holds one group, where its parent net holds several
   foreach net $order {
     set mixed [expr {[llength $groups($net)] > 1}]
@@ -165,11 +169,64 @@ proc clock_units {root_net} {
   return $units
 }
 
+proc balance_delay {iterm need name} {
+  if {$need >= 0.6} {
+    set cell sg13g2_dlygate4sd3_1
+  } elseif {$need >= 0.4} {
+    set cell sg13g2_dlygate4sd2_1
+  } elseif {$need >= 0.25} {
+    set cell sg13g2_dlygate4sd1_1
+  } else {
+    set cell sg13g2_buf_4
+  }
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [to_microns $x] [to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# A gate whose whole subtree is early takes the common delay above itself, so that its enable check moves with
+# its registers.  Run 21's first tree clocked a root gate of the scheduler at 2.33 ns and its registers at 4.37.
+proc hoist_gate_delay {root_net target tolerance round} {
+  clock_units $root_net
+  set inserted 0
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {![info exists ::clock_children($net)]} {
+      continue
+    }
+    foreach item $::clock_children($net) {
+      lassign $item iterm child_net child_group
+      set late $::clock_latest($child_net)
+      set need [expr {$target - $late}]
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" && $late > -1e8 && $need >= $tolerance} {
+        balance_delay $iterm $need clk_hoist_${round}_$inserted
+        incr inserted
+      } else {
+        lappend queue $child_net
+      }
+    }
+  }
+  return $inserted
+}
+
 proc balance_clock {root_net percentile tolerance rounds} {
   set added 0
   set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
   set target [lindex $lates [expr {int($percentile / 100.0 * ([llength $lates] - 1))}]]
   puts "clock balance target [format %.3f $target] ns over [llength $lates] units"
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set inserted [hoist_gate_delay $root_net $target $tolerance $round]
+    puts "clock gate hoist round $round: $inserted delay cells"
+    incr added $inserted
+    if {$inserted == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
     foreach unit [clock_units $root_net] {
@@ -178,33 +235,7 @@ proc balance_clock {root_net percentile tolerance rounds} {
       if {$need < $tolerance} {
         continue
       }
-      if {$need >= 0.6} {
-        set cell sg13g2_dlygate4sd3_1
-      } elseif {$need >= 0.4} {
-        set cell sg13g2_dlygate4sd2_1
-      } elseif {$need >= 0.25} {
-        set cell sg13g2_dlygate4sd1_1
-      } else {
-        set cell sg13g2_buf_4
-      }
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      set name clk_balance_${round}_$inserted
-      set location [list [to_microns $x] [to_microns $y]]
-      if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        set loads {}
-        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-          }
-        }
-        insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-          -buffer_name $name -net_name ${name}_net
-      } else {
-        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location \
-          -buffer_name $name -net_name ${name}_net
-      }
+      balance_delay $iterm $need clk_balance_${round}_$inserted
       incr inserted
     }
     puts "clock balance round $round: $inserted delay cells"

@@ -151,3 +151,35 @@ proc timing_reports {stage} {
   report_wns
   report_tns
 }
+
+# Repair strings rebuffer cells one behind another on a path and then fails on it (50 of them, 6 ns, on a
+# register-to-loop path of run 20).  A repair buffer that drives or is driven by another one, alone on its
+# net, is taken out.
+proc remove_rebuffer_chains {} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set linked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [string match rebuffer* [[$other getInst] getName]]} {
+          set linked 1
+        }
+      }
+    }
+    if {$linked} {
+      lappend chain [$inst getName]
+    }
+  }
+  puts "rebuffer cells in chains removed: [llength $chain]"
+  if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+  }
+  return [llength $chain]
+}

@@ -93,8 +93,10 @@ foreach net [lrange $trunk_nets 0 end-1] {
 # the tree builder keeps the trunk and builds from the root down, through the root and leaf gates
 # Buffers every 100 um strung ten stages between the root and the far gates, so they stand 250 um apart.
 set_wire_rc -clock -layer Metal4
+# With buf_16 allowed, every one of run 19's 6,568 tree buffers was a buf_16, and they took 26 of the 42 mW of
+# cells at partial load, most of them two to a gate copy of eight registers.
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -dont_use_dummy_load
 detailed_placement

@@ -15,8 +15,13 @@ estimate_parasitics -placement
 report_clock_skew
 
 # setup, then hold with margin
-# Unlike placement, taking repair's rebuffer cells out here lost more than it gained (-1.07 ns became -1.82 ns).
+# Unlike placement, taking every rebuffer cell out here lost more than it gained (-1.07 ns became -1.82 ns), so
+# only the chains go, and sizing, pin swaps and cloning repair their paths again.
 repair_timing -setup -setup_margin 0.05 -max_passes 10
+if {[remove_rebuffer_chains] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

@@ -25,10 +25,23 @@ define_process_corner -ext_model_index 0 X
 extract_routed 9_route
 timing_reports 9_route
 
-# where every cell stands before the repair
+# where every cell stands before the repair, and the pins of every net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # clock inverters of the falling-edge registers
@@ -79,6 +92,17 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# Pin swaps and removed buffers change a net's pins without moving a cell, and a kept wire then ends on the old
+# pin (DRT-1010 on 42 nets in the trial on run 19).
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

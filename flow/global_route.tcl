@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 7_cts
+load_checkpoint 7_hold
 read_constraints
 set_propagated_clock [all_clocks]
 set_cell_choices
@@ -40,6 +40,9 @@ timing_reports 8_grt_repaired
 # setup on the routes, ahead of the antenna round
 # Placement's estimate missed the routes by 3 ns in run 18, where the placement stage had repaired to -0.81 ns.
 repair_timing -setup -setup_margin 0.05 -max_passes 5
+if {[remove_rebuffer_chains] > 0} {
+  repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/reports/8_grt.timing.rpt
@@ -47,7 +50,9 @@ estimate_parasitics -global_routing
 timing_reports 8_grt_timing
 
 # antenna diodes, then the filler cells, which are clean when placed ahead of detailed routing
-repair_antennas sg13g2_antennanp -ratio_margin 30 -iterations 5
+# With a margin of 30, run 20's routed wires still broke the rule on 53 nets, and each antenna round of the
+# route stage took an hour.
+repair_antennas sg13g2_antennanp -ratio_margin 50 -iterations 5
 check_antennas
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -60,6 +60,10 @@ set ends {}
 for {set i 0} {$i < $chains} {incr i} {
   set scan_in [core_net "smp_data\[$i\]"]
   set mux [[driver_of [core_net "sym_data\[$i\]"]] getInst]
+  # timing-driven placement may buffer the mux's output to the pad
+  while {[string match sg13g2_buf_* [[$mux getMaster] getName]]} {
+    set mux [[driver_of [[$mux findITerm A] getNet]] getInst]
+  }
   set tie [[driver_of [[$mux findITerm A1] getNet]] getInst]
   if {![string match sg13g2_mux2* [[$mux getMaster] getName]] || ![string match sg13g2_tielo* [[$tie getMaster] getName]]} {
     error "sym_data\[$i\] is not driven by a scan_out_mux"

@@ -108,3 +108,23 @@ reached no violations after its tenth iteration, in 3 h 8 min:
 The wire is 7.47 m, against 7.90 m in run 19, and the vias 837,117 against
 856,765.  check_antennas then found 53 nets over the ratio on the routed
 wires, against 43 in run 19, and the stage's first antenna round began.
+
+The first antenna round put 82 diodes on those nets, and the router's
+repair of the new violations took 50 minutes.  Four nets still broke the
+rule afterwards, and the second round had begun with five more diodes when
+the session's runs were stopped, so run 20 has no saved routed database and
+no GDS.  Global routing now repairs antennas with a margin of 50 instead of
+30, so that fewer nets reach the route stage's rounds (run 21).
+
+What run 20 showed for the next run
+-----------------------------------
+
+On the saved global-route database, read with placement wires, 287 of the
+765 repair buffers stood in chains, one behind another with a single load.
+On the register path from carrier_gain_reg to u_adapt_b.freq there were 50
+of them (6 ns), and 14 on the Gardner loop's correction path.  Taking the
+chains out and repairing by sizing alone moved the worst slack on placement
+wires from -1.62 to -1.23 ns and the TNS from -58.2 to -48.4 ns.  The worst
+remaining paths end at clock gates, whose clock arrives 1.4 ns before that
+of the registers that drive their enables, because the balancing delay
+cells stood below the gates.

@@ -80,9 +80,9 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function sign-off (lock, design, bench), the flow through placement, the flow's own checks, `signoff run --early` and the floorplan check |
+| `make ci` | the test command: the multiplier's own testbench, function sign-off (lock, design, bench, coverage, mutants), the flow through placement, the flow's own checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
-| `make tree`, `make cts` | the clock tree (gate copies, trunk, tree builder, branch balancing), then setup and hold repair at both corners |
+| `make tree`, `make cts`, `make hold` | the clock tree (gate copies, trunk, tree builder, branch balancing with delay above the gates), setup and hold repair at both corners, then hold repair with the shift mode's constraints |
 | `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short) |
 | `make eco`, `make finish` | the ECO on the routed database (slew, load, setup and hold repair on extracted wires, unchanged cells held in place, rerouting and antenna rounds), then the final database, DEF and netlist |
 | `make gds` | the GDS: the kit's cell layouts, seal ring and metal fill (flow/gds.mk) |
@@ -94,6 +94,7 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make targets` | utilization, cell count, clock gating, insertion delay and skew against the specification (`TARGET_STAGE=7_cts` after the tree) |
 | `make picture` | the layout picture of a stage into runs/figures |
 | `make bench` | every bench run on the RTL |
+| `make unit-mult` | the complex multiplier against integer products (Icarus) |
 | `make model` | the Murphi models of the bank, replay and commit rules |
 
 A stage reruns when the content of its inputs changes, whatever their dates.
