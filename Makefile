@@ -9,6 +9,7 @@ SYNTH_DIR ?= $(BUILD)/synth
 PNR_DIR ?= $(BUILD)/pnr
 STAMP_DIR := $(BUILD)/stamps/$(notdir $(PNR_DIR))
 export THREADS SYNTH_DIR PNR_DIR
+export EXTRACT_STAGE := 9_route
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
@@ -68,8 +69,10 @@ $(eval $(call inputs,cts,flow/cts_repair.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_tree.
 $(eval $(call inputs,hold,flow/shift_hold.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_cts.odb))
 $(eval $(call inputs,grt,flow/global_route.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_hold.odb))
 $(eval $(call inputs,route,flow/detail_route.tcl $(COMMON) $(PNR_DIR)/8_grt.odb))
-$(eval $(call inputs,eco,flow/eco.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/9_route.odb))
-$(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/10_eco.odb))
+$(eval $(call inputs,eco,flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/9_route.odb))
+FINISH_FROM ?= 10_eco
+export FINISH_FROM
+$(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/$(FINISH_FROM).odb))
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan_replace: $(PNR_DIR)/2_scan.odb
@@ -119,6 +122,7 @@ $(PNR_DIR)/9_route.odb: $(STAMP_DIR)/route.sha
 	$(call stage,route,flow/detail_route.tcl)
 
 $(PNR_DIR)/10_eco.odb: $(STAMP_DIR)/eco.sha
+	$(call stage,extract,flow/extract.tcl)
 	$(call stage,eco,flow/eco.tcl)
 
 $(PNR_DIR)/final.odb: $(STAMP_DIR)/finish.sha

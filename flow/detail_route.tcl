@@ -16,7 +16,12 @@ detailed_route \
 # antennas on the routed wires: diodes where the rule is broken, then the router once more
 # Run 19's routed wires broke the rule on 43 nets that global routing's repair had left clean.  The diodes need
 # room, so the filler cells come out and go back in around them.
-for {set round 1} {$round <= 2} {incr round} {
+# ANTENNA_ROUNDS sets how many rounds may run (2 unless given).
+set rounds 2
+if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} {
+  set rounds $::env(ANTENNA_ROUNDS)
+}
+for {set round 1} {$round <= $rounds} {incr round} {
   set violations [check_antennas -report_file $pnr_dir/reports/9_route.antenna_$round.rpt]
   puts "antenna round $round: $violations nets"
   if {$violations == 0} {

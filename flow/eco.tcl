@@ -11,18 +11,10 @@ read_constraints
 set_cell_choices
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, the same at both corners
-proc extract_routed {name} {
-  global pnr_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $pnr_dir/reports/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $pnr_dir/reports/$name.spef
-  }
+# parasitics of the routed wires from flow/extract.tcl, the same at both corners
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $pnr_dir/reports/9_route.spef
 }
-
-define_process_corner -ext_model_index 0 X
-extract_routed 9_route
 timing_reports 9_route
 
 # where every cell stands before the repair, and the pins of every net
@@ -140,6 +132,13 @@ for {set round 1} {$round <= 2} {incr round} {
 check_antennas -report_file $pnr_dir/reports/10_eco.antenna.rpt
 global_connect
 
-extract_routed 10_eco
-timing_reports 10_eco
 save_checkpoint 10_eco
+
+# the database is saved ahead of the extraction, which rewrites its wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/reports/10_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $pnr_dir/reports/10_eco.spef
+}
+timing_reports 10_eco

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 10_eco
+# FINISH_FROM=9_route finishes a routed database that had no ECO
+set start 10_eco
+if {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne ""} {
+  set start $::env(FINISH_FROM)
+}
+load_checkpoint $start
 global_connect
 
 # Signal ports stand on the pad pins' Metal5 shape, since TopMetal1 and TopMetal2 carry supply only. The bond
