@@ -209,3 +209,23 @@ records beside this table give the cause and the fix.
      - 0 router violations; 43 antenna nets
      - 114,778 (78,498 logic)
      - 2.13 (57.9% with macros)
+   * - 20 refitted core
+     - 4bf317b
+     - detailed route and one antenna round; no database saved
+     - -3.67 (global routes)
+     - -252 (global routes)
+     - not timed after routing
+     - 0 (13 extra iterations)
+     - 0 router violations; 53 antenna nets, then 4 after one round
+     - not counted
+     - 3.39 (52.5% with macros, global routes)
+   * - 21 carry-save multipliers
+     - aacf219
+     - detailed route, GDS, sign-off subset
+     - -0.574 (sign-off, slow corner; -1.10 on the global routes)
+     - -11.89 (sign-off; -40 on the global routes)
+     - -0.165 (sign-off, slow corner)
+     - 0 (5 extra iterations)
+     - 0 router violations; 53 antenna nets (no antenna round)
+     - 116,487 (82,982 logic)
+     - 1.98 (50.1% with macros)

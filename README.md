@@ -14,60 +14,59 @@ a JTAG TAP.
 
 ![layout after detailed routing](runs/figures/final.png)
 
-The picture is the routed database of run 19 with its filler cells, drawn
+The picture is the routed database of run 21 with its filler cells, drawn
 by flow/picture.py from the final DEF.  The banks stand in strips on the
 north and south edges and in pairs on the west and east, and the logic
 fills the core between them.
 
 ## Targets and results
 
-The design is **not signed off**.  The flow runs from the RTL to a routed
-database and a GDS with seal ring and fill (run 19).  A second whole
-`signoff run signoff/cdm_chip.toml` on that GDS, alone on the machine,
-passes lock, design, size, structure, bench, coverage, mutants, gatesim,
-crossings, placement, grid, parasitics, corners, power, ir, macros, sdc and
-constrained.  Open are slack (setup misses by 13.4 ns at the slow corner),
-electrical, clocks, antenna, equiv (six clock-gate copies at macro clocks),
-rtl, and the DRC deck, whose pad part flags the recommended exit length of
-the bond pads' metal at all 66 pads.  LVS and faults had not reported when
-the session's time for runs ended (runs/r19_first_routed.rst).
+The design is **not signed off**.  Run 21 takes the RTL through detailed
+routing with no router violation and to a GDS with seal ring and fill.
+`signoff run --only` on its final database passes size, structure,
+placement, parasitics, corners, clocks, exceptions, sdc and constrained,
+and fails slack, electrical and antenna (runs/r21_carry_save.rst):
 
-Run 20 refits the core for 52% and keeps the middle of the bank pairs'
-channels free of unrelated logic, whose nets run 19 routed up to ten times
-their length.  On its global routes setup reads -3.67 ns (TNS -252 ns),
-against -8.43 ns (TNS -1,383 ns) for run 19's placement; its detailed route
-had not ended when this was written (runs/r20_refit_core.rst).  The
-remaining setup misses are in the Gardner timing, beamformer, scheduler and
-adaptation multipliers, whose logic at the slow corner is longer than a
-cycle once routed, so closing them needs pipeline changes in the RTL.
+- Setup misses by 0.57 ns at the slow corner on 43 of 32,563 endpoints,
+  against 13.37 ns on 3,122 endpoints for run 19.  The carrier loop's
+  gain path, the beamformer multiplier's first cycle and the beamformer's
+  queue load remain.
+- Hold misses by up to 0.17 ns at SRAM inputs, and by 0.15 ns on the
+  sample inputs in shift mode.
+- 51 slew and 15 load misses remain on the routed wires, and 53 nets break
+  the antenna rule, since the route ran without its antenna rounds.
+
+The ECO stage, which repairs these on the extracted wires, had not been
+through sign-off when this was written.  Run 19's whole sign-off run also
+passed lock, design, bench, coverage, mutants, gatesim, crossings, grid,
+power, ir and macros, and its GDS rebuilt with the bond-pad fix passes LVS.
 Every open item stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | -13.37 ns, 3,122 of 31,847 endpoints (func, slow); -3.88 ns, 11 endpoints at the typical corner | run 19, `signoff run` |
-| | | -3.67 ns (TNS -252 ns) on the global routes, after repair and the antenna round | run 20, flow/global_route.tcl |
-| hold, every corner | no negative slack | -0.30 ns (92 endpoints at the fast corner, scan data pins); sym_* output hold met once the multicycle hold check stands one core cycle before the launch | run 19, second `signoff run` |
+| core clock, slow corner | 8.695 ns | -0.574 ns, 43 of 32,563 endpoints (func and mbist, slow); run 19 read -13.37 ns | run 21, `signoff run --only slack` |
+| hold, every corner | no negative slack | -0.165 ns at bank 0's BIST address (slow), -0.100 ns at SRAM inputs (fast, 27 endpoints), -0.146 ns on smp_data in shift mode (typical) | run 21, `signoff run --only slack` |
 | slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | bench workload run, `signoff --only bench` |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs pass; lines 98.9%, branches 96.8%; mutants 27 of 30 and 19 of 20 | `make ci`, `signoff run` |
-| utilization | 52% | 57.9% with the banks, routed | run 19, flow/targets.tcl |
-| | | 52.5% at global route on the refitted core | run 20 |
-| cell count | about 31,000 | 82,866 synthesized; 114,778 routed (78,498 logic) | run 19, flow/targets.tcl |
-| flops behind two levels of clock gates | at least 90% | 96.3% of 13,806 flops | run 19, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | 4.62 ns, extracted (run 19); 4.58 ns at the tree stage (run 20) | run 19, flow/targets.tcl |
-| core clock skew | 0.7 ns | 1.35 ns, extracted (run 19); 1.11 ns at the tree stage (run 20) | run 19, flow/targets.tcl |
-| global route overflow, router violations | none | 0 overflow; 0 violations after 13 iterations (2 h 5 min at 12 threads) | runs 18 and 19 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs pass; coverage and mutants pass (4 survivors, listed in doc/verification.rst) | `signoff run --only lock,design,bench,coverage,mutants` on commit d7921e2 |
+| utilization | 52% | 50.1% with the banks, routed | run 21, flow/targets.tcl |
+| cell count | about 31,000 | 87,780 synthesized; 116,487 routed (82,982 logic) | run 21, flow/targets.tcl |
+| flops behind two levels of clock gates | at least 90% | 96.5% of 14,177 flops | run 21, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | 4.67 ns, extracted | run 21, flow/targets.tcl |
+| core clock skew | 0.7 ns | 1.17 ns, extracted | run 21, flow/targets.tcl |
+| global route overflow, router violations | none | 0 overflow after 5 extra iterations; 0 violations after 8 iterations (1 h 53 min at 14 threads) | run 21 |
 | idle power / full load | at most 15% | 11.3% (9.37 of 82.56 mW, cells and SRAMs), final netlist, extracted parasitics | run 19, `make power-shares` |
-| partial load / full load | at most 45% | 51.2% (42.24 of 82.56 mW), same run; the clock tree's buffers, all buf_16, take 26.0 mW of it | run 19, `make power-shares` |
+| partial load / full load | at most 45% | 51.2% (42.24 of 82.56 mW), same run; the clock tree's buffers, all buf_16 then, take 26.0 mW of it | run 19, `make power-shares` |
 | static IR drop | 2% per rail at 1.25 x full load | 0.67% (VDD) and 0.53% (VSS) at the workload's power, so 0.84% and 0.66% at 1.25 times, since a static drop scales with the current | run 19, `signoff run` (ir) |
-| scan shift through every chain | every chain shifts | 8 chains of 1,712 and 1,713 flops pass on the final netlist | run 19, `make scan-shift` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 19, `make reset-x` |
+| scan shift through every chain | every chain shifts | 8 chains of 1,759 and 1,761 flops pass on the final netlist | run 21, `make scan-shift` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 21, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The cell count is about 2.7 times the plan's estimate: the back end's
 per-stream timing state, checkpoints and multipliers are larger than the
 plan assumed (runs 01 to 03 give the figures), and LANES is set to 5, the
-legal value that comes nearest the planned count.  The RTL is frozen at
-commit 000b1f9 (see the specification).  Die and core from run 20 on: a die
+legal value that comes nearest the planned count.  The RTL was frozen at
+commit 000b1f9, and the one change since, to the complex multiplier, is
+named in the specification.  Die and core from run 20 on: a die
 of 3,266 um on a side (10,666,756 um2) and a core of 2,540.16 um on a side
 (6,452,413 um2), sized from run 19's routed cell area for 52% (doc/floorplan.rst).
 Runs 01 to 19 used a die of 3,145 um and a core of 2,419.2 um.
