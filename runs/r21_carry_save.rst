@@ -176,6 +176,38 @@ latest sinks are the banks' clock pins.  ``make scan-shift`` shifts all
 eight chains (1,759 to 1,761 flops each) and ``make reset-x`` finds all 17
 control outputs known after reset, both on the final netlist.
 
+A second subset (``--only lvs,crossings,grid,macros,equiv,routing,rtl``)
+followed:
+
+.. code-block:: text
+
+   PASS  grid         11 of 11 items passed, 236 s
+   PASS  macros       11 of 11 items passed, 277 s
+   PASS  crossings    13 of 13 items passed, 301 s
+   PASS  routing      6 of 6 items passed, 1430 s
+   FAIL  equiv        5 of 6 items passed, 1514 s
+         fail clocks: 8 of 14177 registers' clocks and edges differ from
+         the synthesised netlist: u_core.u_capture.capture_q[0] ...
+   FAIL  rtl          4 of 6 items passed, 1652 s
+
+Every macro clock now matches, and every RTL register has a partner.  The
+8 registers that differ are the falling-edge capture registers.  Their
+clock inverter (_114923_, an inv_1 in the synthesized netlist, an inv_4
+after the tree) hangs on clknet_3_0__leaf_u_core.capture_smp_clk_copy1, a
+copy of the capture gate that the gate cloning made, since the inverter
+stood in another square of the cloning grid.  Keeping a gate's inverter
+loads on the original gate, as its macro loads are, is the next change
+to clone_clock_gates.  In rtl, 318 lane product registers are undecided by
+proof and count as errors while the clock difference stands.
+
+The ECO stage was started on a copy of the routed database.  On the flow's
+own extraction it repaired 30 slew and 19 load misses with 105 buffers,
+setup from -0.62 to -0.31 ns (its margin is 0.3 ns) and hold with 87
+buffers, and rerouted 587 nets.  Its detailed route then left 22,160
+markers after the first iteration, 16,183 of them Metal1 spacing, and it
+was stopped, since at four threads it could not end within the session.
+The Metal1 markers point at the fillers, which the ECO takes out and
+places again around the new cells, and are the next thing to read.
+
 Not run on run 21 within the session: the whole-chip DRC deck, gatesim,
-power and ir, and make power-shares; LVS, crossings, grid, macros, equiv,
-routing and rtl were started after the first sign-off subset.
+power and ir.
