@@ -22,11 +22,13 @@ proc clone_clock_gates {pitch leaf_only} {
       continue
     }
     array unset squares
-    # The original gate keeps every macro clock pin, wherever it lies, because a copy that clocked a macro left
-    # the macro's clock without a partner in the synthesized netlist for the equivalence check (run 19).
+    # The original gate keeps every macro clock pin and clock inverter, wherever it lies, because a copy that
+    # clocked a macro (run 19) or the falling-edge capture registers' inverter (run 21) left their clocks without
+    # a partner in the synthesized netlist for the equivalence check.
     foreach iterm $loads {
       lassign [$iterm getAvgXY] found x y
-      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      set load_master [[$iterm getInst] getMaster]
+      if {[$load_master getType] eq "BLOCK" || [string match sg13g2_inv* [$load_master getName]]} {
         set key macro
       } else {
         set key [expr {($x - [$core xMin]) / $step}],[expr {($y - [$core yMin]) / $step}]
