@@ -195,9 +195,12 @@ Every macro clock now matches, and every RTL register has a partner.  The
 clock inverter (_114923_, an inv_1 in the synthesized netlist, an inv_4
 after the tree) hangs on clknet_3_0__leaf_u_core.capture_smp_clk_copy1, a
 copy of the capture gate that the gate cloning made, since the inverter
-stood in another square of the cloning grid.  Keeping a gate's inverter
-loads on the original gate, as its macro loads are, is the next change
-to clone_clock_gates.  In rtl, 318 lane product registers are undecided by
+stood in another square of the cloning grid.  clone_clock_gates now keeps a
+gate's inverter loads on the original gate, as it keeps its macro loads
+(9111674).  Run 21's placement taken through the changed tree stage puts
+the inverter back on u_cg_capture_smp's own output, and ``signoff run
+--only equiv`` on that database passes (6 of 6 items, 53 s).  No routed
+database has this change yet.  In rtl, 318 lane product registers are undecided by
 proof and count as errors while the clock difference stands.
 
 The ECO stage was started on a copy of the routed database.  On the flow's

@@ -39,7 +39,9 @@ and fails slack, electrical and antenna (runs/r21_carry_save.rst):
 A second subset passes grid, macros, crossings and routing.  equiv and
 rtl now fail only on the clocks of the eight falling-edge capture
 registers, whose clock inverter hangs on a copy of the capture gate, and
-on undecided points that follow from it.  The ECO stage repairs slew,
+on undecided points that follow from it.  The gate cloning now keeps
+inverters on the original gate, and equiv passes on run 21's placement
+taken through the changed tree stage.  The ECO stage repairs slew,
 load, setup and hold on the extracted wires, but its router left 22,160
 markers after its first pass on run 21 and was stopped, so it has not
 been through sign-off.  Run 19's whole sign-off run also passed lock,
