@@ -199,8 +199,11 @@ stood in another square of the cloning grid.  clone_clock_gates now keeps a
 gate's inverter loads on the original gate, as it keeps its macro loads
 (9111674).  Run 21's placement taken through the changed tree stage puts
 the inverter back on u_cg_capture_smp's own output, and ``signoff run
---only equiv`` on that database passes (6 of 6 items, 53 s).  No routed
-database has this change yet.  In rtl, 318 lane product registers are undecided by
+--only equiv`` on that database passes (6 of 6 items, 53 s).  ``--only rtl`` on the same
+database passes as well (7 of 7 items; 280 of 45,069 points rest on
+20,000 random cycles).  No routed database has this change yet.
+
+LVS passes on run 21's GDS (``--only lvs``, 25 of 25 items, 3,918 s).  In rtl, 318 lane product registers are undecided by
 proof and count as errors while the clock difference stands.
 
 The ECO stage was started on a copy of the routed database.  On the flow's
@@ -213,4 +216,5 @@ The Metal1 markers point at the fillers, which the ECO takes out and
 places again around the new cells, and are the next thing to read.
 
 Not run on run 21 within the session: the whole-chip DRC deck, gatesim,
-power and ir.
+power and ir.  ``make power-shares`` on the final netlist had not ended
+when the session's time for runs ran out.

@@ -36,17 +36,16 @@ and fails slack, electrical and antenna (runs/r21_carry_save.rst):
 - 51 slew and 15 load misses remain on the routed wires, and 53 nets break
   the antenna rule, since the route ran without its antenna rounds.
 
-A second subset passes grid, macros, crossings and routing.  equiv and
+A second subset passes lvs, grid, macros, crossings and routing.  equiv and
 rtl now fail only on the clocks of the eight falling-edge capture
 registers, whose clock inverter hangs on a copy of the capture gate, and
 on undecided points that follow from it.  The gate cloning now keeps
-inverters on the original gate, and equiv passes on run 21's placement
-taken through the changed tree stage.  The ECO stage repairs slew,
+inverters on the original gate, and equiv and rtl pass on run 21's
+placement taken through the changed tree stage.  The ECO stage repairs slew,
 load, setup and hold on the extracted wires, but its router left 22,160
 markers after its first pass on run 21 and was stopped, so it has not
 been through sign-off.  Run 19's whole sign-off run also passed lock,
-design, bench, coverage, mutants, gatesim, power and ir, and its GDS
-rebuilt with the bond-pad fix passes LVS.  Every open item stands in
+design, bench, coverage, mutants, gatesim, power and ir.  Every open item stands in
 `signoff/pending` with its figure.
 
 | target | specification | measured | run |
