@@ -88,8 +88,8 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: the multiplier's own testbench, function sign-off (lock, design, bench, coverage, mutants), the flow through placement, the flow's own checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
 | `make tree`, `make cts`, `make hold` | the clock tree (gate copies, trunk, tree builder, branch balancing with delay above the gates), setup and hold repair at both corners, then hold repair with the shift mode's constraints |
-| `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short) |
-| `make eco`, `make finish` | the ECO on the routed database (slew, load, setup and hold repair on extracted wires, unchanged cells held in place, rerouting and antenna rounds), then the final database, DEF and netlist |
+| `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short); `ANTENNA_ROUNDS` limits the antenna rounds |
+| `make eco`, `make finish` | the ECO on the routed database (slew, load, setup and hold repair on extracted wires, unchanged cells held in place, rerouting and antenna rounds), then the final database, DEF and netlist; `FINISH_FROM=9_route` finishes a routed database without the ECO, as run 21 was |
 | `make gds` | the GDS: the kit's cell layouts, seal ring and metal fill (flow/gds.mk) |
 | `make views` | the hand-off views beside the GDS: LEF abstract, Liberty for the slow, typical and fast corners (one session each), SPEF, SDC and netlist, in `build/pnr/views` |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset simulation on the final netlist (tb/gate.mk) |
