@@ -235,7 +235,9 @@ Schedule, counted from the registered combiner output in cycle 0 (a value
    * - 1
      - decision, ``e``, soft symbol and ``m`` (to replay_ctrl)
    * - 2
-     - ``pe`` and ``me``; update products of antenna ``a`` issued in cycle ``2 + a``
+     - the loop's two terms ``(pe << 5) >>> carrier_ki_shift`` and
+       ``(pe << 5) >>> carrier_kp_shift``, and ``me``; update products of
+       antenna ``a`` issued in cycle ``2 + a``
    * - 3
      - ``freq`` and ``dphi``
    * - 4

@@ -274,10 +274,19 @@ RTL freeze
 The RTL is frozen at commit 000b1f9, the last change to rtl/.  The layout
 runs from run 09 on are built from it.  From the freeze on, a change to
 rtl/ needs a reason from a report, a review or a failing test, and its
-commit names that reason.  The one change since is complex_mult's
-carry-save split (the products' carry-propagate adders moved into the
-second cycle), since run 20's global-route timing report gave the
-adaptation multiplier 11.8 ns of data path and -3.67 ns of slack.  Known open points of the frozen RTL are listed
+commit names that reason.  Two changes have been made since:
+
+* complex_mult's carry-save split (the products' carry-propagate adders
+  moved into the second cycle), since run 20's global-route timing report
+  gave the adaptation multiplier 11.8 ns of data path and -3.67 ns of
+  slack;
+* weight_adapt's carrier loop takes its two terms already shifted from
+  cycle 2's registers (the shifts moved ahead of the register that held
+  ``pe``), since run 21's sign-off slack report gave the path from the
+  carrier gain register through the shifts and both loop sums to ``dphi``
+  8.5 ns of data path and -0.57 ns of slack.  ``freq`` and ``dphi`` keep
+  their cycle and values; a new carrier_kp_shift or carrier_ki_shift now
+  takes effect one cycle earlier in a symbol's schedule.  Known open points of the frozen RTL are listed
 in the design review (M9) and in the verification document (the surviving
 mutants and the weaknesses).
 

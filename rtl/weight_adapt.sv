@@ -99,7 +99,6 @@ module weight_adapt (
   end
 
   // phase error and mu e
-  logic signed [11:0] phase_error;
   logic signed [15:0] step_i;
   logic signed [15:0] step_q;
   logic signed [11:0] phase_error_next;
@@ -110,6 +109,14 @@ module weight_adapt (
   assign phase_error_next = (y_i_reg[9] ? -12'(y_q_reg) : 12'(y_q_reg))
                           - (y_q_reg[9] ? -12'(y_i_reg) : 12'(y_i_reg));
 
+  // The loop's two terms are shifted as the phase error is registered, so that the loop's cycle holds only its
+  // two sums and their limits.
+  logic signed [17:0] phase_scaled_next;
+  logic signed [17:0] phase_ki;
+  logic signed [17:0] phase_kp;
+
+  assign phase_scaled_next = 18'(phase_error_next) <<< 5;
+
   clock_gate u_cg_stage2 (
     .clk         (clk),
     .enable      (step == 4'd1),
@@ -118,14 +125,14 @@ module weight_adapt (
   );
 
   always_ff @(posedge stage2_clk) begin
-    phase_error <= phase_error_next;
+    phase_ki <= phase_scaled_next >>> carrier_ki_shift;
+    phase_kp <= phase_scaled_next >>> carrier_kp_shift;
   end
 
   // carrier loop
   logic signed [17:0] freq;
   logic signed [12:0] dphi;
   logic               hold;
-  logic signed [17:0] phase_scaled;
   logic signed [18:0] freq_sum;
   logic signed [17:0] freq_next;
   logic signed [18:0] dphi_sum;
@@ -133,13 +140,12 @@ module weight_adapt (
   logic               freq_load;
   logic signed [17:0] freq_used;
 
-  assign phase_scaled = 18'(phase_error) <<< 5;
-  assign freq_sum = 19'(freq) + 19'(phase_scaled >>> carrier_ki_shift);
+  assign freq_sum = 19'(freq) + 19'(phase_ki);
   assign freq_next = (freq_sum > 19'sd131071) ? 18'sd131071
                    : (freq_sum < -19'sd131072) ? -18'sd131072 : freq_sum[17:0];
   assign freq_used = loop_freeze ? freq : freq_next;
   assign dphi_sum = adapt_hold ? 19'(freq >>> 4)
-                  : 19'(phase_scaled >>> carrier_kp_shift) + 19'(freq_used >>> 4);
+                  : 19'(phase_kp) + 19'(freq_used >>> 4);
   assign dphi_next = (dphi_sum > 19'sd2048) ? 13'sd2048
                    : (dphi_sum < -19'sd2048) ? -13'sd2048 : dphi_sum[12:0];
   assign freq_load = start | ((step == 4'd2) & ~adapt_hold & ~loop_freeze);
