@@ -274,7 +274,7 @@ RTL freeze
 The RTL is frozen at commit 000b1f9, the last change to rtl/.  The layout
 runs from run 09 on are built from it.  From the freeze on, a change to
 rtl/ needs a reason from a report, a review or a failing test, and its
-commit names that reason.  Two changes have been made since:
+commit names that reason.  Three changes have been made since:
 
 * complex_mult's carry-save split (the products' carry-propagate adders
   moved into the second cycle), since run 20's global-route timing report
@@ -286,7 +286,17 @@ commit names that reason.  Two changes have been made since:
   carrier gain register through the shifts and both loop sums to ``dphi``
   8.5 ns of data path and -0.57 ns of slack.  ``freq`` and ``dphi`` keep
   their cycle and values; a new carrier_kp_shift or carrier_ki_shift now
-  takes effect one cycle earlier in a symbol's schedule.  Known open points of the frozen RTL are listed
+  takes effect one cycle earlier in a symbol's schedule;
+* gardner_timing's loop filter takes its two terms already shifted from
+  stage 3's registers (the shifts moved ahead of the register that held
+  ``en``), since run 22's global-route timing report gave the path from
+  the timing gain register through the shifts, both loop sums and their
+  limits to ``a`` 8.4 ns of data path and -0.98 ns of slack after repair,
+  on all 60 failing endpoints.  ``integ`` and ``a`` keep their stage and
+  values; a new timing_kp_shift or timing_ki_shift takes effect one stage
+  earlier.
+
+Known open points of the frozen RTL are listed
 in the design review (M9) and in the verification document (the surviving
 mutants and the weaknesses).
 

@@ -298,7 +298,9 @@ module gardner_timing (
   logic signed [24:0] product_i;
   logic signed [24:0] product_q;
   logic               product_enable;
-  logic signed [15:0] error;
+  logic signed [15:0] error_next;
+  logic signed [15:0] error_ki;
+  logic signed [15:0] error_kp;
   logic signed [25:0] error_sum;
   logic signed [21:0] error_shifted;
   logic signed [15:0] integ_chain;
@@ -387,26 +389,25 @@ module gardner_timing (
   assign error_sum = 26'(product_i) + 26'(product_q);
   assign error_shifted = 22'(error_sum >>> 4);
 
+  // The loop's two terms are shifted as the detector output is registered, so that the loop filter's cycle holds
+  // only its two sums and their limits.
+  assign error_next = !product_enable ? 16'sd0
+                    : (error_shifted > 22'sd32767) ? 16'sd32767
+                    : (error_shifted < -22'sd32768) ? -16'sd32768 : error_shifted[15:0];
+
   always_ff @(posedge g3_clk) begin
-    if (!product_enable) begin
-      error <= 16'sd0;
-    end else if (error_shifted > 22'sd32767) begin
-      error <= 16'sd32767;
-    end else if (error_shifted < -22'sd32768) begin
-      error <= -16'sd32768;
-    end else begin
-      error <= error_shifted[15:0];
-    end
+    error_ki <= error_next >>> timing_ki_shift;
+    error_kp <= error_next >>> timing_kp_shift;
   end
 
   // stage 4: loop filter, once per strobe
   assign g4_strobe = loop_tag[5];
   assign loop_step = stage_valid[3] && (loop_tag[4:3] == 2'd2);
   assign integ_in = g4_strobe ? integ_chain : integ[loop_tag[2:0]];
-  assign integ_sum = 17'(integ_in) + 17'(error >>> timing_ki_shift);
+  assign integ_sum = 17'(integ_in) + 17'(error_ki);
   assign integ_next = (integ_sum > 17'sd32767) ? 16'sd32767
                     : (integ_sum < -17'sd32768) ? -16'sd32768 : integ_sum[15:0];
-  assign correction_sum = 18'(error >>> timing_kp_shift) + 18'(integ_next >>> 4);
+  assign correction_sum = 18'(error_kp) + 18'(integ_next >>> 4);
   assign correction_next = (correction_sum > 18'sd4096) ? 14'sd4096
                          : (correction_sum < -18'sd4096) ? -14'sd4096 : correction_sum[13:0];
 
