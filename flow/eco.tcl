@@ -52,7 +52,8 @@ global_route -start_incremental
 # Sign-off read setup 1.7 ns worse than this extraction in run 19, so setup is repaired with a margin.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -max_passes 5
-repair_timing -hold -hold_margin 0.05
+# the same hold margin as the global route stage (0.1 ns)
+repair_timing -hold -hold_margin 0.1
 
 # Only new and resized cells may move: legalization with every cell free moved 9,162 nets' cells in run 19, and
 # their incremental global route had not ended after 50 minutes.
@@ -109,28 +110,33 @@ puts "eco: [dict size $touched] nets routed again, [llength $locked] cells held 
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $pnr_dir/reports/10_eco.congestion.rpt
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The filler cells go back only after the last detailed route.  Run 21's ECO placed them ahead of it, as the route
+# stage does, and its router left 22,160 markers after its first iteration, 16,183 of them Metal1 spacing.
 global_connect
 check_placement -verbose
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $pnr_dir/reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
 
-# antennas on the rerouted wires
-for {set round 1} {$round <= 2} {incr round} {
+# antennas on the rerouted wires, ahead of the filler cells
+set rounds 2
+if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} {
+  set rounds $::env(ANTENNA_ROUNDS)
+}
+for {set round 1} {$round <= $rounds} {incr round} {
   set violations [check_antennas -report_file $pnr_dir/reports/10_eco.antenna_$round.rpt]
   puts "antenna round $round: $violations nets"
   if {$violations == 0} {
     break
   }
-  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $pnr_dir/reports/10_eco_antenna_$round.drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $pnr_dir/reports/10_eco.antenna.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+check_placement -verbose
 
 save_checkpoint 10_eco
 
