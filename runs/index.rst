@@ -229,3 +229,13 @@ records beside this table give the cause and the fix.
      - 0 router violations; 53 antenna nets (no antenna round)
      - 116,487 (82,982 logic)
      - 1.98 (50.1% with macros)
+   * - 22 loop shift, hold on the routes
+     - 0173450
+     - global route
+     - -1.06 (global routes)
+     - -32.95 (global routes, 82 endpoints)
+     - +0.07 (global routes, after repair)
+     - 0 (5 extra iterations)
+     - not routed
+     - 87,862 synthesized
+     - 1.389 (synthesized)
