@@ -69,9 +69,14 @@ result is processed as follows:
 #. Loop filter, once per strobe in order:
    ``integ = sat_16(integ + (en >>> timing_ki_shift))`` and
    ``a = clamp((en >>> timing_kp_shift) + (integ >>> 4), -4096, 4096)``,
-   using the updated ``integ``.  The two shifted terms of ``en`` are
-   formed as the detector's stage registers them, so the loop filter's
-   stage holds only the two sums and their limits.  Then ``prev`` is the on-time interpolant,
+   using the updated ``integ``.  The two shifted terms of ``en``
+   (``en_ki`` and ``en_kp``) are formed as the detector's stage registers
+   them, and the stream's
+   ``integ`` is selected there too.  Unsaturated,
+   ``(integ + en_ki) >>> 4`` equals ``(integ >>> 4) + (en_ki >>> 4)`` plus
+   the carry out of the two low nibbles, so ``a``'s sum is one carry-save
+   addition beside ``integ``'s, and each limit of ``integ`` has its own
+   sum, selected by the limit.  Then ``prev`` is the on-time interpolant,
    ``prev_valid`` is set and ``last_time`` is the strobe's time.
 #. Next state.  No strobe: ``P = P - 131072``.  A only:
    ``P = P1 - 131072`` and ``adj = a(A)``.  A and B: ``P = P1 + a(A)`` and

@@ -274,7 +274,7 @@ RTL freeze
 The RTL is frozen at commit 000b1f9, the last change to rtl/.  The layout
 runs from run 09 on are built from it.  From the freeze on, a change to
 rtl/ needs a reason from a report, a review or a failing test, and its
-commit names that reason.  Three changes have been made since:
+commit names that reason.  Four changes have been made since:
 
 * complex_mult's carry-save split (the products' carry-propagate adders
   moved into the second cycle), since run 20's global-route timing report
@@ -291,10 +291,20 @@ commit names that reason.  Three changes have been made since:
   stage 3's registers (the shifts moved ahead of the register that held
   ``en``), since run 22's global-route timing report gave the path from
   the timing gain register through the shifts, both loop sums and their
-  limits to ``a`` 8.4 ns of data path and -0.98 ns of slack after repair,
-  on all 60 failing endpoints.  ``integ`` and ``a`` keep their stage and
+  limits to ``a`` 8.4 ns of data path and -0.98 ns of slack after setup
+  repair, and 28 of the 82 endpoints that failed after all repair.  ``integ`` and ``a`` keep their stage and
   values; a new timing_kp_shift or timing_ki_shift takes effect one stage
-  earlier.
+  earlier;
+* gardner_timing's loop filter takes the stream's integrator from a
+  register that stage 3 loads, and forms
+  ``(en >>> timing_kp_shift) + (integ >>> 4)`` as one carry-save sum
+  beside the integrator's own sum, with each limit's sum formed beside
+  it, since run 23's global-route timing
+  report still gave the loop 8.9 ns of data path from the stage tag
+  through the integrator select and both sums and -1.42 ns of slack.
+  A stream has one result in the pipeline at a time and its integrator is
+  written back after that result, so the value and the cycle are
+  unchanged.
 
 Known open points of the frozen RTL are listed
 in the design review (M9) and in the verification document (the surviving

@@ -310,6 +310,11 @@ module gardner_timing (
   logic signed [16:0] integ_sum;
   logic signed [15:0] integ_next;
   logic signed [17:0] correction_sum;
+  logic signed [15:0] integ_sel;
+  logic               integ_high;
+  logic               integ_low;
+  logic               low_carry;
+  logic signed [17:0] correction_open;
   logic signed [13:0] correction_next;
   logic               loop_step;
   logic               g4_strobe;
@@ -400,14 +405,35 @@ module gardner_timing (
     error_kp <= error_next >>> timing_kp_shift;
   end
 
+  // The stream's integrator is selected as stage 3 registers the loop's terms.  A stream has one result in the
+  // pipeline at a time, and its integrator is written back only after that result's last operation, so the
+  // value is the one that stage 4 would select.
+  always_ff @(posedge g3_clk) begin
+    integ_sel <= integ[tag_2[2:0]];
+  end
+
   // stage 4: loop filter, once per strobe
   assign g4_strobe = loop_tag[5];
   assign loop_step = stage_valid[3] && (loop_tag[4:3] == 2'd2);
-  assign integ_in = g4_strobe ? integ_chain : integ[loop_tag[2:0]];
+  assign integ_in = g4_strobe ? integ_chain : integ_sel;
   assign integ_sum = 17'(integ_in) + 17'(error_ki);
-  assign integ_next = (integ_sum > 17'sd32767) ? 16'sd32767
-                    : (integ_sum < -17'sd32768) ? -16'sd32768 : integ_sum[15:0];
-  assign correction_sum = 18'(error_kp) + 18'(integ_next >>> 4);
+  assign integ_high = integ_sum > 17'sd32767;
+  assign integ_low = integ_sum < -17'sd32768;
+  assign integ_next = integ_high ? 16'sd32767 : integ_low ? -16'sd32768 : integ_sum[15:0];
+
+  // a + (sat(i + e) >>> 4) without the integrator's carry chain ahead of the second sum: unsaturated,
+  // (i + e) >>> 4 = (i >>> 4) + (e >>> 4) + carry(i[3:0] + e[3:0]), summed as one carry-save addition, and each
+  // limit's sum formed beside it
+  assign low_carry = 5'(integ_in[3:0]) + 5'(error_ki[3:0]) > 5'd15;
+  carry_save_add #(.WIDTH(18)) u_correction_add (
+    .sum_a   (18'(error_kp)),
+    .carry_a (18'(integ_in >>> 4)),
+    .sum_b   (18'(error_ki >>> 4)),
+    .carry_b (18'(low_carry)),
+    .total   (correction_open)
+  );
+  assign correction_sum = integ_high ? 18'(error_kp) + 18'sd2047
+                        : integ_low ? 18'(error_kp) - 18'sd2048 : correction_open;
   assign correction_next = (correction_sum > 18'sd4096) ? 14'sd4096
                          : (correction_sum < -18'sd4096) ? -14'sd4096 : correction_sum[13:0];
 
