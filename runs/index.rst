@@ -239,3 +239,13 @@ records beside this table give the cause and the fix.
      - not routed
      - 87,862 synthesized
      - 1.389 (synthesized)
+   * - 23 Gardner loop shift
+     - 334801c
+     - global route
+     - -1.42 (global routes)
+     - -48.65 (global routes, 96 endpoints)
+     - -0.07 (global routes, after repair)
+     - 0 (6 extra iterations)
+     - not routed
+     - 88,093 synthesized
+     - 1.391 (synthesized)
