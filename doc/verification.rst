@@ -634,7 +634,7 @@ The survivors are:
        job, and the start sequence after the restart rewinds the pointer
        to write_slot + 16 before the writer can pass it
    * - all
-     - gardner_timing.sv:492, emit_index[1] stuck at 0 in ctrl_load
+     - gardner_timing.sv:519, emit_index[1] stuck at 0 in ctrl_load
      - equivalent.  emit_index moves only while emitting is set and
        returns to 0 on the edge that clears it, so the term is redundant
        beside !emitting.  The proof needs that invariant and was not
