@@ -69,7 +69,12 @@ $(eval $(call inputs,cts,flow/cts_repair.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_tree.
 $(eval $(call inputs,hold,flow/shift_hold.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_cts.odb))
 $(eval $(call inputs,grt,flow/global_route.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_hold.odb))
 $(eval $(call inputs,route,flow/detail_route.tcl $(COMMON) $(PNR_DIR)/8_grt.odb))
-$(eval $(call inputs,eco,flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/9_route.odb))
+# ECO_SPEF_DIR names the sign-off's parasitics folder of the routed database (signoff run --only parasitics on
+# the final database that FINISH_FROM=9_route writes), which the ECO then repairs against
+ECO_SPEF_DIR ?=
+export ECO_SPEF_DIR
+ECO_SPEFS := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+$(eval $(call inputs,eco,flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/9_route.odb $(ECO_SPEFS)))
 FINISH_FROM ?= 10_eco
 export FINISH_FROM
 $(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/$(FINISH_FROM).odb))

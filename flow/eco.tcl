@@ -11,9 +11,17 @@ read_constraints
 set_cell_choices
 set block [ord::get_db_block]
 
-# parasitics of the routed wires from flow/extract.tcl, the same at both corners
+# parasitics of the routed wires: the sign-off's own, one per corner, when ECO_SPEF_DIR names its parasitics
+# folder, else flow/extract.tcl's, the same at both corners
+# On run 22 the sign-off read setup at -1.10 ns where the flow's extraction read -0.64: the sign-off scales the
+# rule file's capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+array set spef_names {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typical typ_1p20V_25C.spef}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $pnr_dir/reports/9_route.spef
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef_names($corner)
+  } else {
+    read_spef -corner $corner $pnr_dir/reports/9_route.spef
+  }
 }
 timing_reports 9_route
 
