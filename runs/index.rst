@@ -231,13 +231,13 @@ records beside this table give the cause and the fix.
      - 1.98 (50.1% with macros)
    * - 22 loop shift, hold on the routes
      - 0173450
-     - global route
-     - -1.06 (global routes)
-     - -32.95 (global routes, 82 endpoints)
-     - +0.07 (global routes, after repair)
+     - detailed route, GDS, sign-off subsets
+     - -1.096 (sign-off, slow corner; -1.06 on the global routes)
+     - -20.37 (sign-off; -32.95 on the global routes)
+     - -0.077 (sign-off, fast corner)
      - 0 (5 extra iterations)
-     - not routed
-     - 87,862 synthesized
+     - 0 router violations; 83 antenna nets (no antenna round)
+     - 118,325 (83,209 logic)
      - 1.389 (synthesized)
    * - 23 Gardner loop shift
      - 334801c
@@ -249,3 +249,13 @@ records beside this table give the cause and the fix.
      - not routed
      - 88,093 synthesized
      - 1.391 (synthesized)
+   * - 24 integrator select, one carry-save sum
+     - f1729d2
+     - detailed route, GDS, sign-off subsets
+     - -1.886 (sign-off, slow corner; -0.80 on the global routes)
+     - -116.7 (sign-off; -48.93 on the global routes)
+     - -0.143 (sign-off, slow corner)
+     - 0 (5 extra iterations)
+     - 0 router violations; 54 antenna nets (no antenna round)
+     - 119,103 (83,724 logic)
+     - 1.398 (synthesized)

@@ -74,3 +74,78 @@ enable path drives a 0.24 pF net from a buf_2 and 0.13 pF from a nor2b_1.
 The antenna repair, with its diodes and jumpers, cost 0.19 ns of setup and
 0.16 ns of hold here, against 0.03 ns and 0.02 ns in run 22, for about as
 many nets over the rule at its first pass.
+
+Detailed route and sign-off
+---------------------------
+
+``make route ANTENNA_ROUNDS=0 THREADS=10``, then ``make finish
+FINISH_FROM=9_route`` and ``make gds``.  The router reached no violations
+after its eighth iteration, in 56 min (53 min of routing):
+
+.. code-block:: text
+
+   iteration      0       1       2     3    4   5   6   7
+   violations  44,977  11,494  10,341  405  55   5   5   0
+   Total wire length = 6952148 um.
+   Total number of vias = 823796.
+   [INFO ANT-0002] Found 54 net violations.
+
+``signoff run --only size,structure,placement,slack,clocks,electrical,
+antenna,exceptions,sdc,constrained,corners,parasitics -j 6`` took 300 s:
+
+.. code-block:: text
+
+   PASS  size, structure, placement, parasitics, corners
+   PASS  exceptions, constrained, clocks, sdc
+   FAIL  antenna      54 nets break an antenna rule (up to 295.76 on Metal4)
+   FAIL  electrical   52 slew misses (worst 3.238 ns against 2.507) and
+                      18 load misses at the slow corner, 7 at the typical
+   FAIL  slack        setup/func/slow: -1.8857 ns, 326 of 32,678 endpoints,
+                      116.7 ns in all, u_adapt_b.u_mult.sum_qi[13] to
+                      u_adapt_b.product_q[19]; hold: -0.143 ns (slow, 12
+                      endpoints), -0.077 ns (typical, 16), -0.081 ns
+                      (fast, 29), at SRAM address inputs
+
+The worst path is the multiplier's second cycle in u_adapt_b: a nor2b_1
+drives 213 fF (2.14 ns), a nand2b_1 246 fF (1.60 ns), a nand2_2 239 fF
+(0.90 ns) and an xnor2_1 185 fF into the product register (1.83 ns), all
+inside the multiplier's carry-save adder, whose cells placement spread
+apart.  An STA in a scratch folder on the sign-off's slow SPEF with the
+flow's constraints (-2.04 ns, over 400 endpoints) orders the families:
+
+.. code-block:: text
+
+   endpoints  worst ns  family
+        36     -2.04    u_adapt_b multiplier, both cycles (product_q,
+                        u_mult.sum_iq, carry_iq, product_i, carry_qi)
+       116     -0.90    u_beam.g_queue entries' clock gates, GATE pins
+       176     -0.83    u_beam.g_queue entry values
+        27     -0.50    u_beam.symbol_z_a
+         2     -0.46    u_beam.g_queue.count_reg
+        43     -0.30 to -0.10, eleven other families (the list stops
+                        at 400 endpoints)
+
+The Gardner loop, first on runs 22 and 23, no longer appears.  The
+beamformer queue's load, from u_interp.valid through the entry selects to
+every entry's clock gate and value, grew from 30 gate pins at -0.40 ns in
+run 22 to 292 endpoints at -0.90 ns; it is the next RTL item.
+
+A second subset (``--only equiv,rtl,crossings,grid,macros,routing -j 2``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 85 s
+   PASS  crossings    13 of 13 items passed, 138 s
+   PASS  grid         11 of 11 items passed, 182 s
+   PASS  routing      6 of 6 items passed, 1026 s
+   PASS  macros       11 of 11 items passed, 1026 s
+
+equiv passes on a routed database for the first time: the falling-edge
+capture registers' clock inverter stays on the capture gate.
+
+``make scan-shift`` shifts all eight chains (1,769 and 1,771 flops) and
+``make reset-x`` finds all 17 control outputs known after reset, both on
+the final netlist.  flow/targets.tcl on the final database: utilization
+50.7%, 119,103 cells (83,724 logic), 96.5% of 14,257 flops behind two
+levels of gates, core_clk insertion delay 4.55 ns and skew 1.13 ns,
+extracted.
