@@ -149,3 +149,34 @@ the final netlist.  flow/targets.tcl on the final database: utilization
 50.7%, 119,103 cells (83,724 logic), 96.5% of 14,257 flops behind two
 levels of gates, core_clk insertion delay 4.55 ns and skew 1.13 ns,
 extracted.
+
+ECO on the routed database
+--------------------------
+
+The ECO stage ran on a copy of 9_route.odb with the sign-off's SPEFs
+(``ECO_SPEF_DIR`` naming the parasitics folder of the subset above,
+``ANTENNA_ROUNDS=0``, ten threads).  Its STA reproduced the sign-off
+STA's -2.04 ns / -186.2 ns in the scratch folder; repair_design inserted
+164 buffers on 173 nets with slew or load over the limits with their
+margins, setup repair reached -0.278 ns against its 0.3 ns margin, and
+hold repair reached its 0.1 ns margin with 368 buffers.  1,544 nets were
+routed again, with 118,974 cells held in place.
+
+Its detailed route left 25,774 markers after its first iteration and
+20,787 after its second, 16,844 of them Metal1 spacing both times, with
+the filler cells now placed only after the route.  It was stopped.  A
+plain ``detailed_route -droute_end_iter 1`` on run 24's unchanged
+9_route.odb in a new session (a scratch script) gives the same picture:
+the wire length stays at 6,952,148 um, and its first iteration reports
+19,572 markers, 16,843 of them Metal1 spacing, against none at the end of
+the route stage.  Every Metal1 marker that its report lists (8,587 of the
+10,000 it holds) pairs a clock net with a clock buffer or a clock net with
+another net.  The kit's deck (run_drc.py, tables metal1, via1 and metaln)
+on two cut-outs of run 24's GDS around the first two clock buffers that
+it names (clkbuf_1_1__f_u_core.u_agc.pipe_clk near 510, 1298 um and
+clkbuf_2_0__f_u_core.agc_clk_copy1 near 511, 1639 um) finds no Metal1
+spacing marker; its 24 markers are width markers along the cut edges.
+So the markers that the router reports on a reloaded database stand where
+the kit's deck finds nothing, the router works on them in every ECO
+iteration, and the ECO cannot end within a session.  The cause in the
+router is open, and the ECO has not been through sign-off.
