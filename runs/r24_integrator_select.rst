@@ -141,14 +141,41 @@ A second subset (``--only equiv,rtl,crossings,grid,macros,routing -j 2``):
    PASS  macros       11 of 11 items passed, 1026 s
 
 equiv passes on a routed database for the first time: the falling-edge
-capture registers' clock inverter stays on the capture gate.
+capture registers' clock inverter stays on the capture gate.  rtl passed
+too (7 of 7 items, 1,197 s).  Three more subsets ran on their own:
+
+.. code-block:: text
+
+   PASS  lvs          25 of 25 items passed, 2957 s
+   PASS  power        5 of 5 items passed, 787 s
+         79.7 mW on the run test=workload, mode func, typical corner
+         (clock 32.8 mW, pads 12.3 mW, SRAMs 2.8 mW)
+   PASS  ir           2 of 2 items passed, 1120 s
+         VDD 0.538% (6.46 mV), VSS 0.443% (5.31 mV), at most 1.6%
+   PASS  gatesim      24 of 24 items passed, 712 s
+
+``--only faults`` passes too (1 of 1 item, 29 s: the floorplan check
+refuses a bank turned by 90 degrees in a copy of run 24's placed
+database, given as the fault's needs through a copy of the configuration).
+``--only frozen,levels,goals,record`` finds frozen and levels not
+applicable, and goals and record without figures, since they read one
+whole run.  The whole-chip DRC deck did not run on run 24.
 
 ``make scan-shift`` shifts all eight chains (1,769 and 1,771 flops) and
 ``make reset-x`` finds all 17 control outputs known after reset, both on
 the final netlist.  flow/targets.tcl on the final database: utilization
 50.7%, 119,103 cells (83,724 logic), 96.5% of 14,257 flops behind two
 levels of gates, core_clk insertion delay 4.55 ns and skew 1.13 ns,
-extracted.
+extracted.  ``make power-shares`` on the final netlist with extracted
+parasitics (cells and SRAMs, the pad ring left out):
+
+.. code-block:: text
+
+   workload  cells and SRAMs  68.435 mW
+   idle      cells and SRAMs   8.483 mW   12.4% of full load, limit 15%  PASS
+   partial   cells and SRAMs  34.280 mW   50.1% of full load, limit 45%  FAIL
+
+Run 22's final netlist read 12.1% and 52.4% (36.61 of 69.89 mW).
 
 ECO on the routed database
 --------------------------

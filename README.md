@@ -38,13 +38,21 @@ electrical and antenna:
 - 52 slew and 18 load misses remain on the routed wires, and 54 nets break
   the antenna rule, since the route ran without its antenna rounds.
 
-A second subset passes equiv, crossings and grid on run 24 ECO_RESULTS_PENDING.
-The ECO stage now repairs against the sign-off's own parasitics, and on
-run 24's routed database it repaired setup from -2.04 to -0.28 ns (its
-margin is 0.3 ns) and hold to its 0.1 ns margin; ECO_ROUTE_PENDING.
-Run 19's whole sign-off run also passed lock, design, bench, coverage,
-mutants, gatesim, power and ir.  Every open item stands in
-`signoff/pending` with its figure.
+Further subsets on run 24 pass lvs (25 of 25 items), equiv, rtl,
+crossings, grid, macros, routing, gatesim (24 of 24 items: every bench
+run on the synthesized and the final netlist, BIST through the TAP
+included), power (79.7 mW on the workload at the typical corner), ir and
+faults, and the function sign-off (lock, design, bench, coverage,
+mutants) passes on commit f1729d2.  The whole-chip DRC deck has not run
+on run 24 (its slowest part took over 4 h on run 19), and goals and record
+wait on one whole run.  The ECO stage now repairs against the sign-off's own parasitics,
+and on run 24's routed database it repaired setup from -2.04 to -0.28 ns
+(its margin is 0.3 ns) and hold to its 0.1 ns margin; its router then
+reported 16,844 Metal1 spacing markers at clock buffers after each of its
+first two iterations, which a plain route of the unchanged database in a
+new session reports too and the kit's deck does not find on two
+cut-outs, so it could not end and the ECO has not been through sign-off.
+Every open item stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,9 +66,9 @@ mutants, gatesim, power and ir.  Every open item stands in
 | core insertion delay from the pad | 3.5 ns | 4.55 ns, extracted | run 24, flow/targets.tcl |
 | core clock skew | 0.7 ns | 1.13 ns, extracted | run 24, flow/targets.tcl |
 | global route overflow, router violations | none | 0 overflow after 5 extra iterations; 0 violations after 8 iterations (56 min at 10 threads) | run 24 |
-| idle power / full load | at most 15% | POWER_IDLE_PENDING | POWER_RUN_PENDING |
-| partial load / full load | at most 45% | POWER_PARTIAL_PENDING | POWER_RUN_PENDING |
-| static IR drop | 2% per rail at 1.25 x full load | 0.67% (VDD) and 0.53% (VSS) at the workload's power, so 0.84% and 0.66% at 1.25 times, since a static drop scales with the current | run 19, `signoff run` (ir) |
+| idle power / full load | at most 15% | 12.4% (8.48 of 68.44 mW, cells and SRAMs), final netlist, extracted parasitics | run 24, `make power-shares` |
+| partial load / full load | at most 45% | 50.1% (34.28 of 68.44 mW), same run; run 22 read 52.4% | run 24, `make power-shares` |
+| static IR drop | 2% per rail at 1.25 x full load | 0.538% (VDD) and 0.443% (VSS) at the workload's power, so 0.67% and 0.55% at 1.25 times, since a static drop scales with the current | run 24, `signoff run --only power,ir` |
 | scan shift through every chain | every chain shifts | 8 chains of 1,769 and 1,771 flops pass on the final netlist | run 24, `make scan-shift` |
 | control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 24, `make reset-x` |
 
@@ -106,9 +114,9 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit 0173450 with an empty HOME took 19 min 30 s in all (918 s for the
-function sign-off and placement side by side, 125 s for the flow's
-checks, 101 s for the early run), beside an eight-thread placement run.
+commit ee50308 with an empty HOME took 17 min 38 s in all (810 s for the
+function sign-off and placement side by side, 128 s for the flow's
+checks, 96 s for the early run), beside a gate-level power run.
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
 decided something are recorded in `runs/`.
