@@ -159,7 +159,22 @@ refuses a bank turned by 90 degrees in a copy of run 24's placed
 database, given as the fault's needs through a copy of the configuration).
 ``--only frozen,levels,goals,record`` finds frozen and levels not
 applicable, and goals and record without figures, since they read one
-whole run.  The whole-chip DRC deck did not run on run 24.
+whole run.
+
+``--only drc`` (4 cores, 2,043 s) passes: the GDS holds every shape and
+cell of the database, and the kit's deck (591 rules and the density rules)
+reports no marker in its front, back, wells and density parts, so Pad.fR
+no longer shows at the bond pads.  The kit's extra rules were not run:
+the configuration sets ``decks.extra_rules = false``, as a release run
+leaves them out above 10,000 cells, since one of their parts had not ended
+after four hours on run 19.  The SRAMs, pads, corner and pad fillers are
+the kit's black boxes and are not checked inside.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2043 s
+         note: the kit's extra rules were not run: decks.extra_rules is
+         false in a design of over 10,000 cells
 
 ``make scan-shift`` shifts all eight chains (1,769 and 1,771 flops) and
 ``make reset-x`` finds all 17 control outputs known after reset, both on

@@ -146,6 +146,11 @@ name = ["sym_data*", "sym_valid", "sym_carrier", "agc_*", "sts_*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# The kit's extra rules are left out, as a release run leaves them out above 10,000 cells; one of their parts had
+# not ended after four hours on run 19.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

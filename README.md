@@ -43,9 +43,11 @@ crossings, grid, macros, routing, gatesim (24 of 24 items: every bench
 run on the synthesized and the final netlist, BIST through the TAP
 included), power (79.7 mW on the workload at the typical corner), ir and
 faults, and the function sign-off (lock, design, bench, coverage,
-mutants) passes on commit f1729d2.  The whole-chip DRC deck has not run
-on run 24 (its slowest part took over 4 h on run 19), and goals and record
-wait on one whole run.  The ECO stage now repairs against the sign-off's own parasitics,
+mutants) passes on commit f1729d2.  drc passes on run 24's GDS (the
+kit's deck, 591 rules and density, no marker, 34 min on 4 cores); the
+kit's extra rules are left out (`decks.extra_rules = false`), as a release
+run leaves them out above 10,000 cells, since one of their parts had not
+ended after four hours on run 19.  goals and record wait on one whole run.  The ECO stage now repairs against the sign-off's own parasitics,
 and on run 24's routed database it repaired setup from -2.04 to -0.28 ns
 (its margin is 0.3 ns) and hold to its 0.1 ns margin; its router then
 reported 16,844 Metal1 spacing markers at clock buffers after each of its
@@ -66,6 +68,7 @@ Every open item stands in `signoff/pending` with its figure.
 | core insertion delay from the pad | 3.5 ns | 4.55 ns, extracted | run 24, flow/targets.tcl |
 | core clock skew | 0.7 ns | 1.13 ns, extracted | run 24, flow/targets.tcl |
 | global route overflow, router violations | none | 0 overflow after 5 extra iterations; 0 violations after 8 iterations (56 min at 10 threads) | run 24 |
+| layout rules, whole chip | no marker | 0 markers: the kit's deck, 591 rules and density, on the GDS with seal ring and fill; the kit's extra rules not run | run 24, `signoff run --only drc` |
 | idle power / full load | at most 15% | 12.4% (8.48 of 68.44 mW, cells and SRAMs), final netlist, extracted parasitics | run 24, `make power-shares` |
 | partial load / full load | at most 45% | 50.1% (34.28 of 68.44 mW), same run; run 22 read 52.4% | run 24, `make power-shares` |
 | static IR drop | 2% per rail at 1.25 x full load | 0.538% (VDD) and 0.443% (VSS) at the workload's power, so 0.67% and 0.55% at 1.25 times, since a static drop scales with the current | run 24, `signoff run --only power,ir` |
