@@ -17,7 +17,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE gds views signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place
+.PHONY: FORCE gds views signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco eco2 eco3 finish check-floorplan check-flow early ci signoff-function function-and-place
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -74,7 +74,26 @@ $(eval $(call inputs,route,flow/detail_route.tcl $(COMMON) $(PNR_DIR)/8_grt.odb)
 ECO_SPEF_DIR ?=
 export ECO_SPEF_DIR
 ECO_SPEFS := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
-$(eval $(call inputs,eco,flow/eco.tcl flow/extract.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/9_route.odb $(ECO_SPEFS)))
+$(eval $(call inputs,eco,flow/eco.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/extract.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/9_route.odb $(ECO_SPEFS)))
+# Further rounds: eco2 reads 10_eco and writes 10_eco2, eco3 reads 10_eco2 and writes 10_eco3.  Each repairs against
+# the sign-off's parasitics of the round before, finished (ECO2_SPEF_DIR, ECO3_SPEF_DIR: signoff run --only
+# parasitics on FINISH_FROM=10_eco, or 10_eco2); finish the last with FINISH_FROM=10_eco2 or 10_eco3.
+# $(call eco_round,TARGET,FROM,SPEF_DIR)
+define eco_round
+$(1)_SPEFS := $$(if $$($(3)),$$(wildcard $$($(3))/*.spef))
+$$(eval $$(call inputs,$(1),flow/eco.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/clock_tree.tcl $$(COMMON) $$(SDC) $$(PNR_DIR)/$(2).odb $$($(1)_SPEFS)))
+$(1): $$(PNR_DIR)/10_$(1).odb
+$$(PNR_DIR)/10_$(1).odb: export ECO_FROM := $(2)
+$$(PNR_DIR)/10_$(1).odb: export ECO_NAME := 10_$(1)
+$$(PNR_DIR)/10_$(1).odb: export ECO_SPEF_DIR := $$($(3))
+$$(PNR_DIR)/10_$(1).odb: $$(STAMP_DIR)/$(1).sha
+	$$(call stage,$(1),flow/eco.tcl)
+	$$(call stage,$(1)_antenna,flow/eco_antenna.tcl)
+endef
+ECO2_SPEF_DIR ?=
+ECO3_SPEF_DIR ?=
+$(eval $(call eco_round,eco2,10_eco,ECO2_SPEF_DIR))
+$(eval $(call eco_round,eco3,10_eco2,ECO3_SPEF_DIR))
 FINISH_FROM ?= 10_eco
 export FINISH_FROM
 $(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/$(FINISH_FROM).odb))
@@ -129,6 +148,7 @@ $(PNR_DIR)/9_route.odb: $(STAMP_DIR)/route.sha
 $(PNR_DIR)/10_eco.odb: $(STAMP_DIR)/eco.sha
 	$(call stage,extract,flow/extract.tcl)
 	$(call stage,eco,flow/eco.tcl)
+	$(call stage,eco_antenna,flow/eco_antenna.tcl)
 
 $(PNR_DIR)/final.odb: $(STAMP_DIR)/finish.sha
 	$(call stage,finish,flow/finish.tcl)

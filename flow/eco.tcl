@@ -3,7 +3,17 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 
 # slow for setup and load, fast for hold
 set ::env(CORNERS) "slow fast"
-load_checkpoint 9_route
+# ECO_FROM and ECO_NAME name the checkpoints read and written (9_route and 10_eco): a second round reads the
+# first round's database and repairs against the sign-off's parasitics of its finished copy
+set eco_from 9_route
+set eco_name 10_eco
+if {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""} {
+  set eco_from $::env(ECO_FROM)
+}
+if {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne ""} {
+  set eco_name $::env(ECO_NAME)
+}
+load_checkpoint $eco_from
 read_constraints
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -20,10 +30,10 @@ foreach corner $::env(CORNERS) {
   if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef_names($corner)
   } else {
-    read_spef -corner $corner $pnr_dir/reports/9_route.spef
+    read_spef -corner $corner $pnr_dir/reports/${eco_from}.spef
   }
 }
-timing_reports 9_route
+timing_reports ${eco_name}_input
 
 # where every cell stands before the repair, and the pins of every net
 proc net_pins {net} {
@@ -56,9 +66,23 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 
+# Registers keep their masters, so that no clock net loses its wires: run 25's ECO upsized 17 flops, and the
+# rerouted clock net of one of them (a buf_8 that clocks five registers 1,200 um apart) broke the clock-pin slew
+# limit at the typical corner (185 ps against 150).
+# (dont_use on every register master: dont_touch on the registers stops buffering ahead of their inputs, RSZ-3006)
+set register_masters {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1
+  sg13g2_dllrq_1}
+set_dont_use $register_masters
+
 # repair on the extracted wires
 # Sign-off read setup 1.7 ns worse than this extraction in run 19, so setup is repaired with a margin.
-repair_design -slew_margin 10 -cap_margin 10
+# On a routed database the resizer's buffer move builds its trees from the global routes, and on the ECO's
+# incremental routes it failed on every net it tried (RSZ-0075, run 24), so setup repair can only size and swap.
+# The long nets are buffered here instead: run 24's worst setup paths ran through 1-drive gates that drove 185 to
+# 246 fF of routed wire (up to 2.7 ns of slew), within the Liberty limits of 300 fF and 2.51 ns, so the limits
+# are taken at half.
+repair_design -slew_margin 50 -cap_margin 50
 repair_timing -setup -setup_margin 0.3 -max_passes 5
 # the same hold margin as the global route stage (0.1 ns)
 repair_timing -hold -hold_margin 0.1
@@ -116,43 +140,33 @@ puts "eco: [dict size $touched] nets routed again, [llength $locked] cells held 
 # The dirty nets' maze routing ran for over 20 minutes against the saved routes without ending (run 19's
 # database), so it is cut short and the detailed router settles what overflow remains.
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $pnr_dir/reports/10_eco.congestion.rpt
+  -congestion_report_file $pnr_dir/reports/${eco_name}.congestion.rpt
 
 # The filler cells go back only after the last detailed route.  Run 21's ECO placed them ahead of it, as the route
 # stage does, and its router left 22,160 markers after its first iteration, 16,183 of them Metal1 spacing.
 global_connect
 check_placement -verbose
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $pnr_dir/reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
-
-# antennas on the rerouted wires, ahead of the filler cells
-set rounds 2
-if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} {
-  set rounds $::env(ANTENNA_ROUNDS)
-}
-for {set round 1} {$round <= $rounds} {incr round} {
-  set violations [check_antennas -report_file $pnr_dir/reports/10_eco.antenna_$round.rpt]
-  puts "antenna round $round: $violations nets"
-  if {$violations == 0} {
-    break
+# The tree builder's non-default rules ask for 0.36 um of Metal1 spacing on clock nets, twice the layer's rule.
+# On a routed database read back from disk the router holds the clock buffers' own pin shapes to it, and reported
+# 16,843 Metal1 spacing markers at clock buffers on run 24's unchanged 9_route.odb, where the kit's deck finds none.
+# Metal1 carries pin access only, so those rules fall back to the layer's own spacing there; the wider spacing on
+# Metal2 to Metal5 stays.
+set tech [ord::get_db_tech]
+set metal1 [$tech findLayer Metal1]
+set relaxed 0
+foreach rule [$block getNonDefaultRules] {
+  set layer_rule [$rule getLayerRule $metal1]
+  if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > 0} {
+    $layer_rule setSpacing 0
+    incr relaxed
   }
-  repair_antennas sg13g2_antennanp -iterations 1
-  global_connect
-  detailed_route -output_drc $pnr_dir/reports/10_eco_antenna_$round.drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $pnr_dir/reports/10_eco.antenna.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+puts "eco: Metal1 spacing of $relaxed non-default rules set to the layer's own"
 
-save_checkpoint 10_eco
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $pnr_dir/reports/${eco_name}.drc.rpt -droute_end_iter 64 -verbose 1
 
-# the database is saved ahead of the extraction, which rewrites its wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/reports/10_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $pnr_dir/reports/10_eco.spef
-}
-timing_reports 10_eco
+# The routed database is saved here, and flow/eco_antenna.tcl takes it on through the antenna rounds and the filler
+# cells, so that a failed antenna round costs only that part.
+save_checkpoint ${eco_name}_routed

@@ -100,7 +100,7 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
 | `make tree`, `make cts`, `make hold` | the clock tree (gate copies, trunk, tree builder, branch balancing with delay above the gates), setup and hold repair at both corners, then hold repair with the shift mode's constraints |
 | `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short); `ANTENNA_ROUNDS` limits the antenna rounds |
-| `make eco`, `make finish` | the ECO on the routed database (slew, load, setup and hold repair, unchanged cells held in place, rerouting and antenna rounds, filler cells last), then the final database, DEF and netlist; `FINISH_FROM=9_route` finishes a routed database without the ECO, as runs 21, 22 and 24 were.  `ECO_SPEF_DIR=DIR` repairs against the sign-off's parasitics of that database (`signoff run --only parasitics` on the `FINISH_FROM=9_route` result), else against flow/extract.tcl's |
+| `make eco`, `make eco2`, `make eco3`, `make finish` | the ECO on the routed database (slew and load repair at half the Liberty limits, setup and hold repair with the registers' masters held, unchanged cells held in place, rerouting; then flow/eco_antenna.tcl: antenna rounds that place a diode beside each violated gate pin, filler cells last), then the final database, DEF and netlist.  `ECO_SPEF_DIR=DIR` repairs against the sign-off's parasitics of that database (`signoff run --only parasitics` on the `FINISH_FROM=9_route` result), else against flow/extract.tcl's; `make eco2 ECO2_SPEF_DIR=DIR` and `make eco3 ECO3_SPEF_DIR=DIR` are further rounds on the round before, against the sign-off's parasitics of its finished copy, finished with `FINISH_FROM=10_eco2` or `10_eco3`.  `FINISH_FROM=9_route` finishes a routed database without the ECO, as runs 21, 22 and 24 were |
 | `make gds` | the GDS: the kit's cell layouts, seal ring and metal fill (flow/gds.mk) |
 | `make views` | the hand-off views beside the GDS: LEF abstract, Liberty for the slow, typical and fast corners (one session each), SPEF, SDC and netlist, in `build/pnr/views` |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset simulation on the final netlist (tb/gate.mk) |
