@@ -40,8 +40,8 @@ proc find_by_reported_name {kind name} {
   error "antenna repair: no $kind named $name"
 }
 
-# one diode beside each violated pin; returns the nets that gained a diode
-proc place_antenna_diodes {report round} {
+# one diode beside each violated pin, named PREFIX_COUNT; returns the nets that gained a diode
+proc place_antenna_diodes {report prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   if {$master eq "NULL"} {
@@ -60,7 +60,10 @@ proc place_antenna_diodes {report round} {
     set slash [string last / $pin_name]
     set inst [find_by_reported_name instance [string range $pin_name 0 [expr {$slash - 1}]]]
     incr count
-    set diode [odb::dbInst_create $block $master eco_antenna_${round}_$count]
+    set diode [odb::dbInst_create $block $master ${prefix}_$count]
+    if {$diode eq "NULL"} {
+      error "antenna repair: could not create ${prefix}_$count: an instance of that name exists"
+    }
     set location [$inst getLocation]
     $diode setLocation [lindex $location 0] [lindex $location 1]
     $diode setPlacementStatus PLACED
@@ -81,6 +84,6 @@ proc place_antenna_diodes {report round} {
     $inst setPlacementStatus PLACED
   }
   global_connect
-  puts "antenna round $round: [llength $diodes] diodes on [dict size $nets] nets"
+  puts "antenna repair $prefix: [llength $diodes] diodes on [dict size $nets] nets"
   return [dict values $nets]
 }

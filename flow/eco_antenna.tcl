@@ -37,7 +37,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
   global_route -start_incremental
-  set nets [place_antenna_diodes $report $round]
+  # the diodes' names carry the round's checkpoint, since a later round's database holds an earlier one's, and
+  # begin with a letter, since the netlist names them as they stand
+  set nets [place_antenna_diodes $report eco_diode_${eco_name}_$round]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
