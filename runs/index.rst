@@ -259,3 +259,43 @@ records beside this table give the cause and the fix.
      - 0 router violations; 54 antenna nets (no antenna round)
      - 119,103 (83,724 logic)
      - 1.398 (synthesized)
+   * - 25 ECO with the router fix (run 24's routes)
+     - 9dc2bce (ECO at 10% repair margins)
+     - ECO, GDS, sign-off subset
+     - -0.416 (sign-off, slow corner)
+     - -6.148 (sign-off)
+     - +0.077 (sign-off)
+     - ECO only
+     - 0 router violations; 3 antenna nets
+     - not counted
+     - not counted
+   * - 26 ECO, repair limits at half (run 24's routes)
+     - 9dc2bce (before the ECO's own antenna rounds)
+     - stopped in its first antenna round (GRT-0232); no database saved
+     - -0.287 (the ECO's STA after repair)
+     - not recorded
+     - +0.100 (the ECO's STA)
+     - ECO only
+     - 0 router violations before the antenna round
+     - not saved
+     - not saved
+   * - 27 second ECO round (run 25's database)
+     - 9dc2bce
+     - ECO, GDS, whole sign-off
+     - -0.222 (sign-off, slow corner)
+     - -1.535 (sign-off, 9 endpoints)
+     - +0.067 (sign-off)
+     - ECO only
+     - 0 router violations; 0 antenna nets; drc passes
+     - 120,874 (83,724 logic)
+     - 2.037 (sign-off's cell area)
+   * - 28 third ECO round (run 27's database)
+     - fa53890
+     - ECO, GDS, whole sign-off
+     - met (sign-off, every mode and corner)
+     - 0
+     - met (sign-off)
+     - ECO only
+     - 0 router violations; 0 antenna nets; drc passes
+     - 121,011 (83,724 logic)
+     - 2.039 (sign-off's cell area)

@@ -14,66 +14,59 @@ a JTAG TAP.
 
 ![layout after detailed routing](runs/figures/final.png)
 
-The picture is the routed database of run 24 with its filler cells, drawn
+The picture is the routed database of run 28 with its filler cells, drawn
 by flow/picture.py from the final DEF.  The banks stand in strips on the
 north and south edges and in pairs on the west and east, and the logic
 fills the core between them.
 
 ## Targets and results
 
-The design is **not signed off**.  Run 24 takes the RTL of commit f1729d2
-through detailed routing with no router violation and to a GDS with seal
-ring and fill (runs/r24_integrator_select.rst).  `signoff run --only` on
-its final database passes size, structure, placement, parasitics,
-corners, clocks, exceptions, sdc and constrained, and fails slack,
-electrical and antenna:
+The design is **not signed off**.  Run 28 is the design of record: run
+24's routed database (RTL of commit f1729d2) taken through three ECO
+rounds, each against the sign-off's own parasitics of the round before,
+to a GDS with seal ring and fill (runs/r25_eco_rounds.rst).  The whole
+`signoff run` on it (ten cores, about 41 min) passes 28 checks,
+among them slack (setup and hold in every mode and corner), antenna, drc
+(the kit's deck, 591 rules and density, no marker), lvs, equiv, rtl,
+gatesim (every bench run on the synthesized and the final netlist, BIST
+through the TAP included), power (80.07 mW on the workload at the typical
+corner), ir (VDD 0.540%, VSS 0.445%, against 1.6%), bench, coverage, mutants and goals, and fails three:
 
-- Setup misses by 1.89 ns at the slow corner on 326 of 32,678 endpoints
-  (116.7 ns in all): the adaptation multiplier of u_adapt_b, whose weak
-  gates drive nets of 185 to 246 fF after routing, and the load of the
-  beamformer's queue from u_interp.valid.  The Gardner loop, first on
-  runs 22 and 23, no longer fails.
-- Hold misses by up to 0.14 ns (slow), 0.077 ns (typical) and 0.081 ns
-  (fast) at SRAM address inputs, 12 to 29 endpoints a corner.
-- 52 slew and 18 load misses remain on the routed wires, and 54 nets break
-  the antenna rule, since the route ran without its antenna rounds.
+- electrical: one net, an a22oi_1 that drives 330 um to a register of
+  u_adapt_b, reaches 2.881 ns of slew against 2.507 at the slow corner;
+  the ECO's repair lists it and leaves it.
+- clocks: 5 clock pins on one net of the register tree reach 178 ps of
+  slew at the typical corner against 150, since the first ECO round routed
+  that net again after it had upsized one of its registers.
+- record: runs/signoff.csv holds no signed-off figures yet.
 
-Further subsets on run 24 pass lvs (25 of 25 items), equiv, rtl,
-crossings, grid, macros, routing, gatesim (24 of 24 items: every bench
-run on the synthesized and the final netlist, BIST through the TAP
-included), power (79.7 mW on the workload at the typical corner), ir and
-faults, and the function sign-off (lock, design, bench, coverage,
-mutants) passes on commit f1729d2.  drc passes on run 24's GDS (the
-kit's deck, 591 rules and density, no marker, 34 min on 4 cores); the
-kit's extra rules are left out (`decks.extra_rules = false`), as a release
-run leaves them out above 10,000 cells, since one of their parts had not
-ended after four hours on run 19.  goals and record wait on one whole run.  The ECO stage now repairs against the sign-off's own parasitics,
-and on run 24's routed database it repaired setup from -2.04 to -0.28 ns
-(its margin is 0.3 ns) and hold to its 0.1 ns margin; its router then
-reported 16,844 Metal1 spacing markers at clock buffers after each of its
-first two iterations, which a plain route of the unchanged database in a
-new session reports too and the kit's deck does not find on two
-cut-outs, so it could not end and the ECO has not been through sign-off.
-Every open item stands in `signoff/pending` with its figure.
+The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
+release run leaves them out above 10,000 cells, since one of their parts
+had not ended after four hours on run 19.  The project's own targets for
+insertion delay, skew, cell count and partial-load power are missed (the
+table).  Every open item stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | -1.886 ns, 326 of 32,678 endpoints (func and mbist, slow); run 21 read -0.574 ns and run 22 -1.096 ns | run 24, `signoff run --only slack` |
-| hold, every corner | no negative slack | -0.143 ns (slow, 12 endpoints), -0.077 ns (typical, 16), -0.081 ns (fast, 29), all at SRAM address inputs, in every mode | run 24, `signoff run --only slack` |
+| core clock, slow corner | 8.695 ns | met: worst setup +0.195 ns over func, mbist and shift at every corner; run 24 read -1.886 ns on 326 endpoints before the ECO, runs 25 and 27 -0.416 and -0.222 ns | run 28, whole `signoff run` |
+| hold, every corner | no negative slack | met: worst +0.110 ns over every mode and corner (run 24 read -0.143 ns at SRAM address inputs before the ECO) | run 28, whole `signoff run` |
+| slew, load and fanout | Liberty's and the SDC's limits | 2 slew misses on one net (2.881 ns against 2.507, slow corner); load and fanout met | run 28, whole `signoff run` |
+| clock-pin slew, typical corner | at most 150 ps | 177.9 ps on 5 pins of one register-tree net | run 28, whole `signoff run` |
+| antenna rule | no net over the ratio | met (run 24 had 54 nets) | run 28, whole `signoff run` |
 | slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | bench workload run, `signoff --only bench` on f1729d2 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs pass; coverage and mutants pass (4 survivors, listed in doc/verification.rst) | `signoff run --only lock,design,bench,coverage,mutants` on commit f1729d2 |
-| utilization | 52% | 50.7% with the banks, routed | run 24, flow/targets.tcl |
-| cell count | about 31,000 | 88,548 synthesized; 119,103 routed (83,724 logic) | run 24, flow/targets.tcl |
-| flops behind two levels of clock gates | at least 90% | 96.5% of 14,257 flops | run 24, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | 4.55 ns, extracted | run 24, flow/targets.tcl |
-| core clock skew | 0.7 ns | 1.13 ns, extracted | run 24, flow/targets.tcl |
-| global route overflow, router violations | none | 0 overflow after 5 extra iterations; 0 violations after 8 iterations (56 min at 10 threads) | run 24 |
-| layout rules, whole chip | no marker | 0 markers: the kit's deck, 591 rules and density, on the GDS with seal ring and fill; the kit's extra rules not run | run 24, `signoff run --only drc` |
-| idle power / full load | at most 15% | 12.4% (8.48 of 68.44 mW, cells and SRAMs), final netlist, extracted parasitics | run 24, `make power-shares` |
-| partial load / full load | at most 45% | 50.1% (34.28 of 68.44 mW), same run; run 22 read 52.4% | run 24, `make power-shares` |
-| static IR drop | 2% per rail at 1.25 x full load | 0.538% (VDD) and 0.443% (VSS) at the workload's power, so 0.67% and 0.55% at 1.25 times, since a static drop scales with the current | run 24, `signoff run --only power,ir` |
-| scan shift through every chain | every chain shifts | 8 chains of 1,769 and 1,771 flops pass on the final netlist | run 24, `make scan-shift` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 24, `make reset-x` |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs pass; coverage and mutants pass (4 survivors, listed in doc/verification.rst) | `signoff run --only lock,design,bench,coverage,mutants` on commit f1729d2; again in run 28's whole `signoff run` |
+| utilization | 52% | 51.1% with the banks, routed | run 28, flow/targets.tcl |
+| cell count | about 31,000 | 88,548 synthesized; 121,011 routed (83,724 logic) | run 28, flow/targets.tcl |
+| flops behind two levels of clock gates | at least 90% | 96.5% of 14,257 flops | run 28, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | 4.54 ns, extracted | run 28, flow/targets.tcl |
+| core clock skew | 0.7 ns | 1.11 ns, extracted | run 28, flow/targets.tcl |
+| global route overflow, router violations | none | 0 overflow after 5 extra iterations and 0 violations after 8 iterations in run 24's route (56 min at 10 threads); 0 violations at the end of each ECO round | runs 24, 25, 27 and 28 |
+| layout rules, whole chip | no marker | 0 markers: the kit's deck, 591 rules and density, on the GDS with seal ring and fill; the kit's extra rules not run | run 28, whole `signoff run` (also runs 24 and 27) |
+| idle power / full load | at most 15% | 12.4% (8.51 of 68.77 mW, cells and SRAMs), final netlist, extracted parasitics | run 27, `make power-shares` |
+| partial load / full load | at most 45% | 50.0% (34.39 of 68.77 mW), same run; run 24 read 50.1% | run 27, `make power-shares` |
+| static IR drop | 2% per rail at 1.25 x full load | 0.540% (VDD) and 0.445% (VSS) at the workload's power, so 0.67% and 0.56% at 1.25 times, since a static drop scales with the current | run 28, whole `signoff run` |
+| scan shift through every chain | every chain shifts | 8 chains of 1,769 and 1,771 flops pass on the final netlist | run 28, `make scan-shift` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 28, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The cell count is about 2.7 times the plan's estimate: the back end's
@@ -117,9 +110,9 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit ee50308 with an empty HOME took 17 min 38 s in all (810 s for the
-function sign-off and placement side by side, 128 s for the flow's
-checks, 96 s for the early run), beside a gate-level power run.
+commit fa53890 with an empty HOME took 16 min 40 s in all (856 s for the
+function sign-off and placement side by side, 74 s for the flow's checks, 54 s for `signoff run
+--early`), beside a whole sign-off run on the same machine.
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
 decided something are recorded in `runs/`.
