@@ -230,4 +230,4 @@ picture:
 TARGET_STAGE ?= 6_place
 targets:
 	@mkdir -p $(PNR_DIR)/logs
-	TARGET_STAGE=$(TARGET_STAGE) $(OPENROAD) flow/targets.tcl 2>&1 | tee $(PNR_DIR)/logs/targets.log | grep -E "pass|FAIL|not measured|TARGETS"
+	TARGET_STAGE=$(TARGET_STAGE) $(OPENROAD) flow/targets.tcl 2>&1 | tee $(PNR_DIR)/logs/targets.log | grep -E "pass|FAIL|report|not measured|TARGETS"

@@ -29,9 +29,12 @@ multiple of the row height (3.78 um) and the site width (0.48 um), so that
 rows and sites fill the core exactly.  The nearest is 84 steps, 2540.16 um
 (variable ``core_side`` in flow/floorplan.tcl, or ``CORE_SIDE`` on the make
 command line), which gives 52.5%.  Runs 01 to 19 used 2419.2 um, sized from
-the placed cell area of run 05, and routed at 57.9%.  The plan's 0.8 mm2 of
-cells and 2.0 mm core assumed about 31,000 cells; the design synthesizes to
-about 83,000.
+the placed cell area of run 05, and routed at 57.9%.  The first estimate's
+0.8 mm2 of cells and 2.0 mm core assumed about 31,000 cells.  The design
+synthesizes to about 88,500, the corrected plan.  The core and the die are
+fixed from here on, and the sign-off holds the die to at most
+10,666,800 um2.  A leaner clock tree can lower the measured utilization
+below 52%, and the figure is then reported as it is.
 
 From the die edge inwards the ring holds the seal ring (70 um), the bond
 pads (70 um), the pads (180 um) and a margin of 42.88 um for the core ring.

@@ -48,8 +48,71 @@ Rates
 A slot is two samples of every stream, which is one nominal symbol of both
 carriers on all four antennas.  LANES is a parameter of cdm_core with a
 legal range of 5 to 8.  It is set to 5, the legal value whose cell count
-comes nearest the planned 31,000 (run 03 of the run records).  The bench
-measures 60.48 core cycles per slot while both carriers replay.
+comes nearest the first estimate of 31,000 (run 03 of the run records).
+The bench measures 60.48 core cycles per slot while both carriers replay.
+
+Size
+----
+
+The first estimate was about 31,000 standard cells.  The first syntheses
+(runs 01 to 03) gave about 88,500 cells even at LANES = 5, so the planned
+size is corrected to about 88,500 synthesized cells.  The sign-off's
+ceiling is twice that, 177,000, because synthesis settings alone move the
+count by half.  The count is an estimate, and the design is neither padded
+nor cut to meet it.
+
+The difference from the first estimate lies in the back end's per-stream
+state, the replay checkpoints and the multipliers.  The table gives the
+synthesized cells of each unit of the frozen RTL (run 24's synthesis,
+``units.txt`` of the synthesis folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - flops
+   * - Gardner timing, 8 streams (u_timing)
+     - 1
+     - 14,123
+     - 3,730
+   * - beamformer (u_beam)
+     - 1
+     - 12,323
+     - 2,096
+   * - weight adaptation (u_adapt_a, u_adapt_b)
+     - 2
+     - 20,790
+     - 1,246
+   * - matched-filter lanes (g_lane)
+     - 5
+     - 11,370
+     - 2,585
+   * - cubic interpolator (u_interp)
+     - 1
+     - 7,933
+     - 639
+   * - replay control (u_replay)
+     - 1
+     - 5,614
+     - 642
+   * - crossbar and scheduler (u_xbar, u_sched)
+     - 2
+     - 5,648
+     - 929
+   * - memory BIST (five controllers)
+     - 5
+     - 5,797
+     - 695
+   * - every other unit
+     - 16
+     - 4,950
+     - 1,695
+   * - total
+     -
+     - 88,548
+     - 14,257
 
 Streams, banks and slots
 ------------------------

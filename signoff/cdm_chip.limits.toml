@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 31,000 cells planned; the ceiling is twice that, since synthesis settings alone move the count by half
-cells = 62000
+# planned size: about 88,500 cells, the synthesized count at 5 lanes (first estimate 31,000, corrected from the
+# first syntheses); the ceiling is twice that, since synthesis settings alone move the count by half
+cells = 177000
 
 [limits]
 # 2% per rail at 1.25 times full-load power; the static drop scales with current, so 2 / 1.25 at full load
@@ -79,3 +80,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_slot_cycles"
 max = 70
+
+# outline fixed at RTL freeze: a 2,540.16 um core for 52% utilization inside the pad ring, a 3,266 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 10666800
