@@ -5,7 +5,9 @@ The plan was reviewed against the statement of work by readers who had no
 part in it.  Each finding below was shown with a failing case, and each row
 names the test or run that covers it.  Bench runs are named by their
 plusargs (``test=workload``).  Findings R1 to R10 come from the first review
-of the plan, and C1 to C4 from a second reading.
+of the plan, C1 to C4 from a second reading, and K1 to K8 from the review
+of the redesigned clock distribution (the specification's clock
+distribution section).
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,63 @@ of the plan, and C1 to C4 from a second reading.
      - serious
      - The sum is 19 bits wide, and adj is clamped in 14 bits.
      - test=offset; the strobe-position assertion
+   * - K1
+     - Registers on root gates, the SRAMs and the ungated registers arrive
+       one leaf gate early (2.23 ns against 3.11 ns at the tree stage), which
+       is 0.88 ns of skew before any delay cell.
+     - serious
+     - SRAM pins and ungated groups are units of the balance like every
+       gate's registers, and the skew is measured after the delay cells,
+       against the latest register.
+     - the tree stage's stage report and make targets on the tree and on the
+       routed database
+   * - K2
+     - With the kit's fitted Metal4 figures in place of the estimate, the
+       trunk, distribution and leaf stages add 0.32 to 0.37 ns, which leaves
+       3.43 to 3.48 ns against 3.5 ns.
+     - serious
+     - The tree is held to about 3.1 ns at the tree stage, and the routed,
+       extracted database is measured against 3.5 ns.
+     - make targets on the routed database (extracted parasitics)
+   * - K3
+     - Level-1 branches west and east of the centre run north and south over
+       the west and east bank pairs, where Metal1 to Metal4 are blocked, and
+       detour by 299 um and 420 um.
+     - minor
+     - The first level runs north and south from the centre and the second
+       west and east, clear of every macro.
+     - global route of the tree and the extracted tap arrivals
+   * - K4
+     - A driver's wire reaches 635 um rectilinear, not 450 um, so the
+       distribution stage takes 0.40 to 0.60 ns against 0.50.
+     - minor
+     - The stage budget counts the rectilinear length.
+     - the tree stage's stage report
+   * - K5
+     - Six registers spread over 40 um with their wire load a slgcp_1 with
+       40 to 58 fF, which gives 0.16 to 0.24 ns of clock slew at the typical
+       corner against 0.15 ns.
+     - serious
+     - A leaf cluster is bounded by its load, at most eight pins and 28 fF of
+       pins and wire, not by its span.
+     - signoff clocks (clock-pin slew at the typical corner)
+   * - K6
+     - More than 64 ungated registers in one square would overload their
+       driver's fanout of eight cluster buffers.
+     - minor
+     - Ungated registers get one buffer and driver for each group of at most
+       64 in a square, as root gates do.
+     - signoff electrical (fanout)
+   * - K7
+     - The smallest delay cell adds 0.29 to 0.33 ns, so a unit 0.21 ns early
+       ends after the latest register.
+     - minor
+     - The delay cell is the largest whose delay stays within the deficit,
+       with a buf_4 (about 0.15 ns) below 0.33 ns.
+     - the tree stage's stage report
+   * - K8
+     - Hung at register level, the sample domain's shift clock would arrive
+       near 3.9 ns and need about 1 ns of hold padding on the chains.
+     - minor
+     - The sample domain's clock mux is an ungated load at a tap.
+     - sign-off hold in shift mode; make scan-shift

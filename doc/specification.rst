@@ -381,4 +381,6 @@ mutants and the weaknesses).
 
 .. include:: floorplan.rst
 
+.. include:: clocking.rst
+
 .. include:: spec_model_check.rst

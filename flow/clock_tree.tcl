@@ -1,78 +1,333 @@
-# clock gate cloning: each gate's loads are split by a grid of the given pitch, and every occupied square but the
-# first gets its own copy of the gate, placed at the centre of its loads
-proc clone_clock_gates {pitch leaf_only} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_slgcp_1]
-  set core [$block getCoreArea]
-  set step [to_dbu $pitch]
-  set clones 0
-  foreach gate [find_instances sg13g2_slgcp_1 .] {
-    set out_net [[$gate findITerm GCLK] getNet]
-    set loads {}
-    set drives_gate 0
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-          set drives_gate 1
-        }
-      }
+# core squares
+# The core is cut into squares of equal size.  Each square has one tap of the top distribution at its centre.
+proc square_of {x y} {
+  global core_square square_count
+  set core [[ord::get_db_block] getCoreArea]
+  set column [expr {min($square_count - 1, max(0, ($x - [$core xMin]) / $core_square))}]
+  set row [expr {min($square_count - 1, max(0, ($y - [$core yMin]) / $core_square))}]
+  return $column,$row
+}
+
+proc tap_point {key} {
+  global core_square
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [split $key ,] column row
+  return [list [expr {[$core xMin] + $column * $core_square + $core_square / 2}] \
+    [expr {[$core yMin] + $row * $core_square + $core_square / 2}]]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
-    if {$leaf_only == $drives_gate} {
+  }
+  return $loads
+}
+
+proc master_of {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+
+proc load_centre {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# The original gate keeps every macro clock pin and clock inverter, because a copy that clocked a macro (run 19) or
+# the falling-edge capture registers' inverter (run 21) left their clocks without a partner in the synthesized
+# netlist for the equivalence check.
+proc stays_with_original {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master getType] eq "BLOCK" || [string match sg13g2_inv* [$master getName]]}]
+}
+
+proc copy_clock_gate {gate index members x y} {
+  set block [ord::get_db_block]
+  set master [$gate getMaster]
+  set out_net [[$gate findITerm GCLK] getNet]
+  set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$out_net getName]_copy$index"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# leaf gate clusters: a leaf gate below the root net's gates has its loads are split by square, then halved along their wider spread until a group
+# has at most the given count, and each group gets its own copy of the gate at its centre
+proc cluster_leaf_gates {root_net limit load_limit} {
+  set clusters 0
+  foreach gate [find_instances sg13g2_slgcp_1 .] {
+    if {[[$gate findITerm CLK] getNet] eq $root_net} {
       continue
     }
-    array unset squares
-    # The original gate keeps every macro clock pin and clock inverter, wherever it lies, because a copy that
-    # clocked a macro (run 19) or the falling-edge capture registers' inverter (run 21) left their clocks without
-    # a partner in the synthesized netlist for the equivalence check.
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      set load_master [[$iterm getInst] getMaster]
-      if {[$load_master getType] eq "BLOCK" || [string match sg13g2_inv* [$load_master getName]]} {
-        set key macro
-      } else {
-        set key [expr {($x - [$core xMin]) / $step}],[expr {($y - [$core yMin]) / $step}]
-      }
-      lappend squares($key) $iterm
+    set loads [input_loads [[$gate findITerm GCLK] getNet]]
+    if {[llength [lsearch -all -inline -regexp [lmap iterm $loads {master_of $iterm}] {slgcp}]] > 0} {
+      continue
     }
-    set keys [lsort [array names squares]]
-    if {[info exists squares(macro)]} {
-      set keys [concat macro [lsearch -all -inline -exact -not $keys macro]]
+    array unset by_square
+    set kept {}
+    foreach iterm $loads {
+      if {[stays_with_original $iterm]} {
+        lappend kept $iterm
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend by_square([square_of $x $y]) $iterm
+    }
+    set groups {}
+    foreach key [lsort [array names by_square]] {
+      set groups [concat $groups [split_load_groups $by_square($key) $limit $load_limit]]
+    }
+    if {[llength $kept] > 0} {
+      set groups [linsert $groups 0 $kept]
     }
     set index 0
-    foreach key $keys {
-      set members $squares($key)
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $members {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set centre_x [expr {$sum_x / [llength $members]}]
-      set centre_y [expr {$sum_y / [llength $members]}]
+    foreach group $groups {
+      lassign [load_centre $group] x y
       if {$index == 0} {
-        set copy $gate
+        set master [$gate getMaster]
+        $gate setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $gate setPlacementStatus PLACED
       } else {
-        set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
-        foreach pin {CLK GATE SCE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block "[$out_net getName]_copy$index"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        foreach iterm $members {
-          $iterm disconnect
-          $iterm connect $net
-        }
-        incr clones
+        copy_clock_gate $gate $index $group $x $y
+        incr clusters
       }
-      $copy setLocation [expr {$centre_x - [$master getWidth] / 2}] $centre_y
-      $copy setPlacementStatus PLACED
       incr index
     }
   }
-  return $clones
+  return $clusters
+}
+
+# root gates at the taps: every gate on the root net gets one copy at a square's tap for each group of at most
+# the given count of its loads in that square
+proc place_root_gates {root_net limit} {
+  set copies {}
+  set gates {}
+  foreach iterm [input_loads $root_net] {
+    if {[master_of $iterm] eq "sg13g2_slgcp_1"} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  foreach gate [lsort -command compare_names $gates] {
+    array unset by_square
+    set kept {}
+    foreach iterm [input_loads [[$gate findITerm GCLK] getNet]] {
+      if {[stays_with_original $iterm]} {
+        lappend kept $iterm
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend by_square([square_of $x $y]) $iterm
+      }
+    }
+    set groups {}
+    if {[llength $kept] > 0} {
+      lassign [load_centre $kept] x y
+      lappend groups [list [square_of $x $y] $kept]
+    }
+    foreach key [lsort [array names by_square]] {
+      foreach group [split_load_groups $by_square($key) $limit] {
+        lappend groups [list $key $group]
+      }
+    }
+    set index 0
+    foreach item $groups {
+      lassign $item key members
+      lassign [tap_point $key] x y
+      if {$index == 0} {
+        set master [$gate getMaster]
+        $gate setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $gate setPlacementStatus PLACED
+        lappend copies [list $gate $key]
+      } else {
+        lappend copies [list [copy_clock_gate $gate root$index $members $x $y] $key]
+      }
+      incr index
+    }
+  }
+  return $copies
+}
+
+# distribution below a root gate copy or an ungated buffer at a tap: a driver beside it feeds one buffer for each
+# cluster of at most the given count and span of its loads, at the cluster's centre
+proc distribute_below {inst limit load_limit} {
+  set block [ord::get_db_block]
+  set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set cluster_master [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set loads [input_loads $net]
+  set name [$net getName]
+  set driver [odb::dbInst_create $block $driver_master ${name}_drive]
+  set driven [odb::dbNet_create $block ${name}_drive]
+  $driven setSigType CLOCK
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $driven
+  lassign [$inst getLocation] x y
+  $driver setLocation $x [expr {$y + [to_dbu 3.78]}]
+  $driver setPlacementStatus PLACED
+  set index 0
+  foreach group [split_load_groups $loads $limit $load_limit] {
+    set buffer [odb::dbInst_create $block $cluster_master ${name}_cluster$index]
+    set cluster_net [odb::dbNet_create $block ${name}_cluster$index]
+    $cluster_net setSigType CLOCK
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm X] connect $cluster_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $cluster_net
+    }
+    lassign [load_centre $group] cx cy
+    $buffer setLocation [expr {$cx - [$cluster_master getWidth] / 2}] $cy
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  return $index
+}
+
+# ungated sinks on the root net get one buffer at a square's tap for each group of at most the given count
+proc place_ungated_buffers {root_net master_name limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  array unset by_square
+  foreach iterm [input_loads $root_net] {
+    if {[master_of $iterm] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend by_square([square_of $x $y]) $iterm
+  }
+  set buffers {}
+  foreach key [lsort [array names by_square]] {
+    set index 0
+    foreach group [split_load_groups $by_square($key) $limit] {
+      set name clk_ungated_[string map {, _} $key]_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $root_net
+      [$buffer findITerm X] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [tap_point $key] x y
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [to_dbu 7.56]}]
+      $buffer setPlacementStatus PLACED
+      lappend buffers [list $buffer $key]
+      incr index
+    }
+  }
+  return $buffers
+}
+
+# top distribution: a buffered H-tree from the centre of the core to the centre of every square
+# Its levels branch south and north, then west and east to the quadrants' centres, then to the four squares of a
+# quadrant.  The first level runs north and south because branches west and east of the centre would cross the
+# west and east bank pairs, where Metal1 to Metal4 are blocked and Metal5 runs across.  Every buffer of a level drives the same wire and load, so that every tap sees the same delay.
+proc build_htree {root_net master_name} {
+  global core_square
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set full $core_square
+  set half [expr {$core_square / 2}]
+  set levels [list \
+    [list [list 0 -$full] [list 0 $full]] \
+    [list [list -$full 0] [list $full 0]] \
+    [list [list -$half -$half] [list $half -$half] [list -$half $half] [list $half $half]]]
+  set nodes [list [list $centre_x $centre_y $root_net]]
+  set nets {}
+  set level 0
+  foreach offsets $levels {
+    incr level
+    set next {}
+    set index 0
+    foreach node $nodes {
+      lassign $node x y net
+      foreach offset $offsets {
+        lassign $offset dx dy
+        set bx [expr {$x + $dx}]
+        set by [expr {$y + $dy}]
+        set name clk_htree_${level}_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$bx - [$master getWidth] / 2}] $by
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set out [odb::dbNet_create $block ${name}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm X] connect $out
+        lappend next [list $bx $by $out]
+        incr index
+      }
+      lappend nets $net
+    }
+    set nodes $next
+  }
+  set taps {}
+  foreach node $nodes {
+    lassign $node x y net
+    lappend taps [square_of $x $y] $net
+  }
+  return [list $nets $taps]
+}
+
+# the tree builder's nets: every clock net below the given ones through buffers, inverters, muxes and gates,
+# except the outputs of gates that drive at most eight registers, which need no tree
+proc tree_nets {start_nets} {
+  set listed {}
+  set queue $start_nets
+  array set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv|mux2|dlygate|slgcp)} $master]} {
+        continue
+      }
+      set out ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set out [$candidate getNet]
+        }
+      }
+      if {$out eq "" || [info exists seen([$out getName])]} {
+        continue
+      }
+      set seen([$out getName]) 1
+      set loads [input_loads $out]
+      set leaf [expr {$master eq "sg13g2_slgcp_1" && [llength $loads] <= 8 && \
+        [llength [lsearch -all -inline -regexp [lmap load $loads {master_of $load}] {^sg13g2_(slgcp|inv|buf)}]] == 0}]
+      if {!$leaf} {
+        lappend listed $out
+      }
+      lappend queue $out
+    }
+  }
+  return $listed
 }
 
 # clock balancing: every subtree that feeds the registers of one gate alone is a unit, and a unit that is early
@@ -171,12 +426,14 @@ proc clock_units {root_net} {
   return $units
 }
 
+# The cell is the largest whose delay at the slow corner stays within the deficit (0.72, 0.42, 0.33 and about
+# 0.15 ns), so that a unit is never pushed past the latest.
 proc balance_delay {iterm need name} {
-  if {$need >= 0.6} {
+  if {$need >= 0.72} {
     set cell sg13g2_dlygate4sd3_1
-  } elseif {$need >= 0.4} {
+  } elseif {$need >= 0.42} {
     set cell sg13g2_dlygate4sd2_1
-  } elseif {$need >= 0.25} {
+  } elseif {$need >= 0.33} {
     set cell sg13g2_dlygate4sd1_1
   } else {
     set cell sg13g2_buf_4
@@ -251,9 +508,10 @@ proc balance_clock {root_net percentile tolerance rounds} {
 }
 
 # fanout split: a clock buffer with more loads than the library's limit of 8 shares them with copies of itself,
-# each serving one group of loads cut in halves along their wider spread
-proc split_load_groups {loads limit} {
-  if {[llength $loads] <= $limit} {
+# each serving one group of loads cut in halves along their wider spread, until a group is within the count and,
+# where a load limit is given, within that load in fF (3 fF a pin and 0.17 fF a micron of half perimeter)
+proc split_load_groups {loads limit {load_limit 0}} {
+  if {[llength $loads] <= 1} {
     return [list $loads]
   }
   set xs {}
@@ -265,12 +523,16 @@ proc split_load_groups {loads limit} {
   }
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set load [expr {3.0 * [llength $loads] + 0.17 * [to_microns [expr {$spread_x + $spread_y}]]}]
+  if {[llength $loads] <= $limit && ($load_limit == 0 || $load <= $load_limit)} {
+    return [list $loads]
+  }
   set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
   set keyed [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]
   set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_load_groups [lrange $sorted $half end] $limit]]
+  return [concat [split_load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $load_limit] \
+    [split_load_groups [lrange $sorted $half end] $limit $load_limit]]
 }
 
 proc split_clock_fanout {limit} {
@@ -348,4 +610,67 @@ proc upsize_clock_inverters {master_name} {
     }
   }
   return $swapped
+}
+
+# latency by stage: earliest and latest rising arrival at each stage's end, against its budget
+proc report_clock_stages {stages} {
+  puts [format "%-34s %8s %8s %8s %8s" "clock stage end" pins earliest latest budget]
+  foreach stage $stages {
+    lassign $stage name pins budget
+    set early 1e9
+    set late -1e9
+    set counted 0
+    foreach pin $pins {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      if {$arrival eq "" || $arrival > 1e6} {
+        continue
+      }
+      set early [expr {min($early, $arrival)}]
+      set late [expr {max($late, $arrival)}]
+      incr counted
+    }
+    if {$counted == 0} {
+      puts [format "%-34s %8d %8s %8s %8.2f" $name 0 none none $budget]
+      continue
+    }
+    set word [expr {$late <= $budget ? "" : "  over budget"}]
+    puts [format "%-34s %8d %8.3f %8.3f %8.2f%s" $name $counted $early $late $budget $word]
+  }
+}
+
+# the stages of core_clk from the pad to the registers, found by walking the tree below clk_root
+proc core_clock_stages {root_net root_copies} {
+  set leaf_gates {}
+  set registers {}
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq "sg13g2_slgcp_1" && [lsearch -exact $root_copies $inst] < 0} {
+        lappend leaf_gates [$inst getName]
+      }
+      if {[regexp {^sg13g2_s?dfr|^RM_} $master]} {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master]} {
+        foreach candidate [$inst getITerms] {
+          if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+            lappend queue [$candidate getNet]
+          }
+        }
+      }
+    }
+  }
+  set taps [lmap buffer [find_instances sg13g2_buf_16 {^clk_htree_3_}] {set pin "[$buffer getName]/X"}]
+  return [list \
+    [list pad u_pad_core_clk/p2c 0.30] \
+    [list trunk clk_root_buf/X 1.15] \
+    [list "top distribution" $taps 2.00] \
+    [list "root gate input" [lmap gate $root_copies {set pin "[$gate getName]/CLK"}] 2.00] \
+    [list "root gate output" [lmap gate $root_copies {set pin "[$gate getName]/GCLK"}] 2.30] \
+    [list "leaf gate input" [lmap gate $leaf_gates {set pin $gate/CLK}] 2.85] \
+    [list "leaf gate output" [lmap gate $leaf_gates {set pin $gate/GCLK}] 3.10] \
+    [list registers $registers 3.10]]
 }

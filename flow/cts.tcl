@@ -7,22 +7,25 @@ set_cell_choices
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# gate copies
-# Each gate drives the registers of its group wherever placement put them, up to 1.4 mm apart, so the tree under a
-# leaf gate took ten stages.  Copies of leaf gates serve squares of 150 um and copies of root gates squares of 400 um.
-set leaf_copies [clone_clock_gates 150 1]
-set root_copies [clone_clock_gates 400 0]
-puts "clock gate copies: $leaf_copies leaf, $root_copies root"
-detailed_placement
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+# squares of the top distribution
+# Four by four squares of 635 um: a root gate copy at a square's centre reaches its leaf gates within 450 um.
+set square_count 4
+set core [$block getCoreArea]
+set core_square [expr {[$core dx] / $square_count}]
 
-# trunk from the southwest clock pad to the root at the core's centre
-# sg13g2_buf_16 about every 500 um, on a double-width, double-spacing rule
+# leaf gate clusters
+# A leaf gate copy drives at most eight registers and about 28 fF of pins and wire, which keeps the slgcp_1's
+# output slew under 130 ps at the typical corner against the limit of 150, and its delay near 0.3 ns at the slow
+# corner.
 set pad_pin [[$block findInst u_pad_core_clk] findITerm p2c]
 set pad_net [$pad_pin getNet]
-set core [$block getCoreArea]
+set clusters [cluster_leaf_gates $pad_net 8 28]
+puts "leaf gate clusters: $clusters copies"
+
+# trunk from the southwest clock pad to the centre of the core
+# Three sg13g2_buf_16 stages on a double-width, double-spacing rule: the first beside the pad, whose output is
+# too weak for a long wire, and two 1.3 mm apart.  A millimetre of that wire adds about 25 ps, so the spacing
+# follows the buffers' load, not the wire.
 set corridor_x [expr {[$core xMin] + [to_dbu 40]}]
 set band_y [expr {[$core yMin] + [to_dbu 260]}]
 set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -31,7 +34,6 @@ lassign [$pad_pin getAvgXY] found pad_x pad_y
 
 # the trunk runs north in the corridor past the south strip, east along the band above it, then north to the root
 set waypoints [list [list $pad_x $pad_y] [list $corridor_x $band_y] [list $root_x $band_y] [list $root_x $root_y]]
-set spacing [to_dbu 500]
 set trunk_length 0
 set legs {}
 for {set i 1} {$i < [llength $waypoints]} {incr i} {
@@ -53,19 +55,14 @@ proc point_at {legs distance} {
   }
 }
 
-# stations every 500 um, the last at the root
-set stations [expr {max(1, int(ceil(double($trunk_length) / $spacing)))}]
+set stations 3
+set pad_gap [to_dbu 60]
 set buffer_master [$db findMaster sg13g2_buf_16]
-set sinks {}
-foreach iterm [$pad_net getITerms] {
-  if {$iterm ne $pad_pin} {
-    lappend sinks $iterm
-  }
-}
+set sinks [lsearch -all -inline -not -exact [$pad_net getITerms] $pad_pin]
 set driver_net $pad_net
 set trunk_nets [list $pad_net]
 for {set i 1} {$i <= $stations} {incr i} {
-  lassign [point_at $legs [expr {$i * $trunk_length / $stations}]] x y
+  lassign [point_at $legs [expr {$pad_gap + ($i - 1) * ($trunk_length - $pad_gap) / ($stations - 1)}]] x y
   set name [expr {$i == $stations ? "clk_root_buf" : "clk_trunk_buf_$i"}]
   set buffer [odb::dbInst_create $block $buffer_master $name]
   $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
@@ -82,23 +79,66 @@ foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $root_net
 }
-global_connect
 puts "trunk: [to_microns $trunk_length] um, $stations buffers, [llength $sinks] sinks moved to clk_root"
 
+# root gates and ungated registers at the taps
+# A root gate copy or ungated buffer serves at most 64 loads, so that its driver feeds at most eight cluster
+# buffers.
+set root_gates [place_root_gates $root_net 64]
+set ungated [place_ungated_buffers $root_net sg13g2_buf_8 64]
+puts "root gates: [llength $root_gates] copies at the taps, [llength $ungated] ungated buffers"
+
+# the top distribution from clk_root to the sixteen taps, whose loads move from clk_root to their own square's tap
+set tap_loads [input_loads $root_net]
+lassign [build_htree $root_net sg13g2_buf_16] htree_nets taps
+array set tap_net $taps
+foreach iterm $tap_loads {
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  $iterm connect $tap_net([square_of $x $y])
+}
+set htree_buffers [llength [find_instances sg13g2_buf_16 {^clk_htree_}]]
+puts "top distribution: $htree_buffers buffers, [llength [array names tap_net]] taps"
+foreach key [lsort [array names tap_net]] {
+  puts "  tap $key: [llength [input_loads $tap_net($key)]] loads"
+}
+
+# distribution in each square: a buf_16 beside every root gate copy and ungated buffer, then one buf_8 for every
+# eight of its loads
+# The tree builder's binary levels took 1.02 ns over six buffers from a root gate copy of the timing unit to its
+# leaf gates, where two levels of fanout eight serve up to 64 loads.
+set cluster_buffers 0
+foreach item [concat $root_gates $ungated] {
+  incr cluster_buffers [distribute_below [lindex $item 0] 8 0]
+}
+puts "square distribution: [llength [concat $root_gates $ungated]] drivers, $cluster_buffers cluster buffers"
+global_connect
+
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+
 create_ndr -name clock_trunk -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
-foreach net [lrange $trunk_nets 0 end-1] {
+set driver_nets [lmap inst [find_instances sg13g2_buf_16 {_drive$}] {[$inst findITerm X] getNet}]
+foreach net [concat [lrange $trunk_nets 0 end-1] $htree_nets $driver_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# the tree builder keeps the trunk and builds from the root down, through the root and leaf gates
-# Buffers every 100 um strung ten stages between the root and the far gates, so they stand 250 um apart.
+# the tree builder works on the other clocks' networks only
+set tree_nets {}
+foreach pin {u_pad_smp_clk/p2c u_pad_jtag_tck/p2c u_core.u_sym_clk_buf.u_cell/X} {
+  set source [[$block findITerm $pin] getNet]
+  lappend tree_nets $source
+  set tree_nets [concat $tree_nets [tree_nets [list $source]]]
+}
+set tree_nets [lsort -unique $tree_nets]
+puts "tree builder nets: [llength $tree_nets]"
 set_wire_rc -clock -layer Metal4
-# With buf_16 allowed, every one of run 19's 6,568 tree buffers was a buf_16, and they took 26 of the 42 mW of
-# cells at partial load, most of them two to a gate copy of eight registers.
-clock_tree_synthesis \
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 250 -dont_use_dummy_load
+  -distance_between_buffers 150 -dont_use_dummy_load
 detailed_placement
 
 # port budgets follow the built tree
@@ -107,14 +147,12 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
+report_clock_stages [core_clock_stages $root_net [lmap item $root_gates {lindex $item 0}]]
 
-# The tree builder leaves the gated branches up to 1.2 ns apart, so every branch that is early against the 97th
-# percentile gets delay cells below its gate.
-set balance_cells [balance_clock [$block findNet clk_root] 97 0.15 4]
+# Delay cells go only where a unit is more than 0.12 ns early against the latest units.
+set balance_cells [balance_clock $root_net 99 0.12 3]
 puts "clock balance: $balance_cells delay cells"
 
-# The tree builder gives a small gated branch one root buffer for all of its registers, up to 16 of them
-# (run 19), against the library's fanout limit of 8.
 for {set round 1} {$round <= 3} {incr round} {
   set copies [split_clock_fanout 8]
   puts "clock fanout round $round: $copies buffer copies"
@@ -127,6 +165,10 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+# latency by stage against the specification's budget
+report_clock_stages [core_clock_stages $root_net [lmap item $root_gates {lindex $item 0}]]
+puts "delay cells in the tree: [llength [find_instances sg13g2_dlygate4sd3_1 .]] sd3, [llength [find_instances sg13g2_dlygate4sd2_1 .]] sd2, [llength [find_instances sg13g2_dlygate4sd1_1 .]] sd1"
 
 global_connect
 save_checkpoint 7_tree

@@ -135,8 +135,9 @@ if {[llength [get_cells -quiet clk_root_buf]] > 0} {
     read_spef $pnr_dir/reports/targets_$stage.spef
     puts $fh "parasitics: extracted from the routed wires"
   } else {
+    set_wire_rc -clock -layer Metal4
     estimate_parasitics -placement
-    puts $fh "parasitics: estimated from placement"
+    puts $fh "parasitics: estimated from placement, clock wires as Metal4"
   }
   sta::redirect_string_begin
   report_clock_latency -clock core_clk

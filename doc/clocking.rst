@@ -1,0 +1,167 @@
+Clock distribution
+------------------
+
+core_clk enters at the southwest corner pad and clocks about 14,300
+registers and the ten SRAMs.  Its distribution is built by script in the
+tree stage (flow/cts.tcl with the procedures of flow/clock_tree.tcl), in
+six stages from the pad to the registers.  Every stage but the last is
+built from the positions of its loads, so that equal delay comes from equal
+wire and load and not from delay cells.  The specification's targets are
+an insertion delay of 3.5 ns from the pad and a skew of 0.7 ns, at the slow
+corner with extracted parasitics.  The tree stage aims at 3.1 ns and at
+most 0.6 ns with placement parasitics, which leaves 0.4 ns and 0.1 ns for
+routing and extraction.
+
+Structure
+~~~~~~~~~
+
+The core is divided into sixteen squares of 635.04 um (four by four), and
+each square has a tap of the top distribution at its centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - wire
+   * - pad
+     - sg13g2_IOPadIn of core_clk
+     - to a buffer beside the pad
+   * - trunk
+     - three sg13g2_buf_16: one beside the pad, one after 1.3 mm, and
+       clk_root_buf at the core's centre
+     - north in the clock corridor, east along the band above the south
+       strip, north to the centre, 2.58 mm
+   * - top distribution
+     - an H-tree of sg13g2_buf_16 in three levels: 2 buffers 635 um south
+       and north of the centre, 4 at the quadrants' centres, 16 at the
+       squares' centres (the taps)
+     - 635 um, 635 um and 2 x 318 um a branch
+   * - root gate and its net
+     - at each tap, one copy of a root gate for every group of up to 64 of
+       its loads in that square, and one sg13g2_buf_8 for every group of up
+       to 64 ungated registers of the square; beside each, a sg13g2_buf_16
+       driver
+     - a few microns
+   * - distribution to the leaf gates
+     - one sg13g2_buf_8 for every eight loads of a driver, at their centre
+     - up to 635 um of rectilinear wire from the tap
+   * - leaf gate and cluster
+     - one copy of a leaf gate for every cluster of up to eight of its
+       registers whose pins and wire stay within 28 fF (3 fF a pin and
+       0.17 fF a micron of the cluster's half perimeter), at the cluster's
+       centre
+     - about 60 um
+
+The trunk, the top distribution and the drivers' nets use the rule
+clock_trunk, 0.4 um wide with 0.42 um spacing on Metal4 and Metal5.  A
+millimetre of that wire adds about 25 ps, so the buffers' spacing follows
+their load and not the wire.  The first trunk buffer stands beside the pad
+because the pad's output drives a long wire with a 0.46 ns slew.  The
+first level of the H-tree runs south and north, because branches west and
+east of the centre would run over the west and east bank pairs, where
+Metal1 to Metal4 are blocked and Metal5 runs across.  A tap
+drives at most eight loads, the library's fanout limit, and a tap with more
+is split into parallel buffers on the same branch.
+
+A root gate is a gate on core_clk itself (for example ``u_cg_timing``), and
+a leaf gate is a gate below a root gate.  The copies keep the gate's
+enable, test enable and clock, so two levels of gating hold for every
+register that had them.  The original gate of each root or leaf gate keeps
+its SRAM clock pins and clock inverters, so that each of those clocks has
+its partner in the synthesized netlist for the equivalence check.  The
+SRAMs are therefore clocked from the same root gate and driver as the
+registers around them, one leaf gate earlier (finding R10).
+
+A leaf cluster's 28 fF keeps the slgcp_1's output slew under 130 ps at the
+typical corner, against the limit of 150 ps, and its delay near 0.3 ns at
+the slow corner.  The library has no stronger clock gate.
+
+The tree builder is not used for core_clk.  Its binary levels took
+1.02 ns over six buffers from a root gate copy of the timing unit to its
+leaf gates (tree trial t3 on run 24's placement), where two levels of
+fanout eight serve up to 64 loads in about 0.5 ns.  The smp_clk, jtag_tck
+and sym_clk networks are small, and the tree builder builds them with
+buf_4 and buf_8, clusters of eight and a buffer every 150 um.  The sample
+domain's clock mux, which passes core_clk in shift mode, is an ungated
+load at a tap, so that the sample registers are clocked within the core's
+range in shift mode.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget is the latest arrival at each stage's end at the slow corner
+with placement parasitics, where every clock wire is estimated as Metal4.
+The tree stage's log prints the earliest and latest arrival at each stage's
+end against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage end
+     - stage budget ns
+     - arrival budget ns
+     - natural, before delay cells ns
+     - with delay cells ns
+   * - pad output
+     - 0.30
+     - 0.30
+     - 0.29
+     - 0.29
+   * - trunk, clk_root_buf output
+     - 0.85
+     - 1.15
+     - 1.11
+     - 1.11
+   * - top distribution, tap outputs
+     - 0.85
+     - 2.00
+     - 1.85 to 1.91
+     - 1.82 to 1.93
+   * - root gate and its net, gate output
+     - 0.30
+     - 2.30
+     - 2.07 to 2.21
+     - 2.04 to 2.62
+   * - distribution, leaf gate inputs
+     - 0.55
+     - 2.85
+     - 2.40 to 2.75
+     - 2.41 to 2.80
+   * - leaf gate and cluster, register clock pins
+     - 0.25
+     - 3.10
+     - 2.23 to 3.02
+     - 2.68 to 2.98
+
+The measured columns are the tree stage of run 29 (run 24's placement with
+this distribution), latest rising arrivals at the slow corner with the 5%
+late derate.  The root gate copies that carry delay cells at their inputs
+end later than their stage's budget, and their registers stay within the
+total.  There are 4,242 leaf gate copies, 173 root gate copies and 4
+ungated buffers with their drivers, 865 cluster buffers, 22 H-tree buffers
+(with the taps' splits) and 3 trunk buffers.  Balancing added 2,946 cells
+in three hoisting and three balancing rounds, 2,822 of them buf_4, 109
+sd1_1 and 15 sd2_1.  make targets reads 2.98 ns of insertion delay and
+0.63 ns of skew at that stage, 0.03 ns over the tree stage's aim, where
+the derates account for about 0.27 ns of the skew.
+
+Skew and delay cells
+~~~~~~~~~~~~~~~~~~~~
+
+Registers that hang on a root gate directly, the SRAMs and the ungated
+registers come one leaf gate (0.2 to 0.3 ns) early, and the clusters'
+loads differ.  After the structure is built, the arrivals are measured at
+every unit, which is the highest point of the tree below which the
+registers of one gate alone hang.  An SRAM clock pin and a register on a
+net that also feeds other units are units of their own, and the ungated
+registers count as one gate.  A unit that is more than 0.12 ns early
+against the 99th percentile of the units' latest arrivals gets a delay
+cell at its input, the largest of sg13g2_dlygate4sd3_1 (0.72 ns),
+sd2_1 (0.42 ns), sd1_1 (0.33 ns) and buf_4 (about 0.15 ns) whose delay
+stays within the deficit, in up to three rounds.  No other delay cell is
+placed.  The tree stage's log counts them.
+
+Insertion delay and skew are read from OpenSTA's clock latency report at
+the slow corner with the sign-off's 5% derates, from the earliest
+register or SRAM clock pin to the latest (make targets).
