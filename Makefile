@@ -159,15 +159,6 @@ gds: $(PNR_DIR)/final.gds
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/stream.py flow/fill.py flow/gds.mk
 	$(MAKE) --no-print-directory -f flow/gds.mk gds DEF=$(PNR_DIR)/final.def GDS=$@
 
-# hand-off views: LEF abstract, Liberty per corner, SPEF, SDC and netlist, next to the GDS and final DEF
-VIEW_CORNERS := slow typical fast
-views: $(PNR_DIR)/final.gds
-	@for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(PNR_DIR)/logs/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(PNR_DIR)/logs/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(PNR_DIR)/views
-
 # the project's own scripts on the final netlist
 scan-shift reset-x: $(PNR_DIR)/final.odb
 	$(MAKE) --no-print-directory -f tb/gate.mk $@ NETLIST=$(PNR_DIR)/final.v
@@ -195,6 +186,7 @@ early: $(PNR_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.odb
 
 include tb/bench.mk
+include flow/views.mk
 include model/model.mk
 
 # continuous integration: each step is counted by .ci/run

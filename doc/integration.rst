@@ -1,0 +1,511 @@
+Integration notes
+=================
+
+cdm_chip is delivered as a complete die: a 3266 um square in IHP SG13G2
+with 66 pads on bond pads of 70 um, a seal ring and metal fill.  It holds
+one flat level with the pad ring and the core (u_core), so the board or
+package is its only integration level.  The design of record is run 28,
+which is not signed off.  Its open items are listed at the end of this
+document with their figures.  Unless another run is named, every figure
+here comes from run 28's final database and from the views that
+``make views`` writes from it.
+
+Pads and bonding
+----------------
+
+The pad order per edge is the one that the floorplan script places by
+name (its ``place_pads`` lists, and the southwest corner for core_clk and
+core_rst_n).  The positions below are not typed in.  flow/pad_table.tcl
+reads the final DEF, finds every pad cell by query, pairs it with its bond
+pad (``IO_BOND_<pad>``) and writes this table, so the table is regenerated
+with ``make pad-table PNR_DIR=build/pnr28`` after any change to the ring.
+West and east run south to north, north and south run west to east, and
+coordinates are the bond pad centres from the die's lower left corner.
+
+.. include:: integration_pads.inc
+
+The bond pads stand 73 um inside the die edge, just inside the 70 um seal
+ring, and overlap their pad cells by 3 um.  Their centres lie on a line
+108 um from each die edge.  The pitch is 112 um on the west edge, 150 um on
+the north and 135 um on the east.  On the south edge core_clk and
+core_rst_n sit 90 um apart at the southwest corner, as on the previous
+part's board, and the five supply pads are spread over the rest of the
+edge (487 um apart at most).
+
+Every one of the 20 supply pads must be bonded.  The ring carries vdd,
+vss, iovdd and iovss around the die by abutment, but the core grid takes
+its current from six VDD and six VSS pads spread over all four edges, and
+each edge has its own IOVDD and IOVSS pair for the output drivers next to
+it.  sym_clk sits among the sym_data pads on the east edge, so that the
+board can route the forwarded clock and its data with matched traces.
+
+Ports and timing budgets
+------------------------
+
+Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA.  The board load
+assumed on every output is 10 pF, and every input is assumed to be driven
+as by the kit's sg13g2_buf_8.  The budgets are those of the constraints by
+mode, which apply at the pins.  An input delay range is the window after
+the named clock edge at its pin in which the data may change, and an
+output delay is the time that the board needs before the named edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - func and mbist: clock and budget
+     - shift: clock and budget
+     - worst slack, func (setup at slow, hold at fast)
+   * - smp_data[7:0], smp_sync
+     - smp_clk, both edges: input delay 0 to 8 ns in each 19.05 ns half-period
+     - core_clk rising: input delay 0 to 10 ns (scan inputs)
+     - setup 5.912 ns, hold 0.819 ns
+   * - sym_data[7:0], sym_valid, sym_carrier
+     - sym_clk rising: output delay 14 ns (max), 0 ns (min)
+     - core_clk rising: output delay 0 to 10 ns (scan outputs)
+     - setup 10.073 ns, hold 7.932 ns
+   * - agc_rf[3:0], agc_if[3:0], sts_lock[1:0], sts_irq
+     - sym_clk rising: output delay 14 ns (max), 0 ns (min)
+     - core_clk rising: output delay 0 to 10 ns
+     - setup 10.449 ns, hold 7.871 ns
+   * - jtag_tms, jtag_tdi
+     - jtag_tck falling: input delay 0 to 10 ns
+     - as func
+     - setup 12.821 ns, hold 24.941 ns
+   * - jtag_tdo
+     - jtag_tck rising: output delay 0 to 10 ns
+     - as func
+     - setup 7.429 ns, hold 27.376 ns
+   * - spi_miso, test_bist_fail
+     - core_clk rising with output delay 0 ns, and at most 15 ns from the
+       launching register to the pin
+     - as func
+     - setup 8.133 ns, hold 3.184 ns
+   * - spi_sclk, spi_cs_n, spi_mosi
+     - asynchronous, oversampled by core_clk: at most 8 ns from the pin to
+       the first synchronizer stage, no hold
+     - as func
+     - not timed against a clock
+   * - core_rst_n, jtag_trst_n
+     - asynchronous assertion: at most 8 ns to every reset pin, no hold
+     - at most 20 ns
+     - not timed against a clock
+   * - test_mode, test_scan_en
+     - static 0
+     - static 1
+     - not timed (case analysis)
+   * - core_clk, smp_clk, jtag_tck
+     - clock inputs (see Clocks)
+     -
+     -
+   * - sym_clk
+     - forwarded clock (see Clocks)
+     -
+     -
+
+The slack column is the worst over the ports of each row, read from the
+flat netlist with the views' SPEF and SDC by ``make view-check`` on run
+28.  The SPI pins are specified at the pins in the interface document
+(cdm_chip interface, section SPI port), for core_clk at 115 MHz.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - timed with it
+   * - core_clk
+     - pin core_clk
+     - 8.695 ns (115 MHz) in func and mbist, 40 ns in shift
+     - all core logic and SRAMs, spi_miso, test_bist_fail, and the scan
+       ports in shift
+   * - smp_clk
+     - pin smp_clk, through the clock multiplexer u_smp_clk_mux
+     - 38.10 ns (26.24 MHz)
+     - smp_data and smp_sync on both edges
+   * - jtag_tck
+     - pin jtag_tck
+     - 50 ns (20 MHz)
+     - the TAP, jtag_tms, jtag_tdi and jtag_tdo
+   * - sym_clk
+     - core_clk divided by 4 in u_sym_div, through u_sym_clk_buf to pin sym_clk
+     - 34.78 ns
+     - sym_*, agc_* and sts_* in func and mbist
+
+smp_clk and jtag_tck are asynchronous to core_clk.  In shift mode
+(test_mode high) u_smp_clk_mux selects core_clk, so smp_clk is not used.
+Every clock is timed with an uncertainty of 0.3 ns for setup and 50 ps
+for hold.
+
+sym_clk is forwarded with a 50% duty cycle.  It rises on the core_clk edge
+that raises the divider's register, and the outputs on its phase change on
+the next core_clk edge, one core period (8.70 ns) later, and hold for one
+sym_clk period.  The board samples them on the rising edge of sym_clk.
+Both leave the chip with the delay of the core clock tree and an output
+pad, so their difference stays small across corners.  The Liberty views
+of run 28 give these delays from the rising edge at the core_clk pin, with
+10 pF on the pin and without the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core_clk to sym_clk rising
+     - core_clk to sym_data[0] rising, from its own launching edge
+     - core clock insertion delay, min to max
+   * - slow (1.08 V, 125 C)
+     - 9.22 ns
+     - 10.08 ns
+     - 3.68 to 4.97 ns
+   * - typical (1.20 V, 25 C)
+     - 5.69 ns
+     - 6.19 ns
+     - 2.34 to 3.13 ns
+   * - fast (1.32 V, -40 C)
+     - 3.89 ns
+     - 4.15 ns
+     - 1.55 to 2.07 ns
+
+The 14 ns output delay leaves 34.78 - 8.70 - 14 - 0.3 = 11.8 ns for the
+data's delay less the clock's, which is under 0.9 ns at every corner.
+After core_rst_n is released, the first rising edge of sym_clk comes at
+the third core_clk edge.  sym_clk is low during reset.
+
+Reset and mode pins
+-------------------
+
+core_rst_n is active low and asserts asynchronously.  It is released
+through a two-stage reset synchronizer in each clock domain (core_clk,
+smp_clk and jtag_tck), so each domain leaves reset on its second clock
+edge after the pin rises, and the clock of a domain must run for its reset
+to end.  core_rst_n also resets the TAP, which leaves Test-Logic-Reset two
+jtag_tck edges after the pin rises.  jtag_trst_n resets the TAP alone,
+and must be released while jtag_tms is high or jtag_tck is stopped.  The
+first SPI frame may start 50 ns after core_rst_n rises.
+
+test_mode and test_scan_en must be tied low in operation.  Every mode is
+timed with both pins held constant and no timing covers a change of
+either pin, so they should be changed only while core_rst_n is low or the
+clocks are stopped.  Memory BIST (mode mbist) runs with both pins low and
+core_clk at 115 MHz, and is started through the TAP.  Scan shift needs
+test_mode and test_scan_en high and core_clk at 25 MHz at most.  It then
+shifts eight chains from smp_data[7:0] to sym_data[7:0], and core_rst_n
+reaches the flip-flops directly, since test_mode bypasses every reset
+synchronizer.
+
+Control and test access
+-----------------------
+
+The registers, the SPI frame and the BIST procedure are specified in the
+interface document (cdm_chip interface).  An integrator starts with these
+sections:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - section of cdm_chip interface
+   * - pin list and functions
+     - Pins
+   * - symbol, AGC and status outputs
+     - Outputs on the symbol clock
+   * - SPI frame and its pin timing
+     - SPI port
+   * - registers, interrupts and counters
+     - SPI registers
+   * - restart of the capture
+     - Capture restart
+   * - requests on one register at once
+     - Requests that meet
+   * - IDCODE, memory BIST and test_bist_fail
+     - Test access port
+
+The TAP's IDCODE (0x1CD01001) carries a placeholder manufacturer field of
+0x000, which must be replaced with the owner's JEDEC code before release.
+
+Supplies and power
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pads
+     - voltage (slow, typical, fast)
+     - feeds
+   * - VDD, VSS
+     - 6 and 6
+     - 1.08, 1.20, 1.32 V
+     - core cells, SRAMs and the pads' core side
+   * - IOVDD, IOVSS
+     - 4 and 4
+     - 3.0, 3.3, 3.6 V
+     - output drivers and input buffers of the pad ring
+
+The core's power per workload is run 27's, from ``make power-shares`` on
+its final netlist with extracted parasitics at the typical corner.  It
+counts standard cells and SRAMs, and leaves the pad ring apart.  Run 28
+differs from run 27 by its third ECO round alone.  Run 28's own
+per-workload table is kept in its power record among the run records.
+The currents are the powers divided by 1.20 V and spread over the six VDD
+pads.  They are averages over each workload's window and estimates at the
+typical corner.  Peaks and the other corners are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power, cells and SRAMs
+     - share of full load
+     - VDD current
+     - per VDD pad
+   * - full load (both carriers on four antennas, adaptation on, a replay running)
+     - 68.77 mW
+     - 100%
+     - 57.3 mA
+     - 9.6 mA
+   * - partial (carrier A on two antennas)
+     - 34.39 mW
+     - 50.0%, against the specification's 45%
+     - 28.7 mA
+     - 4.8 mA
+   * - idle (no lock, one antenna capturing)
+     - 8.51 mW
+     - 12.4%
+     - 7.1 mA
+     - 1.2 mA
+
+The sign-off's own power check on run 28's full-load workload reads
+80.07 mW at the typical corner, of which 12.26 mW is the pad ring (whole
+``signoff run``).  No figure is given for IOVDD alone.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the finished database as it stands
+and never rebuilds it, so ``make gds`` must have run first.  PNR_DIR names the database's folder and VIEW_DIR
+the output folder, which defaults to PNR_DIR/views (run 28:
+``make views PNR_DIR=build/pnr28 VIEW_DIR=build/h_views/r28``, 81 s at
+three jobs).  Each Liberty model is written in its own OpenROAD session
+with one corner's libraries loaded, since with several corners loaded a
+fast model took the slow corner's clock-to-output and hid hold misses at
+the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - use
+   * - cdm_chip.gds
+     - the layout with seal ring and fill, copied from the flow
+     - mask data, package assembly
+   * - cdm_chip.lef
+     - abstract: die outline, signal pins, supply pins on the bond pads,
+       and an obstruction on every layer from 73 um inside the edge
+     - placement on a package or carrier
+   * - cdm_chip.v
+     - routed netlist without physical-only cells
+     - timing, gate-level simulation, equivalence
+   * - cdm_chip_physical.v
+     - routed netlist of every instance, with supply connections
+     - layout versus schematic, power-aware simulation
+   * - cdm_chip_slow.spef, cdm_chip_typical.spef, cdm_chip_fast.spef
+     - parasitics of the routed nets
+     - timing with cdm_chip.v
+   * - cdm_chip_func.sdc, cdm_chip_mbist.sdc, cdm_chip_shift.sdc
+     - constraints per mode, written out flat by the timer
+     - timing with cdm_chip.v
+   * - cdm_chip_slow.lib, cdm_chip_typical.lib, cdm_chip_fast.lib
+     - timing model of the pins in func mode
+     - board or package timing
+
+cdm_chip.v leaves out the core filler cells (sg13g2_fill_1 to _8), the
+pad ring's fillers (sg13g2_Filler200 to 10000), the four corner cells and
+the 66 bond pads, none of which has a signal pin in use.  It keeps the
+1,166 antenna diodes (sg13g2_antennanp), because each loads its net and
+the SPEF names its pin, and the 11,432 tie cells (11,312 sg13g2_tiehi and
+120 sg13g2_tielo), which drive the constant inputs.  The design has no
+decap cells.  cdm_chip_physical.v holds every instance with its vdd, vss,
+iovdd and iovss connections.
+
+The kit's OpenRCX rules hold one corner, so the views make one
+extraction.  cdm_chip_typical.spef is that extraction.  The slow and fast
+files are the same extraction with every capacitance scaled by 1.12 and
+0.88 through the SPEF's C_UNIT line, and the resistance unchanged, which
+is how the sign-off times its slow and fast corners.  They are bounds set
+by the flow, not extractions at the process's RC corners.  All three
+match the sign-off's SPEFs of run 28 line for line below the header.
+
+The views are timed with the libraries that the sign-off reads: the
+standard cells and the 512x64 SRAM from the OpenROAD flow's IHP platform
+copies (sg13g2_stdcell_slow_1p08V_125C.lib and the like), and the 256x16
+SRAM and the pad cells from the kit.  The kit's newer standard cell
+release has different tables.  A timer reads the flat views as follows,
+with the libraries of one corner and the SDC of one mode:
+
+.. code-block:: tcl
+
+   read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty sg13g2_io_slow_1p08V_3p0V_125C.lib
+   read_verilog cdm_chip.v
+   link_design cdm_chip
+   read_sdc cdm_chip_func.sdc
+   read_spef cdm_chip_slow.spef
+   set sta_recovery_removal_checks_enabled 1
+   set sta_gated_clock_checks_enabled 1
+
+The SDC files propagate every clock and carry the 5% early and late
+derates.  The timer must run on-chip variation analysis, which is
+OpenSTA's default.
+
+The Liberty models are written in func mode, which mbist shares (their
+constraint files differ only in the mode's name and a comment).  No model is written for
+shift.  In a model, sym_clk is an output of core_clk, so the user defines
+the forwarded clock again on the model's pin:
+
+.. code-block:: tcl
+
+   create_generated_clock -name sym_clk -source [get_pins u_chip/core_clk] \
+     -divide_by 4 [get_pins u_chip/sym_clk]
+
+OpenROAD's write_timing_model leaves the SDC's derates out (a model
+written without them is the same), so the board's 5% derates apply to the
+models' delays as to any cell.  Their input setup and hold values carry no
+derate either, and are optimistic (see below).
+
+View check
+----------
+
+``make view-check`` reads the views as an integrator does and compares
+them with the sign-off run of the same database (SIGNOFF_DIR, its
+report.json and timing folder).  Each item prints PASS or FAIL, a missing
+file, an unparsed line or a crash fails its item, and the target fails on
+any miss.  It does not repeat the sign-off's checks.  It judges the views
+against the sign-off's results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - setup and hold per mode and corner
+     - OpenSTA on cdm_chip.v, the mode's SDC and the corner's SPEF gives
+       the sign-off's worst setup and hold slack within 5 ps
+   * - spef per mode and corner
+     - every driver is annotated except the ports and the output pads'
+       outside pins, whose nets have no wire
+   * - sdc per mode
+     - every input and output delay of the mode's SDC, and the periods of
+       core_clk, smp_clk and jtag_tck, equal the budgets in the port table
+   * - budget per corner and port
+     - the port's setup and hold slack under the func constraints is not
+       negative, in the Liberty model and in the flat views
+   * - model per corner and port
+     - the model's slack exceeds the flat slack by at most 50 ps
+
+The 5 ps tolerance holds because the views come from the sign-off's own
+database, extraction rules and libraries, so the paths are the same.  On
+run 28 every one of the 18 figures is reproduced to 0.1 ps.  The 50 ps
+allowed to a model covers its table interpolation and the clock
+reconvergence credit that it cannot carry.
+
+.. list-table:: Run 28, ``make view-check PNR_DIR=build/pnr28 VIEW_DIR=build/h_views/r28 SIGNOFF_DIR=build/so_r28full`` (106 s at three jobs)
+   :header-rows: 1
+
+   * - items
+     - result
+   * - setup and hold, 3 modes at 3 corners
+     - 18 pass: worst setup 0.1952 ns (func and mbist, slow), worst hold
+       0.1102 ns (fast), as the sign-off
+   * - spef, sdc
+     - 9 and 3 pass
+   * - budget, 35 ports at 3 corners
+     - 105 of 105 pass
+   * - model, 35 ports at 3 corners
+     - 42 of 105 fail: the model is optimistic at every input with a budget
+       and at the hold of three outputs
+
+The check was seen to fail on bad inputs, each in a copy of run 28's
+views with one file replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - outcome
+   * - the fast corner's SPEF in place of the slow one
+     - setup at the slow corner fails in all three modes (0.4191 ns
+       against the sign-off's 0.1952 ns in func); hold moves by 1.2 ps and
+       passes
+   * - one output delay of cdm_chip_func.sdc changed from 14 to 4 ns
+       (sym_data[3])
+     - sdc/func fails and names the port, while every slack still matches
+   * - cdm_chip_shift.sdc cut off after 9,000 bytes, in a command
+     - setup and hold of shift fail at every corner (-14.64 ns setup at
+       the slow corner), while sdc/shift passes, since the port delays
+       stand before the cut
+   * - cdm_chip_fast.lib missing
+     - the budget item of the fast corner fails on the missing file
+
+Known limitations and open items
+--------------------------------
+
+The design is not signed off.  These items are open on run 28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - source
+   * - slew
+     - 2 misses at the slow corner on one net: an a22oi_1 drives 330 um
+       (223 fF) to a register input of u_adapt_b, 2.881 ns against 2.507
+     - whole ``signoff run``
+   * - clock-pin slew, typical corner
+     - 177.9 ps against 150 ps on 5 pins of one register-tree net
+     - whole ``signoff run``
+   * - signed-off record
+     - no run has signed off, so none is recorded
+     - whole ``signoff run``
+   * - cell count
+     - 121,011 cells routed (83,724 logic) against about 31,000
+     - flow/targets.tcl
+   * - core clock insertion delay
+     - 4.54 ns extracted against 3.5 ns
+     - flow/targets.tcl
+   * - core clock skew
+     - 1.11 ns extracted against 0.7 ns
+     - flow/targets.tcl
+   * - partial-load power
+     - 50.0% of full load against 45% (34.39 of 68.77 mW); idle passes at
+       12.4%
+     - run 27, ``make power-shares``
+
+These limits of the views apply as well:
+
+* The Liberty models carry no on-chip variation on their input setup and
+  hold values.  At the slow corner they show up to 0.357 ns more setup
+  slack and 0.337 ns more hold slack at smp_data and smp_sync than the
+  flat views, and up to 0.216 ns at jtag_tms and jtag_tdi (0.145 ns and
+  0.086 ns at the fast corner).  Their hold slack at jtag_tdo, spi_miso
+  and test_bist_fail is up to 0.488 ns optimistic.  Setup at the outputs is
+  0.13 ns pessimistic, and at spi_miso and test_bist_fail 4.1 ns
+  pessimistic, since a model cannot leave out the clock latency.  The
+  flat views reproduce the sign-off, and should be used for timing at the
+  board where margins are small.
+* The models cover func and mbist.  Shift is timed with the flat views
+  only.
+* The slow and fast SPEFs scale one extraction and are not extractions at
+  the RC corners.
+* The LEF's signal pins are the 3 um strips of Metal5 where each bond pad
+  meets its pad cell, since TopMetal1 and TopMetal2 carry supply only.
+  The bond pads in the pad table are the points to bond.
+* The TAP's manufacturer code is a placeholder.
