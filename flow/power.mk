@@ -1,6 +1,7 @@
 # run from the project's root: make -f flow/power.mk power-shares
 # on a placed database, as an estimate:
 #   make -f flow/power.mk power-shares ODB=build/pnr/6_place.odb NETLIST=build/power/place.v PARASITICS=estimate
+# drop maps of a sign-off run: make -f flow/power.mk power-ir-maps IR_DIR=build/signoff/cdm_chip/ir
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -19,7 +20,7 @@ POWER_RTL_SIM := $(POWER_DIR)/rtl/cdm_tb
 POWER_GATE_SIM := $(POWER_DIR)/gate/cdm_tb
 
 .DEFAULT_GOAL := power-shares
-.PHONY: power-shares power-activity FORCE
+.PHONY: power-shares power-activity power-ir-maps FORCE
 .SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).window $(POWER_DIR)/$(workload).reference)
 
 # power_dump.sv goes first, since its tracing_off rule holds only for files read after it
@@ -30,7 +31,7 @@ POWER_MODELS := $(POWER_CELLS) $(POWER_SRAM_CORE)
 POWER_SRAM := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
 POWER_SOURCES := tb/power_dump.sv $(filter-out $(addprefix %/,$(notdir $(POWER_MODELS))),$(BENCH_KIT)) $(POWER_SRAM) $(POWER_MODELS)
-POWER_VERILATOR := verilator --binary -Wno-fatal -Wno-lint -Wno-style -j 4 +define+FUNCTIONAL --top-module cdm_tb
+POWER_VERILATOR := verilator --binary -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) +define+FUNCTIONAL --top-module cdm_tb
 
 # windows
 # idle starts once capture and AGC run, partial load once carrier A has locked (about slot 150)
@@ -145,10 +146,19 @@ power-shares: power-activity
 	@test -f $(ODB) || { echo "POWER SHARES FAIL: database $(ODB) is missing"; exit 1; }
 	PNR_DIR=$(POWER_DIR) POWER_DIR=$(POWER_DIR) POWER_ODB=$(ODB) POWER_PARASITICS=$(PARASITICS) \
 		openroad -exit -no_init -threads $(POWER_THREADS) flow/power.tcl 2>&1 | tee $(POWER_DIR)/power.log \
-		| grep -E "^(workload|idle|partial|shares|parasitics) |POWER SHARES|ERROR|Error"
+		| grep -E "^(workload|idle|partial|shares|parasitics|load|group|unit) |POWER SHARES|ERROR|Error"
 
 # netlist of the database, for work before the final netlist exists
 $(POWER_DIR)/%.v: $(ODB)
 	@mkdir -p $(@D)
 	echo 'read_db $<; write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $@' > $(POWER_DIR)/netlist.tcl
 	openroad -exit -no_init -threads 1 $(POWER_DIR)/netlist.tcl > $(POWER_DIR)/netlist.log 2>&1
+
+# drop maps from the node voltages of the sign-off's ir check, which loads the grid with full-load power
+# a static drop scales with the current, so the maps show 1.25 times full load
+IR_DIR ?= build/signoff/cdm_chip/ir
+IR_LOAD_SCALE := 1.25
+power-ir-maps:
+	@mkdir -p runs/figures
+	$(PYTHON_EXE) flow/ir_map.py $(IR_DIR)/VDD.voltage.csv 1.2 1.2 $(IR_LOAD_SCALE) runs/figures/ir_vdd.png
+	$(PYTHON_EXE) flow/ir_map.py $(IR_DIR)/VSS.voltage.csv 0 1.2 $(IR_LOAD_SCALE) runs/figures/ir_vss.png

@@ -236,8 +236,9 @@ fails three:
 ``make scan-shift`` and ``make reset-x`` pass on its final netlist;
 flow/targets.tcl reads utilization 51.1%, 121,011 cells (83,724 logic),
 96.5% of flops behind two levels of gates, insertion delay 4.54 ns and
-skew 1.11 ns.  ``make power-shares`` was not run on run 28; run 27's
-figures above stand for the ECO's netlist.
+skew 1.11 ns.  ``make power-shares`` on run 28's final netlist gives
+12.4% idle and 50.0% partial load (34.39 of 68.79 mW), as recorded in
+"Run 28: power by group and unit, and the drop maps".
 
 What stays open
 ---------------

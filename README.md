@@ -62,9 +62,9 @@ table).  Every open item stands in `signoff/pending` with its figure.
 | core clock skew | 0.7 ns | 1.11 ns, extracted | run 28, flow/targets.tcl |
 | global route overflow, router violations | none | 0 overflow after 5 extra iterations and 0 violations after 8 iterations in run 24's route (56 min at 10 threads); 0 violations at the end of each ECO round | runs 24, 25, 27 and 28 |
 | layout rules, whole chip | no marker | 0 markers: the kit's deck, 591 rules and density, on the GDS with seal ring and fill; the kit's extra rules not run | run 28, whole `signoff run` (also runs 24 and 27) |
-| idle power / full load | at most 15% | 12.4% (8.51 of 68.77 mW, cells and SRAMs), final netlist, extracted parasitics | run 27, `make power-shares` |
-| partial load / full load | at most 45% | 50.0% (34.39 of 68.77 mW), same run; run 24 read 50.1% | run 27, `make power-shares` |
-| static IR drop | 2% per rail at 1.25 x full load | 0.540% (VDD) and 0.445% (VSS) at the workload's power, so 0.67% and 0.56% at 1.25 times, since a static drop scales with the current | run 28, whole `signoff run` |
+| idle power / full load | at most 15% | 12.4% (8.51 of 68.79 mW, cells and SRAMs), final netlist, extracted parasitics | run 28, `make power-shares` |
+| partial load / full load | at most 45% | 50.0% (34.39 of 68.79 mW), same run, of which the clock network is 24.22 mW; run 27 read 50.0% and run 24 50.1% | run 28, `make power-shares` (runs/r28_power.rst) |
+| static IR drop | 2% per rail at 1.25 x full load | 0.540% (VDD) and 0.445% (VSS) at the workload's power, so 0.67% and 0.56% at 1.25 times, since a static drop scales with the current; drop maps in runs/figures (ir_vdd.png, ir_vss.png), `make -f flow/power.mk power-ir-maps` | run 28, whole `signoff run` |
 | scan shift through every chain | every chain shifts | 8 chains of 1,769 and 1,771 flops pass on the final netlist | run 28, `make scan-shift` |
 | control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 28, `make reset-x` |
 
