@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import random
 import re
 import sys
 from collections import defaultdict
@@ -332,6 +333,7 @@ class ChainTracer:
             flops = 0
             latches = 0
             first = last = None
+            elements = []
             while True:
                 found = self.next_elements(net, end_muxes)
                 if len(found) != 1:
@@ -354,6 +356,7 @@ class ChainTracer:
                     flops += 1
                     first = first or name
                     last = name
+                    elements.append((name, time, inverted))
                     net = pins.get("Q")
                 else:
                     if "GATE_N" in pins:
@@ -367,10 +370,154 @@ class ChainTracer:
                 if net is None:
                     raise NetlistError(f"{name} on chain {chain} has no Q net")
             chains.append({"chain": chain, "flops": flops, "latches": latches, "delay": time // 2,
-                           "inverted": inverted, "first": first, "last": last})
+                           "inverted": inverted, "first": first, "last": last, "elements": elements})
         off_chain = sorted(name for name, (master, _) in self.netlist.cells.items()
                            if master.startswith("sg13g2_sdf") and name not in on_chain)
         return chains, off_chain
+
+
+# a capture pattern, its unload order, and the tasks that read and set flops by name
+class CapturePattern:
+    def __init__(self, netlist, chains, reference, seed):
+        self.netlist = netlist
+        self.chains = chains
+        self.reference = reference
+        self.random = random.Random(seed)
+
+    def check_names(self):
+        scan = [name for entry in self.chains for name, _, _ in entry["elements"]]
+        other = sorted(name for name, (master, _) in self.netlist.cells.items()
+                       if re.match(r"sg13g2_df", master))
+        flops = {name for name, (master, _) in self.reference.cells.items() if re.match(r"sg13g2_s?df", master)}
+        missing = sorted(set(scan + other) - flops)
+        extra = sorted(flops - set(scan + other))
+        if missing or extra:
+            listed = ", ".join((missing + extra)[:5])
+            raise NetlistError(f"{len(missing)} flops of the netlist are not in the reference, {len(extra)} of the "
+                               f"reference are not in the netlist ({listed})")
+        masters = {self.reference.cells[name][0] for name in flops}
+        if masters != {"sg13g2_dfrbpq_1"}:
+            raise NetlistError(f"the reference holds flops of {', '.join(sorted(masters))}, only sg13g2_dfrbpq_1 "
+                               "can be set by name")
+        memories = {name: master for name, (master, _) in self.netlist.cells.items() if master.startswith("RM_")}
+        reference_memories = {name: master for name, (master, _) in self.reference.cells.items()
+                               if master.startswith("RM_")}
+        if memories != reference_memories:
+            raise NetlistError("the SRAMs of the netlist and the reference differ")
+        self.memories = memories
+        return other
+
+    # flops off the chains that core_clk moves in shift mode, whose state after the load the reference cannot know
+    def unknown_sources(self, other):
+        tracer = ChainTracer(self.reference)
+        sources = []
+        for name in other:
+            try:
+                tracer.clock_phase(self.reference.cells[name][1]["CLK"])
+            except NetlistError as error:
+                if "from the jtag_tck pad" in str(error):
+                    continue
+                raise
+            sources.append(name)
+        return sources
+
+    # flops whose D a source reaches through buffers and inverters alone
+    def unknown_loads(self, sources):
+        loads = set()
+        for name in sources:
+            queue = [self.reference.cells[name][1]["Q"]]
+            while queue:
+                for load, pin in self.reference.loads.get(queue.pop(), []):
+                    master, pins = self.reference.cells[load]
+                    if is_buffer(master) or is_inverter(master):
+                        queue.append(pins.get("X") or pins.get("Y"))
+                    elif re.match(r"sg13g2_s?df", master) and pin == "D":
+                        loads.add(load)
+        return loads
+
+    def write(self, out_dir):
+        other = self.check_names()
+        sources = self.unknown_sources(other)
+        loads = self.unknown_loads(sources)
+
+        flops = []
+        for entry in self.chains:
+            for position, (name, time, inverted) in enumerate(entry["elements"]):
+                flops.append({"name": name, "chain": entry["chain"], "position": position, "shift": (time + 1) // 2,
+                              "inverted": inverted, "out_inverted": entry["inverted"] ^ inverted,
+                              "delay": entry["delay"]})
+        load_cycles = max(flop["shift"] for flop in flops) + 1
+        unload_cycles = max(entry["delay"] for entry in self.chains) + 1
+
+        streams = [[self.random.getrandbits(1) for _ in range(load_cycles)] for _ in self.chains]
+        unload = [[0] * unload_cycles for _ in self.chains]
+        for index, flop in enumerate(flops):
+            flop["loaded"] = streams[flop["chain"]][load_cycles - flop["shift"]] ^ flop["inverted"]
+            cycle = flop["delay"] - flop["shift"]
+            if cycle < 0:
+                raise NetlistError(f"{flop['name']} shows at scan-out before the unload starts")
+            # Of two flops on one unload cycle only the later is seen, because the first unload edge overwrites
+            # the earlier one before its bit moves on.
+            unload[flop["chain"]][cycle] = (index + 1) * 2 + flop["out_inverted"]
+        observed = {value // 2 - 1 for row in unload for value in row if value}
+
+        with open(os.path.join(out_dir, "capture_load.mem"), "w") as handle:
+            for cycle in range(load_cycles):
+                handle.write("".join(str(streams[chain][cycle]) for chain in reversed(range(CHAINS))) + "\n")
+        with open(os.path.join(out_dir, "capture_loaded.mem"), "w") as handle:
+            handle.writelines(f"{flop['loaded']}\n" for flop in flops)
+        with open(os.path.join(out_dir, "capture_unknown.mem"), "w") as handle:
+            handle.writelines(f"{int(flop['name'] in loads)}\n" for flop in flops)
+        with open(os.path.join(out_dir, "capture_unload.mem"), "w") as handle:
+            for row in unload:
+                handle.writelines(f"{value:x}\n" for value in row)
+        with open(os.path.join(out_dir, "capture_flops.txt"), "w") as handle:
+            handle.write("# written by tb/gate_netlist.py\n")
+            handle.write(f"{'index':>6} {'chain':>5} {'position':>8} {'unload':>6}  name\n")
+            for index, flop in enumerate(flops):
+                cycle = flop["delay"] - flop["shift"] if index in observed else "-"
+                handle.write(f"{index:>6} {flop['chain']:>5} {flop['position']:>8} {cycle:>6}  {flop['name']}\n")
+
+        presets = []
+        for name, master in sorted(self.memories.items()):
+            width = int(re.search(r"x(\d+)_", master).group(1))
+            presets.append(f"    dut.\\{name} .i_SRAM_1P_behavioral_bm_bist.dr_r = {width}'h"
+                           f"{self.random.getrandbits(width):0{(width + 3) // 4}x};\n")
+        header = [f"localparam int FLOPS = {len(flops)};\n",
+                  f"localparam int LOAD_CYCLES = {load_cycles};\n",
+                  f"localparam int UNLOAD_CYCLES = {unload_cycles};\n",
+                  "string flop_name [FLOPS];\n",
+                  "initial begin\n"]
+        header += [f"  flop_name[{index}] = \"{flop['name']}\";\n" for index, flop in enumerate(flops)]
+        header += ["end\n", "task automatic preset_srams();\n"] + presets + ["endtask\n",
+                   "task automatic read_flops(output logic [FLOPS-1:0] state);\n"]
+        header += [f"    state[{index}] = dut.\\{flop['name']} .Q;\n" for index, flop in enumerate(flops)]
+        header += ["endtask\n"]
+        with open(os.path.join(out_dir, "capture_netlist.svh"), "w") as handle:
+            handle.write("// written by tb/gate_netlist.py\n")
+            handle.writelines(header)
+        with open(os.path.join(out_dir, "capture_reference.svh"), "w") as handle:
+            handle.write("// written by tb/gate_netlist.py\n")
+            handle.writelines(header)
+            handle.write("task automatic load_flops(input logic [FLOPS-1:0] state);\n")
+            handle.writelines(f"    dut.\\{flop['name']} .int_fwire_IQ_state = state[{index}];\n"
+                              for index, flop in enumerate(flops))
+            handle.write("endtask\n")
+            handle.write("task automatic read_clocks(output logic [FLOPS-1:0] state);\n")
+            handle.writelines(f"    state[{index}] = dut.\\{flop['name']} .CLK;\n" for index, flop in enumerate(flops))
+            handle.write("endtask\n")
+            handle.write(f"localparam int UNKNOWN_SOURCES = {len(sources)};\n")
+            handle.write("task automatic unknown_flops();\n")
+            handle.writelines(f"    dut.\\{name} .int_fwire_IQ_state = 1'bx;\n" for name in sources)
+            handle.write("endtask\n")
+
+        print(f"capture pattern: {len(flops)} scan flops, {len(observed)} seen at scan-out, "
+              f"{load_cycles} load and {unload_cycles} unload cycles")
+        print(f"capture pattern: {len(other)} flops off the chains, {len(sources)} of them on core_clk and left "
+              f"unknown, {len(loads)} scan flops load them directly")
+        hidden = [flop["name"] for index, flop in enumerate(flops) if index not in observed]
+        for name in hidden[:20]:
+            print(f"  not seen at scan-out: {name}")
 
 
 def main():
@@ -380,6 +527,9 @@ def main():
     parser.add_argument("--cells", required=True, help="the kit's standard cell models")
     parser.add_argument("--models", nargs="+", required=True, help="the kit's other Verilog models")
     parser.add_argument("--chains", action="store_true", help="trace the scan chains")
+    parser.add_argument("--capture", metavar="REFERENCE", help="write a capture pattern for this netlist and the "
+                        "synthesized REFERENCE netlist")
+    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -390,6 +540,9 @@ def main():
         if not args.chains:
             return 0
         chains, off_chain = ChainTracer(netlist).trace()
+        if args.capture and not off_chain:
+            reference = Netlist(args.capture, read_models([args.cells] + args.models))
+            CapturePattern(netlist, chains, reference, args.seed).write(args.out)
     except (NetlistError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"gate_netlist: {error}", file=sys.stderr)
         return 1
