@@ -445,8 +445,9 @@ proc balance_delay {iterm need name} {
     -buffer_name $name -net_name ${name}_net
 }
 
-# A gate whose whole subtree is early takes the common delay above itself, so that its enable check moves with
-# its registers.  Run 21's first tree clocked a root gate of the scheduler at 2.33 ns and its registers at 4.37.
+# A gate or buffer whose whole subtree is early takes the common delay above itself, so that one cell serves all
+# of its units and a gate's enable check moves with its registers.  Run 21's first tree clocked a root gate of the
+# scheduler at 2.33 ns and its registers at 4.37.
 proc hoist_gate_delay {root_net target tolerance round} {
   clock_units $root_net
   set inserted 0
@@ -461,7 +462,7 @@ proc hoist_gate_delay {root_net target tolerance round} {
       lassign $item iterm child_net child_group
       set late $::clock_latest($child_net)
       set need [expr {$target - $late}]
-      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" && $late > -1e8 && $need >= $tolerance} {
+      if {$late > -1e8 && $need >= $tolerance} {
         balance_delay $iterm $need clk_hoist_${round}_$inserted
         incr inserted
       } else {

@@ -1,0 +1,98 @@
+Run 29: the clock distribution built by script
+===============================================
+
+Run 28 met slack but missed the clock targets: 4.54 ns of insertion delay
+and 1.11 ns of skew, extracted, against 3.5 ns and 0.7 ns.  Its tree was
+the tree builder's from the root at the core's centre, through 115 root
+gate copies and 1,511 leaf gate copies, balanced to the 97th percentile of
+its units with about 3,000 delay cells.  At run 24's tree stage the pad and
+trunk took 1.23 ns, a slgcp_1 copy that drove two of the builder's roots
+took 0.63 ns, and the units' natural latest arrivals stood near 4.5 ns.
+Run 19 and the tree-stage estimate put 38 of 78 mW of full load in its
+6,300 buffers.
+
+The new distribution is described in the specification's clock
+distribution section.  The trials below ran flow/cts.tcl on run 24's
+placed database (RTL f1729d2, build/synth24) at four threads, one after
+another, each from a copy of the flow, into build/ct/tN.  Figures are
+latest rising arrivals at the slow corner with placement parasitics, clock
+wires estimated as Metal4, and the 5% late derate, from the stage report
+that the tree stage now prints.
+
+Trials at the tree stage
+------------------------
+
+t1 kept the tree builder below root gate copies at the taps of a four-level
+H-tree, with the trunk's three buffers spread evenly from the pad.  The
+pad's output drove 860 um of wire to the first buffer with a 0.46 ns slew,
+and the trunk ended at 1.35 ns.  t2 put the first trunk buffer beside the
+pad: the pad's output fell to 0.29 ns and its slew to 0.11 ns.  t3 cut the
+H-tree to three levels, which gained 0.03 ns at the taps (1.87 to
+1.96 ns).
+
+t3's latest leaf gate shows where the rest went:
+
+.. code-block:: text
+
+   clk_htree_3_5/X                           buf_16     arr 1.947
+   u_core.u_cg_timing.u_cell_copyroot4/GCLK  slgcp_1    arr 2.380 slew 0.342
+   clkbuf_0_u_core.timing_clk_copyroot4/X    buf_8      arr 2.628
+   clkbuf_1_0_0_ ... /X                      buf_8      arr 2.781
+   clkbuf_2_0_0_ ... /X                      buf_8      arr 2.953
+   clkbuf_4_1_0_ ... /X                      buf_8      arr 3.097
+   clkbuf_5_2__f_ ... /X                     buf_8      arr 3.226
+   clkbuf_leaf_101_ ... /X                   buf_4      arr 3.402
+   ... u_cg_save.u_cell_copy1/GCLK           slgcp_1    arr 3.976
+
+The root gate copy drove the builder's first buffer over a long wire, the
+builder's binary levels took 1.02 ns over six buffers, and a leaf gate
+copy whose six registers spread over 200 um took 0.57 ns.  t4 replaced the
+builder below the taps with a driver beside each root gate copy and one
+buf_8 for every eight of its loads, each copy serving at most 64 loads,
+and bounded the leaf clusters to six registers within 40 um.  Its natural
+arrivals were 2.23 to 3.11 ns.
+
+The review of the new distribution (rows K1 to K8 of the design review)
+led to t6: leaf clusters bounded by load (eight pins and 28 fF with their
+wire), the H-tree's first level turned north and south clear of the bank
+pairs, ungated registers in groups of 64, delay cells chosen within the
+deficit, and balancing to within 0.12 ns of the 99th percentile.  t7 also
+lets a whole early buffer subtree take one delay cell above itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - leaf copies
+     - taps ns
+     - natural registers ns
+     - delay cells
+     - balanced registers ns
+     - make targets, insertion and skew ns
+   * - t4
+     - 5,718
+     - 1.85 to 1.94
+     - 2.23 to 3.11
+     - 627 (tolerance 0.2 ns)
+     - 2.62 to 3.07
+     - 3.07 and 0.78
+   * - t6
+     - 4,242
+     - 1.85 to 1.91
+     - 2.23 to 3.02
+     - 2,946, 2,822 of them buf_4
+     - 2.68 to 2.98
+     - 2.98 and 0.63
+   * - t7
+     - 4,242
+     - 1.85 to 1.91
+     - 2.23 to 3.02
+     - 2,452, 2,373 of them buf_4
+     - 2.69 to 2.98
+     - 2.98 and 0.63
+
+make targets reads the clock latency report with the derates applied,
+early on the earliest pin and late on the latest, so that about 0.27 ns
+of its skew is the derates.  The skew of t6 and t7 is 0.03 ns over the
+tree stage's aim of 0.6 ns.  Two levels of gating hold for 96.5% of the
+14,257 flops in every trial.
