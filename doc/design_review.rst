@@ -140,9 +140,10 @@ distribution section).
        tentative symbols and moves both carriers' processing and rewind
        points to the new start.  A start clears the symbol count, commit
        point and reference point.
-     - test=restart; model check M7 and M8.  The rule of M9 (the restart
-       clears a rewind that is not yet acknowledged) is not in replay_ctrl
-       yet and no test covers it.
+     - test=restart; model check M7, M8 and M9.  replay_ctrl clears a
+       rewind that is not yet acknowledged at the restart (M9).  test=restart
+       also plays the scene of test=rewind_restart, which writes the
+       restart during carrier B's replay setup.
    * - M2
      - The lag test made at the first uncommitted symbol lets a replay that
        starts earlier (for the quarter comparison) read a slot that the

@@ -256,6 +256,59 @@ whatever IRQ_ENABLE holds.  The magnitude that AGC_LEVEL sets is
 ``max(|I|, |Q|) + min(|I|, |Q|) / 2``, averaged over an antenna's
 samples.
 
+Capture restart
+~~~~~~~~~~~~~~~
+
+A write of 1 to CAPTURE[0] restarts the capture.  CAPTURE[0] reads 1 from
+one core cycle after the write takes effect until the restart ends, which
+takes under 450 ns while smp_clk runs.  During the restart no sample is
+taken and the history is emptied.  Capture starts again with the next
+sample taken with smp_sync high, and every enabled carrier then starts
+again on the new capture.  It acquires, and its lock-gained bit in
+IRQ_STATUS is set when it locks.
+
+For each enabled carrier the host sees the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - outcome
+   * - STATUS lock, outage and replay active bits
+     - read 0 from two core cycles after the write takes effect until the
+       carrier locks on the new capture, without a lock-lost event
+   * - symbols committed before the restart and not yet sent
+     - sent on sym_* in order, and counted in SENT_A or SENT_B
+   * - tentative symbols (formed but not yet committed)
+     - never sent, and not counted in LOST_A or LOST_B
+   * - next symbol of the carrier on sym_* after those
+     - the first committed symbol of the new capture
+   * - LOST_A, LOST_B
+     - unchanged by the restart
+
+A restart can meet a replay.  When lock returns after an outage with
+replay enabled, the carrier sets up its replay: it drains its pipeline,
+restores its timing checkpoint and then rewinds its processing pointer,
+and only then forms the first replayed symbol.  The setup starts with the
+lock-gained event that ends the outage, when STATUS shows the carrier
+locked and replay active, and ends with the rewind.  A restart written during this setup wins and
+the replay is abandoned, so the host sees exactly the outcome in the table
+above, with these particulars:
+
+* the rewind is never made, and no symbol re-formed by the abandoned
+  replay reaches sym_*;
+* the symbols that the outage withdrew are neither sent nor counted in
+  LOST_A or LOST_B, like any tentative symbol at a restart;
+* the replay active bit reads 0 from two core cycles after the write
+  takes effect, and rises again only at a replay on the new capture;
+* the carrier starts on the new capture as after a restart that meets no
+  replay, and its lock-gained bit is set again when it locks.
+
+A restart written while a replay runs ends the replay in the same way.
+Symbols that the replay committed before the write are sent, and the rest
+are dropped as tentative symbols.  The other carrier sees the restart
+alone.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -283,6 +336,10 @@ falls on the same edge, the outcome is as follows.
    * - CAPTURE
      - a write of 1 while a restart is in progress
      - the write is ignored and the restart in progress goes on
+   * - CAPTURE
+     - a write of 1 while a carrier sets up or runs a replay
+     - the restart wins, and the replay is abandoned without its rewind
+       (see Capture restart)
    * - STATUS, SENT_A, SENT_B, LOST_A, LOST_B, CAPTURE
      - a read and a change of the value
      - the read returns the value in the core cycle after the eighth rising edge of spi_sclk

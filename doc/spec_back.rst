@@ -378,6 +378,16 @@ before the restart is never read).  An enable also empties the FIFO; a
 restart keeps committed symbols that are not yet sent.  A carrier disable
 stops it at once; its results are dropped.
 
+A capture restart clears the rewind handshake.  The front end holds
+rewind_ack low from the first cycle of restart_busy, and rewind_valid and
+both carriers' replay_active fall at the end of that cycle, so no rewind
+is taken during the restart.  A carrier's start or restore sequence that
+the restart crosses, including one that reaches its rewind step after
+restart_busy has fallen, finishes without making its rewind and leaves the
+carrier inactive, since its slot belongs to the old capture.  The start
+that follows the restart then rewinds the pointer to the new capture
+(model check M9).
+
 Cycle dependence
 ~~~~~~~~~~~~~~~~
 
@@ -419,6 +429,9 @@ Ports
 ~~~~~
 
 Every unit has ``clk`` (its root-gated clock), ``rst_n`` and ``test_en``.
+gardner_timing and the beamformer also have ``stream_clk[7:0]``, the
+clocks of their per-stream root gates (see Clock gating in the
+specification).
 Arrays are packed with the antenna or carrier as the outer index; a
 weight is ``{wI, wQ}`` and a sample ``{I, Q}``.
 
@@ -497,6 +510,11 @@ gardner_timing:
      - out
      - 1, 1, 16, 1
      - a carrier's slot is complete; saved when a checkpoint was taken
+   * - stream_busy, ctrl_hold
+     - out
+     - 8, 2
+     - a result of the stream in flight, and a start or restore of the
+       carrier pending, for the stream root gates
 
 beamformer:
 
@@ -543,6 +561,10 @@ beamformer:
      - out
      - 2
      - a symbol of the carrier is in flight
+   * - queue_used
+     - out
+     - 8
+     - the stream's queue holds a strobe, for the stream root gates
    * - slot_end_valid, slot_end_carrier, slot_end_slot, slot_end_saved
      - out
      - 1, 1, 16, 1

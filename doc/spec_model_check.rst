@@ -479,7 +479,9 @@ the plan where noted below, and those parts are not model-checked.
   cycles, which P1 does not cover.  It counts write_slot on samples in the
   banks (P2) and keeps every job within ``write_slot - j <= 1006`` (M3).
 * The front end drops results of jobs dispatched before a restart and
-  holds rewind_ack low during a restart (M8, M9).
+  holds rewind_ack low during a restart (M8, M9).  The back end clears
+  rewind_valid in the first cycle of the restart and makes no rewind for a
+  start or restore sequence that the restart crossed (M9).
 
 Bench cases
 ~~~~~~~~~~~

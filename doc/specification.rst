@@ -304,6 +304,83 @@ Clocks
 In shift mode (test_mode high) u_smp_clk_mux selects core_clk, so the
 sample-domain registers shift on core_clk.
 
+Clock gating
+~~~~~~~~~~~~
+
+Clock gating has two levels.  Root gates in cdm_core head each unit, and
+leaf gates inside the units follow the stage valids and load enables, so a
+register that sits behind a leaf gate sees exactly two gates.  Every gate
+is a clock_gate, and its test enable is test_scan_en.
+
+The timing and beamformer units serve both carriers, but most of their
+registers hold the state of one stream.  Those registers hang from a root
+gate of their stream instead of the unit's, and the unit's own root gate
+keeps the shared pipeline.  Each stream gate is open in every cycle in
+which a leaf gate below it can open, so every register is clocked on the
+same edges as under the unit's gate, and the function, throughput and
+latency do not change.  At partial load the stream gates of carrier B and
+of antennas 2 and 3 of carrier A stay shut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - root gate
+     - registers below it
+     - enable
+   * - u_cg_timing_stream[s].u_gate
+     - stream ``s`` of gardner_timing: state, strobe, history and expected
+       slot, and the stream's two checkpoints
+     - a carrier enabled, and carrier_active and antenna_enable of the
+       stream, or busy of the stream, or a start or restore of its
+       carrier pending in gardner_timing (ctrl_hold)
+   * - u_cg_beam_stream[s].u_gate
+     - stream ``s`` of the beamformer: the four queue entries and the queue
+       pointers
+     - a carrier enabled, and busy of the stream in gardner_timing, or
+       ctrl_hold of its carrier, or a strobe in the queue, or ctrl_valid
+       for its carrier
+   * - u_cg_timing, u_cg_beam
+     - the shared pipelines, contexts, per-carrier registers and the
+       ungated flags (busy, prime, turn)
+     - a carrier enabled
+
+Run 27's power reports (``make -f flow/power.mk power-shares``, with
+report_power per instance on the same database and activity) give the
+estimate below for partial load, where 34.39 mW is 50.0% of the 68.77 mW
+of full load.  The tree figures are the buffers between each unit's root
+gate and its leaf gates, shared out by the number of clock sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - tree below the root gate
+     - leaf gates
+     - share of idle streams
+     - estimated saving
+   * - gardner_timing
+     - 4.00 mW
+     - 701 cells, 1.26 mW
+     - 456 of 757 sinks
+     - 3.2 mW
+   * - beamformer
+     - 2.43 mW
+     - 213 cells, 0.39 mW
+     - 119 of 241 sinks
+     - 1.4 mW
+   * - new root gates and their copies
+     -
+     -
+     -
+     - -0.4 mW
+
+That brings partial load to about 30.2 mW, near 44% of full load, which
+only a new layout and power run can confirm.  replay_ctrl keeps its single
+root gate.  Carrier B's part of its tree is about 0.5 mW, and its control
+registers change on many events (LOST_B clears, a restart, a disable
+seen one cycle late), which a carrier gate's enable would have to
+repeat.
+
 Modes
 -----
 
@@ -337,7 +414,7 @@ RTL freeze
 The RTL is frozen at commit 000b1f9, the last change to rtl/.  The layout
 runs from run 09 on are built from it.  From the freeze on, a change to
 rtl/ needs a reason from a report, a review or a failing test, and its
-commit names that reason.  Four changes have been made since:
+commit names that reason.  Six changes have been made since:
 
 * complex_mult's carry-save split (the products' carry-propagate adders
   moved into the second cycle), since run 20's global-route timing report
@@ -367,11 +444,17 @@ commit names that reason.  Four changes have been made since:
   through the integrator select and both sums and -1.42 ns of slack.
   A stream has one result in the pipeline at a time and its integrator is
   written back after that result, so the value and the cycle are
-  unchanged.
+  unchanged;
+* replay_ctrl clears the rewind handshake at a capture restart and makes
+  no rewind for a start or restore sequence that a restart crossed, since
+  the model check's finding M9 showed a rewind acknowledged after the back
+  end had dropped it (see Capture restart in the interface document);
+* gardner_timing and the beamformer take a root gate per stream for their
+  per-stream registers (see Clock gating), since run 27's power shares
+  gave partial load 50.0% of full load against the specification's 45%.
 
-Known open points of the frozen RTL are listed
-in the design review (M9) and in the verification document (the surviving
-mutants and the weaknesses).
+Known open points of the frozen RTL are listed in the verification
+document (the surviving mutants and the weaknesses).
 
 .. include:: spec_front.rst
 

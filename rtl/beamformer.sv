@@ -1,5 +1,6 @@
 module beamformer (
   input  logic              clk,
+  input  logic [7:0]        stream_clk,
   input  logic              rst_n,
   input  logic              test_en,
   input  logic [3:0]        antenna_enable,
@@ -31,6 +32,7 @@ module beamformer (
   output logic [3:0][23:0]  symbol_z_b,
   input  logic [1:0]        symbol_done,
   output logic [1:0]        busy,
+  output logic [7:0]        queue_used,
   output logic              slot_end_valid,
   output logic              slot_end_carrier,
   output logic [15:0]       slot_end_slot,
@@ -69,6 +71,7 @@ module beamformer (
         end
       end
       assign queue_room[s] = (count[s] <= 3'd2);
+      assign queue_used[s] = (count[s] != 3'd0);
 
       assert property (@(posedge clk) !(push[s] && !pop[s] && count[s] == 3'd4));
 
@@ -76,7 +79,7 @@ module beamformer (
         logic entry_clk;
 
         clock_gate u_cg_entry (
-          .clk         (clk),
+          .clk         (stream_clk[s]),
           .enable      (push[s] && (tail == 2'(e))),
           .test_enable (test_en),
           .gated_clk   (entry_clk)
@@ -96,7 +99,7 @@ module beamformer (
       logic [2:0] count_reg;
 
       clock_gate u_cg_pointer (
-        .clk         (clk),
+        .clk         (stream_clk[s]),
         .enable      (clear[s] | push[s] | pop[s]),
         .test_enable (test_en),
         .gated_clk   (pointer_clk)

@@ -573,6 +573,9 @@ module cdm_core #(
   logic        slot_done_carrier;
   logic [15:0] slot_done_slot;
   logic        slot_done_saved;
+  logic [7:0]  timing_stream_clk;
+  logic [7:0]  stream_busy;
+  logic [1:0]  ctrl_hold;
 
   clock_gate u_cg_timing (
     .clk         (core_clk),
@@ -581,8 +584,25 @@ module cdm_core #(
     .gated_clk   (timing_clk)
   );
 
+  // per-stream root gates.  Each enable covers every cycle in which a leaf gate of the stream can open: a result
+  // taken while the stream is active, one in flight (stream_busy), or a start or restore of its carrier (ctrl_hold)
+  for (genvar stream = 0; stream < 8; stream++) begin : u_cg_timing_stream
+    logic enable;
+
+    assign enable = demod_active && ((carrier_active[stream / 4] && antenna_enable[stream % 4])
+                                     || stream_busy[stream] || ctrl_hold[stream / 4]);
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (enable),
+      .test_enable (test_scan_en),
+      .gated_clk   (timing_stream_clk[stream])
+    );
+  end
+
   gardner_timing u_timing (
     .clk               (timing_clk),
+    .stream_clk        (timing_stream_clk),
     .rst_n             (rst_n),
     .test_en           (test_scan_en),
     .mf_valid          (mf_valid),
@@ -624,7 +644,9 @@ module cdm_core #(
     .slot_done_valid   (slot_done_valid),
     .slot_done_carrier (slot_done_carrier),
     .slot_done_slot    (slot_done_slot),
-    .slot_done_saved   (slot_done_saved)
+    .slot_done_saved   (slot_done_saved),
+    .stream_busy       (stream_busy),
+    .ctrl_hold         (ctrl_hold)
   );
 
   clock_gate u_cg_interp (
@@ -675,6 +697,8 @@ module cdm_core #(
   logic [1:0]       quarter_valid;
   logic [1:0]       quarter_a;
   logic [1:0]       quarter_b;
+  logic [7:0]       beam_stream_clk;
+  logic [7:0]       queue_used;
 
   clock_gate u_cg_beam (
     .clk         (core_clk),
@@ -683,8 +707,25 @@ module cdm_core #(
     .gated_clk   (beam_clk)
   );
 
+  // per-stream root gates.  A queue takes a strobe only while its stream has a result in flight or its carrier is
+  // restored, pops only while it holds strobes, and is cleared by the carrier's control
+  for (genvar stream = 0; stream < 8; stream++) begin : u_cg_beam_stream
+    logic enable;
+
+    assign enable = demod_active && (stream_busy[stream] || ctrl_hold[stream / 4] || queue_used[stream]
+                                     || (ctrl_valid && ctrl_carrier == 1'(stream / 4)));
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (enable),
+      .test_enable (test_scan_en),
+      .gated_clk   (beam_stream_clk[stream])
+    );
+  end
+
   beamformer u_beam (
     .clk               (beam_clk),
+    .stream_clk        (beam_stream_clk),
     .rst_n             (rst_n),
     .test_en           (test_scan_en),
     .antenna_enable    (antenna_enable),
@@ -716,6 +757,7 @@ module cdm_core #(
     .symbol_z_b        (symbol_z_b),
     .symbol_done       (symbol_done),
     .busy              (beam_busy),
+    .queue_used        (queue_used),
     .slot_end_valid    (slot_end_valid),
     .slot_end_carrier  (slot_end_carrier),
     .slot_end_slot     (slot_end_slot),

@@ -1,5 +1,6 @@
 module gardner_timing (
   input  logic              clk,
+  input  logic [7:0]        stream_clk,
   input  logic              rst_n,
   input  logic              test_en,
   input  logic              mf_valid,
@@ -43,7 +44,9 @@ module gardner_timing (
   output logic              slot_done_valid,
   output logic              slot_done_carrier,
   output logic [15:0]       slot_done_slot,
-  output logic              slot_done_saved
+  output logic              slot_done_saved,
+  output logic [7:0]        stream_busy,
+  output logic [1:0]        ctrl_hold
 );
 
   localparam int STATE_WIDTH = 86;
@@ -488,7 +491,7 @@ module gardner_timing (
           logic [STATE_WIDTH-1:0] value;
 
           clock_gate u_cg_save (
-            .clk         (clk),
+            .clk         (stream_clk[4 * cp_carrier + cp_antenna]),
             .enable      (wb_save && wb_carrier == 1'(cp_carrier)
                           && ctx_slot[wb_ctx][6] == 1'(cp_index)
                           && wb_antenna == 2'(cp_antenna)),
@@ -595,6 +598,11 @@ module gardner_timing (
     end
   end
 
+  // terms of the stream root gates
+  assign stream_busy = busy;
+  assign ctrl_hold[0] = ctrl_pending && !ctrl_carrier_reg;
+  assign ctrl_hold[1] = ctrl_pending && ctrl_carrier_reg;
+
   assign slot_done_valid = wb_complete && !(ctrl_pending && ctrl_carrier_reg == wb_carrier);
   assign slot_done_carrier = wb_carrier;
   assign slot_done_slot = ctx_slot[wb_ctx];
@@ -629,7 +637,7 @@ module gardner_timing (
                                prev_reg, prev_valid_reg, last_time_reg};
 
       clock_gate u_cg_state (
-        .clk         (clk),
+        .clk         (stream_clk[s]),
         .enable      (loaded | written),
         .test_enable (test_en),
         .gated_clk   (state_clk)
@@ -651,7 +659,7 @@ module gardner_timing (
       logic strobe_clk;
 
       clock_gate u_cg_strobe (
-        .clk         (clk),
+        .clk         (stream_clk[s]),
         .enable      (loaded | stored),
         .test_enable (test_en),
         .gated_clk   (strobe_clk)
@@ -672,7 +680,7 @@ module gardner_timing (
       end
 
       clock_gate u_cg_history (
-        .clk         (clk),
+        .clk         (stream_clk[s]),
         .enable      (taken),
         .test_enable (test_en),
         .gated_clk   (history_clk)
@@ -686,7 +694,7 @@ module gardner_timing (
       logic [15:0] expected_slot_reg;
 
       clock_gate u_cg_slot (
-        .clk         (clk),
+        .clk         (stream_clk[s]),
         .enable      (loaded | taken),
         .test_enable (test_en),
         .gated_clk   (slot_clk)

@@ -123,7 +123,9 @@ module replay_ctrl (
       end else if (ctrl_done) begin
         ctrl_busy <= 1'b0;
       end
-      if (rewind_valid && rewind_ack) begin
+      if (restart_busy) begin
+        rewind_valid <= 1'b0;
+      end else if (rewind_valid && rewind_ack) begin
         rewind_valid <= 1'b0;
       end else if (!rewind_valid && rewind_request != 2'b00) begin
         rewind_valid <= 1'b1;
@@ -200,6 +202,8 @@ module replay_ctrl (
       logic        need_rewind;
       logic        weights_seen;
       logic        restore_sequence;
+      logic        restarted;
+      logic        rewind_dropped;
       logic [1:0]  replay_quadrant;
       logic        active;
       logic        protect_at_symbol;
@@ -239,6 +243,9 @@ module replay_ctrl (
       assign is_reference = signed'(from_reference) >= 16'sd0;
       assign symbol_addr = 9'(n - offset);
       assign enabled = carrier_enable[c] && !restart_busy;
+
+      // a sequence crossed by a capture restart ends without its rewind, whose slot is of the old capture
+      assign rewind_dropped = restart_busy || restarted;
 
       // restore point: newest valid checkpoint at or before the commit point.  It is worked out
       // in two register stages ahead of the symbol rules, since neither the checkpoints nor the
@@ -398,6 +405,7 @@ module replay_ctrl (
           need_rewind <= 1'b0;
           weights_seen <= 1'b0;
           restore_sequence <= 1'b0;
+          restarted <= 1'b0;
           replay_quadrant <= 2'd0;
           active <= 1'b0;
           protect_at_symbol <= 1'b0;
@@ -531,6 +539,7 @@ module replay_ctrl (
             need_quarter <= 1'b0;
             need_rewind <= 1'b0;
             fresh <= 1'b0;
+            restarted <= 1'b0;
             if (fresh) begin
               fifo_clear[c] <= 1'b1;
             end
@@ -547,12 +556,12 @@ module replay_ctrl (
             phase <= P_REWIND;
           end
 
-          if (phase == P_REWIND && rewind_finished[c]) begin
+          if (phase == P_REWIND && (rewind_finished[c] || rewind_dropped)) begin
             if (restore_sequence) begin
               phase <= P_DONE;
             end else begin
               phase <= P_IDLE;
-              active <= enabled;
+              active <= enabled && !rewind_dropped;
             end
           end
 
@@ -582,6 +591,12 @@ module replay_ctrl (
           if (!enabled) begin
             state <= OFF;
             active <= 1'b0;
+          end
+
+          // capture restart
+          if (restart_busy) begin
+            restarted <= 1'b1;
+            replaying <= 1'b0;
           end
         end
       end
@@ -732,7 +747,7 @@ module replay_ctrl (
       assign read_addr[c] = symbol_addr_reg[7:0];
 
       assign ctrl_request[c] = (phase == P_CTRL);
-      assign rewind_request[c] = (phase == P_REWIND) && !(rewind_valid && rewind_owner != 1'(c));
+      assign rewind_request[c] = (phase == P_REWIND) && !rewind_dropped && !(rewind_valid && rewind_owner != 1'(c));
       assign write_request[c] = need_write;
       assign compare_request[c] = need_compare && !(compare_waiting && compare_owner == 1'(c));
       assign commit[c] = commit_addr;
