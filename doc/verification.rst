@@ -21,6 +21,10 @@ Testbench structure
    * - sample_source
      - tb/sample_source.sv
      - synthesizes the eight streams and drives the DDR sample port
+   * - sram_stuck_cells
+     - tb/gate_bist_tb.sv
+     - stuck-at cells of +sram_fault in the kit's SRAM model, for
+       test=bist_faults on a netlist
    * - symbol_sink
      - tb/symbol_sink.sv
      - receives sym_*, checks the port protocol, compares symbols with the
@@ -206,7 +210,25 @@ those of the scene, which equal the transmitted symbol numbers.
      - CAPTURE reads 0 after each restart; the model's output starts again
        with the slot after next, so the bank contents after each restart
        are checked through the symbols; data check with a skip and a new
-       quarter allowed at each restart
+       quarter allowed at each restart.  After this scene the run resets
+       the chip and plays the scene of test=rewind_restart with its checks
+   * - test=rewind_restart
+     - full load for 560 slots.  Carrier B is blocked from slot 200 to 216.
+       A CAPTURE write is opened during the outage and ends on the rise of
+       sts_lock[1], so that the restart takes effect while B sets up its
+       replay (it must be written in slots 243 to 251, and smp_sync is low
+       until slot 254).  On the new capture B is blocked again from slot
+       330 to 346 and replays
+     - B sends exactly the 114 symbols that were committed when its lock
+       returned, bit for bit, and then the model's symbols of the new
+       capture from the first one; STATUS[5:0] reads 0 about 1 us after the
+       write and sts_lock stays 00 for 16 slots; LOST_B is unchanged; no
+       replay active before the new capture's own outage, by which time
+       IRQ_STATUS shows B's lock gained again, and no lock lost or symbols
+       lost on either carrier.  B's replay on the new capture must end within
+       lag / 0.16 slots of its start (394 slots), 0.16 being the
+       specification's replay gain at LANES = 5.  Model, data, SENT and LOST
+       checks to the end
    * - test=spi
      - registers from reset, then carrier A on antennas 0 and 1 for 300
        slots
@@ -397,9 +419,10 @@ since a failed assertion fails the run.
    * - M6
      - as R2
    * - M7, M8, M9, restart with jobs in flight
-     - test=restart under full load, where jobs are always in the lanes;
-       no run requests a rewind during a restart (a surviving mutant on
-       rewind_ack shows it)
+     - test=restart under full load, where jobs are always in the lanes.
+       M9 in the scene of test=rewind_restart, which the same run plays
+       after a core reset: the restart is written while carrier B sets up
+       its replay, and no symbol of the abandoned replay may reach the port
    * - M10, rewind with results in flight
      - every rewind under full load (test=workload, test=replay,
        test=outage, test=shadow)
@@ -422,6 +445,14 @@ passes when its last line, apart from Verilator's own closing report, is
 BENCH PASS and no line holds BENCH FAIL, %Error or %Fatal.  ``python3 tests/cases/gen_cases.py`` writes the
 scenes again.
 
+The sign-off check allows twelve runs, and design.json lists twelve, so
+the scene of test=rewind_restart is played inside test=restart, after
+its own scene and a core reset.  ``make -f tb/bench.mk bench-one
+TEST=rewind_restart`` runs it alone.  For that scene the generator also
+works out from the model how many symbols carrier B has committed when
+its lock returns, and the bound on its later replay (the lag at the lock
+return over the replay gain of 0.16).
+
 ``make unit-mult`` runs a standalone testbench of complex_mult in Icarus
 Verilog.  Both operand widths in use (16 x 12 and 16 x 13) are driven with
 every combination of six edge values per operand and 4,000 random operand
@@ -442,7 +473,13 @@ The check gave rtl_simulation_s = 42.7 in the run below, and between
 machine, the last of them on the RTL after its latest change.  The row of
 test=bist_faults comes from the first check with that run and the
 project's SRAM models, which gave rtl_simulation_s = 46.8 for all twelve
-runs on a heavily loaded machine and the same FIGURE lines as before.
+runs on a heavily loaded machine and the same FIGURE lines as before.  The
+row of test=restart, which now also plays the scene of
+test=rewind_restart, comes from the bench check on the RTL after run 28
+with the M9 rule (``signoff run signoff/cdm_chip.toml --only bench -j 2``),
+which gave rtl_simulation_s = 32.2 for all twelve runs and the same
+FIGURE lines.  Before the second scene test=restart took 672 us and
+4.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +521,9 @@ runs on a heavily loaded machine and the same FIGURE lines as before.
      - 4.3 s
    * - test=restart
      - pass
-     - 217 / 601
-     - 672 us
-     - 4.1 s
+     - 217 / 601, then 169 / 324
+     - 1.08 ms
+     - 4.7 s
    * - test=spi
      - pass
      - 140 / 0
@@ -542,8 +579,8 @@ reset_sync is not reached either.  Before test=bist_faults the figures
 were 98.4% (1840 lines) and 96.4% (806 branches), and the BIST failure
 log was not reached.
 
-``signoff run signoff/cdm_chip.toml --only mutants`` catches 27 of 30
-mutants drawn over all modules (90%, against 85%, with three more proved
+In the run 28 sign-off the mutants check caught 27 of 30
+mutants drawn over all modules (90%, against 85%, with two more proved
 equivalent) and 19 of 20 in control logic (95%, against 70%).  Before
 test=bist_faults the same draw left 26 of 30 and 17 of 20, because no run
 made a memory fail.  Before the FIFO tests below were added, the same draw on the same RTL left 14 of 20
@@ -618,37 +655,70 @@ needed a failing memory:
        controller 0 stuck at 0
      - controller 0 never sets its fail flag
 
-The survivors are:
+The run 28 sign-off left four survivors.  On the RTL after run 28, with
+the M9 rule in replay_ctrl, and with the present bench, ``signoff run
+signoff/cdm_chip.toml --only bench,mutants -j 2`` caught 28 of 30 mutants over all modules (93.3%,
+against 85%, with four more proved equivalent) and 19 of 20 in control
+logic (95%, against 70%).  The mutants check took 1,310 s.  The check now
+proves the first survivor equivalent and draws another in its place.  The
+other three survive, and each is equivalent: no sequence of inputs makes
+it differ at an output.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - place and change
-     - reason
+     - outcome
    * - all
      - mf_sched.sv:60, restart_busy stuck at 0 in the rewind_ack term
-     - no run requests a rewind during a capture restart.  The change is
-       not expected to reach an output: write_slot starts again from 0,
-       so a stale rewind slot lies ahead of the writer and dispatches no
-       job, and the start sequence after the restart rewinds the pointer
-       to write_slot + 16 before the writer can pass it
+     - proved equivalent by the check.  While restart_busy is high,
+       replay_ctrl now clears rewind_valid and ends a sequence that waits
+       for its rewind through rewind_dropped, whatever rewind_ack says,
+       and mf_sched loads slot 16 into both pointers ahead of any rewind.
+       A rewind that the mutant takes in the first cycle of a restart
+       therefore leaves every register as the design does.  On the run 28
+       RTL the held rewind was acknowledged when the restart ended, so
+       the mutant changed register state there, which the start sequence
+       after the restart hid from the pins (see Known weaknesses)
    * - all
-     - gardner_timing.sv:519, emit_index[1] stuck at 0 in ctrl_load
-     - equivalent.  emit_index moves only while emitting is set and
-       returns to 0 on the edge that clears it, so the term is redundant
-       beside !emitting.  The proof needs that invariant and was not
-       completed in the check's time
+     - gardner_timing.sv:522, emit_index[1] stuck at 0 in ctrl_load
+     - equivalent.  emit_index and emitting are reset together and change
+       only in one always block.  emit_index moves only in the emit_pick
+       branch, which needs emitting, and returns to 0 on the edge that
+       clears emitting.  emit_index is therefore 0 whenever emitting is
+       low, and ctrl_load, which also needs !emitting, is the same with
+       either form of the comparison.  The check's proof would need this
+       invariant and does not finish in its time
    * - all
      - symbol_ram.sv:45, bist_ren stuck at 1 in read_issued
-     - equivalent with the macro.  A_DOUT changes only on a read, so the
-       extra loads of read_data after BIST writes copy the value that it
-       already holds.  The proof cuts the macro out and cannot see this
+     - equivalent with the macro.  A_DOUT changes only on a read, and on
+       every read read_issued is high in both forms, so read_data equals
+       A_DOUT from the cycle after each read on.  The extra loads after
+       BIST writes copy the value that read_data already holds.  The proof
+       cuts the macro out and cannot see this
    * - control
-     - mf_lane.sv:180, mac_last stuck at 0 in lane 3
-     - not analysed to the end.  Lane 3 then keeps counting after its last
-       tap until its next job starts, and no run shows a difference at the
-       port
+     - mf_lane.sv:180, mac_last stuck at 0 in the next-state logic of
+       mac_count in lane 3
+     - equivalent.  Only mac_count's multiplexer is changed, and mac_busy
+       still falls after the last tap.  In that cycle mac_count moves to
+       34 in place of holding 33, and it holds while mac_busy is low.
+       Every reader of mac_count is qualified by mac_busy (mac_last, the
+       ready term, and the select registers behind the gate that mac_busy
+       enables), and start, which raises mac_busy, loads mac_count with 0
+       in both forms.  The two forms therefore differ only in a value
+       that nothing reads
+
+The second scene of test=restart adds a check for a stronger fault of
+the same logic.  With the whole mac_last branch removed in lane 3 of a
+copy of the RTL, so that mac_busy stays high after the last tap, the lane
+counts on, retires a result that no job asked for once it has been idle
+for 64 cycles, and is never ready again.  A capture restart leaves the
+lanes idle for 16 slots, so the filter then runs on four lanes: real time
+still holds (8 jobs in 68 cycles against 70.1), but a replay gains only
+about 0.03 symbol per symbol time, and carrier B's replay on the new
+capture does not end within its bound of 394 slots (it ends after 110
+slots on the RTL).  None of the other runs has a replay after a restart.
 
 Gate-level simulations
 ----------------------
@@ -674,8 +744,13 @@ but chip ports and unused nets.
    make -f tb/gate.mk scan-shift NETLIST=build/pnr/final.v
    make -f tb/gate.mk reset-x NETLIST=build/synth/cdm_chip.v
    make -f tb/gate.mk gate-netlist ODB=build/pnr/7_cts.odb
+   make -f tb/gate.mk scan-capture NETLIST=build/pnr/final.v REFERENCE=build/synth/cdm_chip.v
+   make -f tb/gate.mk gate-bist NETLIST=build/pnr/final.v
+   make -f tb/gate.mk gate-bist-faults NETLIST=build/pnr/final.v
 
-The last command writes build/gate/7_cts.v from a database, without fill,
+The memory BIST runs and the scan capture on the final netlist are
+described in the document Gate-level simulation of the final netlist.
+The third command writes build/gate/7_cts.v from a database, without fill,
 decap and I/O filler cells.  Each run keeps its logs in
 build/gate/<netlist>/scan_shift or reset_x.
 
@@ -778,9 +853,24 @@ machine.
      - scan-shift
      - pass, 1840 cycles, delays 1711 and 1712
      - 240 s and 265 s in two runs
+   * - final, run 28 (build/pnr28/final.v)
+     - scan-shift
+     - pass, 1898 cycles, delays 1768 and 1770
+     - 164 s
+   * - final, run 28
+     - scan-capture
+     - pass, 14,139 flops compared at sym_data and 8 inside, 17 not compared
+     - 313 s
+   * - final, run 28
+     - gate-bist (test=bist)
+     - pass
+     - 1,377 s
+   * - final, run 28
+     - gate-bist-faults (test=bist_faults)
+     - pass
+     - 277 s
 
-The final netlist was not yet written when these runs were made, so
-neither run has been made on it.
+Run 28's final netlist was simulated as in the last four rows.
 
 Each check was seen to fail on a damaged input:
 
@@ -925,14 +1015,19 @@ The clock tree's 6,335 buffers take 38.3 mW at full load and 25.7 mW at
 partial load.  Below the root gates of the timing, beamformer and replay
 units, which serve both carriers, the tree takes the same power at partial
 load as at full load.  On that tree the partial load misses its limit of
-45%.
+45%.  The RTL now gives the per-stream registers of the timing and
+beamformer units root gates of their own (the specification's clock
+gating section), and the clock distribution is built by script (the
+specification's clock distribution section).  Partial load on both awaits
+a new layout and power run.
 
 What is not checked
 -------------------
 
 * The top-level testbench runs with test_mode and test_scan_en low.  Scan
-  shift is simulated on the netlist only (see Gate-level simulations), and
-  no capture cycle with test_scan_en low is run.
+  shift and one capture cycle with test_scan_en low are simulated on the
+  netlist only, with a single pattern and no ATPG (see Gate-level
+  simulation of the final netlist).
 * The 0 ns end of the sample port's input window (see Stimulus).
 * The AGC loops are open: the bench has no tuner, so with the AGC enabled
   agc_rf and agc_if are only seen to toggle, and their direction and
@@ -1003,6 +1098,20 @@ Known weaknesses
 * After an outage beyond the lag limit, writing starts again with no
   quarter comparison, so the decisions may come back in any quarter.
   test=outage allows this for carrier A's last outage.
+* The scene of test=rewind_restart sees the replay setup only through
+  sts_lock[1], so the bench cannot show at the pins that the restart comes
+  before the rewind.  A probe of rewind_valid in a copy of the bench put
+  the write 8 core cycles after the lock-gained event, and the rewind of
+  the replay on the new capture 33 cycles after its own lock-gained event,
+  which leaves about 25 cycles to spare.  A change that shortened the
+  setup below about 10 cycles would turn the scene into a restart during
+  a replay, and the run would not fail.
+* The run 28 RTL, which holds a rewind across a restart and has it
+  acknowledged when the restart ends, also passes that scene.  The start
+  sequence that follows the restart rewinds the pointer to
+  write_slot + 16 before the writer reaches the stale slot, so the
+  M9 hazard has no outcome at the pins there either.  The scene checks
+  the outcome that the interface description states, not the handshake.
 * The eleven runs before test=bist_faults took 35.8 to 45.8 s together
   as sign-off measures them (rtl_simulation_s), against a target of
   40 s, depending on the load of the machine, and the twelve took 46.8 s

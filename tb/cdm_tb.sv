@@ -29,6 +29,8 @@ module cdm_tb;
   localparam int EV_MARK = 32;
   localparam int MARK_EXCUSE = 1;
   localparam int MARK_RESTART = 3;
+  localparam int MARK_SETUP_RESTART = 4;
+  localparam int MARK_REPLAY_LIMIT = 5;
 
   // pins
   logic       core_clk;
@@ -696,6 +698,157 @@ module cdm_tb;
     end_scene(1'b1);
     model_registers();
     check_sent();
+    next_scene();
+    test_rewind_restart();
+  endtask
+
+  // a second scene in the same run starts from a chip reset, once the first one's stimulus is checked
+  task automatic next_scene();
+    if (u_source.checksum != u_source.expected_checksum)
+      fail($sformatf("stimulus checksum %08h differs from the generator's %08h", u_source.checksum[31:0],
+                     u_source.expected_checksum));
+    u_sink.check_timing = 1'b0;
+    chip_reset();
+    u_sink.check_timing = 1'b1;
+    u_source.stop_request = 1'b0;
+    u_source.quiet_first = -1;
+    u_source.quiet_last = -1;
+    u_sink.new_scene();
+  endtask
+
+  // capture restart written while a carrier sets up its replay.  Lock returns after an outage, and the
+  // frame, opened while the outage lasts, ends on the rise of sts_lock, so that the write takes effect
+  // before the rewind.  smp_sync stays low from the first slot allowed to two after the last one
+  task automatic setup_restart(input int carrier, input int first, input int last, input int quiet_until);
+    logic [15:0] lost_before;
+    logic [15:0] data;
+    int slot;
+    bit returned;
+    bit lock_seen;
+
+    u_source.quiet_first = 2 * first;
+    u_source.quiet_last = 2 * last + 5;
+    wait (sts_lock[carrier] === 1'b1 || u_source.slot > last);
+    wait (sts_lock[carrier] === 1'b0 || u_source.slot > last);
+    if (u_source.slot > last) begin
+      fail($sformatf("carrier %0d had no outage before slot %0d", carrier, last));
+      return;
+    end
+
+    // outage seen: clear the events so far, then wait for lock with the frame open
+    spi_write(IRQ_STATUS, 16'h00FF);
+    spi_read(carrier == 0 ? LOST_A : LOST_B, lost_before);
+    u_spi.frame_open({1'b0, CAPTURE, 16'h0001});
+    wait (sts_lock[carrier] === 1'b1 || u_source.slot > last);
+    returned = sts_lock[carrier] === 1'b1;
+    slot = u_source.slot;
+    u_spi.frame_last_edge();
+    u_spi.frame_close();
+    if (!returned)
+      fail($sformatf("carrier %0d: lock not back by slot %0d, restart written there", carrier, slot));
+    else if (slot < first)
+      fail($sformatf("carrier %0d: restart written in slot %0d, before slot %0d", carrier, slot, first));
+    else
+      $display("carrier %0d: capture restart written in slot %0d, as its lock returned", carrier, slot);
+
+    // no lock on either carrier for the 16 slots that the new capture needs before its first window
+    fork
+      begin
+        realtime start;
+        start = $realtime;
+        while ($realtime - start < 16.0 * SLOT_NS) begin
+          #(20.0);
+          if (sts_lock !== 2'b00) begin
+            fail($sformatf("sts_lock %b within 16 slots of the restart", sts_lock));
+            break;
+          end
+        end
+      end
+      begin
+        spi_check(STATUS, 16'h0000, 16'h003F, "STATUS lock, outage and replay active just after the restart");
+        spi_write(IRQ_STATUS, 16'(1 << carrier));
+        spi_check(carrier == 0 ? LOST_A : LOST_B, lost_before, 16'hFFFF, "LOST after a restart during the replay setup");
+      end
+    join
+
+    // what was committed when lock returned, exactly, and nothing of the abandoned replay
+    wait_for_slot(last + 30);
+    if (u_sink.count[carrier] - u_sink.segment_base[carrier] != u_sink.expect_count[carrier])
+      fail($sformatf("carrier %0d sent %0d symbols of the old capture, %0d were committed when lock returned", carrier,
+                     u_sink.count[carrier] - u_sink.segment_base[carrier], u_sink.expect_count[carrier]));
+    u_sink.next_segment();
+
+    // no replay on the new capture until its own outage; the carrier's lock gained again, and no lock
+    // lost or symbols lost on either carrier
+    lock_seen = 1'b0;
+    while (u_source.slot < quiet_until) begin
+      spi_read(STATUS, data);
+      if (data[5:4] != 2'b00) fail($sformatf("STATUS 0x%04h: replay active on the new capture before its outage", data));
+      if (data[carrier]) lock_seen = 1'b1;
+    end
+    if (!lock_seen) fail($sformatf("carrier %0d never locked on the new capture", carrier));
+    spi_check(IRQ_STATUS, 16'(1 << carrier), 16'h003C | 16'(1 << carrier), "lock events after the restart");
+  endtask
+
+  // a replay must end within the slots that its lag and the specification's replay gain allow
+  task automatic replay_duration(input int carrier, input int limit);
+    logic [15:0] data;
+    int start;
+    int waited;
+
+    start = u_source.slot;
+    do spi_read(STATUS, data);
+    while (data[4 + carrier] == 1'b0 && u_source.slot < start + 200);
+    if (data[4 + carrier] == 1'b0) begin
+      fail($sformatf("carrier %0d did not replay within 200 slots of slot %0d", carrier, start));
+      return;
+    end
+    start = u_source.slot;
+    do spi_read(STATUS, data);
+    while (data[4 + carrier] == 1'b1 && u_source.slot <= start + limit);
+    waited = u_source.slot - start;
+    if (data[4 + carrier] == 1'b1)
+      fail($sformatf("carrier %0d still replays %0d slots after the replay started, against %0d", carrier, waited, limit));
+    else
+      $display("carrier %0d: replay ended %0d slots after it started, within %0d", carrier, waited, limit);
+  endtask
+
+  task automatic test_rewind_restart();
+    int carrier;
+    int first;
+    int last;
+    int replay_carrier;
+    int replay_slot;
+    int limit;
+
+    carrier = -1;
+    replay_carrier = -1;
+    sent_base[0] = u_sink.count[0];
+    sent_base[1] = u_sink.count[1];
+    start_scene("rewind_restart", 1'b1, 1'b1);
+    for (int i = 64; i < 64 + 4 * u_source.event_count; i += 4) begin
+      logic [31:0] value;
+      value = u_source.scene[i + 3];
+      if (u_source.scene[i + 1] == EV_MARK && u_source.scene[i + 2] == MARK_SETUP_RESTART) begin
+        carrier = int'(value[31]);
+        first = int'(u_source.scene[i]);
+        last = first + int'(value[30:0]);
+      end
+      if (u_source.scene[i + 1] == EV_MARK && u_source.scene[i + 2] == MARK_REPLAY_LIMIT) begin
+        replay_carrier = int'(value[31]);
+        replay_slot = int'(u_source.scene[i]);
+        limit = int'(value[30:0]);
+      end
+    end
+    if (carrier < 0 || replay_carrier < 0) begin
+      fail("scene rewind_restart lacks its restart or replay mark");
+    end else begin
+      setup_restart(carrier, first, last, replay_slot);
+      replay_duration(replay_carrier, limit);
+    end
+    end_scene(1'b1);
+    model_registers();
+    check_sent_since_reset(1'b0);
   endtask
 
   // runs whose checks are the model, the transmitted data and the port protocol
@@ -1044,6 +1197,7 @@ module cdm_tb;
       "spi": test_spi();
       "resets": test_resets();
       "restart": test_restart();
+      "rewind_restart": test_rewind_restart();
       "outage": test_outage();
       "bist": test_bist();
       "replay": test_replay();

@@ -31,6 +31,7 @@ module symbol_sink (
   logic [15:0] received [0:1][0:MAX_SYMBOLS - 1];
   realtime arrival [0:1][0:MAX_SYMBOLS - 1];
   int count [0:1];
+  int scene_base [0:1];
 
   // port protocol
   int beat;
@@ -101,6 +102,7 @@ module symbol_sink (
     segment = 0;
     for (int c = 0; c < 2; c++) begin
       count[c] = 0;
+      scene_base[c] = 0;
       segment_base[c] = 0;
       compared[c] = 0;
       mismatches[c] = 0;
@@ -205,6 +207,18 @@ module symbol_sink (
   function automatic void forget(input int c);
     restart_alignment(c);
     acquired_once[c] = 1'b0;
+  endfunction
+
+  // a new scene: alignments, excused stretches and skips start again, and the data check counts
+  // received symbols from the scene's first
+  function automatic void new_scene();
+    for (int c = 0; c < 2; c++) begin
+      scene_base[c] = count[c];
+      forget(c);
+      excuse_count[c] = 0;
+      skip_first[c] = 0;
+      skip_last[c] = -1;
+    end
   endfunction
 
   function automatic void add_excuse(input int c, input int low, input int high, input bit gap, input bit rotation);
@@ -365,7 +379,7 @@ module symbol_sink (
       end
     end
 
-    if (check_data[c]) check_decision(c, m, value);
+    if (check_data[c]) check_decision(c, m - scene_base[c], value);
   endfunction
 
   function automatic logic [15:0] symbol_word(input int c, input int index);

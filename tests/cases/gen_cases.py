@@ -24,6 +24,8 @@ ANTENNAS_ONLY = 0x01F0
 # marks read by tb/cdm_tb.sv
 MARK_EXCUSE = 1
 MARK_RESTART = 3
+MARK_SETUP_RESTART = 4
+MARK_REPLAY_LIMIT = 5
 
 BLOCKED = (0, 0)
 CARRIER_STREAMS = (range(0, 4), range(4, 8))
@@ -140,6 +142,39 @@ def restart_case():
     return scene
 
 
+def setup_restart(scene, carrier, first, last):
+    """Capture restart written as soon as the carrier's lock returns, in a slot from first to last;
+    smp_sync stays low from first to two slots after last, so the writer starts again with last + 3."""
+    scene.mark(first, MARK_SETUP_RESTART, (carrier << 31) | (last - first))
+    scene.setup_restart = (carrier, first, last)
+    scene.segments.append(last + 3)
+
+
+def rewind_restart():
+    scene = Scene("rewind_restart", 560, BETA)
+    scene.spi_write(0, CTRL, FULL_LOAD)
+
+    # carrier B loses lock for a short block and finds it again in slot 246 of the model, two slots
+    # behind the writer; the restart is written while B sets up the replay.  B's symbols from its
+    # commit point on (about 30 before the block) are withdrawn and never sent
+    block(scene, CARRIER_STREAMS[1], 200, 216)
+    setup_restart(scene, 1, SETUP_RESTART[0], SETUP_RESTART[1])
+    excuse(scene, 0, SETUP_RESTART[0] - 40, scene.slots, gap=True, rotation=True)
+    excuse(scene, 1, 150, 300, gap=True, rotation=True)
+
+    # on the new capture B loses lock again and replays, with the lanes as they were left by the restart
+    block(scene, CARRIER_STREAMS[1], SECOND_BLOCK, SECOND_BLOCK + 16)
+    excuse(scene, 1, SECOND_BLOCK - 10, SECOND_BLOCK + 60)
+    scene.replay_check = (1, SECOND_BLOCK)
+    return scene
+
+
+SECOND_BLOCK = 330
+
+# slots in which the restart may be written, around the writer's slot when carrier B's lock returns
+SETUP_RESTART = (243, 251)
+
+
 def bist():
     scene = Scene("bist", 450, BETA)
     scene.spi_write(0, CTRL, ANTENNAS_ONLY)
@@ -188,6 +223,56 @@ def settings(ctrl):
     }
 
 
+class LockReturned(Exception):
+    pass
+
+
+def symbols_before_return(samples, carrier, ctrl):
+    """Committed symbols and lost count of a carrier when its lock first returns after an outage."""
+    import back
+    import cdm_model
+
+    model = back.Carrier(carrier, cdm_model.stream_results(samples), dict(cdm_model.DEFAULT_SETTINGS, **settings(ctrl)))
+
+    def stop(n, slot):
+        raise LockReturned(slot)
+
+    model.lock_return = stop
+    try:
+        model.run(0, len(samples[0]) // 2)
+    except LockReturned as returned:
+        return list(model.committed), model.lost, returned.args[0]
+    raise RuntimeError(f"carrier {carrier} never finds lock again in scene")
+
+
+# the specification's replay gain at LANES = 5, with both carriers replaying; one carrier alone gains more
+REPLAY_GAIN = 0.16
+
+
+def replay_limit(samples, carrier, ctrl):
+    """Slots within which the carrier's first replay must end: its lag at the lock return over the gain."""
+    import back
+    import cdm_model
+
+    model = back.Carrier(carrier, cdm_model.stream_results(samples), dict(cdm_model.DEFAULT_SETTINGS, **settings(ctrl)))
+    returns = []
+    lock_return = model.lock_return
+
+    def record(n, slot):
+        returns.append(slot)
+        return lock_return(n, slot)
+
+    model.lock_return = record
+    model.run(0, len(samples[0]) // 2)
+    rewinds = [event for event in model.events if event[0] == "rewind"]
+    if not rewinds:
+        raise RuntimeError(f"carrier {carrier} does not replay in the last segment")
+
+    # the lag as the specification's lag test takes it, with the writer two slots ahead
+    lag = returns[0] + 2 - rewinds[0][1]
+    return int(lag / REPLAY_GAIN) + 1
+
+
 def model_output(scene, out_i, out_q):
     """Symbols of each segment and the final lost counts, from the reference model."""
     sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -206,6 +291,20 @@ def model_output(scene, out_i, out_q):
                    for s in range(8)]
         symbols, segment_lost = cdm_model.run([{"samples": samples, "start": {c: 0 for c in carriers}}],
                                               settings(first_ctrl), carriers=tuple(carriers))
+
+        # a restart during the replay setup: the carrier sends what it had committed when lock returned
+        setup = getattr(scene, "setup_restart", None)
+        if setup and index + 1 < len(scene.segments) and scene.segments[index + 1] == setup[2] + 3:
+            carrier = setup[0]
+            symbols[carrier], segment_lost[carrier], slot = symbols_before_return(samples, carrier, first_ctrl)
+            print(f"{scene.name}: carrier {carrier} finds lock again in slot {first_slot + slot}, "
+                  f"{len(symbols[carrier])} symbols committed")
+        check = getattr(scene, "replay_check", None)
+        if check and index == len(scene.segments) - 1:
+            carrier, block_slot = check
+            limit = replay_limit(samples, carrier, first_ctrl)
+            scene.mark(block_slot, MARK_REPLAY_LIMIT, (carrier << 31) | limit)
+            print(f"{scene.name}: carrier {carrier}'s replay must end within {limit} slots")
         segments.append([symbols.get(c, []) for c in range(2)])
         for c in carriers:
             lost[c] += segment_lost[c]
@@ -240,6 +339,7 @@ SCENES = {
     "bist": bist,
     "shadow": shadow,
     "replay": replay,
+    "rewind_restart": rewind_restart,
 }
 
 
@@ -252,10 +352,10 @@ def main():
         scene = SCENES[name]()
         out_i, out_q = scene.samples()
         checksum = scene.checksum(out_i, out_q)
-        scene.write(FOLDER, checksum)
         segments, lost = model_output(scene, out_i, out_q)
+        scene.write(FOLDER, checksum)
         registers = []
-        if name in ("outage", "workload", "replay", "shadow", "offset", "partial"):
+        if name in ("outage", "workload", "replay", "shadow", "offset", "partial", "rewind_restart"):
             registers = [(LOST_A, lost[0]), (LOST_B, lost[1])]
         write_expect(scene, segments, registers)
         counts = ", ".join(f"{len(a)}/{len(b)}" for a, b in segments)
