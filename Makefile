@@ -17,7 +17,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE gds views signoff scan-shift reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco eco2 eco3 finish check-floorplan check-flow early ci signoff-function function-and-place
+.PHONY: FORCE gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -69,32 +69,93 @@ $(eval $(call inputs,cts,flow/cts_repair.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_tree.
 $(eval $(call inputs,hold,flow/shift_hold.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_cts.odb))
 $(eval $(call inputs,grt,flow/global_route.tcl $(COMMON) $(SDC) $(PNR_DIR)/7_hold.odb))
 $(eval $(call inputs,route,flow/detail_route.tcl $(COMMON) $(PNR_DIR)/8_grt.odb))
-# ECO_SPEF_DIR names the sign-off's parasitics folder of the routed database (signoff run --only parasitics on
-# the final database that FINISH_FROM=9_route writes), which the ECO then repairs against
-ECO_SPEF_DIR ?=
-export ECO_SPEF_DIR
-ECO_SPEFS := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
-$(eval $(call inputs,eco,flow/eco.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/extract.tcl flow/clock_tree.tcl $(COMMON) $(SDC) $(PNR_DIR)/9_route.odb $(ECO_SPEFS)))
-# Further rounds: eco2 reads 10_eco and writes 10_eco2, eco3 reads 10_eco2 and writes 10_eco3.  Each repairs against
-# the sign-off's parasitics of the round before, finished (ECO2_SPEF_DIR, ECO3_SPEF_DIR: signoff run --only
-# parasitics on FINISH_FROM=10_eco, or 10_eco2); finish the last with FINISH_FROM=10_eco2 or 10_eco3.
-# $(call eco_round,TARGET,FROM,SPEF_DIR)
-define eco_round
-$(1)_SPEFS := $$(if $$($(3)),$$(wildcard $$($(3))/*.spef))
-$$(eval $$(call inputs,$(1),flow/eco.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/clock_tree.tcl $$(COMMON) $$(SDC) $$(PNR_DIR)/$(2).odb $$($(1)_SPEFS)))
-$(1): $$(PNR_DIR)/10_$(1).odb
-$$(PNR_DIR)/10_$(1).odb: export ECO_FROM := $(2)
-$$(PNR_DIR)/10_$(1).odb: export ECO_NAME := 10_$(1)
-$$(PNR_DIR)/10_$(1).odb: export ECO_SPEF_DIR := $$($(3))
-$$(PNR_DIR)/10_$(1).odb: $$(STAMP_DIR)/$(1).sha
-	$$(call stage,$(1),flow/eco.tcl)
-	$$(call stage,$(1)_antenna,flow/eco_antenna.tcl)
+# ECO rounds on the routed database
+# Round 1 repairs 9_route against the parasitics that ECO_PARASITICS names: signoff, the sign-off command's
+# extraction of the finished database, or flow, flow/extract.tcl's.  Each further round finishes the round before,
+# has the sign-off command extract it, and repairs against that.  The last of ECO_ROUNDS rounds is finished for the
+# GDS and sign-off.
+ECO_ROUNDS ?= 3
+ECO_PARASITICS ?= signoff
+ROUND_NUMBERS := 1 2 3 4 5 6 7 8 9
+ifeq ($(filter $(ECO_ROUNDS),$(ROUND_NUMBERS)),)
+$(error ECO_ROUNDS is "$(ECO_ROUNDS)", and must be 1 to 9)
+endif
+eco_checkpoint = 10_eco$(filter-out 1,$(1))
+ECO_CHECKPOINTS := 9_route $(foreach round,$(wordlist 1,$(ECO_ROUNDS),$(ROUND_NUMBERS)),$(call eco_checkpoint,$(round)))
+ECO_LAST := $(lastword $(ECO_CHECKPOINTS))
+ECO_INPUTS := flow/eco.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/clock_tree.tcl $(COMMON) $(SDC)
+SIGNOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+eco_spefs = $(foreach corner,$(2),$(PNR_DIR)/so_eco$(1)/parasitics/$(corner).spef)
+
+# the sign-off command's parasitics check on a round's configuration, into the round's folder
+define signoff_parasitics_run
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "$(1): signoff run $(2) --only parasitics"
+	@start=$$(date +%s); \
+	if signoff run $(2) --only parasitics -j $(THREADS) --out $(PNR_DIR)/$(1) > $(PNR_DIR)/logs/$(1).log 2>&1 \
+	  && grep -q '^PASS  parasitics' $(PNR_DIR)/logs/$(1).log; then \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 20 $(PNR_DIR)/logs/$(1).log; echo "$(1): failed, see $(PNR_DIR)/logs/$(1).log"; exit 1; \
+	fi
 endef
-ECO2_SPEF_DIR ?=
-ECO3_SPEF_DIR ?=
-$(eval $(call eco_round,eco2,10_eco,ECO2_SPEF_DIR))
-$(eval $(call eco_round,eco3,10_eco2,ECO3_SPEF_DIR))
-FINISH_FROM ?= 10_eco
+
+# $(call signoff_parasitics,ROUND,CHECKPOINT): CHECKPOINT finished as CHECKPOINT_final, and the sign-off's SPEFs of
+# it in so_ecoROUND/parasitics.  The round's configuration is the project's with [files] pointed at this build,
+# and is written again only when its content changes.
+define signoff_parasitics
+$$(eval $$(call inputs,finish_$(2),flow/finish.tcl $$(COMMON) $$(PNR_DIR)/$(2).odb))
+$$(PNR_DIR)/$(2)_final.odb: override export FINISH_FROM := $(2)
+$$(PNR_DIR)/$(2)_final.odb: override export FINISH_NAME := $(2)_final
+$$(PNR_DIR)/$(2)_final.odb: $$(STAMP_DIR)/finish_$(2).sha
+	$$(call stage,finish_$(2),flow/finish.tcl)
+
+$$(PNR_DIR)/so_eco$(1).toml: $$(SIGNOFF_CONFIG) FORCE
+	@mkdir -p $$(@D)
+	@sed -e 's|^synth = .*|synth = "$$(SYNTH_DIR)/cdm_chip.v"|' -e 's|^odb = .*|odb = "$$(PNR_DIR)/$(2)_final.odb"|' \
+	  -e '/^gds = /d' $$(SIGNOFF_CONFIG) > $$@.new
+	@grep -qx 'synth = "$$(SYNTH_DIR)/cdm_chip.v"' $$@.new && grep -qx 'odb = "$$(PNR_DIR)/$(2)_final.odb"' $$@.new \
+	  || { rm $$@.new; echo "so_eco$(1): $$(SIGNOFF_CONFIG) has no synth or odb entry to point at this build"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$(eval $$(call inputs,so_eco$(1),$$(PNR_DIR)/so_eco$(1).toml $$(PNR_DIR)/$(2)_final.odb))
+$$(call eco_spefs,$(1),$$(SIGNOFF_CORNERS)) &: $$(STAMP_DIR)/so_eco$(1).sha
+	$$(call signoff_parasitics_run,so_eco$(1),$$(PNR_DIR)/so_eco$(1).toml)
+endef
+
+# $(call eco_round,ROUND,FROM,TO): round ROUND reads checkpoint FROM and writes TO, against the sign-off's SPEFs of
+# FROM finished
+define eco_round
+$$(eval $$(call signoff_parasitics,$(1),$(2)))
+$$(eval $$(call inputs,$(3:10_%=%),$$(ECO_INPUTS) $$(PNR_DIR)/$(2).odb $$(call eco_spefs,$(1),slow_1p08V_125C fast_1p32V_m40C)))
+.PHONY: $(3:10_%=%)
+$(3:10_%=%): $$(PNR_DIR)/$(3).odb
+$$(PNR_DIR)/$(3).odb: override export ECO_FROM := $(2)
+$$(PNR_DIR)/$(3).odb: override export ECO_NAME := $(3)
+$$(PNR_DIR)/$(3).odb: override export ECO_SPEF_DIR := $$(PNR_DIR)/so_eco$(1)/parasitics
+$$(PNR_DIR)/$(3).odb: $$(STAMP_DIR)/$(3:10_%=%).sha
+	$$(call stage,$(3:10_%=%),flow/eco.tcl)
+	$$(call stage,$(3:10_%=%)_antenna,flow/eco_antenna.tcl)
+endef
+
+ifeq ($(ECO_PARASITICS),signoff)
+$(eval $(call eco_round,1,9_route,10_eco))
+else ifeq ($(ECO_PARASITICS),flow)
+$(eval $(call inputs,eco,$(ECO_INPUTS) flow/extract.tcl $(PNR_DIR)/9_route.odb))
+$(PNR_DIR)/10_eco.odb: override export ECO_FROM := 9_route
+$(PNR_DIR)/10_eco.odb: override export ECO_NAME := 10_eco
+$(PNR_DIR)/10_eco.odb: override export ECO_SPEF_DIR :=
+$(PNR_DIR)/10_eco.odb: $(STAMP_DIR)/eco.sha
+	$(call stage,extract,flow/extract.tcl)
+	$(call stage,eco,flow/eco.tcl)
+	$(call stage,eco_antenna,flow/eco_antenna.tcl)
+else
+$(error ECO_PARASITICS is "$(ECO_PARASITICS)", and must be signoff or flow)
+endif
+$(foreach round,$(wordlist 2,$(ECO_ROUNDS),$(ROUND_NUMBERS)),\
+  $(eval $(call eco_round,$(round),$(word $(round),$(ECO_CHECKPOINTS)),$(call eco_checkpoint,$(round)))))
+
+FINISH_FROM ?= $(ECO_LAST)
 export FINISH_FROM
 $(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/$(FINISH_FROM).odb))
 
@@ -145,11 +206,7 @@ $(PNR_DIR)/8_grt.odb: $(STAMP_DIR)/grt.sha
 $(PNR_DIR)/9_route.odb: $(STAMP_DIR)/route.sha
 	$(call stage,route,flow/detail_route.tcl)
 
-$(PNR_DIR)/10_eco.odb: $(STAMP_DIR)/eco.sha
-	$(call stage,extract,flow/extract.tcl)
-	$(call stage,eco,flow/eco.tcl)
-	$(call stage,eco_antenna,flow/eco_antenna.tcl)
-
+$(PNR_DIR)/final.odb: override export FINISH_NAME := final
 $(PNR_DIR)/final.odb: $(STAMP_DIR)/finish.sha
 	$(call stage,finish,flow/finish.tcl)
 
@@ -163,15 +220,24 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/stream.py flow/fill.py flow/gds.
 scan-shift reset-x: $(PNR_DIR)/final.odb
 	$(MAKE) --no-print-directory -f tb/gate.mk $@ NETLIST=$(PNR_DIR)/final.v
 
+scan-capture: $(PNR_DIR)/final.odb
+	$(MAKE) --no-print-directory -f tb/gate.mk $@ NETLIST=$(PNR_DIR)/final.v REFERENCE=$(SYNTH_DIR)/cdm_chip.v
+
+gate-bist gate-bist-faults: $(PNR_DIR)/final.odb
+	$(MAKE) --no-print-directory -f tb/gate.mk $@ NETLIST=$(PNR_DIR)/final.v
+
 power-shares: $(PNR_DIR)/final.odb
 	$(MAKE) --no-print-directory -f flow/power.mk $@ NETLIST=$(PNR_DIR)/final.v ODB=$(PNR_DIR)/final.odb
 
-# The whole sign-off: every stage to the GDS, the sign-off command in every mode and corner, and the project's own
-# scripts.  Each part runs whatever the others gave, and any miss fails the target.
+# The whole sign-off: every stage to the GDS, the sign-off command in every mode and corner, the project's own
+# scripts and the hand-off views with their check.  Each part runs whatever the others gave, and any miss fails the
+# target.
 signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	for target in scan-shift reset-x power-shares; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares views view-check; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	$(MAKE) --no-print-directory targets TARGET_STAGE=final || status=1; \
 	exit $$status
 

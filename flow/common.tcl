@@ -65,10 +65,68 @@ proc read_physical {} {
   read_lef $platform_dir/lef/bondpad_70x70.lef
 }
 
+# wire capacitance by corner
+# The sign-off extracts with the platform's rules and scales the capacitance by 1.12 at the slow corner and 0.88
+# at the fast one (C_UNIT of its SPEFs; run 28's nets read 1.119 to 1.121 times the flow's extraction).  The flow's
+# estimates and extraction take the same factors, so that its repairs see the sign-off's loads.
+array set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# the platform's layer figures, which correlate with its extraction rules
+array set layer_rc {
+  Metal1 {8.54576E-03 1e-10}
+  Metal2 {2.53519E-03 1.69121E-04}
+  Metal3 {1.54329E-03 1.82832E-04}
+  Metal4 {6.31424E-04 1.66454E-04}
+  Metal5 {6.84051E-04 8.57431E-05}
+}
+
+proc corner_flags {corner} {
+  return [expr {[llength $::env(CORNERS)] > 1 ? [list -corner $corner] : {}}]
+}
+
 proc set_layers {} {
-  global platform_dir signal_layer_min signal_layer_max
+  global platform_dir signal_layer_min signal_layer_max capacitance_scale layer_rc
   source $platform_dir/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    set scale $capacitance_scale($corner)
+    foreach layer [array names layer_rc] {
+      lassign $layer_rc($layer) resistance capacitance
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] \
+        {*}[corner_flags $corner]
+    }
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}] {*}[corner_flags $corner]
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}] {*}[corner_flags $corner]
+  }
   set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+}
+
+# Clock wires are estimated as Metal4, where the trunk and most clock routes run, in place of the platform's
+# average clock figure (2.5 ohm/um).
+proc set_clock_wires {} {
+  global capacitance_scale layer_rc
+  lassign $layer_rc(Metal4) resistance capacitance
+  foreach corner $::env(CORNERS) {
+    set_wire_rc -clock -resistance $resistance -capacitance [expr {$capacitance * $capacitance_scale($corner)}] \
+      {*}[corner_flags $corner]
+  }
+}
+
+# an extraction of the routed wires, read for every loaded corner with the sign-off's capacitance factor
+proc read_extracted {spef} {
+  global capacitance_scale
+  set fh [open $spef]
+  set text [read $fh]
+  close $fh
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "$spef has no C_UNIT line of 1 PF to scale"
+  }
+  foreach corner $::env(CORNERS) {
+    set scaled [file rootname $spef]_$corner.spef
+    set out [open $scaled w]
+    puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_scale($corner) PF"]
+    close $out
+    read_spef {*}[corner_flags $corner] $scaled
+  }
 }
 
 # cells that repair must not pick

@@ -134,7 +134,7 @@ foreach pin {u_pad_smp_clk/p2c u_pad_jtag_tck/p2c u_core.u_sym_clk_buf.u_cell/X}
 }
 set tree_nets [lsort -unique $tree_nets]
 puts "tree builder nets: [llength $tree_nets]"
-set_wire_rc -clock -layer Metal4
+set_clock_wires
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \

@@ -10,7 +10,7 @@ set_cell_choices
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer Metal4
+set_clock_wires
 estimate_parasitics -placement
 report_clock_skew
 

@@ -22,16 +22,15 @@ set_cell_choices
 set block [ord::get_db_block]
 
 # parasitics of the routed wires: the sign-off's own, one per corner, when ECO_SPEF_DIR names its parasitics
-# folder, else flow/extract.tcl's, the same at both corners
-# On run 22 the sign-off read setup at -1.10 ns where the flow's extraction read -0.64: the sign-off scales the
-# rule file's capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+# folder, else flow/extract.tcl's with the sign-off's capacitance factors
+# On run 22 the sign-off read setup at -1.10 ns where the flow's unscaled extraction read -0.64.
 array set spef_names {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typical typ_1p20V_25C.spef}
-foreach corner $::env(CORNERS) {
-  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef_names($corner)
-  } else {
-    read_spef -corner $corner $pnr_dir/reports/${eco_from}.spef
   }
+} else {
+  read_extracted $pnr_dir/reports/${eco_from}.spef
 }
 timing_reports ${eco_name}_input
 
@@ -83,6 +82,71 @@ set_dont_use $register_masters
 # 246 fF of routed wire (up to 2.7 ns of slew), within the Liberty limits of 300 fF and 2.51 ns, so the limits
 # are taken at half.
 repair_design -slew_margin 50 -cap_margin 50
+
+# Repair finds its misses on the extracted wires but plans its buffers on a Steiner tree of the pins, at the
+# platform's wire estimate, and leaves a net whose estimate already meets the limit.  On run 28 it buffered 42 of
+# the 196 nets that it found and left the rest, among them the sign-off's one slew miss: an a22oi_1, which has no
+# larger size, whose wire the router had taken 972 um round to a pin 333 um away (223 fF extracted, 61 fF
+# estimated).  Each net that repair left as it was and that is still over half the slew limit gets a buffer beside
+# its driver, which then drives the extracted wire, and the buffer is upsized until the net is within that half.
+set library [open [lindex [corner_libraries slow] 0]]
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] -> max_transition]} {
+  error "no default_max_transition in [lindex [corner_libraries slow] 0]"
+}
+close $library
+set slew_target [expr {$max_transition / 2}]
+proc worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set slow_nets {}
+foreach net [get_nets *] {
+  if {[worst_slew $net] <= $slew_target || [llength [get_ports -quiet -of_objects $net]] > 0
+      || [llength [get_pins -quiet -of_objects $net -filter "direction == output"]] != 1} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || ![dict exists $pins_before [$db_net getName]]
+      || [dict get $pins_before [$db_net getName]] ne [net_pins $db_net]} {
+    continue
+  }
+  lappend slow_nets $net
+}
+
+# The buffer's output net keeps the name and the loads but loses its extracted wires, so their capacitance is
+# carried over to it as a load, for the sizing here and for the timing repair that follows.  The driver's delay
+# stays that of the extracted wire until its new net is estimated and the delays are computed again.
+set buffers {}
+foreach net $slow_nets {
+  set wire_cap 0.0
+  foreach scene [sta::scenes] {
+    set wire_cap [expr {max($wire_cap, [sta::capacitance_sta_ui [sta::Net_wire_capacitance $net $scene max]])}]
+  }
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_2 -location [list [to_microns $x] [to_microns $y]] \
+    -buffer_name eco_slew_${eco_name}_ -net_name eco_slew_${eco_name}_net_]
+  est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+  set_load $wire_cap $net
+  lappend buffers [list $buffer $net $wire_cap]
+}
+sta::delays_invalid
+foreach item $buffers {
+  lassign $item buffer net wire_cap
+  foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    if {[worst_slew $net] <= $slew_target} {
+      break
+    }
+    replace_cell $buffer $size
+  }
+  puts "eco: [get_full_name $buffer] ([get_property $buffer ref_name]) drives [get_full_name $net],\
+    [format %.3f $wire_cap] pF, [format %.3f [worst_slew $net]] ns"
+}
+puts "eco: [llength $buffers] buffers on nets that repair_design left over [format %.3f $slew_target] ns"
+
 repair_timing -setup -setup_margin 0.3 -max_passes 5
 # the same hold margin as the global route stage (0.1 ns)
 repair_timing -hold -hold_margin 0.1

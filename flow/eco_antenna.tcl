@@ -62,7 +62,5 @@ save_checkpoint $eco_name
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/reports/${eco_name}.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $pnr_dir/reports/${eco_name}.spef
-}
+read_extracted $pnr_dir/reports/${eco_name}.spef
 timing_reports $eco_name

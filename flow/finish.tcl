@@ -91,6 +91,11 @@ foreach bterm [$block getBTerms] {
 }
 check_placement -verbose
 
-save_checkpoint final
-write_def $pnr_dir/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $pnr_dir/final.v
+# FINISH_NAME names what is written: final, or ECO_CHECKPOINT_final for the sign-off's extraction of an ECO round
+set name final
+if {[info exists ::env(FINISH_NAME)] && $::env(FINISH_NAME) ne ""} {
+  set name $::env(FINISH_NAME)
+}
+save_checkpoint $name
+write_def $pnr_dir/$name.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $pnr_dir/$name.v

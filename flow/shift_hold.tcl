@@ -12,7 +12,7 @@ load_checkpoint 7_cts
 read_constraints
 set_cell_choices
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer Metal4
+set_clock_wires
 estimate_parasitics -placement
 report_worst_slack -min
 

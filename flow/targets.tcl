@@ -132,12 +132,12 @@ if {[llength [get_cells -quiet clk_root_buf]] > 0} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $pnr_dir/reports/targets_$stage.spef
-    read_spef $pnr_dir/reports/targets_$stage.spef
-    puts $fh "parasitics: extracted from the routed wires"
+    read_extracted $pnr_dir/reports/targets_$stage.spef
+    puts $fh "parasitics: extracted from the routed wires, capacitance scaled as the sign-off's"
   } else {
-    set_wire_rc -clock -layer Metal4
+    set_clock_wires
     estimate_parasitics -placement
-    puts $fh "parasitics: estimated from placement, clock wires as Metal4"
+    puts $fh "parasitics: estimated from placement, clock wires as Metal4, capacitance scaled as the sign-off's"
   }
   sta::redirect_string_begin
   report_clock_latency -clock core_clk

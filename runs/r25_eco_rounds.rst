@@ -208,7 +208,8 @@ finished database:
                       corner
    FAIL  electrical   the same 2 pins as run 27 (2.881 ns against 2.507)
 
-The slew miss is one net: an a22oi_1 drives 330 um of routed wire (223 fF
+The slew miss is one net: an a22oi_1 drives a register 330 um away over
+about 972 um of routed wire (223 fF
 at the slow corner) to a single register input.  In a scratch session on
 run 28's database with the sign-off's SPEFs, repair_design at half the
 limits listed both pins among its 186 slew misses, buffered 260 other
@@ -253,3 +254,66 @@ What stays open
   stand near 4.5 ns before any delay is added, so 3.5 ns needs a
   shallower trunk and root tree, not a change in balancing.
 - Cell count, partial-load power, and runs/signoff.csv.
+
+The slew net's cause, and a fourth round
+----------------------------------------
+
+Run 28's one slew miss is an a22oi_1 (``_095337_``, net ``_022407_``)
+that the router took about 972 um round to a register input 333 um away:
+223 fF extracted at the slow corner, 2.881 ns against 2.507.  In a scratch
+session on 10_eco3.odb with the sign-off's SPEFs, repair_design's debug
+output shows that it finds the miss on the extracted wire but plans its
+buffering on the Steiner tree of the two pins at the platform's wire
+estimate, where the net already meets half the limit, so nothing is
+inserted.  The a22oi has no larger size.  Of the 196 nets that it
+flagged, repair buffered 42.
+
+.. code-block:: text
+
+   drvr slew violation pin=_095337_/Y slew=2.880 max_slew=1.254
+   wire (2089.97, 2005.21) cap 0.061 ... load u_core.u_adapt_b.mult_a_i[7]$_DFF_P_/D
+   wl=333.2 l=333.2
+   load_slew=1.206 r_drvr=12.701 max_load_slew=2.507
+
+flow/eco.tcl now gives each net that repair_design left unchanged and
+that is still over half the slew limit a buffer beside its driver.  The
+extracted wire capacitance is carried over to the buffer's net as a load,
+and the buffer is upsized until the net is within the half limit.  A
+fourth round on a copy of run 28 (``make eco2`` from a snapshot, four
+threads, 72 min, of which 43 min were antenna rounds) placed 41 such
+buffers, and ``signoff run --only parasitics,slack,electrical`` on it
+passes electrical, 28 of 28, with the net at 0.644 ns.  The same round
+lost setup: -0.066 ns on two clock-gate enables at the slow corner,
+through a fanout buffer that repair_design added in that round and that
+setup repair could not see, since new nets carry no wire parasitics in
+the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 28
+     - fourth round on run 28
+   * - slew at mult_a_i[7] D, sign-off
+     - 2.881 ns
+     - 0.644 ns
+   * - electrical
+     - 26 of 28 items
+     - 28 of 28 items
+   * - setup, func, slow corner
+     - +0.195 ns
+     - -0.066 ns
+   * - hold
+     - +0.110 ns
+     - +0.110 ns
+
+The rounds are now part of make (ECO_ROUNDS, three by default).  Each
+round after the first finishes the round before, has the sign-off
+command extract it (``signoff run --only parasitics`` on a configuration
+that make writes from signoff/cdm_chip.toml), and repairs against those
+SPEFs.  The sign-off's SPEFs equal the flow's extraction with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one:
+over run 28's 103,631 nets above 1 fF the ratio is 1.119 to 1.121, and
+the flow's extraction read +0.160 ns of setup where the sign-off's read
+-0.055 ns in one session.  The flow's estimates and its own extraction
+now take the same factors (flow/common.tcl).
