@@ -155,9 +155,8 @@ loads differ.  After the structure is built, the arrivals are measured at
 every unit, which is the highest point of the tree below which the
 registers of one gate alone hang.  An SRAM clock pin and a register on a
 net that also feeds other units are units of their own, and the ungated
-registers count as one gate.  A unit that is more than 0.12 ns early
-against the 99th percentile of the units' latest arrivals gets a delay
-cell at its input, the largest of sg13g2_dlygate4sd3_1 (0.72 ns),
+registers count as one gate.  A unit that is more than 0.2 ns early
+against the latest unit gets a delay cell at its input, the largest of sg13g2_dlygate4sd3_1 (0.72 ns),
 sd2_1 (0.42 ns), sd1_1 (0.33 ns) and buf_4 (about 0.15 ns) whose delay
 stays within the deficit, in up to three rounds.  No other delay cell is
 placed.  The tree stage's log counts them.

@@ -149,8 +149,8 @@ estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_clock_stages [core_clock_stages $root_net [lmap item $root_gates {lindex $item 0}]]
 
-# Delay cells go only where a unit is more than 0.12 ns early against the latest units.
-set balance_cells [balance_clock $root_net 99 0.12 3]
+# Delay cells go only where a unit is more than 0.2 ns early against the latest unit, and bring it within that.
+set balance_cells [balance_clock $root_net 100 0.2 3]
 puts "clock balance: $balance_cells delay cells"
 
 for {set round 1} {$round <= 3} {incr round} {
