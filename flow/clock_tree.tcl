@@ -165,7 +165,9 @@ proc place_root_gates {root_net limit} {
 }
 
 # distribution below a root gate copy or an ungated buffer at a tap: a driver beside it feeds one buffer for each
-# cluster of at most the given count and span of its loads, at the cluster's centre
+# cluster of at most the given count of its loads, at the cluster's centre
+# A net never takes its driver's name: a SPEF node name.N then reads as pin N of that instance, and the sign-off
+# found 1,037 nets without parasitics on run 29.
 proc distribute_below {inst limit load_limit} {
   set block [ord::get_db_block]
   set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -178,7 +180,7 @@ proc distribute_below {inst limit load_limit} {
   set loads [input_loads $net]
   set name [$net getName]
   set driver [odb::dbInst_create $block $driver_master ${name}_drive]
-  set driven [odb::dbNet_create $block ${name}_drive]
+  set driven [odb::dbNet_create $block ${name}_drive_net]
   $driven setSigType CLOCK
   [$driver findITerm A] connect $net
   [$driver findITerm X] connect $driven
@@ -188,7 +190,7 @@ proc distribute_below {inst limit load_limit} {
   set index 0
   foreach group [split_load_groups $loads $limit $load_limit] {
     set buffer [odb::dbInst_create $block $cluster_master ${name}_cluster$index]
-    set cluster_net [odb::dbNet_create $block ${name}_cluster$index]
+    set cluster_net [odb::dbNet_create $block ${name}_cluster${index}_net]
     $cluster_net setSigType CLOCK
     [$buffer findITerm A] connect $driven
     [$buffer findITerm X] connect $cluster_net
