@@ -141,6 +141,18 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -distance_between_buffers 150 -dont_use_dummy_load
 detailed_placement
 
+# The library's fanout limit of 8 splits the taps that serve more loads, and their splits the H-tree's branches
+# above, so the splits come before the balance, which must see the final tree.
+for {set round 1} {$round <= 3} {incr round} {
+  set copies [split_clock_fanout 8]
+  puts "clock fanout round $round: $copies buffer copies"
+  if {$copies == 0} {
+    break
+  }
+}
+puts "clock inverters upsized: [upsize_clock_inverters sg13g2_inv_4]"
+detailed_placement
+
 # port budgets follow the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -152,15 +164,6 @@ report_clock_stages [core_clock_stages $root_net [lmap item $root_gates {lindex 
 # Delay cells go only where a unit is more than 0.2 ns early against the latest unit, and bring it within that.
 set balance_cells [balance_clock $root_net 100 0.2 3]
 puts "clock balance: $balance_cells delay cells"
-
-for {set round 1} {$round <= 3} {incr round} {
-  set copies [split_clock_fanout 8]
-  puts "clock fanout round $round: $copies buffer copies"
-  if {$copies == 0} {
-    break
-  }
-}
-puts "clock inverters upsized: [upsize_clock_inverters sg13g2_inv_4]"
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
