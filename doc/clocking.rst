@@ -10,7 +10,9 @@ wire and load and not from delay cells.  The specification's targets are
 an insertion delay of 3.5 ns from the pad and a skew of 0.7 ns, at the slow
 corner with extracted parasitics.  The tree stage aims at 3.1 ns and at
 most 0.6 ns with placement parasitics, which leaves 0.4 ns and 0.1 ns for
-routing and extraction.
+routing and extraction.  Its estimate takes every clock wire as Metal4
+with the platform's figures, and the capacitance factor that the
+sign-off applies at the slow corner.
 
 Structure
 ~~~~~~~~~
@@ -106,45 +108,48 @@ end against it.
    * - pad output
      - 0.30
      - 0.30
-     - 0.29
-     - 0.29
+     - 0.30
+     - 0.30
    * - trunk, clk_root_buf output
      - 0.85
      - 1.15
-     - 1.11
-     - 1.11
+     - 1.16
+     - 1.16
    * - top distribution, tap outputs
      - 0.85
      - 2.00
-     - 1.85 to 1.91
-     - 1.82 to 1.93
+     - 1.89 to 2.03
+     - 1.88 to 2.13
    * - root gate and its net, gate output
      - 0.30
      - 2.30
-     - 2.07 to 2.21
-     - 2.04 to 2.62
+     - 2.13 to 2.32
+     - 2.12 to 2.75
    * - distribution, leaf gate inputs
      - 0.55
      - 2.85
-     - 2.40 to 2.75
-     - 2.41 to 2.80
+     - 2.45 to 2.80
+     - 2.61 to 2.92
    * - leaf gate and cluster, register clock pins
      - 0.25
      - 3.10
-     - 2.23 to 3.02
-     - 2.68 to 2.98
+     - 2.24 to 3.11
+     - 2.91 to 3.11
 
-The measured columns are the tree stage of run 29 (run 24's placement with
-this distribution), latest rising arrivals at the slow corner with the 5%
-late derate.  The root gate copies that carry delay cells at their inputs
-end later than their stage's budget, and their registers stay within the
-total.  There are 4,242 leaf gate copies, 173 root gate copies and 4
-ungated buffers with their drivers, 865 cluster buffers, 22 H-tree buffers
-(with the taps' splits) and 3 trunk buffers.  Balancing added 2,946 cells
-in three hoisting and three balancing rounds, 2,822 of them buf_4, 109
-sd1_1 and 15 sd2_1.  make targets reads 2.98 ns of insertion delay and
-0.63 ns of skew at that stage, 0.03 ns over the tree stage's aim, where
-the derates account for about 0.27 ns of the skew.
+The measured columns are the tree stage of run 30 (the RTL with the
+per-stream gates, commit c89b78b), latest rising arrivals at the slow
+corner with the 5% late derate and the sign-off's capacitance factor of
+1.12.  The trunk and the taps end 0.01 to 0.03 ns over their budgets,
+and the leaf stage makes it up.  Delay cells above a tap or a root gate
+copy end their stage late and their registers within the total.  There
+are 4,233 leaf gate copies, 239 root gate copies and 4 ungated buffers
+with their drivers, 878 cluster buffers, 22 H-tree buffers with 33 copies
+from the fanout splits, and 3 trunk buffers.  Balancing added 2,161
+cells, 1,892 of them buf_4, 176 sd1_1, 91 sd2_1 and 2 sd3_1.  make
+targets reads 3.11 ns of insertion delay and 0.56 ns of skew at that
+stage, where the derates account for about 0.3 ns of the skew.  On run 24's
+placement with this distribution (run 29), the routed database reads
+3.10 ns and 0.66 ns with its wires extracted.
 
 Skew and delay cells
 ~~~~~~~~~~~~~~~~~~~~
@@ -159,7 +164,9 @@ registers count as one gate.  A unit that is more than 0.2 ns early
 against the latest unit gets a delay cell at its input, the largest of sg13g2_dlygate4sd3_1 (0.72 ns),
 sd2_1 (0.42 ns), sd1_1 (0.33 ns) and buf_4 (about 0.15 ns) whose delay
 stays within the deficit, in up to three rounds.  No other delay cell is
-placed.  The tree stage's log counts them.
+placed.  The fanout splits of the taps, and of the H-tree branches that
+feed the split taps, are made before the balance, which must see the
+final tree.  The tree stage's log counts them.
 
 Insertion delay and skew are read from OpenSTA's clock latency report at
 the slow corner with the sign-off's 5% derates, from the earliest

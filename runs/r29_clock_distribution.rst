@@ -96,3 +96,31 @@ early on the earliest pin and late on the latest, so that about 0.27 ns
 of its skew is the derates.  The skew of t6 and t7 is 0.03 ns over the
 tree stage's aim of 0.6 ns.  Two levels of gating hold for 96.5% of the
 14,257 flops in every trial.
+
+Routed
+------
+
+Run 29 took trial t6's tree through the flow's stages at six threads
+(build/pnr29, from a copy of the flow at commit 5b35b62): setup and hold
+repair after the tree (89 s, -0.11 ns left), shift-mode hold (56 s),
+global route (842 s, no overflow, -0.34 ns and -0.05 ns of hold at the
+flow's estimate) and detailed route (3,566 s, 0 violations after two
+antenna rounds of 36 and 4 nets).  These stages ran before the flow took
+the sign-off's capacitance factors.
+
+The sign-off's parasitics check on the finished database failed: 1,037
+of 118,473 loaded nets had no or partial parasitics.  They were the nets
+of the drivers and cluster buffers, each named after its own buffer, so
+that a SPEF node ``name:49`` read as pin 49 of that instance:
+
+.. code-block:: text
+
+   [WARNING STA-1652] x.spef line 676446, pin u_core.g_lane\[0\].u_cg_lane.gated_clk_drive:49 not found.
+
+The flow now names those nets apart from their buffers (commit 4ee202d),
+and a scratch script renamed the 1,042 such nets of run 29's 9_route.odb
+before the ECO.  make targets on the finished, renamed database, with
+the routed wires extracted and their capacitance scaled by 1.12 as the
+sign-off's, reads 3.10 ns of insertion delay and 0.66 ns of skew, both
+within the specification's 3.5 ns and 0.7 ns.  Utilization is 50.6%,
+since the tree has about 2,300 fewer cells than run 24's.
