@@ -23,6 +23,19 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# The drivers' nets below the taps leave the trunk's wide rule here: on run 29 the router, rerouting one of them
+# beside a new diode, left three of its pins open (DRT-0206).  Their wires stay as routed.
+set block [ord::get_db_block]
+set released 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [string match *_drive_net [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "antenna: $released driver nets off the clock_trunk rule"
+
 # antennas on the rerouted wires, ahead of the filler cells
 # Run 25's two rounds left three nets over the ratio (up to 255 against 200).
 set rounds 3

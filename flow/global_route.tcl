@@ -47,10 +47,9 @@ timing_reports 8_grt_repaired
 
 # setup on the routes, ahead of the antenna round
 # Placement's estimate missed the routes by 3 ns in run 18, where the placement stage had repaired to -0.81 ns.
+# The placement stage's removal of rebuffer chains is left out here: on run 30 remove_buffers on the global
+# routes stopped the stage with signal 11 in GlobalRouter::removeNet.
 repair_timing -setup -setup_margin 0.05 -max_passes 5
-if {[remove_rebuffer_chains] > 0} {
-  repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffering
-}
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
