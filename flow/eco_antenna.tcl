@@ -61,7 +61,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   global_route -end_incremental -allow_congestion -congestion_iterations 5 \
     -congestion_report_file $pnr_dir/reports/${eco_name}_antenna_$round.congestion.rpt
-  detailed_route -output_drc $pnr_dir/reports/${eco_name}_antenna_$round.drc.rpt -droute_end_iter 64 -verbose 1
+  # On run 29 the router's guide-tile iteration left three pins of an untouched clock net open (DRT-0206), so a
+  # failed route is run once more on the database as it stands.
+  if {[catch {
+    detailed_route -output_drc $pnr_dir/reports/${eco_name}_antenna_$round.drc.rpt -droute_end_iter 64 -verbose 1
+  } message]} {
+    puts "antenna round $round: detailed route failed ($message), routed once more"
+    detailed_route -output_drc $pnr_dir/reports/${eco_name}_antenna_$round.drc.rpt -droute_end_iter 64 -verbose 1
+  }
 }
 set violations [check_antennas -report_file $pnr_dir/reports/${eco_name}.antenna.rpt]
 puts "antenna: $violations nets after the rounds"
