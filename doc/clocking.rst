@@ -85,9 +85,12 @@ leaf gates (tree trial t3 on run 24's placement), where two levels of
 fanout eight serve up to 64 loads in about 0.5 ns.  The smp_clk, jtag_tck
 and sym_clk networks are small, and the tree builder builds them with
 buf_4 and buf_8, clusters of eight and a buffer every 150 um.  The sample
-domain's clock mux, which passes core_clk in shift mode, is an ungated
-load at a tap, so that the sample registers are clocked within the core's
-range in shift mode.
+domain's clock mux, which passes core_clk in shift mode, hangs on its
+square's tap itself, so that the sample registers are clocked within the
+core's range in shift mode.  Behind an ungated buffer, its driver and the
+balance's delay cells (run 29), the sample port's registers came 1.97 ns
+after the mean of the port registers in shift mode, against the
+sign-off's 1.2 ns.
 
 Latency budget
 ~~~~~~~~~~~~~~

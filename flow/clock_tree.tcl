@@ -206,13 +206,16 @@ proc distribute_below {inst limit load_limit} {
   return $index
 }
 
-# ungated sinks on the root net get one buffer at a square's tap for each group of at most the given count
+# ungated registers on the root net get one buffer at a square's tap for each group of at most the given count
+# Other loads, the sample domain's clock mux, stay on the tap itself: behind an ungated buffer, its driver and the
+# balance's delay cells, run 29's shift mode clocked the sample port's registers 1.97 ns after the mean of the port
+# registers, against 1.2 ns.
 proc place_ungated_buffers {root_net master_name limit} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   array unset by_square
   foreach iterm [input_loads $root_net] {
-    if {[master_of $iterm] eq "sg13g2_slgcp_1"} {
+    if {![regexp {^sg13g2_s?dfr} [master_of $iterm]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
