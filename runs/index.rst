@@ -299,3 +299,24 @@ records beside this table give the cause and the fix.
      - 0 router violations; 0 antenna nets; drc passes
      - 121,011 (83,724 logic)
      - 2.039 (sign-off's cell area)
+   * - 29 clock distribution by script (run 24's placement)
+     - 5b35b62 to 36f7ecf (tree trials t1 to t7)
+     - route; sign-off before the ECO
+     - -2.470 (sign-off, slow corner, before the ECO)
+     - -25.93 (sign-off, 48 endpoints)
+     - met (sign-off)
+     - 0
+     - 0 router violations; antenna passes
+     - 118,707 (86,564 logic)
+     - not counted
+   * - 30 per-stream gates and the clock distribution (new RTL)
+     - c89b78b (tree stage), 03688ae (route)
+     - tree stage measured; route running
+     - -1.26 (the flow's global-route estimate with the sign-off's capacitance factors)
+     - -214.9 (same)
+     - +0.01 (same)
+     - 0
+     - not yet routed
+     - 115,027 at the tree stage (86,949 logic)
+     - not counted
+

@@ -124,3 +124,91 @@ the routed wires extracted and their capacitance scaled by 1.12 as the
 sign-off's, reads 3.10 ns of insertion delay and 0.66 ns of skew, both
 within the specification's 3.5 ns and 0.7 ns.  Utilization is 50.6%,
 since the tree has about 2,300 fewer cells than run 24's.
+
+Sign-off of run 29
+------------------
+
+The whole ``signoff run`` on run 29's finished route, before any ECO round
+(build/so_r29.toml, six cores, 3,447 s to the last check), passes 26
+checks, drc, lvs, equiv, antenna, routing, gatesim, crossings and ir
+among them, and fails five:
+
+.. code-block:: text
+
+   FAIL  slack    setup/func/slow_1p08V_125C: -2.4702 ns, 48 of 35526 endpoints miss
+   FAIL  electrical  56 slew pins at the slow corner, 10 capacitance pins (SRAM A_DOUT)
+   FAIL  clocks   port_skew/shift/slow_1p08V_125C/core_clk: 1.9673 ns (at most 1.2),
+                  u_core.u_capture.capture_q[1]$_DFF_N_/CLK at 4.62, mean 2.652
+   FAIL  rtl      3308 of 14294 registers' next states differ from the RTL
+   ERROR record
+
+The rtl miss is expected: the checkout's RTL is that of commit c896915,
+and run 29's netlist is of the RTL before it.  The clocks check meets the
+clock-pin slew (149.4 ps against 150 ps at the typical corner) and fails
+only the shift mode's port skew, where the sample domain's clock mux hung
+behind an ungated buffer, its driver and two delay cells; the flow now
+hangs it on its tap (commit 5af5526).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 28
+     - run 29, before its ECO
+   * - clock_latency_ns (slow corner)
+     - 3.974
+     - 2.652
+   * - clock_slew_ps (typical corner)
+     - 177.9
+     - 149.4
+   * - clock_power_mw (the sign-off's workload)
+     - 32.8
+     - 48.7
+   * - power_mw
+     - 80.1
+     - 95.5
+   * - cells in the layout
+     - 121,011
+     - 118,707
+
+The new distribution costs power.  At the sign-off's workload its clock
+network takes 48.7 mW against 32.8 mW.  Most of run 28's 6,300 tree
+buffers sat below the leaf gates and switched only when their gate was
+open, where run 29's 4,242 leaf gate copies, 865 cluster buffers and
+2,946 delay cells sit above the leaf gates and switch whenever their root
+gate is open.  The next change is to put the delay cells below the leaf
+gates and let each leaf gate copy drive a buffer for a larger cluster, so
+that fewer gate copies switch.  No run has measured that yet.
+
+One ECO round
+-------------
+
+The ECO's first round (``make finish ECO_ROUNDS=1`` on a clone of commit
+1379d8e, six threads) repaired against the sign-off's parasitics to
++0.245 ns of setup and +0.100 ns of hold in its own session, with 40
+buffers on nets that repair_design had left over half the slew limit.
+Its first antenna round stopped in the router with DRT-0206: three pins
+of u_core.sched_clk_copyroot5_drive_net, a driver's net that no diode
+touched, were left open by the guide-tile iteration.  Run once more on the
+same database (commit 03688ae), the route ended without an error, and the
+rounds left no antenna net.  The sign-off subset on the finished round
+(build/so_r29e.toml, parasitics, slack, electrical, clocks, antenna,
+routing) shows that the second route did not close the net:
+
+.. code-block:: text
+
+   FAIL  routing     2 of 119789 signal nets open: u_core.beam_clk_copyroot1_drive_net,
+                     u_core.sched_clk_copyroot5_drive_net
+   FAIL  slack       setup/func/slow_1p08V_125C: -0.78899 ns, u_core.u_regs.ctrl_reg[0] to
+                     u_core.u_cg_timing.u_cell_copyroot12/GATE; 43 of 35526 endpoints miss
+   FAIL  electrical  6 slew pins at the slow corner (wire55298/A 3.88 ns)
+
+The open nets' cause is not found, and the rerun does not mend them.  The
+setup miss is the new distribution's main timing risk.  A root gate copy
+at a tap is clocked at 1.64 ns, and its enable is launched by a register
+clocked at 2.90 ns and reaches up to sixteen taps through a tree of
+sg13g2_buf_2 that repair_design built (0.6 to 0.9 ns a stage, up to
+341 fF each): 7.5 ns from the register to the gate.  The enables of the
+root gates need a buffered distribution of their own, as strong as the
+clock's, or their copies' clocks a share of the delay that their
+registers see.

@@ -21,45 +21,71 @@ fills the core between them.
 
 ## Targets and results
 
-The design is **not signed off**.  Run 28 is the design of record: run
-24's routed database (RTL of commit f1729d2) taken through three ECO
-rounds, each against the sign-off's own parasitics of the round before,
-to a GDS with seal ring and fill (runs/r25_eco_rounds.rst).  The whole
-`signoff run` on it (ten cores, about 41 min) passes 28 checks,
-among them slack (setup and hold in every mode and corner), antenna, drc
-(the kit's deck, 591 rules and density, no marker), lvs, equiv, rtl,
-gatesim (every bench run on the synthesized and the final netlist, BIST
-through the TAP included), power (80.07 mW on the workload at the typical
-corner), ir (VDD 0.540%, VSS 0.445%, against 1.6%), bench, coverage, mutants and goals, and fails three:
+The design is **not signed off**.  Run 28 is still the design of record:
+run 24's routed database (RTL of commit f1729d2) taken through three ECO
+rounds to a GDS with seal ring and fill (runs/r25_eco_rounds.rst).  The
+whole `signoff run` on it passes 28 checks, slack in every mode and corner,
+drc, lvs, equiv and gatesim among them, and fails electrical (one slew
+net), clocks (one clock net's pin slew) and record.
 
-- electrical: one net, an a22oi_1 that drives 330 um to a register of
-  u_adapt_b, reaches 2.881 ns of slew against 2.507 at the slow corner;
-  the ECO's repair lists it and leaves it.
-- clocks: 5 clock pins on one net of the register tree reach 178 ps of
-  slew at the typical corner against 150, since the first ECO round routed
-  that net again after it had upsized one of its registers.
-- record: runs/signoff.csv holds no signed-off figures yet.
+Closure work since then, not yet through a whole `make signoff`:
+
+- The clock distribution is built by script (the specification's clock
+  distribution section, runs/r29_clock_distribution.rst): a three-stage
+  trunk, an H-tree to sixteen taps, root gate copies at the taps with a
+  driver and cluster buffers of fanout eight, and leaf gate clusters
+  bounded by load.  On run 24's placement (run 29) the routed database
+  reads 3.10 ns of insertion delay and 0.66 ns of skew with its wires
+  extracted, where run 28 reads 4.75 ns and 1.27 ns by the same script.
+- The RTL clears a pending rewind at a capture restart (model check M9),
+  and the timing and beamformer units take a root gate per stream to cut
+  partial-load power (commit c896915, with the power report that called
+  for it).  Run 30 takes that RTL through the whole flow with the new
+  distribution; its tree stage reads 3.11 ns and 0.56 ns.
+- The slew net's cause is found and fixed in the ECO (repair_design plans
+  on a Steiner estimate of a net that the router had taken 972 um round);
+  the ECO rounds are part of make; and the flow now scales its wire
+  capacitance as the sign-off does (1.12 at the slow corner, 0.88 at the
+  fast one).
+- Hand-off views, their check, the integration notes, and BIST and scan
+  capture simulations on the final netlist are built by make.
+
+Run 29's whole `signoff run`, on its routed database before any ECO
+round, passes 26 checks, drc, lvs, equiv, antenna, routing, gatesim and
+ir among them, and fails setup by 2.470 ns (48 endpoints), electrical
+(56 slew pins), clocks (port skew in shift mode, 1.97 ns against 1.2,
+since fixed in the flow), rtl (its netlist is of the RTL before commit
+c896915) and record.  Two findings of run 29 are the next work
+(runs/r29_clock_distribution.rst):
+
+- The root gate copies at the taps are clocked about 1.25 ns before the
+  registers that launch their enables, and repair_design buffers those
+  enables to sixteen taps with sg13g2_buf_2 chains.  After one ECO round
+  setup still misses by 0.789 ns on such an enable.
+- The sign-off reads 48.7 mW in the clock network on its workload,
+  against 32.8 mW on run 28, because the leaf gate copies, cluster buffers
+  and delay cells sit above the leaf gates and switch whenever a root gate
+  is open.
 
 The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
 release run leaves them out above 10,000 cells, since one of their parts
-had not ended after four hours on run 19.  The project's own targets for
-insertion delay, skew and partial-load power are missed (the
-table).  Every open item stands in `signoff/pending` with its figure.
+had not ended after four hours on run 19.  Every open item stands in
+`signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner | 8.695 ns | met: worst setup +0.195 ns over func, mbist and shift at every corner; run 24 read -1.886 ns on 326 endpoints before the ECO, runs 25 and 27 -0.416 and -0.222 ns | run 28, whole `signoff run` |
 | hold, every corner | no negative slack | met: worst +0.110 ns over every mode and corner (run 24 read -0.143 ns at SRAM address inputs before the ECO) | run 28, whole `signoff run` |
-| slew, load and fanout | Liberty's and the SDC's limits | 2 slew misses on one net (2.881 ns against 2.507, slow corner); load and fanout met | run 28, whole `signoff run` |
-| clock-pin slew, typical corner | at most 150 ps | 177.9 ps on 5 pins of one register-tree net | run 28, whole `signoff run` |
+| slew, load and fanout | Liberty's and the SDC's limits | 2 slew misses on one net (2.881 ns against 2.507, slow corner); load and fanout met. A fourth ECO round on a copy of run 28 with the cause fixed passes electrical, 28 of 28 | run 28, whole `signoff run`; the round in runs/r25_eco_rounds.rst |
+| clock-pin slew, typical corner | at most 150 ps | 177.9 ps on 5 pins of one register-tree net; met on run 29's new distribution, whose clocks check fails only the shift mode's port skew | run 28 and run 29, whole `signoff run` |
 | antenna rule | no net over the ratio | met (run 24 had 54 nets) | run 28, whole `signoff run` |
 | slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | bench workload run, `signoff --only bench` on f1729d2 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs pass; coverage and mutants pass (4 survivors, listed in doc/verification.rst) | `signoff run --only lock,design,bench,coverage,mutants` on commit f1729d2; again in run 28's whole `signoff run` |
-| utilization | 52% | 51.1% with the banks, routed | run 28, flow/targets.tcl |
-| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,548 synthesized; 121,011 in the layout (83,724 logic) | run 28, flow/targets.tcl |
-| flops behind two levels of clock gates | at least 90% | 96.5% of 14,257 flops | run 28, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | 4.54 ns, extracted | run 28, flow/targets.tcl |
-| core clock skew | 0.7 ns | 1.11 ns, extracted | run 28, flow/targets.tcl |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs pass (17 items); coverage and mutants pass: 28 of 30 mutants caught over all modules and 19 of 20 in control logic, 3 survivors, each equivalent (doc/verification.rst) | `signoff run --only bench,coverage,mutants` on the RTL of commit c896915 |
+| utilization | 52% | 51.1% with the banks, routed; 50.6% on run 29, whose tree has about 2,300 fewer cells (the core is fixed, so the figure stands as it is) | runs 28 and 29, flow/targets.tcl |
+| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,968 synthesized (RTL of c896915; 88,548 for f1729d2); 121,011 in run 28's layout, 115,027 at run 30's tree stage | run 30's synthesis and run 28, flow/targets.tcl |
+| flops behind two levels of clock gates | at least 90% | 96.5% of 14,259 flops | run 30's tree stage, flow/targets.tcl (run 28: 96.5% of 14,257) |
+| core insertion delay from the pad | 3.5 ns | 3.10 ns with the routed wires extracted (run 29, before its ECO); 3.11 ns at run 30's tree stage; run 28 reads 4.75 ns | flow/targets.tcl, capacitance scaled as the sign-off's |
+| core clock skew | 0.7 ns | 0.66 ns with the routed wires extracted (run 29, before its ECO); 0.56 ns at run 30's tree stage; run 28 reads 1.27 ns | flow/targets.tcl, with the 5% derates |
 | global route overflow, router violations | none | 0 overflow after 5 extra iterations and 0 violations after 8 iterations in run 24's route (56 min at 10 threads); 0 violations at the end of each ECO round | runs 24, 25, 27 and 28 |
 | layout rules, whole chip | no marker | 0 markers: the kit's deck, 591 rules and density, on the GDS with seal ring and fill; the kit's extra rules not run | run 28, whole `signoff run` (also runs 24 and 27) |
 | idle power / full load | at most 15% | 12.4% (8.51 of 68.79 mW, cells and SRAMs), final netlist, extracted parasitics | run 28, `make power-shares` |
@@ -92,16 +118,17 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: the multiplier's own testbench, function sign-off (lock, design, bench, coverage, mutants), the flow through placement, the flow's own checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
-| `make tree`, `make cts`, `make hold` | the clock tree (gate copies, trunk, tree builder, branch balancing with delay above the gates), setup and hold repair at both corners, then hold repair with the shift mode's constraints |
+| `make tree`, `make cts`, `make hold` | the clock distribution (leaf gate clusters, trunk, H-tree to sixteen taps, root gate copies at the taps with their drivers and cluster buffers, the tree builder on the other clocks, fanout splits, balancing with delay cells only at early units), setup and hold repair at both corners, then hold repair with the shift mode's constraints |
 | `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short); `ANTENNA_ROUNDS` limits the antenna rounds |
-| `make eco`, `make eco2`, `make eco3`, `make finish` | the ECO on the routed database (slew and load repair at half the Liberty limits, setup and hold repair with the registers' masters held, unchanged cells held in place, rerouting; then flow/eco_antenna.tcl: antenna rounds that place a diode beside each violated gate pin, filler cells last), then the final database, DEF and netlist.  `ECO_SPEF_DIR=DIR` repairs against the sign-off's parasitics of that database (`signoff run --only parasitics` on the `FINISH_FROM=9_route` result), else against flow/extract.tcl's; `make eco2 ECO2_SPEF_DIR=DIR` and `make eco3 ECO3_SPEF_DIR=DIR` are further rounds on the round before, against the sign-off's parasitics of its finished copy, finished with `FINISH_FROM=10_eco2` or `10_eco3`.  `FINISH_FROM=9_route` finishes a routed database without the ECO, as runs 21, 22 and 24 were |
+| `make eco`, `make finish` | the ECO rounds on the routed database (`ECO_ROUNDS`, three by default): each finishes the round before, has `signoff run --only parasitics` extract it on a configuration that make writes from signoff/cdm_chip.toml, and repairs against those SPEFs (slew and load at half the Liberty limits, a buffer beside the driver of each net that repair leaves over half the slew limit, setup and hold with the registers' masters held, unchanged cells held in place, rerouting, then antenna rounds that place a diode beside each violated gate pin, filler cells last); then the final database, DEF and netlist.  `ECO_PARASITICS=flow` repairs the first round against flow/extract.tcl's extraction instead; `FINISH_FROM=9_route` finishes a routed database without the ECO |
 | `make gds` | the GDS: the kit's cell layouts, seal ring and metal fill (flow/gds.mk) |
-| `make views` | the hand-off views beside the GDS: LEF abstract, Liberty for the slow, typical and fast corners (one session each), SPEF, SDC and netlist, in `build/pnr/views` |
+| `make views`, `make view-check` | the hand-off views (flow/views.mk): GDS, LEF abstract, Liberty for the slow, typical and fast corners (one session each), SPEF per corner, SDC per mode, the netlist with and without the physical-only cells, in `build/pnr/views`; the check reads them as an integrator would and compares the worst setup and hold with the sign-off's, and the Liberty views' ports with the port budgets |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset simulation on the final netlist (tb/gate.mk) |
-| `make power-shares` | idle and partial-load power as shares of full load on the final netlist (flow/power.mk, about 75 minutes) |
-| `make signoff` | everything to the GDS, then `signoff run` in every mode and corner and the scripts above |
+| `make scan-capture`, `make gate-bist`, `make gate-bist-faults` | one load, capture and unload of the chains against a simulation of the synthesized netlist, and the memory BIST runs through the TAP with and without planted SRAM faults, on the final netlist (doc/gate_level.rst) |
+| `make power-shares` | idle and partial-load power as shares of full load on the final netlist, with power by group and unit and leakage for the three workloads (flow/power.mk, about 60 minutes) |
+| `make signoff` | everything to the GDS with the ECO rounds, then `signoff run` in every mode and corner, the scripts above, the views and their check, and `make targets` |
 | `make check-flow`, `make check-floorplan` | the flow's own gates (constraints of every mode, macros, supplies) and the floorplan and scan check |
-| `make targets` | utilization, cell count, clock gating, insertion delay and skew against the specification (`TARGET_STAGE=7_cts` after the tree) |
+| `make targets` | utilization, cell count against the plan, clock gating, insertion delay and skew against the specification (`TARGET_STAGE=7_tree` after the tree, `final` on the routed database with extracted wires) |
 | `make picture` | the layout picture of a stage into runs/figures |
 | `make bench` | every bench run on the RTL |
 | `make unit-mult` | the complex multiplier against integer products (Icarus) |
