@@ -50,7 +50,7 @@ each square has a tap of the top distribution at its centre.
      - up to 635 um of rectilinear wire from the tap
    * - leaf gate and cluster
      - one copy of a leaf gate for every cluster of up to eight of its
-       registers whose pins and wire stay within 28 fF (3 fF a pin and
+       registers whose pins and wire stay within 24 fF (3 fF a pin and
        0.17 fF a micron of the cluster's half perimeter), at the cluster's
        centre
      - about 60 um
@@ -75,9 +75,9 @@ its partner in the synthesized netlist for the equivalence check.  The
 SRAMs are therefore clocked from the same root gate and driver as the
 registers around them, one leaf gate earlier (finding R10).
 
-A leaf cluster's 28 fF keeps the slgcp_1's output slew under 130 ps at the
-typical corner, against the limit of 150 ps, and its delay near 0.3 ns at
-the slow corner.  The library has no stronger clock gate.
+A leaf cluster's 24 fF by the estimate keeps the slgcp_1's output slew
+under 150 ps at the typical corner on the routed wires, and its delay
+near 0.3 ns at the slow corner.  The library has no stronger clock gate.
 
 The tree builder is not used for core_clk.  Its binary levels took
 1.02 ns over six buffers from a root gate copy of the timing unit to its
@@ -152,7 +152,10 @@ cells, 1,892 of them buf_4, 176 sd1_1, 91 sd2_1 and 2 sd3_1.  make
 targets reads 3.11 ns of insertion delay and 0.56 ns of skew at that
 stage, where the derates account for about 0.3 ns of the skew.  On run 24's
 placement with this distribution (run 29), the routed database reads
-3.10 ns and 0.66 ns with its wires extracted.
+3.10 ns and 0.66 ns with its wires extracted.  Run 30's routed database
+reads 3.09 ns and 0.76 ns before its ECO: the routes move some units by
+up to 0.2 ns against the estimate, which a balance on the extracted wires
+has yet to take out.
 
 Skew and delay cells
 ~~~~~~~~~~~~~~~~~~~~

@@ -208,8 +208,9 @@ distribution section).
        40 to 58 fF, which gives 0.16 to 0.24 ns of clock slew at the typical
        corner against 0.15 ns.
      - serious
-     - A leaf cluster is bounded by its load, at most eight pins and 28 fF of
-       pins and wire, not by its span.
+     - A leaf cluster is bounded by its load, at most eight pins and 24 fF of
+       pins and wire by the estimate, not by its span (28 fF left 11 pins of
+       run 30 up to 154 ps).
      - signoff clocks (clock-pin slew at the typical corner)
    * - K6
      - More than 64 ungated registers in one square would overload their

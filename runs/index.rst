@@ -310,13 +310,12 @@ records beside this table give the cause and the fix.
      - 118,707 (86,564 logic)
      - not counted
    * - 30 per-stream gates and the clock distribution (new RTL)
-     - c89b78b (tree stage), 03688ae (route)
-     - tree stage measured; route running
-     - -1.26 (the flow's global-route estimate with the sign-off's capacitance factors)
-     - -214.9 (same)
-     - +0.01 (same)
+     - c89b78b (tree stage), 4c18794 (global and detailed route)
+     - route; whole sign-off before the ECO
+     - -1.024 (sign-off, slow corner, before the ECO)
+     - -114.9 (sign-off, 179 endpoints)
+     - +0.070 (sign-off)
      - 0
-     - not yet routed
-     - 115,027 at the tree stage (86,949 logic)
-     - not counted
-
+     - 0 router violations; drc and lvs pass
+     - 119,288 (86,949 logic)
+     - 2.027 (sign-off's cell area)

@@ -41,7 +41,9 @@ Closure work since then, not yet through a whole `make signoff`:
   and the timing and beamformer units take a root gate per stream to cut
   partial-load power (commit c896915, with the power report that called
   for it).  Run 30 takes that RTL through the whole flow with the new
-  distribution; its tree stage reads 3.11 ns and 0.56 ns.
+  distribution (runs/r30_stream_gates.rst): its tree stage reads 3.11 ns
+  and 0.56 ns, and its routed database 3.09 ns and 0.76 ns with the wires
+  extracted.
 - The slew net's cause is found and fixed in the ECO (repair_design plans
   on a Steiner estimate of a net that the router had taken 972 um round);
   the ECO rounds are part of make; and the flow now scales its wire
@@ -50,22 +52,30 @@ Closure work since then, not yet through a whole `make signoff`:
 - Hand-off views, their check, the integration notes, and BIST and scan
   capture simulations on the final netlist are built by make.
 
-Run 29's whole `signoff run`, on its routed database before any ECO
-round, passes 26 checks, drc, lvs, equiv, antenna, routing, gatesim and
-ir among them, and fails setup by 2.470 ns (48 endpoints), electrical
-(56 slew pins), clocks (port skew in shift mode, 1.97 ns against 1.2,
-since fixed in the flow), rtl (its netlist is of the RTL before commit
-c896915) and record.  Two findings of run 29 are the next work
-(runs/r29_clock_distribution.rst):
+Run 30's whole `signoff run`, on its routed database before any ECO
+round, passes 26 checks, drc, lvs, equiv, rtl, gatesim, antenna, routing,
+ir, bench, coverage and mutants among them.  It fails setup by 1.024 ns
+(179 endpoints; run 24 read -1.886 ns before its ECO), and electrical,
+clocks and record stay open: 18 slew pins, 11 clock pins at up to 154 ps
+against 150 ps (the leaf clusters are now held to 24 fF), and the shift
+mode's port skew, 1.98 ns against 1.2 (the sample domain's clock mux now
+hangs on its tap).  Run 29's whole sign-off on run 24's placement gave
+the same picture.  Findings that are the next work
+(runs/r29_clock_distribution.rst, runs/r30_stream_gates.rst):
 
 - The root gate copies at the taps are clocked about 1.25 ns before the
   registers that launch their enables, and repair_design buffers those
   enables to sixteen taps with sg13g2_buf_2 chains.  After one ECO round
   setup still misses by 0.789 ns on such an enable.
-- The sign-off reads 48.7 mW in the clock network on its workload,
-  against 32.8 mW on run 28, because the leaf gate copies, cluster buffers
-  and delay cells sit above the leaf gates and switch whenever a root gate
-  is open.
+- The new distribution costs clock power: 49.9 mW at full load and
+  30.6 mW at partial load on run 30, against 33.6 and 24.2 mW on run 28,
+  because the leaf gate copies, cluster buffers and delay cells sit above
+  the leaf gates and switch whenever a root gate is open.  The per-stream
+  gates take partial load from 50.0% to 48.0% of full load, still over
+  45%.
+- The routes move units by up to 0.2 ns against the tree stage's
+  estimate, so that run 30's skew is 0.76 ns; a balance on the extracted
+  wires in the ECO is not written yet.
 
 The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
 release run leaves them out above 10,000 cells, since one of their parts
@@ -84,12 +94,12 @@ had not ended after four hours on run 19.  Every open item stands in
 | utilization | 52% | 51.1% with the banks, routed; 50.6% on run 29, whose tree has about 2,300 fewer cells (the core is fixed, so the figure stands as it is) | runs 28 and 29, flow/targets.tcl |
 | cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,968 synthesized (RTL of c896915; 88,548 for f1729d2); 121,011 in run 28's layout, 115,027 at run 30's tree stage | run 30's synthesis and run 28, flow/targets.tcl |
 | flops behind two levels of clock gates | at least 90% | 96.5% of 14,259 flops | run 30's tree stage, flow/targets.tcl (run 28: 96.5% of 14,257) |
-| core insertion delay from the pad | 3.5 ns | 3.10 ns with the routed wires extracted (run 29, before its ECO); 3.11 ns at run 30's tree stage; run 28 reads 4.75 ns | flow/targets.tcl, capacitance scaled as the sign-off's |
-| core clock skew | 0.7 ns | 0.66 ns with the routed wires extracted (run 29, before its ECO); 0.56 ns at run 30's tree stage; run 28 reads 1.27 ns | flow/targets.tcl, with the 5% derates |
+| core insertion delay from the pad | 3.5 ns | 3.09 ns on run 30 and 3.10 ns on run 29, routed and extracted before their ECO (3.11 ns at run 30's tree stage); run 28 reads 4.75 ns | flow/targets.tcl, capacitance scaled as the sign-off's |
+| core clock skew | 0.7 ns | 0.76 ns on run 30 and 0.66 ns on run 29, routed and extracted before their ECO (0.56 ns at run 30's tree stage); run 28 reads 1.27 ns | flow/targets.tcl, with the 5% derates |
 | global route overflow, router violations | none | 0 overflow after 5 extra iterations and 0 violations after 8 iterations in run 24's route (56 min at 10 threads); 0 violations at the end of each ECO round | runs 24, 25, 27 and 28 |
 | layout rules, whole chip | no marker | 0 markers: the kit's deck, 591 rules and density, on the GDS with seal ring and fill; the kit's extra rules not run | run 28, whole `signoff run` (also runs 24 and 27) |
-| idle power / full load | at most 15% | 12.4% (8.51 of 68.79 mW, cells and SRAMs), final netlist, extracted parasitics | run 28, `make power-shares` |
-| partial load / full load | at most 45% | 50.0% (34.39 of 68.79 mW), same run, of which the clock network is 24.22 mW; run 27 read 50.0% and run 24 50.1% | run 28, `make power-shares` (runs/r28_power.rst) |
+| idle power / full load | at most 15% | 11.2% on run 30 (9.52 of 85.14 mW, cells and SRAMs, before its ECO); 12.4% on run 28 (8.51 of 68.79 mW) | `make power-shares`, final netlist, extracted parasitics |
+| partial load / full load | at most 45% | 48.0% on run 30 (40.84 of 85.14 mW, 30.58 mW of it the clock network); 50.0% on run 28 (34.39 of 68.79 mW, 24.22 mW clock) | `make power-shares` (runs/r30_stream_gates.rst, runs/r28_power.rst) |
 | static IR drop | 2% per rail at 1.25 x full load | 0.540% (VDD) and 0.445% (VSS) at the workload's power, so 0.67% and 0.56% at 1.25 times, since a static drop scales with the current; drop maps in runs/figures (ir_vdd.png, ir_vss.png), `make -f flow/power.mk power-ir-maps` | run 28, whole `signoff run` |
 | scan shift through every chain | every chain shifts | 8 chains of 1,769 and 1,771 flops pass on the final netlist | run 28, `make scan-shift` |
 | control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 28, `make reset-x` |
