@@ -1018,8 +1018,11 @@ load as at full load.  On that tree the partial load misses its limit of
 45%.  The RTL now gives the per-stream registers of the timing and
 beamformer units root gates of their own (the specification's clock
 gating section), and the clock distribution is built by script (the
-specification's clock distribution section).  Partial load on both awaits
-a new layout and power run.
+specification's clock distribution section).  On both, run 30's final
+netlist reads 48.0% at partial load and 11.2% idle (make power-shares,
+runs/r30_stream_gates.rst): the per-stream gates cut u_timing's clock from
+16.22 mW at full load to 4.95 mW at partial load, and the new distribution
+adds about 16 mW of clock at full load.
 
 What is not checked
 -------------------

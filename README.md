@@ -148,9 +148,9 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit fa53890 with an empty HOME took 16 min 40 s in all (856 s for the
-function sign-off and placement side by side, 74 s for the flow's checks, 54 s for `signoff run
---early`), beside a whole sign-off run on the same machine.
+commit 524a88b with an empty HOME took 12 min 48 s in all (638 s for the
+function sign-off and placement side by side, 67 s for the flow's checks,
+49 s for `signoff run --early`), beside an ECO run on the same machine.
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
 decided something are recorded in `runs/`.
