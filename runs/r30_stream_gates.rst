@@ -159,3 +159,21 @@ cluster buffers and their delay cells) take 7.25 mW at full and at partial
 load alike.  Putting the delay cells below the leaf gates and serving
 larger clusters from fewer leaf gate copies is the next change; no run has
 measured it.
+
+First ECO round
+---------------
+
+``make finish ECO_ROUNDS=1`` in the clone (six threads): the sign-off's
+parasitics of the finished route (198 s), then the ECO (995 s).  Against
+those SPEFs, with both corners in one session, the ECO reads -1.20 ns of
+setup (TNS -153 ns) on entry.  repair_design at half the limits adds 792
+buffers on 821 nets, and 16 more go beside drivers of nets that it left
+over half the slew limit.  Setup repair, which cannot buffer on the routed
+database (RSZ-0075), resizes 93 cells and swaps 248 pins and ends at
+-0.847 ns (TNS -60 ns, 166 endpoints), on u_adapt_a's weight update
+(u_core.u_adapt_a.g_weight[3].weight_i[3]).  Hold repair adds 152 buffers
+and meets +0.100 ns.  One round recovers about 0.35 ns here, as the rounds
+of runs 25 to 28 did, so the setup that the routed database brings to the
+ECO has to be nearer zero: the global route stage's repair ended at
+-1.23 ns by the flow's estimate with the sign-off's factors, five passes
+at 0.05 ns of margin.

@@ -66,7 +66,11 @@ the same picture.  Findings that are the next work
 - The root gate copies at the taps are clocked about 1.25 ns before the
   registers that launch their enables, and repair_design buffers those
   enables to sixteen taps with sg13g2_buf_2 chains.  After one ECO round
-  setup still misses by 0.789 ns on such an enable.
+  run 29's setup still misses by 0.789 ns on such an enable.
+- One ECO round recovers about 0.35 ns of setup (run 30: -1.20 ns on
+  entry, -0.847 ns after, in the ECO's own session), so the routed
+  database must come to the ECO nearer zero than the global route
+  stage's -1.23 ns.
 - The new distribution costs clock power: 49.9 mW at full load and
   30.6 mW at partial load on run 30, against 33.6 and 24.2 mW on run 28,
   because the leaf gate copies, cluster buffers and delay cells sit above
