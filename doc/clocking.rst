@@ -55,10 +55,11 @@ each square has a tap of the top distribution at its centre.
        centre
      - about 60 um
 
-The trunk, the top distribution and the drivers' nets use the rule
-clock_trunk, 0.4 um wide with 0.42 um spacing on Metal4 and Metal5.  A
-millimetre of that wire adds about 25 ps, so the buffers' spacing follows
-their load and not the wire.  The first trunk buffer stands beside the pad
+The trunk and the top distribution use the rule clock_trunk, 0.4 um wide
+with 0.42 um spacing on Metal4 and Metal5.  A millimetre of that wire adds
+about 25 ps, so the buffers' spacing follows their load and not the wire.
+The drivers' nets keep the default rule, since on the wide rule the
+ECO's antenna rounds left pins of six of them open (runs 29 and 30).  The first trunk buffer stands beside the pad
 because the pad's output drives a long wire with a 0.46 ns slew.  The
 first level of the H-tree runs south and north, because branches west and
 east of the centre would run over the west and east bank pairs, where

@@ -117,9 +117,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
+# The drivers' nets keep the default rule: on the wide rule, the ECO's antenna rounds rerouted one of them on run
+# 29 and five on run 30 and left their pins open (DRT-0206).
 create_ndr -name clock_trunk -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
-set driver_nets [lmap inst [find_instances sg13g2_buf_16 {_drive$}] {[$inst findITerm X] getNet}]
-foreach net [concat [lrange $trunk_nets 0 end-1] $htree_nets $driver_nets] {
+foreach net [concat [lrange $trunk_nets 0 end-1] $htree_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 

@@ -23,19 +23,6 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# The drivers' nets below the taps leave the trunk's wide rule here: on run 29 the router, rerouting one of them
-# beside a new diode, left three of its pins open (DRT-0206).  Their wires stay as routed.
-set block [ord::get_db_block]
-set released 0
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [string match *_drive_net [$net getName]]} {
-    $net setNonDefaultRule NULL
-    incr released
-  }
-}
-puts "antenna: $released driver nets off the clock_trunk rule"
-
 # antennas on the rerouted wires, ahead of the filler cells
 # Run 25's two rounds left three nets over the ratio (up to 255 against 200).
 set rounds 3
@@ -61,8 +48,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   global_route -end_incremental -allow_congestion -congestion_iterations 5 \
     -congestion_report_file $pnr_dir/reports/${eco_name}_antenna_$round.congestion.rpt
-  # On run 29 the router's guide-tile iteration left three pins of an untouched clock net open (DRT-0206), so a
-  # failed route is run once more on the database as it stands.
+  # On runs 29 and 30 the router's guide-tile iteration left pins of drivers' nets on the trunk's wide rule open
+  # (DRT-0206), so a failed route is run once more on the database as it stands.  The rerun ended without an error
+  # and left two of those nets open, which the sign-off's routing check reports.
   if {[catch {
     detailed_route -output_drc $pnr_dir/reports/${eco_name}_antenna_$round.drc.rpt -droute_end_iter 64 -verbose 1
   } message]} {

@@ -177,3 +177,9 @@ of runs 25 to 28 did, so the setup that the routed database brings to the
 ECO has to be nearer zero: the global route stage's repair ended at
 -1.23 ns by the flow's estimate with the sign-off's factors, five passes
 at 0.05 ns of margin.
+
+The round's first antenna round stopped the router as on run 29, now on
+five drivers' nets (u_core.regs_clk_drive_net and four more, 2 to 5 pins
+not visited each), with the wide rule taken off them in the session.  The
+flow now leaves the drivers' nets on the default rule from the tree stage
+on; no run has tested that yet.
