@@ -17,6 +17,8 @@ set core_square [expr {[$core dx] / $square_count}]
 # A leaf gate copy drives at most eight registers and about 24 fF of pins and wire by the estimate, which keeps the
 # slgcp_1's output slew under 150 ps at the typical corner on the routed wires.  At 28 fF, run 30's routes gave 11
 # register clock pins over 150 ps, up to 154 ps.
+set pad_pin [[$block findInst u_pad_core_clk] findITerm p2c]
+set pad_net [$pad_pin getNet]
 set clusters [cluster_leaf_gates $pad_net 8 24]
 puts "leaf gate clusters: $clusters copies"
 
