@@ -321,6 +321,15 @@ same edges as under the unit's gate, and the function, throughput and
 latency do not change.  At partial load the stream gates of carrier B and
 of antennas 2 and 3 of carrier A stay shut.
 
+Each matched-filter lane's root gate u_cg_lane opens only while the lane
+is busy (a job pending, loading, in its multiply-accumulate or its
+pipeline, or a result waiting) or is handed a job (job_start), and while
+the scheduler's unit-wide enable holds.  With busy low and no job_start,
+no register of the lane changes on an edge, so the lane sees the same
+edges as under the unit-wide enable wherever it can change.  The
+scheduler hands jobs to the lowest free lanes, so at partial load lanes 2
+to 4 stay shut.
+
 .. list-table::
    :header-rows: 1
 
@@ -414,7 +423,7 @@ RTL freeze
 The RTL is frozen at commit 000b1f9, the last change to rtl/.  The layout
 runs from run 09 on are built from it.  From the freeze on, a change to
 rtl/ needs a reason from a report, a review or a failing test, and its
-commit names that reason.  Six changes have been made since:
+commit names that reason.  Seven changes have been made since:
 
 * complex_mult's carry-save split (the products' carry-propagate adders
   moved into the second cycle), since run 20's global-route timing report
@@ -452,6 +461,11 @@ commit names that reason.  Six changes have been made since:
 * gardner_timing and the beamformer take a root gate per stream for their
   per-stream registers (see Clock gating), since run 27's power shares
   gave partial load 50.0% of full load against the specification's 45%.
+* each matched-filter lane's root gate follows the lane's own busy and
+  job_start (see Clock gating), since run 30's power shares gave partial
+  load 48.0% of full load, and gave lanes 2, 3 and 4, which hold no job
+  at partial load, 1.16, 1.10 and 1.15 mW of clock power there against
+  0.04 mW or less of logic each (``make power-shares``, units table).
 
 Known open points of the frozen RTL are listed in the verification
 document (the surviving mutants and the weaknesses).

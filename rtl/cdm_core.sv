@@ -512,10 +512,16 @@ module cdm_core #(
     .lane_data  (lane_data)
   );
 
+  // A lane's root gate opens only while the lane holds a job or is handed one: with busy low and no job_start,
+  // no register of the lane changes on an edge, so the lane sees the same edges as under the unit-wide enable
+  // wherever it can change.  At partial load the scheduler hands jobs to the lowest free lanes, and the others
+  // stay shut.
+  logic [LANES-1:0] lane_busy;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     clock_gate u_cg_lane (
       .clk         (core_clk),
-      .enable      (demod_active || sched_busy),
+      .enable      ((demod_active || sched_busy) && (lane_busy[lane] || job_start[lane])),
       .test_enable (test_scan_en),
       .gated_clk   (lane_clk[lane])
     );
@@ -527,7 +533,7 @@ module cdm_core #(
       .job_start    (job_start[lane]),
       .job_odd      (job_odd[lane]),
       .ready        (lane_ready[lane]),
-      .busy         (),
+      .busy         (lane_busy[lane]),
       .fetch        (lane_fetch[lane]),
       .load_data    (lane_data[lane]),
       .result_valid (result_valid[lane]),
