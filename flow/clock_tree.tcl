@@ -168,10 +168,35 @@ proc place_root_gates {root_net limit} {
 # cluster of at most the given count of its loads, at the cluster's centre
 # A net never takes its driver's name: a SPEF node name.N then reads as pin N of that instance, and the sign-off
 # found 1,037 nets without parasitics on run 29.
+# Each buffer is the smallest that drives its estimated load (pins and half perimeter, as split_load_groups
+# counts them) within about 100 ps of output slew at the typical corner: a buf_4 up to 70 fF, a buf_8 up to
+# 150 fF, else a buf_16.  Run 30's power reports gave the buf_16 drivers and buf_8 cluster buffers 23.7 of the
+# clock network's 49.9 mW at full load, over half of it the cells' own internal power.
+proc estimated_load {pin_cap points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lassign $point x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$pin_cap + 0.17 * [to_microns $half_perimeter]}]
+}
+
+proc buffer_for_load {load} {
+  if {$load <= 70} {
+    return sg13g2_buf_4
+  } elseif {$load <= 150} {
+    return sg13g2_buf_8
+  }
+  return sg13g2_buf_16
+}
+
 proc distribute_below {inst limit load_limit} {
   set block [ord::get_db_block]
-  set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
-  set cluster_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set db [ord::get_db]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set net [$iterm getNet]
@@ -179,16 +204,31 @@ proc distribute_below {inst limit load_limit} {
   }
   set loads [input_loads $net]
   set name [$net getName]
+  lassign [$inst getLocation] x y
+  set driver_point [list $x [expr {$y + [to_dbu 3.78]}]]
+  # the clusters and their buffers first, so that the driver is sized for their input pins and the wire to them
+  set clusters {}
+  set driver_pins 0.0
+  set cluster_points [list $driver_point]
+  foreach group [split_load_groups $loads $limit $load_limit] {
+    set points [lmap iterm $group {lrange [$iterm getAvgXY] 1 2}]
+    set pin_cap [expr {5.0 * [llength $group]}]
+    set master [$db findMaster [buffer_for_load [estimated_load $pin_cap [concat $points [list [load_centre $group]]]]]]
+    lappend clusters [list $group $master]
+    set driver_pins [expr {$driver_pins + ([$master getName] eq "sg13g2_buf_4" ? 3.7 : 8.6)}]
+    lappend cluster_points [load_centre $group]
+  }
+  set driver_master [$db findMaster [buffer_for_load [estimated_load $driver_pins $cluster_points]]]
   set driver [odb::dbInst_create $block $driver_master ${name}_drive]
   set driven [odb::dbNet_create $block ${name}_drive_net]
   $driven setSigType CLOCK
   [$driver findITerm A] connect $net
   [$driver findITerm X] connect $driven
-  lassign [$inst getLocation] x y
-  $driver setLocation $x [expr {$y + [to_dbu 3.78]}]
+  $driver setLocation {*}$driver_point
   $driver setPlacementStatus PLACED
   set index 0
-  foreach group [split_load_groups $loads $limit $load_limit] {
+  foreach cluster $clusters {
+    lassign $cluster group cluster_master
     set buffer [odb::dbInst_create $block $cluster_master ${name}_cluster$index]
     set cluster_net [odb::dbNet_create $block ${name}_cluster${index}_net]
     $cluster_net setSigType CLOCK
@@ -432,7 +472,8 @@ proc clock_units {root_net} {
 }
 
 # The cell is the largest whose delay at the slow corner stays within the deficit (0.72, 0.42, 0.33 and about
-# 0.15 ns), so that a unit is never pushed past the latest.
+# 0.12 ns), so that a unit is never pushed past the latest.  The smallest step is a buf_2: as a buf_4, run 30's
+# 1,839 hoisted cells took 9.5 mW at full load, 7.3 mW of it their own internal power.
 proc balance_delay {iterm need name} {
   if {$need >= 0.72} {
     set cell sg13g2_dlygate4sd3_1
@@ -441,7 +482,7 @@ proc balance_delay {iterm need name} {
   } elseif {$need >= 0.33} {
     set cell sg13g2_dlygate4sd1_1
   } else {
-    set cell sg13g2_buf_4
+    set cell sg13g2_buf_2
   }
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y

@@ -56,6 +56,27 @@ foreach net [$block getNets] {
 # clock inverters of the falling-edge registers
 puts "clock inverters upsized: [upsize_clock_inverters sg13g2_inv_4]"
 
+# The global route stage's setup repair strings rebuffer cells one behind another, and that stage cannot take them
+# out (remove_buffers on the global routes stopped it with signal 11 in GlobalRouter::removeNet on run 30).  Run
+# 30's worst path after its first round ran through ten buf_16 in a row, each driving about 20 fF, 1.0 ns in all.
+# They go here, before the router is started, and each net that they joined takes an estimate of its wires in
+# place of its extracted ones until the repair below and the routing that follows.
+if {[remove_rebuffer_chains] > 0} {
+  set joined 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ![dict exists $pins_before $name] || [dict get $pins_before $name] eq [net_pins $net]} {
+      continue
+    }
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr joined
+  }
+  sta::delays_invalid
+  puts "eco: $joined nets joined by the chains' removal take estimated wires"
+  report_wns
+  report_tns
+}
+
 # The router's capacities and layers are those of the global route stage, so that the saved guides fit them.
 remove_fillers
 set_global_routing_layer_adjustment Metal2 0.5
