@@ -56,26 +56,97 @@ foreach net [$block getNets] {
 # clock inverters of the falling-edge registers
 puts "clock inverters upsized: [upsize_clock_inverters sg13g2_inv_4]"
 
+# A net that is new or whose pins changed since the extraction takes an estimate of its wires.
+proc estimate_changed_nets {} {
+  global pins_before
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net])} {
+      continue
+    }
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr changed
+  }
+  sta::delays_invalid
+  return $changed
+}
+
 # The global route stage's setup repair strings rebuffer cells one behind another, and that stage cannot take them
 # out (remove_buffers on the global routes stopped it with signal 11 in GlobalRouter::removeNet on run 30).  Run
 # 30's worst path after its first round ran through ten buf_16 in a row, each driving about 20 fF, 1.0 ns in all.
 # They go here, before the router is started, and each net that they joined takes an estimate of its wires in
 # place of its extracted ones until the repair below and the routing that follows.
 if {[remove_rebuffer_chains] > 0} {
-  set joined 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || ![dict exists $pins_before $name] || [dict get $pins_before $name] eq [net_pins $net]} {
-      continue
-    }
-    est::estimate_parasitic_net [sta::find_net $name]
-    incr joined
-  }
-  sta::delays_invalid
-  puts "eco: $joined nets joined by the chains' removal take estimated wires"
+  puts "eco: [estimate_changed_nets] nets joined by the chains' removal take estimated wires"
   report_wns
   report_tns
 }
+
+# The clock balance on the extracted wires.  On run 30's routes the units (see flow/clock_tree.tcl) came 0.15 ns
+# earlier than the tree stage's estimate on average, with a spread of 0.04 ns either way, so that their arrivals
+# ranged over 0.42 ns (2.67 to 3.09 ns at the slow corner), against 0.21 ns at the tree stage, and make targets
+# read 0.76 ns of skew with the derates.  Each round therefore balances the units again, before the repair sees the
+# clock: a unit more than 0.2 ns early against the 99th percentile of the units gets the tree stage's delay cell
+# for its deficit.  The few units over the percentile, most of them under two of the tree stage's delay cells,
+# stay as they are.  The new cells' wires are estimated, and the other nets keep their extracted parasitics.  Like
+# the chains' removal, the balance comes before the router is started: taking a delay cell out on the incremental
+# global routes stopped the round (GRT-0703).
+proc eco_balance_clock {root_net percentile tolerance rounds prefix} {
+  set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
+  set target [lindex $lates [expr {int($percentile / 100.0 * ([llength $lates] - 1))}]]
+  puts "eco: clock balance target [format %.3f $target] ns over [llength $lates] units,\
+    [format %.3f [lindex $lates 0]] to [format %.3f [lindex $lates end]] ns"
+  # A unit more than 0.05 ns over the target whose own input is one of the balance's delay cells loses that cell,
+  # when the unit then stays within the tolerance under the target by the cell's delay at the slow corner.
+  set trimmed {}
+  foreach unit [clock_units $root_net] {
+    lassign $unit iterm late
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$late - $target <= 0.05 || ![regexp {^clk_.*(hoist|balance)} [$inst getName]]
+        || ![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/X"]
+    set in_pin [get_pins -quiet "[$inst getName]/A"]
+    set delay [expr {[get_property $pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
+    if {$late - $delay >= $target - $tolerance} {
+      lappend trimmed [$inst getName]
+    }
+  }
+  if {[llength $trimmed] > 0} {
+    remove_buffers {*}$trimmed
+    estimate_changed_nets
+  }
+  puts "eco: [llength $trimmed] delay cells taken out of late units"
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set inserted 0
+    foreach unit [clock_units $root_net] {
+      lassign $unit iterm late
+      if {$target - $late >= $tolerance} {
+        balance_delay $iterm [expr {$target - $late}] ${prefix}_${round}_$inserted
+        incr inserted
+      }
+    }
+    estimate_changed_nets
+    puts "eco: clock balance round $round, $inserted delay cells"
+    incr added $inserted
+    if {$inserted == 0} {
+      break
+    }
+  }
+  set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
+  puts "eco: units after the balance [format %.3f [lindex $lates 0]] to [format %.3f [lindex $lates end]] ns"
+  return $added
+}
+set clock_root [$block findNet clk_root]
+if {$clock_root eq "NULL"} {
+  error "eco: no net clk_root, the tree stage's root of the core clock distribution"
+}
+puts "eco: clock balance on the extracted wires,\
+  [eco_balance_clock $clock_root 99 0.2 3 clk_${eco_name}_balance] delay cells"
 
 # The router's capacities and layers are those of the global route stage, so that the saved guides fit them.
 remove_fillers
