@@ -42,11 +42,11 @@ each square has a tap of the top distribution at its centre.
    * - root gate and its net
      - at each tap, one copy of a root gate for every group of up to 64 of
        its loads in that square, and one sg13g2_buf_8 for every group of up
-       to 64 ungated registers of the square; beside each, a sg13g2_buf_16
-       driver
+       to 64 ungated registers of the square; beside each, a driver
      - a few microns
    * - distribution to the leaf gates
-     - one sg13g2_buf_8 for every eight loads of a driver, at their centre
+     - one cluster buffer for every eight loads of a driver, at their
+       centre
      - up to 635 um of rectilinear wire from the tap
    * - leaf gate and cluster
      - one copy of a leaf gate for every cluster of up to eight of its
@@ -54,6 +54,19 @@ each square has a tap of the top distribution at its centre.
        0.17 fF a micron of the cluster's half perimeter), at the cluster's
        centre
      - about 60 um
+
+Each driver and cluster buffer is the smallest that drives its estimated
+load within about 100 ps of output slew at the typical corner: a buf_4
+up to 70 fF, a buf_8 up to 150 fF, else a buf_16, where the load counts
+5 fF for each leaf gate or register pin (4 or 9 fF for a cluster buffer's
+input) and 0.17 fF a micron of half perimeter.  Run 30, whose drivers
+were all buf_16 and cluster buffers all buf_8, spent 23.7 of the clock
+network's 49.9 mW at full load in them, over half of it the cells' own
+internal power (``make power-shares``, instances table).  On run 30's
+placement (tree trial t8) the sized distribution has 1,019 cluster
+buffers (901 buf_4, 115 buf_8, 3 buf_16) and 246 drivers (33 buf_4, 194
+buf_8, 19 buf_16); the worst output slew at the typical corner with
+placement parasitics is 100 ps on a cluster buffer and 95 ps on a driver.
 
 The trunk and the top distribution use the rule clock_trunk, 0.4 um wide
 with 0.42 um spacing on Metal4 and Metal5.  A millimetre of that wire adds
@@ -169,11 +182,33 @@ registers of one gate alone hang.  An SRAM clock pin and a register on a
 net that also feeds other units are units of their own, and the ungated
 registers count as one gate.  A unit that is more than 0.2 ns early
 against the latest unit gets a delay cell at its input, the largest of sg13g2_dlygate4sd3_1 (0.72 ns),
-sd2_1 (0.42 ns), sd1_1 (0.33 ns) and buf_4 (about 0.15 ns) whose delay
-stays within the deficit, in up to three rounds.  No other delay cell is
+sd2_1 (0.42 ns), sd1_1 (0.33 ns) and buf_2 (about 0.12 ns) whose delay
+stays within the deficit, in up to three rounds.  The smallest step was a
+buf_4 up to run 31; run 30's 1,839 of them above leaf gates took 9.5 mW
+at full load, 7.3 mW of it their own internal power.  No other delay cell is
 placed.  The fanout splits of the taps, and of the H-tree branches that
 feed the split taps, are made before the balance, which must see the
 final tree.  The tree stage's log counts them.
+
+Balance on the extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routes move the units against the tree stage's estimate.  On run
+30's routed database with the sign-off's parasitics, the units came
+0.15 ns earlier than the estimate on average, with a standard deviation
+of 0.04 ns (correlation 0.72), so that their arrivals ranged over
+0.42 ns (2.67 to 3.09 ns at the slow corner) against 0.21 ns at the tree
+stage; the twelve latest units were delay cells of the tree stage's
+second hoist round.  Each ECO round (flow/eco.tcl) therefore balances
+again on the sign-off's parasitics of the round before, ahead of its
+repair: a unit more than 0.05 ns over the 99th percentile of the units
+whose own input is one of the tree stage's delay cells loses that cell,
+where it then stays within 0.2 ns under the percentile, and a unit more
+than 0.2 ns under the percentile gets a delay cell for its deficit, in up
+to three rounds.  On run 30's routes this took out 12 cells and added
+1,059, and brought the units to 2.79 to 3.04 ns (0.26 ns).  The new
+cells' nets are estimated until the round's routing, and the next round's
+extraction measures them.
 
 Insertion delay and skew are read from OpenSTA's clock latency report at
 the slow corner with the sign-off's 5% derates, from the earliest
