@@ -208,6 +208,45 @@ foreach net [get_nets *] {
   lappend slow_nets $net
 }
 
+# The same buffer goes on each net of a failing setup path whose driver meets a slew over 0.5 ns on more than
+# 50 fF of wire: the resizer's buffer move fails on the routed database (RSZ-0075), and sizing cannot help a gate
+# that has no larger size.  On run 30's first round the worst path ran through an a21oi_2, the library's largest,
+# that drove 179 fF of routed wire with 1.16 ns of slew and 0.90 ns of delay, under half the slew limit.  Each of
+# these buffers is upsized until its net is within 0.3 ns.
+set timing_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {$net eq "" || [lsearch -exact $slow_nets $net] >= 0 || [worst_slew $net] <= 0.5
+        || [llength [get_ports -quiet -of_objects $net]] > 0
+        || [llength [get_pins -quiet -of_objects $net -filter "direction == output"]] != 1} {
+      continue
+    }
+    set wire_cap 0.0
+    foreach scene [sta::scenes] {
+      set wire_cap [expr {max($wire_cap, [sta::capacitance_sta_ui [sta::Net_wire_capacitance $net $scene max]])}]
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$wire_cap <= 0.05 || $db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"
+        || ![dict exists $pins_before [$db_net getName]] || [dict get $pins_before [$db_net getName]] ne [net_pins $db_net]} {
+      continue
+    }
+    dict set timing_nets [get_full_name $net] $net
+  }
+}
+set slew_goal [dict create]
+foreach net $slow_nets {
+  dict set slew_goal [get_full_name $net] $slew_target
+}
+foreach {name net} $timing_nets {
+  lappend slow_nets $net
+  dict set slew_goal $name 0.3
+}
+puts "eco: [dict size $timing_nets] nets of failing setup paths over 0.5 ns of slew on more than 50 fF of wire"
+
 # The buffer's output net keeps the name and the loads but loses its extracted wires, so their capacitance is
 # carried over to it as a load, for the sizing here and for the timing repair that follows.  The driver's delay
 # stays that of the extracted wire until its new net is estimated and the delays are computed again.
@@ -229,7 +268,7 @@ sta::delays_invalid
 foreach item $buffers {
   lassign $item buffer net wire_cap
   foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-    if {[worst_slew $net] <= $slew_target} {
+    if {[worst_slew $net] <= [dict get $slew_goal [get_full_name $net]]} {
       break
     }
     replace_cell $buffer $size
@@ -237,7 +276,8 @@ foreach item $buffers {
   puts "eco: [get_full_name $buffer] ([get_property $buffer ref_name]) drives [get_full_name $net],\
     [format %.3f $wire_cap] pF, [format %.3f [worst_slew $net]] ns"
 }
-puts "eco: [llength $buffers] buffers on nets that repair_design left over [format %.3f $slew_target] ns"
+puts "eco: [llength $buffers] buffers on nets that repair_design left over [format %.3f $slew_target] ns\
+  and on failing setup paths"
 
 repair_timing -setup -setup_margin 0.3 -max_passes 5
 # the same hold margin as the global route stage (0.1 ns)
