@@ -231,15 +231,26 @@ power-shares: $(PNR_DIR)/final.odb
 
 # The whole sign-off: every stage to the GDS, the sign-off command in every mode and corner, the project's own
 # scripts and the hand-off views with their check.  Each part runs whatever the others gave, and any miss fails the
-# target.
+# target.  The sign-off command, the final-netlist simulations (one make, so that their shared models and bench are
+# built once), the power shares and the views run side by side; the view check, which reads the sign-off's
+# report, and the targets come after them.
 signoff: gds
+	@mkdir -p $(PNR_DIR)/logs
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	for target in scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares views view-check; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+	signoff run $(SIGNOFF_CONFIG) > $(PNR_DIR)/logs/signoff_run.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-scripts > $(PNR_DIR)/logs/signoff_scripts.log 2>&1 || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(PNR_DIR)/logs/signoff_run.log $(PNR_DIR)/logs/signoff_scripts.log; \
+	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory targets TARGET_STAGE=final || status=1; \
 	exit $$status
+
+.PHONY: signoff-scripts gate-simulations
+signoff-scripts: gate-simulations power-shares views
+
+gate-simulations: $(PNR_DIR)/final.odb
+	$(MAKE) --no-print-directory -k -j 5 -f tb/gate.mk scan-shift scan-capture gate-bist gate-bist-faults reset-x \
+	  NETLIST=$(PNR_DIR)/final.v REFERENCE=$(SYNTH_DIR)/cdm_chip.v
 
 # checks on the placed database
 
