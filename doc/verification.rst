@@ -1024,6 +1024,18 @@ runs/r30_stream_gates.rst): the per-stream gates cut u_timing's clock from
 16.22 mW at full load to 4.95 mW at partial load, and the new distribution
 adds about 16 mW of clock at full load.
 
+Run 30's power shares also gave the matched-filter lanes 2 to 4, which
+hold no job at partial load, 3.4 mW of clock there (1.16, 1.10 and
+1.15 mW), since each lane's root gate opened whenever the filter ran.
+Each lane's root gate now opens only while its lane is busy or takes a
+job (commit 80c6297, the specification's clock gating section).  On that
+RTL ``make bench`` passes 12 of 12 runs, and ``signoff run
+signoff/cdm_chip.toml --only lock,design,bench,coverage,mutants`` passes
+each of its checks: bench 17 of 17, coverage 3 of 3, and mutants 93.3%
+over all modules and 95% in control logic, with the same three
+survivors as above.  The power shares of the lane gates are measured on
+the final netlist of the design of record (runs/index.rst).
+
 What is not checked
 -------------------
 
