@@ -319,3 +319,35 @@ records beside this table give the cause and the fix.
      - 0 router violations; drc and lvs pass
      - 119,288 (86,949 logic)
      - 2.027 (sign-off's cell area)
+   * - 31 new ECO on run 30's placement (test bed)
+     - 1dc9940 (tree), 7fb3cbd (ECO)
+     - first ECO round's detailed route; stopped when the machine was
+       replaced
+     - +0.094 (the ECO's STA after repair)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - not counted
+     - not counted
+   * - 32 sized distribution and lane gates
+     - 80c6297 (synthesis), 2f26596 (tree and global route)
+     - detailed route; stopped when the machine was replaced
+     - -0.83 (global route, flow's estimate)
+     - -50 (global route)
+     - not recorded
+     - not recorded
+     - not reached
+     - not counted
+     - not counted
+   * - 33 make signoff on a clean clone (runs/r33_signoff.rst)
+     - d67e648
+     - first ECO round; the second round's extraction fails on 322 nets
+       without wire or with partial wire
+     - +0.124 (the ECO's STA after repair)
+     - 0.0 (the ECO's STA)
+     - +0.100 (the ECO's STA)
+     - 0
+     - 0 router violations; sign-off not reached
+     - 89,015 synthesized
+     - not counted

@@ -28,6 +28,17 @@ whole `signoff run` on it passes 28 checks, slack in every mode and corner,
 drc, lvs, equiv and gatesim among them, and fails electrical (one slew
 net), clocks (one clock net's pin slew) and record.
 
+Run 33 is `make signoff` on a clean clone of commit d67e648, with the
+lane gates, the sized distribution and the ECO's balance on the extracted
+wires (runs/r33_signoff.rst).  It repeats run 32's tree and global route
+exactly (-0.83 ns at the end of global route), routes with 0 violations,
+and its first ECO round ends setup repair at +0.124 ns and hold at
++0.100 ns in the ECO's own session.  It stopped there: the sign-off's
+extraction of that round finds 322 nets without wire or with partial
+wire (the clock balance's new delay-cell nets among them), so make
+reached neither the later rounds nor the sign-off command.  The ECO's
+routing of its own new nets is the open fault.
+
 Closure work since then, not yet through a whole `make signoff`:
 
 - The clock distribution is built by script (the specification's clock
