@@ -17,7 +17,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place
+.PHONY: FORCE gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place check-routes
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -83,7 +83,7 @@ endif
 eco_checkpoint = 10_eco$(filter-out 1,$(1))
 ECO_CHECKPOINTS := 9_route $(foreach round,$(wordlist 1,$(ECO_ROUNDS),$(ROUND_NUMBERS)),$(call eco_checkpoint,$(round)))
 ECO_LAST := $(lastword $(ECO_CHECKPOINTS))
-ECO_INPUTS := flow/eco.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/clock_tree.tcl $(COMMON) $(SDC)
+ECO_INPUTS := flow/eco.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/route_check.tcl flow/clock_tree.tcl $(COMMON) $(SDC)
 SIGNOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 eco_spefs = $(foreach corner,$(2),$(PNR_DIR)/so_eco$(1)/parasitics/$(corner).spef)
 
@@ -286,6 +286,13 @@ check-flow:
 	  CHECK_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl 2>&1 | tee $(PNR_DIR)/logs/check_sdc_$$mode.log | grep -E "^    |pass|FAIL|note" || exit 1; \
 	done
 	$(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(PNR_DIR)/logs/check_flow.log | grep -E "^ |pass|FAIL|CHECK"
+
+# the ECO's route guard (flow/route_check.tcl) on a saved checkpoint
+ROUTE_CHECK_STAGE ?= 9_route
+check-routes:
+	@mkdir -p $(PNR_DIR)/logs
+	ROUTE_CHECK_STAGE=$(ROUTE_CHECK_STAGE) $(OPENROAD) flow/check_routes.tcl 2>&1 \
+	  | tee $(PNR_DIR)/logs/check_routes_$(ROUTE_CHECK_STAGE).log | grep -E "route check|Error"
 
 # layout picture of a stage, for the records
 PICTURE_STAGE ?= 6_place

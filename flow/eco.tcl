@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
 
 # slow for setup and load, fast for hold
 set ::env(CORNERS) "slow fast"
@@ -332,6 +333,18 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
+# The incremental router reroutes only the nets that it saw change after it was started.  The chains' removal and
+# the clock balance come before it is started, so their new nets and the nets whose pins they changed were not on
+# its list: on run 33 the balance's nets kept no guides and no wires, and a tree net that lost a pin to a delay
+# cell was routed on its old guides, which miss the new pin.  Each net routed again is therefore put on that list
+# by taking one of its pins off the net and joining it again, which the router follows.
+foreach net [dict values $touched] {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 puts "eco: [dict size $touched] nets routed again, [llength $locked] cells held in place"
 # The dirty nets' maze routing ran for over 20 minutes against the saved routes without ending (run 19's
 # database), so it is cut short and the detailed router settles what overflow remains.
@@ -362,6 +375,7 @@ puts "eco: Metal1 spacing of $relaxed non-default rules set to the layer's own"
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $pnr_dir/reports/${eco_name}.drc.rpt -droute_end_iter 64 -verbose 1
+check_routed_nets "the ECO's detailed route"
 
 # The routed database is saved here, and flow/eco_antenna.tcl takes it on through the antenna rounds and the filler
 # cells, so that a failed antenna round costs only that part.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] antenna_diodes.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
 
 # the ECO's second part: antenna rounds on the ECO's routed database (ECO_NAME_routed), then the filler cells,
 # the checkpoint ECO_NAME and the stage's timing report
@@ -57,6 +58,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "antenna round $round: detailed route failed ($message), routed once more"
     detailed_route -output_drc $pnr_dir/reports/${eco_name}_antenna_$round.drc.rpt -droute_end_iter 64 -verbose 1
   }
+  check_routed_nets "antenna round $round"
 }
 set violations [check_antennas -report_file $pnr_dir/reports/${eco_name}.antenna.rpt]
 puts "antenna: $violations nets after the rounds"
