@@ -73,8 +73,9 @@ $(eval $(call inputs,route,flow/detail_route.tcl $(COMMON) $(PNR_DIR)/8_grt.odb)
 # Round 1 repairs 9_route against the parasitics that ECO_PARASITICS names: signoff, the sign-off command's
 # extraction of the finished database, or flow, flow/extract.tcl's.  Each further round finishes the round before,
 # has the sign-off command extract it, and repairs against that.  The last of ECO_ROUNDS rounds is finished for the
-# GDS and sign-off.
-ECO_ROUNDS ?= 3
+# GDS and sign-off.  A round takes about an hour at eight threads (run 33: 902 s, 1,298 s for its antenna rounds and
+# about 4 min for the extraction); two are the default.
+ECO_ROUNDS ?= 2
 ECO_PARASITICS ?= signoff
 ROUND_NUMBERS := 1 2 3 4 5 6 7 8 9
 ifeq ($(filter $(ECO_ROUNDS),$(ROUND_NUMBERS)),)

@@ -345,7 +345,9 @@ Flow stages
      - 5_stitch.odb
      - 6_place.odb
 
-The targets are in flow/pnr.mk, for example ``make -f flow/pnr.mk place``.
+The targets are in the Makefile, for example ``make place``; the later stages
+(tree, cts, hold, grt, route, the ECO rounds, finish and gds) are listed in
+the README.
 Checkpoints and logs go to ``$PNR_DIR`` (build/pnr by default) and
 ``$PNR_DIR/logs``, and the timing reports of the placed design at the slow
 corner to ``$PNR_DIR/reports/6_place.timing.rpt``.  The floorplan stage
@@ -361,7 +363,7 @@ and spreads the tie cells before legalization.
 Floorplan check
 ~~~~~~~~~~~~~~~
 
-``make -f flow/pnr.mk check-floorplan`` runs flow/check_floorplan.tcl on
+``make check-floorplan`` runs flow/check_floorplan.tcl on
 ``$PNR_DIR/6_place.odb`` (or ``CHECK_ODB``).  It prints one line per check,
 then CHECK PASS, or CHECK FAIL with a non-zero exit.  A missing database or
 a check that cannot run is a failure.
@@ -415,3 +417,21 @@ a check that cannot run is a failure.
 The pin side of a macro is found from its signal pins as placed, not from
 its orientation.  flow/faults/rotate_macro.tcl turns bank 0 to R90 in
 ``$PNR_DIR/6_place.odb``, and the check must then fail on macro_orient.
+
+Route guard
+~~~~~~~~~~~
+
+Each detailed route of an ECO round (flow/eco.tcl, and each antenna round
+of flow/eco_antenna.tcl) ends with flow/route_check.tcl: every signal and
+clock net that joins two or more pins must have wires, else the round stops
+with an error that names the first ten such nets.  ``make check-routes
+ROUTE_CHECK_STAGE=NAME`` runs the same guard on a saved checkpoint.  It
+does not see a net whose wires reach only some of its pins; the sign-off
+command's parasitics check, which make runs on every round but the last,
+and the whole sign-off run report those.
+
+The guard was added after run 33, whose first ECO round left 322 nets
+without wires or with partial wires, found only by the sign-off's
+extraction of the next round.  It was seen to fail on a database without
+wires: on run 34's global route checkpoint (8_grt) it reports 120,433 nets
+of two or more pins without wires and exits with an error.
