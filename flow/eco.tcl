@@ -156,7 +156,33 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The incremental router, when it ends, routes again only the nets whose pins it finds at other places than it
+# recorded when it was started.  The chains' removal and the clock balance come before it is started, so it
+# recorded their nets as they already stand: on run 33 the balance's new nets kept no guides and no wires, and a
+# tree net that had lost a pin to a delay cell was routed on its old guides, which miss the new pin (322 nets; run
+# 34's first try, which put those nets on the router's list of changed nets but left their pins, gave the same 321
+# without wires).  So one load pin of each net that these steps changed comes off the net before the router is
+# started and goes back after, and the router then finds a pin that it did not record.
+set held_pins {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net])} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      lappend held_pins [list $iterm $net]
+      break
+    }
+  }
+}
 global_route -start_incremental
+foreach item $held_pins {
+  lassign $item iterm net
+  $iterm connect $net
+}
+puts "eco: [llength $held_pins] nets changed ahead of the router, [estimate_changed_nets] changed nets estimated again"
 
 # Registers keep their masters, so that no clock net loses its wires: run 25's ECO upsized 17 flops, and the
 # rerouted clock net of one of them (a buf_8 that clocks five registers 1,200 um apart) broke the clock-pin slew
@@ -333,23 +359,12 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-# The incremental router reroutes only the nets that it saw change after it was started.  The chains' removal and
-# the clock balance come before it is started, so their new nets and the nets whose pins they changed were not on
-# its list: on run 33 the balance's nets kept no guides and no wires, and a tree net that lost a pin to a delay
-# cell was routed on its old guides, which miss the new pin.  Each net routed again is therefore put on that list
-# by taking one of its pins off the net and joining it again, which the router follows.
-foreach net [dict values $touched] {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
 puts "eco: [dict size $touched] nets routed again, [llength $locked] cells held in place"
 # The dirty nets' maze routing ran for over 20 minutes against the saved routes without ending (run 19's
 # database), so it is cut short and the detailed router settles what overflow remains.
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $pnr_dir/reports/${eco_name}.congestion.rpt
+check_guided_nets "the ECO's global route"
 
 # The filler cells go back only after the last detailed route.  Run 21's ECO placed them ahead of it, as the route
 # stage does, and its router left 22,160 markers after its first iteration, 16,183 of them Metal1 spacing.

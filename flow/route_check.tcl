@@ -22,3 +22,25 @@ proc check_routed_nets {stage} {
   }
   puts "route check: pass, every signal and clock net of two or more pins has wires after $stage"
 }
+
+# Ahead of the detailed route: every such net that has no wires has route guides, since the detailed router routes
+# a net only within its guides and leaves one without them unrouted.  Like the guard above, this does not see guides
+# that miss some of a net's pins.
+proc check_guided_nets {stage} {
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] < 0
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided] > 0} {
+    puts "route check: FAIL, [llength $unguided] nets of two or more pins have neither wires nor guides after\
+      $stage, among them [lrange $unguided 0 9]"
+    error "route check: [llength $unguided] nets without wires or guides after $stage"
+  }
+  puts "route check: pass, every signal and clock net of two or more pins without wires has guides after $stage"
+}
