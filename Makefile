@@ -81,8 +81,10 @@ ROUND_NUMBERS := 1 2 3 4 5 6 7 8 9
 ifeq ($(filter $(ECO_ROUNDS),$(ROUND_NUMBERS)),)
 $(error ECO_ROUNDS is "$(ECO_ROUNDS)", and must be 1 to 9)
 endif
+# Round N writes 10_ecoN (10_eco for the first) and closes its open nets into 10_ecoN_closed, which the next round
+# or the finish reads.
 eco_checkpoint = 10_eco$(filter-out 1,$(1))
-ECO_CHECKPOINTS := 9_route $(foreach round,$(wordlist 1,$(ECO_ROUNDS),$(ROUND_NUMBERS)),$(call eco_checkpoint,$(round)))
+ECO_CHECKPOINTS := 9_route $(foreach round,$(wordlist 1,$(ECO_ROUNDS),$(ROUND_NUMBERS)),$(call eco_checkpoint,$(round))_closed)
 ECO_LAST := $(lastword $(ECO_CHECKPOINTS))
 ECO_INPUTS := flow/eco.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/route_check.tcl flow/clock_tree.tcl $(COMMON) $(SDC)
 SIGNOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
@@ -137,6 +139,16 @@ $$(PNR_DIR)/$(3).odb: override export ECO_SPEF_DIR := $$(PNR_DIR)/so_eco$(1)/par
 $$(PNR_DIR)/$(3).odb: $$(STAMP_DIR)/$(3:10_%=%).sha
 	$$(call stage,$(3:10_%=%),flow/eco.tcl)
 	$$(call stage,$(3:10_%=%)_antenna,flow/eco_antenna.tcl)
+$$(eval $$(call eco_opens,$(3)))
+endef
+
+# $(call eco_opens,CHECKPOINT): the nets that CHECKPOINT's own extraction finds open are routed again, into
+# CHECKPOINT_closed
+define eco_opens
+$$(eval $$(call inputs,$(1:10_%=%)_opens,flow/eco_opens.tcl flow/route_check.tcl $$(COMMON) $$(SDC) $$(PNR_DIR)/$(1).odb))
+$$(PNR_DIR)/$(1)_closed.odb: override export ECO_NAME := $(1)
+$$(PNR_DIR)/$(1)_closed.odb: $$(STAMP_DIR)/$(1:10_%=%)_opens.sha
+	$$(call stage,$(1:10_%=%)_opens,flow/eco_opens.tcl)
 endef
 
 ifeq ($(ECO_PARASITICS),signoff)
@@ -150,6 +162,7 @@ $(PNR_DIR)/10_eco.odb: $(STAMP_DIR)/eco.sha
 	$(call stage,extract,flow/extract.tcl)
 	$(call stage,eco,flow/eco.tcl)
 	$(call stage,eco_antenna,flow/eco_antenna.tcl)
+$(eval $(call eco_opens,10_eco))
 else
 $(error ECO_PARASITICS is "$(ECO_PARASITICS)", and must be signoff or flow)
 endif
@@ -171,7 +184,7 @@ cts: $(PNR_DIR)/7_cts.odb
 hold: $(PNR_DIR)/7_hold.odb
 grt: $(PNR_DIR)/8_grt.odb
 route: $(PNR_DIR)/9_route.odb
-eco: $(PNR_DIR)/10_eco.odb
+eco: $(PNR_DIR)/10_eco_closed.odb
 finish: $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
