@@ -430,8 +430,29 @@ does not see a net whose wires reach only some of its pins; the sign-off
 command's parasitics check, which make runs on every round but the last,
 and the whole sign-off run report those.
 
+Ahead of each of those detailed routes, a guide check fails the round on
+any such net that has neither wires nor route guides, since the detailed
+router routes a net only within its guides.
+
 The guard was added after run 33, whose first ECO round left 322 nets
 without wires or with partial wires, found only by the sign-off's
 extraction of the next round.  It was seen to fail on a database without
 wires: on run 34's global route checkpoint (8_grt) it reports 120,433 nets
-of two or more pins without wires and exits with an error.
+of two or more pins without wires and exits with an error.  On run 34's
+first ECO try (commit 0fe8d28) it stopped the round on 321 nets without
+wires (runs/r34_signoff.rst).
+
+Open nets
+~~~~~~~~~
+
+Each ECO round ends with flow/eco_opens.tcl, which reads the round's own
+extraction with OpenSTA's annotation report.  A driver whose net has no
+parasitics, or whose parasitics do not reach all of its pins, marks an
+open net; the drivers of the ports and of the pad cells' pad pins have no
+wires by design and are left out.  Each open net is routed again, the
+database is extracted again, and the step fails if any net is still open;
+a line of the report that it cannot read is a failure too.  The round's
+checkpoint for the next round and the finish is the step's output
+(10_eco_closed, 10_eco2_closed).  On run 34's first round the step found
+the H-tree net clk_htree_2_3_net, which a failed antenna-round route had
+left open at one pin, and closed it.

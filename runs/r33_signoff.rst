@@ -98,6 +98,11 @@ commit 7fb3cbd is not found yet: the steps added there (the buffers on
 failing setup paths, and their estimated nets) sit between the balance
 and the incremental router, and are the first place to look.
 
+Run 34 found the cause elsewhere: the incremental router reroutes only
+nets whose pins it finds moved from where it recorded them at its start,
+and the chains' removal and the balance change their nets before it starts
+(runs/r34_signoff.rst).
+
 What is open
 ------------
 
