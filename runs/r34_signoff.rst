@@ -60,7 +60,18 @@ Stages
    * - ECO round 1
      - 931, then 1,337 for its antenna rounds and 508 to close one open
        net
-     - see below
+     - entry -1.12 ns, repair ends at +0.124 ns; see below
+   * - extraction for round 2
+     - 218
+     - ``signoff run --only parasitics`` passes
+   * - ECO round 2
+     - 595, then 938 for its antenna rounds and 45 for the open-net
+       check (no open net)
+     - entry -2.56 ns, repair ends at +0.200 ns; the routed round reads
+       -0.03 ns
+   * - finish and GDS
+     - 10, then about 5 min
+     - seal ring and fill
 
 Run 34 repeats run 33 stage by stage up to the detailed route, at the
 same thread count.
@@ -142,3 +153,147 @@ each lane takes 4.1 to 4.4 mW, and at partial load lanes 0 and 1 take 2.36
 and 2.20 mW while lanes 2 to 4 fall below the report's twelve largest
 units (all units outside those twelve take 3.59 mW together).  This is the
 routed database before the ECO; the final netlist's figures are below.
+
+The ECO rounds
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - entry setup (sign-off's parasitics)
+     - clock balance
+     - setup after repair (the round's own timing, new wires estimated)
+     - hold after repair
+     - setup of the routed round (flow's extraction, sign-off's factors)
+   * - 1
+     - -1.12 ns
+     - 1,573 delay cells; units 2.693 to 3.264 ns, then 2.854 to 3.208
+     - +0.124 ns
+     - +0.100 ns
+     - -2.56 ns (TNS -26.5 ns)
+   * - 2
+     - -2.56 ns (TNS -26.5 ns)
+     - 143 delay cells; units 2.818 to 3.344 ns, then 2.857 to 3.344
+     - +0.200 ns
+     - +0.100 ns
+     - -0.03 ns (TNS -0.05 ns)
+   * - 3 (not the design of record)
+     - -0.03 ns
+     - 6 delay cells; units 2.850 to 3.350 ns, then 2.862 to 3.350
+     - +0.223 ns
+     - +0.100 ns
+     - -0.05 ns (TNS -0.09 ns)
+
+Round 2's entry figure is the flow's reading of round 1 too: the flow's
+extraction with the sign-off's capacitance factors and the sign-off's
+own extraction agree on round 1's worst path (-2.56 ns both, TNS -26.53 and -26.51 ns).  Round 1 loses 2.7 ns
+between its repair and its routes on the enables of the scheduler's root
+gate copies at the taps (u_core.u_cg_sched.u_cell_copyroot1 to 7, from
+u_core.u_regs.ctrl_reg[1]): its repair_design split those nets with
+sg13g2_buf_2 fanout buffers planned on a Steiner estimate, and on the
+routed wires three of them take 0.91, 1.04 and 1.24 ns.  Round 2 sizes
+them up and buffers the slow nets beside their drivers, and the routed
+result reads -0.03 ns on two endpoints of u_core.u_adapt_b.g_weight[*]
+from u_core.u_adapt_b.step[1], a path of about 7.9 ns of logic.  Round
+3 was run beside the sign-off as a trial (``make ECO_ROUNDS=3
+build/pnr/10_eco3_closed.odb``); it did not improve the result (-0.05 ns
+on the same endpoints), so two rounds stay the default and round 2 is
+the design of record.  On that path the launching register's clock goes
+through one of the balance's delay cells (clk_balance_1_12253804,
+0.35 ns): the balance delays an early unit with no regard to the setup
+paths that the unit launches, which is the next thing to change.
+
+Targets on the final database
+-----------------------------
+
+``make targets TARGET_STAGE=final`` (flow/targets.tcl, extracted wires
+with the sign-off's capacitance factors, 5% derates):
+
+.. code-block:: text
+
+   utilization            pass  51.4%                        target 52% (within 3 points)
+   cells                  report  89015 synthesized, 123547 in the layout (87687 logic) plan about 88,500 synthesized
+   gated_two_levels       pass  96.5% of 14259 flops         target at least 90%
+   insertion_delay        pass  3.35 ns                      target 3.5 ns
+   skew                   FAIL  0.85 ns                      target 0.7 ns
+
+The skew runs from u_core.u_adapt_b.u_mult.carry_ii[20] (2.50 ns with the
+early derate) to u_core.u_adapt_b.g_weight[1].weight_q[3] (3.35 ns with
+the late derate).  The balance lifts early units to 0.2 ns under the 99th
+percentile (3.06 ns), and leaves the few units above it, up to 3.34 ns,
+as they are; with 5% derates on each side that spread reads 0.85 ns.
+
+Power shares on the final netlist
+---------------------------------
+
+``make power-shares`` on the final database (round 2), OpenRCX's
+extraction, typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - cells and SRAMs (mW)
+     - clock tree (mW)
+     - pad ring (mW)
+     - share of full load
+     - limit
+   * - full load
+     - 85.66
+     - 50.39
+     - 12.25
+     - 100%
+     -
+   * - idle
+     - 8.60
+     - 6.50
+     - 16.62
+     - 10.0%
+     - 15%
+   * - partial load
+     - 37.02
+     - 26.94
+     - 12.19
+     - 43.2%
+     - 45%
+
+Leakage is 0.031 mW in each workload.  The ECO rounds add about 5.4 mW of
+clock at full load against the routed database before them (45.12 mW),
+most of it the balance's delay cells.
+
+Final-netlist simulations
+-------------------------
+
+From the sign-off scripts' log (``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+     - time
+   * - reset-x
+     - pass: 17 outputs known from 101 ns after the reset's release
+     - 25 s
+   * - scan-shift
+     - pass: 8 chains of 1,770 and 1,771 flops, one lockup latch each
+     - 236 s
+   * - scan-capture
+     - **fail**: 14,158 flops seen at scan-out and 8 inside agree with the
+       reference, but the reference leaves 4 flops unknown that the
+       bench does not mask (u_core.g_bank_bist[0..3].u_bist.selected)
+     - 384 s
+   * - gate-bist (test=bist)
+     - pass
+     - 1,780 s
+   * - gate-bist-faults (test=bist_faults)
+     - pass
+     - 347 s
+
+The scan-capture miss is the bench's: each BIST controller's selected
+register takes its enable from a TAP register, which is on no chain and
+so unknown in the reference; the bench masks only flops that such a
+register reaches through buffers and inverters, and the enable reaches
+selected through logic.  Run 28, on earlier RTL, passed with 17 flops
+masked.  The bench is not changed in this run, and the miss stays listed.
