@@ -351,3 +351,14 @@ records beside this table give the cause and the fix.
      - 0 router violations; sign-off not reached
      - 89,015 synthesized
      - not counted
+   * - 34 make signoff with the ECO's routing mended (runs/r34_signoff.rst)
+     - 00e414a to the detailed route, b53bec8 for the ECO and sign-off
+     - whole sign-off on ECO round 2; FAIL only on two stale pending rows (electrical, clocks)
+     - +0.185 (sign-off, func and mbist, slow corner); -0.03 by the flow's
+       extraction with its 0.3 ns uncertainty
+     - -0.05 (flow's extraction)
+     - +0.063 (sign-off, shift, fast corner)
+     - 0
+     - 0 router violations; 0 markers from the kit's deck
+     - 89,015 synthesized, 123,547 in the layout
+     - not counted

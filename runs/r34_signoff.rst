@@ -297,3 +297,49 @@ so unknown in the reference; the bench masks only flops that such a
 register reaches through buffers and inverters, and the enable reaches
 selected through logic.  Run 28, on earlier RTL, passed with 17 flops
 masked.  The bench is not changed in this run, and the miss stays listed.
+
+Sign-off
+--------
+
+`make signoff` ran the sign-off command beside the scripts above. Round 3
+ran at the same time as a trial. Together they ran the machine out of
+memory, and the kernel killed the sign-off command's process after its
+coverage check. Its view check then found no sign-off report. The whole
+`signoff run signoff/cdm_chip.toml -j 14` was then run again, alone, at
+commit b53bec8 on the same final database:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   FAIL  electrical   28 of 29 items passed
+           fail pending/*: nothing fails under the pending row cdm_chip:electrical: remove the row
+   FAIL  clocks       30 of 31 items passed
+           fail pending/*: nothing fails under the pending row cdm_chip:clocks: remove the row
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          25 of 25 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF FAIL cdm_chip (not signed off): 27 passed; failed: clocks, electrical; open: record;
+   not applicable: lock, frozen, rebuilt, levels
+
+Each of the two failing checks fails only on its pending row. Worst setup is +0.185 ns, in func and mbist at the
+slow corner. The sign-off's constraints differ from the flow's, which
+carry 0.3 ns of setup uncertainty, and the flow read -0.03 ns on the same
+routes. Worst hold is +0.063 ns, in the shift mode at the fast corner.
+IR drop reads 0.65% on VDD and 0.53% on VSS. There are 0 markers from the
+kit's deck; its extra rules were not run. The rows for electrical and
+clocks are taken out of `signoff/pending`, as is the record row, and the
+whole run is made again with `--record`.
+
+View check
+----------
+
+``make view-check`` on run 34's views, after the sign-off run:
+
+- the flat views' worst setup and hold agree with the sign-off's in all
+  nine modes and corners, to within 5 ps (18 items);
+- all 105 port budgets hold.
+
+63 of the 105 model items pass. In the other 42 the Liberty models are
+more optimistic than the flat timing by more than 50 ps: by up to 0.397 ns
+on setup and 0.531 ns on hold. write_timing_model leaves the derates
+out. This matches run 28, and the item stays pending.
