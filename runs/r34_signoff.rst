@@ -328,7 +328,21 @@ routes. Worst hold is +0.063 ns, in the shift mode at the fast corner.
 IR drop reads 0.65% on VDD and 0.53% on VSS. There are 0 markers from the
 kit's deck; its extra rules were not run. The rows for electrical and
 clocks are taken out of `signoff/pending`, as is the record row, and the
-whole run is made again with `--record`.
+whole run is made again with `--record` (``signoff run signoff/cdm_chip.toml
+--record -j 14 --out build/signoff_record``, clone at commit e111107, same
+final database):
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  clocks       30 of 30 items passed
+   PASS  lvs          25 of 25 items passed, 3011 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cdm_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+runs/signoff.csv is that run's record.  The lock check is not applicable
+in the clone, which has no locked limits beside it.
 
 View check
 ----------

@@ -33,7 +33,11 @@ routing, antenna, ir, power, bench, coverage and mutants among them.  Its
 verdict was SIGNOFF FAIL only because two rows of `signoff/pending` no
 longer matched a miss: electrical (28 of 28 items passed) and clocks (30
 of 30).  Those rows are removed, and the record row goes with them.
-The whole run made again with `--record` is in runs/r34_signoff.rst.
+The whole run made again with `--record` at commit e111107, on the same
+final database, gives **SIGNOFF PASS** (29 passed; lock, frozen, rebuilt,
+levels and record not applicable, the record being written to
+runs/signoff.csv).  The project's own targets below are not all met, so
+release 1.0 is not marked.
 
 Measured by the project's own scripts on the same run: insertion delay
 3.35 ns (target 3.5), partial load 43.2% and idle 10.0% of full load
@@ -124,9 +128,10 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit 524a88b with an empty HOME took 12 min 48 s in all (638 s for the
-function sign-off and placement side by side, 67 s for the flow's checks,
-49 s for `signoff run --early`), beside an ECO run on the same machine.
+commit 71f7077 with an empty HOME passed 6 of 6 steps in about 16 min
+(769 s for the function sign-off and placement side by side, 87 s for
+the flow's checks, 63 s for `signoff run --early`), beside a sign-off
+run on the same machine.
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
 decided something are recorded in `runs/`.
