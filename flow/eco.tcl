@@ -84,43 +84,111 @@ if {[remove_rebuffer_chains] > 0} {
   report_tns
 }
 
+proc is_delay_cell {inst} {
+  return [expr {[regexp {^clk_.*(hoist|balance)} [$inst getName]]
+    && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]}]
+}
+
+proc cells_below {net} {
+  set count 0
+  if {[info exists ::clock_children($net)]} {
+    foreach item $::clock_children($net) {
+      incr count [expr {1 + [cells_below [lindex $item 1]]}]
+    }
+  }
+  return $count
+}
+
+# A delay cell of the tree stage or of an earlier round above a unit more than 0.05 ns over the target is taken out
+# when that unit then stays within the tolerance under the target.  The highest such cell is taken, and only where
+# at most 32 cells hang below it, since each early unit below it then takes a delay cell of its own.  On run 34 a
+# tree-stage buf_2 above one cluster buffer of the adaptation unit kept five units 0.19 to 0.29 ns over the target.
+proc late_delay_cells {root_net target tolerance} {
+  set found {}
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {![info exists ::clock_children($net)]} {
+      continue
+    }
+    foreach item $::clock_children($net) {
+      lassign $item iterm child_net child_group
+      set late $::clock_latest($child_net)
+      set inst [$iterm getInst]
+      if {$late - $target > 0.05 && [is_delay_cell $inst] && [cells_below $child_net] <= 32} {
+        set delay [expr {[get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
+          - [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]}]
+        if {$late - $delay >= $target - $tolerance} {
+          lappend found [$inst getName]
+          continue
+        }
+      }
+      lappend queue $child_net
+    }
+  }
+  return $found
+}
+
+# A unit still more than 0.05 ns over the target whose input net is driven by a buffer under buf_16, other than a
+# delay cell, gets that buffer upsized.  On run 34 a buf_8 took 0.32 ns to drive seven leaf gates over 280 um.
+# The buffer's nets are listed, so that the router takes them as changed.
+proc upsize_late_drivers {root_net target} {
+  set upsized {}
+  foreach unit [clock_units $root_net] {
+    lassign $unit iterm late
+    if {$late - $target <= 0.05} {
+      continue
+    }
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {![$candidate isOutputSignal]} {
+        continue
+      }
+      set driver [$candidate getInst]
+      if {[regexp {^sg13g2_buf_(2|4|8)$} [[$driver getMaster] getName]] && ![is_delay_cell $driver]
+          && [lsearch -exact $upsized [$driver getName]] < 0} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        lappend upsized [$driver getName]
+        foreach driver_iterm [$driver getITerms] {
+          if {[$driver_iterm getNet] ne "NULL" && [[$driver_iterm getNet] getSigType] eq "CLOCK"} {
+            set ::balance_changed_nets([[$driver_iterm getNet] getName]) 1
+          }
+        }
+      }
+    }
+  }
+  return $upsized
+}
+
 # The clock balance on the extracted wires.  On run 30's routes the units (see flow/clock_tree.tcl) came 0.15 ns
 # earlier than the tree stage's estimate on average, with a spread of 0.04 ns either way, so that their arrivals
 # ranged over 0.42 ns (2.67 to 3.09 ns at the slow corner), against 0.21 ns at the tree stage, and make targets
 # read 0.76 ns of skew with the derates.  Each round therefore balances the units again, before the repair sees the
-# clock: a unit more than 0.2 ns early against the 99th percentile of the units gets the tree stage's delay cell
-# for its deficit.  The few units over the percentile, most of them under two of the tree stage's delay cells,
-# stay as they are.  The new cells' wires are estimated, and the other nets keep their extracted parasitics.  Like
-# the chains' removal, the balance comes before the router is started: taking a delay cell out on the incremental
-# global routes stopped the round (GRT-0703).
+# clock.  Late units lose delay cells above them or get a stronger driver, and a unit more than 0.2 ns early
+# against the 99th percentile of the units gets the tree stage's delay cell for its deficit.  The new cells' wires
+# are estimated, and the other nets keep their extracted parasitics.  Like the chains' removal, the balance comes
+# before the router is started: taking a delay cell out on the incremental global routes stopped the round
+# (GRT-0703).
 proc eco_balance_clock {root_net percentile tolerance rounds prefix} {
   set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
   set target [lindex $lates [expr {int($percentile / 100.0 * ([llength $lates] - 1))}]]
   puts "eco: clock balance target [format %.3f $target] ns over [llength $lates] units,\
     [format %.3f [lindex $lates 0]] to [format %.3f [lindex $lates end]] ns"
-  # A unit more than 0.05 ns over the target whose own input is one of the balance's delay cells loses that cell,
-  # when the unit then stays within the tolerance under the target by the cell's delay at the slow corner.
-  set trimmed {}
-  foreach unit [clock_units $root_net] {
-    lassign $unit iterm late
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$late - $target <= 0.05 || ![regexp {^clk_.*(hoist|balance)} [$inst getName]]
-        || ![regexp {^sg13g2_(buf|dlygate)} $master]} {
-      continue
-    }
-    set pin [get_pins -quiet "[$inst getName]/X"]
-    set in_pin [get_pins -quiet "[$inst getName]/A"]
-    set delay [expr {[get_property $pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
-    if {$late - $delay >= $target - $tolerance} {
-      lappend trimmed [$inst getName]
-    }
-  }
+
+  # late units
+  set trimmed [late_delay_cells $root_net $target $tolerance]
   if {[llength $trimmed] > 0} {
     remove_buffers {*}$trimmed
     estimate_changed_nets
   }
-  puts "eco: [llength $trimmed] delay cells taken out of late units"
+  puts "eco: [llength $trimmed] delay cells taken out above late units"
+  set upsized [upsize_late_drivers $root_net $target]
+  if {[llength $upsized] > 0} {
+    sta::delays_invalid
+  }
+  puts "eco: [llength $upsized] clock buffers of late units upsized to buf_16"
+
+  # early units
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
@@ -166,7 +234,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set held_pins {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net])} {
+  if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
+                           && ![info exists ::balance_changed_nets($name)])} {
     continue
   }
   foreach iterm [$net getITerms] {
