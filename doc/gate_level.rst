@@ -142,7 +142,12 @@ other inputs are constant.
 tb/scan_capture_reference_tb.sv is the independent side.  It runs the
 synthesized netlist, which has no scan, with the power flow's cell
 models, in which a flop's state is a variable that can be set by name.
-After the same reset and four cycles in shift mode, the loaded state is
+Those models take a reset only on its falling edge, so both benches
+assert core_rst_n and jtag_trst_n at 5 ns rather than from time zero, and
+the flops on no chain start from reset in both.  The reference then runs
+in shift mode with every chain flop and smp_data unknown.  A flop on no
+chain that holds 0 or 1 after that holds it after any load, and the
+netlist's bench fails if its own copy differs.  The loaded state is then
 set into the 14,164 flops while core_clk is high, and the same capture
 cycle follows.  The state of every flop after the rising edge is the
 expected response.  Both benches also set the output register of each
@@ -156,28 +161,38 @@ The response is compared flop by flop.
    :header-rows: 1
 
    * - flops
-     - count (run 28)
+     - count (run 34)
      - compared
    * - scan flops whose response reaches sym_data
-     - 14,139
+     - 14,158
      - unloaded bit against the reference, and against the flop's own
        state after the capture
-   * - second stages of synchronizers
-     - 17
-     - not compared.  They are loaded from first stages that are on no
-       chain, which the reference leaves unknown
    * - capture flops of the sample port (capture_q, at the head of each
        chain)
      - 8
      - read inside the netlist and compared with the reference.  Their
        response never reaches sym_data, because the first unload edge
        replaces it before the next flop takes it
-   * - flops on no chain
-     - 93
-     - not compared: 76 flops of the TAP on jtag_tck, which stands still
-       after their reset, and the 17 synchronizer first stages
+   * - flops on no chain at rest after reset
+     - 82
+     - level after the load against the reference: 76 flops of the TAP on
+       jtag_tck, which stands still, bist_run, the SPI pin and the first
+       stages of the reset synchronizers
+   * - flops on no chain that hold shifted data
+     - 11
+     - not compared.  They are the first stages of the synchronizers from
+       the sample clock's domain
+   * - scan flops that those 11 reach in the capture cycle
+     - 11
+     - masked where the reference is unknown, and reported as masked
 
-An unknown expected value on any other flop fails the run.
+tb/gate_netlist.py follows each of the 11 through any logic, asynchronous
+resets and falling-edge flops to find the flops that may be masked.  An
+unknown expected value on any other flop fails the run, and so does an
+unknown that reaches a clock pin or an SRAM.  On run 34's final netlist
+14,155 of the compared flops agree and none differs.  A copy of that
+netlist with the D pin of one BIST controller's selected register tied to
+its own Q fails the run on that register.
 
 In run 28, 2,762 of the 14,164 flops had their clock pin rise in the
 capture cycle, and 1,082 changed their value.  The other flops sat behind

@@ -754,6 +754,20 @@ The third command writes build/gate/7_cts.v from a database, without fill,
 decap and I/O filler cells.  Each run keeps its logs in
 build/gate/<netlist>/scan_shift or reset_x.
 
+In the scan capture, the flops on no chain start from reset in both
+simulations, as a user would find them.  The reference asserts core_rst_n
+and jtag_trst_n after time zero, because the power flow's flop model
+takes its reset only on an edge, and then runs in shift mode with every
+chain flop and smp_data unknown.  A flop on no chain that holds 0 or 1
+after that has the same level after any load, and the netlist's bench
+fails if it does not.  The others, the first stages of the synchronizers
+from the sample clock's domain, hold shifted data after the load and stay
+unknown in the reference.  An unknown expected value is accepted only on
+a scan flop that they reach in the capture cycle, through any logic, and
+such a flop is reported as masked.  An unknown that would reach a clock
+fails the run.  On run 34's final netlist 11 flops are masked and the
+other 14,155 are compared.
+
 Scan shift
 ~~~~~~~~~~
 

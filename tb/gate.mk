@@ -162,7 +162,7 @@ gate-bist-faults: $(BIST_SIM)
 REFERENCE ?= build/synth/cdm_chip.v
 CAPTURE_SEED ?= 1
 CAPTURE_FILES = +load=$(CAPTURE_RUN)/capture_load.mem +loaded=$(CAPTURE_RUN)/capture_loaded.mem \
-	+unknown=$(CAPTURE_RUN)/capture_unknown.mem +unload=$(CAPTURE_RUN)/capture_unload.mem \
+	+others=$(CAPTURE_RUN)/capture_others.mem +unload=$(CAPTURE_RUN)/capture_unload.mem \
 	+expected=$(CAPTURE_RUN)/capture_expected.mem
 
 scan-capture: $(BIST_MODELS)/sg13g2_stdcell.v
@@ -193,7 +193,8 @@ scan-capture: $(BIST_MODELS)/sg13g2_stdcell.v
 	fi; \
 	vvp -n $(CAPTURE_RUN)/sim.vvp $(CAPTURE_FILES) > $(CAPTURE_RUN)/sim.log 2>&1; \
 	status=$$?; \
-	grep -E '^loaded|^capture|^seen|^not seen|^unknown|^unloaded|^captured' $(CAPTURE_RUN)/sim.log; \
+	grep -E '^(loaded|capture|seen|not seen|off the|masked|compared|unknown|unloaded|captured|covers|does not)' \
+		$(CAPTURE_RUN)/sim.log; \
 	echo "scan-capture: $$(( $$(date +%s) - start )) s, logs in $(CAPTURE_RUN)"; \
 	if [ $$status -eq 0 ] && [ "$$(grep -v '\$$finish called' $(CAPTURE_RUN)/sim.log | tail -n 1)" = "SCAN CAPTURE PASS" ]; then \
 	  echo "SCAN CAPTURE PASS"; \

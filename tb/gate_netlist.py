@@ -185,6 +185,16 @@ def is_latch(master):
     return re.match(r"sg13g2_dl[hl]r?q?_", master) is not None
 
 
+def is_flop(master):
+    return re.match(r"sg13g2_s?df", master) is not None
+
+
+# combinational cells, through which a cone is followed
+def is_logic(master):
+    return master.startswith("sg13g2_") and not STORAGE_CELL.match(master) \
+        and re.match(r"sg13g2_(s?lgcp|IOPad|tie)", master) is None
+
+
 def write_models(cell_models, netlist, out_dir):
     with open(cell_models) as handle:
         text = handle.read()
@@ -382,6 +392,7 @@ class CapturePattern:
         self.netlist = netlist
         self.chains = chains
         self.reference = reference
+        self.seed = seed
         self.random = random.Random(seed)
 
     def check_names(self):
@@ -407,38 +418,71 @@ class CapturePattern:
         self.memories = memories
         return other
 
-    # flops off the chains that core_clk moves in shift mode, whose state after the load the reference cannot know
-    def unknown_sources(self, other):
-        tracer = ChainTracer(self.reference)
-        sources = []
+    # flops off the chains that core_clk moves in shift mode; those on jtag_tck keep their reset state in both
+    # benches
+    def clocked_off_chain(self, other):
+        self.tracer = ChainTracer(self.reference)
+        clocked = []
         for name in other:
-            try:
-                tracer.clock_phase(self.reference.cells[name][1]["CLK"])
-            except NetlistError as error:
-                if "from the jtag_tck pad" in str(error):
-                    continue
-                raise
-            sources.append(name)
-        return sources
+            if self.phase(self.reference.cells[name][1]["CLK"]) is not None:
+                clocked.append(name)
+        return clocked
 
-    # flops whose D a source reaches through buffers and inverters alone
-    def unknown_loads(self, sources):
+    def phase(self, net):
+        try:
+            return self.tracer.clock_phase(net)
+        except NetlistError as error:
+            if "from the jtag_tck pad" in str(error):
+                return None
+            raise
+
+    # Every flop that an unknown on one flop's output reaches in the capture window, through logic, through any
+    # flop's reset and through flops that take it on the falling edge before the rising one.  An unknown that
+    # reaches a clock, or an SRAM that reads on the falling edge, would let the two simulations differ without an
+    # unknown to show it, so that is returned as a hazard.
+    def fan_out(self, source):
         loads = set()
-        for name in sources:
-            queue = [self.reference.cells[name][1]["Q"]]
-            while queue:
-                for load, pin in self.reference.loads.get(queue.pop(), []):
-                    master, pins = self.reference.cells[load]
-                    if is_buffer(master) or is_inverter(master):
-                        queue.append(pins.get("X") or pins.get("Y"))
-                    elif re.match(r"sg13g2_s?df", master) and pin == "D":
+        hazard = None
+        queue = [self.reference.cells[source][1]["Q"]]
+        seen = set(queue)
+        while queue:
+            for load, pin in self.reference.loads.get(queue.pop(), []):
+                master, pins = self.reference.cells[load]
+                outputs = []
+                if is_flop(master):
+                    if pin == "CLK":
+                        hazard = hazard or f"the clock of {load}"
+                        continue
+                    phase = self.phase(pins["CLK"])
+                    if pin == "D" and phase is None:
+                        continue
+                    if load in self.scan:
                         loads.add(load)
-        return loads
+                    if pin == "RESET_B" or phase == 1:
+                        outputs = [pins["Q"]]
+                elif is_logic(master):
+                    outputs = [net for output, net in pins.items()
+                               if net is not None and self.reference.driver.get(net) == (load, output)]
+                elif master.startswith("RM_"):
+                    if self.phase(pins["A_CLK"]) != 0:
+                        hazard = hazard or f"SRAM {load}"
+                    continue
+                elif master.startswith("sg13g2_IOPadOut"):
+                    continue
+                else:
+                    hazard = hazard or f"{master} {load}"
+                    continue
+                for net in outputs:
+                    if net not in seen:
+                        seen.add(net)
+                        queue.append(net)
+        return loads, hazard
 
     def write(self, out_dir):
         other = self.check_names()
-        sources = self.unknown_sources(other)
-        loads = self.unknown_loads(sources)
+        self.scan = {name for entry in self.chains for name, _, _ in entry["elements"]}
+        clocked = self.clocked_off_chain(other)
+        fan_outs = {name: self.fan_out(name) for name in clocked}
 
         flops = []
         for entry in self.chains:
@@ -466,8 +510,6 @@ class CapturePattern:
                 handle.write("".join(str(streams[chain][cycle]) for chain in reversed(range(CHAINS))) + "\n")
         with open(os.path.join(out_dir, "capture_loaded.mem"), "w") as handle:
             handle.writelines(f"{flop['loaded']}\n" for flop in flops)
-        with open(os.path.join(out_dir, "capture_unknown.mem"), "w") as handle:
-            handle.writelines(f"{int(flop['name'] in loads)}\n" for flop in flops)
         with open(os.path.join(out_dir, "capture_unload.mem"), "w") as handle:
             for row in unload:
                 handle.writelines(f"{value:x}\n" for value in row)
@@ -483,19 +525,40 @@ class CapturePattern:
             width = int(re.search(r"x(\d+)_", master).group(1))
             presets.append(f"    dut.\\{name} .i_SRAM_1P_behavioral_bm_bist.dr_r = {width}'h"
                            f"{self.random.getrandbits(width):0{(width + 3) // 4}x};\n")
+        flop_index = {flop["name"]: index for index, flop in enumerate(flops)}
         header = [f"localparam int FLOPS = {len(flops)};\n",
                   f"localparam int LOAD_CYCLES = {load_cycles};\n",
                   f"localparam int UNLOAD_CYCLES = {unload_cycles};\n",
+                  f"localparam int OTHERS = {len(other)};\n",
+                  f"localparam int SEED = {self.seed};\n",
                   "string flop_name [FLOPS];\n",
+                  "string other_name [OTHERS];\n",
+                  "bit other_clocked [OTHERS];\n",
+                  "string other_hazard [OTHERS];\n",
                   "initial begin\n"]
         header += [f"  flop_name[{index}] = \"{flop['name']}\";\n" for index, flop in enumerate(flops)]
+        header += [f"  other_name[{index}] = \"{name}\";\n" for index, name in enumerate(other)]
+        header += [f"  other_clocked[{index}] = 1'b1;\n" for index, name in enumerate(other) if name in fan_outs]
+        header += [f"  other_hazard[{index}] = \"{fan_outs[name][1]}\";\n" for index, name in enumerate(other)
+                   if name in fan_outs and fan_outs[name][1]]
         header += ["end\n", "task automatic preset_srams();\n"] + presets + ["endtask\n",
                    "task automatic read_flops(output logic [FLOPS-1:0] state);\n"]
         header += [f"    state[{index}] = dut.\\{flop['name']} .Q;\n" for index, flop in enumerate(flops)]
+        header += ["endtask\n", "task automatic read_others(output logic [OTHERS-1:0] state);\n"]
+        header += [f"    state[{index}] = dut.\\{name} .Q;\n" for index, name in enumerate(other)]
         header += ["endtask\n"]
         with open(os.path.join(out_dir, "capture_netlist.svh"), "w") as handle:
             handle.write("// written by tb/gate_netlist.py\n")
             handle.writelines(header)
+            handle.write("task automatic fan_out(input logic [OTHERS-1:0] others, output bit [FLOPS-1:0] mask);\n")
+            handle.write("    mask = '0;\n")
+            for index, name in enumerate(other):
+                if fan_outs.get(name, (set(), None))[0]:
+                    handle.write(f"    if ($isunknown(others[{index}])) begin\n")
+                    handle.writelines(f"      mask[{flop_index[load]}] = 1'b1;\n"
+                                      for load in sorted(fan_outs[name][0], key=flop_index.get))
+                    handle.write("    end\n")
+            handle.write("endtask\n")
         with open(os.path.join(out_dir, "capture_reference.svh"), "w") as handle:
             handle.write("// written by tb/gate_netlist.py\n")
             handle.writelines(header)
@@ -506,15 +569,24 @@ class CapturePattern:
             handle.write("task automatic read_clocks(output logic [FLOPS-1:0] state);\n")
             handle.writelines(f"    state[{index}] = dut.\\{flop['name']} .CLK;\n" for index, flop in enumerate(flops))
             handle.write("endtask\n")
-            handle.write(f"localparam int UNKNOWN_SOURCES = {len(sources)};\n")
-            handle.write("task automatic unknown_flops();\n")
-            handle.writelines(f"    dut.\\{name} .int_fwire_IQ_state = 1'bx;\n" for name in sources)
+            # a level at rest passes through each flop off the chains on core_clk in one cycle at most
+            handle.write(f"localparam int SETTLE_CYCLES = {len(clocked) + 1};\n")
+            handle.write("task automatic hold_chains_unknown();\n")
+            handle.writelines(f"    force dut.\\{flop['name']} .int_fwire_IQ_state = 1'bx;\n" for flop in flops)
+            handle.write("endtask\n")
+            handle.write("task automatic release_chains();\n")
+            handle.writelines(f"    release dut.\\{flop['name']} .int_fwire_IQ_state;\n" for flop in flops)
             handle.write("endtask\n")
 
+        reached = set().union(*(loads for loads, _ in fan_outs.values()))
         print(f"capture pattern: {len(flops)} scan flops, {len(observed)} seen at scan-out, "
               f"{load_cycles} load and {unload_cycles} unload cycles")
-        print(f"capture pattern: {len(other)} flops off the chains, {len(sources)} of them on core_clk and left "
-              f"unknown, {len(loads)} scan flops load them directly")
+        print(f"capture pattern: {len(other)} flops off the chains, {len(other) - len(clocked)} on jtag_tck and "
+              f"{len(clocked)} on core_clk, whose fan-out in the capture cycle holds {len(reached)} scan flops")
+        for name in clocked:
+            loads, hazard = fan_outs[name]
+            print(f"  on core_clk: {name}, fan-out {len(loads)} scan flops"
+                  + (f", reaches {hazard}" if hazard else ""))
         hidden = [flop["name"] for index, flop in enumerate(flops) if index not in observed]
         for name in hidden[:20]:
             print(f"  not seen at scan-out: {name}")

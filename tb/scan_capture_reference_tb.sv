@@ -8,9 +8,10 @@ module scan_capture_reference_tb;
   `include "capture_reference.svh"
 
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic jtag_trst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic jtag_trst_n = 1'b1;
   logic test_scan_en = 1'b1;
+  logic [7:0] sample_data = 8'h00;
 
   initial forever begin
     #(PERIOD / 2) core_clk = 1'b1;
@@ -22,7 +23,7 @@ module scan_capture_reference_tb;
     .core_rst_n (core_rst_n),
     .smp_clk (1'b0),
     .smp_sync (1'b0),
-    .smp_data (8'h00),
+    .smp_data (sample_data),
     .spi_sclk (1'b0),
     .spi_cs_n (1'b1),
     .spi_mosi (1'b0),
@@ -49,15 +50,19 @@ module scan_capture_reference_tb;
   logic [FLOPS-1:0] loaded;
   logic [FLOPS-1:0] captured;
   logic [FLOPS-1:0] clocks;
+  logic [OTHERS-1:0] others;
   string loaded_path;
   string expected_path;
+  string others_path;
   int file;
   int unknown;
+  int unknown_others;
   int changed;
 
   initial begin
-    if (!$value$plusargs("loaded=%s", loaded_path) || !$value$plusargs("expected=%s", expected_path)) begin
-      $display("+loaded or +expected missing");
+    if (!$value$plusargs("loaded=%s", loaded_path) || !$value$plusargs("expected=%s", expected_path)
+        || !$value$plusargs("others=%s", others_path)) begin
+      $display("+loaded, +expected or +others missing");
       $display("SCAN CAPTURE FAIL");
       $fatal(1);
     end
@@ -69,17 +74,29 @@ module scan_capture_reference_tb;
       $fatal(1);
     end
 
-    // reset, then shift mode, so that every clock gate's latch is open as it is after a load
+    // The resets are asserted after time zero, because this flop model takes its reset on an edge only and the
+    // flops on jtag_tck never see a clock edge here to make up for a missed one.
+    #(DRIVE_AT);
+    core_rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
     repeat (4) @(posedge core_clk);
     #(DRIVE_AT);
     core_rst_n = 1'b1;
     jtag_trst_n = 1'b1;
-    repeat (4) @(posedge core_clk);
+
+    // Shift mode, which leaves every clock gate's latch open as a load does, with the chains and the sample data
+    // unknown because the load moves them.  A flop off the chains that still holds 0 or 1 afterwards has that
+    // level after any load, and the others stay unknown.
+    hold_chains_unknown();
+    sample_data = 'x;
+    repeat (SETTLE_CYCLES) @(posedge core_clk);
+    #(DRIVE_AT);
+    release_chains();
+    sample_data = 8'h00;
+    read_others(others);
 
     // the loaded state, set by name while core_clk is high, then one cycle with test_scan_en low
-    #(DRIVE_AT);
     load_flops(loaded);
-    unknown_flops();
     preset_srams();
     test_scan_en = 1'b0;
     @(posedge core_clk);
@@ -97,9 +114,15 @@ module scan_capture_reference_tb;
       else if (captured[index] !== loaded[index]) changed++;
     end
     $fclose(file);
+    file = $fopen(others_path, "w");
+    for (int index = 0; index < OTHERS; index++) $fdisplay(file, "%b", others[index]);
+    $fclose(file);
+    unknown_others = 0;
+    for (int index = 0; index < OTHERS; index++) if ($isunknown(others[index])) unknown_others++;
     $display("reference: %0d flops, %0d clocked by the capture edge, %0d changed, %0d unknown", FLOPS,
              $countones(clocks), changed, unknown);
-    $display("reference: %0d flops off the chains left unknown", UNKNOWN_SOURCES);
+    $display("reference: %0d flops off the chains, %0d at rest after reset and %0d unknown after a load", OTHERS,
+             OTHERS - unknown_others, unknown_others);
     $display("SCAN CAPTURE REFERENCE DONE");
     $finish;
   end
