@@ -290,10 +290,10 @@ Hand-off views
 and never rebuilds it, so ``make gds`` must have run first.  PNR_DIR names the database's folder and VIEW_DIR
 the output folder, which defaults to PNR_DIR/views (run 28:
 ``make views PNR_DIR=build/pnr28 VIEW_DIR=build/h_views/r28``, 81 s at
-three jobs).  Each Liberty model is written in its own OpenROAD session
-with one corner's libraries loaded, since with several corners loaded a
-fast model took the slow corner's clock-to-output and hid hold misses at
-the top.
+three jobs).  The Liberty models of each corner are written in an OpenROAD
+session of their own with only that corner's libraries loaded, since with
+several corners loaded a fast model took the slow corner's clock-to-output
+and hid hold misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +321,12 @@ the top.
      - constraints per mode, written out flat by the timer
      - timing with cdm_chip.v
    * - cdm_chip_slow.lib, cdm_chip_typical.lib, cdm_chip_fast.lib
-     - timing model of the pins in func mode
+     - timing model of the pins in func mode, for late (max) analysis
      - board or package timing
+   * - cdm_chip_slow_early.lib, cdm_chip_typical_early.lib,
+       cdm_chip_fast_early.lib
+     - the same model for early (min) analysis
+     - board or package timing, read with the late model of its corner
 
 cdm_chip.v leaves out the core filler cells (sg13g2_fill_1 to _8), the
 pad ring's fillers (sg13g2_Filler200 to 10000), the four corner cells and
@@ -375,10 +379,31 @@ the forwarded clock again on the model's pin:
    create_generated_clock -name sym_clk -source [get_pins u_chip/core_clk] \
      -divide_by 4 [get_pins u_chip/sym_clk]
 
-OpenROAD's write_timing_model leaves the SDC's derates out (a model
-written without them is the same), so the board's 5% derates apply to the
-models' delays as to any cell.  Their input setup and hold values carry no
-derate either, and are optimistic (see below).
+The models carry the block's 5% derates.  OpenROAD's write_timing_model
+takes the derates out while it times the block, and counts the board's
+driver into every arc that starts at an input, the clock inputs included.
+flow/views.tcl therefore keeps only the pins, arcs and load tables of that
+model.  In the same session OpenSTA times every arc again from the model's
+pins, after the board's driver, once with the derates and once without.
+The values without derates, counted from the ports, must equal those that
+write_timing_model wrote, and on run 34 they agree to 0.01 ps.  The late
+model gives each output the longest path with the late derate, and the
+early model the shortest path with the early derate, because a timer takes
+one delay from an arc.  Setup and hold at the inputs, the clock insertion
+delays and the inputs' capacitance ranges are the same in both.  The board
+reads both models of one corner and keeps its own derates off the model,
+for example:
+
+.. code-block:: tcl
+
+   read_liberty -max cdm_chip_slow.lib
+   read_liberty -min cdm_chip_slow_early.lib
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_chip]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_chip]
+
+On run 34's views every model item of the view check passes, and no model
+shows more setup or hold slack than the flat views, to the check's
+resolution of 1 ps.
 
 View check
 ----------
@@ -491,16 +516,13 @@ The design is not signed off.  These items are open on run 28:
 
 These limits of the views apply as well:
 
-* The Liberty models carry no on-chip variation on their input setup and
-  hold values.  At the slow corner they show up to 0.357 ns more setup
-  slack and 0.337 ns more hold slack at smp_data and smp_sync than the
-  flat views, and up to 0.216 ns at jtag_tms and jtag_tdi (0.145 ns and
-  0.086 ns at the fast corner).  Their hold slack at jtag_tdo, spi_miso
-  and test_bist_fail is up to 0.488 ns optimistic.  Setup at the outputs is
-  0.13 ns pessimistic, and at spi_miso and test_bist_fail 4.1 ns
-  pessimistic, since a model cannot leave out the clock latency.  The
-  flat views reproduce the sign-off, and should be used for timing at the
-  board where margins are small.
+* The Liberty models carry no clock reconvergence credit, so on run 34
+  they read setup and hold at the symbol, AGC and status outputs up to
+  0.17 ns pessimistic at the slow corner.  Setup at spi_miso and
+  test_bist_fail is 2.8 ns pessimistic, since a model cannot leave out the
+  clock latency that their 15 ns bound ignores.  A timer that reads only
+  the late model times hold at the outputs on the longest paths, which is
+  optimistic.
 * The models cover func and mbist.  Shift is timed with the flat views
   only.
 * The slow and fast SPEFs scale one extraction and are not extractions at

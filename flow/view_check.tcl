@@ -226,7 +226,8 @@ proc check_timing {} {
 proc check_budget {} {
   global view_dir corner libraries model_tolerance
   read_liberty [need_file [lindex $libraries($corner) 0]]
-  read_liberty [need_file $view_dir/cdm_chip_$corner.lib]
+  read_liberty -max [need_file $view_dir/cdm_chip_$corner.lib]
+  read_liberty -min [need_file $view_dir/cdm_chip_${corner}_early.lib]
 
   set channel [open [need_file $view_dir/cdm_chip.v]]
   set declarations {}
@@ -273,6 +274,11 @@ proc check_budget {} {
       error "a constraint on an inner pin is left: $command"
     }
     eval $command
+  }
+
+  # The model carries the block's own derates in its arcs, so the board's derates stop at its pins.
+  foreach side {early late} {
+    set_timing_derate -$side -cell_delay 1.0 [get_cells u_chip]
   }
 
   set flat_file [need_file $view_dir/check/ports_$corner.tsv]

@@ -16,7 +16,7 @@ VIEW_DATABASE := $(abspath $(PNR_DIR))/final.odb
 VIEW_GDS := $(abspath $(PNR_DIR))/final.gds
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEW_DIR)/cdm_chip_%.spef)
 VIEW_SDCS := $(VIEW_MODES:%=$(VIEW_DIR)/cdm_chip_%.sdc)
-VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEW_DIR)/cdm_chip_%.lib)
+VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEW_DIR)/cdm_chip_%.lib) $(VIEW_CORNERS:%=$(VIEW_DIR)/cdm_chip_%_early.lib)
 VIEW_FILES := $(VIEW_DIR)/cdm_chip.gds $(VIEW_DIR)/cdm_chip.lef $(VIEW_DIR)/cdm_chip.v $(VIEW_DIR)/cdm_chip_physical.v \
   $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
 
@@ -60,8 +60,9 @@ $(VIEW_DIR)/cdm_chip_slow.spef $(VIEW_DIR)/cdm_chip_fast.spef: $(VIEW_DIR)/cdm_c
 $(VIEW_SDCS): $(VIEW_DIR)/cdm_chip_%.sdc: $(VIEW_DATABASE) constraints/cdm_chip_%.sdc constraints/cdm_chip_common.sdc flow/views.tcl
 	$(call view_step,sdc_$*,VIEW_STEP=constraints VIEW_MODE=$*)
 
-$(VIEW_LIBS): $(VIEW_DIR)/cdm_chip_%.lib: $(VIEW_DATABASE) $(VIEW_DIR)/cdm_chip_%.spef constraints/cdm_chip_func.sdc \
-    constraints/cdm_chip_common.sdc flow/views.tcl
+# late and early models of a corner, from one session
+$(VIEW_DIR)/cdm_chip_%.lib $(VIEW_DIR)/cdm_chip_%_early.lib: $(VIEW_DATABASE) $(VIEW_DIR)/cdm_chip_%.spef \
+    constraints/cdm_chip_func.sdc constraints/cdm_chip_common.sdc flow/views.tcl
 	$(call view_step,liberty_$*,VIEW_STEP=liberty VIEW_CORNER=$*)
 
 # view check: the views read as an integrator reads them, against the sign-off run of the same database
