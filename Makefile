@@ -245,16 +245,18 @@ power-shares: $(PNR_DIR)/final.odb
 
 # The whole sign-off: every stage to the GDS, the sign-off command in every mode and corner, the project's own
 # scripts and the hand-off views with their check.  Each part runs whatever the others gave, and any miss fails the
-# target.  The sign-off command, the final-netlist simulations (one make, so that their shared models and bench are
-# built once), the power shares and the views run side by side; the view check, which reads the sign-off's
-# report, and the targets come after them.
+# target.  The sign-off command runs alone: with the final-netlist simulations and the power run beside it, the
+# kernel stopped its 13 GB process for want of memory on runs 34 and 35.  The simulations (one make, so that their
+# shared models and bench are built once), the power shares and the views then run side by side, and the view
+# check, which reads the sign-off's report, and the targets come last.  SIGNOFF_FLAGS=--record records the run.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@mkdir -p $(PNR_DIR)/logs
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) > $(PNR_DIR)/logs/signoff_run.log 2>&1 & signoff_pid=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(PNR_DIR)/logs/signoff_run.log 2>&1 || status=1; \
+	cat $(PNR_DIR)/logs/signoff_run.log; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-scripts > $(PNR_DIR)/logs/signoff_scripts.log 2>&1 || status=1; \
-	wait $$signoff_pid || status=1; \
-	cat $(PNR_DIR)/logs/signoff_run.log $(PNR_DIR)/logs/signoff_scripts.log; \
+	cat $(PNR_DIR)/logs/signoff_scripts.log; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory targets TARGET_STAGE=final || status=1; \
 	exit $$status

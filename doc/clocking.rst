@@ -201,13 +201,35 @@ of 0.04 ns (correlation 0.72), so that their arrivals ranged over
 stage; the twelve latest units were delay cells of the tree stage's
 second hoist round.  Each ECO round (flow/eco.tcl) therefore balances
 again on the sign-off's parasitics of the round before, ahead of its
-repair: a unit more than 0.05 ns over the 99th percentile of the units
-whose own input is one of the tree stage's delay cells loses that cell,
-where it then stays within 0.2 ns under the percentile, and a unit more
-than 0.2 ns under the percentile gets a delay cell for its deficit, in up
-to three rounds.  On run 30's routes this took out 12 cells and added
-1,059, and brought the units to 2.79 to 3.04 ns (0.26 ns).  The new
-cells' nets are estimated until the round's routing, and the next round's
+repair, in three steps against the 99th percentile of the units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rule
+   * - late delay cells
+     - a delay cell of the tree stage or of an earlier round above a unit
+       more than 0.05 ns over the percentile is taken out where that unit
+       then stays within 0.2 ns under it; the highest such cell is taken,
+       and only with at most 32 cells below it
+   * - late drivers
+     - a unit still more than 0.05 ns over the percentile gets the buffer
+       that drives its input upsized to buf_16, where that buffer is a
+       buf_2, buf_4 or buf_8 and no delay cell
+   * - early units
+     - a unit more than 0.2 ns under the percentile gets a delay cell for
+       its deficit, in up to three rounds
+
+On run 30's routes the balance, then without the second step and with the
+first step only for cells at a unit's own input, took out 12 cells and
+added 1,059, and brought the units to 2.79 to 3.04 ns (0.26 ns).  Run 34
+kept that rule, and its final database read 0.85 ns of skew: a buf_2 of
+the tree stage above one cluster buffer of the adaptation unit, whose leaf
+gates the placement had spread over 500 um, held five units 0.19 to
+0.29 ns over the percentile, and a buf_8 that drove seven leaf gates over
+280 um took 0.32 ns.  The two late steps take both out.  The new cells'
+nets are estimated until the round's routing, and the next round's
 extraction measures them.
 
 Insertion delay and skew are read from OpenSTA's clock latency report at
