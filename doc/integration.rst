@@ -4,23 +4,32 @@ Integration notes
 cdm_chip is delivered as a complete die: a 3266 um square in IHP SG13G2
 with 66 pads on bond pads of 70 um, a seal ring and metal fill.  It holds
 one flat level with the pad ring and the core (u_core), so the board or
-package is its only integration level.  The design of record is run 28,
-which is not signed off.  Its open items are listed at the end of this
-document with their figures.  Unless another run is named, every figure
-here comes from run 28's final database and from the views that
-``make views`` writes from it.
+package is its only integration level.
+
+The design of record is run 35, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean clone at commit 05e6554.  Its stages up
+to the detailed route were taken over from run 34's build, whose inputs
+are the same, and its two ECO rounds and every stage after them were made
+in run 35.  Run 35 is signed off.  The whole sign-off run on its final
+database gives SIGNOFF PASS (29 checks passed), and the project's own
+scripts pass on the same database: the final-netlist simulations, the
+power shares, the views with their check, and the targets.  Unless another
+run is named, every figure here comes from run 35's final database and
+from the views that ``make views`` writes from it.
 
 Pads and bonding
 ----------------
 
-The pad order per edge is the one that the floorplan script places by
-name (its ``place_pads`` lists, and the southwest corner for core_clk and
+The pad order per edge is the one that the floorplan script places by name
+(its ``place_pads`` lists, and the southwest corner for core_clk and
 core_rst_n).  The positions below are not typed in.  flow/pad_table.tcl
 reads the final DEF, finds every pad cell by query, pairs it with its bond
 pad (``IO_BOND_<pad>``) and writes this table, so the table is regenerated
-with ``make pad-table PNR_DIR=build/pnr28`` after any change to the ring.
-West and east run south to north, north and south run west to east, and
-coordinates are the bond pad centres from the die's lower left corner.
+with ``make pad-table PNR_DIR=build/pnr`` after any change to the ring.
+The table below was written from run 35's final DEF and is the same, pad
+for pad, as the one written from run 28's.  West and east run south to
+north, north and south run west to east, and coordinates are the bond pad
+centres from the die's lower left corner.
 
 .. include:: integration_pads.inc
 
@@ -55,32 +64,32 @@ output delay is the time that the board needs before the named edge.
    * - port
      - func and mbist: clock and budget
      - shift: clock and budget
-     - worst slack, func (setup at slow, hold at fast)
+     - worst slack in func over the three corners
    * - smp_data[7:0], smp_sync
      - smp_clk, both edges: input delay 0 to 8 ns in each 19.05 ns half-period
      - core_clk rising: input delay 0 to 10 ns (scan inputs)
-     - setup 5.912 ns, hold 0.819 ns
+     - setup 6.553 ns (slow), hold 0.461 ns (fast)
    * - sym_data[7:0], sym_valid, sym_carrier
      - sym_clk rising: output delay 14 ns (max), 0 ns (min)
      - core_clk rising: output delay 0 to 10 ns (scan outputs)
-     - setup 10.073 ns, hold 7.932 ns
+     - setup 10.514 ns (slow), hold 7.817 ns (slow)
    * - agc_rf[3:0], agc_if[3:0], sts_lock[1:0], sts_irq
      - sym_clk rising: output delay 14 ns (max), 0 ns (min)
      - core_clk rising: output delay 0 to 10 ns
-     - setup 10.449 ns, hold 7.871 ns
+     - setup 10.428 ns (slow), hold 7.549 ns (slow)
    * - jtag_tms, jtag_tdi
      - jtag_tck falling: input delay 0 to 10 ns
      - as func
-     - setup 12.821 ns, hold 24.941 ns
+     - setup 13.488 ns (slow), hold 24.335 ns (slow)
    * - jtag_tdo
      - jtag_tck rising: output delay 0 to 10 ns
      - as func
-     - setup 7.429 ns, hold 27.376 ns
+     - setup 7.462 ns (slow), hold 27.383 ns (fast)
    * - spi_miso, test_bist_fail
      - core_clk rising with output delay 0 ns, and at most 15 ns from the
        launching register to the pin
      - as func
-     - setup 8.133 ns, hold 3.184 ns
+     - setup 8.195 ns (slow), hold 2.854 ns (fast)
    * - spi_sclk, spi_cs_n, spi_mosi
      - asynchronous, oversampled by core_clk: at most 8 ns from the pin to
        the first synchronizer stage, no hold
@@ -103,10 +112,11 @@ output delay is the time that the board needs before the named edge.
      -
      -
 
-The slack column is the worst over the ports of each row, read from the
-flat netlist with the views' SPEF and SDC by ``make view-check`` on run
-28.  The SPI pins are specified at the pins in the interface document
-(cdm_chip interface, section SPI port), for core_clk at 115 MHz.
+The slack column is the worst over the ports of each row and over the
+slow, typical and fast corners, read from the flat netlist with the views'
+SPEF and SDC by ``make view-check`` on run 35.  The SPI pins are specified
+at the pins in the interface document (cdm_chip interface, section SPI
+port), for core_clk at 115 MHz.
 
 Clocks
 ------
@@ -147,8 +157,9 @@ the next core_clk edge, one core period (8.70 ns) later, and hold for one
 sym_clk period.  The board samples them on the rising edge of sym_clk.
 Both leave the chip with the delay of the core clock tree and an output
 pad, so their difference stays small across corners.  The Liberty views
-of run 28 give these delays from the rising edge at the core_clk pin, with
-10 pF on the pin and without the 5% derates.
+of run 35 give these delays from the rising edge at the core_clk pin, after
+the board's driver, with 10 pF on the output pin.  Each range runs from the
+early model to the late model and so carries the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -158,22 +169,33 @@ of run 28 give these delays from the rising edge at the core_clk pin, with
      - core_clk to sym_data[0] rising, from its own launching edge
      - core clock insertion delay, min to max
    * - slow (1.08 V, 125 C)
-     - 9.22 ns
-     - 10.08 ns
-     - 3.68 to 4.97 ns
+     - 7.34 to 8.12 ns
+     - 7.53 to 8.34 ns
+     - 2.40 to 2.95 ns
    * - typical (1.20 V, 25 C)
-     - 5.69 ns
-     - 6.19 ns
-     - 2.34 to 3.13 ns
+     - 4.59 to 5.08 ns
+     - 4.75 to 5.27 ns
+     - 1.57 to 1.97 ns
    * - fast (1.32 V, -40 C)
-     - 3.89 ns
-     - 4.15 ns
-     - 1.55 to 2.07 ns
+     - 3.19 to 3.53 ns
+     - 3.31 to 3.68 ns
+     - 1.07 to 1.39 ns
 
 The 14 ns output delay leaves 34.78 - 8.70 - 14 - 0.3 = 11.8 ns for the
-data's delay less the clock's, which is under 0.9 ns at every corner.
-After core_rst_n is released, the first rising edge of sym_clk comes at
-the third core_clk edge.  sym_clk is low during reset.
+data's delay less the clock's.  Over every output on the sym_clk phase,
+with the data late and the clock early, the models put that difference at
+1.52 ns at most (sts_lock[0] at the slow corner).  The models give no
+credit for the clock path that data and clock share, so the flat views
+leave more, as the port table shows.
+
+The core clock insertion delay target is judged by flow/targets.tcl from
+the core_clk port at the slow corner, with the routed wires extracted and
+the 5% derates.  On run 35 it reads 2.49 to 3.13 ns, so the insertion
+delay is 3.13 ns against 3.5 ns and the skew 0.64 ns against 0.7 ns.
+
+sym_clk is low during reset.  Its first rising edge comes at the fifth
+core_clk edge after core_rst_n rises, which is the third edge after the
+core_clk domain leaves reset.
 
 Reset and mode pins
 -------------------
@@ -246,14 +268,14 @@ Supplies and power
      - 3.0, 3.3, 3.6 V
      - output drivers and input buffers of the pad ring
 
-The core's power per workload is run 27's, from ``make power-shares`` on
-its final netlist with extracted parasitics at the typical corner.  It
-counts standard cells and SRAMs, and leaves the pad ring apart.  Run 28
-differs from run 27 by its third ECO round alone.  Run 28's own
-per-workload table is kept in its power record among the run records.
-The currents are the powers divided by 1.20 V and spread over the six VDD
-pads.  They are averages over each workload's window and estimates at the
-typical corner.  Peaks and the other corners are not measured.
+The core's power per workload comes from ``make power-shares`` on run
+35's final netlist, with activity from the gate-level testbench and
+parasitics extracted by OpenRCX, at the typical corner.  The core's figure
+counts standard cells and SRAMs.  The pad ring is given beside it and is
+not split between VDD and IOVDD.  The currents are the core's powers
+divided by 1.20 V and spread over the six VDD pads.  They are averages
+over each workload's window and estimates at the typical corner.  Peaks
+and the other corners are not measured.
 
 .. list-table::
    :header-rows: 1
@@ -263,37 +285,49 @@ typical corner.  Peaks and the other corners are not measured.
      - share of full load
      - VDD current
      - per VDD pad
+     - pad ring
    * - full load (both carriers on four antennas, adaptation on, a replay running)
-     - 68.77 mW
+     - 85.52 mW
      - 100%
-     - 57.3 mA
-     - 9.6 mA
+     - 71.3 mA
+     - 11.9 mA
+     - 12.25 mW
    * - partial (carrier A on two antennas)
-     - 34.39 mW
-     - 50.0%, against the specification's 45%
-     - 28.7 mA
-     - 4.8 mA
+     - 36.85 mW
+     - 43.1%, against the specification's 45%
+     - 30.7 mA
+     - 5.1 mA
+     - 12.19 mW
    * - idle (no lock, one antenna capturing)
-     - 8.51 mW
-     - 12.4%
+     - 8.54 mW
+     - 10.0%, against the specification's 15%
      - 7.1 mA
      - 1.2 mA
+     - 16.62 mW
 
-The sign-off's own power check on run 28's full-load workload reads
-80.07 mW at the typical corner, of which 12.26 mW is the pad ring (whole
-``signoff run``).  No figure is given for IOVDD alone.
+Leakage is 0.03 mW in every workload, and the clock tree takes 50.25 mW of
+the full load.  The sign-off's own power check on run 35's full-load
+workload reads 95.89 mW at the typical corner, of which 12.25 mW is the
+pad ring (whole ``signoff run``).  No figure is given for IOVDD alone.
+
+The sign-off's static IR drop analysis loads the core grid with that
+full-load power and reads 0.65% on VDD and 0.53% on VSS (run 35), against
+its limit of 1.6%, which is the specification's 2% at 1.25 times full
+load.  It takes the supplies as ideal at the pads, leaves the pads' own
+current out, and does not analyse IOVDD and IOVSS, so the drop in the
+package and on the board comes on top of these figures.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the finished database as it stands
-and never rebuilds it, so ``make gds`` must have run first.  PNR_DIR names the database's folder and VIEW_DIR
-the output folder, which defaults to PNR_DIR/views (run 28:
-``make views PNR_DIR=build/pnr28 VIEW_DIR=build/h_views/r28``, 81 s at
-three jobs).  The Liberty models of each corner are written in an OpenROAD
-session of their own with only that corner's libraries loaded, since with
-several corners loaded a fast model took the slow corner's clock-to-output
-and hid hold misses at the top.
+and never rebuilds it, so ``make gds`` must have run first.  PNR_DIR names
+the database's folder and VIEW_DIR the output folder, which defaults to
+PNR_DIR/views.  Run 35's views were written by ``make signoff`` with the
+defaults, into build/pnr/views.  The Liberty models of each corner are
+written in an OpenROAD session of their own with only that corner's
+libraries loaded, since with several corners loaded a fast model took the
+slow corner's clock-to-output and hid hold misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -328,22 +362,23 @@ and hid hold misses at the top.
      - the same model for early (min) analysis
      - board or package timing, read with the late model of its corner
 
-cdm_chip.v leaves out the core filler cells (sg13g2_fill_1 to _8), the
-pad ring's fillers (sg13g2_Filler200 to 10000), the four corner cells and
-the 66 bond pads, none of which has a signal pin in use.  It keeps the
-1,166 antenna diodes (sg13g2_antennanp), because each loads its net and
-the SPEF names its pin, and the 11,432 tie cells (11,312 sg13g2_tiehi and
-120 sg13g2_tielo), which drive the constant inputs.  The design has no
-decap cells.  cdm_chip_physical.v holds every instance with its vdd, vss,
-iovdd and iovss connections.
+cdm_chip.v leaves out the core filler cells (sg13g2_fill_1 to _8), the pad
+ring's fillers (sg13g2_Filler200 to 10000), the four corner cells and the
+66 bond pads, none of which has a signal pin in use.  It keeps the antenna
+diodes (sg13g2_antennanp, 779 on run 35), because each loads its net and
+the SPEF names its pin, and the tie cells (11,312 sg13g2_tiehi and 122
+sg13g2_tielo on run 35), which drive the constant inputs.  The design has
+no decap cells.  cdm_chip_physical.v holds every instance with its vdd,
+vss, iovdd and iovss connections.
 
 The kit's OpenRCX rules hold one corner, so the views make one
 extraction.  cdm_chip_typical.spef is that extraction.  The slow and fast
 files are the same extraction with every capacitance scaled by 1.12 and
 0.88 through the SPEF's C_UNIT line, and the resistance unchanged, which
 is how the sign-off times its slow and fast corners.  They are bounds set
-by the flow, not extractions at the process's RC corners.  All three
-match the sign-off's SPEFs of run 28 line for line below the header.
+by the flow, not extractions at the process's RC corners.  On run 35 all
+three match the sign-off's SPEFs line for line, apart from the date in the
+header.
 
 The views are timed with the libraries that the sign-off reads: the
 standard cells and the 512x64 SRAM from the OpenROAD flow's IHP platform
@@ -370,9 +405,9 @@ derates.  The timer must run on-chip variation analysis, which is
 OpenSTA's default.
 
 The Liberty models are written in func mode, which mbist shares (their
-constraint files differ only in the mode's name and a comment).  No model is written for
-shift.  In a model, sym_clk is an output of core_clk, so the user defines
-the forwarded clock again on the model's pin:
+constraint files differ only in the mode's name and a comment).  No model
+is written for shift.  In a model, sym_clk is an output of core_clk, so
+the user defines the forwarded clock again on the model's pin:
 
 .. code-block:: tcl
 
@@ -386,13 +421,13 @@ flow/views.tcl therefore keeps only the pins, arcs and load tables of that
 model.  In the same session OpenSTA times every arc again from the model's
 pins, after the board's driver, once with the derates and once without.
 The values without derates, counted from the ports, must equal those that
-write_timing_model wrote, and on run 34 they agree to 0.01 ps.  The late
-model gives each output the longest path with the late derate, and the
-early model the shortest path with the early derate, because a timer takes
-one delay from an arc.  Setup and hold at the inputs, the clock insertion
-delays and the inputs' capacitance ranges are the same in both.  The board
-reads both models of one corner and keeps its own derates off the model,
-for example:
+write_timing_model wrote, and on run 35 they differ by 0.011 ps at most.
+The late model gives each output the longest path with the late derate,
+and the early model the shortest path with the early derate, because a
+timer takes one delay from an arc.  Setup and hold at the inputs, the
+clock insertion delays and the inputs' capacitance ranges are the same in
+both.  The board reads both models of one corner and keeps its own derates
+off the model, for example:
 
 .. code-block:: tcl
 
@@ -401,7 +436,7 @@ for example:
    set_timing_derate -early -cell_delay 1.0 [get_cells u_chip]
    set_timing_derate -late -cell_delay 1.0 [get_cells u_chip]
 
-On run 34's views every model item of the view check passes, and no model
+On run 35's views every model item of the view check passes, and no model
 shows more setup or hold slack than the flat views, to the check's
 resolution of 1 ps.
 
@@ -437,28 +472,27 @@ against the sign-off's results.
 
 The 5 ps tolerance holds because the views come from the sign-off's own
 database, extraction rules and libraries, so the paths are the same.  On
-run 28 every one of the 18 figures is reproduced to 0.1 ps.  The 50 ps
+run 35 every one of the 18 figures is reproduced to 0.1 ps.  The 50 ps
 allowed to a model covers its table interpolation and the clock
 reconvergence credit that it cannot carry.
 
-.. list-table:: Run 28, ``make view-check PNR_DIR=build/pnr28 VIEW_DIR=build/h_views/r28 SIGNOFF_DIR=build/so_r28full`` (106 s at three jobs)
+.. list-table:: Run 35, ``make view-check`` as ``make signoff`` runs it, with the default folders
    :header-rows: 1
 
    * - items
      - result
    * - setup and hold, 3 modes at 3 corners
-     - 18 pass: worst setup 0.1952 ns (func and mbist, slow), worst hold
-       0.1102 ns (fast), as the sign-off
+     - 18 pass: worst setup 0.0461 ns (func and mbist, slow), worst hold
+       0.0635 ns (shift, fast), as the sign-off
    * - spef, sdc
      - 9 and 3 pass
    * - budget, 35 ports at 3 corners
      - 105 of 105 pass
    * - model, 35 ports at 3 corners
-     - 42 of 105 fail: the model is optimistic at every input with a budget
-       and at the hold of three outputs
+     - 105 of 105 pass
 
-The check was seen to fail on bad inputs, each in a copy of run 28's
-views with one file replaced:
+The check was seen to fail on bad inputs, each in a copy of run 35's
+views with one file replaced, and the items concerned run alone:
 
 .. list-table::
    :header-rows: 1
@@ -466,63 +500,55 @@ views with one file replaced:
    * - bad input
      - outcome
    * - the fast corner's SPEF in place of the slow one
-     - setup at the slow corner fails in all three modes (0.4191 ns
-       against the sign-off's 0.1952 ns in func); hold moves by 1.2 ps and
-       passes
+     - setup and hold at the slow corner fail in all three modes (setup
+       0.4184 ns against the sign-off's 0.0461 ns in func, hold 7.8 ps
+       above it)
    * - one output delay of cdm_chip_func.sdc changed from 14 to 4 ns
        (sym_data[3])
      - sdc/func fails and names the port, while every slack still matches
    * - cdm_chip_shift.sdc cut off after 9,000 bytes, in a command
-     - setup and hold of shift fail at every corner (-14.64 ns setup at
+     - setup and hold of shift fail at every corner (-14.01 ns setup at
        the slow corner), while sdc/shift passes, since the port delays
        stand before the cut
    * - cdm_chip_fast.lib missing
      - the budget item of the fast corner fails on the missing file
+   * - cdm_chip_slow_early.lib missing
+     - the budget item of the slow corner fails on the missing file
+   * - the late slow model's sym_data[3] rise arc made 0.2 ns faster
+     - model/slow/sym_data[3] fails (0.056 ns more setup slack than the
+       flat views), and the other 69 items of the corner pass
 
 Known limitations and open items
 --------------------------------
 
-The design is not signed off.  These items are open on run 28:
+No item is open on run 35.  The whole sign-off run, the project's scripts
+on the final netlist, the view check and the targets all pass on its final
+database.
 
-.. list-table::
-   :header-rows: 1
+Some checks do not apply or are left out.  The sign-off's lock, frozen,
+rebuilt, levels and record checks do not apply: the clone holds no locked
+limits beside it, the configuration freezes nothing, no view is rebuilt,
+the design has no hardened lower level, and the record is written to
+runs/signoff.csv without a comparison.  The kit's extra DRC rules are not
+run, as a release run leaves them out above 10,000 cells, since one of
+their parts had not ended after four hours on run 19.  The SRAMs and the
+cells of the pad ring come from the kit, and the sign-off's DRC and LVS
+take them as black boxes.
 
-   * - item
-     - figure
-     - source
-   * - slew
-     - 2 misses at the slow corner on one net: an a22oi_1 drives 330 um
-       (223 fF) to a register input of u_adapt_b, 2.881 ns against 2.507
-     - whole ``signoff run``
-   * - clock-pin slew, typical corner
-     - 177.9 ps against 150 ps on 5 pins of one register-tree net
-     - whole ``signoff run``
-   * - signed-off record
-     - no run has signed off, so none is recorded
-     - whole ``signoff run``
-   * - cell count
-     - 121,011 cells routed (83,724 logic) against about 31,000
-     - flow/targets.tcl
-   * - core clock insertion delay
-     - 4.54 ns extracted against 3.5 ns
-     - flow/targets.tcl
-   * - core clock skew
-     - 1.11 ns extracted against 0.7 ns
-     - flow/targets.tcl
-   * - partial-load power
-     - 50.0% of full load against 45% (34.39 of 68.77 mW); idle passes at
-       12.4%
-     - run 27, ``make power-shares``
+These limits of the design and its views apply as well:
 
-These limits of the views apply as well:
-
-* The Liberty models carry no clock reconvergence credit, so on run 34
+* The layout holds 123,515 cells on run 35 (89,015 synthesized), against
+  the first estimate of about 31,000.  The planned size is corrected to
+  about 88,500 synthesized cells (Combining demodulator specification,
+  section Size), and the sign-off's size check passes against its
+  ceiling of 177,000.
+* The Liberty models carry no clock reconvergence credit, so on run 35
   they read setup and hold at the symbol, AGC and status outputs up to
   0.17 ns pessimistic at the slow corner.  Setup at spi_miso and
-  test_bist_fail is 2.8 ns pessimistic, since a model cannot leave out the
-  clock latency that their 15 ns bound ignores.  A timer that reads only
-  the late model times hold at the outputs on the longest paths, which is
-  optimistic.
+  test_bist_fail is 2.76 ns pessimistic there, since a model cannot leave
+  out the clock latency that their 15 ns bound ignores.  A timer that
+  reads only the late model times hold at the outputs on the longest
+  paths, which is optimistic.
 * The models cover func and mbist.  Shift is timed with the flat views
   only.
 * The slow and fast SPEFs scale one extraction and are not extractions at
@@ -530,4 +556,6 @@ These limits of the views apply as well:
 * The LEF's signal pins are the 3 um strips of Metal5 where each bond pad
   meets its pad cell, since TopMetal1 and TopMetal2 carry supply only.
   The bond pads in the pad table are the points to bond.
+* Power is measured at the typical corner only, as window averages.  IR
+  drop is analysed on VDD and VSS alone, with ideal supplies at the pads.
 * The TAP's manufacturer code is a placeholder.

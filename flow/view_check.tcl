@@ -28,7 +28,8 @@ proc ns {seconds} {
 
 # The reproduction is held to 5 ps.  The views come from the sign-off's own database, extraction rules and
 # libraries, so the paths are the same and only the SDC's printed digits and the timer's build can move a slack.
-# The fast corner's SPEF read at the slow corner moves the worst setup by 224 ps but the worst hold by 1.2 ps.
+# The fast corner's SPEF read at the slow corner moved the worst setup by 224 ps but the worst hold by only 1.2 ps
+# on run 28 (7.8 ps on run 35).
 set timing_tolerance 0.005
 
 # The model may differ from the flat timing by 50 ps, which covers the interpolation in its load tables and the

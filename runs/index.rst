@@ -362,3 +362,14 @@ records beside this table give the cause and the fix.
      - 0 router violations; 0 markers from the kit's deck
      - 89,015 synthesized, 123,547 in the layout
      - not counted
+   * - 35 the clock balance takes the late units down (runs/r35_signoff.rst)
+     - 08d3044 for the ECO, 05e6554 for the sign-off and scripts
+     - make signoff with --record: SIGNOFF PASS, every own target met
+     - +0.046 (sign-off, func and mbist, slow corner); -0.17 by the flow's
+       extraction with its 0.3 ns uncertainty
+     - -0.50 (flow's extraction)
+     - +0.063 (sign-off, shift, fast corner)
+     - 0
+     - 0 router violations; 0 markers from the kit's deck
+     - 89,015 synthesized, 123,515 in the layout
+     - not counted
