@@ -521,9 +521,10 @@ views with one file replaced, and the items concerned run alone:
 Known limitations and open items
 --------------------------------
 
-No item is open on run 35.  The whole sign-off run, the project's scripts
-on the final netlist, the view check and the targets all pass on its final
-database.
+No item is open on run 35, which is release 1.0 (commit 901b56d).  The
+whole sign-off run, the project's scripts on the final netlist, the view
+check and the targets all pass on its final database, and so does the
+sign-off command's release run.
 
 Some checks do not apply or are left out.  The sign-off's lock, frozen,
 rebuilt, levels and record checks do not apply: the clone holds no locked

@@ -470,6 +470,17 @@ commit names that reason.  Seven changes have been made since:
 Known open points of the frozen RTL are listed in the verification
 document (the surviving mutants and the weaknesses).
 
+Release
+-------
+
+Release 1.0 is the design of run 35 at commit 901b56d (tag release-1.0).
+The RTL is that of the freeze with the changes listed above, and the layout
+is run 35's final database.  The sign-off command's release run on that
+database passes every check, and the project's own targets (insertion
+delay 3.13 ns, skew 0.64 ns, partial load 43.1% and idle 10.0% of full
+load, 96.5% of flops behind two levels of clock gates) are met on the same
+run.  No item is open.
+
 .. include:: spec_front.rst
 
 .. include:: spec_back.rst

@@ -150,6 +150,27 @@ to the earliest with the early derate.  The clock tree takes 50.25 mW of
 the 85.52 mW at full load, 26.77 of 36.85 mW at partial load and 6.45 of
 8.54 mW in idle.  Leakage is 0.031 mW.
 
+Release run
+-----------
+
+With the three rows of ``signoff/pending`` taken out and runs/signoff.csv
+committed (commit 901b56d), ``signoff run signoff/cdm_chip.toml --release
+--out build/signoff_release`` ran on the same final database in the
+clone, alone, in 2,542 s:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 607 s
+   PASS  mutants      2 of 2 items passed, 1267 s
+   PASS  drc          3 of 3 items passed, 1698 s
+   PASS  lvs          25 of 25 items passed, 2542 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 21 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cdm_chip: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+This is release 1.0.
+
 Not run or not checked
 ----------------------
 
