@@ -17,7 +17,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place check-routes
+.PHONY: FORCE clock-power gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place check-routes
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
@@ -243,6 +243,23 @@ gate-bist gate-bist-faults: $(PNR_DIR)/final.odb
 power-shares: $(PNR_DIR)/final.odb
 	$(MAKE) --no-print-directory -f flow/power.mk $@ NETLIST=$(PNR_DIR)/final.v ODB=$(PNR_DIR)/final.odb
 
+# the clock group by stage of the distribution, on the final netlist with the activity and parasitics of
+# power-shares, or on an earlier stage's database with that activity mapped by name (CLOCK_POWER_STAGE=7_tree)
+CLOCK_POWER_STAGE ?= final
+clock-power:
+	@mkdir -p $(PNR_DIR)/logs build/power/reports
+	@if [ "$(CLOCK_POWER_STAGE)" = final ]; then \
+	  $(MAKE) --no-print-directory power-shares || exit 1; \
+	  flags="CLOCK_POWER_PARASITICS=build/power/cdm_chip.spef CLOCK_POWER_MAPPED=0"; \
+	else \
+	  flags="CLOCK_POWER_PARASITICS=estimate CLOCK_POWER_MAPPED=1"; \
+	fi; \
+	env $$flags CLOCK_POWER_ODB=$(PNR_DIR)/$(CLOCK_POWER_STAGE).odb CLOCK_POWER_VCD_DIR=build/power \
+	  CLOCK_POWER_REPORT=build/power/reports/clock_stages_$(CLOCK_POWER_STAGE).txt \
+	  $(OPENROAD) flow/clock_power.tcl > $(PNR_DIR)/logs/clock_power_$(CLOCK_POWER_STAGE).log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/clock_power_$(CLOCK_POWER_STAGE).log; exit 1; }
+	@cat build/power/reports/clock_stages_$(CLOCK_POWER_STAGE).txt
+
 # The whole sign-off: every stage to the GDS, the sign-off command in every mode and corner, the project's own
 # scripts and the hand-off views with their check.  Each part runs whatever the others gave, and any miss fails the
 # target.  The sign-off command runs alone: with the final-netlist simulations and the power run beside it, the
@@ -262,7 +279,7 @@ signoff: gds
 	exit $$status
 
 .PHONY: signoff-scripts gate-simulations
-signoff-scripts: gate-simulations power-shares views
+signoff-scripts: gate-simulations clock-power views
 
 gate-simulations: $(PNR_DIR)/final.odb
 	$(MAKE) --no-print-directory -k -j 5 -f tb/gate.mk scan-shift scan-capture gate-bist gate-bist-faults reset-x \

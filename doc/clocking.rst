@@ -6,13 +6,17 @@ registers and the ten SRAMs.  Its distribution is built by script in the
 tree stage (flow/cts.tcl with the procedures of flow/clock_tree.tcl), in
 six stages from the pad to the registers.  Every stage but the last is
 built from the positions of its loads, so that equal delay comes from equal
-wire and load and not from delay cells.  The specification's targets are
-an insertion delay of 3.5 ns from the pad and a skew of 0.7 ns, at the slow
-corner with extracted parasitics.  The tree stage aims at 3.1 ns and at
-most 0.6 ns with placement parasitics, which leaves 0.4 ns and 0.1 ns for
-routing and extraction.  Its estimate takes every clock wire as Metal4
-with the platform's figures, and the capacitance factor that the
+wire and load.  The specification's targets are an insertion delay of
+3.5 ns from the pad and a skew of 0.7 ns, at the slow corner with
+extracted parasitics and the 5% derates.  The tree stage aims at about
+3.1 ns and at most 0.55 ns of skew with placement parasitics, which leaves
+0.15 ns for routing and extraction.  Its estimate takes every clock wire as
+Metal4 with the platform's figures, and the capacitance factor that the
 sign-off applies at the slow corner.
+
+The distribution was built for low power in release 1.1.  In release 1.0
+the clock group took 50.25 of the 85.52 mW of full load, and over a third
+of it went to delay cells that balanced the tree (see Clock power).
 
 Structure
 ~~~~~~~~~
@@ -50,16 +54,18 @@ each square has a tap of the top distribution at its centre.
      - up to 635 um of rectilinear wire from the tap
    * - leaf gate and cluster
      - one copy of a leaf gate for every cluster of up to eight of its
-       registers whose pins and wire stay within 24 fF (3 fF a pin and
-       0.17 fF a micron of the cluster's half perimeter), at the cluster's
-       centre
+       registers in a square whose pins and wire stay within 24 fF (3 fF a
+       pin and 0.17 fF a micron of the cluster's half perimeter), at the
+       cluster's centre.  Clusters are formed by joining the nearest
+       registers first.
      - about 60 um
 
-Each driver and cluster buffer is the smallest that drives its estimated
-load within about 100 ps of output slew at the typical corner: a buf_4
-up to 70 fF, a buf_8 up to 150 fF, else a buf_16, where the load counts
-5 fF for each leaf gate or register pin (4 or 9 fF for a cluster buffer's
-input) and 0.17 fF a micron of half perimeter.  Run 30, whose drivers
+Each driver and cluster buffer is first the smallest that drives its
+estimated load within about 100 ps of output slew at the typical corner:
+a buf_2 up to 40 fF, a buf_4 up to 70 fF, a buf_8 up to 150 fF, else a
+buf_16, where the load counts 5 fF for each leaf gate or register pin,
+the input pin of each cluster buffer, and 0.17 fF a micron of half
+perimeter.  The balance then sizes them again (see Skew and balance).  Run 30, whose drivers
 were all buf_16 and cluster buffers all buf_8, spent 23.7 of the clock
 network's 49.9 mW at full load in them, over half of it the cells' own
 internal power (``make power-shares``, instances table).  On run 30's

@@ -1057,6 +1057,14 @@ What is not checked
   shift and one capture cycle with test_scan_en low are simulated on the
   netlist only, with a single pattern and no ATPG (see Gate-level
   simulation of the final netlist).
+* The equivalence of the synthesized netlist with the RTL is not a full
+  proof.  The sign-off's rtl check leaves 275 of its 45,315 compare
+  points unproved (run 35), all of them bits of the filter lanes'
+  products, such as u_core.g_lane[0].u_lane.product_i[10].  They rest on
+  the check's 64 random runs of 20,000 cycles, which found no
+  difference.  Beside them stand every bench run on the synthesized and
+  the final netlist (the gatesim check) and the final netlist's proof
+  against the synthesized netlist, which covers all 14,269 registers.
 * The 0 ns end of the sample port's input window (see Stimulus).
 * The AGC loops are open: the bench has no tuner, so with the AGC enabled
   agc_rf and agc_if are only seen to toggle, and their direction and

@@ -164,48 +164,29 @@ proc upsize_late_drivers {root_net target} {
 # earlier than the tree stage's estimate on average, with a spread of 0.04 ns either way, so that their arrivals
 # ranged over 0.42 ns (2.67 to 3.09 ns at the slow corner), against 0.21 ns at the tree stage, and make targets
 # read 0.76 ns of skew with the derates.  Each round therefore balances the units again, before the repair sees the
-# clock.  Late units lose delay cells above them or get a stronger driver, and a unit more than 0.2 ns early
-# against the 99th percentile of the units gets the tree stage's delay cell for its deficit.  The new cells' wires
-# are estimated, and the other nets keep their extracted parasitics.  Like the chains' removal, the balance comes
-# before the router is started: taking a delay cell out on the incremental global routes stopped the round
-# (GRT-0703).
-proc eco_balance_clock {root_net percentile tolerance rounds prefix} {
-  set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
-  set target [lindex $lates [expr {int($percentile / 100.0 * ([llength $lates] - 1))}]]
-  puts "eco: clock balance target [format %.3f $target] ns over [llength $lates] units,\
-    [format %.3f [lindex $lates 0]] to [format %.3f [lindex $lates end]] ns"
+# clock, into the tree stage's window: its top is the units' 99th percentile, and its bottom leaves the given
+# skew with the derates.  Late units lose delay cells above them or get a stronger driver, and subtrees under the
+# window take the tree stage's delay cells.  The new cells' wires are estimated, and the other nets keep their
+# extracted parasitics.  Like the chains' removal, the balance comes before the router is started: taking a delay
+# cell out on the incremental global routes stopped the round (GRT-0703).
+proc eco_balance_clock {root_net percentile budget rounds prefix} {
+  lassign [balance_window $root_net $percentile $budget] high low
 
   # late units
-  set trimmed [late_delay_cells $root_net $target $tolerance]
+  set trimmed [late_delay_cells $root_net $high [expr {$high - $low}]]
   if {[llength $trimmed] > 0} {
     remove_buffers {*}$trimmed
     estimate_changed_nets
   }
   puts "eco: [llength $trimmed] delay cells taken out above late units"
-  set upsized [upsize_late_drivers $root_net $target]
+  set upsized [upsize_late_drivers $root_net $high]
   if {[llength $upsized] > 0} {
     sta::delays_invalid
   }
   puts "eco: [llength $upsized] clock buffers of late units upsized to buf_16"
 
   # early units
-  set added 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set inserted 0
-    foreach unit [clock_units $root_net] {
-      lassign $unit iterm late
-      if {$target - $late >= $tolerance} {
-        balance_delay $iterm [expr {$target - $late}] ${prefix}_${round}_$inserted
-        incr inserted
-      }
-    }
-    estimate_changed_nets
-    puts "eco: clock balance round $round, $inserted delay cells"
-    incr added $inserted
-    if {$inserted == 0} {
-      break
-    }
-  }
+  set added [balance_clock $root_net $high $low $rounds $prefix estimate_changed_nets]
   set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
   puts "eco: units after the balance [format %.3f [lindex $lates 0]] to [format %.3f [lindex $lates end]] ns"
   return $added
@@ -215,7 +196,7 @@ if {$clock_root eq "NULL"} {
   error "eco: no net clk_root, the tree stage's root of the core clock distribution"
 }
 puts "eco: clock balance on the extracted wires,\
-  [eco_balance_clock $clock_root 99 0.2 3 clk_${eco_name}_balance] delay cells"
+  [eco_balance_clock $clock_root 99 0.6 3 clk_${eco_name}_balance] delay cells"
 
 # The router's capacities and layers are those of the global route stage, so that the saved guides fit them.
 remove_fillers

@@ -258,7 +258,7 @@ module symbol_out (
   end
 
   // the pins change only on the edge after sym_tick, which the multicycle paths of the output
-  // constraints (3 setup, 2 hold from core_clk) rely on.  The earlier values are kept in
+  // constraints (3 setup, 3 hold from core_clk) rely on.  The earlier values are kept in
   // registers with the pins' own reset, because $past would miss a reset while the clock is gated
   logic [11:0] pins_before;
   logic        tick_before;
