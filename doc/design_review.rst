@@ -5,9 +5,10 @@ The plan was reviewed against the statement of work by readers who had no
 part in it.  Each finding below was shown with a failing case, and each row
 names the test or run that covers it.  Bench runs are named by their
 plusargs (``test=workload``).  Findings R1 to R10 come from the first review
-of the plan, C1 to C4 from a second reading, and K1 to K8 from the review
+of the plan, C1 to C4 from a second reading, K1 to K8 from the review
 of the redesigned clock distribution (the specification's clock
-distribution section).
+distribution section), F1 to F6 from the review of release 1.0, and P1
+onwards from the review of the low-power clock distribution of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +233,40 @@ distribution section).
      - minor
      - The sample domain's clock mux is an ungated load at a tap.
      - sign-off hold in shift mode; make scan-shift
+   * - F3
+     - rtl/symbol_out.sv's comment on the output pins named a hold
+       multicycle of 2 from core_clk, where the SDC has 3.
+     - minor
+     - The comment names 3 setup and 3 hold.
+     - reading the SDC's symbol port section
+   * - F4
+     - The README's slot-time row named a commit where a run's record
+       should stand.
+     - minor
+     - The row names run 35's make signoff, whose record
+       (runs/signoff.csv, bench_slot_cycles) carries 60.48 cycles.
+     - signoff record check
+   * - F5
+     - On runs 34 and 35 and on a rebuild of release 1.0, the first ECO
+       round's detailed route ended without an error and left the H-tree
+       net clk_htree_2_3_net without a Metal5 piece, so one delay cell's
+       input hung on a stub.  The first antenna round's route then stopped
+       with DRT-0206, its rerun left the net open, and the open-net stage
+       took a route of about 590 s to close it.
+     - minor
+     - Each antenna round finds the routed nets whose wires do not join
+       all of their pins, takes their wires off, routes them with the
+       diodes' nets and checks again after its detailed route.  The
+       antenna round was not the cause: the net is already open in the
+       round's routed database.
+     - the antenna stage's open-net count; one antenna round on run 35's
+       routed ECO database routed the net with no DRT-0206 and 0 router
+       violations, and the open-net stage then found no open net
+   * - F6
+     - The sign-off's rtl check leaves 275 of 45,315 compare points
+       unproved (the lanes' product bits), resting on 20,000 random
+       cycles, and no document said so.
+     - minor
+     - The verification document's list of what is not checked names them
+       and the tests that stand beside them.
+     - signoff rtl check (its note), gatesim and equiv

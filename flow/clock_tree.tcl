@@ -443,6 +443,16 @@ proc tree_nets {start_nets} {
   return $listed
 }
 
+# The slow corner's early arrival at a clock pin.  With the fast corner loaded as well, as in the ECO, OpenSTA's
+# early arrival is the fast corner's, so it is taken from the late one: the early derate and the clock port's
+# early drive give 0.905 of the late arrival less 0.085 ns on run 36's tree (2.513 for 2.869 ns, 2.552 for 2.917).
+proc early_arrival {pin late} {
+  if {[llength $::env(CORNERS)] > 1} {
+    return [expr {0.905 * $late - 0.085}]
+  }
+  return [get_property $pin arrival_min_rise]
+}
+
 # clock balancing: every subtree that feeds the registers of one gate alone is a unit, and a unit that is early
 # against the target gets a delay cell at its input
 proc clock_units {root_net} {
@@ -498,7 +508,7 @@ proc clock_units {root_net} {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival ne "" && $arrival < 1e6} {
           set late [expr {max($late, $arrival)}]
-          set early [expr {min($early, [get_property $pin arrival_min_rise])}]
+          set early [expr {min($early, [early_arrival $pin $arrival])}]
         }
       }
     }
@@ -709,7 +719,8 @@ proc window_delay_cell {lift room {largest 3}} {
 # A gate or buffer whose whole subtree can be lifted into the window takes one delay cell above itself, so that one
 # cell serves all of its units and a gate's enable check moves with its registers.  Run 21's first tree clocked a
 # root gate of the scheduler at 2.33 ns and its registers at 4.37.  Registers under the window that share a net
-# with other units take one buf_2 for all of them, since a delay cell's weak output would break the clock-pin slew.
+# with other units take a buf_2 at the centre of each group of up to eight within 40 fF, since a delay cell's weak
+# output would break the clock-pin slew.
 proc window_balance_round {root_net high low prefix} {
   clock_units $root_net
   set inserted 0
@@ -743,22 +754,29 @@ proc window_balance_round {root_net high low prefix} {
     lassign $unit iterm late
     set master [[[$iterm getInst] getMaster] getName]
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set early [get_property $pin arrival_min_rise]
+    set early [early_arrival $pin $late]
     if {$early < $low && [regexp {^sg13g2_s?dfr|^RM_} $master]} {
       lappend early_sinks([[$iterm getNet] getName]) [list $iterm $late $early]
     }
   }
   foreach net [lsort [array names early_sinks]] {
-    set lates [lmap item $early_sinks($net) {lindex $item 1}]
-    set earlies [lmap item $early_sinks($net) {lindex $item 2}]
-    set iterms [lmap item $early_sinks($net) {lindex $item 0}]
-    set place [[[lindex $iterms 0] getInst] getName]
-    set cell [window_delay_cell [expr {$low - [tcl::mathfunc::min {*}$earlies]}] \
-      [expr {$high - [tcl::mathfunc::max {*}$lates]}] [expr {min(0, [largest_step $place])}]]
-    if {$cell ne ""} {
-      set inst [insert_delay_cell $iterms $cell ${prefix}_$inserted]
-      lappend ::inserted_cells [list [$inst getName] $place $cell]
-      incr inserted
+    foreach item $early_sinks($net) {
+      lassign $item iterm late early
+      set arrivals([[$iterm getInst] getName]) [list $late $early]
+    }
+    foreach iterms [nearest_load_groups [lmap item $early_sinks($net) {lindex $item 0}] 8 40] {
+      set lates [lmap iterm $iterms {lindex $arrivals([[$iterm getInst] getName]) 0}]
+      set earlies [lmap iterm $iterms {lindex $arrivals([[$iterm getInst] getName]) 1}]
+      set place [[[lindex $iterms 0] getInst] getName]
+      set cell [window_delay_cell [expr {$low - [tcl::mathfunc::min {*}$earlies]}] \
+        [expr {$high - [tcl::mathfunc::max {*}$lates]}] [expr {min(0, [largest_step $place])}]]
+      if {$cell ne ""} {
+        set inst [insert_delay_cell $iterms $cell ${prefix}_$inserted]
+        lassign [load_centre $iterms] x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+        lappend ::inserted_cells [list [$inst getName] $place $cell]
+        incr inserted
+      }
     }
   }
   return $inserted
@@ -769,8 +787,9 @@ proc largest_step {place} {
 }
 
 # A delay cell's delay follows its load, and a sd1_1 took 0.21 to 0.63 ns.  A cell that takes its subtree past the
-# window's top comes out again, and the next round tries the next smaller cell at that place.
-proc balance_clock {root_net high low rounds prefix estimate} {
+# window's top comes out again, and the next round tries the next smaller cell at that place.  A cell that gives a
+# load more than the slew limit at the slow corner comes out for good.
+proc balance_clock {root_net high low rounds prefix estimate {slew_limit 0.19}} {
   array unset ::step_limit
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -782,19 +801,23 @@ proc balance_clock {root_net high low rounds prefix estimate} {
     set over {}
     foreach item $::inserted_cells {
       lassign $item name place cell
-      set net [[[$block findInst $name] findITerm X] getNet]
+      set inst [$block findInst $name]
+      set net [[$inst findITerm X] getNet]
       if {$::clock_latest($net) > $high + 0.02} {
         lappend over $name
         set ::step_limit($place) [expr {[lsearch -exact $::delay_cell_steps $cell] / 2 - 1}]
+      } elseif {[worst_load_slew $inst] > $slew_limit} {
+        lappend over $name
+        set ::step_limit($place) -1
       }
     }
     if {[llength $over] > 0} {
       remove_buffers {*}$over
       {*}$estimate
     }
-    puts "clock balance round $round: $inserted delay cells, [llength $over] of them out again past the top"
+    puts "clock balance round $round: $inserted delay cells, [llength $over] of them out again past the top or the slew limit"
     incr added [expr {$inserted - [llength $over]}]
-    if {$inserted == [llength $over]} {
+    if {$inserted == 0} {
       break
     }
   }

@@ -164,8 +164,9 @@ proc upsize_late_drivers {root_net target} {
 # earlier than the tree stage's estimate on average, with a spread of 0.04 ns either way, so that their arrivals
 # ranged over 0.42 ns (2.67 to 3.09 ns at the slow corner), against 0.21 ns at the tree stage, and make targets
 # read 0.76 ns of skew with the derates.  Each round therefore balances the units again, before the repair sees the
-# clock, into the tree stage's window: its top is the units' 99th percentile, and its bottom leaves the given
-# skew with the derates.  Late units lose delay cells above them or get a stronger driver, and subtrees under the
+# clock, into a window like the tree stage's: its top is the latest unit after the late steps, at most 0.05 ns
+# over the units' 99th percentile, and its bottom leaves the given skew with the derates, 0.55 ns, which leaves
+# 0.15 ns of the specification's 0.7 for the round's own routes and the last round's extraction.  Late units lose delay cells above them or get a stronger driver, and subtrees under the
 # window take the tree stage's delay cells.  The new cells' wires are estimated, and the other nets keep their
 # extracted parasitics.  Like the chains' removal, the balance comes before the router is started: taking a delay
 # cell out on the incremental global routes stopped the round (GRT-0703).
@@ -186,6 +187,12 @@ proc eco_balance_clock {root_net percentile budget rounds prefix} {
   puts "eco: [llength $upsized] clock buffers of late units upsized to buf_16"
 
   # early units
+  # The window's top becomes the latest unit that the late steps leave, up to 0.05 ns over the percentile, so that
+  # the budget holds from the true top.
+  set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
+  set high [expr {min([lindex $lates end], $high + 0.05)}]
+  set low [expr {$high - $budget}]
+  puts [format "eco: clock balance window %.3f ns early to %.3f ns late" $low $high]
   set added [balance_clock $root_net $high $low $rounds $prefix estimate_changed_nets]
   set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
   puts "eco: units after the balance [format %.3f [lindex $lates 0]] to [format %.3f [lindex $lates end]] ns"
@@ -196,7 +203,7 @@ if {$clock_root eq "NULL"} {
   error "eco: no net clk_root, the tree stage's root of the core clock distribution"
 }
 puts "eco: clock balance on the extracted wires,\
-  [eco_balance_clock $clock_root 99 0.6 3 clk_${eco_name}_balance] delay cells"
+  [eco_balance_clock $clock_root 99 0.55 3 clk_${eco_name}_balance] delay cells"
 
 # The router's capacities and layers are those of the global route stage, so that the saved guides fit them.
 remove_fillers
@@ -245,11 +252,17 @@ set_dont_use $register_masters
 
 # repair on the extracted wires
 # Sign-off read setup 1.7 ns worse than this extraction in run 19, so setup is repaired with a margin.
-# On a routed database the resizer's buffer move builds its trees from the global routes, and on the ECO's
-# incremental routes it failed on every net it tried (RSZ-0075, run 24), so setup repair can only size and swap.
+# Setup repair does not buffer.  Its buffer move failed on every net of the ECO's incremental routes (RSZ-0075,
+# run 24), and on estimated nets it strings rebuffer cells one behind another (39 buf_2 in a row on one path in a
+# trial on run 35's first round).
 # The long nets are buffered here instead: run 24's worst setup paths ran through 1-drive gates that drove 185 to
 # 246 fF of routed wire (up to 2.7 ns of slew), within the Liberty limits of 300 fF and 2.51 ns, so the limits
 # are taken at half.
+# The resizer estimates each net that it makes or changes from the placement, and every other net keeps its
+# extracted parasitics.  Without a parasitics source it left its new nets with no wire at all (EST-0027): run 35's
+# first round ended its repair at +0.124 ns and read -2.71 ns once routed, and the same netlist read -2.72 ns with
+# those nets estimated.
+est::set_parasitics_src placement
 repair_design -slew_margin 50 -cap_margin 50
 
 # Repair finds its misses on the extracted wires but plans its buffers on a Steiner tree of the pins, at the
@@ -356,7 +369,7 @@ foreach item $buffers {
 puts "eco: [llength $buffers] buffers on nets that repair_design left over [format %.3f $slew_target] ns\
   and on failing setup paths"
 
-repair_timing -setup -setup_margin 0.3 -max_passes 5
+repair_timing -setup -setup_margin 0.3 -max_passes 5 -skip_buffering
 # the same hold margin as the global route stage (0.1 ns)
 repair_timing -hold -hold_margin 0.1
 
@@ -403,6 +416,16 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# the legalized round on estimated wires, as the router gets it
+# The routes come out longer than this estimate (13% more wire capacitance on run 35's new nets, up to four times on
+# long-wire buffers' nets), so the next round repairs against the sign-off's extraction of these routes.
+foreach name [dict keys $touched] {
+  est::estimate_parasitic_net [sta::find_net $name]
+}
+sta::delays_invalid
+timing_reports ${eco_name}_repaired
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -322,9 +322,13 @@ commit b53bec8 on the same final database:
    not applicable: lock, frozen, rebuilt, levels
 
 Each of the two failing checks fails only on its pending row. Worst setup is +0.185 ns, in func and mbist at the
-slow corner. The sign-off's constraints differ from the flow's, which
-carry 0.3 ns of setup uncertainty, and the flow read -0.03 ns on the same
-routes. Worst hold is +0.063 ns, in the shift mode at the fast corner.
+slow corner. The flow read -0.03 ns on the same
+routes. Both read the same constraints, with 0.3 ns of setup uncertainty.
+The difference is the kit's Liberty, which the flow reads and whose pin
+capacitance ranges the sign-off's copy of the library does not have
+(-0.029 ns with the kit's library and +0.185 ns with the sign-off's, each
+timed alone on run 34's final database). Worst hold is +0.063 ns, in the
+shift mode at the fast corner.
 IR drop reads 0.65% on VDD and 0.53% on VSS. There are 0 markers from the
 kit's deck; its extra rules were not run. The rows for electrical and
 clocks are taken out of `signoff/pending`, as is the record row, and the

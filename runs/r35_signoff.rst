@@ -77,8 +77,19 @@ rounds, 603 s to close one open net (clk_htree_2_3_net again, after a
 failed antenna-round route), 220 s for round 2's extraction, then 649 s,
 512 s and 39 s for round 2 (no open net).  Round 1 again loses setup
 between its repair and its routes, and round 2 recovers it, as in run 34.
-The flow's extraction carries 0.3 ns of setup uncertainty that the
-sign-off does not.
+The flow's own timing of the final routes reads -0.17 ns where the
+sign-off reads +0.046 ns.  Both read the same constraints, with the
+specification's 0.3 ns of setup uncertainty, and the same extraction (the
+ECO's setup repair works to a further 0.3 ns of margin of its own).  The
+flow reads the kit's standard-cell Liberty (revision 0.1.4), whose input
+pins carry capacitance ranges, and the sign-off reads the OpenROAD
+platform's copy (revision 0.1.3), whose ranges hold one value.  The timer
+takes the upper end of each range on late paths and the lower end on early
+ones.  On the worst path that costs 0.184 ns in the data path, 0.026 ns in
+the launch clock and 0.023 ns in the capture clock, less 0.018 ns of
+pessimism removal.  Timed alone with each library, the kit's reads
+-0.171 ns, the platform's +0.046 ns, and the kit's with each range set to
+its nominal value +0.046 ns.
 
 Sign-off
 --------
