@@ -157,9 +157,9 @@ end against it.
      - 0.25
      - 3.10
      - 2.36 to 3.16
-     - 2.89 to 3.13
+     - 2.89 to 3.12
 
-The measured columns are the tree stage of run 36 (commit 2a1189a, on
+The measured columns are the tree stage of run 36 (commit 6075ec5, on
 run 35's placement), latest rising arrivals at the slow corner with the
 5% late derate and the sign-off's capacitance factor of 1.12.  The trunk
 and the taps end 0.01 to 0.03 ns over their budgets, and the leaf stage
@@ -168,7 +168,7 @@ late and their registers within the total.  There are 4,314 leaf gate
 copies with their originals, 200 root gate copies and 3 ungated buffers
 with their drivers, 835 cluster buffers, 22 H-tree buffers with 24
 copies from the fanout splits, and 3 trunk buffers.  make targets reads
-3.13 ns of insertion delay and 0.58 ns of skew at that stage.
+3.12 ns of insertion delay and 0.57 ns of skew at that stage.
 
 Skew budget
 ~~~~~~~~~~~
@@ -176,11 +176,11 @@ Skew budget
 Skew is read from the latest register with the late derate to the
 earliest with the early derate, without removing the common part of
 their paths.  The derates therefore cost about a tenth of the insertion
-delay, and the clock port's early drive and load another 0.06 ns: on one
-path the early arrival is about 0.875 of the late one, so that about
-0.35 ns of the 0.7 ns goes to the derates and the port.  That leaves
-about 0.2 ns of spread in late arrivals at the tree stage and 0.15 ns
-for the routes and the extraction.
+delay, and the clock port's early drive and load about 0.085 ns more: on
+one path the early arrival is about 0.875 of the late one, so that at
+3.13 ns about 0.39 ns of the 0.7 ns goes to the derates and the port.
+That leaves about 0.16 ns of spread in late arrivals, and 0.15 ns for
+the routes and the extraction.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +189,11 @@ for the routes and the extraction.
      - tree stage ns
      - routed and extracted ns
    * - derates and the clock port's early drive
-     - 0.35
-     - 0.35
+     - 0.39
+     - 0.39
    * - spread of the units after the balance
-     - 0.20
-     - 0.20
+     - 0.16
+     - 0.16
    * - routes and extraction against the estimate
      -
      - 0.10
@@ -218,7 +218,9 @@ as one gate.
 
 The balance brings every unit into a window.  Its top is the units' 99th
 percentile of late arrivals, and its bottom is the top less the tree
-stage's skew budget of 0.55 ns, in early arrivals.  It works in two
+stage's skew budget of 0.55 ns, in early arrivals.  Units over the
+percentile are left to the sizing step, so the tree stage's skew can end
+a few hundredths over the budget (0.57 ns on run 36).  It works in two
 steps from the root down, so that one change serves every unit below it:
 
 .. list-table::
@@ -243,13 +245,17 @@ steps from the root down, so that one change serves every unit below it:
        delay follows its load (a sd1_1 took 0.21 to 0.63 ns), so a cell
        that takes its subtree past the top comes out, and the next round
        tries a smaller cell there.  Early registers that share a net with
-       other units take one buf_2 for all of them, since a delay cell's
-       weak output would break the clock-pin slew.
+       other units take a buf_2 at the centre of each nearest group of up
+       to eight within 40 fF, since a delay cell's weak output would break
+       the clock-pin slew, and any cell that gives a load more than
+       0.19 ns of slew at the slow corner comes out for good.
 
 Up to release 1.0 the balance lifted every unit more than 0.2 ns under
 the latest unit, with no sizing step, and added 3,024 delay cells on run
-35's tree.  On the same placement run 36 resizes 361 buffers (302 of them
-down) and adds 493 delay cells, 457 of them buf_2.  The fanout splits of
+35's tree.  On the same placement run 36 resizes 361 buffers (335 of them
+down) and adds 497 delay cells, 461 of them buf_2.  The worst slew that a
+tree-stage buffer or delay cell gives a load is 146 ps at the typical
+corner with placement parasitics.  The fanout splits of
 the taps, and of the H-tree branches that feed the split taps, are made
 before the balance, which must see the final tree.
 
@@ -261,7 +267,12 @@ The routes move the units against the tree stage's estimate.  On run
 0.15 ns earlier than the estimate on average, with a standard deviation
 of 0.04 ns (correlation 0.72).  Each ECO round (flow/eco.tcl) therefore
 balances again on the sign-off's parasitics of the round before, ahead of
-its repair, into the tree stage's window with a skew budget of 0.6 ns:
+its repair, into a window like the tree stage's.  Its top is the latest
+unit that the late steps leave, at most 0.05 ns over the 99th
+percentile, and its bottom is 0.55 ns under the top in early arrivals.
+The ECO has the fast corner loaded as well, and OpenSTA's early arrival
+is then the fast corner's, so the slow corner's early arrival is taken
+as 0.905 of the late one less 0.085 ns, as measured on run 36's tree.
 
 .. list-table::
    :header-rows: 1

@@ -233,6 +233,40 @@ onwards from the review of the low-power clock distribution of release 1.1.
      - minor
      - The sample domain's clock mux is an ungated load at a tap.
      - sign-off hold in shift mode; make scan-shift
+   * - F1
+     - The README and the records of runs 34 and 35 put the flow's
+       -0.17 ns against the sign-off's +0.046 ns on run 35's routes down
+       to 0.3 ns of uncertainty that only the flow carries.  Both read the
+       common constraints with 0.3 ns.  The flow reads the kit's Liberty
+       (revision 0.1.4), whose input pins carry capacitance ranges that the
+       timer takes at their top on late paths, and the sign-off reads the
+       flow platform's copy (revision 0.1.3) with single values: 0.217 ns
+       on the worst path, 1 to 12 ps in every stage.
+     - minor
+     - The records and the README are corrected.  The flow keeps the
+       kit's Liberty, so its timing stays about 0.2 ns pessimistic against
+       the sign-off's; which Liberty it should read is open.
+     - single-corner timing sessions on run 35's and run 34's final
+       databases, one for each library (+0.046 and -0.171 ns; +0.185 and
+       -0.029 ns)
+   * - F2
+     - The ECO's first round repaired with no parasitics source, so the
+       resizer saw each net that it made as pins alone (EST-0027).  Run
+       35's round ended its repair at +0.124 ns and read -2.71 ns (TNS
+       -33 ns) once routed, and the same netlist with those nets estimated
+       read -2.72 ns.  The worst path ran through three new buf_2 fanout
+       buffers that drove 0.3 to 0.5 pF.
+     - serious
+     - The resizer estimates every net that it makes or changes from the
+       placement, and the other nets keep their extracted parasitics.
+       Setup repair sizes and swaps pins but does not buffer, since on
+       estimated nets it strung 39 buf_2 in a row.  Each round logs the
+       estimate of its legalized netlist before the route, and a second
+       round takes what is left: old routed nets that sizing cannot close
+       and the routes' extra wire (13% on the new nets).
+     - repair-only trials of round 1 on run 35's routes with the
+       sign-off's parasitics (-0.15 to -0.45 ns handed to the router,
+       against +0.124 ns bare); run 36's make signoff for the routed result
    * - F3
      - rtl/symbol_out.sv's comment on the output pins named a hold
        multicycle of 2 from core_clk, where the SDC has 3.
@@ -270,3 +304,50 @@ onwards from the review of the low-power clock distribution of release 1.1.
      - The verification document's list of what is not checked names them
        and the tests that stand beside them.
      - signoff rtl check (its note), gatesim and equiv
+   * - P1
+     - The ECO loads the slow and the fast corner, and OpenSTA's early
+       arrival at a pin is then the fast corner's (1.107 against 2.552 ns
+       at the slow corner on one register).  Every unit read under the
+       window, and a trial of the ECO's balance on run 36's tree added
+       1,471 buf_2, about 4.3 mW.
+     - serious
+     - With several corners loaded, the slow corner's early arrival is
+       taken as 0.905 of its late one less 0.085 ns, as measured on run
+       36's tree.
+     - the ECO's balance log in run 36 (cells added per round)
+   * - P2
+     - Early registers that share a net with other units took one buf_2
+       for all of them, placed at the first register.  Five registers of
+       the beamformer spread over 450 um of half perimeter read 198 to
+       211 ps of clock slew at the typical corner, and three of the
+       scheduler 170 to 179 ps, against 150 ps.
+     - serious
+     - A buf_2 goes at the centre of each nearest group of up to eight
+       within 40 fF, and any delay cell that gives a load more than
+       0.19 ns at the slow corner comes out.
+     - a typical-corner slew session on run 36's tree (worst 146 ps on any
+       tree-stage buffer's load); signoff clocks
+   * - P3
+     - Units over the window's top had no line in the skew budget: 45
+       units were over the 99th percentile at the tree stage, which read
+       0.57 ns against its 0.55, and the ECO left units up to 0.05 ns over
+       the top with a 0.6 ns budget, which allows 0.65 ns before its own
+       routes.
+     - minor
+     - The ECO's top is the latest unit after its late steps, at most
+       0.05 ns over the percentile, with a 0.55 ns budget.  The tree
+       stage's overshoot is stated in the clocking document.
+     - make targets on run 36's final database
+   * - P4
+     - The skew budget gave 0.35 ns to the derates and the clock port,
+       where the measured early arrival of 0.875 of the late one gives
+       0.39 ns at 3.13 ns.
+     - minor
+     - The table gives 0.39 ns, and 0.16 ns to the units' spread.
+     - the tree stage's clock latency report
+   * - P5
+     - The balance stopped when every cell of a round had come out again,
+       so the smaller cell was never tried at those places.
+     - minor
+     - The balance goes on while any cell goes in.
+     - the tree stage's balance log

@@ -355,7 +355,7 @@ records beside this table give the cause and the fix.
      - 00e414a to the detailed route, b53bec8 for the ECO and sign-off
      - whole sign-off on ECO round 2; SIGNOFF PASS after the two stale pending rows were removed (run again with --record at e111107)
      - +0.185 (sign-off, func and mbist, slow corner); -0.03 by the flow's
-       extraction with its 0.3 ns uncertainty
+       timing, which reads the kit's Liberty with its pin capacitance ranges
      - -0.05 (flow's extraction)
      - +0.063 (sign-off, shift, fast corner)
      - 0
@@ -366,10 +366,20 @@ records beside this table give the cause and the fix.
      - 08d3044 for the ECO, 05e6554 for the sign-off and scripts
      - make signoff with --record: SIGNOFF PASS, every own target met
      - +0.046 (sign-off, func and mbist, slow corner); -0.17 by the flow's
-       extraction with its 0.3 ns uncertainty
+       timing, which reads the kit's Liberty with its pin capacitance ranges
      - -0.50 (flow's extraction)
      - +0.063 (sign-off, shift, fast corner)
      - 0
      - 0 router violations; 0 markers from the kit's deck
      - 89,015 synthesized, 123,515 in the layout
+     - not counted
+   * - 36 clock power recovery (runs/r36_clock_power.rst)
+     - 6075ec5
+     - tree stage measured; make signoff under way
+     - -0.27 (after the tree stage's repair, estimated)
+     - not yet routed
+     - +0.100 (flow, after hold repair)
+     - not yet routed
+     - not yet routed
+     - 89,015 synthesized
      - not counted

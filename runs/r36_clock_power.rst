@@ -1,0 +1,127 @@
+Run 36: clock power recovery
+============================
+
+Release 1.0 (run 35) meets every target, but its clock group takes 50.25
+of the 85.52 mW of full load.  Run 36 rebuilds the clock distribution for
+power on release 1.0's placement, with the function and the stages up to
+detailed placement unchanged.  It is ``make signoff THREADS=8`` in a clean
+clone of commit 6075ec5, whose build folder started from run 35's stages up
+to detailed placement (the synthesized netlist is byte for byte the same,
+and the stamps are content hashes).
+
+Breakdown of release 1.0
+------------------------
+
+make clock-power (flow/clock_power.tcl) on run 35's final netlist, with
+the activity and parasitics of its make power-shares, typical corner.  The
+stages add up to the power report's clock group within 0.1%.
+
+.. code-block:: text
+
+   workload  stage                            cells  internal      pins      wire     total   share
+   workload  pad and trunk                        3     0.053     0.012               0.065    0.1%
+   workload  H-tree                              50     0.852     0.279               1.131    2.3%
+   workload  root gate copies and drivers       424     2.629     0.923               3.552    7.1%
+   workload  cluster buffers                    921     4.593     3.338               7.932   15.8%
+   workload  leaf gate copies                  5232    11.315     1.060              12.378   24.6%
+   workload  tree stage delay cells            3014     6.784     2.685               9.469   18.8%
+   workload  ECO delay cells                   1668     3.626     1.193               4.820    9.6%
+   workload  other clock cells                   60     0.086     0.041               0.127    0.3%
+   workload  clock wire                                                    10.779    10.779   21.4%
+   workload  clock group                      11372                                  50.253  100.0%
+
+Of the clock wire, 3.34 mW is on the drivers' nets, 4.74 mW on the
+cluster buffers' nets and 1.57 mW on the delay cells' nets.  At partial
+load the group is 26.77 mW and in idle 6.45 mW (doc/clocking.rst gives
+every stage).
+
+Cause
+-----
+
+Before its balance, run 35's tree ranged over 2.39 to 3.15 ns of late
+arrival at the registers.  The tree stage lifted every unit more than
+0.2 ns under the latest one, which put 3,024 delay cells into the tree,
+and the ECO lifted every unit more than 0.2 ns under the 99th percentile
+with a cell at the unit itself (1,586 in run 35's first round).  Each
+stage of the distribution adds about 0.03 ns of spread (tap, root gate,
+driver, cluster buffer and leaf gate alike), and the derates and the
+clock port take about 0.39 ns of the 0.7 ns of skew, so the window is
+narrow, but a window under the 99th percentile rather than under the
+latest unit, and buffers sized down before any cell is added, need far
+fewer cells.  The leaf clusters held 2.6 registers on average, bound by
+their 24 fF: halving each gate's registers along their wider spread gave
+18% more copies than joining the nearest registers first.
+
+Fix
+---
+
+commits 2a1189a and 6075ec5, doc/clocking.rst:
+
+- leaf clusters join the nearest registers first, within the same eight
+  registers and 24 fF;
+- drivers and cluster buffers start from buf_2;
+- the balance sizes the distribution's buffers up or down before it adds
+  delay cells, into a window from the 99th percentile down by a skew
+  budget of 0.55 ns in early arrivals, and takes out a delay cell that
+  overshoots the top or gives a load more than 0.19 ns of slew;
+- the ECO balances into the same kind of window, with delay cells above
+  whole subtrees;
+- the ECO's repair estimates the nets that it makes (finding F2).
+
+Tree stage
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 35's tree
+     - run 36's tree
+   * - leaf gate copies with their originals
+     - 5,150
+     - 4,314
+   * - cluster buffers
+     - 921
+     - 835
+   * - delay cells
+     - 3,024
+     - 497
+   * - buffers resized by the balance
+     - none
+     - 361
+   * - insertion delay, skew (make targets)
+     - 3.13 ns, 0.57 ns
+     - 3.12 ns, 0.57 ns
+   * - clock group, estimated at full load
+     - 44.66 mW
+     - 31.97 mW
+   * - clock group, estimated at partial load and in idle
+     -
+     - 17.02 mW and 4.96 mW
+   * - worst setup after the tree stage's repair (flow)
+     - -0.38 ns
+     - -0.27 ns
+   * - hold buffers at the tree stage and in shift mode
+     - 1,451 and 46
+     - 1,528 and 41
+
+The estimate is make clock-power CLOCK_POWER_STAGE=7_tree with run 35's
+activity mapped by name.  On run 35's own tree it gave 44.66 mW, against
+44.78 mW of run 35's final figure without the ECO's delay cells and their
+wires.
+
+A first try of the tree (commit 2a1189a) took the early arrivals of the
+ECO's two-corner session from the fast corner, and gave five beamformer
+registers a shared buf_2 with 211 ps of clock slew at the typical corner.
+The review of the plan found both (doc/design_review.rst, P1 and P2), the
+run was stopped at its detailed route, and commit 6075ec5 started again
+from the tree stage.
+
+Not yet run
+-----------
+
+At the time of this record the make signoff of commit 6075ec5 had passed
+the tree, repair and hold stages and was in global routing.  No figure of
+release 1.1 is measured on a routed or final netlist yet: the clock and
+full-load power, skew, slew, setup and hold at sign-off, IR drop, DRC,
+LVS and the final-netlist tests are all open.

@@ -21,6 +21,22 @@ east, and the logic fills the core between them.
 
 ## Targets and results
 
+**Release 1.1 is in progress.**  It keeps release 1.0's function and
+recovers clock power: at full load the clock group took 50.25 of release
+1.0's 85.52 mW, over a third of it in 4,682 delay cells that balanced the
+tree.  The new distribution (doc/clocking.rst) forms the leaf clusters
+from the nearest registers, sizes the distribution's buffers before it adds
+any delay cell, and balances into a window derived from the skew budget.
+On release 1.0's placement its tree stage (run 36, commit 6075ec5) has
+497 delay cells, 3.12 ns of insertion delay and 0.57 ns of skew, and
+`make clock-power CLOCK_POWER_STAGE=7_tree` estimates its clock group at
+31.97 mW at full load with release 1.0's activity (the same estimate gave
+44.66 mW on release 1.0's tree, whose final netlist read 50.25 mW with
+the ECO's delay cells).  Its `make signoff` has not yet finished, so none
+of release 1.1's targets is measured on a final netlist, and the table
+below is release 1.0's.  To build release 1.0, check out the tag
+release-1.0 in a clean clone and run `make signoff`.
+
 **Release 1.0** is run 35's design, released at commit 901b56d (tag
 release-1.0).  `signoff run signoff/cdm_chip.toml --release` on run 35's
 final database, in the clone of that commit, gives **SIGNOFF PASS** (30
@@ -57,12 +73,12 @@ had not ended after four hours on run 19.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | met: worst setup +0.046 ns (func and mbist, slow corner); the flow's own timing of the same routes, with its 0.3 ns uncertainty, reads -0.17 ns | run 35, `make signoff` |
+| core clock, slow corner | 8.695 ns | met: worst setup +0.046 ns (func and mbist, slow corner), with the specification's 0.3 ns of setup uncertainty; the flow's own timing of the same routes reads -0.17 ns, because the kit's Liberty that the flow reads gives each input pin a capacitance range, which the sign-off's copy of the library does not | run 35, `make signoff` |
 | hold, every corner | no negative slack | met: worst +0.063 ns (shift mode, fast corner); +0.087 ns in func and mbist | run 35, `make signoff` |
 | slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items of the electrical check | run 35, `make signoff` |
 | clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items of the clocks check (worst clock slew 129 ps) | run 35, `make signoff` |
 | antenna rule | no net over the ratio | met | run 35, `make signoff` |
-| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | bench workload run, `signoff --only bench` on f1729d2 |
+| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | run 35, `make signoff` (bench_slot_cycles in its record, runs/signoff.csv) |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.6% of branches, 93.3% of mutants caught over all modules and 95% in control logic (3 survivors, each equivalent; doc/verification.rst) | run 35, `make signoff` |
 | utilization | 52% | 51.4% with the banks, routed (the core is fixed, so the figure stands as it is) | run 35, flow/targets.tcl |
 | cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 89,015 synthesized; 123,515 in the layout (87,687 logic) | run 35, flow/targets.tcl |
@@ -108,8 +124,9 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make views`, `make view-check` | the hand-off views (flow/views.mk): GDS, LEF abstract, Liberty for the slow, typical and fast corners as a late and an early model that carry the 5% derates (one session per corner), SPEF per corner, SDC per mode, the netlist with and without the physical-only cells, in `build/pnr/views`; the check reads them as an integrator would and compares the worst setup and hold with the sign-off's, and the Liberty views' ports with the port budgets |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset simulation on the final netlist (tb/gate.mk) |
 | `make scan-capture`, `make gate-bist`, `make gate-bist-faults` | one load, capture and unload of the chains against a simulation of the synthesized netlist, and the memory BIST runs through the TAP with and without planted SRAM faults, on the final netlist (doc/gate_level.rst) |
+| `make clock-power` | the clock group by stage of the distribution (trunk, H-tree, root gate copies and drivers, cluster buffers, leaf gate copies, the tree stage's and the ECO's delay cells, clock wire) on the final netlist after `make power-shares`; `CLOCK_POWER_STAGE=7_tree` estimates a tree stage with the activity of the last `make power-shares` mapped by name (flow/clock_power.tcl) |
 | `make power-shares` | idle and partial-load power as shares of full load on the final netlist, with power by group and unit and leakage for the three workloads (flow/power.mk, about 60 minutes) |
-| `make signoff` | everything to the GDS with the ECO rounds, then `signoff run` in every mode and corner on its own, then the scripts above and the views side by side, the view check and `make targets`; `SIGNOFF_FLAGS=--record` records the run in runs/signoff.csv |
+| `make signoff` | everything to the GDS with the ECO rounds, then `signoff run` in every mode and corner on its own, then the scripts above, the clock power by stage and the views side by side, the view check and `make targets`; `SIGNOFF_FLAGS=--record` records the run in runs/signoff.csv |
 | `make check-flow`, `make check-floorplan` | the flow's own gates (constraints of every mode, macros, supplies) and the floorplan and scan check |
 | `make check-routes` | the ECO's route guard (every net of two or more pins has wires) on a saved checkpoint, `ROUTE_CHECK_STAGE=9_route` by default |
 | `make targets` | utilization, cell count against the plan, clock gating, insertion delay and skew against the specification (`TARGET_STAGE=7_tree` after the tree, `final` on the routed database with extracted wires) |
