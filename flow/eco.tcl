@@ -174,7 +174,8 @@ proc eco_balance_clock {root_net percentile budget rounds prefix} {
   lassign [balance_window $root_net $percentile $budget] high low
 
   # late units
-  set trimmed [late_delay_cells $root_net $high [expr {$high - $low}]]
+  # the bottom in late arrivals, by the same relation as early_arrival in flow/clock_tree.tcl
+  set trimmed [late_delay_cells $root_net $high [expr {$high - ($low + 0.085) / 0.905}]]
   if {[llength $trimmed] > 0} {
     remove_buffers {*}$trimmed
     estimate_changed_nets

@@ -117,11 +117,46 @@ The review of the plan found both (doc/design_review.rst, P1 and P2), the
 run was stopped at its detailed route, and commit 6075ec5 started again
 from the tree stage.
 
+Routes and the first ECO round
+------------------------------
+
+The global route repaired setup to -1.71 ns (TNS -172 ns), where run 35's
+reached -0.88 ns (TNS -52 ns) from the same start of -1.73 and -1.69 ns:
+its repair did not move the worst path, from the adaptation unit's step
+register to its weights, whose nand3_1 drove a detoured net in 1.39 ns.
+At the tree stage's repair the two runs read -0.24 and -0.38 ns on the
+same placement, so the clock is not the cause.  The detailed route ended
+with 0 violations and -1.62 ns (TNS -104 ns) by the flow's extraction.
+
+On the sign-off's parasitics of the routes, the units ranged over 2.701
+to 3.344 ns of late arrival (run 35: 2.693 to 3.264 ns), against 2.89 to
+3.12 ns at the tree stage.  The first round's balance took out 5 delay
+cells above late units, upsized 3 buffers and added 455 delay cells (run
+35: 1,586).  It left units from 2.582 to 3.327 ns, so the round does not
+bring the skew within the window:
+
+.. code-block:: text
+
+   clock balance window 2.584 ns early to 3.134 ns late over 4450 units, late 2.701 to 3.344 ns before
+   eco: 5 delay cells taken out above late units
+   eco: 3 clock buffers of late units upsized to buf_16
+   eco: clock balance window 2.622 ns early to 3.172 ns late
+   eco: units after the balance 2.582 to 3.327 ns
+
+Two faults of the ECO's late steps show here.  The delay cells above late
+units were taken out wherever the unit stayed within the budget of the
+top in late arrivals, so that the early units of the same subtree fell
+under the window's bottom (2.701 became 2.582 ns).  The bottom is now
+converted to late arrivals first.  And units over the top, up to
+3.327 ns, are not brought down by the three upsized buffers; which cells
+hold them late is not yet found.  The round's setup repair, which now estimates its new nets
+(finding F2), ended at -0.06 ns on the estimate.
+
 Not yet run
 -----------
 
-At the time of this record the make signoff of commit 6075ec5 had passed
-the tree, repair and hold stages and was in global routing.  No figure of
+At the time of this record the make signoff of commit 6075ec5 had routed
+and was in its first ECO round.  No figure of
 release 1.1 is measured on a routed or final netlist yet: the clock and
 full-load power, skew, slew, setup and hold at sign-off, IR drop, DRC,
 LVS and the final-netlist tests are all open.
