@@ -187,6 +187,30 @@ proc eco_balance_clock {root_net percentile budget rounds prefix} {
   }
   puts "eco: [llength $upsized] clock buffers of late units upsized to buf_16"
 
+  # units still over the top, with the cells above them
+  foreach unit [lsort -real -decreasing -index 1 [clock_units $root_net]] {
+    lassign $unit iterm late
+    if {$late <= $high + 0.05} {
+      break
+    }
+    set chain {}
+    set net [$iterm getNet]
+    while {[llength $chain] < 6} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      lappend chain "[$driver getName] ([[$driver getMaster] getName], [llength [$net getITerms]] pins)"
+      set net [[$driver findITerm A] getNet]
+    }
+    puts [format "eco: late unit %.3f ns %s below %s" $late [[$iterm getInst] getName] [join $chain " < "]]
+  }
+
   # early units
   # The window's top becomes the latest unit that the late steps leave, up to 0.05 ns over the percentile, so that
   # the budget holds from the true top.
