@@ -288,6 +288,17 @@ set_dont_use $register_masters
 # first round ended its repair at +0.124 ns and read -2.71 ns once routed, and the same netlist read -2.72 ns with
 # those nets estimated.
 est::set_parasitics_src placement
+
+# The clock network stays as the balance left it.  With its nets estimated, the resizer put a buf_2 of 0.79 ns
+# into the distribution of the adaptation unit in run 36's first round (fanout55752, below a root gate copy), so
+# every clock net is held from repair until the hold repair is done.
+set held_clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  set held_clock_net([$net getName]) 1
+  lappend held_clock_nets [sta::find_net [$net getName]]
+}
+set_dont_touch $held_clock_nets
+puts "eco: [llength $held_clock_nets] clock nets held from repair"
 repair_design -slew_margin 50 -cap_margin 50
 
 # Repair finds its misses on the extracted wires but plans its buffers on a Steiner tree of the pins, at the
@@ -316,7 +327,8 @@ foreach net [get_nets *] {
     continue
   }
   set db_net [sta::sta_to_db_net $net]
-  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || ![dict exists $pins_before [$db_net getName]]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [info exists held_clock_net([$db_net getName])]
+      || ![dict exists $pins_before [$db_net getName]]
       || [dict get $pins_before [$db_net getName]] ne [net_pins $db_net]} {
     continue
   }
@@ -397,6 +409,7 @@ puts "eco: [llength $buffers] buffers on nets that repair_design left over [form
 repair_timing -setup -setup_margin 0.3 -max_passes 5 -skip_buffering
 # the same hold margin as the global route stage (0.1 ns)
 repair_timing -hold -hold_margin 0.1
+unset_dont_touch $held_clock_nets
 
 # Only new and resized cells may move: legalization with every cell free moved 9,162 nets' cells in run 19, and
 # their incremental global route had not ended after 50 minutes.
