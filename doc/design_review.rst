@@ -260,7 +260,10 @@ onwards from the review of the low-power clock distribution of release 1.1.
      - The resizer estimates every net that it makes or changes from the
        placement, and the other nets keep their extracted parasitics.
        Setup repair sizes and swaps pins but does not buffer, since on
-       estimated nets it strung 39 buf_2 in a row.  Each round logs the
+       estimated nets it strung 39 buf_2 in a row, and every clock net is
+       held from repair, since on estimated nets repair_design buffered
+       one (run 36's first round: 0.79 ns above the adaptation unit's
+       registers).  Each round logs the
        estimate of its legalized netlist before the route, and a second
        round takes what is left: old routed nets that sizing cannot close
        and the routes' extra wire (13% on the new nets).

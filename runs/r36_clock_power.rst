@@ -150,13 +150,32 @@ under the window's bottom (2.701 became 2.582 ns).  The bottom is now
 converted to late arrivals first.  And units over the top, up to
 3.327 ns, are not brought down by the three upsized buffers; which cells
 hold them late is not yet found.  The round's setup repair, which now estimates its new nets
-(finding F2), ended at -0.06 ns on the estimate.
+(finding F2), ended at -0.06 ns on the estimate, and the routed round read
+-1.83 ns (TNS -74 ns) by the flow's extraction.  Its worst path shows
+why: with the clock nets estimated, repair_design had buffered one of
+them, and the launch clock of the adaptation unit's step register was
+0.8 ns late.
+
+.. code-block:: text
+
+   0.24    2.40 ^ u_core.u_cg_adapt_b.u_cell_copyroot1/GCLK (sg13g2_slgcp_1)
+   0.79    3.74 ^ fanout55752/X (sg13g2_buf_2)
+   0.57    4.31 ^ clk_hoist_2_9951114/X (sg13g2_buf_2)
+   0.00    4.44 ^ u_core.u_adapt_b.step[1]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+          -1.83   slack (VIOLATED)
+
+Every clock net is now held from repair until the hold repair is done
+(commit 68f7218), and the first round runs again.  The antenna
+rounds of this first round found the H-tree net clk_htree_1_0_net open
+after their first route and routed it again in their second, with no
+DRT-0206 and no antenna net left (finding F5).
 
 Not yet run
 -----------
 
-At the time of this record the make signoff of commit 6075ec5 had routed
-and was in its first ECO round.  No figure of
+At the time of this record the make signoff had routed at commit 6075ec5
+and was running its first ECO round again at the commit that holds the
+clock nets from repair.  No figure of
 release 1.1 is measured on a routed or final netlist yet: the clock and
 full-load power, skew, slew, setup and hold at sign-off, IR drop, DRC,
 LVS and the final-netlist tests are all open.
