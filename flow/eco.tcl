@@ -292,10 +292,21 @@ est::set_parasitics_src placement
 # The clock network stays as the balance left it.  With its nets estimated, the resizer put a buf_2 of 0.79 ns
 # into the distribution of the adaptation unit in run 36's first round (fanout55752, below a root gate copy), so
 # every clock net is held from repair until the hold repair is done.
+# OpenSTA's clock network held only 647 nets here and missed the one that was buffered, so the nets of the core
+# clock's tree from the balance's last walk are added to it.
+set clock_db_nets [sta::find_all_clk_nets]
+foreach {net children} [array get ::clock_children] {
+  lappend clock_db_nets $net
+  foreach item $children {
+    lappend clock_db_nets [lindex $item 1]
+  }
+}
 set held_clock_nets {}
-foreach net [sta::find_all_clk_nets] {
-  set held_clock_net([$net getName]) 1
-  lappend held_clock_nets [sta::find_net [$net getName]]
+foreach net $clock_db_nets {
+  if {![info exists held_clock_net([$net getName])]} {
+    set held_clock_net([$net getName]) 1
+    lappend held_clock_nets [sta::find_net [$net getName]]
+  }
 }
 set_dont_touch $held_clock_nets
 puts "eco: [llength $held_clock_nets] clock nets held from repair"

@@ -165,7 +165,11 @@ them, and the launch clock of the adaptation unit's step register was
           -1.83   slack (VIOLATED)
 
 Every clock net is now held from repair until the hold repair is done
-(commit 68f7218), and the first round runs again.  The antenna
+(commit 68f7218).  The first round's rerun at that commit gave a byte for
+byte equal database: OpenSTA's clock network held only 647 nets in the
+ECO's session, and fanout55752 was put in again.  The nets of the core
+clock's tree from the balance's own walk are now held as well (6,242 nets
+on the routed database), which is not yet run.  The antenna
 rounds of this first round found the H-tree net clk_htree_1_0_net open
 after their first route and routed it again in their second, with no
 DRT-0206 and no antenna net left (finding F5).
@@ -173,9 +177,9 @@ DRT-0206 and no antenna net left (finding F5).
 Not yet run
 -----------
 
-At the time of this record the make signoff had routed at commit 6075ec5
-and was running its first ECO round again at the commit that holds the
-clock nets from repair.  No figure of
+The make signoff routed at commit 6075ec5 (its stages up to the detailed
+route are kept in its build folder) and was stopped in the ECO's second
+round, which read the first round's faulty database.  No figure of
 release 1.1 is measured on a routed or final netlist yet: the clock and
 full-load power, skew, slew, setup and hold at sign-off, IR drop, DRC,
 LVS and the final-netlist tests are all open.
