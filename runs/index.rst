@@ -374,12 +374,13 @@ records beside this table give the cause and the fix.
      - 89,015 synthesized, 123,515 in the layout
      - not counted
    * - 36 clock power recovery (runs/r36_clock_power.rst)
-     - 6075ec5
-     - tree stage measured; make signoff under way
-     - -0.27 (after the tree stage's repair, estimated)
-     - not yet routed
+     - 6075ec5 to the detailed route, 68f7218 for the first ECO round
+     - first ECO round; stopped in the second
+     - -1.62 after the detailed route, -1.83 after the first ECO round
+       (flow's extraction)
+     - -104 and -74 (flow's extraction)
      - +0.100 (flow, after hold repair)
-     - not yet routed
-     - not yet routed
+     - 0
+     - 0 router violations; sign-off not reached
      - 89,015 synthesized
      - not counted

@@ -32,8 +32,11 @@ On release 1.0's placement its tree stage (run 36, commit 6075ec5) has
 `make clock-power CLOCK_POWER_STAGE=7_tree` estimates its clock group at
 31.97 mW at full load with release 1.0's activity (the same estimate gave
 44.66 mW on release 1.0's tree, whose final netlist read 50.25 mW with
-the ECO's delay cells).  Its `make signoff` has not yet finished, so none
-of release 1.1's targets is measured on a final netlist, and the table
+the ECO's delay cells).  Its `make signoff` routed with 0 router violations
+and no overflow, and its first ECO round showed two faults of the ECO
+(a repair buffer in the clock network, and units left outside the
+balance window), which are being mended (runs/r36_clock_power.rst).  None
+of release 1.1's targets is measured on a final netlist yet, and the table
 below is release 1.0's.  To build release 1.0, check out the tag
 release-1.0 in a clean clone and run `make signoff`.
 
