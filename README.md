@@ -35,7 +35,8 @@ On release 1.0's placement its tree stage (run 36, commit 6075ec5) has
 the ECO's delay cells).  Its `make signoff` routed with 0 router violations
 and no overflow, and its first ECO round showed two faults of the ECO
 (a repair buffer in the clock network, and units left outside the
-balance window), which are being mended (runs/r36_clock_power.rst).  None
+balance window).  The first is mended and not yet run again, and the
+second's cause is not yet found (runs/r36_clock_power.rst).  None
 of release 1.1's targets is measured on a final netlist yet, and the table
 below is release 1.0's.  To build release 1.0, check out the tag
 release-1.0 in a clean clone and run `make signoff`.
