@@ -103,6 +103,39 @@ proc cells_below {net} {
 # when that unit then stays within the tolerance under the target.  The highest such cell is taken, and only where
 # at most 32 cells hang below it, since each early unit below it then takes a delay cell of its own.  On run 34 a
 # tree-stage buf_2 above one cluster buffer of the adaptation unit kept five units 0.19 to 0.29 ns over the target.
+# The trunk's and the H-tree's nets stay as they were routed.  A delay cell hung on one of them changes its pins,
+# so that the net took the placement's estimate in place of its extraction and was routed again: on run 36's
+# first round the H-tree nets down to clk_htree_3_2_net read 0.19 ns later in that estimate, every unit below them
+# moved up by about 0.22 ns (units up to 3.327 ns against the window's top of 3.172), and the routed round read
+# the units' 99th percentile 0.18 ns later than before it.  A subtree whose input hangs on such a net is lifted or
+# trimmed below its own first cell.
+proc is_distribution_trunk {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [regexp {^clk_(trunk_buf_\d+|root_buf|htree_\d+_\d+(_split\d+)?)$} [[$iterm getInst] getName]]
+    }
+  }
+  return 0
+}
+set trunk_places {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [is_distribution_trunk $net]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set trunk_places [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
+puts "eco: [dict size $trunk_places] clock cells hang on the trunk's and the H-tree's nets and take no delay cell above"
+# flow/clock_tree.tcl's window balance asks this for the largest delay cell step at a place; -1 takes none there
+proc largest_step {place} {
+  if {[dict exists $::trunk_places $place]} {
+    return -1
+  }
+  return [expr {[info exists ::step_limit($place)] ? $::step_limit($place) : 3}]
+}
+
 proc late_delay_cells {root_net target tolerance} {
   set found {}
   set queue [list $root_net]
@@ -116,7 +149,8 @@ proc late_delay_cells {root_net target tolerance} {
       lassign $item iterm child_net child_group
       set late $::clock_latest($child_net)
       set inst [$iterm getInst]
-      if {$late - $target > 0.05 && [is_delay_cell $inst] && [cells_below $child_net] <= 32} {
+      if {$late - $target > 0.05 && [is_delay_cell $inst] && ![is_distribution_trunk $net]
+          && [cells_below $child_net] <= 32} {
         set delay [expr {[get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
           - [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]}]
         if {$late - $delay >= $target - $tolerance} {
