@@ -26,13 +26,17 @@ set block [ord::get_db_block]
 # folder, else flow/extract.tcl's with the sign-off's capacitance factors
 # On run 22 the sign-off read setup at -1.10 ns where the flow's unscaled extraction read -0.64.
 array set spef_names {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typical typ_1p20V_25C.spef}
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef_names($corner)
+proc read_routed_parasitics {} {
+  global spef_names pnr_dir eco_from
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef_names($corner)
+    }
+  } else {
+    read_extracted $pnr_dir/reports/${eco_from}.spef
   }
-} else {
-  read_extracted $pnr_dir/reports/${eco_from}.spef
 }
+read_routed_parasitics
 timing_reports ${eco_name}_input
 
 # where every cell stands before the repair, and the pins of every net
@@ -117,20 +121,147 @@ proc is_distribution_trunk {net} {
   }
   return 0
 }
-set trunk_places {}
+set fixed_places {}
+set misestimated_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [is_distribution_trunk $net]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        dict set trunk_places [[$iterm getInst] getName] 1
+        dict set fixed_places [[$iterm getInst] getName] 1
       }
     }
   }
 }
-puts "eco: [dict size $trunk_places] clock cells hang on the trunk's and the H-tree's nets and take no delay cell above"
+puts "eco: [dict size $fixed_places] clock cells hang on the trunk's and the H-tree's nets and take no delay cell above"
+
+# The balance judges a delay cell on the estimate of the net that it is hung on, and some routed clock nets are far
+# from their estimate.  On run 36's routes, 189 of the 6,052 clock nets below the H-tree were estimated more than
+# 0.03 ns off at a load (the driver's delay and the wire), 103 of them early, and the worst by -0.185 ns
+# (u_core.u_adapt_b.clk_copyroot4_cluster7_net, a buf_4 cluster buffer over a long route).  In the first round,
+# a buf_2 hung at a leaf gate on clk_copyroot5_cluster1_net (-0.171 ns) lifted its registers to 3.398 ns once
+# routed, over the window's top of 3.172 ns.  Each clock net below the H-tree is therefore estimated once with its
+# present pins, and the loads of a net that its estimate misses by more than 0.03 ns take no delay cell above them,
+# as on the H-tree.  The routed parasitics are then read again.
+proc clock_iterm_late {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+proc clock_net_stages {root_net} {
+  clock_units $root_net
+  set stages {}
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {![info exists ::clock_children($net)]} {
+      continue
+    }
+    foreach item $::clock_children($net) {
+      lassign $item iterm child_net
+      lappend queue $child_net
+      if {![is_distribution_trunk $child_net]} {
+        set loads {}
+        foreach load [$child_net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+        lappend stages [list $child_net $iterm $loads]
+      }
+    }
+  }
+  return $stages
+}
+proc stage_delays {stages} {
+  set delays {}
+  foreach stage $stages {
+    lassign $stage net input loads
+    set start [clock_iterm_late $input]
+    lappend delays [lmap load $loads {expr {[clock_iterm_late $load] - $start}}]
+  }
+  return $delays
+}
+proc misestimated_clock_nets {root_net tolerance} {
+  set stages [clock_net_stages $root_net]
+  set routed [stage_delays $stages]
+  # The estimator is set up by the resizer's first command, and stopped on its first net without it (signal 11 in
+  # computeAverageCutResistance): one buffer goes on a data net's load and comes out again.
+  set started ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -buffer_name eco_estimate_start -net_name eco_estimate_start_net \
+          -load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        foreach iterm [[$load getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set started [[$iterm getInst] getName]
+          }
+        }
+        break
+      }
+    }
+    break
+  }
+  if {![regexp {^eco_estimate_start} $started]} {
+    error "eco: the estimator's starting buffer was not inserted"
+  }
+  remove_buffers $started
+  foreach stage $stages {
+    est::estimate_parasitic_net [sta::find_net [[lindex $stage 0] getName]]
+  }
+  sta::delays_invalid
+  set estimated [stage_delays $stages]
+  set missed {}
+  set early 0
+  set worst 0.0
+  set worst_net ""
+  foreach stage $stages routed_delays $routed estimated_delays $estimated {
+    set error 0.0
+    foreach r $routed_delays e $estimated_delays {
+      if {abs($e - $r) > abs($error)} {
+        set error [expr {$e - $r}]
+      }
+    }
+    if {abs($error) > $tolerance} {
+      lappend missed [lindex $stage 0]
+      incr early [expr {$error < 0}]
+    }
+    if {abs($error) > abs($worst)} {
+      set worst $error
+      set worst_net [[lindex $stage 0] getName]
+    }
+  }
+  puts [format "eco: %d of %d clock nets below the H-tree estimated more than %.2f ns off, %d of them early;\
+    the worst %+.3f ns on %s" [llength $missed] [llength $stages] $tolerance $early $worst $worst_net]
+  read_routed_parasitics
+  set back 0.0
+  foreach routed_delays $routed restored_delays [stage_delays $stages] {
+    foreach r $routed_delays e $restored_delays {
+      set back [expr {max($back, abs($e - $r))}]
+    }
+  }
+  if {$back > 0.001} {
+    error "eco: the routed parasitics read again differ by up to $back ns from the first reading"
+  }
+  return $missed
+}
+set misestimated [misestimated_clock_nets [$block findNet clk_root] 0.03]
+foreach net $misestimated {
+  dict set misestimated_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set fixed_places [[$iterm getInst] getName] 1
+    }
+  }
+}
+puts "eco: [dict size $fixed_places] clock cells take no delay cell above, on the H-tree or on a misestimated net;\
+  [estimate_changed_nets] nets changed before the check take their estimates again"
+
 # flow/clock_tree.tcl's window balance asks this for the largest delay cell step at a place; -1 takes none there
 proc largest_step {place} {
-  if {[dict exists $::trunk_places $place]} {
+  if {[dict exists $::fixed_places $place]} {
     return -1
   }
   return [expr {[info exists ::step_limit($place)] ? $::step_limit($place) : 3}]
@@ -150,6 +281,7 @@ proc late_delay_cells {root_net target tolerance} {
       set late $::clock_latest($child_net)
       set inst [$iterm getInst]
       if {$late - $target > 0.05 && [is_delay_cell $inst] && ![is_distribution_trunk $net]
+          && ![dict exists $::misestimated_nets [$net getName]]
           && [cells_below $child_net] <= 32} {
         set delay [expr {[get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
           - [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]}]
