@@ -288,6 +288,16 @@ as 0.905 of the late one less 0.085 ns, as measured on run 36's tree.
      - a unit still more than 0.05 ns over the top gets the buffer that
        drives its input upsized to buf_16, where that buffer is a buf_2,
        buf_4 or buf_8 and no delay cell
+   * - trunk and H-tree
+     - no delay cell is hung on a net of the trunk or the H-tree, or taken
+       off one; a subtree whose input hangs there is lifted below its own
+       first cell
+   * - misestimated nets
+     - every clock net below the H-tree is estimated once with its present
+       pins against its routed delay (driver and wire, at each load); the
+       loads of a net missed by more than 0.03 ns take no delay cell above
+       them, and the routed parasitics are then read again (the round stops
+       if they differ from the first reading)
    * - early subtrees
      - the tree stage's delay cell step, with the new cells' wires
        estimated and the other nets on their extracted parasitics
@@ -301,6 +311,23 @@ units 0.19 to 0.29 ns over the percentile, and a buf_8 that drove seven
 leaf gates over 280 um took 0.32 ns.  The two late steps take both out.
 The new cells' nets are estimated until the round's routing, and the
 next round's extraction measures them.
+
+A delay cell changes the pins of the net that it is hung on, so that net
+leaves its extraction for the placement's estimate, and the router routes
+it again.  In run 36's first round (commit 3949b3a) the balance hung delay
+cells on H-tree nets; in the estimate the H-tree down to
+clk_htree_3_2_net read 0.19 ns later, every unit below moved up by about
+0.22 ns, and units ended at up to 3.327 ns against a top of 3.172 ns.  The
+routed round read the units' 99th percentile 0.18 ns later (3.318 ns), and
+the second round then chased that top with 1,208 more delay cells.  Below
+the H-tree most nets are estimated within 0.03 ns of their routes, but on
+run 36's routes 189 of 6,052 were not, 103 of them early and the worst by
+0.185 ns (a cluster buffer of the adaptation unit over a long route).  A
+delay cell judged on such a net misses: after the first round at commit
+617ed03, a buf_2 hung at a leaf gate on clk_copyroot5_cluster1_net, whose
+estimate is 0.171 ns early, left its registers at 3.398 ns once routed,
+and the skew read 0.85 ns.  Both kinds of net are now left as routed
+(commits 617ed03 and 5e87f63, runs/r36_clock_power.rst).
 
 Insertion delay and skew are read from OpenSTA's clock latency report at
 the slow corner with the sign-off's 5% derates, from the earliest

@@ -331,8 +331,12 @@ proc upsize_late_drivers {root_net target} {
 # ranged over 0.42 ns (2.67 to 3.09 ns at the slow corner), against 0.21 ns at the tree stage, and make targets
 # read 0.76 ns of skew with the derates.  Each round therefore balances the units again, before the repair sees the
 # clock, into a window like the tree stage's: its top is the latest unit after the late steps, at most 0.05 ns
-# over the units' 99th percentile, and its bottom leaves the given skew with the derates, 0.55 ns, which leaves
-# 0.15 ns of the specification's 0.7 for the round's own routes and the last round's extraction.  Late units lose delay cells above them or get a stronger driver, and subtrees under the
+# over the units' 99th percentile, and its bottom leaves the given skew with the derates, 0.60 ns, which leaves
+# 0.10 ns of the specification's 0.7 for the round's own routes and the last round's extraction.  With the trunk,
+# the H-tree and the misestimated nets left as routed, the new cells hang only on nets estimated within 0.03 ns.
+# The count of delay cells falls steeply with the budget: on run 36's routes, balanced alone at commit 5e87f63,
+# the first round took 1,286 cells at 0.55 ns, 437 at 0.60 and 118 at 0.65 (about 3.2 uW each at full load with
+# their wire).  Late units lose delay cells above them or get a stronger driver, and subtrees under the
 # window take the tree stage's delay cells.  The new cells' wires are estimated, and the other nets keep their
 # extracted parasitics.  Like the chains' removal, the balance comes before the router is started: taking a delay
 # cell out on the incremental global routes stopped the round (GRT-0703).
@@ -394,7 +398,7 @@ if {$clock_root eq "NULL"} {
   error "eco: no net clk_root, the tree stage's root of the core clock distribution"
 }
 puts "eco: clock balance on the extracted wires,\
-  [eco_balance_clock $clock_root 99 0.55 3 clk_${eco_name}_balance] delay cells"
+  [eco_balance_clock $clock_root 99 0.60 3 clk_${eco_name}_balance] delay cells"
 
 # The router's capacities and layers are those of the global route stage, so that the saved guides fit them.
 remove_fillers

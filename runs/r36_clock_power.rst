@@ -148,8 +148,8 @@ units were taken out wherever the unit stayed within the budget of the
 top in late arrivals, so that the early units of the same subtree fell
 under the window's bottom (2.701 became 2.582 ns).  The bottom is now
 converted to late arrivals first.  And units over the top, up to
-3.327 ns, are not brought down by the three upsized buffers; which cells
-hold them late is not yet found.  The round's setup repair, which now estimates its new nets
+3.327 ns, are not brought down by the three upsized buffers.  Their cause
+was found later in this run (below, "The balance's estimates").  The round's setup repair, which now estimates its new nets
 (finding F2), ended at -0.06 ns on the estimate, and the routed round read
 -1.83 ns (TNS -74 ns) by the flow's extraction.  Its worst path shows
 why: with the clock nets estimated, repair_design had buffered one of
@@ -174,12 +174,56 @@ rounds of this first round found the H-tree net clk_htree_1_0_net open
 after their first route and routed it again in their second, with no
 DRT-0206 and no antenna net left (finding F5).
 
-Not yet run
------------
+The balance's estimates
+-----------------------
 
-The make signoff routed at commit 6075ec5 (its stages up to the detailed
-route are kept in its build folder) and was stopped in the ECO's second
-round, which read the first round's faulty database.  No figure of
-release 1.1 is measured on a routed or final netlist yet: the clock and
-full-load power, skew, slew, setup and hold at sign-off, IR drop, DRC,
-LVS and the final-netlist tests are all open.
+A copy of the first round's session, stopped after the balance, listed
+each unit over the top with the arrival at every cell above it before and
+after the balance (sign-off parasitics of the detailed route, slow
+corner).  The latest units had no new cell above them; the H-tree above
+them had.  The balance had hung delay cells at root gate copies on H-tree
+nets, each such net then took the placement's estimate, and in that
+estimate the H-tree read later at each level:
+
+.. code-block:: text
+
+   pin                                          before   after
+   clk_htree_1_0/A                               1.156    1.196
+   clk_htree_2_0_split1/A                        1.450    1.548
+   clk_htree_3_2/A                               1.737    1.924
+   u_core.g_bank[0].u_cg_bank.u_cell_copyroot1   1.914    2.134
+   u_core.g_bank[0].u_bank.u_read_gate.u_cell    2.805    3.028   (unit 3.104 -> 3.327)
+
+Commit 617ed03 keeps the trunk's and the H-tree's nets as routed.  Its
+first round (make signoff, build as above, stopped after the second
+round's repair) then left units from 2.781 to 3.236 ns in its estimate.
+Once routed, the sign-off's parasitics read 0.85 ns of clock latency
+spread (2.55 to 3.40 ns, report_clock_latency at the slow corner), setup
+-0.29 ns (TNS -3.5 ns, flow), and the second round balanced against a top
+0.12 ns higher with 1,208 more delay cells.  The latest register, an
+adaptation weight, shows the second fault:
+
+.. code-block:: text
+
+   pin                                             9_route   round 1
+   u_core.u_adapt_b.clk_copyroot5_cluster1/A         2.479     2.526
+   u_cg_weight.u_cell_copy11/CLK (leaf gate)         2.924     3.212   (buf_2 hung on the cluster net)
+   g_weight[3].weight_q[1]/CLK                       3.211     3.398
+
+A probe on the same routes estimated every clock net below the H-tree
+with its own pins and compared the driver's and the wire's delay at each
+load with the routed one: the nets are estimated well on average (units
+0.013 ns early, standard deviation 0.048 ns, with all of them estimated),
+but 189 of 6,052 nets miss by more than 0.03 ns, 103 of them early, and
+clk_copyroot5_cluster1_net by 0.171 ns.  The buf_2 on it was judged to fit
+under the top, and its registers came 0.23 ns over it.  Commit 5e87f63
+runs that comparison in each round before the balance, and the loads of
+a missed net take no delay cell above them.  Run 37 (runs/r37_release.rst)
+is its make signoff.
+
+The clock group of the 617ed03 round's routed database, estimated with
+release 1.0's activity (make clock-power's method on 10_eco_routed), was
+34.85 mW at full load, with 954 ECO delay cells at 3.09 mW with their
+wire; its second round's 1,208 cells would have added about 3.9 mW, so
+that run was stopped after its sign-off had started and is not recorded
+as a release.
