@@ -298,12 +298,15 @@ proc late_delay_cells {root_net target tolerance} {
 
 # A unit still more than 0.05 ns over the target whose input net is driven by a buffer under buf_16, other than a
 # delay cell, gets that buffer upsized.  On run 34 a buf_8 took 0.32 ns to drive seven leaf gates over 280 um.
-# The buffer's nets are listed, so that the router takes them as changed.
-proc upsize_late_drivers {root_net target} {
+# The buffer's nets are listed, so that the router takes them as changed.  A buffer whose other loads hold a unit
+# within 0.1 ns of the window's bottom is left, since upsizing speeds its earliest unit as well: at commit 5e87f63
+# the first round upsized clk_copyroot4_cluster7 of the adaptation unit to buf_16, and a register under it became
+# the earliest of the routed round (2.51 ns in early arrivals, against a bottom of 2.634 ns).
+proc upsize_late_drivers {root_net target low} {
   set upsized {}
   foreach unit [clock_units $root_net] {
     lassign $unit iterm late
-    if {$late - $target <= 0.05} {
+    if {$late - $target <= 0.05 || $::clock_earliest([$iterm getNet]) < $low + 0.1} {
       continue
     }
     foreach candidate [[$iterm getNet] getITerms] {
@@ -331,12 +334,14 @@ proc upsize_late_drivers {root_net target} {
 # ranged over 0.42 ns (2.67 to 3.09 ns at the slow corner), against 0.21 ns at the tree stage, and make targets
 # read 0.76 ns of skew with the derates.  Each round therefore balances the units again, before the repair sees the
 # clock, into a window like the tree stage's: its top is the latest unit after the late steps, at most 0.05 ns
-# over the units' 99th percentile, and its bottom leaves the given skew with the derates, 0.60 ns, which leaves
-# 0.10 ns of the specification's 0.7 for the round's own routes and the last round's extraction.  With the trunk,
+# over the units' 99th percentile, and its bottom leaves the given skew with the derates, 0.55 ns, which leaves
+# 0.15 ns of the specification's 0.7 for the round's own routes and the last round's extraction.  With the trunk,
 # the H-tree and the misestimated nets left as routed, the new cells hang only on nets estimated within 0.03 ns.
 # The count of delay cells falls steeply with the budget: on run 36's routes, balanced alone at commit 5e87f63,
 # the first round took 1,286 cells at 0.55 ns, 437 at 0.60 and 118 at 0.65 (about 3.2 uW each at full load with
-# their wire).  Late units lose delay cells above them or get a stronger driver, and subtrees under the
+# their wire); but at 0.60 (run 38) the routed first round read 0.90 ns of skew, as at 0.55 (run 37).  The balance
+# makes one round of delay cells in each ECO round, so that a path takes at most one new cell a round: at three
+# rounds, the changed stages' routes (above) added up along a path.  Late units lose delay cells above them or get a stronger driver, and subtrees under the
 # window take the tree stage's delay cells.  The new cells' wires are estimated, and the other nets keep their
 # extracted parasitics.  Like the chains' removal, the balance comes before the router is started: taking a delay
 # cell out on the incremental global routes stopped the round (GRT-0703).
@@ -351,7 +356,7 @@ proc eco_balance_clock {root_net percentile budget rounds prefix} {
     estimate_changed_nets
   }
   puts "eco: [llength $trimmed] delay cells taken out above late units"
-  set upsized [upsize_late_drivers $root_net $high]
+  set upsized [upsize_late_drivers $root_net $high $low]
   if {[llength $upsized] > 0} {
     sta::delays_invalid
   }
@@ -388,7 +393,10 @@ proc eco_balance_clock {root_net percentile budget rounds prefix} {
   set high [expr {min([lindex $lates end], $high + 0.05)}]
   set low [expr {$high - $budget}]
   puts [format "eco: clock balance window %.3f ns early to %.3f ns late" $low $high]
-  set added [balance_clock $root_net $high $low $rounds $prefix estimate_changed_nets]
+  # The delay cells are judged against a top 0.05 ns lower, since the nets that they change route longer than
+  # their estimate: at commit 5e87f63 a register that took three of the first round's buf_2 in series read
+  # 3.155 ns in the balance's estimate and 3.425 ns once routed, 0.03 to 0.07 ns more at each changed stage.
+  set added [balance_clock $root_net [expr {$high - 0.05}] $low $rounds $prefix estimate_changed_nets]
   set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
   puts "eco: units after the balance [format %.3f [lindex $lates 0]] to [format %.3f [lindex $lates end]] ns"
   return $added
@@ -398,7 +406,7 @@ if {$clock_root eq "NULL"} {
   error "eco: no net clk_root, the tree stage's root of the core clock distribution"
 }
 puts "eco: clock balance on the extracted wires,\
-  [eco_balance_clock $clock_root 99 0.60 3 clk_${eco_name}_balance] delay cells"
+  [eco_balance_clock $clock_root 99 0.55 1 clk_${eco_name}_balance] delay cells"
 
 # The router's capacities and layers are those of the global route stage, so that the saved guides fit them.
 remove_fillers
