@@ -299,7 +299,8 @@ as 0.905 of the late one less 0.085 ns, as measured on run 36's tree.
        them, and the routed parasitics are then read again (the round stops
        if they differ from the first reading)
    * - early subtrees
-     - the tree stage's delay cell step, with the new cells' wires
+     - the tree stage's delay cell step in one round, judged against a
+       top 0.05 ns under the window's, with the new cells' wires
        estimated and the other nets on their extracted parasitics
 
 Up to release 1.0 the ECO lifted every unit more than 0.2 ns under the
@@ -328,6 +329,18 @@ delay cell judged on such a net misses: after the first round at commit
 estimate is 0.171 ns early, left its registers at 3.398 ns once routed,
 and the skew read 0.85 ns.  Both kinds of net are now left as routed
 (commits 617ed03 and 5e87f63, runs/r36_clock_power.rst).
+
+With both left as routed, the first round still read 0.90 ns of clock
+latency spread once routed, at a budget of 0.55 ns (run 37) and of
+0.60 ns (run 38, 437 delay cells in place of 1,286).  Two causes were
+found (runs/r37_eco_balance.rst).  Three balance rounds put up to three
+buf_2 in series on one path, and each stage that a delay cell changes
+routes 0.03 to 0.07 ns slower than its estimate, so that one register
+read 3.155 ns in the estimate and 3.425 ns routed.  And the late step's
+upsizing of a cluster buffer to buf_16 made one of its other loads the
+earliest register.  The ECO now makes one round of delay cells in each
+ECO round, judged against a top 0.05 ns under the window's (commit
+e696acd, run 39).
 
 Insertion delay and skew are read from OpenSTA's clock latency report at
 the slow corner with the sign-off's 5% derates, from the earliest

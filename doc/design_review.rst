@@ -266,10 +266,21 @@ onwards from the review of the low-power clock distribution of release 1.1.
        registers).  Each round logs the
        estimate of its legalized netlist before the route, and a second
        round takes what is left: old routed nets that sizing cannot close
-       and the routes' extra wire (13% on the new nets).
+       and the routes' extra wire (13% on the new nets).  With the clock
+       nets held, run 36's first round (617ed03) read -0.29 ns routed
+       against -1.83 ns.  The clock balance of each round did not
+       converge on the new distribution: delay cells on H-tree nets
+       moved whole branches 0.2 ns in the estimate (now left as routed),
+       189 of 6,052 clock nets are estimated more than 0.03 ns off their
+       routes (their loads now take no delay cell), and cells stacked
+       over three balance rounds routed 0.27 ns later than estimated on
+       one path (one round a round since e696acd).  The skew after each
+       ECO round is still over 0.7 ns, and this part stays open.
      - repair-only trials of round 1 on run 35's routes with the
        sign-off's parasitics (-0.15 to -0.45 ns handed to the router,
-       against +0.124 ns bare); run 36's make signoff for the routed result
+       against +0.124 ns bare); runs 36 to 39 (runs/r36_clock_power.rst,
+       runs/r37_eco_balance.rst), with probe sessions of the balance and
+       of the routed clock latency
    * - F3
      - rtl/symbol_out.sv's comment on the output pins named a hold
        multicycle of 2 from core_clk, where the SDC has 3.

@@ -374,13 +374,48 @@ records beside this table give the cause and the fix.
      - 89,015 synthesized, 123,515 in the layout
      - not counted
    * - 36 clock power recovery (runs/r36_clock_power.rst)
-     - 6075ec5 to the detailed route, 68f7218 for the first ECO round
-     - first ECO round; stopped in the second
-     - -1.62 after the detailed route, -1.83 after the first ECO round
+     - 6075ec5 to the detailed route; 68f7218 and 617ed03 for the ECO
+     - final database at 617ed03, whose sign-off was stopped
+     - -1.62 after the detailed route, -1.83 after the first ECO round at
+       68f7218 and -0.29 at 617ed03, with 0.85 ns of clock latency spread
        (flow's extraction)
-     - -104 and -74 (flow's extraction)
+     - -104, -74 and -3.5 (flow's extraction)
      - +0.100 (flow, after hold repair)
      - 0
      - 0 router violations; sign-off not reached
+     - 89,015 synthesized
+     - not counted
+   * - 37 ECO balance: trunk, H-tree and misestimated nets left as routed (runs/r37_eco_balance.rst)
+     - 5e87f63
+     - second ECO round; stopped in its routing
+     - -1.39 after the first ECO round (flow's extraction); clock latency
+       spread 0.90 ns
+     - -2.35 (flow's extraction)
+     - not timed
+     - 0
+     - 0 router violations; sign-off not reached
+     - 89,015 synthesized
+     - not counted
+   * - 38 ECO balance at a 0.60 ns budget (runs/r37_eco_balance.rst)
+     - d2029be
+     - final database; sign-off refused --release with --record
+     - -0.37 after the first ECO round (flow's extraction); insertion
+       delay 3.67 ns and skew 1.11 ns on the final database (make
+       targets' script), both missed
+     - -0.83 (flow's extraction)
+     - not timed
+     - 0
+     - 0 router violations; sign-off not run
+     - 89,015 synthesized
+     - not counted
+   * - 39 ECO balance: one round of delay cells a round (runs/r37_eco_balance.rst)
+     - e696acd
+     - second ECO round under way at this record
+     - -0.44 after the first ECO round (flow's extraction); clock latency
+       spread 0.82 ns
+     - -5.71 (flow's extraction)
+     - not timed
+     - 0
+     - 0 router violations; sign-off not yet reached
      - 89,015 synthesized
      - not counted

@@ -1,0 +1,166 @@
+Runs 37 to 39: the ECO's clock balance on the new distribution
+==============================================================
+
+Runs 37, 38 and 39 are ``make signoff THREADS=8 SIGNOFF_FLAGS="--release
+--record"``, each in a clean clone of one commit, with the locked files
+beside it.  Each build folder started from run 36's stages up to the
+detailed route and run 36's sign-off parasitics of it: their inputs are
+the same at every commit (the stamps are content hashes), so make ran the
+two ECO rounds and everything after them.  The three runs differ only in
+flow/eco.tcl, the ECO's clock balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change to the ECO's balance
+   * - 37
+     - 5e87f63
+     - the trunk's and H-tree's nets are left as routed (617ed03), and
+       the loads of a clock net that its estimate misses by more than
+       0.03 ns take no delay cell above them; budget 0.55 ns, three
+       rounds of delay cells
+   * - 38
+     - d2029be
+     - as run 37, with a budget of 0.60 ns
+   * - 39
+     - e696acd
+     - as run 37, with one round of delay cells, judged against a top
+       0.05 ns under the window's, and late drivers upsized only where
+       their other loads stand clear of the bottom
+
+The estimate check
+------------------
+
+Before each round's balance, every clock net below the H-tree is
+estimated with its present pins and compared with its routed delay,
+driver and wire, at each load.  On run 36's routes (first round of each
+run):
+
+.. code-block:: text
+
+   eco: 252 clock cells hang on the trunk's and the H-tree's nets and take no delay cell above
+   eco: 189 of 6052 clock nets below the H-tree estimated more than 0.03 ns off, 103 of them early;
+        the worst -0.185 ns on u_core.u_adapt_b.clk_copyroot4_cluster7_net
+   eco: 1034 clock cells take no delay cell above, on the H-tree or on a misestimated net
+
+The routed parasitics are read again after the check (55 s), and the
+check fails the round if any stage delay then differs from the first
+reading by more than 1 ps; it differed by 0 in a trial session.
+
+First rounds
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window (early bottom to late top)
+     - delay cells (per balance round)
+     - units after the balance (estimate)
+     - setup after repair (estimate)
+     - routed: clock latency spread, setup (flow)
+   * - 37
+     - 2.634 to 3.184 ns
+     - 1,286 (594, 550, 144), 1 taken out, 5 drivers upsized
+     - 2.942 to 3.253 ns
+     - -0.13 ns
+     - 0.90 ns (2.52 to 3.43); -1.39 ns, TNS -2.35 ns
+   * - 38
+     - 2.584 to 3.184 ns
+     - 437 (283, 140, 15), 1 taken out, 5 drivers upsized
+     - 2.942 to 3.253 ns
+     - 0.00 ns
+     - 0.90 ns (2.51 to 3.41); -0.37 ns, TNS -0.83 ns
+   * - 39
+     - 2.634 to 3.184 ns, delay cells against 3.134 ns
+     - 1,394 in one round, 1 taken out, 5 drivers upsized
+     - 2.864 to 3.253 ns
+     - -0.17 ns
+     - 0.82 ns (2.45 to 3.27); -0.44 ns, TNS -5.71 ns
+
+The spread is report_clock_latency at the slow corner with the
+sign-off's 5% derates on the sign-off's parasitics of the round's
+finished database, in a probe session of one corner.
+
+Why the first rounds spread
+---------------------------
+
+A probe session that copied run 37's first round up to the end of its
+balance printed the arrivals along two registers' clock paths after each
+estimate.  The latest register of run 37's routed first round,
+u_core.u_timing.g_cp_carrier[0].g_cp_index[1].g_cp_antenna[1].value[84],
+took three buf_2 in series, one from each balance round, at the root
+gate copy's driver, at the cluster buffer and at the leaf gate.  Each
+changed stage routed 0.03 to 0.07 ns slower than its estimate:
+
+.. code-block:: text
+
+   pin                                  estimate   routed
+   clk_10_eco_balance_1_58/A (new)        2.128     2.179
+   gated_clk_copyroot1_drive/A            2.306     2.428
+   clk_10_eco_balance_3_15/A (new)        2.469     2.628
+   gated_clk_copyroot1_cluster3/A         2.598     2.798
+   clk_10_eco_balance_2_386/A (new)       2.793     3.030
+   u_cg_save.u_cell_copy2/CLK             2.945     3.207
+   value[84]/CLK                          3.155     3.425   (top 3.184)
+
+The earliest register, u_core.u_adapt_b.g_weight[0].weight_q[5], hangs
+on clk_copyroot4_cluster7, a buf_4 over a long route that the late step
+upsized to buf_16 because another of its loads was late; its early
+arrival fell to 2.51 ns against a bottom of 2.634 ns.  Run 39 makes one
+round of delay cells and judges them against a lower top, so that a path
+takes at most one new cell a round; its guard on upsizing (0.1 ns over
+the bottom) did not stop the five upsizings, whose early loads read
+higher on the estimate than they came out.
+
+Second rounds and sign-off
+--------------------------
+
+Run 37's second round raised the window to 3.305 ns (the routed 99th
+percentile had moved from 3.134 to 3.260 ns) and added 1,384 more delay
+cells (414, 745 and 227 in its three balance rounds); the run was stopped
+in that round's routing, since its clock group would have come out near
+40 mW.
+
+Run 38's second round raised the window to 3.326 ns and added 598 delay
+cells.  Its sign-off call stopped at once: the sign-off command refuses
+``--release`` together with ``--record`` ("CI and releases compare
+figures with the record; write it in a run of your own"), so the release
+run stays a run of its own after the recorded one.  flow/targets.tcl, run
+on its final database in a session of its own, read an insertion delay
+of 3.67 ns and a skew of 1.11 ns, both missed; the run was stopped
+there, and its power was not measured.
+
+Run 39's first round left the late side at 3.27 ns, but the earliest
+register was again weight_q[5] under the upsized cluster buffer (2.45 ns
+early).  Its second round was started again with ``SIGNOFF_FLAGS=--record``
+after the same refusal would have stopped its sign-off; its results are
+not in this record.
+
+Power
+-----
+
+No final clock power was measured in runs 37 to 39.  Each ECO delay
+cell costs about 3.2 uW at full load with its wire (run 36's first round
+at commit 617ed03: 954 cells, 3.09 mW, estimated on its routed database
+with release 1.0's activity), so the tree stage's 31.97 mW estimate
+leaves room for about 900 of them under the 35 mW target.  The first
+rounds took 1,286 (run 37), 437 (run 38) and 1,394 (run 39), and the
+second rounds as many again or more.
+
+What limits the clock group
+---------------------------
+
+The routes spread the units: 2.70 to 3.34 ns of late arrival on run 36's
+detailed route against 2.89 to 3.12 ns at the tree stage, because 189 of
+the distribution's nets route 0.03 to 0.19 ns away from their placement
+estimate.  To bring that spread within 0.55 ns of skew budget, the ECO
+lifts early subtrees with delay cells, and each cell that it adds routes
+slower than its estimate.  Every balance so far either left the skew
+over 0.7 ns or took more delay cells than the clock budget allows.  The
+next step is to balance the distribution on routed clock nets before
+the signal routes: route the clock nets first, extract them, balance
+with sizing and delay cells there, and only then route the signals, so
+that the ECO has little left to lift.
