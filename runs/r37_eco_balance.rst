@@ -159,8 +159,42 @@ the distribution's nets route 0.03 to 0.19 ns away from their placement
 estimate.  To bring that spread within 0.55 ns of skew budget, the ECO
 lifts early subtrees with delay cells, and each cell that it adds routes
 slower than its estimate.  Every balance so far either left the skew
-over 0.7 ns or took more delay cells than the clock budget allows.  The
-next step is to balance the distribution on routed clock nets before
+over 0.7 ns or took more delay cells than the clock budget allows.
+
+Two probe sessions on run 36 measured how well the tree stage can see
+this.  Each dumped every unit's late arrival at the slow corner: the
+tree stage's database after its hold repair, estimated from placement
+(clock wires as Metal4) and then from its own global route
+(estimate_parasitics -global_routing, the global route stage's layer
+adjustments), against the detailed route with the sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - estimate minus routed, mean and standard deviation
+     - 1st and 99th percentiles
+     - correlation with the routed units
+   * - placement
+     - +0.019 and 0.051 ns
+     - -0.104 and +0.137 ns
+     - 0.675
+   * - global route
+     - +0.971 and 0.099 ns
+     - +0.775 and +1.142 ns
+     - 0.482
+
+The global route's estimate is no better a basis for the balance.  The
+routed units stand at 2.821, 2.981 and 3.135 ns at their 1st, 50th and
+99th percentiles, and 3.344 ns at most; with the top at the 99th
+percentile and 0.55 ns of budget, 1,450 of the 4,450 units are under the
+bottom (about 2.95 ns in late arrivals), which is the count of lifts that
+the ECO makes.
+
+The next step is to balance the distribution on routed clock nets before
 the signal routes: route the clock nets first, extract them, balance
 with sizing and delay cells there, and only then route the signals, so
-that the ECO has little left to lift.
+that the ECO has little left to lift.  Beside it: lift early subtrees by
+downsizing the buffers above them where the slew allows, which saves
+power where a delay cell spends it, and bring the late tail down, since
+every unit over the top counts in full against the 0.7 ns.
