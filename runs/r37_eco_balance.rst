@@ -136,8 +136,15 @@ there, and its power was not measured.
 Run 39's first round left the late side at 3.27 ns, but the earliest
 register was again weight_q[5] under the upsized cluster buffer (2.45 ns
 early).  Its second round was started again with ``SIGNOFF_FLAGS=--record``
-after the same refusal would have stopped its sign-off; its results are
-not in this record.
+after the same refusal would have stopped its sign-off.  That round's
+window reached 3.271 ns at its top (the routed late units after the late
+steps), and its one round of delay cells added 1,384 more (units 2.846 to
+3.271 ns in the estimate, setup -0.04 ns after repair), so that run 39
+holds about 2,780 ECO delay cells, against 437 to 1,394 after the first
+rounds.  The clock group of its first round's routed database, estimated
+as above, was 36.19 mW at full load, 4.22 mW of it in the ECO's 1,394
+cells; the second round's cells put the clock group near 40 mW.  Its
+sign-off and final figures are not in this record.
 
 Power
 -----
