@@ -198,10 +198,16 @@ percentile and 0.55 ns of budget, 1,450 of the 4,450 units are under the
 bottom (about 2.95 ns in late arrivals), which is the count of lifts that
 the ECO makes.
 
+A sizing step ahead of the delay cells was tried in a session of the
+first round's balance alone on run 36's routes: a driver, cluster buffer
+or ungated buffer over an early subtree went one size down where its
+latest unit stayed 0.08 ns under the top, and back where its loads then
+saw more than 0.19 ns of slew or the top was passed.  96 buffers went
+down (378 went back), and the round of delay cells then took 1,448 cells
+against 1,394 without the step, so it was not kept.
+
 The next step is to balance the distribution on routed clock nets before
 the signal routes: route the clock nets first, extract them, balance
 with sizing and delay cells there, and only then route the signals, so
-that the ECO has little left to lift.  Beside it: lift early subtrees by
-downsizing the buffers above them where the slew allows, which saves
-power where a delay cell spends it, and bring the late tail down, since
-every unit over the top counts in full against the 0.7 ns.
+that the ECO has little left to lift.  Beside it, bring the late tail down,
+since every unit over the top counts in full against the 0.7 ns.
