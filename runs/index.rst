@@ -410,12 +410,13 @@ records beside this table give the cause and the fix.
      - not counted
    * - 39 ECO balance: one round of delay cells a round (runs/r37_eco_balance.rst)
      - e696acd
-     - second ECO round under way at this record
+     - final database; its sign-off under way at this record
      - -0.44 after the first ECO round (flow's extraction); clock latency
-       spread 0.82 ns
+       spread 0.82 ns; insertion delay 3.31 ns and skew 0.81 ns on the
+       final database (make targets' script), skew missed
      - -5.71 (flow's extraction)
      - not timed
      - 0
-     - 0 router violations; sign-off not yet reached
+     - 0 router violations; sign-off under way
      - 89,015 synthesized
      - not counted

@@ -143,8 +143,12 @@ steps), and its one round of delay cells added 1,384 more (units 2.846 to
 holds about 2,780 ECO delay cells, against 437 to 1,394 after the first
 rounds.  The clock group of its first round's routed database, estimated
 as above, was 36.19 mW at full load, 4.22 mW of it in the ECO's 1,394
-cells; the second round's cells put the clock group near 40 mW.  Its
-sign-off and final figures are not in this record.
+cells; the second round's cells put the clock group near 40 mW.
+flow/targets.tcl, run on its final database in a session of its own, read
+an insertion delay of 3.31 ns (met) and a skew of 0.81 ns (missed), with
+50.8% utilization and 96.5% of 14,259 flops behind two levels of clock
+gates.  Its sign-off run with ``--record`` was under way at this record,
+so its sign-off figures and measured power are not in it.
 
 Power
 -----
