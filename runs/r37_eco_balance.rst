@@ -210,6 +210,15 @@ saw more than 0.19 ns of slew or the top was passed.  96 buffers went
 down (378 went back), and the round of delay cells then took 1,448 cells
 against 1,394 without the step, so it was not kept.
 
+A first probe of that step routed the core clock's 6,102 nets alone on
+run 36's tree-stage database (set_nets_to_route, the global route
+stage's adjustments, detailed_route in 327 s), extracted them as make
+targets does, and dumped the units.  They read 0.686 ns earlier than the
+full route on average, with a correlation of 0.085, which points to a
+fault in the probe (nets left unrouted or unextracted, not yet looked
+at) rather than to a result; it is to be done again before the step is
+built.
+
 The next step is to balance the distribution on routed clock nets before
 the signal routes: route the clock nets first, extract them, balance
 with sizing and delay cells there, and only then route the signals, so
