@@ -39,8 +39,9 @@ brought that spread within the 0.7 ns skew target with few enough delay
 cells: runs 37 and 38 read 0.90 ns of clock latency spread after their
 first ECO round, run 38's final database 1.11 ns of skew and 3.67 ns of
 insertion delay, and run 39 0.82 ns after its first round and 0.81 ns of skew on its final
-database, with about 2,780 ECO delay cells that put its clock group near
-40 mW (runs/r36_clock_power.rst, runs/r37_eco_balance.rst).  None of release
+database, with about 2,780 ECO delay cells (its first round's routed
+database was estimated at 36.19 mW for the clock group, before the second
+round's 1,384 cells; runs/r36_clock_power.rst, runs/r37_eco_balance.rst).  None of release
 1.1's targets is measured on a signed-off final netlist yet, and the
 table below is release 1.0's.  To build release 1.0, check out the tag
 release-1.0 in a clean clone and run `make signoff`.
