@@ -121,8 +121,8 @@ Second rounds and sign-off
 Run 37's second round raised the window to 3.305 ns (the routed 99th
 percentile had moved from 3.134 to 3.260 ns) and added 1,384 more delay
 cells (414, 745 and 227 in its three balance rounds); the run was stopped
-in that round's routing, since its clock group would have come out near
-40 mW.
+in that round's routing, since at about 3.2 uW a cell its clock group
+would have come out near 40 mW (not measured).
 
 Run 38's second round raised the window to 3.326 ns and added 598 delay
 cells.  Its sign-off call stopped at once: the sign-off command refuses
@@ -143,7 +143,8 @@ steps), and its one round of delay cells added 1,384 more (units 2.846 to
 holds about 2,780 ECO delay cells, against 437 to 1,394 after the first
 rounds.  The clock group of its first round's routed database, estimated
 as above, was 36.19 mW at full load, 4.22 mW of it in the ECO's 1,394
-cells; the second round's cells put the clock group near 40 mW.
+cells; at about 3.2 uW a cell, the second round's 1,384 would bring it
+near 40 mW (not measured).
 flow/targets.tcl, run on its final database in a session of its own, read
 an insertion delay of 3.31 ns (met) and a skew of 0.81 ns (missed), with
 50.8% utilization and 96.5% of 14,259 flops behind two levels of clock
