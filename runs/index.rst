@@ -410,13 +410,14 @@ records beside this table give the cause and the fix.
      - not counted
    * - 39 ECO balance: one round of delay cells a round (runs/r37_eco_balance.rst)
      - e696acd
-     - final database; its sign-off under way at this record
+     - final database; sign-off with --record: SIGNOFF PASS, setup
+       +0.206 ns, hold +0.009 ns; the project's skew target missed
      - -0.44 after the first ECO round (flow's extraction); clock latency
        spread 0.82 ns; insertion delay 3.31 ns and skew 0.81 ns on the
        final database (make targets' script), skew missed
      - -5.71 (flow's extraction)
      - not timed
      - 0
-     - 0 router violations; sign-off under way
-     - 89,015 synthesized
+     - 0 router violations; DRC and LVS pass in the sign-off
+     - 89,063 synthesized
      - not counted

@@ -148,8 +148,13 @@ near 40 mW (not measured).
 flow/targets.tcl, run on its final database in a session of its own, read
 an insertion delay of 3.31 ns (met) and a skew of 0.81 ns (missed), with
 50.8% utilization and 96.5% of 14,259 flops behind two levels of clock
-gates.  Its sign-off run with ``--record`` was under way at this record,
-so its sign-off figures and measured power are not in it.
+gates.  Its sign-off run with ``--record``, in its clone, gave SIGNOFF
+PASS (29 passed; lock, frozen, rebuilt, levels and record not
+applicable), with setup +0.206 ns and hold +0.009 ns, and the sign-off's
+own power figure at 86.664 mW (run 35: 95.89 mW on the same check).  It
+is no release: its skew misses the specification's 0.7 ns, and its
+recorded figures stay in that clone.  Its power shares and clock power
+by stage were still running at this record.
 
 Power
 -----
