@@ -20,12 +20,15 @@ SIGNOFF_CONFIG := signoff/cdm_chip.toml
 .PHONY: FORCE clock-power gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place check-routes
 
 # a stage reruns when the content of its inputs changes, whatever their dates
-# $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs
+# $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs.  Each make writes
+# the new hashes to a temporary file of its own: the sign-off's scripts run three makes side by side, and in run
+# 39 two of them checked the same stamp at once, so that one removed the other's file ("cannot remove
+# build/stamps/pnr/scan_replace.sha.new") and the power shares and clock power did not run.
 define inputs
 $(STAMP_DIR)/$(1).sha: $(filter $(BUILD)/%,$(2)) FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # run a stage into its log, and show the log's end when it fails
