@@ -153,8 +153,14 @@ PASS (29 passed; lock, frozen, rebuilt, levels and record not
 applicable), with setup +0.206 ns and hold +0.009 ns, and the sign-off's
 own power figure at 86.664 mW (run 35: 95.89 mW on the same check).  It
 is no release: its skew misses the specification's 0.7 ns, and its
-recorded figures stay in that clone.  Its power shares and clock power
-by stage were still running at this record.
+recorded figures stay in that clone.  On the same final netlist, scan
+shift, scan capture, reset-x and both BIST runs (with and without SRAM
+faults) passed, and so did the view check.  Its power shares and clock
+power by stage did not run: two of the three makes that the sign-off's
+scripts run side by side checked the same stamp at once, and one removed
+the other's temporary file (fixed in commit e50c20e, each make now
+writing a file of its own).  So no final clock or full-load power was
+measured on run 39.
 
 Power
 -----
