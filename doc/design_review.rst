@@ -8,7 +8,8 @@ plusargs (``test=workload``).  Findings R1 to R10 come from the first review
 of the plan, C1 to C4 from a second reading, K1 to K8 from the review
 of the redesigned clock distribution (the specification's clock
 distribution section), F1 to F6 from the review of release 1.0, and P1
-onwards from the review of the low-power clock distribution of release 1.1.
+onwards from the review of the low-power clock distribution of runs 36 to
+39, whose scripts stand at commit f4ea583 and are not in the present flow.
 
 .. list-table::
    :header-rows: 1
@@ -257,25 +258,14 @@ onwards from the review of the low-power clock distribution of release 1.1.
        read -2.72 ns.  The worst path ran through three new buf_2 fanout
        buffers that drove 0.3 to 0.5 pF.
      - serious
-     - The resizer estimates every net that it makes or changes from the
-       placement, and the other nets keep their extracted parasitics.
-       Setup repair sizes and swaps pins but does not buffer, since on
-       estimated nets it strung 39 buf_2 in a row, and every clock net is
-       held from repair, since on estimated nets repair_design buffered
-       one (run 36's first round: 0.79 ns above the adaptation unit's
-       registers).  Each round logs the
-       estimate of its legalized netlist before the route, and a second
-       round takes what is left: old routed nets that sizing cannot close
-       and the routes' extra wire (13% on the new nets).  With the clock
-       nets held, run 36's first round (617ed03) read -0.29 ns routed
-       against -1.83 ns.  The clock balance of each round did not
-       converge on the new distribution: delay cells on H-tree nets
-       moved whole branches 0.2 ns in the estimate (now left as routed),
-       189 of 6,052 clock nets are estimated more than 0.03 ns off their
-       routes (their loads now take no delay cell), and cells stacked
-       over three balance rounds routed 0.27 ns later than estimated on
-       one path (one round a round since e696acd).  The skew after each
-       ECO round is still over 0.7 ns, and this part stays open.
+     - At commit f4ea583 the resizer estimates every net that it makes or
+       changes, setup repair sizes and swaps pins without buffering, and
+       every clock net is held from repair (run 36's first round read
+       -0.29 ns routed against -1.83 ns).  Those changes were made and
+       tried only with the low-power distribution, whose ECO clock balance
+       left 0.81 ns of skew, so the present flow keeps release 1.0's ECO,
+       whose second round closes what the first leaves (run 35: +0.046 ns
+       at sign-off).  The finding stays open for the flow.
      - repair-only trials of round 1 on run 35's routes with the
        sign-off's parasitics (-0.15 to -0.45 ns handed to the router,
        against +0.124 ns bare); runs 36 to 39 (runs/r36_clock_power.rst,
@@ -302,11 +292,10 @@ onwards from the review of the low-power clock distribution of release 1.1.
        with DRT-0206, its rerun left the net open, and the open-net stage
        took a route of about 590 s to close it.
      - minor
-     - Each antenna round finds the routed nets whose wires do not join
-       all of their pins, takes their wires off, routes them with the
-       diodes' nets and checks again after its detailed route.  The
-       antenna round was not the cause: the net is already open in the
-       round's routed database.
+     - At commit f4ea583 each antenna round finds the routed nets whose
+       wires do not join all of their pins and routes them again.  The
+       present flow keeps release 1.0's antenna rounds, and its open-net
+       stage closes such a net from the round's own extraction.
      - the antenna stage's open-net count; one antenna round on run 35's
        routed ECO database routed the net with no DRT-0206 and 0 router
        violations, and the open-net stage then found no open net

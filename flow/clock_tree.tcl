@@ -93,7 +93,7 @@ proc cluster_leaf_gates {root_net limit load_limit} {
     }
     set groups {}
     foreach key [lsort [array names by_square]] {
-      set groups [concat $groups [nearest_load_groups $by_square($key) $limit $load_limit]]
+      set groups [concat $groups [split_load_groups $by_square($key) $limit $load_limit]]
     }
     if {[llength $kept] > 0} {
       set groups [linsert $groups 0 $kept]
@@ -113,72 +113,6 @@ proc cluster_leaf_gates {root_net limit load_limit} {
     }
   }
   return $clusters
-}
-
-# Nearest loads join first: every pair of a load and one of its twelve nearest neighbours is taken, shortest
-# first, and joins their two groups where the joined group stays within the count and the load (3 fF a pin and
-# 0.17 fF a micron of half perimeter).  On run 35's placement this gives 4,314 leaf gate copies, where halving
-# the groups along their wider spread gave 5,178, each with its clock pin and the wire to it.
-proc nearest_load_groups {loads limit load_limit} {
-  set count [llength $loads]
-  if {$count <= 1} {
-    return [list $loads]
-  }
-  set points {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $x $y]
-  }
-  set pairs {}
-  for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $points $i] xi yi
-    set near {}
-    for {set j 0} {$j < $count} {incr j} {
-      if {$j != $i} {
-        lassign [lindex $points $j] xj yj
-        lappend near [list [expr {abs($xi - $xj) + abs($yi - $yj)}] $j]
-      }
-    }
-    foreach item [lrange [lsort -integer -index 0 $near] 0 11] {
-      lassign $item distance j
-      lappend pairs [list $distance [expr {min($i, $j)}] [expr {max($i, $j)}]]
-    }
-  }
-  array set group {}
-  array set members {}
-  for {set i 0} {$i < $count} {incr i} {
-    set group($i) $i
-    set members($i) [list $i]
-  }
-  foreach pair [lsort -integer -index 0 [lsort -unique $pairs]] {
-    lassign $pair distance i j
-    set a $group($i)
-    set b $group($j)
-    if {$a == $b} {
-      continue
-    }
-    set joined [concat $members($a) $members($b)]
-    if {[llength $joined] > $limit} {
-      continue
-    }
-    set xs [lmap index $joined {lindex $points $index 0}]
-    set ys [lmap index $joined {lindex $points $index 1}]
-    set spread [to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    if {3.0 * [llength $joined] + 0.17 * $spread > $load_limit} {
-      continue
-    }
-    set members($a) $joined
-    foreach index $members($b) {
-      set group($index) $a
-    }
-    unset members($b)
-  }
-  set groups {}
-  foreach key [lsort -integer [array names members]] {
-    lappend groups [lmap index $members($key) {lindex $loads $index}]
-  }
-  return $groups
 }
 
 # root gates at the taps: every gate on the root net gets one copy at a square's tap for each group of at most
@@ -252,9 +186,7 @@ proc estimated_load {pin_cap points} {
 }
 
 proc buffer_for_load {load} {
-  if {$load <= 40} {
-    return sg13g2_buf_2
-  } elseif {$load <= 70} {
+  if {$load <= 70} {
     return sg13g2_buf_4
   } elseif {$load <= 150} {
     return sg13g2_buf_8
@@ -283,7 +215,7 @@ proc distribute_below {inst limit load_limit} {
     set pin_cap [expr {5.0 * [llength $group]}]
     set master [$db findMaster [buffer_for_load [estimated_load $pin_cap [concat $points [list [load_centre $group]]]]]]
     lappend clusters [list $group $master]
-    set driver_pins [expr {$driver_pins + [dict get {sg13g2_buf_2 2.6 sg13g2_buf_4 3.7 sg13g2_buf_8 8.6 sg13g2_buf_16 17.0} [$master getName]]}]
+    set driver_pins [expr {$driver_pins + ([$master getName] eq "sg13g2_buf_4" ? 3.7 : 8.6)}]
     lappend cluster_points [load_centre $group]
   }
   set driver_master [$db findMaster [buffer_for_load [estimated_load $driver_pins $cluster_points]]]
@@ -443,16 +375,6 @@ proc tree_nets {start_nets} {
   return $listed
 }
 
-# The slow corner's early arrival at a clock pin.  With the fast corner loaded as well, as in the ECO, OpenSTA's
-# early arrival is the fast corner's, so it is taken from the late one: the early derate and the clock port's
-# early drive give 0.905 of the late arrival less 0.085 ns on run 36's tree (2.513 for 2.869 ns, 2.552 for 2.917).
-proc early_arrival {pin late} {
-  if {[llength $::env(CORNERS)] > 1} {
-    return [expr {0.905 * $late - 0.085}]
-  }
-  return [get_property $pin arrival_min_rise]
-}
-
 # clock balancing: every subtree that feeds the registers of one gate alone is a unit, and a unit that is early
 # against the target gets a delay cell at its input
 proc clock_units {root_net} {
@@ -492,23 +414,20 @@ proc clock_units {root_net} {
     }
     lappend order $net
   }
-  # groups and earliest and latest arrival below each net, from the leaves up
+  # groups and latest arrival below each net, from the leaves up
   array set groups {}
   array set latest {}
-  array set earliest {}
   foreach net [lreverse $order] {
     set set {}
     set late -1e9
-    set early 1e9
     if {[info exists sinks_of($net)]} {
       foreach item $sinks_of($net) {
         lassign $item iterm group
         lappend set $group
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival < 1e6} {
-          set late [expr {max($late, $arrival)}]
-          set early [expr {min($early, [early_arrival $pin $arrival])}]
+        if {$arrival ne "" && $arrival > $late && $arrival < 1e6} {
+          set late $arrival
         }
       }
     }
@@ -516,19 +435,17 @@ proc clock_units {root_net} {
       foreach item $children($net) {
         lassign $item iterm child_net child_group
         foreach g $groups($child_net) { lappend set $g }
-        set late [expr {max($late, $latest($child_net))}]
-        set early [expr {min($early, $earliest($child_net))}]
+        if {$latest($child_net) > $late} {
+          set late $latest($child_net)
+        }
       }
     }
     set groups($net) [lsort -unique $set]
     set latest($net) $late
-    set earliest($net) $early
   }
   array unset ::clock_latest
-  array unset ::clock_earliest
   array unset ::clock_children
   array set ::clock_latest [array get latest]
-  array set ::clock_earliest [array get earliest]
   array set ::clock_children [array get children]
   # a unit is the input pin of the highest cell whose subtree holds one group, where its parent net holds several
   foreach net $order {
@@ -567,161 +484,17 @@ proc balance_delay {iterm need name} {
   } else {
     set cell sg13g2_buf_2
   }
-  insert_delay_cell [list $iterm] $cell $name
-}
-
-proc insert_delay_cell {iterms cell name} {
-  set inst [[lindex $iterms 0] getInst]
+  set inst [$iterm getInst]
   lassign [$inst getLocation] x y
-  set pins {}
-  foreach iterm $iterms {
-    lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  insert_buffer -buffer_cell $cell -load_pins $pins -location [list [to_microns $x] [to_microns $y]] \
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [to_microns $x] [to_microns $y]] \
     -buffer_name $name -net_name ${name}_net
-  foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "no delay cell drives [[[lindex $iterms 0] getInst] getName] after its insertion"
 }
 
-# balance window
-# Skew is read from the latest register with the late derate to the earliest with the early derate, so the window
-# runs from its top in late arrivals down to the top less the skew budget in early arrivals.  On one path the early
-# arrival is about 0.875 of the late one at the slow corner: 0.905 from the derates, and the clock port's early
-# drive and load.
-proc balance_window {root_net percentile budget} {
-  set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
-  set high [lindex $lates [expr {int($percentile / 100.0 * ([llength $lates] - 1))}]]
-  set low [expr {$high - $budget}]
-  puts [format "clock balance window %.3f ns early to %.3f ns late over %d units, late %.3f to %.3f ns before" \
-    $low $high [llength $lates] [lindex $lates 0] [lindex $lates end]]
-  return [list $high $low]
-}
-
-# buffer sizes of the distribution, smallest first
-set clock_buffer_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-
-proc is_distribution_buffer {inst} {
-  return [expr {[regexp {_drive$|_cluster\d+$|^clk_ungated_} [$inst getName]]
-    && [lsearch -exact $::clock_buffer_steps [[$inst getMaster] getName]] >= 0}]
-}
-
-proc resize_buffer {inst step} {
-  set index [expr {[lsearch -exact $::clock_buffer_steps [[$inst getMaster] getName]] + $step}]
-  if {$index < 0 || $index >= [llength $::clock_buffer_steps]} {
-    return 0
-  }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_buffer_steps $index]]
-  return 1
-}
-
-proc worst_load_slew {inst} {
-  set worst 0.0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [input_loads [$iterm getNet]] {
-      set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  return $worst
-}
-
-# Sizing comes before any delay cell.  A subtree above the window gets its buffer one size up, and a subtree under
-# it one size down where its latest unit stays a step under the top, from the root down, so that one buffer moves
-# all of its units.  A buffer moves one way only, and one made smaller that gives a load more slew than the limit
-# at the slow corner goes back.
-proc size_clock_balance {root_net high low step slew_limit rounds} {
-  array unset ::resized_to
-  set resized 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    clock_units $root_net
-    set changed {}
-    set queue [list $root_net]
-    while {[llength $queue] > 0} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {![info exists ::clock_children($net)]} {
-        continue
-      }
-      foreach item $::clock_children($net) {
-        lassign $item iterm child_net child_group
-        set inst [$iterm getInst]
-        set late $::clock_latest($child_net)
-        set early $::clock_earliest($child_net)
-        if {$late < -1e8} {
-          continue
-        }
-        if {[is_distribution_buffer $inst]} {
-          set name [$inst getName]
-          set way [expr {[info exists ::resized_to($name)] ? $::resized_to($name) : 0}]
-          if {$late > $high && $early - $step >= $low && $way >= 0 && [resize_buffer $inst 1]} {
-            set ::resized_to($name) 1
-            lappend changed [list $inst 1]
-            continue
-          }
-          if {$early < $low && $late + $step <= $high && $way <= 0 && [resize_buffer $inst -1]} {
-            set ::resized_to($name) -1
-            lappend changed [list $inst -1]
-            continue
-          }
-        }
-        lappend queue $child_net
-      }
-    }
-    estimate_parasitics -placement
-    set restored 0
-    foreach change $changed {
-      lassign $change inst way
-      if {$way < 0 && [worst_load_slew $inst] > $slew_limit} {
-        resize_buffer $inst 1
-        set ::resized_to([$inst getName]) 1
-        incr restored
-      }
-    }
-    if {$restored > 0} {
-      estimate_parasitics -placement
-    }
-    set up [llength [lsearch -all -exact -index 1 $changed 1]]
-    puts "clock size balance round $round: [expr {[llength $changed] - $up}] buffers down, $up up,\
-      $restored back for slew"
-    incr resized [expr {[llength $changed] - $restored}]
-    if {[llength $changed] == $restored} {
-      break
-    }
-  }
-  return $resized
-}
-
-# The delay cell lifts a subtree's earliest unit to the window's bottom with the smallest cell that does, or else
-# by the largest that keeps its latest unit under the top.
-set delay_cell_steps {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.33 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd3_1 0.72}
-
-proc window_delay_cell {lift room {largest 3}} {
-  set chosen ""
-  foreach {cell delay} [lrange $::delay_cell_steps 0 [expr {2 * $largest + 1}]] {
-    if {$delay > $room} {
-      break
-    }
-    set chosen $cell
-    if {$delay >= $lift} {
-      break
-    }
-  }
-  return $chosen
-}
-
-# A gate or buffer whose whole subtree can be lifted into the window takes one delay cell above itself, so that one
-# cell serves all of its units and a gate's enable check moves with its registers.  Run 21's first tree clocked a
-# root gate of the scheduler at 2.33 ns and its registers at 4.37.  Registers under the window that share a net
-# with other units take a buf_2 at the centre of each group of up to eight within 40 fF, since a delay cell's weak
-# output would break the clock-pin slew.
-proc window_balance_round {root_net high low prefix} {
+# A gate or buffer whose whole subtree is early takes the common delay above itself, so that one cell serves all
+# of its units and a gate's enable check moves with its registers.  Run 21's first tree clocked a root gate of the
+# scheduler at 2.33 ns and its registers at 4.37.
+proc hoist_gate_delay {root_net target tolerance round} {
   clock_units $root_net
   set inserted 0
   set queue [list $root_net]
@@ -734,92 +507,49 @@ proc window_balance_round {root_net high low prefix} {
     foreach item $::clock_children($net) {
       lassign $item iterm child_net child_group
       set late $::clock_latest($child_net)
-      set early $::clock_earliest($child_net)
-      if {$late < -1e8 || $early >= $low} {
-        continue
-      }
-      set place [[$iterm getInst] getName]
-      set cell [window_delay_cell [expr {$low - $early}] [expr {$high - $late}] [largest_step $place]]
-      if {$cell ne ""} {
-        set inst [insert_delay_cell [list $iterm] $cell ${prefix}_$inserted]
-        lappend ::inserted_cells [list [$inst getName] $place $cell]
+      set need [expr {$target - $late}]
+      if {$late > -1e8 && $need >= $tolerance} {
+        balance_delay $iterm $need clk_hoist_${round}_$inserted
         incr inserted
       } else {
         lappend queue $child_net
       }
     }
   }
-  array unset early_sinks
-  foreach unit [clock_units $root_net] {
-    lassign $unit iterm late
-    set master [[[$iterm getInst] getMaster] getName]
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set early [early_arrival $pin $late]
-    if {$early < $low && [regexp {^sg13g2_s?dfr|^RM_} $master]} {
-      lappend early_sinks([[$iterm getNet] getName]) [list $iterm $late $early]
-    }
-  }
-  foreach net [lsort [array names early_sinks]] {
-    foreach item $early_sinks($net) {
-      lassign $item iterm late early
-      set arrivals([[$iterm getInst] getName]) [list $late $early]
-    }
-    foreach iterms [nearest_load_groups [lmap item $early_sinks($net) {lindex $item 0}] 8 40] {
-      set lates [lmap iterm $iterms {lindex $arrivals([[$iterm getInst] getName]) 0}]
-      set earlies [lmap iterm $iterms {lindex $arrivals([[$iterm getInst] getName]) 1}]
-      set place [[[lindex $iterms 0] getInst] getName]
-      set cell [window_delay_cell [expr {$low - [tcl::mathfunc::min {*}$earlies]}] \
-        [expr {$high - [tcl::mathfunc::max {*}$lates]}] [expr {min(0, [largest_step $place])}]]
-      if {$cell ne ""} {
-        set inst [insert_delay_cell $iterms $cell ${prefix}_$inserted]
-        lassign [load_centre $iterms] x y
-        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-        lappend ::inserted_cells [list [$inst getName] $place $cell]
-        incr inserted
-      }
-    }
-  }
   return $inserted
 }
 
-proc largest_step {place} {
-  return [expr {[info exists ::step_limit($place)] ? $::step_limit($place) : 3}]
-}
-
-# A delay cell's delay follows its load, and a sd1_1 took 0.21 to 0.63 ns.  A cell that takes its subtree past the
-# window's top comes out again, and the next round tries the next smaller cell at that place.  A cell that gives a
-# load more than the slew limit at the slow corner comes out for good.
-proc balance_clock {root_net high low rounds prefix estimate {slew_limit 0.19}} {
-  array unset ::step_limit
+proc balance_clock {root_net percentile tolerance rounds} {
   set added 0
+  set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
+  set target [lindex $lates [expr {int($percentile / 100.0 * ([llength $lates] - 1))}]]
+  puts "clock balance target [format %.3f $target] ns over [llength $lates] units"
   for {set round 1} {$round <= $rounds} {incr round} {
-    set ::inserted_cells {}
-    set inserted [window_balance_round $root_net $high $low ${prefix}_$round]
-    {*}$estimate
-    clock_units $root_net
-    set block [ord::get_db_block]
-    set over {}
-    foreach item $::inserted_cells {
-      lassign $item name place cell
-      set inst [$block findInst $name]
-      set net [[$inst findITerm X] getNet]
-      if {$::clock_latest($net) > $high + 0.02} {
-        lappend over $name
-        set ::step_limit($place) [expr {[lsearch -exact $::delay_cell_steps $cell] / 2 - 1}]
-      } elseif {[worst_load_slew $inst] > $slew_limit} {
-        lappend over $name
-        set ::step_limit($place) -1
-      }
-    }
-    if {[llength $over] > 0} {
-      remove_buffers {*}$over
-      {*}$estimate
-    }
-    puts "clock balance round $round: $inserted delay cells, [llength $over] of them out again past the top or the slew limit"
-    incr added [expr {$inserted - [llength $over]}]
+    set inserted [hoist_gate_delay $root_net $target $tolerance $round]
+    puts "clock gate hoist round $round: $inserted delay cells"
+    incr added $inserted
     if {$inserted == 0} {
       break
     }
+    estimate_parasitics -placement
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set inserted 0
+    foreach unit [clock_units $root_net] {
+      lassign $unit iterm late
+      set need [expr {$target - $late}]
+      if {$need < $tolerance} {
+        continue
+      }
+      balance_delay $iterm $need clk_balance_${round}_$inserted
+      incr inserted
+    }
+    puts "clock balance round $round: $inserted delay cells"
+    incr added $inserted
+    if {$inserted == 0} {
+      break
+    }
+    estimate_parasitics -placement
   }
   return $added
 }

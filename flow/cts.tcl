@@ -162,12 +162,8 @@ estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_clock_stages [core_clock_stages $root_net [lmap item $root_gates {lindex $item 0}]]
 
-# The window's top is the 99th percentile of the units, and its bottom leaves 0.55 ns of skew with the derates,
-# so that the routes and the extraction have 0.15 ns of the specification's 0.7.  Sizing moves a unit by about
-# 0.08 ns a step, and the slow corner's 0.19 ns of slew is about 125 ps at the typical corner.
-lassign [balance_window $root_net 99 0.55] balance_high balance_low
-puts "clock size balance: [size_clock_balance $root_net $balance_high $balance_low 0.08 0.19 3] buffers resized"
-set balance_cells [balance_clock $root_net $balance_high $balance_low 3 clk_hoist {estimate_parasitics -placement}]
+# Delay cells go only where a unit is more than 0.2 ns early against the latest unit, and bring it within that.
+set balance_cells [balance_clock $root_net 100 0.2 3]
 puts "clock balance: $balance_cells delay cells"
 detailed_placement
 estimate_parasitics -placement

@@ -26,17 +26,13 @@ set block [ord::get_db_block]
 # folder, else flow/extract.tcl's with the sign-off's capacitance factors
 # On run 22 the sign-off read setup at -1.10 ns where the flow's unscaled extraction read -0.64.
 array set spef_names {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef typical typ_1p20V_25C.spef}
-proc read_routed_parasitics {} {
-  global spef_names pnr_dir eco_from
-  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef_names($corner)
-    }
-  } else {
-    read_extracted $pnr_dir/reports/${eco_from}.spef
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef_names($corner)
   }
+} else {
+  read_extracted $pnr_dir/reports/${eco_from}.spef
 }
-read_routed_parasitics
 timing_reports ${eco_name}_input
 
 # where every cell stands before the repair, and the pins of every net
@@ -107,166 +103,6 @@ proc cells_below {net} {
 # when that unit then stays within the tolerance under the target.  The highest such cell is taken, and only where
 # at most 32 cells hang below it, since each early unit below it then takes a delay cell of its own.  On run 34 a
 # tree-stage buf_2 above one cluster buffer of the adaptation unit kept five units 0.19 to 0.29 ns over the target.
-# The trunk's and the H-tree's nets stay as they were routed.  A delay cell hung on one of them changes its pins,
-# so that the net took the placement's estimate in place of its extraction and was routed again: on run 36's
-# first round the H-tree nets down to clk_htree_3_2_net read 0.19 ns later in that estimate, every unit below them
-# moved up by about 0.22 ns (units up to 3.327 ns against the window's top of 3.172), and the routed round read
-# the units' 99th percentile 0.18 ns later than before it.  A subtree whose input hangs on such a net is lifted or
-# trimmed below its own first cell.
-proc is_distribution_trunk {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [regexp {^clk_(trunk_buf_\d+|root_buf|htree_\d+_\d+(_split\d+)?)$} [[$iterm getInst] getName]]
-    }
-  }
-  return 0
-}
-set fixed_places {}
-set misestimated_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [is_distribution_trunk $net]} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        dict set fixed_places [[$iterm getInst] getName] 1
-      }
-    }
-  }
-}
-puts "eco: [dict size $fixed_places] clock cells hang on the trunk's and the H-tree's nets and take no delay cell above"
-
-# The balance judges a delay cell on the estimate of the net that it is hung on, and some routed clock nets are far
-# from their estimate.  On run 36's routes, 189 of the 6,052 clock nets below the H-tree were estimated more than
-# 0.03 ns off at a load (the driver's delay and the wire), 103 of them early, and the worst by -0.185 ns
-# (u_core.u_adapt_b.clk_copyroot4_cluster7_net, a buf_4 cluster buffer over a long route).  In the first round,
-# a buf_2 hung at a leaf gate on clk_copyroot5_cluster1_net (-0.171 ns) lifted its registers to 3.398 ns once
-# routed, over the window's top of 3.172 ns.  Each clock net below the H-tree is therefore estimated once with its
-# present pins, and the loads of a net that its estimate misses by more than 0.03 ns take no delay cell above them,
-# as on the H-tree.  The routed parasitics are then read again.
-proc clock_iterm_late {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-proc clock_net_stages {root_net} {
-  clock_units $root_net
-  set stages {}
-  set queue [list $root_net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {![info exists ::clock_children($net)]} {
-      continue
-    }
-    foreach item $::clock_children($net) {
-      lassign $item iterm child_net
-      lappend queue $child_net
-      if {![is_distribution_trunk $child_net]} {
-        set loads {}
-        foreach load [$child_net getITerms] {
-          if {[$load isInputSignal]} {
-            lappend loads $load
-          }
-        }
-        lappend stages [list $child_net $iterm $loads]
-      }
-    }
-  }
-  return $stages
-}
-proc stage_delays {stages} {
-  set delays {}
-  foreach stage $stages {
-    lassign $stage net input loads
-    set start [clock_iterm_late $input]
-    lappend delays [lmap load $loads {expr {[clock_iterm_late $load] - $start}}]
-  }
-  return $delays
-}
-proc misestimated_clock_nets {root_net tolerance} {
-  set stages [clock_net_stages $root_net]
-  set routed [stage_delays $stages]
-  # The estimator is set up by the resizer's first command, and stopped on its first net without it (signal 11 in
-  # computeAverageCutResistance): one buffer goes on a data net's load and comes out again.
-  set started ""
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -buffer_name eco_estimate_start -net_name eco_estimate_start_net \
-          -load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-        foreach iterm [[$load getNet] getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set started [[$iterm getInst] getName]
-          }
-        }
-        break
-      }
-    }
-    break
-  }
-  if {![regexp {^eco_estimate_start} $started]} {
-    error "eco: the estimator's starting buffer was not inserted"
-  }
-  remove_buffers $started
-  foreach stage $stages {
-    est::estimate_parasitic_net [sta::find_net [[lindex $stage 0] getName]]
-  }
-  sta::delays_invalid
-  set estimated [stage_delays $stages]
-  set missed {}
-  set early 0
-  set worst 0.0
-  set worst_net ""
-  foreach stage $stages routed_delays $routed estimated_delays $estimated {
-    set error 0.0
-    foreach r $routed_delays e $estimated_delays {
-      if {abs($e - $r) > abs($error)} {
-        set error [expr {$e - $r}]
-      }
-    }
-    if {abs($error) > $tolerance} {
-      lappend missed [lindex $stage 0]
-      incr early [expr {$error < 0}]
-    }
-    if {abs($error) > abs($worst)} {
-      set worst $error
-      set worst_net [[lindex $stage 0] getName]
-    }
-  }
-  puts [format "eco: %d of %d clock nets below the H-tree estimated more than %.2f ns off, %d of them early;\
-    the worst %+.3f ns on %s" [llength $missed] [llength $stages] $tolerance $early $worst $worst_net]
-  read_routed_parasitics
-  set back 0.0
-  foreach routed_delays $routed restored_delays [stage_delays $stages] {
-    foreach r $routed_delays e $restored_delays {
-      set back [expr {max($back, abs($e - $r))}]
-    }
-  }
-  if {$back > 0.001} {
-    error "eco: the routed parasitics read again differ by up to $back ns from the first reading"
-  }
-  return $missed
-}
-set misestimated [misestimated_clock_nets [$block findNet clk_root] 0.03]
-foreach net $misestimated {
-  dict set misestimated_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      dict set fixed_places [[$iterm getInst] getName] 1
-    }
-  }
-}
-puts "eco: [dict size $fixed_places] clock cells take no delay cell above, on the H-tree or on a misestimated net;\
-  [estimate_changed_nets] nets changed before the check take their estimates again"
-
-# flow/clock_tree.tcl's window balance asks this for the largest delay cell step at a place; -1 takes none there
-proc largest_step {place} {
-  if {[dict exists $::fixed_places $place]} {
-    return -1
-  }
-  return [expr {[info exists ::step_limit($place)] ? $::step_limit($place) : 3}]
-}
-
 proc late_delay_cells {root_net target tolerance} {
   set found {}
   set queue [list $root_net]
@@ -280,9 +116,7 @@ proc late_delay_cells {root_net target tolerance} {
       lassign $item iterm child_net child_group
       set late $::clock_latest($child_net)
       set inst [$iterm getInst]
-      if {$late - $target > 0.05 && [is_delay_cell $inst] && ![is_distribution_trunk $net]
-          && ![dict exists $::misestimated_nets [$net getName]]
-          && [cells_below $child_net] <= 32} {
+      if {$late - $target > 0.05 && [is_delay_cell $inst] && [cells_below $child_net] <= 32} {
         set delay [expr {[get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
           - [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]}]
         if {$late - $delay >= $target - $tolerance} {
@@ -298,15 +132,12 @@ proc late_delay_cells {root_net target tolerance} {
 
 # A unit still more than 0.05 ns over the target whose input net is driven by a buffer under buf_16, other than a
 # delay cell, gets that buffer upsized.  On run 34 a buf_8 took 0.32 ns to drive seven leaf gates over 280 um.
-# The buffer's nets are listed, so that the router takes them as changed.  A buffer whose other loads hold a unit
-# within 0.1 ns of the window's bottom is left, since upsizing speeds its earliest unit as well: at commit 5e87f63
-# the first round upsized clk_copyroot4_cluster7 of the adaptation unit to buf_16, and a register under it became
-# the earliest of the routed round (2.51 ns in early arrivals, against a bottom of 2.634 ns).
-proc upsize_late_drivers {root_net target low} {
+# The buffer's nets are listed, so that the router takes them as changed.
+proc upsize_late_drivers {root_net target} {
   set upsized {}
   foreach unit [clock_units $root_net] {
     lassign $unit iterm late
-    if {$late - $target <= 0.05 || $::clock_earliest([$iterm getNet]) < $low + 0.1} {
+    if {$late - $target <= 0.05} {
       continue
     }
     foreach candidate [[$iterm getNet] getITerms] {
@@ -333,70 +164,48 @@ proc upsize_late_drivers {root_net target low} {
 # earlier than the tree stage's estimate on average, with a spread of 0.04 ns either way, so that their arrivals
 # ranged over 0.42 ns (2.67 to 3.09 ns at the slow corner), against 0.21 ns at the tree stage, and make targets
 # read 0.76 ns of skew with the derates.  Each round therefore balances the units again, before the repair sees the
-# clock, into a window like the tree stage's: its top is the latest unit after the late steps, at most 0.05 ns
-# over the units' 99th percentile, and its bottom leaves the given skew with the derates, 0.55 ns, which leaves
-# 0.15 ns of the specification's 0.7 for the round's own routes and the last round's extraction.  With the trunk,
-# the H-tree and the misestimated nets left as routed, the new cells hang only on nets estimated within 0.03 ns.
-# The count of delay cells falls steeply with the budget: on run 36's routes, balanced alone at commit 5e87f63,
-# the first round took 1,286 cells at 0.55 ns, 437 at 0.60 and 118 at 0.65 (about 3.2 uW each at full load with
-# their wire); but at 0.60 (run 38) the routed first round read 0.90 ns of skew, as at 0.55 (run 37).  The balance
-# makes one round of delay cells in each ECO round, so that a path takes at most one new cell a round: at three
-# rounds, the changed stages' routes (above) added up along a path.  Late units lose delay cells above them or get a stronger driver, and subtrees under the
-# window take the tree stage's delay cells.  The new cells' wires are estimated, and the other nets keep their
-# extracted parasitics.  Like the chains' removal, the balance comes before the router is started: taking a delay
-# cell out on the incremental global routes stopped the round (GRT-0703).
-proc eco_balance_clock {root_net percentile budget rounds prefix} {
-  lassign [balance_window $root_net $percentile $budget] high low
+# clock.  Late units lose delay cells above them or get a stronger driver, and a unit more than 0.2 ns early
+# against the 99th percentile of the units gets the tree stage's delay cell for its deficit.  The new cells' wires
+# are estimated, and the other nets keep their extracted parasitics.  Like the chains' removal, the balance comes
+# before the router is started: taking a delay cell out on the incremental global routes stopped the round
+# (GRT-0703).
+proc eco_balance_clock {root_net percentile tolerance rounds prefix} {
+  set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
+  set target [lindex $lates [expr {int($percentile / 100.0 * ([llength $lates] - 1))}]]
+  puts "eco: clock balance target [format %.3f $target] ns over [llength $lates] units,\
+    [format %.3f [lindex $lates 0]] to [format %.3f [lindex $lates end]] ns"
 
   # late units
-  # the bottom in late arrivals, by the same relation as early_arrival in flow/clock_tree.tcl
-  set trimmed [late_delay_cells $root_net $high [expr {$high - ($low + 0.085) / 0.905}]]
+  set trimmed [late_delay_cells $root_net $target $tolerance]
   if {[llength $trimmed] > 0} {
     remove_buffers {*}$trimmed
     estimate_changed_nets
   }
   puts "eco: [llength $trimmed] delay cells taken out above late units"
-  set upsized [upsize_late_drivers $root_net $high $low]
+  set upsized [upsize_late_drivers $root_net $target]
   if {[llength $upsized] > 0} {
     sta::delays_invalid
   }
   puts "eco: [llength $upsized] clock buffers of late units upsized to buf_16"
 
-  # units still over the top, with the cells above them
-  foreach unit [lsort -real -decreasing -index 1 [clock_units $root_net]] {
-    lassign $unit iterm late
-    if {$late <= $high + 0.05} {
+  # early units
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set inserted 0
+    foreach unit [clock_units $root_net] {
+      lassign $unit iterm late
+      if {$target - $late >= $tolerance} {
+        balance_delay $iterm [expr {$target - $late}] ${prefix}_${round}_$inserted
+        incr inserted
+      }
+    }
+    estimate_changed_nets
+    puts "eco: clock balance round $round, $inserted delay cells"
+    incr added $inserted
+    if {$inserted == 0} {
       break
     }
-    set chain {}
-    set net [$iterm getNet]
-    while {[llength $chain] < 6} {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
-        break
-      }
-      lappend chain "[$driver getName] ([[$driver getMaster] getName], [llength [$net getITerms]] pins)"
-      set net [[$driver findITerm A] getNet]
-    }
-    puts [format "eco: late unit %.3f ns %s below %s" $late [[$iterm getInst] getName] [join $chain " < "]]
   }
-
-  # early units
-  # The window's top becomes the latest unit that the late steps leave, up to 0.05 ns over the percentile, so that
-  # the budget holds from the true top.
-  set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
-  set high [expr {min([lindex $lates end], $high + 0.05)}]
-  set low [expr {$high - $budget}]
-  puts [format "eco: clock balance window %.3f ns early to %.3f ns late" $low $high]
-  # The delay cells are judged against a top 0.05 ns lower, since the nets that they change route longer than
-  # their estimate: at commit 5e87f63 a register that took three of the first round's buf_2 in series read
-  # 3.155 ns in the balance's estimate and 3.425 ns once routed, 0.03 to 0.07 ns more at each changed stage.
-  set added [balance_clock $root_net [expr {$high - 0.05}] $low $rounds $prefix estimate_changed_nets]
   set lates [lsort -real [lmap unit [clock_units $root_net] {lindex $unit 1}]]
   puts "eco: units after the balance [format %.3f [lindex $lates 0]] to [format %.3f [lindex $lates end]] ns"
   return $added
@@ -406,7 +215,7 @@ if {$clock_root eq "NULL"} {
   error "eco: no net clk_root, the tree stage's root of the core clock distribution"
 }
 puts "eco: clock balance on the extracted wires,\
-  [eco_balance_clock $clock_root 99 0.55 1 clk_${eco_name}_balance] delay cells"
+  [eco_balance_clock $clock_root 99 0.2 3 clk_${eco_name}_balance] delay cells"
 
 # The router's capacities and layers are those of the global route stage, so that the saved guides fit them.
 remove_fillers
@@ -455,39 +264,11 @@ set_dont_use $register_masters
 
 # repair on the extracted wires
 # Sign-off read setup 1.7 ns worse than this extraction in run 19, so setup is repaired with a margin.
-# Setup repair does not buffer.  Its buffer move failed on every net of the ECO's incremental routes (RSZ-0075,
-# run 24), and on estimated nets it strings rebuffer cells one behind another (39 buf_2 in a row on one path in a
-# trial on run 35's first round).
+# On a routed database the resizer's buffer move builds its trees from the global routes, and on the ECO's
+# incremental routes it failed on every net it tried (RSZ-0075, run 24), so setup repair can only size and swap.
 # The long nets are buffered here instead: run 24's worst setup paths ran through 1-drive gates that drove 185 to
 # 246 fF of routed wire (up to 2.7 ns of slew), within the Liberty limits of 300 fF and 2.51 ns, so the limits
 # are taken at half.
-# The resizer estimates each net that it makes or changes from the placement, and every other net keeps its
-# extracted parasitics.  Without a parasitics source it left its new nets with no wire at all (EST-0027): run 35's
-# first round ended its repair at +0.124 ns and read -2.71 ns once routed, and the same netlist read -2.72 ns with
-# those nets estimated.
-est::set_parasitics_src placement
-
-# The clock network stays as the balance left it.  With its nets estimated, the resizer put a buf_2 of 0.79 ns
-# into the distribution of the adaptation unit in run 36's first round (fanout55752, below a root gate copy), so
-# every clock net is held from repair until the hold repair is done.
-# OpenSTA's clock network held only 647 nets here and missed the one that was buffered, so the nets of the core
-# clock's tree from the balance's last walk are added to it.
-set clock_db_nets [sta::find_all_clk_nets]
-foreach {net children} [array get ::clock_children] {
-  lappend clock_db_nets $net
-  foreach item $children {
-    lappend clock_db_nets [lindex $item 1]
-  }
-}
-set held_clock_nets {}
-foreach net $clock_db_nets {
-  if {![info exists held_clock_net([$net getName])]} {
-    set held_clock_net([$net getName]) 1
-    lappend held_clock_nets [sta::find_net [$net getName]]
-  }
-}
-set_dont_touch $held_clock_nets
-puts "eco: [llength $held_clock_nets] clock nets held from repair"
 repair_design -slew_margin 50 -cap_margin 50
 
 # Repair finds its misses on the extracted wires but plans its buffers on a Steiner tree of the pins, at the
@@ -516,8 +297,7 @@ foreach net [get_nets *] {
     continue
   }
   set db_net [sta::sta_to_db_net $net]
-  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [info exists held_clock_net([$db_net getName])]
-      || ![dict exists $pins_before [$db_net getName]]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || ![dict exists $pins_before [$db_net getName]]
       || [dict get $pins_before [$db_net getName]] ne [net_pins $db_net]} {
     continue
   }
@@ -595,10 +375,9 @@ foreach item $buffers {
 puts "eco: [llength $buffers] buffers on nets that repair_design left over [format %.3f $slew_target] ns\
   and on failing setup paths"
 
-repair_timing -setup -setup_margin 0.3 -max_passes 5 -skip_buffering
+repair_timing -setup -setup_margin 0.3 -max_passes 5
 # the same hold margin as the global route stage (0.1 ns)
 repair_timing -hold -hold_margin 0.1
-unset_dont_touch $held_clock_nets
 
 # Only new and resized cells may move: legalization with every cell free moved 9,162 nets' cells in run 19, and
 # their incremental global route had not ended after 50 minutes.
@@ -643,16 +422,6 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-
-# the legalized round on estimated wires, as the router gets it
-# The routes come out longer than this estimate (13% more wire capacitance on run 35's new nets, up to four times on
-# long-wire buffers' nets), so the next round repairs against the sign-off's extraction of these routes.
-foreach name [dict keys $touched] {
-  est::estimate_parasitic_net [sta::find_net $name]
-}
-sta::delays_invalid
-timing_reports ${eco_name}_repaired
-
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_check.tcl]
 
 # The ECO round's last part: nets that the round's routes leave open are routed again, and the checkpoint
-# ECO_NAME_closed is written.  On runs 34 and 35 the ECO's detailed route left the H-tree net clk_htree_2_3_net
-# open at one pin of a delay cell without an error.  The antenna rounds now route such nets again themselves, and
-# this step is the last check on the round's own extraction.
+# ECO_NAME_closed is written.  On run 34's first round the detailed router's guide-tile iteration of the first
+# antenna round broke the H-tree net clk_htree_2_3_net (DRT-0206), the rerun of the route ended without an error,
+# and the net stayed open at one pin of a delay cell: the sign-off command's extraction of the round found it.
 # The open nets are read from the round's own extraction (ECO_NAME.spef, written by flow/eco_antenna.tcl): a
 # driver whose net the extraction leaves without parasitics, or with pins that its parasitics do not reach.  The
 # drivers of the ports and of the pad cells' pad pins have no wires by design and are left out.

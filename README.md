@@ -21,30 +21,15 @@ east, and the logic fills the core between them.
 
 ## Targets and results
 
-**Release 1.1 is in progress, and not released.**  It keeps release 1.0's
-function and recovers clock power: at full load the clock group took
-50.25 of release 1.0's 85.52 mW, over a third of it in 4,682 delay cells
-that balanced the tree.  The new distribution (doc/clocking.rst) forms
-the leaf clusters from the nearest registers, sizes the distribution's
-buffers before it adds any delay cell, and balances into a window derived
-from the skew budget.  On release 1.0's placement its tree stage (run 36,
-commit 6075ec5) has 497 delay cells, 3.12 ns of insertion delay and
-0.57 ns of skew, and `make clock-power CLOCK_POWER_STAGE=7_tree`
-estimates its clock group at 31.97 mW at full load with release 1.0's
-activity (the same estimate gave 44.66 mW on release 1.0's tree, whose
-final netlist read 50.25 mW with the ECO's delay cells).  Routed, the
-tree's units spread from 2.70 to 3.34 ns of late arrival (2.89 to
-3.12 ns at the tree stage), and the ECO's clock balance has not yet
-brought that spread within the 0.7 ns skew target with few enough delay
-cells: runs 37 and 38 read 0.90 ns of clock latency spread after their
-first ECO round, run 38's final database 1.11 ns of skew and 3.67 ns of
-insertion delay, and run 39 0.82 ns after its first round and 0.81 ns of skew on its final
-database, with about 2,780 ECO delay cells (its first round's routed
-database was estimated at 36.19 mW for the clock group, before the second
-round's 1,384 cells; runs/r36_clock_power.rst, runs/r37_eco_balance.rst).  None of release
-1.1's targets is measured on a signed-off final netlist yet, and the
-table below is release 1.0's.  To build release 1.0, check out the tag
-release-1.0 in a clean clone and run `make signoff`.
+**Release 1.1 is in progress, and not released.**  It repairs release
+1.0's function at a carrier's disable and enable and at a change of the
+antenna set, and constrains the SPI output timing, on a new layout with
+release 1.0's clock distribution.  The table below is release 1.0's.
+A distribution built for lower clock power (runs 36 to 39, commit
+f4ea583; runs/r36_clock_power.rst and runs/r37_eco_balance.rst) missed
+the skew target (0.81 ns on run 39's final database) and is not in the
+flow; its scripts run at that commit.  To build release 1.0, check out
+the tag release-1.0 in a clean clone and run `make signoff`.
 
 **Release 1.0** is run 35's design, released at commit 901b56d (tag
 release-1.0).  `signoff run signoff/cdm_chip.toml --release` on run 35's
@@ -128,7 +113,7 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
 | `make tree`, `make cts`, `make hold` | the clock distribution (leaf gate clusters, trunk, H-tree to sixteen taps, root gate copies at the taps with their drivers and cluster buffers, the tree builder on the other clocks, fanout splits, balancing with delay cells only at early units), setup and hold repair at both corners, then hold repair with the shift mode's constraints |
 | `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short); `ANTENNA_ROUNDS` limits the antenna rounds |
-| `make eco`, `make finish` | the ECO rounds on the routed database (`ECO_ROUNDS`, two by default): each finishes the round before, has `signoff run --only parasitics` extract it on a configuration that make writes from signoff/cdm_chip.toml, and repairs against those SPEFs (the global route stage's rebuffer chains taken out, the clock balanced again on the extracted wires against the 99th percentile of its units (late units first lose the delay cell above them or get a stronger buffer, then early units get one round of delay cells, judged 0.05 ns under the top, none of them on the trunk's and the H-tree's nets or on a clock net whose estimate misses its routed delay by more than 0.03 ns), slew and load at half the Liberty limits, a buffer beside the driver of each net that repair leaves over half the slew limit and of each net of a failing setup path with over 0.5 ns of slew, setup and hold with the registers' masters held, unchanged cells held in place, rerouting, then antenna rounds that place a diode beside each violated gate pin, filler cells last, and any net that the round's own extraction finds open routed again); then the final database, DEF and netlist.  `ECO_PARASITICS=flow` repairs the first round against flow/extract.tcl's extraction instead; `FINISH_FROM=9_route` finishes a routed database without the ECO |
+| `make eco`, `make finish` | the ECO rounds on the routed database (`ECO_ROUNDS`, two by default): each finishes the round before, has `signoff run --only parasitics` extract it on a configuration that make writes from signoff/cdm_chip.toml, and repairs against those SPEFs (the global route stage's rebuffer chains taken out, the clock balanced again on the extracted wires against the 99th percentile of its units (late units first lose the delay cell above them or get a stronger buffer, then early units get delay cells), slew and load at half the Liberty limits, a buffer beside the driver of each net that repair leaves over half the slew limit and of each net of a failing setup path with over 0.5 ns of slew, setup and hold with the registers' masters held, unchanged cells held in place, rerouting, then antenna rounds that place a diode beside each violated gate pin, filler cells last, and any net that the round's own extraction finds open routed again); then the final database, DEF and netlist.  `ECO_PARASITICS=flow` repairs the first round against flow/extract.tcl's extraction instead; `FINISH_FROM=9_route` finishes a routed database without the ECO |
 | `make gds` | the GDS: the kit's cell layouts, seal ring and metal fill (flow/gds.mk) |
 | `make views`, `make view-check` | the hand-off views (flow/views.mk): GDS, LEF abstract, Liberty for the slow, typical and fast corners as a late and an early model that carry the 5% derates (one session per corner), SPEF per corner, SDC per mode, the netlist with and without the physical-only cells, in `build/pnr/views`; the check reads them as an integrator would and compares the worst setup and hold with the sign-off's, and the Liberty views' ports with the port budgets |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset simulation on the final netlist (tb/gate.mk) |
