@@ -617,9 +617,9 @@ replay_ctrl:
      - direction
      - width
      - meaning
-   * - carrier_enable, replay_enable, lock_level, outage_level, restart_busy, write_slot
+   * - carrier_enable, antenna_enable, replay_enable, lock_level, outage_level, restart_busy, write_slot
      - in
-     - 2, 1, 8, 8, 1, 16
+     - 2, 4, 1, 8, 8, 1, 16
      -
    * - lost_clear
      - in
@@ -677,6 +677,11 @@ replay_ctrl:
      - out
      - 16 each
      - saturating counts
+   * - control_busy
+     - out
+     - 1
+     - a carrier's enable, state, sequence or shared bus not yet idle, for
+       the root gates
 
 complex_mult (parameters A_WIDTH, B_WIDTH), the two-stage complex
 multiplier of the beamformer (16 x 12) and of each weight_adapt (16 x 13):
@@ -747,6 +752,11 @@ symbol_out:
      - out
      - 16 each
      - registered read data for BIST
+   * - busy
+     - out
+     - 1
+     - committed symbols unsent, a fetch or beat in progress, or sts_lock
+       behind lock, for the root gate
 
 symbol_ram:
 

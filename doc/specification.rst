@@ -321,6 +321,20 @@ same edges as under the unit's gate, and the function, throughput and
 latency do not change.  At partial load the stream gates of carrier B and
 of antennas 2 and 3 of carrier A stay shut.
 
+The units behind a carrier enable do not stop in the cycle of the last
+disable.  Their root gates follow demod_run, which is high while a
+carrier is enabled and, after the last disable, until replay_ctrl has
+taken the disable and finished any sequence (control_busy), no symbol is
+in flight in the beamformer (beam_busy), no result is in flight in
+gardner_timing (stream_busy) and no start or restore is pending there
+(ctrl_hold).  symbol_out runs on while it still holds work (its
+``busy``), so committed symbols are still sent and the beat sequence ends
+with its idle beat.  Each adaptation gate stays open while its carrier's
+symbol is in flight, since the symbol's decision must reach replay_ctrl
+before the beamformer's busy can fall, and a start waits for it.  These
+windows close by themselves, so the gates are shut in steady idle and, for
+the disabled carrier, at partial load.
+
 Each matched-filter lane's root gate u_cg_lane opens only while the lane
 is busy (a job pending, loading, in its multiply-accumulate or its
 pipeline, or a result waiting) or is handed a job (job_start), and while
@@ -339,19 +353,37 @@ to 4 stay shut.
    * - u_cg_timing_stream[s].u_gate
      - stream ``s`` of gardner_timing: state, strobe, history and expected
        slot, and the stream's two checkpoints
-     - a carrier enabled, and carrier_active and antenna_enable of the
-       stream, or busy of the stream, or a start or restore of its
-       carrier pending in gardner_timing (ctrl_hold)
+     - demod_run, and carrier_active and antenna_enable of the stream,
+       or busy of the stream, or a start or restore of its carrier
+       pending in gardner_timing (ctrl_hold)
    * - u_cg_beam_stream[s].u_gate
      - stream ``s`` of the beamformer: the four queue entries and the queue
        pointers
-     - a carrier enabled, and busy of the stream in gardner_timing, or
-       ctrl_hold of its carrier, or a strobe in the queue, or ctrl_valid
-       for its carrier
-   * - u_cg_timing, u_cg_beam
+     - demod_run, and busy of the stream in gardner_timing, or ctrl_hold
+       of its carrier, or a strobe in the queue, or ctrl_valid for its
+       carrier
+   * - u_cg_timing, u_cg_beam, u_cg_interp
      - the shared pipelines, contexts, per-carrier registers and the
-       ungated flags (busy, prime, turn)
-     - a carrier enabled
+       ungated flags (busy, prime, turn), and the interpolator
+     - demod_run
+   * - u_cg_sched
+     - mf_sched
+     - demod_run, restart_busy or busy of mf_sched
+   * - u_cg_xbar
+     - bank_xbar
+     - demod_run or busy of mf_sched
+   * - u_cg_lane[l]
+     - mf_lane ``l``
+     - demod_run or busy of mf_sched, and busy or job_start of the lane
+   * - u_cg_replay
+     - replay_ctrl
+     - demod_run or restart_busy
+   * - u_cg_out
+     - symbol_out and both FIFOs
+     - demod_run, the FIFO group's BIST active, or busy of symbol_out
+   * - u_cg_adapt_a, u_cg_adapt_b
+     - u_adapt_a, u_adapt_b
+     - the carrier's enable, or beam_busy of the carrier
 
 Run 27's power reports (``make -f flow/power.mk power-shares``, with
 report_power per instance on the same database and activity) give the

@@ -164,6 +164,7 @@ module cdm_core #(
   // root gate enables
 
   logic       demod_active;
+  logic       demod_run;
   logic [7:0] bank_enable;
   logic [7:0] stream_enable;
   logic [4:0] group_active;
@@ -451,7 +452,7 @@ module cdm_core #(
 
   clock_gate u_cg_sched (
     .clk         (core_clk),
-    .enable      (demod_active || restart_busy || sched_busy),
+    .enable      (demod_run || restart_busy || sched_busy),
     .test_enable (test_scan_en),
     .gated_clk   (sched_clk)
   );
@@ -496,7 +497,7 @@ module cdm_core #(
 
   clock_gate u_cg_xbar (
     .clk         (core_clk),
-    .enable      (demod_active || sched_busy),
+    .enable      (demod_run || sched_busy),
     .test_enable (test_scan_en),
     .gated_clk   (xbar_clk)
   );
@@ -521,7 +522,7 @@ module cdm_core #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     clock_gate u_cg_lane (
       .clk         (core_clk),
-      .enable      ((demod_active || sched_busy) && (lane_busy[lane] || job_start[lane])),
+      .enable      ((demod_run || sched_busy) && (lane_busy[lane] || job_start[lane])),
       .test_enable (test_scan_en),
       .gated_clk   (lane_clk[lane])
     );
@@ -585,7 +586,7 @@ module cdm_core #(
 
   clock_gate u_cg_timing (
     .clk         (core_clk),
-    .enable      (demod_active),
+    .enable      (demod_run),
     .test_enable (test_scan_en),
     .gated_clk   (timing_clk)
   );
@@ -595,8 +596,8 @@ module cdm_core #(
   for (genvar stream = 0; stream < 8; stream++) begin : u_cg_timing_stream
     logic enable;
 
-    assign enable = demod_active && ((carrier_active[stream / 4] && antenna_enable[stream % 4])
-                                     || stream_busy[stream] || ctrl_hold[stream / 4]);
+    assign enable = demod_run && ((carrier_active[stream / 4] && antenna_enable[stream % 4])
+                                  || stream_busy[stream] || ctrl_hold[stream / 4]);
 
     clock_gate u_gate (
       .clk         (core_clk),
@@ -657,7 +658,7 @@ module cdm_core #(
 
   clock_gate u_cg_interp (
     .clk         (core_clk),
-    .enable      (demod_active),
+    .enable      (demod_run),
     .test_enable (test_scan_en),
     .gated_clk   (interp_clk)
   );
@@ -708,7 +709,7 @@ module cdm_core #(
 
   clock_gate u_cg_beam (
     .clk         (core_clk),
-    .enable      (demod_active),
+    .enable      (demod_run),
     .test_enable (test_scan_en),
     .gated_clk   (beam_clk)
   );
@@ -718,8 +719,8 @@ module cdm_core #(
   for (genvar stream = 0; stream < 8; stream++) begin : u_cg_beam_stream
     logic enable;
 
-    assign enable = demod_active && (stream_busy[stream] || ctrl_hold[stream / 4] || queue_used[stream]
-                                     || (ctrl_valid && ctrl_carrier == 1'(stream / 4)));
+    assign enable = demod_run && (stream_busy[stream] || ctrl_hold[stream / 4] || queue_used[stream]
+                                  || (ctrl_valid && ctrl_carrier == 1'(stream / 4)));
 
     clock_gate u_gate (
       .clk         (core_clk),
@@ -770,9 +771,10 @@ module cdm_core #(
     .slot_end_saved    (slot_end_saved)
   );
 
+  // a symbol formed before a disable is still taken, or its carrier's next start waits on beam_busy for ever
   clock_gate u_cg_adapt_a (
     .clk         (core_clk),
-    .enable      (carrier_enable[0]),
+    .enable      (carrier_enable[0] || beam_busy[0]),
     .test_enable (test_scan_en),
     .gated_clk   (adapt_clk[0])
   );
@@ -806,7 +808,7 @@ module cdm_core #(
 
   clock_gate u_cg_adapt_b (
     .clk         (core_clk),
-    .enable      (carrier_enable[1]),
+    .enable      (carrier_enable[1] || beam_busy[1]),
     .test_enable (test_scan_en),
     .gated_clk   (adapt_clk[1])
   );
@@ -858,10 +860,17 @@ module cdm_core #(
   logic [1:0]  fifo_clear;
   logic [7:0]  sym_data_func;
   logic [1:0]  sts_lock_func;
+  logic        control_busy;
+  logic        out_busy;
+
+  // The units behind demod_active run on after the last disable until the control has taken it and no result,
+  // symbol or control sequence is in flight, so that the next enable finds them stopped and not frozen.
+  assign demod_run = demod_active || control_busy || beam_busy != 2'b00 || stream_busy != 8'd0
+                     || ctrl_hold != 2'b00;
 
   clock_gate u_cg_replay (
     .clk         (core_clk),
-    .enable      (demod_active || restart_busy),
+    .enable      (demod_run || restart_busy),
     .test_enable (test_scan_en),
     .gated_clk   (replay_clk)
   );
@@ -871,6 +880,7 @@ module cdm_core #(
     .rst_n              (rst_n),
     .test_en            (test_scan_en),
     .carrier_enable     (carrier_enable),
+    .antenna_enable     (antenna_enable),
     .replay_enable      (replay_enable),
     .lock_level         (lock_level),
     .outage_level       (outage_level),
@@ -930,12 +940,13 @@ module cdm_core #(
     .lock_lost          (lock_lost),
     .symbols_lost_event (symbols_lost_event),
     .lost_a             (lost_a),
-    .lost_b             (lost_b)
+    .lost_b             (lost_b),
+    .control_busy       (control_busy)
   );
 
   clock_gate u_cg_out (
     .clk         (core_clk),
-    .enable      (demod_active || group_active[4]),
+    .enable      (demod_run || group_active[4] || out_busy),
     .test_enable (test_scan_en),
     .gated_clk   (out_clk)
   );
@@ -976,7 +987,8 @@ module cdm_core #(
     .bist_din         ({2{fifo_bist_din}}),
     .bist_bm          ({2{fifo_bist_bm}}),
     .read_data_a      (fifo_data_a),
-    .read_data_b      (fifo_data_b)
+    .read_data_b      (fifo_data_b),
+    .busy             (out_busy)
   );
 
   assign sts_lock = sts_lock_func;

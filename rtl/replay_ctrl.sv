@@ -3,6 +3,7 @@ module replay_ctrl (
   input  logic              rst_n,
   input  logic              test_en,
   input  logic [1:0]        carrier_enable,
+  input  logic [3:0]        antenna_enable,
   input  logic              replay_enable,
   input  logic [7:0]        lock_level,
   input  logic [7:0]        outage_level,
@@ -62,7 +63,8 @@ module replay_ctrl (
   output logic [1:0]        lock_lost,
   output logic [1:0]        symbols_lost_event,
   output logic [15:0]       lost_a,
-  output logic [15:0]       lost_b
+  output logic [15:0]       lost_b,
+  output logic              control_busy
 );
 
   localparam logic [1:0] OFF = 2'd0;
@@ -140,6 +142,21 @@ module replay_ctrl (
     end
   end
 
+  // A change of the antenna set takes the enabled carriers through one cycle of disable and starts them again,
+  // because a slot in progress and the timing state of an antenna that joins belong to the old set.
+  logic [3:0] antenna_seen;
+  logic       antenna_change;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      antenna_seen <= 4'd0;
+    end else begin
+      antenna_seen <= antenna_enable;
+    end
+  end
+
+  assign antenna_change = antenna_enable != antenna_seen;
+
   assign rewind_carrier = rewind_owner;
   assign rewind_slot = target_slot[rewind_owner];
   assign rewind_finished[0] = rewind_valid && rewind_ack && rewind_owner == 1'b0;
@@ -161,6 +178,7 @@ module replay_ctrl (
   logic [1:0][15:0] lost;
   logic [1:0][8:0]  commit;
   logic [1:0][1:0]  quarter;
+  logic [1:0]       carrier_busy;
 
   assign lost_a = lost[0];
   assign lost_b = lost[1];
@@ -242,7 +260,7 @@ module replay_ctrl (
       assign in_window = signed'(to_commit) >= -16'sd32;
       assign is_reference = signed'(from_reference) >= 16'sd0;
       assign symbol_addr = 9'(n - offset);
-      assign enabled = carrier_enable[c] && !restart_busy;
+      assign enabled = carrier_enable[c] && !restart_busy && !antenna_change;
 
       // a sequence crossed by a capture restart ends without its rewind, whose slot is of the old capture
       assign rewind_dropped = restart_busy || restarted;
@@ -436,6 +454,11 @@ module replay_ctrl (
             weights_seen <= 1'b0;
           end
 
+          // a symbol formed before a disable can still arrive in P_START; the start is taken after it
+          if (symbol_event && phase == P_START) begin
+            start_pending <= 1'b1;
+          end
+
           // cycle 2: symbol rules, with the metric of this symbol in average
           if (symbol_rules) begin
             case (state)
@@ -591,6 +614,7 @@ module replay_ctrl (
           if (!enabled) begin
             state <= OFF;
             active <= 1'b0;
+            replaying <= 1'b0;
           end
 
           // capture restart
@@ -758,7 +782,13 @@ module replay_ctrl (
       assign lock[c] = (state == LOCKED);
       assign outage[c] = (state == OUTAGE);
       assign replay_active[c] = replaying;
+
+      // P_START and a pending start wait for the next enable with the clock stopped
+      assign carrier_busy[c] = enable_seen || enabled_seen || state != OFF || active || replaying || need_write
+                             || need_compare || !(phase == P_IDLE || phase == P_START);
     end
   endgenerate
+
+  assign control_busy = carrier_busy != 2'b00 || ctrl_busy || rewind_valid || compare_waiting;
 
 endmodule

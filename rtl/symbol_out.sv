@@ -34,7 +34,8 @@ module symbol_out (
   input  logic [1:0][15:0] bist_din,
   input  logic [1:0][15:0] bist_bm,
   output logic [15:0]      read_data_a,
-  output logic [15:0]      read_data_b
+  output logic [15:0]      read_data_b,
+  output logic             busy
 );
 
   logic [1:0][8:0]  read_pointer;
@@ -60,8 +61,10 @@ module symbol_out (
   assign fifo_ready = !func_hold;
   assign ahead = fifo_addr - read_pointer[fifo_carrier];
   assign overflow = fifo_write && fifo_ready && (ahead >= 9'd256);
-  assign available[0] = read_pointer[0] != commit[0];
-  assign available[1] = read_pointer[1] != commit[1];
+  // the commit point is cleared one cycle ahead of the read pointer, so a clear masks the fetch, which would
+  // otherwise send a word of the carrier's previous run
+  assign available[0] = read_pointer[0] != commit[0] && !fifo_clear[0];
+  assign available[1] = read_pointer[1] != commit[1] && !fifo_clear[1];
   assign fetch_wanted = !hold_full && !fetch_pending && (available != 2'b00) && !func_hold;
   assign fetch_carrier = (available == 2'b11) ? !last_carrier : available[1];
   assign compare_ready = compare_read && !func_hold
@@ -274,6 +277,9 @@ module symbol_out (
   end
 
   assert property (@(posedge clk) ({sym_data, sym_valid, sym_carrier, sts_lock} != pins_before) |-> tick_before);
+
+  // work left after the carriers stop: committed symbols, the beats of a symbol and the lock pins
+  assign busy = available != 2'b00 || fetch_pending || hold_full || beat != 2'd0 || sym_valid || sts_lock != lock;
 
   // sent counts at the Q beat
   logic sent_clk;
