@@ -68,13 +68,20 @@ set_output_delay -clock jtag_tck -min 0.0 [get_ports jtag_tdo]
 # status outputs
 set_output_delay -clock core_clk -max 0.0 $status_outputs
 set_output_delay -clock core_clk -min 0.0 $status_outputs
-# spi_miso is sampled half an sclk period after it changes and test_bist_fail is a static flag, so neither needs the next core edge
-set_max_delay -ignore_clock_latency 15.0 -to $status_outputs
+# test_bist_fail is a static flag, so it needs no next core edge
+set_max_delay -ignore_clock_latency 15.0 -to [get_ports test_bist_fail]
 
-# asynchronous inputs
-# spi pins are oversampled through synchronizers on core_clk, the resets assert asynchronously and release through synchronizers
-set_max_delay -ignore_clock_latency 8.0 -from $spi_inputs
+# spi port
+# The pins are oversampled through synchronizers on core_clk.  A pin change is sampled up to one core period after
+# it reaches the first stage, and spi_miso loads two core edges later, so the three periods take 26.085 ns of the
+# interface's 40 ns and leave 13.9 ns to these two bounds.  Both count the clock latency from the core_clk pin, so
+# that the skew between the first stage and the spi_miso register is held as well.
+set_max_delay 2.4 -from $spi_inputs
 set_false_path -hold -from $spi_inputs
+set_max_delay 11.5 -to [get_ports spi_miso]
+
+# resets
+# they assert asynchronously and release through synchronizers
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {core_rst_n jtag_trst_n}]
 set_false_path -hold -from [get_ports {core_rst_n jtag_trst_n}]
 

@@ -85,14 +85,20 @@ output delay is the time that the board needs before the named edge.
      - jtag_tck rising: output delay 0 to 10 ns
      - as func
      - setup 7.462 ns (slow), hold 27.383 ns (fast)
-   * - spi_miso, test_bist_fail
+   * - spi_miso
+     - core_clk rising with output delay 0 ns, and at most 11.5 ns from the
+       core_clk pin through the register's clock to the pin
+     - as func
+     - not read on run 35, which had a bound of 15 ns from the register
+   * - test_bist_fail
      - core_clk rising with output delay 0 ns, and at most 15 ns from the
        launching register to the pin
      - as func
-     - setup 8.195 ns (slow), hold 2.854 ns (fast)
+     - setup at least 8.195 ns (slow), hold at least 2.854 ns (fast)
    * - spi_sclk, spi_cs_n, spi_mosi
-     - asynchronous, oversampled by core_clk: at most 8 ns from the pin to
-       the first synchronizer stage, no hold
+     - asynchronous, oversampled by core_clk: at most 2.4 ns from the pin
+       to the first synchronizer stage, less that stage's clock latency,
+       no hold
      - as func
      - not timed against a clock
    * - core_rst_n, jtag_trst_n
@@ -102,7 +108,7 @@ output delay is the time that the board needs before the named edge.
    * - test_mode, test_scan_en
      - static 0
      - static 1
-     - not timed (case analysis)
+     - not timed (case analysis), settle 80 ns (see Reset and mode pins)
    * - core_clk, smp_clk, jtag_tck
      - clock inputs (see Clocks)
      -
@@ -117,6 +123,33 @@ slow, typical and fast corners, read from the flat netlist with the views'
 SPEF and SDC by ``make view-check`` on run 35.  The SPI pins are specified
 at the pins in the interface document (cdm_chip interface, section SPI
 port), for core_clk at 115 MHz.
+
+The interface allows 40 ns from a falling edge of spi_sclk to spi_miso
+valid, and from spi_cs_n high to spi_miso low.  A pin change is sampled by
+the first synchronizer stage up to one core period after it arrives there,
+and spi_miso loads two core edges later, after the second stage and the
+edge detector.  The three periods take 3 x 8.695 = 26.085 ns, which leaves
+13.915 ns for the paths at the two ends.  The constraints share 13.9 ns of
+it between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound
+     - counted from
+   * - SPI input pin to the first synchronizer stage, setup included
+     - 2.4 ns
+     - the pin, less the stage's clock latency from the core_clk pin
+   * - spi_miso register to the spi_miso pin
+     - 11.5 ns
+     - the core_clk pin, so the register's clock latency is included
+
+Both bounds count from the core_clk pin, so that their sum holds whatever
+skew the frame clock gate (u_cg_frame) puts between the synchronizer and
+the spi_miso register.  Each check also takes the 0.3 ns setup
+uncertainty and the 5% derates.  The master keeps the rest of the 45 ns
+low time of spi_sclk, at least 5 ns, for the board and its own setup.
 
 Clocks
 ------
@@ -212,12 +245,23 @@ first SPI frame may start 50 ns after core_rst_n rises.
 test_mode and test_scan_en must be tied low in operation.  Every mode is
 timed with both pins held constant and no timing covers a change of
 either pin, so they should be changed only while core_rst_n is low or the
-clocks are stopped.  Memory BIST (mode mbist) runs with both pins low and
-core_clk at 115 MHz, and is started through the TAP.  Scan shift needs
-test_mode and test_scan_en high and core_clk at 25 MHz at most.  It then
-shifts eight chains from smp_data[7:0] to sym_data[7:0], and core_rst_n
-reaches the flip-flops directly, since test_mode bypasses every reset
-synchronizer.
+clocks are stopped.  After a change of either pin, at least 80 ns (two
+periods of the 25 MHz shift clock) must pass before the next clock edge.
+test_scan_en reaches the SE pins of about 14,500 scan flip-flops and the
+test enables of the clock gates through a long buffer tree, and test_mode
+reaches the select of the sample clock multiplexer (u_smp_clk_mux) and,
+through the reset synchronizers' bypass, the reset pins.  ``make
+targets`` measures the slowest arrival from each pad at the slow corner
+on the database of its stage, and fails when a quarter more than that
+exceeds 80 ns or when a pin is not reached.  With estimated wires, the
+arrivals are 26.2 ns for test_scan_en and 6.8 ns for test_mode on the
+placed database, and 32.8 ns and 6.6 ns after clock tree synthesis.
+
+Memory BIST (mode mbist) runs with both pins low and core_clk at 115 MHz,
+and is started through the TAP.  Scan shift needs test_mode and
+test_scan_en high and core_clk at 25 MHz at most.  It then shifts eight
+chains from smp_data[7:0] to sym_data[7:0], and core_rst_n reaches the
+flip-flops directly, since test_mode bypasses every reset synchronizer.
 
 Control and test access
 -----------------------
@@ -545,11 +589,11 @@ These limits of the design and its views apply as well:
   ceiling of 177,000.
 * The Liberty models carry no clock reconvergence credit, so on run 35
   they read setup and hold at the symbol, AGC and status outputs up to
-  0.17 ns pessimistic at the slow corner.  Setup at spi_miso and
-  test_bist_fail is 2.76 ns pessimistic there, since a model cannot leave
-  out the clock latency that their 15 ns bound ignores.  A timer that
-  reads only the late model times hold at the outputs on the longest
-  paths, which is optimistic.
+  0.17 ns pessimistic at the slow corner.  Setup at test_bist_fail is
+  pessimistic there by its register's clock latency (up to 2.76 ns on run
+  35), since a model cannot leave out the latency that its 15 ns bound
+  ignores.  A timer that reads only the late model times hold at the
+  outputs on the longest paths, which is optimistic.
 * The models cover func and mbist.  Shift is timed with the flat views
   only.
 * The slow and fast SPEFs scale one extraction and are not extractions at

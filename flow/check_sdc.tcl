@@ -31,8 +31,9 @@ if {[llength $warnings] == 0} {
   incr failures
 }
 
-# The flow's own constraints leave test_scan_en free, so that hold repair sees the shift paths, and its paths to
-# the SE pins are judged in the sign-off modes instead.
+# The flow's own constraints leave test_scan_en free, so that hold repair sees the shift paths.  Its paths to the
+# SE pins are timed in no mode, since every mode holds it by case analysis, and the targets check measures their
+# settle time instead.
 if {$check_mode eq "flow"} {
   puts [format "%-18s note  %s" endpoints_flow "not judged: test_scan_en is free here, endpoints are judged in func, mbist and shift"]
   exit 0

@@ -124,21 +124,23 @@ foreach flop $flops {
 set share [expr {$core_flops == 0 ? 0.0 : 100.0 * $two_levels / $core_flops}]
 result gated_two_levels [expr {$share >= 90.0}] [format "%.1f%% of %d flops" $share $core_flops] "at least 90%"
 
+# constraints and parasitics
+read_constraints
+if {[llength [get_cells -quiet sg13g2_fill*]] > 0 || [string match final* $stage] || $stage eq "9_route"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $pnr_dir/reports/targets_$stage.spef
+  read_extracted $pnr_dir/reports/targets_$stage.spef
+  puts $fh "parasitics: extracted from the routed wires, capacitance scaled as the sign-off's"
+} else {
+  set_clock_wires
+  estimate_parasitics -placement
+  puts $fh "parasitics: estimated from placement, clock wires as Metal4, capacitance scaled as the sign-off's"
+}
+
 # insertion delay and skew of core_clk, once the tree is built
 if {[llength [get_cells -quiet clk_root_buf]] > 0} {
-  read_constraints
   set_propagated_clock [all_clocks]
-  if {[llength [get_cells -quiet sg13g2_fill*]] > 0 || [string match final* $stage] || $stage eq "9_route"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $pnr_dir/reports/targets_$stage.spef
-    read_extracted $pnr_dir/reports/targets_$stage.spef
-    puts $fh "parasitics: extracted from the routed wires, capacitance scaled as the sign-off's"
-  } else {
-    set_clock_wires
-    estimate_parasitics -placement
-    puts $fh "parasitics: estimated from placement, clock wires as Metal4, capacitance scaled as the sign-off's"
-  }
   sta::redirect_string_begin
   report_clock_latency -clock core_clk
   set text [sta::redirect_string_end]
@@ -152,6 +154,63 @@ if {[llength [get_cells -quiet clk_root_buf]] > 0} {
 } else {
   puts "insertion_delay        not measured: no clock tree in $stage"
   puts $fh "insertion_delay        not measured: no clock tree in $stage"
+}
+
+# settle time of the test pins
+# Every mode holds test_scan_en and test_mode by case analysis, so no mode times their trees.  The slowest arrival
+# from each pad, a quarter added for a board driver slower than the constraints' one, must stay within the 80 ns
+# (two shift periods) that the integration notes allow between a change of either pin and the next clock edge.
+set settle_limit 80.0
+unset_path_exceptions -from [get_ports test_scan_en]
+unset_case_analysis [get_ports {test_mode test_scan_en}]
+set_input_delay 0.0 -clock core_clk [get_ports {test_mode test_scan_en}]
+set scan_enables [get_pins -hierarchical */SCE]
+set clock_selects [get_pins -hierarchical *u_smp_clk_mux*/S]
+foreach {port endpoints selects} [list test_scan_en $scan_enables {} test_mode {} $clock_selects] {
+  set reached {}
+  set slowest 0.0
+  set slowest_pin ""
+  foreach end [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 2] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set arrival [get_property [lindex [get_property $end points] end] arrival]
+    dict set reached [get_full_name $pin] 1
+    if {$arrival > $slowest} {
+      set slowest $arrival
+      set slowest_pin [get_full_name $pin]
+    }
+  }
+  set missing 0
+  foreach pin $endpoints {
+    if {![dict exists $reached [get_full_name $pin]]} {
+      incr missing
+    }
+  }
+
+  # the clock multiplexer's select ends no path, so its arrival is read at the pin
+  foreach pin $selects {
+    set arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+    if {[lsearch -not -regexp $arrivals {^-?[\d.]+(e[-+]?\d+)?$}] >= 0 || [tcl::mathfunc::max {*}$arrivals] > 1e6} {
+      incr missing
+      continue
+    }
+    dict set reached [get_full_name $pin] 1
+    if {[tcl::mathfunc::max {*}$arrivals] > $slowest} {
+      set slowest [tcl::mathfunc::max {*}$arrivals]
+      set slowest_pin [get_full_name $pin]
+    }
+  }
+  set settle [expr {1.25 * $slowest}]
+  if {$missing > 0 || $slowest_pin eq "" || [llength $endpoints] + [llength $selects] == 0} {
+    result settle_$port 0 "no arrival at $missing of [dict size $reached] pins" "$settle_limit ns"
+  } else {
+    result settle_$port [expr {$settle <= $settle_limit}] [format "%.1f ns, %.2f at %d pins" $settle $slowest \
+      [dict size $reached]] "$settle_limit ns"
+    puts $fh "  slowest at $slowest_pin"
+  }
 }
 
 close $fh
