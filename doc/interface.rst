@@ -46,7 +46,8 @@ Pins
    * - sym_valid
      - out
      - east
-     - high during the I and Q beats of a symbol
+     - high during the I and Q beats of a symbol, and sym_data and
+       sym_carrier are low while it is low
    * - sym_carrier
      - out
      - east
@@ -91,9 +92,12 @@ sym_clk is core_clk divided by 4 with a 50% duty cycle.  sym_data,
 sym_valid, sym_carrier, agc_rf, agc_if, sts_lock and sts_irq change only
 on the core edge one core cycle (8.70 ns) after the core edge that raises
 sym_clk, and hold for one sym_clk period.  The board samples them on the
-rising edge of sym_clk.  agc_rf[a] and agc_if[a] are pulse density
-modulated, one bit per sym_clk period, and the fraction of ones is the
-antenna's gain word divided by 256.  A higher density asks for more gain.
+rising edge of sym_clk.  A symbol takes three periods, I and Q with
+sym_valid high and then one with sym_valid low.  When both carriers have
+committed symbols waiting, the one not sent last goes first, A after
+reset.  agc_rf[a] and agc_if[a] are pulse density modulated, one bit per
+sym_clk period, and the fraction of ones is the antenna's gain word
+divided by 256.  A higher density asks for more gain.
 With the AGC disabled every gain output has a density of one half.
 
 SPI port
@@ -215,7 +219,8 @@ SPI registers
      - LOCK_LEVEL
      - read, write
      - 0x2010
-     - [7:0] lock threshold, [15:8] outage threshold
+     - [7:0] lock threshold, [15:8] outage threshold, which must not be
+       below the lock threshold
    * - 0x0A
      - AGC_LEVEL
      - read, write
@@ -249,10 +254,11 @@ SPI registers
 
 An address that is not listed reads 0 and ignores writes.  Bits outside
 the listed fields read 0 and ignore writes.  Writes to a read-only
-register are ignored.  A write to LOST_A or LOST_B clears the counter
-whatever its data.  sts_irq is high while any IRQ_STATUS bit is set
-together with its IRQ_ENABLE bit.  An IRQ_STATUS bit is set by its event
-whatever IRQ_ENABLE holds.  The magnitude that AGC_LEVEL sets is
+register are ignored.  A write to LOST_A or LOST_B clears the counter,
+whatever its data, on the core edge after the write takes effect.
+sts_irq is high while any IRQ_STATUS bit is set together with its
+IRQ_ENABLE bit.  An IRQ_STATUS bit is set by its event whatever
+IRQ_ENABLE holds.  The magnitude that AGC_LEVEL sets is
 ``max(|I|, |Q|) + min(|I|, |Q|) / 2``, averaged over an antenna's
 samples.
 
@@ -262,9 +268,10 @@ Capture restart
 A write of 1 to CAPTURE[0] restarts the capture.  CAPTURE[0] reads 1 from
 one core cycle after the write takes effect until the restart ends, which
 takes under 450 ns while smp_clk runs.  During the restart no sample is
-taken and the history is emptied.  Capture starts again with the next
-sample taken with smp_sync high, and every enabled carrier then starts
-again on the new capture.  It acquires, and its lock-gained bit in
+taken and the history is emptied.  A capture restart leaves the AGC gains
+as they are.  Capture starts again with the next sample taken with
+smp_sync high, and every enabled carrier then starts again on the new
+capture.  It acquires, and its lock-gained bit in
 IRQ_STATUS is set when it locks.
 
 For each enabled carrier the host sees the following.
@@ -331,8 +338,13 @@ falls on the same edge, the outcome is as follows.
      - an event and a write to IRQ_ENABLE
      - sts_irq follows the new status and the new enable on that edge
    * - LOST_A, LOST_B
-     - an increment by n and a clearing write
+     - a clearing write, and an increment by n on the core edge after the
+       write takes effect
      - the counter reads n
+   * - LOST_A, LOST_B
+     - a clearing write, and an increment on the edge on which the write
+       takes effect
+     - the increment is cleared with the count
    * - CAPTURE
      - a write of 1 while a restart is in progress
      - the write is ignored and the restart in progress goes on
@@ -346,6 +358,12 @@ falls on the same edge, the outcome is as follows.
    * - CTRL and the gain and level registers
      - a write and the data path using the field
      - the new value applies from the core cycle after the write
+   * - CTRL[7:4]
+     - a write that changes the antenna set while a carrier is enabled
+     - the carrier starts again on the new set, as at the end of a capture
+       restart.  Its lock bit falls without a lock-lost event, its timing
+       loops, queued strobes and weights start again, and committed
+       symbols not yet sent are still sent
 
 Test access port
 ----------------

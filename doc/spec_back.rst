@@ -217,9 +217,11 @@ cycles 2 to 5.
 * Carrier loop, ``freq`` 18 bits in 2^-18 rad per symbol:
   ``freq = sat_18(freq + ((pe << 5) >>> carrier_ki_shift))`` and
   ``dphi = clamp(((pe << 5) >>> carrier_kp_shift) + (freq >>> 4), -2048, 2048)``
-  in 2^-14 rad.  While the loop is frozen (loop_freeze), ``freq`` is kept
-  and only the proportional term acts.  While held (adapt_hold), ``freq``
-  is kept and ``dphi = clamp(freq >>> 4, -2048, 2048)``.
+  in 2^-14 rad, using the updated ``freq``.  While the loop is frozen
+  (loop_freeze), ``freq`` is kept and
+  ``dphi = clamp(((pe << 5) >>> carrier_kp_shift) + (freq >>> 4), -2048, 2048)``
+  with the kept ``freq``.  While held (adapt_hold), ``freq`` is kept and
+  ``dphi = clamp(freq >>> 4, -2048, 2048)``.
 * Rotation factor ``r = (16384 - ((dphi * dphi) >>> 15), -dphi)``, which is
   ``exp(-j dphi)`` to second order.
 * ``w(a) = sat_16((u(a) r + 8192) >>> 14)`` per component.  The multiplier
@@ -288,12 +290,16 @@ It takes the first result of slot ``g`` only after the beamformer has
 ended slot ``g - 1`` (or at once when ``g`` is the first slot after a
 start), and saves when checkpoints are enabled at that moment, so the
 decision does not depend on how far timing runs ahead of the symbols.  At
-the slot end, the beamformer records which antennas still hold a strobe
-older than the horizon (``d > 0``), and replay_ctrl records ``k = n`` of
-the next symbol and ``g``, and marks the checkpoint valid if checkpoints
-are still enabled, or invalid if they were not.  Checkpoints are enabled
-in every state except outage, so two checkpoints, 64 and 128 slots old,
-exist before the outage is seen.  The history is not saved: a restore
+a slot end where gardner_timing saved the checkpoint (slot_end_saved),
+the beamformer records which antennas still hold a strobe older than the
+horizon (``d > 0``), and replay_ctrl records ``k = n`` of the next symbol
+and ``g`` and marks the checkpoint valid if checkpoints are still
+enabled, or invalid if they are not.  A slot end without a save changes
+no record.  Checkpoints are enabled in every state except outage, so two
+checkpoints, 64 and 128 slots old, exist before the outage is seen, and
+an outage keeps the checkpoints recorded before it.  The one exception is
+a checkpoint saved before the outage is seen in a slot that ends in the
+outage, which is marked invalid.  The history is not saved: a restore
 rewinds to slot ``g - 1`` and the first two results refill it.
 
 The states of a carrier are off, acquiring, locked and outage.  For each
@@ -303,6 +309,8 @@ symbol, after the lock detector has taken its ``m``:
   state is locked.  Writing starts at the next valid checkpoint: there
   ``cm = n`` and ``offset`` is set so the next write goes to the FIFO
   write address.
+* Locked before writing has started, ``avg`` high: lock is lost
+  (lock_lost) and the state is acquiring.
 * Locked, ``n < cm`` (replay before the commit point): not written, and
   the carrier loop is frozen so that pulling in the phase of the current
   weights does not wind up ``freq``.  When
@@ -315,9 +323,9 @@ symbol, after the lock detector has taken its ``m``:
 * Locked, ``n >= cm``, writing: the symbol is written tentatively.  Then
   ``cm = max(cm, n + 1 - 32)``, so a symbol is committed when 32 later
   symbols exist, or ``cm = n + 1`` while protected (below).
-* Locked, not protected, ``avg`` high: lock is lost (lock_lost), the state
-  is outage, the FIFO write address returns to the commit point and the
-  symbol is not written.
+* Locked, writing, not protected, ``avg`` high: lock is lost
+  (lock_lost), the state is outage, the FIFO write address returns to the
+  commit point and the symbol is not written.
 * Outage: nothing is written, and the carrier loop is frozen, so
   ``freq`` keeps the value that it had in lock.  When ``avg`` is low,
   lock returns (lock_gained) and the rewind rule below is applied.
@@ -334,10 +342,13 @@ come from held weights on a blocked stretch (model check, M4).
 
 replay_ctrl applies these rules in cycle 2 of the adaptation schedule,
 from ``avg`` updated in cycle 1, and adds lost symbols to LOST_A or LOST_B
-one cycle later.  The restore point and the lag test below are computed
-ahead in registers.  The checkpoints and ``cm`` never change while a
-symbol of the carrier is in flight, and an assertion checks that no
-symbol follows a slot end of its carrier within two cycles.
+one cycle later.  loop_freeze of a symbol follows the state before that
+symbol's rules, so the symbol that loses lock still updates the loop and
+the one at which lock returns does not.  The restore point and the lag
+test below are computed ahead in registers.  The checkpoints and ``cm``
+never change while a symbol of the carrier is in flight, and an
+assertion checks that no symbol follows a slot end of its carrier within
+two cycles.
 
 Rewind rule
 ~~~~~~~~~~~
@@ -374,9 +385,12 @@ start the carrier: the state is acquiring, timing, pairing and weights
 are started, ``n``, ``cm`` and ``rp`` return to 0, every checkpoint is
 invalidated and the front end's pointer
 is rewound to ``write_slot + 16`` (second review, case 4: the history
-before the restart is never read).  An enable also empties the FIFO; a
-restart keeps committed symbols that are not yet sent.  A carrier disable
-stops it at once; its results are dropped.
+before the restart is never read).  A restart keeps committed symbols
+that are not yet sent.  A carrier disable stops it at once, and its
+results are dropped.  Its STATUS lock, outage and replay-active bits
+read 0 from two core cycles after the write takes effect.  Committed
+symbols not yet sent are still sent, and the next enable empties the
+FIFO.
 
 A capture restart clears the rewind handshake.  The front end holds
 rewind_ack low from the first cycle of restart_busy, and rewind_valid and
@@ -412,9 +426,10 @@ The output registers (sym_data, sym_valid, sym_carrier, sts_lock) are on
 core_clk and load only in cycles with sym_tick, which an assertion in
 symbol_out checks, since the output constraints time them as multicycle
 paths.  A symbol takes three
-beats: I with sym_valid high, Q with sym_valid high, then an idle beat
-with sym_valid, sym_data and sym_carrier low.  When both carriers have
-committed symbols waiting, they alternate, starting with A after reset.
+beats: I with sym_valid high, Q with sym_valid high, then an idle beat.
+sym_data and sym_carrier are low whenever sym_valid is low (outside scan
+shift).  When both carriers have committed symbols waiting, the one not
+sent last goes first, A after reset.
 SENT_A and SENT_B count symbols at their Q beat.
 
 symbol_ram drives its RM_IHPSG13_1P_256x16_c2_bm_bist (instance u_sram)

@@ -104,20 +104,23 @@ copied into a 16-bit output shifter in the next core cycle.  On each
 falling edge after that, spi_miso loads the next output bit, most
 significant first, so the master finds bit 15 on the ninth rising edge
 and bit 0 on the 24th.  A write takes effect on the core edge that follows
-the detection of the 24th rising edge.  Bits after the 24th are ignored
-until spi_cs_n rises, and a frame with fewer than 24 bits writes nothing.
+the detection of the 24th rising edge.  A write to LOST_A or LOST_B
+clears the counter on the core edge after that, and an increment on that
+later edge is kept.  Bits after the 24th are ignored until spi_cs_n
+rises, and a frame with fewer than 24 bits writes nothing.
 spi_miso is low outside the data phase of a read and is cleared within
 three core cycles of spi_cs_n rising.
 
 The register file, its reset values and the outcome of every request that
 meets a hardware update in the same cycle are listed in the interface
-document.  The rules are chosen so that no hardware event is lost.  An
-event that sets an IRQ_STATUS bit in the cycle of a write-1-to-clear of
-that bit leaves it set.  A clear of LOST_A or LOST_B in the cycle of an
-increment leaves the counter at the increment.  spi_regs issues the clear
-as a one-cycle pulse on lost_clear, and the counter's owner implements
-the rule.  A capture restart written while one is in progress is dropped,
-so capture_restart is a single pulse for each restart that starts.
+document.  The rules are chosen so that a hardware event on the edge of a
+clear is kept.  An event that sets an IRQ_STATUS bit in the cycle of a
+write-1-to-clear of that bit leaves it set.  The clear of LOST_A or
+LOST_B reaches the counter's owner as a registered one-cycle pulse on
+lost_clear, and on the edge that ends the pulse the owner loads the
+increment alone in place of the count plus the increment.
+A capture restart written while one is in progress is dropped, so
+capture_restart is a single pulse for each restart that starts.
 
 The interrupt output irq is registered and is high while any bit of
 IRQ_STATUS is set together with its IRQ_ENABLE bit.  It is computed from
@@ -375,8 +378,9 @@ func_hold falls.
 Automatic gain control
 ~~~~~~~~~~~~~~~~~~~~~~
 
-agc receives every sample that the bank writer stores, with its antenna
-(stream bits 1 to 0), and runs one IF loop and one RF loop per antenna.
+agc receives every sample that the bank writer uses, whether or not its
+bank is written, with its antenna (stream bits 1 to 0), and runs one IF
+loop and one RF loop per antenna.
 Samples may arrive in consecutive cycles and in any antenna order.  The
 pipeline has four stages.
 

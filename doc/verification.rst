@@ -1132,9 +1132,15 @@ Known weaknesses
   noise, and the stretch is not counted as lost.  The runs excuse these
   decisions in the data check (carrier B in test=outage has about 600
   inside its excused stretch), and only the model comparison covers them.
+* A protected replay commits every symbol it forms, so a replay over a
+  stretch where the carrier lost lock with signal present can send wrong
+  decisions there without counting them as lost.
 * After an outage beyond the lag limit, writing starts again with no
   quarter comparison, so the decisions may come back in any quarter.
   test=outage allows this for carrier A's last outage.
+* A fully blocked stretch inside a protected replay can end with the
+  decisions in another quarter, since the held loop only extrapolates its
+  frequency.
 * The scene of test=rewind_restart sees the replay setup only through
   sts_lock[1], so the bench cannot show at the pins that the restart comes
   before the rewind.  A probe of rewind_valid in a copy of the bench put
