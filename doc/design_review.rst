@@ -10,6 +10,7 @@ of the redesigned clock distribution (the specification's clock
 distribution section), F1 to F6 from the review of release 1.0, and P1
 onwards from the review of the low-power clock distribution of runs 36 to
 39, whose scripts stand at commit f4ea583 and are not in the present flow.
+G1 to G6 are cases found on release 1.0's function and constraints.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +355,61 @@ onwards from the review of the low-power clock distribution of runs 36 to
      - minor
      - The balance goes on while any cell goes in.
      - the tree stage's balance log
+   * - G1
+     - Disabling the last enabled carrier stopped every root gate that
+       followed the carrier enables in the cycle of the write, so STATUS
+       kept both lock bits (0x0043), sym_valid stayed high with the Q data
+       when the write fell between a Q beat and its idle beat, and the
+       next enable started neither carrier.  A disable during a replay
+       also kept the replay-active bit.
+     - serious
+     - The gates follow demod_run and symbol_out's busy (specification,
+       Clock gating), and a disable clears replay-active.
+     - test=bist (both carriers off and on again), test=replay (carrier B
+       off during its replay); both fail on release 1.0
+   * - G2
+     - A carrier disabled while one of its symbols was in flight stopped
+       its adaptation unit's clock before the combiner output arrived, so
+       the beamformer's busy never fell and the carrier's next start
+       waited for it for ever.
+     - serious
+     - Each adaptation gate also follows its carrier's beamformer busy,
+       and a symbol that arrives while a start waits keeps the start
+       pending.
+     - test=offset (carrier B disabled 40 core cycles after a round end);
+       fails on release 1.0
+   * - G3
+     - An enable sent one symbol of the carrier's previous run, fetched in
+       the cycle between the commit address's clear and the read
+       pointer's reset.
+     - serious
+     - The fetch of a carrier is masked in the cycle of its fifo_clear.
+     - test=offset (no stale symbol within 32 slots of either enable);
+       fails on release 1.0
+   * - G4
+     - A change of CTRL[7:4] while the carriers ran left gardner_timing's
+       slot count short of or past the new antenna count, and a stream
+       enabled again kept its old expected slot, so both carriers stopped
+       while STATUS showed them locked.
+     - serious
+     - A change of the antenna set restarts every enabled carrier, as the
+       end of a capture restart does (interface, Requests that meet).
+     - test=resets (antenna 0 off for 8 slots, every antenna off for 20,
+       then all on); fails on release 1.0
+   * - G5
+     - The SPI output timing of the interface (40 ns from an spi_sclk
+       falling edge or spi_cs_n rising to spi_miso) was held by no
+       constraint: the bounds allowed 49.1 ns with the three core edges.
+     - serious
+     - 2.4 ns from the SPI inputs to the first synchronizer stage and
+       11.5 ns from core_clk to spi_miso, both with clock latency, beside
+       the three edges' 26.085 ns (integration notes, SPI timing).
+     - signoff slack in every mode and corner on run 40
+   * - G6
+     - test_scan_en is held by case analysis in every mode, so its tree to
+       the SE pins is timed in no mode, while two comments said otherwise.
+     - minor
+     - The comments are corrected, and make targets measures the settle
+       time of test_scan_en and test_mode at the slow corner against the
+       80 ns that the integration notes give after a change of either pin.
+     - make targets on run 40's final database

@@ -498,6 +498,17 @@ commit names that reason.  Seven changes have been made since:
   load 48.0% of full load, and gave lanes 2, 3 and 4, which hold no job
   at partial load, 1.16, 1.10 and 1.15 mW of clock power there against
   0.04 mW or less of logic each (``make power-shares``, units table).
+* after release 1.0, the root gates that followed the carrier enables
+  follow demod_run, symbol_out's gate its own busy and each adaptation
+  gate its carrier's beamformer busy (see Clock gating), the fetch of a
+  carrier is masked in the cycle of its fifo_clear, a disable clears
+  replay-active, and a change of CTRL[7:4] restarts the enabled carriers,
+  since the bench's disable, enable and antenna-set cases (see the
+  verification document) failed on release 1.0: STATUS and the symbol
+  port stayed as before the last disable, a carrier disabled with a
+  symbol in flight never started again, an enable sent one symbol of the
+  previous run, and a change of the antenna set stopped both carriers
+  while STATUS showed them locked.
 
 Known open points of the frozen RTL are listed in the verification
 document (the surviving mutants and the weaknesses).

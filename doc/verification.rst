@@ -138,6 +138,49 @@ one for each tail slot plus 40.  SENT_A and SENT_B must then equal the
 symbols seen at the port, and the registers for which the model gives
 values (LOST_A, LOST_B) are read and compared.
 
+Carrier and antenna switching
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four runs switch carriers or antennas in the tail of their scene, once
+every symbol of the model has come out, so the model comparison is
+complete.  The data check of each switched carrier is judged there as at
+the end of a run, after it has found the transmitted data, and the
+carrier's later decisions are not matched.  The other carrier keeps its
+data check.  CTRL is read first, and every write below changes only the
+named bits of that value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - no stale symbol
+     - from the start of the enabling frame to 32 slots after it, the
+       enabled carrier sends nothing.  An enable empties the FIFO, and the
+       new start processes from 16 slots after the writer's slot and
+       commits a symbol 32 symbols after it is written
+   * - carrier resumes
+     - within 600 slots the carrier shows sts_lock high and has sent 4
+       symbols.  Carrier A takes about 250 to 300 slots from a start to
+       its fourth symbol in these runs
+   * - no silence in lock
+     - a carrier never goes 150 slots without a symbol while sts_lock
+       stays high.  The longest legal stretch follows a lock gained,
+       since writing starts at the next checkpoint and a symbol is
+       committed 32 symbols later, which takes up to about 100 slots
+   * - disable
+     - STATUS shows no lock, outage or replay active of the disabled
+       carrier about 1 us after the write, and sts_lock is low
+
+A write is aimed at a phase of the slot by holding the frame before its
+last rising edge of spi_sclk.  The end of a round of samples is the
+falling edge of smp_clk on which the last Q sample of a slot is taken.
+The write takes effect three core cycles after the edge.  Carrier B's
+beamformer forms its symbol 36 to 37 core cycles after the end of a
+round at the pins, and the symbol's combiner output follows 8 cycles
+later.  These figures were measured by a probe in a copy of the bench on
+the RTL of release 1.0 at LANES = 5, with the carriers in real time.
+
 Runs
 ----
 
@@ -181,7 +224,11 @@ those of the scene, which equal the transmitted symbol numbers.
        first core cycle after the release returns 0xCD01, and an IDCODE
        read starts in the first TAP cycle after the TAP leaves reset; the
        registers are at their reset values, and both carriers are locked
-       250 slots after CTRL is written again
+       250 slots after CTRL is written again.  Once both have found the
+       transmitted data again (about slot 805), antenna 0 is disabled for
+       8 slots, then every antenna for 20 slots, and then all four are
+       enabled, with both carriers running: no silence in lock from the
+       first write on, and both carriers resume
    * - test=outage
      - full load for 1800 slots.  Carrier A is blocked abruptly at slot 200,
        with a 58-slot fade at 330 and a 70-slot fade at 520, so that the
@@ -199,8 +246,17 @@ those of the scene, which equal the transmitted symbol numbers.
        carrier B at -100 ppm and -2200 Hz; the antennas' symbol centres
        start 0.12 to 0.18 samples from a slot edge, so that every stream's
        timing crosses the edge (slots with two or no strobes, in different
-       slots for each antenna) during the compared part of the run
-     - model and data checks, no skip or repeat
+       slots for each antenna) during the compared part of the run.  In
+       the tail carrier B is disabled with its write taking effect 3 core
+       cycles after a round end, when no symbol of B is in flight, and
+       enabled about 12 slots later.  About 37 slots after that it is
+       disabled again with the write taking effect 40 cycles after a
+       round end, while a symbol of B is formed and its combiner output
+       is on its way, and enabled about 6 slots later
+     - model and data checks, no skip or repeat.  In the tail: the
+       disable check and no symbol of B after the first disable, no stale
+       symbol after each enable, and B resumes after the second, while
+       carrier A keeps its data check
    * - test=restart
      - full load for 1000 slots, capture restarts at slots 250, 500 and
        750 with the core clock held for 0, 4 and 12 smp_clk cycles before
@@ -259,7 +315,14 @@ those of the scene, which equal the transmitted symbol numbers.
        A FIFO test through the TAP at slot 360, with both carriers
        sending, must leave the port silent and MBIST_STATUS without done
        or fail, and the model comparison resumes after the 41 symbols of
-       each carrier that the test overwrites
+       each carrier that the test overwrites.  In the tail both carriers
+       are disabled by a write whose last edge comes one core cycle after
+       the board takes an I beat, so that it takes effect between the Q
+       beat and its idle beat.  From one slot after the write sym_valid
+       must stay low and sts_lock must read 00, STATUS[6:0] must read
+       0x40, and SENT_A and SENT_B must equal the symbols seen.  About
+       12 slots after the disable both carriers are enabled: no stale
+       symbol, and both resume
    * - test=shadow
      - full load for 950 slots.  Antenna 2 of both carriers falls to a
        quarter of its gain from slot 250 while its path delay grows by a
@@ -278,7 +341,9 @@ those of the scene, which equal the transmitted symbol numbers.
      - model and data checks; the quarter of the decisions must be the
        same after the replay, and no symbol may be repeated.  Once carrier
        A replays, five short FIFO tests 3 us apart hold its comparison
-       reads, and the model comparison runs through them
+       reads, and the model comparison runs through them.  In the tail,
+       where both carriers still replay, STATUS must show B's replay
+       active, and B is then disabled and left off: the disable check
    * - test=bist_faults
      - stuck-at cells in banks 0, 3, 4, 6 and 7 and in the FIFO of
        carrier B (see Memory faults), no carrier enabled.  All five
@@ -1116,6 +1181,18 @@ What is not checked
   replay_active rises once for one blocked stretch, and that the shadow
   in test=shadow costs no lock, are not checked.
 
+* The symbols that a carrier sends after it is switched in a scene's
+  tail are not compared with the model or the transmitted data.  Only
+  their absence before the new start can commit one, the lock and their
+  arrival are checked.
+* A disable during an outage is not run, so only the lock and replay
+  active bits are seen to clear at a disable, not the outage bit.
+* The bench runs at the chip's LANES = 5 only.  The disable with a
+  symbol in flight is made at one phase, with all four antennas enabled.
+* The antenna set is changed in one sequence (antenna 0 off, then every
+  antenna off, then all four on).  Each other antenna alone, and a longer
+  stretch with no antenna, are not run.
+
 Known weaknesses
 ----------------
 
@@ -1149,6 +1226,12 @@ Known weaknesses
   which leaves about 25 cycles to spare.  A change that shortened the
   setup below about 10 cycles would turn the scene into a restart during
   a replay, and the run would not fail.
+* The disable with a symbol of carrier B in flight (test=offset) is
+  aimed from the pins on the latency that a probe in a copy of the bench
+  measured (see Carrier and antenna switching).  A change of the
+  pipeline's latency can move the window in which a symbol is in flight
+  away from the write, and the run would then make an ordinary disable
+  and pass without reaching the hazard.
 * The run 28 RTL, which holds a rewind across a restart and has it
   acknowledged when the restart ends, also passes that scene.  The start
   sequence that follows the restart rewinds the pointer to
@@ -1162,4 +1245,11 @@ Known weaknesses
   notes that gate simulation and mutants become slow.  With the kit's Verilog cell models (``make -f
   tb/bench.mk bench``) they take 60 to 68 s.  Most of the time goes to
   evaluating the gated clocks, and test=outage alone takes about a
-  fifth of it.
+  fifth of it.  The carrier and antenna switching in the tails of test=resets,
+  test=offset and test=bist adds 169, 148 and 127 us of simulated time,
+  most of it the carriers' acquisition after a start, and test=replay
+  ends 15 us earlier.  That is 431 us, or 5.4%, on the twelve runs'
+  7.91 ms.  On the same RTL, ``make -f tb/bench.mk bench`` took 115.8 s
+  without the switching and 110.8 s with it on a shared machine, so the
+  load decided more than the added slots, and rtl_simulation_s can be
+  expected about 5% higher than before.

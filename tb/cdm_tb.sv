@@ -577,6 +577,7 @@ module cdm_tb;
     logic [31:0] idcode_before;
     logic [31:0] idcode_after;
     logic [15:0] data;
+    logic [15:0] ctrl;
     bit valid_in_reset;
 
     u_jtag.reset_logic();
@@ -656,6 +657,8 @@ module cdm_tb;
     spi_check(CTRL, 16'h01FF, 16'hFFFF, "CTRL written after core_rst_n");
     wait_for_slot(690);
     spi_check(STATUS, 16'h0043, 16'h0043, "STATUS 250 slots after core_rst_n");
+    tail_start(2'b11, ctrl);
+    switch_antennas(ctrl);
 
     end_scene(1'b0);
     check_sent_since_reset(1'b0);
@@ -859,6 +862,218 @@ module cdm_tb;
     check_sent();
   endtask
 
+  // carrier enables and antenna set changes in the tail of a scene
+
+  localparam int STALE_SLOTS = 32;
+  localparam int RESUME_SYMBOLS = 4;
+  localparam int RESUME_SLOTS = 600;
+  localparam int LOCKED_SILENCE = 150;
+
+  // the switching changes what the carriers send, so it starts once the model's symbols are all out,
+  // and the carriers switched are no longer matched with the transmitted data
+  task automatic tail_start(input logic [1:0] carriers, output logic [15:0] ctrl);
+    while (!u_sink.model_complete() && u_source.slot < u_source.scene_slots + 1500) @(posedge sym_clk);
+    for (int c = 0; c < 2; c++)
+      while (carriers[c] && u_sink.check_data[c] && !u_sink.aligned[c] && u_source.slot < u_source.scene_slots + 1500)
+        @(posedge sym_clk);
+    for (int c = 0; c < 2; c++)
+      if (carriers[c]) u_sink.close_data(c);
+    spi_read(CTRL, ctrl);
+    $display("switching from slot %0d with CTRL 0x%04h", u_source.slot, ctrl);
+  endtask
+
+  // the end of a round of samples at the pins, when the last Q sample of a slot is taken
+  task automatic round_end();
+    do @(u_source.sync_coming); while (u_source.coming_sample % 2 != 0);
+    @(negedge smp_clk);
+  endtask
+
+  // a write whose last spi_sclk edge comes the given number of core cycles after a round end
+  task automatic write_after_round(input logic [6:0] address, input logic [15:0] data, input int cycles);
+    u_spi.frame_open({1'b0, address, data});
+    round_end();
+    repeat (cycles) @(posedge core_clk);
+    u_spi.frame_last_edge();
+    u_spi.frame_close();
+  endtask
+
+  bit silence_watch;
+
+  // a carrier that shows lock keeps sending.  The longest legal quiet stretch in lock is the wait
+  // after lock is gained for the next checkpoint and 32 more symbols, up to about 100 slots
+  task automatic watch_locked_silence(input string what);
+    int seen [0:1];
+    realtime quiet_since [0:1];
+    bit reported [0:1];
+    for (int c = 0; c < 2; c++) begin
+      seen[c] = u_sink.count[c];
+      quiet_since[c] = $realtime;
+      reported[c] = 1'b0;
+    end
+    while (silence_watch) begin
+      @(posedge sym_clk);
+      for (int c = 0; c < 2; c++) begin
+        if (sts_lock[c] !== 1'b1 || u_sink.count[c] != seen[c]) begin
+          seen[c] = u_sink.count[c];
+          quiet_since[c] = $realtime;
+        end else if (!reported[c] && $realtime - quiet_since[c] > LOCKED_SILENCE * SLOT_NS) begin
+          fail($sformatf("%s: carrier %0d sent no symbol for %0d slots while sts_lock showed it locked", what, c,
+                         LOCKED_SILENCE));
+          reported[c] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // an enable empties the FIFO, and the new start commits nothing for 32 slots: it processes from
+  // 16 slots after the writer's slot, and a symbol is committed 32 symbols after it is written.  The
+  // count is taken before the frame, since a stale symbol would follow the write within a few cycles
+  task automatic enable_carriers(input string what, input logic [15:0] ctrl, input logic [1:0] carriers);
+    int base [0:1];
+    int slot;
+    base = u_sink.count;
+    spi_write(CTRL, ctrl);
+    slot = u_source.slot;
+    $display("%s in slot %0d", what, slot);
+    wait_for_slot(slot + STALE_SLOTS);
+    for (int c = 0; c < 2; c++)
+      if (carriers[c] && u_sink.count[c] != base[c])
+        fail($sformatf("%s: %0d symbols of carrier %0d within %0d slots of its enable, before its new start can commit one",
+                       what, u_sink.count[c] - base[c], c, STALE_SLOTS));
+  endtask
+
+  // each carrier of the mask locks and sends again within RESUME_SLOTS slots
+  task automatic carriers_resume(input string what, input logic [1:0] carriers);
+    int base [0:1];
+    int locked_at [0:1];
+    int start;
+    bit done;
+    base = u_sink.count;
+    start = u_source.slot;
+    locked_at = '{-1, -1};
+    do begin
+      @(posedge sym_clk);
+      done = 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        if (sts_lock[c] === 1'b1 && locked_at[c] < 0) locked_at[c] = u_source.slot;
+        if (carriers[c] && (u_sink.count[c] - base[c] < RESUME_SYMBOLS || sts_lock[c] !== 1'b1)) done = 1'b0;
+      end
+    end while (!done && u_source.slot < start + RESUME_SLOTS);
+    for (int c = 0; c < 2; c++) begin
+      if (!carriers[c]) continue;
+      if (u_sink.count[c] - base[c] < RESUME_SYMBOLS || sts_lock[c] !== 1'b1)
+        fail($sformatf("%s: carrier %0d sent %0d symbols in %0d slots, sts_lock %b", what, c, u_sink.count[c] - base[c],
+                       u_source.slot - start, sts_lock));
+      else
+        $display("%s: carrier %0d locked in slot %0d and sending in slot %0d", what, c, locked_at[c], u_source.slot);
+    end
+  endtask
+
+  // carrier B disabled and enabled again, first between its symbols and then with a symbol in flight,
+  // while carrier A goes on and keeps its data check.  A write takes effect three core cycles after its
+  // last edge, so the second one lands at cycle 40 of the round, after B's beamformer has formed its
+  // symbol (cycle 36 to 37) and before the combiner output reaches the adaptation (cycle 44 to 45)
+  localparam int CLEAR_CYCLES = 0;
+  localparam int IN_FLIGHT_CYCLES = 37;
+
+  task automatic switch_carrier_b(input logic [15:0] ctrl);
+    int held;
+
+    write_after_round(CTRL, ctrl & 16'hFFFD, CLEAR_CYCLES);
+    wait_for_slot(u_source.slot + 1);
+    held = u_sink.count[1];
+    spi_check(STATUS, 16'h0000, 16'h002A, "carrier B's lock, outage and replay active after its disable");
+    if (u_sink.count[1] != held) fail($sformatf("%0d symbols of carrier B sent after its disable", u_sink.count[1] - held));
+    if (sts_lock[1] !== 1'b0) fail("sts_lock[1] high after carrier B was disabled");
+    enable_carriers("carrier B enabled again", ctrl, 2'b10);
+
+    write_after_round(CTRL, ctrl & 16'hFFFD, IN_FLIGHT_CYCLES);
+    wait_for_slot(u_source.slot + 2);
+    enable_carriers("carrier B enabled after a disable with a symbol in flight", ctrl, 2'b10);
+    carriers_resume("carrier B enabled after a disable with a symbol in flight", 2'b10);
+  endtask
+
+  // carrier B disabled while it replays, and left off
+  task automatic disable_in_replay(input logic [15:0] ctrl);
+    logic [15:0] status;
+    spi_read(STATUS, status);
+    if (status[5] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%04h: carrier B no longer replays, so it is not disabled during a replay", status));
+      return;
+    end
+    spi_write(CTRL, ctrl & 16'hFFFD);
+    spi_check(STATUS, 16'h0000, 16'h002A, "carrier B's lock, outage and replay active after its disable during its replay");
+    if (sts_lock[1] !== 1'b0) fail("sts_lock[1] high after carrier B was disabled during its replay");
+  endtask
+
+  // both carriers disabled between a Q beat and its idle beat, then enabled again
+  task automatic switch_both_carriers(input logic [15:0] ctrl);
+    logic previous;
+    realtime written;
+    int valid_beats;
+    int lock_beats;
+    bit watching;
+
+    // last edge one core cycle after an I beat is taken
+    u_spi.frame_open({1'b0, CTRL, ctrl & 16'hFFFC});
+    previous = 1'b1;
+    forever begin
+      @(posedge sym_clk);
+      if (sym_valid === 1'b1 && previous === 1'b0) break;
+      previous = sym_valid;
+    end
+    @(posedge core_clk);
+    u_spi.frame_last_edge();
+    written = $realtime;
+    u_spi.frame_close();
+
+    // committed symbols may still go out within a slot; after that the port is idle and no lock is shown
+    valid_beats = 0;
+    lock_beats = 0;
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(posedge sym_clk);
+        if (sts_lock !== 2'b00 && $realtime - written > 200.0) lock_beats++;
+        if (sym_valid !== 1'b0 && $realtime - written > SLOT_NS) valid_beats++;
+      end
+    join_none
+    spi_check(STATUS, 16'h0040, 16'h007F, "STATUS with both carriers disabled");
+    check_sent();
+    watching = 1'b0;
+    if (lock_beats > 0) fail($sformatf("sts_lock high in %0d beats after both carriers were disabled", lock_beats));
+    if (valid_beats > 0)
+      fail($sformatf("sym_valid high in %0d beats from one slot after both carriers were disabled", valid_beats));
+
+    enable_carriers("both carriers enabled again", ctrl, 2'b11);
+    carriers_resume("both carriers enabled again", 2'b11);
+  endtask
+
+  // with both carriers running, antenna 0 off for 8 slots, then every antenna off for 20, then all four on
+  task automatic switch_antennas(input logic [15:0] ctrl);
+    silence_watch = 1'b1;
+    fork
+      watch_locked_silence("antenna set changed");
+    join_none
+    spi_write(CTRL, ctrl & 16'hFFEF);
+    wait_for_slot(u_source.slot + 8);
+    spi_write(CTRL, ctrl & 16'hFF0F);
+    wait_for_slot(u_source.slot + 20);
+    spi_write(CTRL, ctrl);
+    carriers_resume("every antenna enabled again", 2'b11);
+    silence_watch = 1'b0;
+  endtask
+
+  task automatic test_offset();
+    logic [15:0] ctrl;
+    start_scene("offset", 1'b1, 1'b1);
+    tail_start(2'b10, ctrl);
+    model_registers();
+    switch_carrier_b(ctrl);
+    end_scene(1'b1);
+    check_sent();
+  endtask
+
   task automatic test_outage();
     logic [15:0] data;
     start_scene("outage", 1'b1, 1'b1);
@@ -1025,6 +1240,7 @@ module cdm_tb;
   task automatic test_bist();
     logic [63:0] out;
     logic [31:0] idcode;
+    logic [15:0] ctrl;
 
     // from reset with no carrier enabled
     u_jtag.reset_logic();
@@ -1048,8 +1264,10 @@ module cdm_tb;
     scene_restarts();
     wait_for_slot(360);
     fifo_test_in_traffic(3.0);
-    end_scene(1'b1);
+    tail_start(2'b11, ctrl);
     model_registers();
+    switch_both_carriers(ctrl);
+    end_scene(1'b1);
     check_sent();
   endtask
 
@@ -1058,6 +1276,7 @@ module cdm_tb;
   // only some of the comparisons read overwritten words, and the majority still finds the quarter
   task automatic test_replay();
     logic [15:0] status;
+    logic [15:0] ctrl;
     logic [63:0] out;
     logic [4:0] done;
     logic [4:0] failed;
@@ -1081,8 +1300,10 @@ module cdm_tb;
       if (done !== 5'b0 || failed !== 5'b0)
         fail($sformatf("FIFO test stopped during the replay: done %b, fail %b", done, failed));
     end
-    end_scene(1'b1);
+    tail_start(2'b10, ctrl);
     model_registers();
+    disable_in_replay(ctrl);
+    end_scene(1'b1);
     check_sent();
   endtask
 
@@ -1202,7 +1423,8 @@ module cdm_tb;
       "bist": test_bist();
       "replay": test_replay();
       "bist_faults": test_bist_faults();
-      "offset", "shadow": test_scene(test);
+      "offset": test_offset();
+      "shadow": test_scene(test);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

@@ -455,17 +455,25 @@ module symbol_sink (
                        count[c] - segment_base[c], segment, expect_count[c]));
       $display("carrier %0d: %0d symbols received, %0d compared with the model, %0d mismatches, %0d not compared", c,
                count[c], compared[c], mismatches[c], skipped[c]);
-      if (check_data[c]) begin
-        if (!acquired_once[c]) fail($sformatf("data carrier %0d: transmitted data never found in %0d symbols", c, count[c]));
-        else if (!aligned[c]) fail($sformatf("data carrier %0d: transmitted data lost and not found again", c));
-        if (pending[c] > 0 && aligned[c]) begin
-          fail($sformatf("data carrier %0d: %0d wrong decisions at the end", c, pending[c]));
-          data_errors[c] += pending[c];
-        end
-        $display("data carrier %0d: %0d symbols, %0d wrong outside excused stretches, %0d wrong inside, %0d skipped",
-                 c, count[c], data_errors[c], excused[c], gaps[c]);
-      end
+      if (check_data[c]) judge_data(c);
     end
+  endfunction
+
+  function automatic void judge_data(input int c);
+    if (!acquired_once[c]) fail($sformatf("data carrier %0d: transmitted data never found in %0d symbols", c, count[c]));
+    else if (!aligned[c]) fail($sformatf("data carrier %0d: transmitted data lost and not found again", c));
+    if (pending[c] > 0 && aligned[c]) begin
+      fail($sformatf("data carrier %0d: %0d wrong decisions at the end", c, pending[c]));
+      data_errors[c] += pending[c];
+    end
+    $display("data carrier %0d: %0d symbols, %0d wrong outside excused stretches, %0d wrong inside, %0d skipped",
+             c, count[c], data_errors[c], excused[c], gaps[c]);
+  endfunction
+
+  // the data check ends here with its closing judgement, and later symbols are not matched
+  function automatic void close_data(input int c);
+    if (check_data[c]) judge_data(c);
+    check_data[c] = 1'b0;
   endfunction
 
   function automatic bit model_complete();
