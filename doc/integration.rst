@@ -6,6 +6,10 @@ with 66 pads on bond pads of 70 um, a seal ring and metal fill.  It holds
 one flat level with the pad ring and the core (u_core), so the board or
 package is its only integration level.
 
+The repairs after release 1.0 (carrier disable and enable, the antenna
+set, the SPI output bounds) are laid out in run 40, whose figures are
+named where they appear.  Every other figure here is release 1.0's.
+
 The design of record is run 35, ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in a clean clone at commit 05e6554.  Its stages up
 to the detailed route were taken over from run 34's build, whose inputs
@@ -253,9 +257,10 @@ reaches the select of the sample clock multiplexer (u_smp_clk_mux) and,
 through the reset synchronizers' bypass, the reset pins.  ``make
 targets`` measures the slowest arrival from each pad at the slow corner
 on the database of its stage, and fails when a quarter more than that
-exceeds 80 ns or when a pin is not reached.  With estimated wires, the
-arrivals are 26.2 ns for test_scan_en and 6.8 ns for test_mode on the
-placed database, and 32.8 ns and 6.6 ns after clock tree synthesis.
+exceeds 80 ns or when a pin is not reached.  On run 40's final database
+with extracted wires the arrivals are 32.9 ns at 19,736 pins for
+test_scan_en and 5.8 ns at 3,006 pins for test_mode (41.2 ns and 7.2 ns
+with the quarter added).
 
 Memory BIST (mode mbist) runs with both pins low and core_clk at 115 MHz,
 and is started through the TAP.  Scan shift needs test_mode and

@@ -1,0 +1,118 @@
+Run 40: the repairs of release 1.0 on a new layout
+===================================================
+
+Release 1.0's function failed at a carrier's disable and enable and at a
+change of the antenna set, and its SPI output bounds allowed 49.1 ns
+against the interface's 40 ns.  The RTL repairs (commit 97530c8) change
+the root gates' enables, so the design is laid out again from synthesis.
+The flow's clock distribution, tree stage and ECO rounds are release
+1.0's (commit a66b9e0), since the low-power distribution of runs 36 to 39
+missed the skew target.
+
+Run 40 is ``make gds THREADS=12`` in a clean clone of commit e8261e9,
+followed by ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the same
+clone at commit 26e4b9d, which adds the bench's new checks and documents
+and changes no stage's inputs, so make took every stage up to the GDS as
+it stood.  The build folder started empty.
+
+The failures and their causes
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - on release 1.0
+     - cause
+   * - last carrier disabled
+     - STATUS read 0x0043 with both carriers off, sts_lock stayed 11,
+       sym_valid stayed high with the Q data when the write fell between
+       a Q beat and its idle beat, and the next enable sent no symbol in
+       600 slots
+     - the root gates that followed demod_active shut on the write's
+       edge, so replay_ctrl never ran its disable and symbol_out stopped
+       between beats
+   * - disable with a symbol in flight
+     - the carrier never locked again
+     - its adaptation gate shut before the combiner output arrived, so the
+       beamformer's busy never fell and the next start waited for it
+   * - enable
+     - one symbol of the previous run was sent
+     - the fetch saw the cleared commit address against the old read
+       pointer for one cycle
+   * - antenna set changed
+     - both carriers sent nothing while STATUS showed them locked
+     - gardner_timing's slot count missed the new antenna count, and a
+       stream enabled again kept its old expected slot
+
+The bench's failing lines on release 1.0's RTL (the new tails of
+test=bist, test=offset, test=replay and test=resets):
+
+.. code-block:: text
+
+   bist:   BENCH FAIL spi STATUS with both carriers disabled: address 0x03 read 0x0043, expected 0x0040 under mask 0x007f
+   bist:   BENCH FAIL sym_valid high in 210 beats from one slot after both carriers were disabled
+   bist:   BENCH FAIL both carriers enabled again: carrier 0 sent 0 symbols in 600 slots, sts_lock 11
+   offset: BENCH FAIL carrier B enabled again: 1 symbols of carrier 1 within 32 slots of its enable, before its new start can commit one
+   offset: BENCH FAIL carrier B enabled after a disable with a symbol in flight: carrier 1 sent 0 symbols in 600 slots, sts_lock 01
+   replay: BENCH FAIL spi carrier B's lock, outage and replay active after its disable during its replay: address 0x03 read 0x0071, expected 0x0000 under mask 0x002a
+   resets: BENCH FAIL every antenna enabled again: carrier 0 sent 0 symbols in 600 slots, sts_lock 00
+
+With the repairs all twelve runs pass.  The repair of the antenna set
+restarts the enabled carriers, so in test=resets the carriers lose lock
+and acquire again, and the check accepts that or a carrier that goes on
+sending.  Synthesis gives 88,948 cells and 14,263 flops, against 89,015
+and 14,259 for release 1.0 (the four new flops hold the antenna set seen).
+
+The layout
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 40
+     - run 35 (release 1.0)
+   * - tree stage's delay cells
+     - 3,042
+     - 3,024
+   * - global route, setup after repair (flow's estimate)
+     - -0.50 ns
+     - -0.88 ns
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - ECO round 1: units before and after the balance
+     - 2.835 to 3.371 ns, 2.994 to 3.285 ns, 3,211 delay cells
+     -
+   * - ECO round 2: units before and after the balance
+     - 3.014 to 3.520 ns, 3.054 to 3.372 ns, 599 delay cells
+     -
+   * - final database (make targets)
+     - insertion delay 3.39 ns, skew 0.69 ns, utilization 51.8%, 96.5%
+       of 14,263 flops behind two gate levels
+     - 3.13 ns, 0.64 ns, 51.4%, 96.5%
+   * - cells in the layout
+     - 126,354 (87,747 logic)
+     - 123,515 (87,687 logic)
+
+The stage times were about 17 minutes to the tree stage, 14 minutes for the
+global route, 32 minutes for the detailed route, and 73 minutes for the
+two ECO rounds with their antenna rounds and open-net stages.  Each ECO
+round's incremental global route writes a congestion report into the
+checkout's root under a name of unprintable characters, so a clone is
+not clean after the ECO.  The files are not committed and the flow does
+not read them.
+
+The ECO put 3,810 delay cells into the clock against 1,668 in run 35, and
+the skew of 0.69 ns leaves 0.01 ns of the specification's 0.7 ns.
+
+The settle time of the test pins on the final database, with extracted
+wires (make targets):
+
+.. code-block:: text
+
+   settle_test_scan_en    pass  41.2 ns, 32.93 at 19736 pins target 80.0 ns
+   settle_test_mode       pass  7.2 ns, 5.78 at 3006 pins    target 80.0 ns
+
+The layout picture of the final database is runs/figures/r40_final.png.

@@ -12,7 +12,7 @@ reconverges and replays the history, so the soft-symbol port never carries a
 symbol that the outage withdraws.  Control is SPI, and memory BIST runs from
 a JTAG TAP.
 
-![layout after detailed routing](runs/figures/final.png)
+![layout after detailed routing, run 40](runs/figures/r40_final.png)
 
 The picture is run 35's final database (the second ECO round, with its
 filler cells), drawn by flow/picture.py from the final DEF.  The banks
