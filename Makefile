@@ -172,7 +172,20 @@ endif
 $(foreach round,$(wordlist 2,$(ECO_ROUNDS),$(ROUND_NUMBERS)),\
   $(eval $(call eco_round,$(round),$(word $(round),$(ECO_CHECKPOINTS)),$(call eco_checkpoint,$(round)))))
 
-FINISH_FROM ?= $(ECO_LAST)
+# Shift mode's hold is repaired on the last round's routes against the sign-off's parasitics of its finished copy,
+# since the rounds repair hold with the flow's constraints alone (run 40: -0.003 ns in shift mode at sign-off).
+$(eval $(call signoff_parasitics,_shift,$(ECO_LAST)))
+$(eval $(call inputs,eco_shift,flow/eco_shift_hold.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/route_check.tcl \
+  $(COMMON) $(SDC) $(PNR_DIR)/$(ECO_LAST).odb $(call eco_spefs,_shift,$(SIGNOFF_CORNERS))))
+$(PNR_DIR)/10_eco_shift.odb: override export ECO_FROM := $(ECO_LAST)
+$(PNR_DIR)/10_eco_shift.odb: override export ECO_NAME := 10_eco_shift
+$(PNR_DIR)/10_eco_shift.odb: override export ECO_SPEF_DIR := $(PNR_DIR)/so_eco_shift/parasitics
+$(PNR_DIR)/10_eco_shift.odb: $(STAMP_DIR)/eco_shift.sha
+	$(call stage,eco_shift,flow/eco_shift_hold.tcl)
+	$(call stage,eco_shift_antenna,flow/eco_antenna.tcl)
+$(eval $(call eco_opens,10_eco_shift))
+
+FINISH_FROM ?= 10_eco_shift_closed
 export FINISH_FROM
 $(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/$(FINISH_FROM).odb))
 

@@ -747,6 +747,15 @@ it differ at an output.
        the mutant changed register state there, which the start sequence
        after the restart hid from the pins (see Known weaknesses)
    * - all
+     - replay_ctrl.sv:787, active stuck at 0 in carrier_busy of carrier B
+       (run 40's sign-off)
+     - held to be equivalent, not proved.  active is set only at the end
+       of a start sequence while the carrier is enabled, after the start
+       has put the state to acquiring, and every disable clears it with
+       the state, so active is high only where enabled_seen or a state
+       other than off already holds carrier_busy high.  The check's proof
+       would need that invariant and does not finish in its time
+   * - all
      - gardner_timing.sv:522, emit_index[1] stuck at 0 in ctrl_load
      - equivalent.  emit_index and emitting are reset together and change
        only in one always block.  emit_index moves only in the emit_pick

@@ -24,7 +24,18 @@ east, and the logic fills the core between them.
 **Release 1.1 is in progress, and not released.**  It repairs release
 1.0's function at a carrier's disable and enable and at a change of the
 antenna set, and constrains the SPI output timing, on a new layout with
-release 1.0's clock distribution.  The table below is release 1.0's.
+release 1.0's clock distribution.  Its layout is run 40
+(runs/r40_repairs.rst): `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
+in a clean clone at commit 26e4b9d gives **SIGNOFF FAIL**, 28 checks
+passed and the slack check failed by one hold endpoint in shift mode at
+the fast corner (-0.003 ns, smp_data[6] to its capture register), so run
+40 is not signed off and its record was not kept.  The ECO rounds repair
+hold with the flow's constraints, and shift mode's hold was repaired only
+ahead of the global route, so a shift-hold ECO stage after the last round
+(flow/eco_shift_hold.tcl) now repairs it on the routes.  It is not yet in
+a whole sign-off run, and that item stands in signoff/pending.  The table
+gives release 1.0's figures beside run 40's.
+
 A distribution built for lower clock power (runs 36 to 39, commit
 f4ea583; runs/r36_clock_power.rst and runs/r37_eco_balance.rst) missed
 the skew target (0.81 ns on run 39's final database) and is not in the
@@ -65,27 +76,27 @@ The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
 release run leaves them out above 10,000 cells, since one of their parts
 had not ended after four hours on run 19.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow corner | 8.695 ns | met: worst setup +0.046 ns (func and mbist, slow corner), with the specification's 0.3 ns of setup uncertainty; the flow's own timing of the same routes reads -0.17 ns, because the kit's Liberty that the flow reads gives each input pin a capacitance range, which the sign-off's copy of the library does not | run 35, `make signoff` |
-| hold, every corner | no negative slack | met: worst +0.063 ns (shift mode, fast corner); +0.087 ns in func and mbist | run 35, `make signoff` |
-| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items of the electrical check | run 35, `make signoff` |
-| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items of the clocks check (worst clock slew 129 ps) | run 35, `make signoff` |
-| antenna rule | no net over the ratio | met | run 35, `make signoff` |
-| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | run 35, `make signoff` (bench_slot_cycles in its record, runs/signoff.csv) |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.6% of branches, 93.3% of mutants caught over all modules and 95% in control logic (3 survivors, each equivalent; doc/verification.rst) | run 35, `make signoff` |
-| utilization | 52% | 51.4% with the banks, routed (the core is fixed, so the figure stands as it is) | run 35, flow/targets.tcl |
-| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 89,015 synthesized; 123,515 in the layout (87,687 logic) | run 35, flow/targets.tcl |
-| flops behind two levels of clock gates | at least 90% | 96.5% of 14,259 flops | run 35, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | met: 3.13 ns, routed and extracted after the ECO (run 34 read 3.35 ns, run 28 4.75 ns) | run 35, flow/targets.tcl, capacitance scaled as the sign-off's |
-| core clock skew | 0.7 ns | met: 0.64 ns, routed and extracted after the ECO (run 34 read 0.85 ns, run 28 1.27 ns) | run 35, flow/targets.tcl, with the 5% derates |
-| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route and after each ECO round's routes | run 35 (global route as run 34) |
-| layout rules, whole chip | no marker | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | run 35, `make signoff` |
-| idle power / full load | at most 15% | met: 10.0% (8.54 of 85.52 mW, cells and SRAMs) | run 35, `make power-shares`, final netlist, extracted parasitics |
-| partial load / full load | at most 45% | met: 43.1% (36.85 of 85.52 mW, 26.77 mW of it the clock tree); run 30 read 48.0% | run 35, `make power-shares` (runs/r35_signoff.rst) |
-| static IR drop | 2% per rail at 1.25 x full load | met: 0.65% (VDD) and 0.53% (VSS) as the sign-off's ir check reports them at the workload's power, so 0.82% and 0.66% at 1.25 times, since a static drop scales with the current | run 35, `make signoff` |
-| scan shift through every chain | every chain shifts | 8 chains of 1,770 and 1,771 flops pass on the final netlist; one load, capture and unload agrees with the synthesized netlist on 14,155 flops (11 masked) | run 35, `make scan-shift`, `make scan-capture` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | run 35, `make reset-x` |
+| target | specification | release 1.0 (run 35) | run 40 (repairs, not signed off) | source |
+|---|---|---|---|---|
+| core clock, slow corner | 8.695 ns | met: worst setup +0.046 ns (func and mbist, slow corner), with the specification's 0.3 ns of setup uncertainty; the flow's own timing of the same routes reads -0.17 ns, because the kit's Liberty that the flow reads gives each input pin a capacitance range, which the sign-off's copy of the library does not | met: worst setup +0.393 ns (func and mbist, slow corner) | runs 35 and 40, `make signoff` |
+| hold, every corner | no negative slack | met: worst +0.063 ns (shift mode, fast corner); +0.087 ns in func and mbist | **missed**: -0.003 ns at one endpoint (shift mode, fast corner, smp_data[6]); +0.088 ns in func and mbist | runs 35 and 40, `make signoff` |
+| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items of the electrical check | met: 28 of 28 items | runs 35 and 40, `make signoff` |
+| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items of the clocks check (worst clock slew 129 ps) | met: 30 of 30 items (worst clock slew 131 ps) | runs 35 and 40, `make signoff` |
+| antenna rule | no net over the ratio | met | met | runs 35 and 40, `make signoff` |
+| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.48 cycles at LANES = 5 | runs 35 and 40, `make signoff` (bench_slot_cycles; run 35's record is runs/signoff.csv) |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.6% of branches, 93.3% of mutants caught over all modules and 95% in control logic (3 survivors, each equivalent; doc/verification.rst) | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors; doc/verification.rst) | runs 35 and 40, `make signoff` |
+| utilization | 52% | 51.4% with the banks, routed (the core is fixed, so the figure stands as it is) | 51.8% | runs 35 and 40, flow/targets.tcl |
+| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 89,015 synthesized; 123,515 in the layout (87,687 logic) | 88,948 synthesized; 126,354 in the layout (87,747 logic) | runs 35 and 40, flow/targets.tcl |
+| flops behind two levels of clock gates | at least 90% | 96.5% of 14,259 flops | 96.5% of 14,263 flops | runs 35 and 40, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | met: 3.13 ns, routed and extracted after the ECO (run 34 read 3.35 ns, run 28 4.75 ns) | met: 3.39 ns | runs 35 and 40, flow/targets.tcl, capacitance scaled as the sign-off's |
+| core clock skew | 0.7 ns | met: 0.64 ns, routed and extracted after the ECO (run 34 read 0.85 ns, run 28 1.27 ns) | met: 0.69 ns | runs 35 and 40, flow/targets.tcl, with the 5% derates |
+| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route and after each ECO round's routes | 0 overflow; 0 router violations after the detailed route and each ECO round | runs 35 and 40 (run 35's global route as run 34's) |
+| layout rules, whole chip | no marker | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | met: 0 markers; the kit's extra rules not run | runs 35 and 40, `make signoff` |
+| idle power / full load | at most 15% | met: 10.0% (8.54 of 85.52 mW, cells and SRAMs) | not measured yet | runs 35 and 40, `make power-shares`, final netlist, extracted parasitics |
+| partial load / full load | at most 45% | met: 43.1% (36.85 of 85.52 mW, 26.77 mW of it the clock tree); run 30 read 48.0% | not measured yet | runs 35 and 40, `make power-shares` (runs/r35_signoff.rst) |
+| static IR drop | 2% per rail at 1.25 x full load | met: 0.65% (VDD) and 0.53% (VSS) as the sign-off's ir check reports them at the workload's power, so 0.82% and 0.66% at 1.25 times, since a static drop scales with the current | met: 0.69% as the ir check reports it at the workload's power (0.86% at 1.25 times) | runs 35 and 40, `make signoff` |
+| scan shift through every chain | every chain shifts | 8 chains of 1,770 and 1,771 flops pass on the final netlist; one load, capture and unload agrees with the synthesized netlist on 14,155 flops (11 masked) | not measured yet | runs 35 and 40, `make scan-shift`, `make scan-capture` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | not measured yet | runs 35 and 40, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The planned size is corrected to about 88,500 synthesized cells, 2.9
