@@ -421,3 +421,16 @@ records beside this table give the cause and the fix.
      - 0 router violations; DRC and LVS pass in the sign-off
      - 89,063 synthesized
      - not counted
+   * - 40 repairs of release 1.0 on release 1.0's distribution (runs/r40_repairs.rst)
+     - e8261e9 (layout), 26e4b9d (sign-off)
+     - final database; make signoff with --record: SIGNOFF FAIL, slack
+       failed by one shift-mode hold endpoint (-0.003 ns at the fast
+       corner)
+     - -0.50 at the global route; +0.393 at sign-off (extracted);
+       insertion delay 3.39 ns and skew 0.69 ns on the final database
+     - -6.75 at the global route
+     - -0.003 (shift, fast corner) at sign-off
+     - 0
+     - 0 router violations; DRC and LVS pass in the sign-off
+     - 88,948 synthesized
+     - 2.087

@@ -116,3 +116,53 @@ wires (make targets):
    settle_test_mode       pass  7.2 ns, 5.78 at 3006 pins    target 80.0 ns
 
 The layout picture of the final database is runs/figures/r40_final.png.
+
+The sign-off
+------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at 26e4b9d gives
+SIGNOFF FAIL: 28 checks pass (lvs in 3,664 s, the longest), and the slack
+check fails on one endpoint.
+
+.. code-block:: text
+
+   FAIL  slack        59 of 60 items passed, 1055 s
+         fail hold/shift/fast_1p32V_m40C: -0.002861 ns (at least 0), smp_data[6] to u_core.u_capture.capture_i[6]$_DFF_P_/D; 1 of 36346 endpoints miss, by 0.002861 ns in all
+   SIGNOFF FAIL cdm_chip (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 40
+     - run 35
+   * - setup, slow corner (func and mbist)
+     - +0.393 ns
+     - +0.046 ns
+   * - hold, func and mbist (fast corner)
+     - +0.088 ns
+     - +0.087 ns
+   * - hold, shift mode (fast corner)
+     - -0.003 ns
+     - +0.063 ns
+   * - the sign-off's power figure (workload)
+     - 103.19 mW, 56.00 mW of it clock
+     - 95.89 mW
+   * - IR drop
+     - 0.69%
+     - 0.65%
+   * - mutants caught (all, control)
+     - 90%, 95%
+     - 93.3%, 95%
+
+The ECO rounds repair hold against the flow's constraints, in which the
+sample-domain registers take smp_clk.  In shift mode they take core_clk
+through the test clock mux, behind the core's tree, while the sample
+inputs keep their 0 ns minimum, and that mode's hold is repaired only in
+the hold stage ahead of the global route.  Run 35's routes left it at
++0.063 ns, and run 40's at -0.003 ns.  The new stage flow/eco_shift_hold.tcl
+repairs shift mode's hold after the last ECO round against the sign-off's
+parasitics of its finished copy, with hold buffers alone, then routes the
+changed nets and runs the antenna rounds and the open-net stage.  The run
+was not recorded as a release record, since it failed.  The new mutant
+survivor is in the verification document's list.
