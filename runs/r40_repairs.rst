@@ -163,6 +163,21 @@ the hold stage ahead of the global route.  Run 35's routes left it at
 +0.063 ns, and run 40's at -0.003 ns.  The new stage flow/eco_shift_hold.tcl
 repairs shift mode's hold after the last ECO round against the sign-off's
 parasitics of its finished copy, with hold buffers alone, then routes the
-changed nets and runs the antenna rounds and the open-net stage.  The run
-was not recorded as a release record, since it failed.  The new mutant
+changed nets and runs the antenna rounds and the open-net stage.  On run 40's
+last round, in a session of its own with the sign-off's parasitics of the
+final database, the stage read -0.03 ns at 10 endpoints with the three
+corners loaded, put in 9 hold buffers (worst +0.06 ns in its own
+estimate), routed 18 nets again with 0 router violations, and its antenna
+rounds and open-net stage found nothing.  ``signoff run --only
+parasitics,slack`` on the finished database then passes 60 of 60 items:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 308 s
+   PASS  slack        60 of 60 items passed, 310 s
+
+Shift-mode hold at the fast corner reads +0.077 ns, func and mbist hold
++0.088 ns, and setup +0.393 ns as before.  That database had no GDS and no
+whole sign-off run, so the stage is not yet signed off.  The run was not
+recorded as a release record, since it failed.  The new mutant
 survivor is in the verification document's list.

@@ -32,8 +32,10 @@ the fast corner (-0.003 ns, smp_data[6] to its capture register), so run
 40 is not signed off and its record was not kept.  The ECO rounds repair
 hold with the flow's constraints, and shift mode's hold was repaired only
 ahead of the global route, so a shift-hold ECO stage after the last round
-(flow/eco_shift_hold.tcl) now repairs it on the routes.  It is not yet in
-a whole sign-off run, and that item stands in signoff/pending.  The table
+(flow/eco_shift_hold.tcl) now repairs it on the routes.  On run 40's
+database it added 9 hold buffers, and the sign-off's slack check then
+passed 60 of 60 items (shift-mode hold +0.077 ns).  No whole sign-off run
+has the stage yet, so the item stands in signoff/pending.  The table
 gives release 1.0's figures beside run 40's.
 
 A distribution built for lower clock power (runs 36 to 39, commit
