@@ -97,8 +97,8 @@ had not ended after four hours on run 19.
 | idle power / full load | at most 15% | met: 10.0% (8.54 of 85.52 mW, cells and SRAMs) | not measured yet | runs 35 and 40, `make power-shares`, final netlist, extracted parasitics |
 | partial load / full load | at most 45% | met: 43.1% (36.85 of 85.52 mW, 26.77 mW of it the clock tree); run 30 read 48.0% | not measured yet | runs 35 and 40, `make power-shares` (runs/r35_signoff.rst) |
 | static IR drop | 2% per rail at 1.25 x full load | met: 0.65% (VDD) and 0.53% (VSS) as the sign-off's ir check reports them at the workload's power, so 0.82% and 0.66% at 1.25 times, since a static drop scales with the current | met: 0.69% as the ir check reports it at the workload's power (0.86% at 1.25 times) | runs 35 and 40, `make signoff` |
-| scan shift through every chain | every chain shifts | 8 chains of 1,770 and 1,771 flops pass on the final netlist; one load, capture and unload agrees with the synthesized netlist on 14,155 flops (11 masked) | not measured yet | runs 35 and 40, `make scan-shift`, `make scan-capture` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | not measured yet | runs 35 and 40, `make reset-x` |
+| scan shift through every chain | every chain shifts | 8 chains of 1,770 and 1,771 flops pass on the final netlist; one load, capture and unload agrees with the synthesized netlist on 14,155 flops (11 masked) | 8 chains of 1,770 to 1,772 flops pass on run 40's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops (11 off the chains hold shifted data) | runs 35 and 40, `make scan-shift`, `make scan-capture` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | 17 outputs known on run 40's final netlist | runs 35 and 40, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The planned size is corrected to about 88,500 synthesized cells, 2.9
@@ -146,9 +146,9 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit 05e6554 with an empty HOME passed 6 of 6 steps in about 13.5 min
-(634 s for the function sign-off and placement side by side, 75 s for
-the flow's checks, 81 s for `signoff run --early`).
+commit 032146a with an empty HOME passed 6 of 6 steps in about 18 min
+(849 s for the function sign-off and placement side by side, 121 s for
+the flow's checks, 80 s for `signoff run --early`).
 
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
