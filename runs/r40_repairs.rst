@@ -181,3 +181,21 @@ Shift-mode hold at the fast corner reads +0.077 ns, func and mbist hold
 whole sign-off run, so the stage is not yet signed off.  The run was not
 recorded as a release record, since it failed.  The new mutant
 survivor is in the verification document's list.
+
+The project's scripts on run 40's final netlist
+-----------------------------------------------
+
+From the sign-off scripts' log of the same make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - reset-x
+     - pass: 17 outputs known from 101 ns after the reset's release
+   * - scan-shift
+     - pass: 8 chains of 1,770 to 1,772 flops, one lockup latch each
+   * - scan-capture
+     - pass: 14,159 flops agree with the reference, 11 flops off the
+       chains hold shifted data, 0 in error
