@@ -199,3 +199,11 @@ From the sign-off scripts' log of the same make:
    * - scan-capture
      - pass: 14,159 flops agree with the reference, 11 flops off the
        chains hold shifted data, 0 in error
+
+Not run or not ended
+--------------------
+
+The power shares, the clock power by stage, the gate-level BIST run
+without faults, the views and the view check had not ended when run 40's
+scripts were stopped, so run 40 has no idle or partial-load share and no
+view check.  gate-bist test=bist_faults passed (485 s).

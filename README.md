@@ -94,8 +94,8 @@ had not ended after four hours on run 19.
 | core clock skew | 0.7 ns | met: 0.64 ns, routed and extracted after the ECO (run 34 read 0.85 ns, run 28 1.27 ns) | met: 0.69 ns | runs 35 and 40, flow/targets.tcl, with the 5% derates |
 | global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route and after each ECO round's routes | 0 overflow; 0 router violations after the detailed route and each ECO round | runs 35 and 40 (run 35's global route as run 34's) |
 | layout rules, whole chip | no marker | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | met: 0 markers; the kit's extra rules not run | runs 35 and 40, `make signoff` |
-| idle power / full load | at most 15% | met: 10.0% (8.54 of 85.52 mW, cells and SRAMs) | not measured yet | runs 35 and 40, `make power-shares`, final netlist, extracted parasitics |
-| partial load / full load | at most 45% | met: 43.1% (36.85 of 85.52 mW, 26.77 mW of it the clock tree); run 30 read 48.0% | not measured yet | runs 35 and 40, `make power-shares` (runs/r35_signoff.rst) |
+| idle power / full load | at most 15% | met: 10.0% (8.54 of 85.52 mW, cells and SRAMs) | not measured: run 40's `make power-shares` had not ended when its scripts were stopped | runs 35 and 40, `make power-shares`, final netlist, extracted parasitics |
+| partial load / full load | at most 45% | met: 43.1% (36.85 of 85.52 mW, 26.77 mW of it the clock tree); run 30 read 48.0% | not measured: run 40's `make power-shares` had not ended when its scripts were stopped | runs 35 and 40, `make power-shares` (runs/r35_signoff.rst) |
 | static IR drop | 2% per rail at 1.25 x full load | met: 0.65% (VDD) and 0.53% (VSS) as the sign-off's ir check reports them at the workload's power, so 0.82% and 0.66% at 1.25 times, since a static drop scales with the current | met: 0.69% as the ir check reports it at the workload's power (0.86% at 1.25 times) | runs 35 and 40, `make signoff` |
 | scan shift through every chain | every chain shifts | 8 chains of 1,770 and 1,771 flops pass on the final netlist; one load, capture and unload agrees with the synthesized netlist on 14,155 flops (11 masked) | 8 chains of 1,770 to 1,772 flops pass on run 40's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops (11 off the chains hold shifted data) | runs 35 and 40, `make scan-shift`, `make scan-capture` |
 | control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | 17 outputs known on run 40's final netlist | runs 35 and 40, `make reset-x` |
