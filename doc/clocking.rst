@@ -319,6 +319,15 @@ derate to the earliest with the early derate, so the derates and the
 clock port's early drive take about 0.35 ns of the 0.7 ns, and the
 balance closes the rest with delay cells at every unit.
 
+On run 41's final netlist (release 1.1, ``make clock-power`` in its
+``make signoff``) the clock group is 57.63 mW at full load, 29.97 mW at
+partial load and 7.12 mW in idle, in 13,708 cells.  Against run 35 the
+ECO's delay cells grew from 1,668 to 3,801 and from 4.82 to 10.78 mW at
+full load (6.13 mW at partial load), and clock wire from 10.78 to
+12.14 mW; the other stages are within 0.4 mW of run 35's.  The partial-load
+share stays at 43.1% and the idle share falls to 9.9%, since full load
+grew with the clock group.
+
 A tree stage is judged by the same breakdown, on its database with the
 wires estimated and the activity of a final netlist's simulation mapped
 by name (make clock-power CLOCK_POWER_STAGE=7_tree): each copy of a clock

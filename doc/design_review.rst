@@ -404,7 +404,8 @@ G1 to G6 are cases found on release 1.0's function and constraints.
      - 2.4 ns from the SPI inputs to the first synchronizer stage and
        11.5 ns from core_clk to spi_miso, both with clock latency, beside
        the three edges' 26.085 ns (integration notes, SPI timing).
-     - signoff slack in every mode and corner on run 40
+     - signoff slack in every mode and corner on runs 40 and 41 (run 41
+       passes)
    * - G6
      - test_scan_en is held by case analysis in every mode, so its tree to
        the SE pins is timed in no mode, while two comments said otherwise.
@@ -412,4 +413,4 @@ G1 to G6 are cases found on release 1.0's function and constraints.
      - The comments are corrected, and make targets measures the settle
        time of test_scan_en and test_mode at the slow corner against the
        80 ns that the integration notes give after a change of either pin.
-     - make targets on run 40's final database
+     - make targets on the final databases of runs 40 and 41

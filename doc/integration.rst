@@ -6,9 +6,11 @@ with 66 pads on bond pads of 70 um, a seal ring and metal fill.  It holds
 one flat level with the pad ring and the core (u_core), so the board or
 package is its only integration level.
 
-The repairs after release 1.0 (carrier disable and enable, the antenna
-set, the SPI output bounds) are laid out in run 40, whose figures are
-named where they appear.  Every other figure here is release 1.0's.
+Release 1.1 repairs release 1.0's carrier disable and enable and the
+antenna set, and bounds the SPI output timing.  Its layout is run 41
+(release 1.1), whose figures are named where they appear.  Every other
+figure here is release 1.0's (run 35), and was not measured again on run
+41's views.
 
 The design of record is run 35, ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in a clean clone at commit 05e6554.  Its stages up
@@ -257,7 +259,7 @@ reaches the select of the sample clock multiplexer (u_smp_clk_mux) and,
 through the reset synchronizers' bypass, the reset pins.  ``make
 targets`` measures the slowest arrival from each pad at the slow corner
 on the database of its stage, and fails when a quarter more than that
-exceeds 80 ns or when a pin is not reached.  On run 40's final database
+exceeds 80 ns or when a pin is not reached.  On run 41's final database
 with extracted wires the arrivals are 32.9 ns at 19,736 pins for
 test_scan_en and 5.8 ns at 3,006 pins for test_mode (41.2 ns and 7.2 ns
 with the quarter added).

@@ -748,7 +748,7 @@ it differ at an output.
        after the restart hid from the pins (see Known weaknesses)
    * - all
      - replay_ctrl.sv:787, active stuck at 0 in carrier_busy of carrier B
-       (run 40's sign-off)
+       (the sign-offs of runs 40 and 41)
      - held to be equivalent, not proved.  active is set only at the end
        of a start sequence while the carrier is enabled, after the start
        has put the state to acquiring, and every disable clears it with

@@ -434,3 +434,15 @@ records beside this table give the cause and the fix.
      - 0 router violations; DRC and LVS pass in the sign-off
      - 88,948 synthesized
      - 2.087
+   * - 41 release 1.1: run 40's layout with the shift-hold ECO stage, from an empty build (runs/r41_release.rst)
+     - 87dbaa7 (layout), ebeeb66 (sign-off)
+     - final database; make signoff with --record: SIGNOFF PASS (29
+       passed)
+     - -0.50 at the global route; +0.393 at sign-off (extracted);
+       insertion delay 3.39 ns and skew 0.68 ns on the final database
+     - -6.75 at the global route
+     - +0.077 (shift, fast corner) at sign-off
+     - 0
+     - 0 router violations; DRC and LVS pass in the sign-off
+     - 88,948 synthesized
+     - 2.088

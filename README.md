@@ -12,37 +12,41 @@ reconverges and replays the history, so the soft-symbol port never carries a
 symbol that the outage withdraws.  Control is SPI, and memory BIST runs from
 a JTAG TAP.
 
-![layout after detailed routing, run 40](runs/figures/r40_final.png)
+![layout of run 41's final database](runs/figures/r41_final.png)
 
-The picture is run 35's final database (the second ECO round, with its
-filler cells), drawn by flow/picture.py from the final DEF.  The banks
-stand in strips on the north and south edges and in pairs on the west and
-east, and the logic fills the core between them.
+The picture is run 41's final database (release 1.1: the second ECO round
+and the shift-hold stage, with filler cells), drawn by flow/picture.py
+from the final DEF.  The banks stand in strips on the north and south
+edges and in pairs on the west and east, and the logic fills the core
+between them.
 
 ## Targets and results
 
-**Release 1.1 is in progress, and not released.**  It repairs release
-1.0's function at a carrier's disable and enable and at a change of the
-antenna set, and constrains the SPI output timing, on a new layout with
-release 1.0's clock distribution.  Its layout is run 40
-(runs/r40_repairs.rst): `make signoff THREADS=12 SIGNOFF_FLAGS=--record`
-in a clean clone at commit 26e4b9d gives **SIGNOFF FAIL**, 28 checks
-passed and the slack check failed by one hold endpoint in shift mode at
-the fast corner (-0.003 ns, smp_data[6] to its capture register), so run
-40 is not signed off and its record was not kept.  The ECO rounds repair
-hold with the flow's constraints, and shift mode's hold was repaired only
-ahead of the global route, so a shift-hold ECO stage after the last round
-(flow/eco_shift_hold.tcl) now repairs it on the routes.  On run 40's
-database it added 9 hold buffers, and the sign-off's slack check then
-passed 60 of 60 items (shift-mode hold +0.077 ns).  No whole sign-off run
-has the stage yet, so the item stands in signoff/pending.  The table
-gives release 1.0's figures beside run 40's.
+**Release 1.1** is run 41's design (tag release-1.1).  It repairs
+release 1.0's function at a carrier's disable and enable and at a change
+of the antenna set, constrains the SPI output timing to the interface's
+40 ns, and measures the settle time of the test pins, on a new layout with
+release 1.0's clock distribution and a shift-hold ECO stage after the ECO
+rounds.  Run 41 (runs/r41_release.rst) is `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` in a clean clone, from an empty build: the
+sign-off command gives **SIGNOFF PASS** (29 passed; lock, frozen,
+rebuilt, levels and record not applicable, the record being written to
+runs/signoff.csv), and every script of the project passes on the same
+final database.  The stages ran at commit 87dbaa7 and the sign-off and
+scripts at commit ebeeb66, which only empties signoff/pending (the first
+make's sign-off command was stopped by the kernel for want of memory,
+with two gate-level benches compiled beside it by hand).  RELEASE_VERDICT
+`signoff/pending` is empty.  To build release 1.1, check out the tag in a
+clean clone and run `make signoff THREADS=12`.
+
+Run 40 (runs/r40_repairs.rst) is the same layout without the shift-hold
+stage: it missed shift-mode hold by 0.003 ns at one endpoint, which the
+stage mends with 9 hold buffers.
 
 A distribution built for lower clock power (runs 36 to 39, commit
 f4ea583; runs/r36_clock_power.rst and runs/r37_eco_balance.rst) missed
 the skew target (0.81 ns on run 39's final database) and is not in the
-flow; its scripts run at that commit.  To build release 1.0, check out
-the tag release-1.0 in a clean clone and run `make signoff`.
+flow; its scripts run at that commit.
 
 **Release 1.0** is run 35's design, released at commit 901b56d (tag
 release-1.0).  `signoff run signoff/cdm_chip.toml --release` on run 35's
@@ -51,18 +55,19 @@ passed, the record among them with 19 of 19 figures equal to
 runs/signoff.csv; lock, frozen, rebuilt and levels not applicable).  No
 item is open, and `signoff/pending` is empty.  The lock check is not
 applicable in the clone, which has no locked limits beside it, and
-`signoff lock` in the repository passes.
+`signoff lock` in the repository passes.  To build release 1.0, check out
+the tag release-1.0 in a clean clone and run `make signoff`.
 
-Run 35 is the design of record: `make signoff THREADS=8
+Run 35 is release 1.0's design of record: `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` in a clean clone (runs/r35_signoff.rst).  The ECO
 and every later stage ran at commit 08d3044, and the sign-off and the
 project's scripts at commit 05e6554, which changes no stage's inputs.  The
 stages up to the detailed route were taken from run 34's build, whose
 inputs are the same (the stamps are content hashes).  The sign-off command
 gives **SIGNOFF PASS** (29 passed; lock, frozen, rebuilt, levels and
-record not applicable, the record being written to runs/signoff.csv), and
-every script of the project passes on the same final database, the
-clock skew among them (0.64 ns against 0.7).  `signoff/pending` is empty.
+record not applicable, the record being written to runs/signoff.csv as
+it stands at release-1.0), and every script of the project passes on the
+same final database, the clock skew among them (0.64 ns against 0.7).  `signoff/pending` is empty.
 
 Run 34 had met every target but the skew (0.85 ns).  Run 35's ECO balance
 takes out the delay cells that held a few units of the adaptation unit
@@ -78,27 +83,27 @@ The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
 release run leaves them out above 10,000 cells, since one of their parts
 had not ended after four hours on run 19.
 
-| target | specification | release 1.0 (run 35) | run 40 (repairs, not signed off) | source |
+| target | specification | release 1.0 (run 35) | release 1.1 (run 41) | source |
 |---|---|---|---|---|
-| core clock, slow corner | 8.695 ns | met: worst setup +0.046 ns (func and mbist, slow corner), with the specification's 0.3 ns of setup uncertainty; the flow's own timing of the same routes reads -0.17 ns, because the kit's Liberty that the flow reads gives each input pin a capacitance range, which the sign-off's copy of the library does not | met: worst setup +0.393 ns (func and mbist, slow corner) | runs 35 and 40, `make signoff` |
-| hold, every corner | no negative slack | met: worst +0.063 ns (shift mode, fast corner); +0.087 ns in func and mbist | **missed**: -0.003 ns at one endpoint (shift mode, fast corner, smp_data[6]); +0.088 ns in func and mbist | runs 35 and 40, `make signoff` |
-| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items of the electrical check | met: 28 of 28 items | runs 35 and 40, `make signoff` |
-| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items of the clocks check (worst clock slew 129 ps) | met: 30 of 30 items (worst clock slew 131 ps) | runs 35 and 40, `make signoff` |
-| antenna rule | no net over the ratio | met | met | runs 35 and 40, `make signoff` |
-| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.48 cycles at LANES = 5 | runs 35 and 40, `make signoff` (bench_slot_cycles; run 35's record is runs/signoff.csv) |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.6% of branches, 93.3% of mutants caught over all modules and 95% in control logic (3 survivors, each equivalent; doc/verification.rst) | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors; doc/verification.rst) | runs 35 and 40, `make signoff` |
-| utilization | 52% | 51.4% with the banks, routed (the core is fixed, so the figure stands as it is) | 51.8% | runs 35 and 40, flow/targets.tcl |
-| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 89,015 synthesized; 123,515 in the layout (87,687 logic) | 88,948 synthesized; 126,354 in the layout (87,747 logic) | runs 35 and 40, flow/targets.tcl |
-| flops behind two levels of clock gates | at least 90% | 96.5% of 14,259 flops | 96.5% of 14,263 flops | runs 35 and 40, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | met: 3.13 ns, routed and extracted after the ECO (run 34 read 3.35 ns, run 28 4.75 ns) | met: 3.39 ns | runs 35 and 40, flow/targets.tcl, capacitance scaled as the sign-off's |
-| core clock skew | 0.7 ns | met: 0.64 ns, routed and extracted after the ECO (run 34 read 0.85 ns, run 28 1.27 ns) | met: 0.69 ns | runs 35 and 40, flow/targets.tcl, with the 5% derates |
-| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route and after each ECO round's routes | 0 overflow; 0 router violations after the detailed route and each ECO round | runs 35 and 40 (run 35's global route as run 34's) |
-| layout rules, whole chip | no marker | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | met: 0 markers; the kit's extra rules not run | runs 35 and 40, `make signoff` |
-| idle power / full load | at most 15% | met: 10.0% (8.54 of 85.52 mW, cells and SRAMs) | not measured: run 40's `make power-shares` had not ended when its scripts were stopped | runs 35 and 40, `make power-shares`, final netlist, extracted parasitics |
-| partial load / full load | at most 45% | met: 43.1% (36.85 of 85.52 mW, 26.77 mW of it the clock tree); run 30 read 48.0% | not measured: run 40's `make power-shares` had not ended when its scripts were stopped | runs 35 and 40, `make power-shares` (runs/r35_signoff.rst) |
-| static IR drop | 2% per rail at 1.25 x full load | met: 0.65% (VDD) and 0.53% (VSS) as the sign-off's ir check reports them at the workload's power, so 0.82% and 0.66% at 1.25 times, since a static drop scales with the current | met: 0.69% as the ir check reports it at the workload's power (0.86% at 1.25 times) | runs 35 and 40, `make signoff` |
-| scan shift through every chain | every chain shifts | 8 chains of 1,770 and 1,771 flops pass on the final netlist; one load, capture and unload agrees with the synthesized netlist on 14,155 flops (11 masked) | 8 chains of 1,770 to 1,772 flops pass on run 40's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops (11 off the chains hold shifted data) | runs 35 and 40, `make scan-shift`, `make scan-capture` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | 17 outputs known on run 40's final netlist | runs 35 and 40, `make reset-x` |
+| core clock, slow corner | 8.695 ns | met: worst setup +0.046 ns (func and mbist, slow corner), with the specification's 0.3 ns of setup uncertainty; the flow's own timing of the same routes reads -0.17 ns, because the kit's Liberty that the flow reads gives each input pin a capacitance range, which the sign-off's copy of the library does not | met: worst setup +0.393 ns (func and mbist, slow corner) | runs 35 and 41, `make signoff` |
+| hold, every corner | no negative slack | met: worst +0.063 ns (shift mode, fast corner); +0.087 ns in func and mbist | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | runs 35 and 41, `make signoff` |
+| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items of the electrical check | met: 28 of 28 items | runs 35 and 41, `make signoff` |
+| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items of the clocks check (worst clock slew 129 ps) | met: 30 of 30 items (worst clock slew 131 ps) | runs 35 and 41, `make signoff` |
+| antenna rule | no net over the ratio | met | met | runs 35 and 41, `make signoff` |
+| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.48 cycles at LANES = 5 | runs 35 and 41, `make signoff` (bench_slot_cycles; run 41's record is runs/signoff.csv) |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.6% of branches, 93.3% of mutants caught over all modules and 95% in control logic (3 survivors, each equivalent; doc/verification.rst) | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors; doc/verification.rst) | runs 35 and 41, `make signoff` |
+| utilization | 52% | 51.4% with the banks, routed (the core is fixed, so the figure stands as it is) | 51.8% | runs 35 and 41, flow/targets.tcl |
+| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 89,015 synthesized; 123,515 in the layout (87,687 logic) | 88,948 synthesized; 126,363 in the layout (87,747 logic) | runs 35 and 41, flow/targets.tcl |
+| flops behind two levels of clock gates | at least 90% | 96.5% of 14,259 flops | 96.5% of 14,263 flops | runs 35 and 41, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | met: 3.13 ns, routed and extracted after the ECO (run 34 read 3.35 ns, run 28 4.75 ns) | met: 3.39 ns | runs 35 and 41, flow/targets.tcl, capacitance scaled as the sign-off's |
+| core clock skew | 0.7 ns | met: 0.64 ns, routed and extracted after the ECO (run 34 read 0.85 ns, run 28 1.27 ns) | met: 0.68 ns | runs 35 and 41, flow/targets.tcl, with the 5% derates |
+| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route and after each ECO round's routes | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | runs 35 and 41 (run 35's global route as run 34's) |
+| layout rules, whole chip | no marker | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | met: 0 markers; the kit's extra rules not run | runs 35 and 41, `make signoff` |
+| idle power / full load | at most 15% | met: 10.0% (8.54 of 85.52 mW, cells and SRAMs) | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | runs 35 and 41, `make power-shares`, final netlist, extracted parasitics |
+| partial load / full load | at most 45% | met: 43.1% (36.85 of 85.52 mW, 26.77 mW of it the clock tree); run 30 read 48.0% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | runs 35 and 41, `make power-shares` (runs/r35_signoff.rst) |
+| static IR drop | 2% per rail at 1.25 x full load | met: 0.65% (VDD) and 0.53% (VSS) as the sign-off's ir check reports them at the workload's power, so 0.82% and 0.66% at 1.25 times, since a static drop scales with the current | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | runs 35 and 41, `make signoff` |
+| scan shift through every chain | every chain shifts | 8 chains of 1,770 and 1,771 flops pass on the final netlist; one load, capture and unload agrees with the synthesized netlist on 14,155 flops (11 masked) | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops (11 off the chains hold shifted data) | runs 35 and 41, `make scan-shift`, `make scan-capture` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | 17 outputs known on run 41's final netlist | runs 35 and 41, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The planned size is corrected to about 88,500 synthesized cells, 2.9
