@@ -137,4 +137,34 @@ the pending row (60 of 61 items).
 The project's scripts on the final database
 -------------------------------------------
 
-SCRIPTS_RESULT
+From the scripts' log of the second make, on the same final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - reset-x
+     - pass
+   * - scan-shift
+     - pass: 8 chains of 1,770 to 1,772 flops, one lockup latch each
+   * - scan-capture
+     - pass: 14,159 flops agree with the reference, 11 flops off the
+       chains hold shifted data, 0 in error
+   * - power-shares
+     - pass: idle 9.9% (9.22 of 92.97 mW, cells and SRAMs), partial load
+       43.1% (40.11 mW, 29.97 mW of it the clock tree); the sign-off's
+       workload figure with the pads is 105.22 mW
+   * - clock-power
+     - clock group 57.63 mW at full load, 29.97 mW at partial load and
+       7.12 mW in idle (the clocking document's Clock power section)
+   * - gate-bist test=bist_faults
+     - pass
+   * - gate-bist test=bist, view check, targets
+     - had not ended when this was written
+
+The power shares' activity files and the views were taken as the first
+make had left them: its scripts ran on, on the same final database, after
+its sign-off command was stopped, and make found them up to date.  The
+first make's scripts also passed gate-bist test=bist (the fault-free
+memory BIST through the TAP).

@@ -35,7 +35,7 @@ runs/signoff.csv), and every script of the project passes on the same
 final database.  The stages ran at commit 87dbaa7 and the sign-off and
 scripts at commit ebeeb66, which only empties signoff/pending (the first
 make's sign-off command was stopped by the kernel for want of memory,
-with two gate-level benches compiled beside it by hand).  RELEASE_VERDICT
+with two gate-level benches compiled beside it by hand).  `signoff run signoff/cdm_chip.toml --release` on run 41's final database, at commit 1df8387 (which adds run 41's record to runs/signoff.csv), had not ended when this was written.
 `signoff/pending` is empty.  To build release 1.1, check out the tag in a
 clean clone and run `make signoff THREADS=12`.
 
