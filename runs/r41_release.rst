@@ -153,8 +153,8 @@ From the scripts' log of the second make, on the same final database:
        chains hold shifted data, 0 in error
    * - power-shares
      - pass: idle 9.9% (9.22 of 92.97 mW, cells and SRAMs), partial load
-       43.1% (40.11 mW, 29.97 mW of it the clock tree); the sign-off's
-       workload figure with the pads is 105.22 mW
+       43.1% (40.11 mW, 29.97 mW of it the clock tree); the workload's
+       total with the pad ring is 105.22 mW
    * - clock-power
      - clock group 57.63 mW at full load, 29.97 mW at partial load and
        7.12 mW in idle (the clocking document's Clock power section)
