@@ -577,6 +577,18 @@ whole sign-off run, the project's scripts on the final netlist, the view
 check and the targets all pass on its final database, and so does the
 sign-off command's release run.
 
+On run 41 (release 1.1) the sign-off and every script but the view check
+pass.  The view check passes 233 items, every model and port budget item
+among them, and fails 7 comparisons of the worst setup with the
+sign-off's: at the typical and fast corners in func and mbist, and at
+every corner in shift mode.  The sign-off times the 2.4 ns bound from the
+SPI inputs also to the pin of each input's own bond pad (0.097 ns of port
+wire, slack 2.303 ns at the typical corner), and that is its worst setup
+wherever the core's is larger.  The views' netlist holds no bond pads, so
+the views have no such path.  The item is open: the bound can name the
+synchronizers' first stages, or the check can compare over the endpoints
+that the views hold.
+
 Some checks do not apply or are left out.  The sign-off's lock, frozen,
 rebuilt, levels and record checks do not apply: the clone holds no locked
 limits beside it, the configuration freezes nothing, no view is rebuilt,

@@ -522,7 +522,7 @@ is run 35's final database.  The sign-off command's release run on that
 database passes every check, and the project's own targets (insertion
 delay 3.13 ns, skew 0.64 ns, partial load 43.1% and idle 10.0% of full
 load, 96.5% of flops behind two levels of clock gates) are met on the same
-run.
+run.  No item was open at release 1.0.
 
 Release 1.1 is the design of run 41 (tag release-1.1).  Its RTL is release
 1.0's with the repairs listed above, and its layout is run 41's final
@@ -531,7 +531,10 @@ and the shift-hold ECO stage.  The sign-off command passes every check on
 that database (runs/r41_release.rst), and the project's own targets
 (insertion delay 3.39 ns, skew 0.68 ns, partial load 43.1% and idle 9.9%
 of full load, 96.5% of flops behind two levels of clock gates) are met on
-the same run.  No item is open.
+the same run.  One item is open: the project's view check fails 7 of
+its 240 items, comparisons of the worst setup with the sign-off's, since
+the sign-off times the SPI input bound also to each input's own bond pad,
+which the views do not hold (runs/r41_release.rst).
 
 .. include:: spec_front.rst
 

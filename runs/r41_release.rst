@@ -160,8 +160,35 @@ From the scripts' log of the second make, on the same final database:
        7.12 mW in idle (the clocking document's Clock power section)
    * - gate-bist test=bist_faults
      - pass
-   * - gate-bist test=bist, view check, targets
-     - had not ended when this was written
+   * - gate-bist test=bist
+     - pass (3,066 s)
+   * - views
+     - written (taken as the first make had left them)
+   * - view check
+     - **fail**: 233 items pass and 7 fail.  Every model item (105) and
+       every port budget item (105) passes, and so do hold in every mode
+       and corner and setup at the slow corner in func and mbist.  The 7
+       that fail compare the worst setup of the views with the
+       sign-off's: at the typical and fast corners in func and mbist, and
+       at every corner in shift mode (for example views 3.255 ns against
+       the sign-off's 2.303 ns in func at the typical corner)
+   * - targets
+     - pass: as in the layout table above
+
+The view check's misses come from the new SPI input bound
+(``set_max_delay 2.4 -from`` the SPI inputs, without ``-to``).  The
+sign-off times it also on the path from each SPI input to the pin of its
+own bond pad, which has no Liberty and so becomes a path-delay endpoint:
+0.097 ns of port wire against 2.4 ns, slack 2.303 ns at the typical
+corner (``timing/func/typ_1p20V_25C/setup.rpt`` of the sign-off).  Where
+the core's own worst setup slack is larger, that path is the sign-off's
+worst.  The views' netlist holds no bond pads (they are in the physical
+netlist only), so the views' flat timing has no such endpoint and its
+worst is a core path.  Release 1.0's bound was 8 ns, so the same path
+was never the worst.  The check is left as it is, and the miss is open:
+the bound can name the synchronizers' first stages with ``-to``, which
+changes the constraints and so every stage, or the check can compare
+over the endpoints that the views hold.
 
 The power shares' activity files and the views were taken as the first
 make had left them: its scripts ran on, on the same final database, after

@@ -31,8 +31,14 @@ rounds.  Run 41 (runs/r41_release.rst) is `make signoff THREADS=12
 SIGNOFF_FLAGS=--record` in a clean clone, from an empty build: the
 sign-off command gives **SIGNOFF PASS** (29 passed; lock, frozen,
 rebuilt, levels and record not applicable, the record being written to
-runs/signoff.csv), and every script of the project passes on the same
-final database.  The stages ran at commit 87dbaa7 and the sign-off and
+runs/signoff.csv).  On the same final database every script of the
+project passes but the view check: its 105 model items and 105 port
+budget items pass, and 7 of its comparisons of the worst setup with the
+sign-off's **fail** (typical and fast corners in func and mbist, every
+corner in shift mode), because the sign-off also times the new 2.4 ns SPI
+input bound to each SPI input's own bond pad pin, which the views'
+netlist does not hold (runs/r41_release.rst).  That miss is open, so
+`make signoff` ends with an error.  The stages ran at commit 87dbaa7 and the sign-off and
 scripts at commit ebeeb66, which only empties signoff/pending (the first
 make's sign-off command was stopped by the kernel for want of memory,
 with two gate-level benches compiled beside it by hand).  `signoff run signoff/cdm_chip.toml --release` on run 41's final database, at commit 1df8387 (which adds run 41's record to runs/signoff.csv), had not ended when this was written.
