@@ -157,9 +157,10 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit 032146a with an empty HOME passed 6 of 6 steps in about 18 min
-(849 s for the function sign-off and placement side by side, 121 s for
-the flow's checks, 80 s for `signoff run --early`).
+commit e67fbc7 with an empty HOME passed 6 of 6 steps in 19 min 49 s
+(985 s for the function sign-off and placement side by side, 93 s for
+the flow's checks, 88 s for `signoff run --early`), beside run 41's
+release run.
 
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
