@@ -127,6 +127,15 @@ figures to runs/signoff.csv:
      - 60 s
      - 47 s
 
+The release run, ``signoff run signoff/cdm_chip.toml --release`` in the
+same clone at commit 1df8387 (run 41's record added to runs/signoff.csv),
+took 53 minutes and gives:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cdm_chip: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
 The four surviving mutants are those of run 40, in the verification
 document's list.
 
