@@ -9,7 +9,7 @@ of release 1.1.
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran in a clean clone of
 commit 87dbaa7 with the build folder empty, and made every stage to the
 GDS.  Its sign-off command was stopped by the kernel for want of memory,
-when two gate-level benches were being compiled beside it by hand, so
+while two gate-level benches were compiled beside it outside make, so
 the command gave no verdict in that make.  Its report up to then showed
 the slack check passing all 60 timing items and failing only the stale
 signoff/pending row for shift-mode hold ("nothing fails under the pending
