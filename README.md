@@ -41,7 +41,7 @@ netlist does not hold (runs/r41_release.rst).  That miss is open, so
 `make signoff` ends with an error.  The stages ran at commit 87dbaa7 and the sign-off and
 scripts at commit ebeeb66, which only empties signoff/pending (the first
 make's sign-off command was stopped by the kernel for want of memory,
-while two gate-level benches were compiled beside it outside make).  `signoff run signoff/cdm_chip.toml --release` on run 41's final database, in the clone at commit 1df8387 (which adds run 41's record to runs/signoff.csv), gives **SIGNOFF PASS** (30 passed, the record among them with 19 of 19 figures equal to runs/signoff.csv; lock, frozen, rebuilt and levels not applicable, the lock check since the clone has no locked limits beside it).  The tag release-1.1 is on the commit that adds this sentence; the commits after 1df8387 change only documents.
+while two gate-level benches were compiled beside it outside make).  `signoff run signoff/cdm_chip.toml --release` on run 41's final database, in the clone at commit 1df8387 (which adds run 41's record to runs/signoff.csv), gives **SIGNOFF PASS** (30 passed, the record among them with 19 of 19 figures equal to runs/signoff.csv; lock, frozen, rebuilt and levels not applicable, the lock check since the clone has no locked limits beside it).  The tag release-1.1 is on a later commit, and the commits after 1df8387 change only documents.
 `signoff/pending` is empty.  To build release 1.1, check out the tag in a
 clean clone and run `make signoff THREADS=12`.
 
