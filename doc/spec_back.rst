@@ -152,22 +152,45 @@ The beamformer keeps a queue of four strobes for each stream and forms a
 carrier's symbols slot by slot.  While it works on slot ``j`` of a
 carrier, the horizon is ``H = (j << 9) mod 8192`` and the age of a queue
 head is ``d = (H - time)`` as a 13-bit signed number.  Only enabled
-antennas take part.
+antennas take part, and every strobe with a time before ``H`` is known.
 
-#. A symbol can be formed when the oldest head has ``d > 256``, that is,
-   when it lies more than one sample (half a symbol) before the horizon,
-   so every strobe that could join it is known.
-#. Its members are the heads with ``d > d_max - 256``, the strobes within
-   one sample after the oldest head.  Other antennas contribute nothing
-   to that symbol.
-#. When no head has ``d > 256``, slot ``j`` is complete in timing and no
-   symbol of the carrier is in flight, the slot ends and ``j`` advances.
+Each carrier keeps a symbol grid: ``grid`` (13 bits), the expected time
+of its next symbol, and ``grid_valid``.  A start clears ``grid_valid``.
+With the grid valid, ``D = (H - grid)`` as a 13-bit signed number and the
+deviation of a head from the grid is ``dev = (D - d)``, its time less
+``grid``.  The beamformer takes one of these actions at a time, in this
+order, until none applies:
 
-The carrier's symbol count is kept by replay_ctrl alone.  An antenna whose
-loop has slipped a whole symbol simply joins the symbol nearest in time,
-so its count is corrected at its first strobe (second review, case 1).  An
-antenna without a strobe near the symbol adds nothing and is not adapted
-for it.
+#. Drop.  With the grid valid, every head with ``dev < -128`` (more than
+   half a sample before the grid) is removed from its queue and adds
+   nothing.
+#. Form.  With the grid valid and ``D > 128``, so that every strobe that
+   could join is known, the members are the heads with
+   ``-128 <= dev <= 128``.  A symbol is formed from them, and
+   ``grid = grid + 512 + (S >>> 2)``, where ``S`` is the sum of the
+   members' ``dev``.
+#. Lose.  With the grid valid, ``D > 128`` and no head within half a
+   sample of the grid, ``grid_valid`` is cleared and no symbol is formed.
+#. Anchor.  Without a valid grid, when some head has ``d > 256``, the
+   grid is set half a quarter of a symbol after the oldest head,
+   ``grid = H - d_max + 64``, and made valid.
+#. When none applies, slot ``j`` is complete in timing and no symbol of
+   the carrier is in flight, the slot ends and ``j`` advances.
+
+The grid therefore advances by one symbol per symbol formed and follows
+the mean time of the members.  A strobe more than half a sample from the
+grid never joins a symbol, never forms one of its own and never takes
+another antenna's strobe out of its symbol, so an antenna whose loop runs
+between the symbols of the others (a shadowed antenna's loop on noise, or
+a loop near the Gardner detector's unstable point after a start) only
+loses its own contribution.  An antenna whose loop has slipped a whole
+symbol still joins the symbol nearest in time, so its count is corrected
+at its first strobe (second review, case 1).  The carrier's symbol count
+is kept by replay_ctrl alone.  An antenna without a strobe near the
+symbol adds nothing and is not adapted for it.  Two strobes of one stream
+are at least 1.94 samples apart, so a window of one sample holds at most
+one strobe of each antenna, and at a slot end each queue holds at most
+one strobe older than the horizon.
 
 Combiner
 ~~~~~~~~
@@ -195,8 +218,20 @@ The decision is ``d = (256 sgn yI, 256 sgn yQ)`` with ``sgn 0 = +1``, and
 ``e = d - y`` (11 bits).  The soft symbol sent on the pins is
 ``(yI >>> 2, yQ >>> 2)`` in 8 bits, so its sign bits are the decision.
 The decision's quadrant is 0, 1, 2, 3 for ``(+,+)``, ``(-,+)``, ``(-,-)``,
-``(+,-)``.  The lock metric of a symbol is
-``m = min(255, (|eI| + |eQ|) >>> 2)``.
+``(+,-)``.
+
+The lock metric measures the distance of ``y`` from a reference level
+that follows the combiner's amplitude, so the fast loss of one antenna's
+share of the signal lowers the level instead of taking the carrier out
+of lock.  Each carrier keeps ``level`` (14 bits, in 1/16 of
+``|yI| + |yQ|``), which a start sets to 8192.  For each symbol
+``ref = level >> 5``, and the lock metric is
+``m = min(255, (|ref - |yI|| + |ref - |yQ||) >>> 2)``, with the level
+before the symbol's update.  Then
+``level = clamp(level + (((|yI| + |yQ|) << 4) - level) >>> 3, 5120, 8192)``.
+The reference therefore stays between 160 and 256, and at 256 the metric
+is ``(|eI| + |eQ|) >>> 2``.  A blocked carrier still gives a metric of
+about 80 or more, far above the outage threshold.
 
 Adaptation and carrier loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,6 +259,15 @@ cycles 2 to 5.
   ``dphi = clamp(freq >>> 4, -2048, 2048)``.
 * Rotation factor ``r = (16384 - ((dphi * dphi) >>> 15), -dphi)``, which is
   ``exp(-j dphi)`` to second order.
+* Leak: while the LMS runs, the cosine part of ``r`` is lowered by
+  ``4096 >> max(mu_shift, 2)`` (64 at the reset ADAPT_MU), so every weight
+  shrinks by ``2^-(mu_shift + 2)`` per symbol.  The LMS refills what the
+  leak takes along the combining direction, so the weight spreads over
+  every antenna that carries the signal, in proportion to its amplitude,
+  within a few hundred symbols of lock.  The leak follows the step size,
+  which keeps the amplitude that it costs (about 20% on a clean signal)
+  the same at every setting.  While held, or with adaptation disabled,
+  there is no leak.
 * ``w(a) = sat_16((u(a) r + 8192) >>> 14)`` per component.  The multiplier
   takes ``r - 16384`` in place of ``r``, so both parts of the factor fit in
   13 bits, and ``u(a)`` is added back after the product, which gives
@@ -292,7 +336,7 @@ start), and saves when checkpoints are enabled at that moment, so the
 decision does not depend on how far timing runs ahead of the symbols.  At
 a slot end where gardner_timing saved the checkpoint (slot_end_saved),
 the beamformer records which antennas still hold a strobe older than the
-horizon (``d > 0``), and replay_ctrl records ``k = n`` of the next symbol
+horizon (``d > 0``) and the carrier's grid, and replay_ctrl records ``k = n`` of the next symbol
 and ``g`` and marks the checkpoint valid if checkpoints are still
 enabled, or invalid if they are not.  A slot end without a save changes
 no record.  Checkpoints are enabled in every state except outage, so two

@@ -13,6 +13,12 @@ COMPARE_WINDOW = 32
 LAG_LIMIT = 1000
 START_OFFSET = 16
 WEIGHT_INIT = 8192
+PAIR_WINDOW = 128
+ANCHOR_OFFSET = 64
+SYMBOL_TIME = 512
+LEAK_BASE = 4096
+LEVEL_INIT = 8192
+LEVEL_FLOOR = 5120
 
 
 def sat(value, bits):
@@ -124,6 +130,7 @@ class Adapter:
     def __init__(self):
         self.weights = [(0, 0)] * 4
         self.freq = 0
+        self.level = LEVEL_INIT
 
     def start(self, antenna_enable):
         self.weights = [(0, 0)] * 4
@@ -132,6 +139,7 @@ class Adapter:
                 self.weights[a] = (WEIGHT_INIT, 0)
                 break
         self.freq = 0
+        self.level = LEVEL_INIT
 
     def combine(self, z):
         acc_i = 0
@@ -141,14 +149,18 @@ class Adapter:
             acc_q += w_i * z_q + w_q * z_i
         return (sat((acc_i + 8192) >> 14, 10), sat((acc_q + 8192) >> 14, 10))
 
-    @staticmethod
-    def decide(y):
+    def decide(self, y):
         y_i, y_q = y
         d_i = 256 if y_i >= 0 else -256
         d_q = 256 if y_q >= 0 else -256
         e = (d_i - y_i, d_q - y_q)
         quadrant = [[0, 3], [1, 2]][y_i < 0][y_q < 0]
-        metric = min(255, (abs(e[0]) + abs(e[1])) >> 2)
+        # the lock metric measures against the tracked amplitude, so a fast loss of one antenna's
+        # share is not taken for a loss of the carrier
+        reference = self.level >> 5
+        metric = min(255, (abs(reference - abs(y_i)) + abs(reference - abs(y_q))) >> 2)
+        total = abs(y_i) + abs(y_q)
+        self.level = clamp(self.level + (((total << 4) - self.level) >> 3), LEVEL_FLOOR, LEVEL_INIT)
         soft = (y_i >> 2, y_q >> 2)
         return e, quadrant, metric, soft
 
@@ -177,6 +189,9 @@ class Adapter:
             dphi = clamp((scaled >> settings["carrier_kp_shift"]) + (self.freq >> 4),
                          -2048, 2048)
         r_c = 16384 - ((dphi * dphi) >> 15)
+        # the leak follows the step size, so that the LMS refills it with the same error at any setting
+        if settings["adapt_enable"] and not hold:
+            r_c -= LEAK_BASE >> max(mu, 2)
         r_s = -dphi
         self.weights = [(sat((u_i * r_c - u_q * r_s + 8192) >> 14, 16),
                          sat((u_i * r_s + u_q * r_c + 8192) >> 14, 16))
@@ -227,6 +242,7 @@ class Carrier:
             stream.start()
         self.adapter.start(self.settings["antenna_enable"])
         self.queues = [[] for _ in range(4)]
+        self.grid = None
         self.checkpoints = [None, None]
         self.state = ACQUIRING
         self.average = 4080
@@ -262,13 +278,14 @@ class Carrier:
             stream = self.streams[a]
             if saved["pending"][a] and stream.prev_valid:
                 self.queues[a].append((stream.last_time, stream.prev))
+        self.grid = saved["grid"]
         self.number = saved["k"]
         self.slot = (saved["slot"] + 1) & 0xFFFF
         self.prime_from = (saved["slot"] - 1) & 0xFFFF
-        self.save_next = self.cp_enabled() and self.grid(self.slot)
+        self.save_next = self.cp_enabled() and self.checkpoint_slot(self.slot)
 
     @staticmethod
-    def grid(slot):
+    def checkpoint_slot(slot):
         return slot % CHECKPOINT_GRID == CHECKPOINT_GRID - 1
 
     # main loop
@@ -302,7 +319,7 @@ class Carrier:
 
     def run_slot(self):
         slot = self.slot
-        saving = self.grid(slot) and self.save_next
+        saving = self.checkpoint_slot(slot) and self.save_next
         settings = self.settings
         for a in self.antennas():
             value = self.results(4 * self.carrier + a, slot)
@@ -316,24 +333,48 @@ class Carrier:
             snapshot = [stream.snapshot() for stream in self.streams]
         horizon = (slot << 9) & 0x1FFF
         while True:
-            heads = [(a, wrap_signed(horizon - self.queues[a][0][0], 13))
-                     for a in self.antennas() if self.queues[a]]
-            if not heads:
+            outcome = self.pair(horizon)
+            if outcome is None:
                 break
-            oldest = max(age for _, age in heads)
-            if oldest <= 256:
-                break
-            z = [(0, 0)] * 4
-            for a, age in heads:
-                if age > oldest - 256:
-                    z[a] = self.queues[a].pop(0)[1]
-            if self.symbol(z, slot) == "rewind":
+            if outcome != "symbol":
+                continue
+            if self.symbol(self.members, slot) == "rewind":
                 return "rewind"
         self.slot_end(slot, saving, snapshot if saving else None, horizon)
         self.slot = (slot + 1) & 0xFFFF
-        if self.grid(self.slot):
+        if self.checkpoint_slot(self.slot):
             self.save_next = self.cp_enabled()
         return "next"
+
+    def pair(self, horizon):
+        """One action of the pairing rules on the queue heads; None when nothing is due."""
+        heads = [(a, wrap_signed(horizon - self.queues[a][0][0], 13))
+                 for a in self.antennas() if self.queues[a]]
+        if self.grid is None:
+            due = [age for _, age in heads if age > 256]
+            if not due:
+                return None
+            self.grid = (horizon - max(due) + ANCHOR_OFFSET) & 0x1FFF
+            return "anchor"
+        grid_age = wrap_signed(horizon - self.grid, 13)
+        deviation = {a: wrap_signed(grid_age - age, 13) for a, age in heads}
+        stale = [a for a in deviation if deviation[a] < -PAIR_WINDOW]
+        if stale:
+            for a in stale:
+                self.queues[a].pop(0)
+            return "drop"
+        if grid_age <= PAIR_WINDOW:
+            return None
+        members = [a for a in deviation if deviation[a] <= PAIR_WINDOW]
+        if not members:
+            self.grid = None
+            return "lose"
+        total = sum(deviation[a] for a in members)
+        self.grid = (self.grid + SYMBOL_TIME + (total >> 2)) & 0x1FFF
+        self.members = [(0, 0)] * 4
+        for a in members:
+            self.members[a] = self.queues[a].pop(0)[1]
+        return "symbol"
 
     def slot_end(self, slot, saving, snapshot, horizon):
         if saving:
@@ -342,7 +383,7 @@ class Carrier:
                 pending = [bool(q) and wrap_signed(horizon - q[0][0], 13) > 0
                            for q in self.queues]
                 self.checkpoints[index] = {"streams": snapshot, "pending": pending,
-                                           "k": self.number, "slot": slot}
+                                           "grid": self.grid, "k": self.number, "slot": slot}
                 if self.state == LOCKED and not self.write_on:
                     self.write_on = True
                     self.gap = False

@@ -61,7 +61,8 @@ module beamformer (
       assign tail = 2'(head[s] + 2'(count[s]));
       assign push[s] = strobe_valid && (strobe_stream == 3'(s))
                      && (!strobe_restored || restore_mask[s / 4][s % 4]);
-      assign pop[s] = symbol_done[s / 4] && members[s / 4][s % 4];
+      assign pop[s] = (symbol_done[s / 4] && members[s / 4][s % 4])
+                    || (drop && (decide_carrier == 1'(s / 4)) && stale[s % 4]);
       assign clear[s] = ctrl_valid && (ctrl_carrier == 1'(s / 4));
       // one-hot copy of the head pointer for the read mux
       always_comb begin
@@ -129,12 +130,15 @@ module beamformer (
   endgenerate
 
   // per carrier slot tracking
+  logic             restore_index;
   logic [1:0][15:0] timing_slot;
   logic [1:0][15:0] work_slot;
   logic [1:0]       grid_saved;
   logic [1:0][1:0][3:0] pending_flags;
   logic [1:0]       ready;
   logic [15:0]      slot_ahead [2];
+  logic [1:0][12:0] grid;
+  logic [1:0]       grid_valid;
 
   // scheduler: ages in the first cycle, decision in the second
   logic             evaluate;
@@ -147,9 +151,18 @@ module beamformer (
   logic [3:0][12:0] head_age;
   logic [12:0]      horizon;
   logic             evaluate_carrier;
+  logic [12:0]      evaluate_grid;
+  logic [3:0][12:0] head_deviation;
   logic [12:0]      oldest;
-  logic [3:0]       in_cluster;
+  logic [3:0][12:0] deviation;
+  logic [12:0]      grid_age;
+  logic             grid_known;
+  logic [3:0]       stale;
+  logic [3:0]       in_window;
+  logic             drop;
   logic             form;
+  logic             lose;
+  logic             anchor;
   logic             end_slot;
   logic [1:0]       issue_count;
   logic             issuing;
@@ -162,14 +175,20 @@ module beamformer (
     end
   end
 
+  // bit 6 of ctrl_slot + 1
+  assign restore_index = ctrl_slot[6] ^ (ctrl_slot[5:0] == 6'd63);
+
   assign evaluate = !decide && !issuing && (ready != 2'b00);
   assign evaluate_carrier = (ready == 2'b11) ? turn : ready[1];
   assign horizon = {work_slot[evaluate_carrier][3:0], 9'd0};
+  assign evaluate_grid = grid[evaluate_carrier];
 
+  // the deviation from the grid is taken from the strobe time, which gives D - d without a second subtraction
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       head_valid[a] = antenna_enable[a] && (count[4 * evaluate_carrier + a] != 3'd0);
       head_age[a] = horizon - head_entry[4 * evaluate_carrier + a][12:0];
+      head_deviation[a] = head_entry[4 * evaluate_carrier + a][12:0] - evaluate_grid;
     end
   end
 
@@ -185,6 +204,9 @@ module beamformer (
   always_ff @(posedge evaluate_clk) begin
     age_valid <= head_valid;
     age <= head_age;
+    deviation <= head_deviation;
+    grid_age <= horizon - evaluate_grid;
+    grid_known <= grid_valid[evaluate_carrier];
     decide_carrier <= evaluate_carrier;
   end
 
@@ -200,7 +222,8 @@ module beamformer (
     end
   end
 
-  // oldest head and the strobes within one sample of it
+  // oldest head, for the anchor
+  // the oldest valid head is also the oldest due head whenever any head is due
   logic [3:0][12:0] age_floor;
   logic [1:0][12:0] oldest_pair;
   logic [3:0]       due;
@@ -214,14 +237,39 @@ module beamformer (
       oldest_pair[p] = (signed'(age_floor[2 * p + 1]) > signed'(age_floor[2 * p])) ? age_floor[2 * p + 1] : age_floor[2 * p];
     end
     oldest = (signed'(oldest_pair[1]) > signed'(oldest_pair[0])) ? oldest_pair[1] : oldest_pair[0];
+  end
+
+  // heads against the grid, half a sample either side
+  always_comb begin
     for (int a = 0; a < 4; a++) begin
-      in_cluster[a] = age_valid[a] && (signed'(age[a]) > signed'(13'(oldest - 13'd256)));
+      stale[a] = age_valid[a] && (signed'(deviation[a]) < -13'sd128);
+      in_window[a] = age_valid[a] && (signed'(deviation[a]) >= -13'sd128) && (signed'(deviation[a]) <= 13'sd128);
     end
   end
 
-  // the oldest head is due exactly when any head is, so form does not wait for the maximum
-  assign form = decide && (due != 4'b0000);
-  assign end_slot = decide && !form;
+  // one action per decision, in this order
+  assign drop = decide && grid_known && (stale != 4'b0000);
+  assign form = decide && grid_known && (stale == 4'b0000) && (signed'(grid_age) > 13'sd128) && (in_window != 4'b0000);
+  assign lose = decide && grid_known && (stale == 4'b0000) && (signed'(grid_age) > 13'sd128) && (in_window == 4'b0000);
+  assign anchor = decide && !grid_known && (due != 4'b0000);
+  assign end_slot = decide && !drop && !form && !lose && !anchor;
+
+  // next grid
+  // grid + 512 + (S >>> 2) is taken as the top bits of 4 grid + 2048 + S, so the members' deviations and the
+  // grid share one adder tree
+  logic [14:0] grid_sum;
+  logic [12:0] grid_step;
+  logic [12:0] grid_anchor;
+
+  always_comb begin
+    grid_sum = {grid[decide_carrier], 2'b00} + 15'd2048;
+    for (int a = 0; a < 4; a++) begin
+      grid_sum = grid_sum + (in_window[a] ? 15'(signed'(deviation[a][8:0])) : 15'd0);
+    end
+  end
+
+  assign grid_step = grid_sum[14:2];
+  assign grid_anchor = {work_slot[decide_carrier][3:0], 9'd64} - oldest;
 
   // slot state
   genvar c;
@@ -231,13 +279,18 @@ module beamformer (
       logic done_here;
       logic end_here;
       logic start_here;
+      logic lose_here;
+      logic anchor_here;
       logic member_clk;
       logic flags_clk;
+      logic grid_clk;
 
       assign control = ctrl_valid && (ctrl_carrier == 1'(c));
       assign done_here = slot_done_valid && (slot_done_carrier == 1'(c));
       assign end_here = end_slot && (decide_carrier == 1'(c));
       assign start_here = form && (decide_carrier == 1'(c));
+      assign lose_here = lose && (decide_carrier == 1'(c));
+      assign anchor_here = anchor && (decide_carrier == 1'(c));
 
       logic        slot_clk;
       logic [15:0] timing_slot_reg;
@@ -259,7 +312,7 @@ module beamformer (
         end else if (control) begin
           timing_slot_reg <= ctrl_slot + 16'd1;
           work_slot_reg <= ctrl_slot + 16'd2;
-          restore_mask_reg <= ctrl_restore ? pending_flags[c][(ctrl_slot + 16'd1) >> 6 & 16'd1] : 4'd0;
+          restore_mask_reg <= ctrl_restore ? pending_flags[c][restore_index] : 4'd0;
         end else begin
           if (done_here) begin
             timing_slot_reg <= slot_done_slot;
@@ -308,6 +361,8 @@ module beamformer (
       logic [3:0] member_mask;
       logic [3:0][23:0] member_z;
       logic [1:0][3:0] flags;
+      logic [1:0][12:0] checkpoint_grid;
+      logic [1:0]       checkpoint_grid_valid;
 
       // the members' strobes are copied out of the queues, so the multipliers never read the queue mux
       always_ff @(posedge member_clk or negedge rst_n) begin
@@ -318,9 +373,9 @@ module beamformer (
           member_mask <= 4'd0;
           member_z <= '0;
         end else begin
-          member_mask <= in_cluster;
+          member_mask <= in_window;
           for (int a = 0; a < 4; a++) begin
-            member_z[a] <= in_cluster[a] ? head_entry[4 * c + a][36:13] : 24'd0;
+            member_z[a] <= in_window[a] ? head_entry[4 * c + a][36:13] : 24'd0;
           end
         end
       end
@@ -329,7 +384,7 @@ module beamformer (
       assign symbol_z[c] = member_z;
       assign pending_flags[c] = flags;
 
-      // antennas still holding a strobe older than the horizon at a checkpoint
+      // checkpoint record: antennas still holding a strobe older than the horizon, and the grid
       clock_gate u_cg_flags (
         .clk         (clk),
         .enable      (end_here && grid_saved[c] && work_slot[c][5:0] == 6'd63 && cp_enable[c]),
@@ -341,7 +396,40 @@ module beamformer (
         for (int a = 0; a < 4; a++) begin
           flags[work_slot[c][6]][a] <= age_valid[a] && !age[a][12] && (age[a] != 13'd0);
         end
+        checkpoint_grid[work_slot[c][6]] <= grid[c];
+        checkpoint_grid_valid[work_slot[c][6]] <= grid_valid[c];
       end
+
+      // pairing grid
+      clock_gate u_cg_grid (
+        .clk         (clk),
+        .enable      (control | start_here | lose_here | anchor_here),
+        .test_enable (test_en),
+        .gated_clk   (grid_clk)
+      );
+
+      logic [12:0] grid_reg;
+      logic        grid_valid_reg;
+
+      always_ff @(posedge grid_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          grid_reg <= 13'd0;
+          grid_valid_reg <= 1'b0;
+        end else if (control) begin
+          grid_reg <= ctrl_restore ? checkpoint_grid[restore_index] : 13'd0;
+          grid_valid_reg <= ctrl_restore && checkpoint_grid_valid[restore_index];
+        end else if (start_here) begin
+          grid_reg <= grid_step;
+        end else if (lose_here) begin
+          grid_valid_reg <= 1'b0;
+        end else begin
+          grid_reg <= grid_anchor;
+          grid_valid_reg <= 1'b1;
+        end
+      end
+
+      assign grid[c] = grid_reg;
+      assign grid_valid[c] = grid_valid_reg;
     end
   endgenerate
 

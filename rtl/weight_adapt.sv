@@ -68,17 +68,30 @@ module weight_adapt (
   logic signed [10:0] error_q;
   logic signed [10:0] error_i_next;
   logic signed [10:0] error_q_next;
-  logic [10:0]        error_i_abs;
-  logic [10:0]        error_q_abs;
-  logic [11:0]        error_sum;
-  logic [9:0]         error_quarter;
+  logic [13:0]        level;
+  logic [8:0]         reference_level;
+  logic signed [10:0] offset_i;
+  logic signed [10:0] offset_q;
+  logic [9:0]         distance_i;
+  logic [9:0]         distance_q;
+  logic [10:0]        distance_sum;
+  logic [9:0]         magnitude_i;
+  logic [9:0]         magnitude_q;
+  logic [10:0]        amplitude;
 
   assign error_i_next = (y_i[9] ? -11'sd256 : 11'sd256) - 11'(y_i);
   assign error_q_next = (y_q[9] ? -11'sd256 : 11'sd256) - 11'(y_q);
-  assign error_i_abs = error_i_next[10] ? 11'(-error_i_next) : 11'(error_i_next);
-  assign error_q_abs = error_q_next[10] ? 11'(-error_q_next) : 11'(error_q_next);
-  assign error_sum = 12'(error_i_abs) + 12'(error_q_abs);
-  assign error_quarter = 10'(error_sum >> 2);
+
+  // lock metric against the tracked amplitude
+  // the reference lies in 160 to 256, so the metric is at most 176 and needs no limit at 255
+  assign reference_level = level[13:5];
+  assign offset_i = y_i[9] ? 11'(reference_level) + 11'(y_i) : 11'(reference_level) - 11'(y_i);
+  assign offset_q = y_q[9] ? 11'(reference_level) + 11'(y_q) : 11'(reference_level) - 11'(y_q);
+  assign distance_i = offset_i[10] ? 10'(-offset_i) : 10'(offset_i);
+  assign distance_q = offset_q[10] ? 10'(-offset_q) : 10'(offset_q);
+  assign distance_sum = 11'(distance_i) + 11'(distance_q);
+  assign magnitude_i = y_i[9] ? 10'(-y_i) : 10'(y_i);
+  assign magnitude_q = y_q[9] ? 10'(-y_q) : 10'(y_q);
 
   clock_gate u_cg_stage1 (
     .clk         (clk),
@@ -95,7 +108,37 @@ module weight_adapt (
     soft_i <= y_i[9:2];
     soft_q <= y_q[9:2];
     quadrant <= {y_q[9], y_i[9] ^ y_q[9]};
-    error_metric <= (error_quarter > 10'd255) ? 8'd255 : error_quarter[7:0];
+    error_metric <= 8'(distance_sum >> 2);
+    amplitude <= 11'(magnitude_i) + 11'(magnitude_q);
+  end
+
+  // amplitude level, written at the end of cycle 1 from the registered |yI| + |yQ|
+  // level + ((16 amplitude - level) >>> 3) is taken as (16 amplitude + 7 level) >> 3, one adder tree
+  logic        level_clk;
+  logic [16:0] level_sum;
+  logic [13:0] level_blend;
+  logic [13:0] level_next;
+
+  assign level_sum = 17'({amplitude, 4'd0}) + 17'({level, 3'd0}) - 17'(level);
+  assign level_blend = 14'(level_sum >> 3);
+  assign level_next = (level_blend > 14'd8192) ? 14'd8192
+                    : (level_blend < 14'd5120) ? 14'd5120 : level_blend;
+
+  clock_gate u_cg_level (
+    .clk         (clk),
+    .enable      (start | (step == 4'd1)),
+    .test_enable (test_en),
+    .gated_clk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level <= 14'd8192;
+    end else if (start) begin
+      level <= 14'd8192;
+    end else begin
+      level <= level_next;
+    end
   end
 
   // phase error and mu e
@@ -185,8 +228,10 @@ module weight_adapt (
   // the cosine term is kept as its offset from 16384, so the multiplier takes 13-bit operands
   logic [11:0]        dphi_magnitude;
   logic [22:0]        dphi_square;
-  logic signed [8:0]  factor_c_offset;
+  logic signed [11:0] factor_c_offset;
   logic signed [12:0] factor_s;
+  logic [3:0]         leak_shift;
+  logic [10:0]        leak;
 
   assign dphi_magnitude = dphi[12] ? 12'(-dphi) : 12'(dphi);
 
@@ -208,8 +253,12 @@ module weight_adapt (
     .gated_clk   (factor_clk)
   );
 
+  // weight leak while the lms runs, the same condition as the update, scaled with the step size
+  assign leak_shift = (mu_shift < 4'd2) ? 4'd2 : mu_shift;
+  assign leak = (adapt_enable && !hold) ? 11'(13'd4096 >> leak_shift) : 11'd0;
+
   always_ff @(posedge factor_clk) begin
-    factor_c_offset <= -9'(dphi_square >> 15);
+    factor_c_offset <= -12'(dphi_square >> 15) - 12'(leak);
     factor_s <= -dphi;
   end
 

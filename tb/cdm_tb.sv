@@ -862,6 +862,29 @@ module cdm_tb;
     check_sent();
   endtask
 
+  // a scene with signal on at least three antennas throughout: once a carrier shows lock it keeps it
+  // until the scene's last slot
+  task automatic test_steady_scene(input string name);
+    logic [1:0] locked;
+    locked = 2'b00;
+    start_scene(name, 1'b1, 1'b1);
+    while (u_source.slot < u_source.scene_slots) begin
+      @(posedge sym_clk);
+      for (int c = 0; c < 2; c++) begin
+        if (sts_lock[c] === 1'b1) begin
+          locked[c] = 1'b1;
+        end else if (locked[c]) begin
+          fail($sformatf("carrier %0d lost lock in slot %0d", c, u_source.slot));
+          locked[c] = 1'b0;
+        end
+      end
+    end
+    if (locked != 2'b11) fail($sformatf("sts_lock %b at the end of the scene", sts_lock));
+    end_scene(1'b1);
+    model_registers();
+    check_sent();
+  endtask
+
   // carrier enables and antenna set changes in the tail of a scene
 
   localparam int STALE_SLOTS = 32;
@@ -1425,6 +1448,9 @@ module cdm_tb;
       "bist_faults": test_bist_faults();
       "offset": test_offset();
       "shadow": test_scene(test);
+      "fade": test_steady_scene(test);
+      "shadow_turns": test_steady_scene(test);
+      "fast_shadow": test_steady_scene(test);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

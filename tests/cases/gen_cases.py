@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import sys
 
@@ -17,6 +18,8 @@ LOST_A = 0x0C
 LOST_B = 0x0D
 
 FULL_LOAD = 0x01FF
+# both carriers, adaptation and replay on four antennas, AGC off as after reset
+CLEAN_LOAD = 0x00FF
 IDLE = 0x0110
 PARTIAL = 0x013D
 ANTENNAS_ONLY = 0x01F0
@@ -100,7 +103,8 @@ def outage():
     excuse(scene, 0, 190, 225)
     excuse(scene, 0, OUTAGE_AT[0] - 10, OUTAGE_AT[0] + 90 + OUTAGE_AT[1] + 10)
     excuse(scene, 0, 510, 700)
-    excuse(scene, 0, 710, 1760, gap=True, rotation=True)
+    # the last outage withdraws the tentative symbols from its commit point, about 30 symbols before it is seen
+    excuse(scene, 0, 690, 1760, gap=True, rotation=True)
 
     # carrier B: a lag just inside the limit; the protected replay commits the symbols in which
     # the timing loops find the signal again after the blocked stretch
@@ -154,7 +158,7 @@ def rewind_restart():
     scene = Scene("rewind_restart", 560, BETA)
     scene.spi_write(0, CTRL, FULL_LOAD)
 
-    # carrier B loses lock for a short block and finds it again in slot 246 of the model, two slots
+    # carrier B loses lock for a short block and finds it again in slot 245 of the model, two slots
     # behind the writer; the restart is written while B sets up the replay.  B's symbols from its
     # commit point on (about 30 before the block) are withdrawn and never sent
     block(scene, CARRIER_STREAMS[1], 200, 216)
@@ -213,6 +217,95 @@ def replay():
     for carrier in range(2):
         excuse(scene, carrier, 250, 320)
     return scene
+
+
+def resized(gain, size):
+    angle = math.atan2(gain[1], gain[0])
+    return int(round(size * math.cos(angle))), int(round(size * math.sin(angle)))
+
+
+def clean_carrier(scene, carrier, amplitude, sizes, delays):
+    """Gains of antennas 0 to 3 as parts of amplitude, the gain magnitude in sample LSB, and path delays in symbols."""
+    for antenna in range(4):
+        stream = 4 * carrier + antenna
+        scene.gain[stream] = resized(scene.gain[stream], amplitude * sizes[antenna])
+        scene.delay[stream] = sample_delay(2 * delays[antenna])
+
+
+def clean_scene(name, slots):
+    scene = Scene(name, slots, BETA)
+    scene.spi_write(0, CTRL, CLEAN_LOAD)
+    scene.noise = CLEAN_NOISE
+    return scene
+
+
+# a level of 3 adds 0.43 LSB rms, about 0.5 LSB with the rounding of the samples
+CLEAN_NOISE = 3
+
+NEAR_PATHS = (35, (1.00, 0.99, 0.74, 0.73))
+UNEQUAL_PATHS = (41, (1.00, 0.71, 0.60, 0.67))
+
+
+# one antenna of a clean carrier fades slowly to a tenth and stays there
+def fade():
+    scene = clean_scene("fade", FADE_AT + 180 + 400 + 20 + 100)
+    clean_carrier(scene, 0, *NEAR_PATHS, (0.030, -0.040, 0.055, -0.065))
+    clean_carrier(scene, 1, *NEAR_PATHS, (-0.035, 0.046, -0.050, 0.074))
+    scene.position[1] = sample_delay(FADE_POSITION)
+
+    # carrier B: antenna 2 fades over 180 symbols and stays for 400 at (-2, 2), a tenth as near as
+    # whole LSB allow.  Its timing loop keeps the integrator of the acquisition and drifts on the
+    # weak signal to about one sample ahead of antenna 1 near the end of the stretch
+    full = scene.gain[6]
+    scene.set_gain(FADE_AT, 6, tuple(int(round(part / 10)) for part in full), 180)
+    scene.set_gain(FADE_AT + 580, 6, full, 20)
+
+    # carrier A: antenna 1 shadowed within 6 symbols for 113, then antenna 2 shadowed and back over 190
+    block(scene, [1], FADE_AT, FADE_AT + 6 + 113, ramp=6)
+    scene.set_gain(FADE_AT + 200, 2, BLOCKED, 6)
+    scene.set_gain(FADE_AT + 320, 2, scene.gain[2], 190)
+    return scene
+
+
+# B's sample timing puts its loops about one sample from the symbol at the start, so that they
+# lock after about 140 symbols with a large integrator; both carriers send from slot 192
+FADE_AT = 200
+FADE_POSITION = 0.45
+
+
+# one antenna after another shadowed to 0 for 800 symbols, while its timing loop runs on noise
+def shadow_turns():
+    hold = 800
+    turn = hold + 12 + TURN_GAP
+    scene = clean_scene("shadow_turns", TURNS_AT + 4 * turn + 100)
+    clean_carrier(scene, 0, *UNEQUAL_PATHS, (0.020, -0.010, 0.030, -0.040))
+    clean_carrier(scene, 1, *NEAR_PATHS, (-0.035, 0.046, -0.050, 0.074))
+
+    # every antenna of each carrier in turn, from antenna 0 on A and from antenna 2 on B
+    for step in range(4):
+        first = TURNS_AT + step * turn
+        block(scene, [step, 4 + (step + 2) % 4], first, first + 6 + hold, ramp=6)
+    return scene
+
+
+# the first shadow comes about 200 symbols after lock
+TURNS_AT = 350
+TURN_GAP = 60
+
+
+# the antenna that holds the weight after a start is lost within a few symbols, after a long lock
+def fast_shadow():
+    scene = clean_scene("fast_shadow", SHADOW_AT + 5 + 197 + 5 + 100)
+    clean_carrier(scene, 0, *UNEQUAL_PATHS, (0.010, -0.030, 0.040, -0.020))
+    clean_carrier(scene, 1, *UNEQUAL_PATHS, (-0.020, 0.030, -0.040, 0.010))
+
+    # antenna 0 of both carriers falls to 0 over 5 symbols, more than 1000 slots after lock, and
+    # stays off for 197
+    block(scene, [0, 4], SHADOW_AT, SHADOW_AT + 5 + 197, ramp=5)
+    return scene
+
+
+SHADOW_AT = 1150
 
 
 def settings(ctrl):
@@ -340,7 +433,13 @@ SCENES = {
     "shadow": shadow,
     "replay": replay,
     "rewind_restart": rewind_restart,
+    "fade": fade,
+    "shadow_turns": shadow_turns,
+    "fast_shadow": fast_shadow,
 }
+
+# scenes without excused stretches, in which the model loses no symbol and sends no wrong decision
+CLEAN = ("fade", "shadow_turns", "fast_shadow")
 
 
 def main():
@@ -355,7 +454,7 @@ def main():
         segments, lost = model_output(scene, out_i, out_q)
         scene.write(FOLDER, checksum)
         registers = []
-        if name in ("outage", "workload", "replay", "shadow", "offset", "partial", "rewind_restart"):
+        if name in ("outage", "workload", "replay", "shadow", "offset", "partial", "rewind_restart") + CLEAN:
             registers = [(LOST_A, lost[0]), (LOST_B, lost[1])]
         write_expect(scene, segments, registers)
         counts = ", ".join(f"{len(a)}/{len(b)}" for a, b in segments)
