@@ -31,6 +31,7 @@ module cdm_tb;
   localparam int MARK_RESTART = 3;
   localparam int MARK_SETUP_RESTART = 4;
   localparam int MARK_REPLAY_LIMIT = 5;
+  localparam string STEADY_SCENES [3] = '{"fade", "fast_shadow", "shadow_turns"};
 
   // pins
   logic       core_clk;
@@ -186,6 +187,23 @@ module cdm_tb;
     join_none
   endtask
 
+  // each scene's own limit, which the next scene of the same run replaces
+  int scene_generation;
+
+  task automatic scene_watchdog(input real limit_us);
+    scene_generation++;
+    fork
+      begin
+        automatic int generation = scene_generation;
+        #(limit_us * 1000.0);
+        if (generation == scene_generation) begin
+          fail($sformatf("watchdog: scene of test %s still running after %0.0f us", test, limit_us));
+          finish();
+        end
+      end
+    join_none
+  endtask
+
   // reset and configuration
 
   // both resets are first released and then asserted, because a two-state simulator starts every
@@ -261,7 +279,7 @@ module cdm_tb;
     u_sink.check_data[0] = data_a;
     u_sink.check_data[1] = data_b;
     take_marks();
-    watchdog(real'(u_source.scene_slots + 1500) * SLOT_NS / 1000.0 + 400.0);
+    scene_watchdog(real'(u_source.scene_slots + 1500) * SLOT_NS / 1000.0 + 400.0);
     configure();
     fork
       u_source.run();
@@ -864,9 +882,11 @@ module cdm_tb;
 
   // a scene with signal on at least three antennas throughout: once a carrier shows lock it keeps it
   // until the scene's last slot
-  task automatic test_steady_scene(input string name);
+  task automatic steady_scene(input string name);
     logic [1:0] locked;
     locked = 2'b00;
+    sent_base[0] = u_sink.count[0];
+    sent_base[1] = u_sink.count[1];
     start_scene(name, 1'b1, 1'b1);
     while (u_source.slot < u_source.scene_slots) begin
       @(posedge sym_clk);
@@ -874,15 +894,24 @@ module cdm_tb;
         if (sts_lock[c] === 1'b1) begin
           locked[c] = 1'b1;
         end else if (locked[c]) begin
-          fail($sformatf("carrier %0d lost lock in slot %0d", c, u_source.slot));
+          fail($sformatf("%s: carrier %0d lost lock in slot %0d", name, c, u_source.slot));
           locked[c] = 1'b0;
         end
       end
     end
-    if (locked != 2'b11) fail($sformatf("sts_lock %b at the end of the scene", sts_lock));
+    if (locked != 2'b11) fail($sformatf("%s: sts_lock %b at the end of the scene", name, sts_lock));
     end_scene(1'b1);
     model_registers();
-    check_sent();
+    check_sent_since_reset(1'b0);
+  endtask
+
+  // shadows of one antenna at a time, each scene from a chip reset
+  task automatic test_shadow();
+    steady_scene("shadow");
+    foreach (STEADY_SCENES[i]) begin
+      next_scene();
+      steady_scene(STEADY_SCENES[i]);
+    end
   endtask
 
   // carrier enables and antenna set changes in the tail of a scene
@@ -1447,10 +1476,7 @@ module cdm_tb;
       "replay": test_replay();
       "bist_faults": test_bist_faults();
       "offset": test_offset();
-      "shadow": test_scene(test);
-      "fade": test_steady_scene(test);
-      "shadow_turns": test_steady_scene(test);
-      "fast_shadow": test_steady_scene(test);
+      "shadow": test_shadow();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

@@ -200,9 +200,7 @@ def shadow():
         scene.set_gain(450, stream, scene.gain[stream], 10)
         scene.set_delay(450, stream, 0.0)
 
-    # then the other three fade out, so the symbols rest on antenna 2 alone; lock is lost near the
-    # end of the fade and found again on antenna 2 about 140 slots later, and the replay must
-    # send every symbol once
+    # then the other three fade out, so the symbols rest on antenna 2 alone, with lock kept throughout
     for stream in (0, 1, 3, 4, 5, 7):
         scene.set_gain(500, stream, BLOCKED, 200)
     return scene
