@@ -10,7 +10,8 @@ of the redesigned clock distribution (the specification's clock
 distribution section), F1 to F6 from the review of release 1.0, and P1
 onwards from the review of the low-power clock distribution of runs 36 to
 39, whose scripts stand at commit f4ea583 and are not in the present flow.
-G1 to G6 are cases found on release 1.0's function and constraints.
+G1 to G6 are cases found on release 1.0's function and constraints, and
+H1 and H2 on release 1.1's function.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +415,29 @@ G1 to G6 are cases found on release 1.0's function and constraints.
        time of test_scan_en and test_mode at the slow corner against the
        80 ns that the integration notes give after a change of either pin.
      - make targets on the final databases of runs 40 and 41
+   * - H1
+     - An antenna whose timing loop lies about one sample from the others
+       (a shadowed antenna's loop on a weak signal, or a loop near the
+       Gardner detector's unstable point after a start) moved the pairing
+       window, which was anchored on the oldest head, and each symbol of
+       the others was formed twice.  The protected replay committed the
+       split symbols: in the fade scene carrier B sent 703 decisions for
+       676 symbols, 26 of them wrong, with LOST_B at 0.
+     - serious
+     - Pairing on a per-carrier symbol grid that follows the members' mean
+       time, with heads more than half a sample away dropped.  The grid
+       is saved and restored with the checkpoints.
+     - test=shadow, scenes fade and shadow_turns; the RTL against the
+       model in every run
+   * - H2
+     - A start put the whole weight on the lowest enabled antenna, and
+       the LMS left it there on a clean signal, so a shadow of antenna 0
+       within a few symbols lost lock.  The weights that grew out of lock
+       were a quarter turn off, and the replay committed 202 and 200
+       turned decisions in the fast_shadow scene.
+     - serious
+     - A leak of ``2^-(mu_shift + 2)`` a symbol in the weight rotation,
+       which the LMS refills along the combining direction, and a lock
+       metric measured against a level that follows the combiner's
+       amplitude between 160 and 256.
+     - test=shadow, scenes fast_shadow and shadow_turns

@@ -257,17 +257,18 @@ cycles 2 to 5.
   ``dphi = clamp(((pe << 5) >>> carrier_kp_shift) + (freq >>> 4), -2048, 2048)``
   with the kept ``freq``.  While held (adapt_hold), ``freq`` is kept and
   ``dphi = clamp(freq >>> 4, -2048, 2048)``.
-* Rotation factor ``r = (16384 - ((dphi * dphi) >>> 15), -dphi)``, which is
-  ``exp(-j dphi)`` to second order.
+* Rotation factor ``r = (16384 - ((dphi * dphi) >>> 15) - leak, -dphi)``,
+  which is ``exp(-j dphi)`` to second order, less the leak below.
 * Leak: while the LMS runs, the cosine part of ``r`` is lowered by
   ``4096 >> max(mu_shift, 2)`` (64 at the reset ADAPT_MU), so every weight
   shrinks by ``2^-(mu_shift + 2)`` per symbol.  The LMS refills what the
   leak takes along the combining direction, so the weight spreads over
   every antenna that carries the signal, in proportion to its amplitude,
-  within a few hundred symbols of lock.  The leak follows the step size,
-  which keeps the amplitude that it costs (about 20% on a clean signal)
-  the same at every setting.  While held, or with adaptation disabled,
-  there is no leak.
+  within a few hundred symbols of lock.  The combiner output settles
+  short of the decision by about ``2^18 / sum |z(a)|^2`` of its amplitude,
+  the leak over the LMS gain, which does not depend on ``mu_shift``.  The
+  lock metric's level follows that amplitude.  While held, or with
+  adaptation disabled, there is no leak.
 * ``w(a) = sat_16((u(a) r + 8192) >>> 14)`` per component.  The multiplier
   takes ``r - 16384`` in place of ``r``, so both parts of the factor fit in
   13 bits, and ``u(a)`` is added back after the product, which gives
@@ -286,7 +287,8 @@ Schedule, counted from the registered combiner output in cycle 0 (a value
    * - cycle
      - register
    * - 1
-     - decision, ``e``, soft symbol and ``m`` (to replay_ctrl)
+     - decision, ``e``, soft symbol, ``m`` (to replay_ctrl) and
+       ``|yI| + |yQ|``; ``level`` written at the end of the cycle
    * - 2
      - the loop's two terms ``(pe << 5) >>> carrier_ki_shift`` and
        ``(pe << 5) >>> carrier_kp_shift``, and ``me``; update products of

@@ -324,17 +324,30 @@ those of the scene, which equal the transmitted symbol numbers.
        12 slots after the disable both carriers are enabled: no stale
        symbol, and both resume
    * - test=shadow
-     - full load for 950 slots.  Antenna 2 of both carriers falls to a
-       quarter of its gain from slot 250 while its path delay grows by a
-       whole symbol, and comes back at slot 450 with the original delay.
-       From slot 500 the other three antennas fade out over 200 slots.
-       Lock is lost near the end of the fade, found again on antenna 2
-       alone about 160 symbols later, and the history from slot 638 is
-       replayed
-     - model and data checks with no excused stretch: the shadow of
-       antenna 2 costs no symbol, the replay after the fade sends every
-       symbol once, and the symbols continue on antenna 2 alone for the
-       last 100 slots of the scene
+     - four scenes, each from a chip reset.  shadow: full load for 950
+       slots; antenna 2 of both carriers falls to a quarter of its gain
+       from slot 250 while its path delay grows by a whole symbol, and
+       comes back at slot 450 with the original delay, and from slot 500
+       the other three antennas fade out over 200 slots.  fade (900
+       slots), fast_shadow (1,457) and shadow_turns (3,938) have clean
+       carriers (CTRL = 0x00FF, noise of about 0.5 LSB rms).  fade: on
+       carrier B (gains 1.00, 0.99, 0.74 and 0.73 of 35 LSB, path delays
+       -0.035 to +0.074 symbol) antenna 2 fades to a tenth over 180
+       symbols from slot 200 and stays there for 400, while on carrier A
+       antenna 1 is shadowed within 6 symbols for 113 and antenna 2 is
+       shadowed and comes back over 190 symbols.  fast_shadow: on both
+       carriers (gains 1.00, 0.71, 0.60 and 0.67 of 41 LSB) antenna 0
+       falls to 0 over 5 symbols at slot 1150, about 1,000 slots after
+       lock, and stays off for 197 symbols.  shadow_turns: each antenna in
+       turn is shadowed to 0 for 800 symbols, from slot 350, with 60 slots
+       between shadows, from antenna 0 on carrier A and from antenna 2 on
+       carrier B
+     - model and data checks with no excused stretch, and LOST_A and
+       LOST_B must read 0.  Once a carrier shows lock on sts_lock it must
+       keep it until the scene's last slot.  In shadow the delayed
+       antenna 2 costs no symbol and the symbols continue on antenna 2
+       alone for the last 250 slots.  fade, fast_shadow and shadow_turns
+       fail on release 1.1 (see Shadowing of one antenna)
    * - test=replay
      - full load for 650 slots with carrier offsets of +3000 Hz and
        -2500 Hz, every antenna blocked from slot 260 to 300
@@ -416,6 +429,55 @@ Each check was seen to fail on a wrong input.
        second start, and the old flags and logs read back where a new run
        must have cleared them
 
+Shadowing of one antenna
+------------------------
+
+Release 1.1 formed the symbols around the oldest queue head and kept the
+start's weight on antenna 0.  An antenna whose loop ran between the
+symbols of the others split each symbol in two, and a fast shadow of
+antenna 0 turned the decisions of the stretch a quarter (design review
+H1 and H2).  On release 1.1, tests/cases/check_model.py gives these
+results for the three scenes, and the bench fails them with the RTL
+matching the model in every symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene, carrier
+     - committed / transmitted
+     - wrong (turned)
+     - extra
+     - lock losses
+   * - fade, B
+     - 703 / 676
+     - 26
+     - 27
+     - 1
+   * - shadow_turns, A
+     - 3,910 / 3,778
+     - 3,543 (3,307)
+     - 132
+     - 3
+   * - shadow_turns, B
+     - 3,907 / 3,842
+     - 76
+     - 65
+     - 5
+   * - fast_shadow, A
+     - 1,297 / 1,297
+     - 202 (202)
+     - 0
+     - 2
+   * - fast_shadow, B
+     - 1,361 / 1,361
+     - 200 (200)
+     - 0
+     - 2
+
+On the present design every carrier of the four scenes commits as many
+decisions as were transmitted, with none wrong, LOST_A and LOST_B at 0 and
+no loss of lock.
+
 Design review cases
 -------------------
 
@@ -496,6 +558,12 @@ since a failed assertion fails the run.
    * - P2, dispatch after write_slot moves
      - every run with both carriers, compared with the model; the cycle is
        not aimed at
+   * - H1, a strobe between the symbols of the others
+     - test=shadow, scenes fade and shadow_turns, with no excused stretch
+       and lock kept
+   * - H2, a fast shadow of the antenna with the most weight
+     - test=shadow, scenes fast_shadow and shadow_turns (antenna 0 of
+       carrier A first)
 
 Running
 -------
@@ -518,6 +586,15 @@ works out from the model how many symbols carrier B has committed when
 its lock returns, and the bound on its later replay (the lag at the lock
 return over the replay gain of 0.16).
 
+``make -f tb/bench.mk model-check`` (tests/cases/check_model.py) runs the
+scenes of test=shadow through the model alone and judges the model's
+decisions against the transmitted data as the bench does, with no
+stretch excused.  It also follows offset moves and quarter turns from the
+first decision on, and fails on a wrong, extra or missing decision, a
+lost symbol, or a loss of lock while the carrier sends.  Given
+test=replay's scene, whose blocked stretch the bench excuses, it fails
+with 30 wrong decisions on each carrier.
+
 ``make unit-mult`` runs a standalone testbench of complex_mult in Icarus
 Verilog.  Both operand widths in use (16 x 12 and 16 x 13) are driven with
 every combination of six edge values per operand and 4,000 random operand
@@ -530,21 +607,12 @@ Results
 -------
 
 Every run passes on the RTL with LANES = 5 in the sign-off bench check
-(``signoff run signoff/cdm_chip.toml --only bench``).  The symbol counts
-are those compared bit for bit with the model, and the times are the
-simulated time and the wall-clock time of each run in that check's logs.
-The check gave rtl_simulation_s = 42.7 in the run below, and between
-35.8 and 45.8 in four runs of the same scenes on the same, shared
-machine, the last of them on the RTL after its latest change.  The row of
-test=bist_faults comes from the first check with that run and the
-project's SRAM models, which gave rtl_simulation_s = 46.8 for all twelve
-runs on a heavily loaded machine and the same FIGURE lines as before.  The
-row of test=restart, which now also plays the scene of
-test=rewind_restart, comes from the bench check on the RTL after run 28
-with the M9 rule (``signoff run signoff/cdm_chip.toml --only bench -j 2``),
-which gave rtl_simulation_s = 32.2 for all twelve runs and the same
-FIGURE lines.  Before the second scene test=restart took 672 us and
-4.1 s.
+(``signoff run signoff/cdm_chip.toml --only lock,design,bench,coverage,mutants``
+on the RTL with the symbol grid, the weight leak and the lock reference).
+The symbol counts are those compared bit for bit with the model, and the
+times are the simulated time and the wall-clock time of each run in that
+check's logs.  The runs took 68 s together, against the check's guidance
+of 40 s, most of it test=shadow's four scenes.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +626,7 @@ FIGURE lines.  Before the second scene test=restart took 672 us and
      - pass
      - 500 / 564
      - 470 us
-     - 2.9 s
+     - 2.7 s
    * - test=idle
      - pass
      - 0 / 0
@@ -568,68 +636,67 @@ FIGURE lines.  Before the second scene test=restart took 672 us and
      - pass
      - 240 / 0
      - 312 us
-     - 1.6 s
+     - 1.7 s
    * - test=resets
      - pass
      - 137 / 202
-     - 553 us
-     - 4.0 s
+     - 722 us
+     - 3.8 s
    * - test=outage
      - pass
-     - 597 / 1704
-     - 2 ms
-     - 10.3 s
+     - 618 / 1,704
+     - 1.57 ms
+     - 8.5 s
    * - test=offset
      - pass
      - 712 / 648
-     - 678 us
-     - 4.3 s
+     - 827 us
+     - 7.5 s
    * - test=restart
      - pass
-     - 217 / 601, then 169 / 324
+     - 281 / 601, then 168 / 325
      - 1.08 ms
-     - 4.7 s
+     - 8.8 s
    * - test=spi
      - pass
      - 140 / 0
-     - 679 us
+     - 680 us
      - 2.8 s
    * - test=bist
      - pass
-     - 76 / 76
-     - 975 us
-     - 4.1 s
+     - 76 / 140
+     - 1.06 ms
+     - 5.5 s
    * - test=shadow
      - pass
-     - 790 / 854
-     - 759 us
-     - 5.1 s
+     - 790 / 854, then 676 / 676, then 1,297 / 1,361, then 3,778 / 3,842
+     - 4.69 ms
+     - 22.9 s
    * - test=replay
      - pass
      - 490 / 554
-     - 507 us
-     - 4.2 s
+     - 474 us
+     - 2.5 s
    * - test=bist_faults
      - pass
      - 0 / 0
      - 197 us
-     - 1.1 s
+     - 0.8 s
 
 test=workload prints:
 
 .. code-block:: text
 
-   FIGURE workload_start_ns 205223
+   FIGURE workload_start_ns 202663
    FIGURE workload_end_ns 358823
-   replay window: carrier A 60.40, carrier B 60.56 core cycles per symbol
-   FIGURE slot_cycles 60.48
+   replay window: carrier A 60.40, carrier B 60.46 core cycles per symbol
+   FIGURE slot_cycles 60.43
 
-Both carriers replay from slot 335 to about slot 588 of the scene.  The
-window is found by polling STATUS, one SPI frame at a time.  Its end was
-2.6 us earlier in the first sign-off run, which gave 60.53.
-The measured 60.5 cycles per slot is close to the specification's
-272 / 5 + 6 = 60.4 and within the goal of 70, which leaves a replay gain
-of 70.12 / 60.5 - 1 = 0.16 symbol per symbol time.
+Both carriers replay from slot 332 to about slot 588 of the scene.  The
+window is found by polling STATUS, one SPI frame at a time.  The measured
+60.43 cycles per slot is close to the specification's 272 / 5 + 6 = 60.4
+and within the goal of 70, which leaves a replay gain of
+70.12 / 60.43 - 1 = 0.16 symbol per symbol time.
 
 Coverage and mutants
 --------------------
@@ -1187,8 +1254,8 @@ What is not checked
   after it is found again near transmitted symbol 926, and only the model
   comparison covers the rest.
 * STATUS is read only where a run says so.  In particular, that
-  replay_active rises once for one blocked stretch, and that the shadow
-  in test=shadow costs no lock, are not checked.
+  replay_active rises once for one blocked stretch is not checked.  The
+  lock of test=shadow's scenes is checked on sts_lock, not in STATUS.
 
 * The symbols that a carrier sends after it is switched in a scene's
   tail are not compared with the model or the transmitted data.  Only
@@ -1205,22 +1272,30 @@ What is not checked
 Known weaknesses
 ----------------
 
-* The combiner's weights move slowly at the reset value of ADAPT_MU.  In
-  the model's run of the test=shadow scene, antenna 0 still holds most of
-  the weight after 500 symbols (a magnitude of about 7,400 against 500 on
-  each other antenna), so the run's shadow on antenna 2 costs little, and
-  the fade of the other three antennas loses lock until the weight on
-  antenna 2 has grown.  A model run of the same scene with antenna 0
-  shadowed in place of antenna 2 (not kept as a scene) loses lock on both
-  carriers when the shadow starts and again when it ends.  The replays
-  send every symbol, but no run shadows antenna 0.
+* The leak spreads the weight over the antennas within a few hundred
+  symbols of lock, not at once.  A fast, full shadow of the antenna that
+  holds the most weight soon after lock still loses lock.  A model run of
+  the shadow_turns scene with its first shadow at slot 200, 86 slots
+  after carrier A locked (not kept as a scene), lost lock once on
+  carrier A; the replay sent every decision right and no symbol was
+  lost.  The kept scene starts its shadows at slot 350.
+* The leak leaves the combiner output short of the decision by about
+  ``2^18 / sum |z(a)|^2`` of its amplitude, so weak strobes give a lower
+  soft-symbol amplitude, and below about half of the AGC's level the
+  lock metric's reference reaches its floor of 160 and the metric rises.
+  No run holds the signal that low.
+* A blocked stretch replayed by a protected replay keeps the weights of
+  the moment lock returned.  The weights that grew while the carrier was
+  out of lock can lie in any quarter, and only the comparison before the
+  commit point holds them to the earlier decisions, so a replay over a
+  stretch where the carrier lost lock with signal present can still send
+  wrong decisions there without counting them as lost.  In the kept
+  scenes no carrier with one antenna shadowed loses lock, and neither does
+  test=shadow's first scene, where three antennas fade together.
 * A replay sends the symbols of a fully blocked stretch as decisions on
   noise, and the stretch is not counted as lost.  The runs excuse these
   decisions in the data check (carrier B in test=outage has about 600
   inside its excused stretch), and only the model comparison covers them.
-* A protected replay commits every symbol it forms, so a replay over a
-  stretch where the carrier lost lock with signal present can send wrong
-  decisions there without counting them as lost.
 * After an outage beyond the lag limit, writing starts again with no
   quarter comparison, so the decisions may come back in any quarter.
   test=outage allows this for carrier A's last outage.

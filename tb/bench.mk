@@ -19,7 +19,7 @@ BENCH_TB = tb/cdm_tb.sv tb/sample_source.sv tb/symbol_sink.sv tb/spi_master.sv t
 BENCH_CASES = $(wildcard tests/cases/*.hex)
 BENCH_SIM = $(BENCH_DIR)/obj_dir/cdm_tb
 
-.PHONY: bench bench-one bench-cases unit-mult
+.PHONY: bench bench-one bench-cases model-check unit-mult
 
 $(BENCH_SIM): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
@@ -30,6 +30,10 @@ $(BENCH_SIM): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 bench-cases:
 	python3 tests/cases/gen_cases.py
+
+# the model's decisions in the steady scenes against the transmitted data, with no stretch excused
+model-check:
+	python3 tests/cases/check_model.py
 
 # a run passes when its last line, apart from the simulator's own report, is BENCH PASS
 define bench_run

@@ -437,7 +437,7 @@ SCENES = {
 }
 
 # scenes without excused stretches, in which the model loses no symbol and sends no wrong decision
-CLEAN = ("fade", "shadow_turns", "fast_shadow")
+CLEAN = ("shadow", "fade", "shadow_turns", "fast_shadow")
 
 
 def main():
