@@ -455,7 +455,7 @@ RTL freeze
 The RTL is frozen at commit 000b1f9, the last change to rtl/.  The layout
 runs from run 09 on are built from it.  From the freeze on, a change to
 rtl/ needs a reason from a report, a review or a failing test, and its
-commit names that reason.  Seven changes have been made since:
+commit names that reason.  These changes have been made since:
 
 * complex_mult's carry-save split (the products' carry-propagate adders
   moved into the second cycle), since run 20's global-route timing report
@@ -509,6 +509,15 @@ commit names that reason.  Seven changes have been made since:
   symbol in flight never started again, an enable sent one symbol of the
   previous run, and a change of the antenna set stopped both carriers
   while STATUS showed them locked.
+* after release 1.1, the beamformer pairs strobes on a symbol grid of
+  each carrier, which it saves and restores with the checkpoints, and
+  weight_adapt leaks the weights through the rotation factor and measures
+  the lock metric against a level that follows the combiner's amplitude
+  (see the back end's Pairing, Slicer and Adaptation sections), since
+  test=shadow's scenes fade, fast_shadow and shadow_turns failed on
+  release 1.1 (design review H1 and H2): an antenna whose loop ran
+  between the symbols of the others split each symbol in two, and a
+  fast shadow of antenna 0 turned the decisions of the stretch a quarter.
 
 Known open points of the frozen RTL are listed in the verification
 document (the surviving mutants and the weaknesses).

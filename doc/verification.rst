@@ -235,8 +235,10 @@ those of the scene, which equal the transmitted symbol numbers.
        outage is seen 2, 32 and 41 symbols after the fall starts, which is
        after, at and before the commit point; then from slot 720 to 1680,
        which begins in the last replay and ends beyond the lag limit
-       (lag 1024 in the model).  Carrier B is blocked from slot 300 to
-       1100, which gives a lag of 972 at its rewind, inside the limit
+       (lag 1024 in the model), and from slot 1705 to 1717, which loses
+       lock again before writing has started after that loss.  Carrier B
+       is blocked from slot 300 to 1100, which gives a lag of 972 at its
+       rewind, inside the limit
      - model and data checks through every outage, no repeated symbol, a
        skip and a new quarter only after the outage beyond the lag limit;
        LOST_A and LOST_B equal the symbols missing at the port;
@@ -644,7 +646,7 @@ of 40 s, most of it test=shadow's four scenes.
      - 3.8 s
    * - test=outage
      - pass
-     - 618 / 1,704
+     - 578 / 1,704
      - 1.57 ms
      - 8.5 s
    * - test=offset
@@ -701,15 +703,18 @@ and within the goal of 70, which leaves a replay gain of
 Coverage and mutants
 --------------------
 
-``signoff run signoff/cdm_chip.toml --only coverage`` gives 98.9% of the
-RTL's lines (1848 of 1869) and 96.8% of its branches (809 of 836), against
-90% for each.  Most of what no run reaches is saturation (the interpolator
-output, the timing and carrier loop filters, the frequency integrator, the
-lock metric, the lost counters and the negation of -32768), case defaults,
+``signoff run signoff/cdm_chip.toml --only coverage -v`` on the RTL with
+the symbol grid, the weight leak and the lock reference gives 98.8% of the
+RTL's lines (1,922 of 1,945) and 96.8% of its branches (854 of 882),
+against 90% for each.  Most of what no run reaches is saturation (the
+interpolator output, the timing and carrier loop filters, the frequency
+integrator, the lost counters and the negation of -32768), case defaults,
 and an abort in the first two cycles of a BIST run.  The test-mode arm of
-reset_sync is not reached either.  Before test=bist_faults the figures
-were 98.4% (1840 lines) and 96.4% (806 branches), and the BIST failure
-log was not reached.
+reset_sync and the beamformer's lose action (see the survivors below) are
+not reached either.  In that check no run lost lock before writing had
+started, since test=shadow's first scene now keeps lock, so test=outage
+has since been given a second loss on carrier A just after its outage
+beyond the lag limit.
 
 In the run 28 sign-off the mutants check caught 27 of 30
 mutants drawn over all modules (90%, against 85%, with two more proved
@@ -787,6 +792,13 @@ needed a failing memory:
        controller 0 stuck at 0
      - controller 0 never sets its fail flag
 
+On the RTL with the symbol grid, the weight leak and the lock reference,
+``signoff run signoff/cdm_chip.toml --only lock,design,bench,coverage,mutants``
+caught 27 of 30 mutants over all modules (90%, against 85%, with three
+more proved equivalent) and 18 of 20 in control logic (90%, against 70%),
+in 880 s.  Its survivors are the four of runs 40 and 41 in the table
+below and lose_here in the beamformer.
+
 The run 28 sign-off left four survivors.  On the RTL after run 28, with
 the M9 rule in replay_ctrl, and with the present bench, ``signoff run
 signoff/cdm_chip.toml --only bench,mutants -j 2`` caught 28 of 30 mutants over all modules (93.3%,
@@ -838,6 +850,19 @@ it differ at an output.
        A_DOUT from the cycle after each read on.  The extra loads after
        BIST writes copy the value that read_data already holds.  The proof
        cuts the macro out and cannot see this
+   * - control
+     - beamformer.sv:292, lose_here of carrier A stuck at 0 (the function
+       sign-off on the RTL with the symbol grid)
+     - survives, and no better test is known.  The lose action needs a
+       valid grid with no head within half a sample of it while nothing
+       is stale.  Each loop moves at most 1/16 sample a symbol and the
+       grid follows its members, so the members never all leave the
+       window in one symbol.  Model runs of a clean carrier whose antenna
+       pairs drift apart by 1.2 to 6 samples of path delay, over 60 and
+       200 slots (not kept as scenes), dropped up to 455 heads and formed
+       every symbol, but never took the lose action, and neither does any
+       run of the bench.  Without the action a grid left with no member
+       would never advance, so it stays
    * - control
      - mf_lane.sv:180, mac_last stuck at 0 in the next-state logic of
        mac_count in lane 3

@@ -100,11 +100,13 @@ def outage():
     block(scene, CARRIER_STREAMS[0], OUTAGE_AT[0], OUTAGE_AT[0] + 90, ramp=OUTAGE_AT[1])
     block(scene, CARRIER_STREAMS[0], 520, 620, ramp=70)
     block(scene, CARRIER_STREAMS[0], 720, 1680)
+    # and a short one before writing has started again, which loses lock while the lost symbols are counted
+    block(scene, CARRIER_STREAMS[0], 1705, 1717)
     excuse(scene, 0, 190, 225)
     excuse(scene, 0, OUTAGE_AT[0] - 10, OUTAGE_AT[0] + 90 + OUTAGE_AT[1] + 10)
     excuse(scene, 0, 510, 700)
     # the last outage withdraws the tentative symbols from its commit point, about 30 symbols before it is seen
-    excuse(scene, 0, 690, 1760, gap=True, rotation=True)
+    excuse(scene, 0, 690, 1830, gap=True, rotation=True)
 
     # carrier B: a lag just inside the limit; the protected replay commits the symbols in which
     # the timing loops find the signal again after the blocked stretch
