@@ -204,7 +204,7 @@ SPI registers
      - ADAPT_MU
      - read, write
      - 0x0006
-     - [3:0] LMS step as a right shift
+     - [3:0] LMS step as a right shift, which also sets the weight leak
    * - 0x07
      - CARRIER_GAIN
      - read, write

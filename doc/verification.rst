@@ -704,17 +704,17 @@ Coverage and mutants
 --------------------
 
 ``signoff run signoff/cdm_chip.toml --only coverage -v`` on the RTL with
-the symbol grid, the weight leak and the lock reference gives 98.8% of the
-RTL's lines (1,922 of 1,945) and 96.8% of its branches (854 of 882),
-against 90% for each.  Most of what no run reaches is saturation (the
-interpolator output, the timing and carrier loop filters, the frequency
-integrator, the lost counters and the negation of -32768), case defaults,
-and an abort in the first two cycles of a BIST run.  The test-mode arm of
-reset_sync and the beamformer's lose action (see the survivors below) are
-not reached either.  In that check no run lost lock before writing had
-started, since test=shadow's first scene now keeps lock, so test=outage
-has since been given a second loss on carrier A just after its outage
-beyond the lag limit.
+the symbol grid, the weight leak and the lock reference, with the present
+bench, gives 99.0% of the RTL's lines (1,926 of 1,945) and 97.1% of its
+branches (856 of 882), against 90% for each.  Most of what no run reaches
+is saturation (the interpolator output, the timing and carrier loop
+filters, the frequency integrator, the lost counters and the negation of
+-32768), case defaults, and an abort in the first two cycles of a BIST
+run.  The test-mode arm of reset_sync, the beamformer's lose action (see
+the survivors below) and a checkpoint saved in a slot that ends in an
+outage are not reached either.  Before test=outage's second loss on
+carrier A the figures were 98.8% and 96.8%, and no run lost lock before
+writing had started, since test=shadow's first scene now keeps lock.
 
 In the run 28 sign-off the mutants check caught 27 of 30
 mutants drawn over all modules (90%, against 85%, with two more proved
