@@ -348,8 +348,7 @@ those of the scene, which equal the transmitted symbol numbers.
        LOST_B must read 0.  Once a carrier shows lock on sts_lock it must
        keep it until the scene's last slot.  In shadow the delayed
        antenna 2 costs no symbol and the symbols continue on antenna 2
-       alone for the last 250 slots.  fade, fast_shadow and shadow_turns
-       fail on release 1.1 (see Shadowing of one antenna)
+       alone for the last 250 slots
    * - test=replay
      - full load for 650 slots with carrier offsets of +3000 Hz and
        -2500 Hz, every antenna blocked from slot 260 to 300
@@ -434,51 +433,12 @@ Each check was seen to fail on a wrong input.
 Shadowing of one antenna
 ------------------------
 
-Release 1.1 formed the symbols around the oldest queue head and kept the
-start's weight on antenna 0.  An antenna whose loop ran between the
-symbols of the others split each symbol in two, and a fast shadow of
-antenna 0 turned the decisions of the stretch a quarter (design review
-H1 and H2).  On release 1.1, tests/cases/check_model.py gives these
-results for the three scenes, and the bench fails them with the RTL
-matching the model in every symbol.
-
-.. list-table::
-   :header-rows: 1
-
-   * - scene, carrier
-     - committed / transmitted
-     - wrong (turned)
-     - extra
-     - lock losses
-   * - fade, B
-     - 703 / 676
-     - 26
-     - 27
-     - 1
-   * - shadow_turns, A
-     - 3,910 / 3,778
-     - 3,543 (3,307)
-     - 132
-     - 3
-   * - shadow_turns, B
-     - 3,907 / 3,842
-     - 76
-     - 65
-     - 5
-   * - fast_shadow, A
-     - 1,297 / 1,297
-     - 202 (202)
-     - 0
-     - 2
-   * - fast_shadow, B
-     - 1,361 / 1,361
-     - 200 (200)
-     - 0
-     - 2
-
-On the present design every carrier of the four scenes commits as many
-decisions as were transmitted, with none wrong, LOST_A and LOST_B at 0 and
-no loss of lock.
+The scenes fade, fast_shadow and shadow_turns of test=shadow hold the
+cases of design review H1 and H2.  Each fails on release 1.1 with the RTL
+matching the model in every symbol, and the run record of run 42 gives
+the figures.  On the present design every carrier of test=shadow's four
+scenes commits as many decisions as were transmitted, none of them wrong,
+with LOST_A and LOST_B at 0 and no loss of lock.
 
 Design review cases
 -------------------

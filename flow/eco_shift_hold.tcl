@@ -38,6 +38,57 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 
+# macro input slew on the same parasitics
+# The ECO rounds judge slew against half the cells' default limit of 2.51 ns, and an SRAM input's own limit is
+# 0.5952 ns.  On run 42's final database one bank input stood at 0.762 ns behind a buf_2 that drove 780 um of wire,
+# so the driver of each macro data or control input over 90% of its pin's limit is upsized, or gets a buffer
+# beside it when it is no buffer, until the pin is within that 90%.  Clock pins are left to the tree.
+set macro_limit 1.0e9
+foreach master $sram_masters {
+  set library [open $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
+  foreach {match value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} [read $library]] {
+    set macro_limit [expr {min($macro_limit, $value)}]
+  }
+  close $library
+}
+set slew_goal [expr {0.9 * $macro_limit}]
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set macro_pins [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+set slow_pins {}
+foreach pin $macro_pins {
+  if {![string match *CLK [get_property $pin lib_pin_name]] && [pin_slew $pin] > $slew_goal} {
+    lappend slow_pins $pin
+  }
+}
+puts "eco: [llength $slow_pins] macro inputs over [format %.3f $slew_goal] ns"
+foreach pin $slow_pins {
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {![string match sg13g2_buf_* [get_property $driver ref_name]]} {
+    set wire_cap 0.0
+    foreach scene [sta::scenes] {
+      set wire_cap [expr {max($wire_cap, [sta::capacitance_sta_ui [sta::Net_wire_capacitance $net $scene max]])}]
+    }
+    lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+    set driver [insert_buffer -net $net -buffer_cell sg13g2_buf_2 -location [list [to_microns $x] [to_microns $y]] \
+      -buffer_name eco_pin_slew_ -net_name eco_pin_slew_net_]
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    set_load $wire_cap $net
+    sta::delays_invalid
+  }
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  foreach size [lrange $sizes [expr {[lsearch -exact $sizes [get_property $driver ref_name]] + 1}] end] {
+    if {[pin_slew $pin] <= $slew_goal} {
+      break
+    }
+    replace_cell $driver $size
+  }
+  puts "eco: [get_full_name $pin] [format %.3f [pin_slew $pin]] ns behind [get_full_name $driver]\
+    ([get_property $driver ref_name])"
+}
+
 # Registers and clock cells keep their masters and the setup side is left alone, so that only the hold buffers
 # change the netlist.
 repair_timing -hold -hold_margin 0.05
