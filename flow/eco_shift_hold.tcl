@@ -94,10 +94,12 @@ foreach pin $slow_pins {
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min
 
+# an upsized driver is legalized with the new cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
