@@ -333,9 +333,12 @@ module cdm_tb;
     while (u_source.slot < u_source.scene_slots) begin
       poll_time = $realtime;
       spi_read(STATUS, status);
+
+      // the window opens when the read that shows both replays has ended, since a replay can start while
+      // the frame is still being sent, before sts_lock shows both carriers locked
       if (!in_window && !window_done && status[5:4] == 2'b11) begin
         in_window = 1'b1;
-        window_start = poll_time;
+        window_start = $realtime;
       end
       if (in_window && status[5:4] != 2'b11) begin
         in_window = 1'b0;
