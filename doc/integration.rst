@@ -6,11 +6,12 @@ with 66 pads on bond pads of 70 um, a seal ring and metal fill.  It holds
 one flat level with the pad ring and the core (u_core), so the board or
 package is its only integration level.
 
-Release 1.1 repairs release 1.0's carrier disable and enable and the
-antenna set, and bounds the SPI output timing.  Its layout is run 41
-(release 1.1), whose figures are named where they appear.  Every other
-figure here is release 1.0's (run 35), and was not measured again on run
-41's views.
+Release 1.2 repairs the combining when one antenna is shadowed, which
+changes no port, register or timing of the interface.  Its layout is run
+42, whose figures are named where they appear.  Release 1.1 repaired
+release 1.0's carrier disable and enable and the antenna set, and bounded
+the SPI output timing, on run 41.  Every other figure here is release
+1.0's (run 35), and was not measured again on the later views.
 
 The design of record is run 35, ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in a clean clone at commit 05e6554.  Its stages up
@@ -259,9 +260,9 @@ reaches the select of the sample clock multiplexer (u_smp_clk_mux) and,
 through the reset synchronizers' bypass, the reset pins.  ``make
 targets`` measures the slowest arrival from each pad at the slow corner
 on the database of its stage, and fails when a quarter more than that
-exceeds 80 ns or when a pin is not reached.  On run 41's final database
-with extracted wires the arrivals are 32.9 ns at 19,736 pins for
-test_scan_en and 5.8 ns at 3,006 pins for test_mode (41.2 ns and 7.2 ns
+exceeds 80 ns or when a pin is not reached.  On run 42's final database
+with extracted wires the arrivals are 33.6 ns at 19,988 pins for
+test_scan_en and 5.6 ns at 3,062 pins for test_mode (42.0 ns and 7.0 ns
 with the quarter added).
 
 Memory BIST (mode mbist) runs with both pins low and core_clk at 115 MHz,
@@ -588,6 +589,10 @@ wherever the core's is larger.  The views' netlist holds no bond pads, so
 the views have no such path.  The item is open: the bound can name the
 synchronizers' first stages, or the check can compare over the endpoints
 that the views hold.
+
+On run 42 (release 1.2, not yet signed off) the sign-off passes, the
+view check fails the same 7 comparisons, and the power shares were not
+measured (runs/r42_release.rst).
 
 Some checks do not apply or are left out.  The sign-off's lock, frozen,
 rebuilt, levels and record checks do not apply: the clone holds no locked

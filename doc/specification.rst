@@ -545,6 +545,19 @@ its 240 items, comparisons of the worst setup with the sign-off's, since
 the sign-off times the SPI input bound also to each input's own bond pad,
 which the views do not hold (runs/r41_release.rst).
 
+Release 1.2 is the design of run 42.  Its RTL is release 1.1's with the
+pairing grid, the weight leak and the lock reference listed above, and its
+layout is run 42's final database, made from an empty build with the
+shift-hold stage mending the slew of the SRAM inputs as well.  The
+sign-off command passes every check on that database (runs/r42_release.rst),
+and flow/targets.tcl passes on the same database (insertion delay
+3.25 ns, skew 0.68 ns, 96.6% of flops behind two levels of clock gates).
+Release 1.2 is not yet signed off: the power shares were not measured,
+since test=workload's replay window opened before sts_lock showed both
+carriers locked, and the bench's correction of that window needs the
+sign-off and the scripts to run again.  The view check fails as on
+release 1.1.
+
 .. include:: spec_front.rst
 
 .. include:: spec_back.rst

@@ -446,3 +446,16 @@ records beside this table give the cause and the fix.
      - 0 router violations; DRC and LVS pass in the sign-off
      - 88,948 synthesized
      - 2.088
+   * - 42 release 1.2: the pairing grid, weight leak and lock reference, from an empty build (runs/r42_release.rst)
+     - 318a01a (layout to the second ECO round), 9ae7019 (shift-hold stage and sign-off)
+     - final database; make signoff with --record: SIGNOFF PASS (29
+       passed), after a first sign-off that failed the slew of one SRAM
+       input; make power-shares failed at the workload window
+     - -0.78 at the global route; +0.275 at sign-off (extracted);
+       insertion delay 3.25 ns and skew 0.68 ns on the final database
+     - -58.5 at the global route
+     - +0.081 (shift, func and mbist, fast corner) at sign-off
+     - 0
+     - 0 router violations; DRC and LVS pass in the sign-off
+     - 91,226 synthesized
+     - 2.102

@@ -12,104 +12,91 @@ reconverges and replays the history, so the soft-symbol port never carries a
 symbol that the outage withdraws.  Control is SPI, and memory BIST runs from
 a JTAG TAP.
 
-![layout of run 41's final database](runs/figures/r41_final.png)
+![layout of run 42's final database](runs/figures/r42_final.png)
 
-The picture is run 41's final database (release 1.1: the second ECO round
-and the shift-hold stage, with filler cells), drawn by flow/picture.py
-from the final DEF.  The banks stand in strips on the north and south
-edges and in pairs on the west and east, and the logic fills the core
-between them.
+The picture is run 42's final database (release 1.2) before the
+shift-hold stage's change of one buffer, drawn by flow/picture.py from the
+final DEF.  The banks stand in strips on the north and south edges and in
+pairs on the west and east, and the logic fills the core between them.
 
 ## Targets and results
 
-**Release 1.1** is run 41's design (tag release-1.1).  It repairs
-release 1.0's function at a carrier's disable and enable and at a change
-of the antenna set, constrains the SPI output timing to the interface's
-40 ns, and measures the settle time of the test pins, on a new layout with
-release 1.0's clock distribution and a shift-hold ECO stage after the ECO
-rounds.  Run 41 (runs/r41_release.rst) is `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` in a clean clone, from an empty build: the
-sign-off command gives **SIGNOFF PASS** (29 passed; lock, frozen,
-rebuilt, levels and record not applicable, the record being written to
-runs/signoff.csv).  On the same final database every script of the
-project passes but the view check: its 105 model items and 105 port
-budget items pass, and 7 of its comparisons of the worst setup with the
-sign-off's **fail** (typical and fast corners in func and mbist, every
-corner in shift mode), because the sign-off also times the new 2.4 ns SPI
-input bound to each SPI input's own bond pad pin, which the views'
-netlist does not hold (runs/r41_release.rst).  That miss is open, so
-`make signoff` ends with an error.  The stages ran at commit 87dbaa7 and the sign-off and
-scripts at commit ebeeb66, which only empties signoff/pending (the first
-make's sign-off command was stopped by the kernel for want of memory,
-while two gate-level benches were compiled beside it outside make).  `signoff run signoff/cdm_chip.toml --release` on run 41's final database, in the clone at commit 1df8387 (which adds run 41's record to runs/signoff.csv), gives **SIGNOFF PASS** (30 passed, the record among them with 19 of 19 figures equal to runs/signoff.csv; lock, frozen, rebuilt and levels not applicable, the lock check since the clone has no locked limits beside it).  The tag release-1.1 is on a later commit, and the commits after 1df8387 change only documents.
-`signoff/pending` is empty.  To build release 1.1, check out the tag in a
-clean clone and run `make signoff THREADS=12`.
+**Release 1.2** is run 42's design, to be released.  It repairs release 1.1's function
+when one antenna is shadowed: the beamformer pairs the strobes on a
+symbol grid of each carrier, the weights leak, so that they spread over
+every antenna that carries the signal, and the lock metric follows the
+combiner's amplitude (the specification's back end, design review H1 and
+H2).  test=shadow's scenes fade, fast_shadow and shadow_turns fail on
+release 1.1 and pass on release 1.2, each with every decision compared
+with the transmitted symbols, no excused stretch, LOST_A and LOST_B at 0
+and lock kept.
 
-Run 40 (runs/r40_repairs.rst) is the same layout without the shift-hold
-stage: it missed shift-mode hold by 0.003 ns at one endpoint, which the
-stage mends with 9 hold buffers.
+Release 1.2 is **not signed off yet, and not tagged**.  Run 42
+(runs/r42_release.rst) made the layout from an empty build in a clean
+clone (stages at commit 318a01a).  Its sign-off failed the electrical
+check at one SRAM input (0.762 ns of slew against 0.5952 ns), so the
+shift-hold stage now also mends the slew of macro inputs, and `make
+signoff THREADS=12 SIGNOFF_FLAGS=--record` ran again in a clean clone of
+commit 9ae7019, with the first make's build up to the second ECO round,
+whose inputs are unchanged (the stamps are content hashes).  The sign-off
+command gives **SIGNOFF PASS** (29 passed; lock, frozen, rebuilt, levels
+and record not applicable), and its figures are runs/signoff.csv.  Of the
+project's scripts, reset-x, scan-shift, scan-capture and gate-bist with
+faults pass, and flow/targets.tcl passes on the final database.  **make
+power-shares failed**: test=workload's replay window opened at the start
+of the SPI frame whose read showed both replays, while sts_lock still read
+00, so the idle and partial-load shares and the clock power by stage were
+not measured on run 42.  The bench now opens the window when that read has
+ended (commit d554ec5), which changes the bench's figure
+bench_workload_start_ns, so the sign-off and the scripts have to run again
+on run 42's layout before release 1.2 can be signed off and tagged.
+gate-bist test=bist passes.  The view check fails the same 7 setup comparisons as on run 41, since the sign-off times the SPI input bound to each input's own bond pad, which the views do not hold.  The open items stand in signoff/pending.
+
+**Release 1.1** is run 41's design (tag release-1.1, runs/r41_release.rst):
+the repairs of release 1.0 at a carrier's disable and enable and at a
+change of the antenna set, the SPI output bound, and the shift-hold ECO
+stage.  The sign-off command gave SIGNOFF PASS, and so did its release
+run; the view check failed 7 of 240 items.
+
+**Release 1.0** is run 35's design (tag release-1.0, runs/r35_signoff.rst),
+signed off with no open item.
+
+To build a release, check out its tag in a clean clone and run
+`make signoff THREADS=12`.  The layout of release 1.2 is made by `make
+signoff THREADS=12` at the present commit.
 
 A distribution built for lower clock power (runs 36 to 39, commit
 f4ea583; runs/r36_clock_power.rst and runs/r37_eco_balance.rst) missed
 the skew target (0.81 ns on run 39's final database) and is not in the
-flow; its scripts run at that commit.
-
-**Release 1.0** is run 35's design, released at commit 901b56d (tag
-release-1.0).  `signoff run signoff/cdm_chip.toml --release` on run 35's
-final database, in the clone of that commit, gives **SIGNOFF PASS** (30
-passed, the record among them with 19 of 19 figures equal to
-runs/signoff.csv; lock, frozen, rebuilt and levels not applicable).  No
-item is open, and `signoff/pending` is empty.  The lock check is not
-applicable in the clone, which has no locked limits beside it, and
-`signoff lock` in the repository passes.  To build release 1.0, check out
-the tag release-1.0 in a clean clone and run `make signoff`.
-
-Run 35 is release 1.0's design of record: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean clone (runs/r35_signoff.rst).  The ECO
-and every later stage ran at commit 08d3044, and the sign-off and the
-project's scripts at commit 05e6554, which changes no stage's inputs.  The
-stages up to the detailed route were taken from run 34's build, whose
-inputs are the same (the stamps are content hashes).  The sign-off command
-gives **SIGNOFF PASS** (29 passed; lock, frozen, rebuilt, levels and
-record not applicable, the record being written to runs/signoff.csv as
-it stands at release-1.0), and every script of the project passes on the
-same final database, the clock skew among them (0.64 ns against 0.7).  `signoff/pending` is empty.
-
-Run 34 had met every target but the skew (0.85 ns).  Run 35's ECO balance
-takes out the delay cells that held a few units of the adaptation unit
-late, and upsizes a weak cluster buffer, before it lifts the early units.
-
-Earlier runs, in runs/: run 28 (the first whole sign-off with slack met,
-built from run 24 by hand-passed ECO rounds), runs 29 and 30 (the
-scripted clock distribution and the per-stream gates), run 33 (the first
-`make signoff` from a clean clone, stopped by the ECO's unrouted nets) and
-run 34 (the ECO's routing mended).
+flow; its scripts run at that commit.  Earlier runs are in runs/ and
+runs/index.rst.
 
 The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
 release run leaves them out above 10,000 cells, since one of their parts
 had not ended after four hours on run 19.
 
-| target | specification | release 1.0 (run 35) | release 1.1 (run 41) | source |
+| target | specification | release 1.1 (run 41) | release 1.2 (run 42) | source |
 |---|---|---|---|---|
-| core clock, slow corner | 8.695 ns | met: worst setup +0.046 ns (func and mbist, slow corner), with the specification's 0.3 ns of setup uncertainty; the flow's own timing of the same routes reads -0.17 ns, because the kit's Liberty that the flow reads gives each input pin a capacitance range, which the sign-off's copy of the library does not | met: worst setup +0.393 ns (func and mbist, slow corner) | runs 35 and 41, `make signoff` |
-| hold, every corner | no negative slack | met: worst +0.063 ns (shift mode, fast corner); +0.087 ns in func and mbist | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | runs 35 and 41, `make signoff` |
-| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items of the electrical check | met: 28 of 28 items | runs 35 and 41, `make signoff` |
-| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items of the clocks check (worst clock slew 129 ps) | met: 30 of 30 items (worst clock slew 131 ps) | runs 35 and 41, `make signoff` |
-| antenna rule | no net over the ratio | met | met | runs 35 and 41, `make signoff` |
-| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.48 cycles at LANES = 5 | runs 35 and 41, `make signoff` (bench_slot_cycles; run 41's record is runs/signoff.csv) |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.6% of branches, 93.3% of mutants caught over all modules and 95% in control logic (3 survivors, each equivalent; doc/verification.rst) | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors; doc/verification.rst) | runs 35 and 41, `make signoff` |
-| utilization | 52% | 51.4% with the banks, routed (the core is fixed, so the figure stands as it is) | 51.8% | runs 35 and 41, flow/targets.tcl |
-| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 89,015 synthesized; 123,515 in the layout (87,687 logic) | 88,948 synthesized; 126,363 in the layout (87,747 logic) | runs 35 and 41, flow/targets.tcl |
-| flops behind two levels of clock gates | at least 90% | 96.5% of 14,259 flops | 96.5% of 14,263 flops | runs 35 and 41, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | met: 3.13 ns, routed and extracted after the ECO (run 34 read 3.35 ns, run 28 4.75 ns) | met: 3.39 ns | runs 35 and 41, flow/targets.tcl, capacitance scaled as the sign-off's |
-| core clock skew | 0.7 ns | met: 0.64 ns, routed and extracted after the ECO (run 34 read 0.85 ns, run 28 1.27 ns) | met: 0.68 ns | runs 35 and 41, flow/targets.tcl, with the 5% derates |
-| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route and after each ECO round's routes | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | runs 35 and 41 (run 35's global route as run 34's) |
-| layout rules, whole chip | no marker | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | met: 0 markers; the kit's extra rules not run | runs 35 and 41, `make signoff` |
-| idle power / full load | at most 15% | met: 10.0% (8.54 of 85.52 mW, cells and SRAMs) | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | runs 35 and 41, `make power-shares`, final netlist, extracted parasitics |
-| partial load / full load | at most 45% | met: 43.1% (36.85 of 85.52 mW, 26.77 mW of it the clock tree); run 30 read 48.0% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | runs 35 and 41, `make power-shares` (runs/r35_signoff.rst) |
-| static IR drop | 2% per rail at 1.25 x full load | met: 0.65% (VDD) and 0.53% (VSS) as the sign-off's ir check reports them at the workload's power, so 0.82% and 0.66% at 1.25 times, since a static drop scales with the current | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | runs 35 and 41, `make signoff` |
-| scan shift through every chain | every chain shifts | 8 chains of 1,770 and 1,771 flops pass on the final netlist; one load, capture and unload agrees with the synthesized netlist on 14,155 flops (11 masked) | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops (11 off the chains hold shifted data) | runs 35 and 41, `make scan-shift`, `make scan-capture` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on the final netlist | 17 outputs known on run 41's final netlist | runs 35 and 41, `make reset-x` |
+| one antenna shadowed | costs no symbols (statement of work) | missed: in test=shadow's new scenes carrier B sends 703 decisions for 676 symbols with 26 wrong (fade), 200 and 202 decisions a quarter turn off (fast_shadow), and 3,543 wrong on carrier A (shadow_turns), with LOST at 0 | met: every decision of the four scenes of test=shadow right, none extra or missing, LOST_A and LOST_B 0, lock kept | runs 41 and 42, `make signoff` (bench); the release 1.1 figures from its model and RTL with the new scenes (runs/r42_release.rst) |
+| core clock, slow corner | 8.695 ns | met: worst setup +0.393 ns (func and mbist, slow corner) | met: worst setup +0.275 ns (func and mbist, slow corner), with the specification's 0.3 ns of setup uncertainty | runs 41 and 42, `make signoff` |
+| hold, every corner | no negative slack | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | met: worst +0.081 ns (shift, func and mbist, fast corner) | runs 41 and 42, `make signoff` |
+| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items | met: 28 of 28 items | runs 41 and 42, `make signoff` |
+| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items (worst clock slew 131 ps) | met: 30 of 30 items (worst clock slew 129 ps) | runs 41 and 42, `make signoff` |
+| antenna rule | no net over the ratio | met | met | runs 41 and 42, `make signoff` |
+| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.43 cycles at LANES = 5 | runs 41 and 42, `make signoff` (bench_slot_cycles in runs/signoff.csv) |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors) | met: 17 of 17 bench items, 99.0% of lines and 97.1% of branches, 90% of mutants caught over all modules and 90% in control logic (5 survivors; doc/verification.rst) | runs 41 and 42, `make signoff` |
+| utilization | 52% | 51.8% | 52.1% | runs 41 and 42, flow/targets.tcl |
+| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,948 synthesized; 126,363 in the layout (87,747 logic) | 91,226 synthesized; 126,623 in the layout (89,956 logic) | runs 41 and 42, flow/targets.tcl |
+| flops behind two levels of clock gates | at least 90% | 96.5% of 14,263 flops | 96.6% of 14,469 flops | runs 41 and 42, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | met: 3.39 ns | met: 3.25 ns | runs 41 and 42, flow/targets.tcl, capacitance scaled as the sign-off's |
+| core clock skew | 0.7 ns | met: 0.68 ns | met: 0.68 ns | runs 41 and 42, flow/targets.tcl, with the 5% derates |
+| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | runs 41 and 42 |
+| layout rules, whole chip | no marker | met: 0 markers; the kit's extra rules not run | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | runs 41 and 42, `make signoff` |
+| idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | not measured: make power-shares stopped at the workload window (above) | runs 41 and 42, `make power-shares`, final netlist, extracted parasitics |
+| partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | not measured (as idle) | runs 41 and 42, `make power-shares` |
+| static IR drop | 2% per rail at 1.25 x full load | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | met: 0.69% (VDD) and 0.51% (VSS) as the ir check reports them at the workload's power, so 0.87% and 0.63% at 1.25 times, since a static drop scales with the current | runs 41 and 42, `make signoff` |
+| scan shift through every chain | every chain shifts | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops | 8 chains of 1,796 to 1,798 flops pass on run 42's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,365 flops (11 off the chains hold shifted data) | runs 41 and 42, `make scan-shift`, `make scan-capture` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on run 41's final netlist | 17 outputs known on run 42's final netlist | runs 41 and 42, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The planned size is corrected to about 88,500 synthesized cells, 2.9
@@ -117,7 +104,7 @@ times the first estimate of 31,000: the back end's per-stream timing state,
 checkpoints and multipliers are larger than first estimated (runs 01 to 03
 give the figures, and the specification's size section the units), and
 LANES is set to 5, the legal value that comes nearest the first estimate.  The RTL was frozen at
-commit 000b1f9, and the seven changes since (among them the complex
+commit 000b1f9, and the changes since (among them the complex
 multiplier's carry-save split, the carrier loop's shifts, the per-stream
 gates and the lane gates) are named in the specification with the reports
 that called for them.  Die and core from run 20 on: a die
@@ -157,10 +144,11 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit e67fbc7 with an empty HOME passed 6 of 6 steps in 19 min 49 s
-(985 s for the function sign-off and placement side by side, 93 s for
-the flow's checks, 88 s for `signoff run --early`), beside run 41's
-release run.
+commit 4fa7f26 with an empty HOME passed 6 of 6 steps in 17 min 34 s
+(874 s for the function sign-off and placement side by side, 87 s for
+the flow's checks, 74 s for `signoff run --early`), beside run 42's ECO
+rounds.  Later commits change the shift-hold stage, which CI does not
+run, and documents.
 
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
