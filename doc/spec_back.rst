@@ -168,7 +168,11 @@ order, until none applies:
    could join is known, the members are the heads with
    ``-128 <= dev <= 128``.  A symbol is formed from them, and
    ``grid = grid + 512 + (S >>> 2)``, where ``S`` is the sum of the
-   members' ``dev``.
+   ``dev`` of the leading members, or of every member when none of them
+   leads.  A member leads when its weight is at least half the largest of
+   the carrier's four weights, ``2 |w(a)| >= max |w|``, with
+   ``|w| = |wI| + |wQ|`` in ones' complement (``-1 - x`` for a negative
+   ``x``), taken from the weights as the previous symbol left them.
 #. Lose.  With the grid valid, ``D > 128`` and no head within half a
    sample of the grid, ``grid_valid`` is cleared and no symbol is formed.
 #. Anchor.  Without a valid grid, when some head has ``d > 256``, the
@@ -178,12 +182,17 @@ order, until none applies:
    the carrier is in flight, the slot ends and ``j`` advances.
 
 The grid therefore advances by one symbol per symbol formed and follows
-the mean time of the members.  A strobe more than half a sample from the
-grid never joins a symbol, never forms one of its own and never takes
-another antenna's strobe out of its symbol, so an antenna whose loop runs
-between the symbols of the others (a shadowed antenna's loop on noise, or
-a loop near the Gardner detector's unstable point after a start) only
-loses its own contribution.  An antenna whose loop has slipped a whole
+the mean time of the members that hold the weight, so the symbols follow
+the antennas that the decisions rest on.  A strobe more than half a sample
+from the grid never joins a symbol, never forms one of its own and never
+takes another antenna's strobe out of its symbol, so an antenna whose loop
+runs between the symbols of the others (a shadowed antenna's loop on
+noise, or a loop near the Gardner detector's unstable point after a start)
+only loses its own contribution.  When two loops part from the unstable
+point after a start, to strobes on either side of the grid that belong to
+neighbouring transmitted symbols, the grid stays with the one that holds
+the weight, and the other leaves the window and rejoins at the symbol
+that its loop reaches.  An antenna whose loop has slipped a whole
 symbol still joins the symbol nearest in time, so its count is corrected
 at its first strobe (second review, case 1).  The carrier's symbol count
 is kept by replay_ctrl alone.  An antenna without a strobe near the
@@ -230,7 +239,11 @@ of lock.  Each carrier keeps ``level`` (14 bits, in 1/16 of
 before the symbol's update.  Then
 ``level = clamp(level + (((|yI| + |yQ|) << 4) - level) >>> 3, 5120, 8192)``.
 The reference therefore stays between 160 and 256, and at 256 the metric
-is ``(|eI| + |eQ|) >>> 2``.  A blocked carrier still gives a metric of
+is ``(|eI| + |eQ|) >>> 2``.  Since the weight leak stops while ``level`` is
+below 5632 (see Adaptation), the output of a clean carrier settles with
+``level`` at about 5632 or more, a reference of 176 or more, at any signal
+level at which the weights reach that amplitude, so the metric measures
+the spread of the constellation and not the signal power.  A blocked carrier still gives a metric of
 about 80 or more, far above the outage threshold.
 
 Adaptation and carrier loop
@@ -259,15 +272,19 @@ cycles 2 to 5.
   ``dphi = clamp(freq >>> 4, -2048, 2048)``.
 * Rotation factor ``r = (16384 - ((dphi * dphi) >>> 15) - leak, -dphi)``,
   which is ``exp(-j dphi)`` to second order, less the leak below.
-* Leak: while the LMS runs, the cosine part of ``r`` is lowered by
+* Leak: while the LMS runs and the ``level`` that the symbol wrote in
+  cycle 1 is at least 5632, the cosine part of ``r`` is lowered by
   ``4096 >> max(mu_shift, 2)`` (64 at the reset ADAPT_MU), so every weight
   shrinks by ``2^-(mu_shift + 2)`` per symbol.  The LMS refills what the
   leak takes along the combining direction, so the weight spreads over
   every antenna that carries the signal, in proportion to its amplitude,
-  within a few hundred symbols of lock.  The combiner output settles
-  short of the decision by about ``2^18 / sum |z(a)|^2`` of its amplitude,
-  the leak over the LMS gain, which does not depend on ``mu_shift``.  The
-  lock metric's level follows that amplitude.  While held, or with
+  within a few hundred symbols of lock.  With the leak running, the
+  combiner output settles short of the decision by about
+  ``2^18 / sum |z(a)|^2`` of its amplitude, the leak over the LMS gain,
+  which does not depend on ``mu_shift``.  Where that would take the output
+  below a level of 5632 (``|yI| + |yQ|`` about 352), the leak stops while
+  the level is below 5632 and the LMS alone raises the output, so a weak
+  carrier settles at about that level instead.  While held, or with
   adaptation disabled, there is no leak.
 * ``w(a) = sat_16((u(a) r + 8192) >>> 14)`` per component.  The multiplier
   takes ``r - 16384`` in place of ``r``, so both parts of the factor fit in

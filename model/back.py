@@ -19,6 +19,7 @@ SYMBOL_TIME = 512
 LEAK_BASE = 4096
 LEVEL_INIT = 8192
 LEVEL_FLOOR = 5120
+LEAK_LEVEL = 5632
 
 
 def sat(value, bits):
@@ -190,7 +191,7 @@ class Adapter:
                          -2048, 2048)
         r_c = 16384 - ((dphi * dphi) >> 15)
         # the leak follows the step size, so that the LMS refills it with the same error at any setting
-        if settings["adapt_enable"] and not hold:
+        if settings["adapt_enable"] and not hold and self.level >= LEAK_LEVEL:
             r_c -= LEAK_BASE >> max(mu, 2)
         r_s = -dphi
         self.weights = [(sat((u_i * r_c - u_q * r_s + 8192) >> 14, 16),
@@ -369,7 +370,11 @@ class Carrier:
         if not members:
             self.grid = None
             return "lose"
-        total = sum(deviation[a] for a in members)
+        # the members whose weight is at least half the carrier's largest steer the grid
+        magnitude = [(w_i if w_i >= 0 else -1 - w_i) + (w_q if w_q >= 0 else -1 - w_q)
+                     for w_i, w_q in self.adapter.weights]
+        leading = [a for a in members if 2 * magnitude[a] >= max(magnitude)]
+        total = sum(deviation[a] for a in (leading or members))
         self.grid = (self.grid + SYMBOL_TIME + (total >> 2)) & 0x1FFF
         self.members = [(0, 0)] * 4
         for a in members:

@@ -201,7 +201,32 @@ module beamformer (
     .gated_clk   (evaluate_clk)
   );
 
+  // antennas whose weight is at least half the carrier's largest, |wI| + |wQ| with ones' complement magnitudes;
+  // the weights are final here, since a carrier is evaluated only once its last symbol's weights are written
+  logic [3:0][31:0] evaluate_weights;
+  logic [3:0][16:0] weight_size;
+  logic [1:0][16:0] size_pair;
+  logic [16:0]      size_max;
+  logic [3:0]       weight_lead;
+  logic [3:0]       lead;
+
+  always_comb begin
+    evaluate_weights = evaluate_carrier ? weights_b : weights_a;
+    for (int a = 0; a < 4; a++) begin
+      weight_size[a] = 17'(evaluate_weights[a][31:16] ^ {16{evaluate_weights[a][31]}})
+                     + 17'(evaluate_weights[a][15:0] ^ {16{evaluate_weights[a][15]}});
+    end
+    for (int p = 0; p < 2; p++) begin
+      size_pair[p] = (weight_size[2 * p + 1] > weight_size[2 * p]) ? weight_size[2 * p + 1] : weight_size[2 * p];
+    end
+    size_max = (size_pair[1] > size_pair[0]) ? size_pair[1] : size_pair[0];
+    for (int a = 0; a < 4; a++) begin
+      weight_lead[a] = {weight_size[a], 1'b0} >= {1'b0, size_max};
+    end
+  end
+
   always_ff @(posedge evaluate_clk) begin
+    lead <= weight_lead;
     age_valid <= head_valid;
     age <= head_age;
     deviation <= head_deviation;
@@ -257,14 +282,18 @@ module beamformer (
   // next grid
   // grid + 512 + (S >>> 2) is taken as the top bits of 4 grid + 2048 + S, so the members' deviations and the
   // grid share one adder tree
+  // the sum takes the members with a leading weight, or every member when none of them leads
   logic [14:0] grid_sum;
   logic [12:0] grid_step;
   logic [12:0] grid_anchor;
+  logic [3:0]  steering;
+
+  assign steering = ((in_window & lead) != 4'b0000) ? (in_window & lead) : in_window;
 
   always_comb begin
     grid_sum = {grid[decide_carrier], 2'b00} + 15'd2048;
     for (int a = 0; a < 4; a++) begin
-      grid_sum = grid_sum + (in_window[a] ? 15'(signed'(deviation[a][8:0])) : 15'd0);
+      grid_sum = grid_sum + (steering[a] ? 15'(signed'(deviation[a][8:0])) : 15'd0);
     end
   end
 

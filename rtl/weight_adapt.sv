@@ -253,9 +253,10 @@ module weight_adapt (
     .gated_clk   (factor_clk)
   );
 
-  // weight leak while the lms runs, the same condition as the update, scaled with the step size
+  // weight leak while the lms runs, the same condition as the update, and while the level that this symbol
+  // wrote in cycle 1 is at least 5632, scaled with the step size
   assign leak_shift = (mu_shift < 4'd2) ? 4'd2 : mu_shift;
-  assign leak = (adapt_enable && !hold) ? 11'(13'd4096 >> leak_shift) : 11'd0;
+  assign leak = (adapt_enable && !hold && level >= 14'd5632) ? 11'(13'd4096 >> leak_shift) : 11'd0;
 
   always_ff @(posedge factor_clk) begin
     factor_c_offset <= -12'(dphi_square >> 15) - 12'(leak);

@@ -31,7 +31,7 @@ module cdm_tb;
   localparam int MARK_RESTART = 3;
   localparam int MARK_SETUP_RESTART = 4;
   localparam int MARK_REPLAY_LIMIT = 5;
-  localparam string STEADY_SCENES [3] = '{"fade", "fast_shadow", "shadow_turns"};
+  localparam string STEADY_SCENES [6] = '{"fade", "fast_shadow", "shadow_turns", "weak_one", "weak_pair", "parting"};
 
   // pins
   logic       core_clk;
@@ -883,7 +883,7 @@ module cdm_tb;
     check_sent();
   endtask
 
-  // a scene with signal on at least three antennas throughout: once a carrier shows lock it keeps it
+  // a scene of clean carriers, each on the antennas that carry it: once a carrier shows lock it keeps it
   // until the scene's last slot
   task automatic steady_scene(input string name);
     logic [1:0] locked;
@@ -908,7 +908,8 @@ module cdm_tb;
     check_sent_since_reset(1'b0);
   endtask
 
-  // shadows of one antenna at a time, each scene from a chip reset
+  // shadows of one antenna at a time, clean carriers on one or two antennas and a start on two antennas
+  // whose timing loops part, each scene from a chip reset
   task automatic test_shadow();
     steady_scene("shadow");
     foreach (STEADY_SCENES[i]) begin

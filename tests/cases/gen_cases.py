@@ -308,6 +308,40 @@ def fast_shadow():
 SHADOW_AT = 1150
 
 
+# a clean carrier on fewer antennas, at a level where the weight leak alone would hold the combiner's output
+# at about 100 and the lock metric's reference at its floor
+def weak_scene(name, ctrl, levels, slots):
+    scene = Scene(name, slots, BETA)
+    scene.spi_write(0, CTRL, ctrl)
+    scene.noise = CLEAN_NOISE
+    for stream in range(8):
+        scene.gain[stream] = resized(scene.gain[stream], levels[stream // 4])
+    return scene
+
+
+# carrier A on antenna 2 alone at 22.3 LSB, carrier B there at 36
+def weak_one():
+    return weak_scene("weak_one", 0x04F, (22.3, 36), 700)
+
+
+# both carriers on antennas 0 and 3 at 18 LSB each
+def weak_pair():
+    return weak_scene("weak_pair", 0x09F, (18, 18), 700)
+
+
+# carrier B on antennas 0 and 1 at 30 LSB: after the start both timing loops lie near the Gardner
+# detector's unstable point and part slowly in opposite directions, to strobes about half a symbol apart
+def parting():
+    scene = weak_scene("parting", 0x03F, (30, 30), 900)
+    scene.gain[4] = (29, -8)
+    scene.gain[5] = (19, 23)
+    scene.delay[4] = sample_delay(2 * -0.076)
+    scene.delay[5] = sample_delay(2 * -0.033)
+    scene.position[1] = sample_delay(0.0472)
+    scene.symbol_seed[1] = 0x7FD3211D
+    return scene
+
+
 def settings(ctrl):
     return {
         "antenna_enable": (ctrl >> 4) & 0xF,
@@ -436,10 +470,13 @@ SCENES = {
     "fade": fade,
     "shadow_turns": shadow_turns,
     "fast_shadow": fast_shadow,
+    "weak_one": weak_one,
+    "weak_pair": weak_pair,
+    "parting": parting,
 }
 
 # scenes without excused stretches, in which the model loses no symbol and sends no wrong decision
-CLEAN = ("shadow", "fade", "shadow_turns", "fast_shadow")
+CLEAN = ("shadow", "fade", "shadow_turns", "fast_shadow", "weak_one", "weak_pair", "parting")
 
 
 def main():
