@@ -371,7 +371,7 @@ class Carrier:
             self.grid = None
             return "lose"
         # the members whose weight is at least half the carrier's largest steer the grid
-        magnitude = [(w_i if w_i >= 0 else -1 - w_i) + (w_q if w_q >= 0 else -1 - w_q)
+        magnitude = [((w_i if w_i >= 0 else -1 - w_i) >> 8) + ((w_q if w_q >= 0 else -1 - w_q) >> 8)
                      for w_i, w_q in self.adapter.weights]
         leading = [a for a in members if 2 * magnitude[a] >= max(magnitude)]
         total = sum(deviation[a] for a in (leading or members))

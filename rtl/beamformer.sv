@@ -23,6 +23,8 @@ module beamformer (
   output logic [7:0]        queue_room,
   input  logic [3:0][31:0]  weights_a,
   input  logic [3:0][31:0]  weights_b,
+  input  logic [3:0][7:0]   weight_sizes_a,
+  input  logic [3:0][7:0]   weight_sizes_b,
   output logic              y_valid,
   output logic              y_carrier,
   output logic [9:0]        y_i,
@@ -201,27 +203,23 @@ module beamformer (
     .gated_clk   (evaluate_clk)
   );
 
-  // antennas whose weight is at least half the carrier's largest, |wI| + |wQ| with ones' complement magnitudes;
-  // the weights are final here, since a carrier is evaluated only once its last symbol's weights are written
-  logic [3:0][31:0] evaluate_weights;
-  logic [3:0][16:0] weight_size;
-  logic [1:0][16:0] size_pair;
-  logic [16:0]      size_max;
-  logic [3:0]       weight_lead;
-  logic [3:0]       lead;
+  // antennas whose weight is at least half the carrier's largest, from the sizes that weight_adapt writes in
+  // the cycle after each load of a weight; they are final here, since a carrier is evaluated no earlier than
+  // the second cycle after its symbol_done, which comes at least two cycles after its last weight load
+  logic [3:0][7:0] evaluate_sizes;
+  logic [1:0][7:0] size_pair;
+  logic [7:0]      size_max;
+  logic [3:0]      weight_lead;
+  logic [3:0]      lead;
 
   always_comb begin
-    evaluate_weights = evaluate_carrier ? weights_b : weights_a;
-    for (int a = 0; a < 4; a++) begin
-      weight_size[a] = 17'(evaluate_weights[a][31:16] ^ {16{evaluate_weights[a][31]}})
-                     + 17'(evaluate_weights[a][15:0] ^ {16{evaluate_weights[a][15]}});
-    end
+    evaluate_sizes = evaluate_carrier ? weight_sizes_b : weight_sizes_a;
     for (int p = 0; p < 2; p++) begin
-      size_pair[p] = (weight_size[2 * p + 1] > weight_size[2 * p]) ? weight_size[2 * p + 1] : weight_size[2 * p];
+      size_pair[p] = (evaluate_sizes[2 * p + 1] > evaluate_sizes[2 * p]) ? evaluate_sizes[2 * p + 1] : evaluate_sizes[2 * p];
     end
     size_max = (size_pair[1] > size_pair[0]) ? size_pair[1] : size_pair[0];
     for (int a = 0; a < 4; a++) begin
-      weight_lead[a] = {weight_size[a], 1'b0} >= {1'b0, size_max};
+      weight_lead[a] = {evaluate_sizes[a], 1'b0} >= {1'b0, size_max};
     end
   end
 

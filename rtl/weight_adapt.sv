@@ -22,7 +22,8 @@ module weight_adapt (
   output logic               weights_done,
   input  logic               quarter_valid,
   input  logic [1:0]         quarter,
-  output logic [3:0][31:0]   weights
+  output logic [3:0][31:0]   weights,
+  output logic [3:0][7:0]    weight_sizes
 );
 
   logic [3:0] step;
@@ -360,6 +361,7 @@ module weight_adapt (
   logic signed [15:0] weight_i_next;
   logic signed [15:0] weight_q_next;
   logic [3:0]         weight_load;
+  logic [3:0]         size_load;
   logic signed [15:0] quarter_i [4];
   logic signed [15:0] quarter_q [4];
   logic [1:0]         reference;
@@ -457,8 +459,38 @@ module weight_adapt (
       end
 
       assign weights[a] = {weight_i, weight_q};
+
+      // the weight's size for the beamformer's grid, (|wI| >> 8) + (|wQ| >> 8) with ones' complement
+      // magnitudes, written in the cycle after each load of the weight
+      logic       size_clk;
+      logic [7:0] size;
+
+      clock_gate u_cg_size (
+        .clk         (clk),
+        .enable      (size_load[a]),
+        .test_enable (test_en),
+        .gated_clk   (size_clk)
+      );
+
+      always_ff @(posedge size_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          size <= 8'd0;
+        end else begin
+          size <= 8'(weight_i[14:8] ^ {7{weight_i[15]}}) + 8'(weight_q[14:8] ^ {7{weight_q[15]}});
+        end
+      end
+
+      assign weight_sizes[a] = size;
     end
   endgenerate
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_load <= 4'd0;
+    end else begin
+      size_load <= weight_load;
+    end
+  end
 
   // the rotated weights of a symbol are written within 14 cycles (design review R4)
   logic [3:0] bound_count;
