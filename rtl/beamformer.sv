@@ -204,23 +204,30 @@ module beamformer (
   );
 
   // antennas whose weight is at least half the carrier's largest, from the sizes that weight_adapt writes in
-  // the cycle after each load of a weight; they are final here, since a carrier is evaluated no earlier than
-  // the second cycle after its symbol_done, which comes at least two cycles after its last weight load
-  logic [3:0][7:0] evaluate_sizes;
-  logic [1:0][7:0] size_pair;
-  logic [7:0]      size_max;
-  logic [3:0]      weight_lead;
-  logic [3:0]      lead;
+  // the cycle after each load of a weight; they are final here, since a weight load comes at the latest in the
+  // cycle that sets symbol_done and a carrier is evaluated only after its busy has cleared.  Both carriers are
+  // compared in parallel, so the carrier's choice comes last.
+  logic [1:0][3:0][7:0] carrier_sizes;
+  logic [1:0][1:0][7:0] size_pair;
+  logic [1:0][7:0]      size_max;
+  logic [1:0][3:0]      carrier_lead;
+  logic [3:0]           weight_lead;
+  logic [3:0]           lead;
 
   always_comb begin
-    evaluate_sizes = evaluate_carrier ? weight_sizes_b : weight_sizes_a;
-    for (int p = 0; p < 2; p++) begin
-      size_pair[p] = (evaluate_sizes[2 * p + 1] > evaluate_sizes[2 * p]) ? evaluate_sizes[2 * p + 1] : evaluate_sizes[2 * p];
+    carrier_sizes[0] = weight_sizes_a;
+    carrier_sizes[1] = weight_sizes_b;
+    for (int c = 0; c < 2; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        size_pair[c][p] = (carrier_sizes[c][2 * p + 1] > carrier_sizes[c][2 * p]) ? carrier_sizes[c][2 * p + 1]
+                                                                                 : carrier_sizes[c][2 * p];
+      end
+      size_max[c] = (size_pair[c][1] > size_pair[c][0]) ? size_pair[c][1] : size_pair[c][0];
+      for (int a = 0; a < 4; a++) begin
+        carrier_lead[c][a] = {carrier_sizes[c][a], 1'b0} >= {1'b0, size_max[c]};
+      end
     end
-    size_max = (size_pair[1] > size_pair[0]) ? size_pair[1] : size_pair[0];
-    for (int a = 0; a < 4; a++) begin
-      weight_lead[a] = {evaluate_sizes[a], 1'b0} >= {1'b0, size_max};
-    end
+    weight_lead = evaluate_carrier ? carrier_lead[1] : carrier_lead[0];
   end
 
   always_ff @(posedge evaluate_clk) begin
