@@ -47,15 +47,33 @@ module weight_adapt (
   endfunction
 
   // schedule counter, cycle 1 to 12 after the combiner output
+  logic [3:0] step_next;
+  logic [1:0] result_antenna_reg;
+  logic       result_rotate_phase;
+
+  always_comb begin
+    if (y_valid) begin
+      step_next = 4'd1;
+    end else if (step == 4'd12) begin
+      step_next = 4'd0;
+    end else if (step != 4'd0) begin
+      step_next = step + 4'd1;
+    end else begin
+      step_next = 4'd0;
+    end
+  end
+
+  // the result stage's antenna and kind are decoded a cycle ahead, from the step that comes next, so that the
+  // weight's adder starts from registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 4'd0;
-    end else if (y_valid) begin
-      step <= 4'd1;
-    end else if (step == 4'd12) begin
-      step <= 4'd0;
-    end else if (step != 4'd0) begin
-      step <= step + 4'd1;
+      result_antenna_reg <= 2'd0;
+      result_rotate_phase <= 1'b0;
+    end else begin
+      step <= step_next;
+      result_antenna_reg <= 2'(step_next - 4'd4);
+      result_rotate_phase <= (step_next >= 4'd8);
     end
   end
 
@@ -366,15 +384,15 @@ module weight_adapt (
   logic signed [15:0] quarter_q [4];
   logic [1:0]         reference;
 
-  assign result_antenna = 2'(step - 4'd4);
-  assign result_rotate = product_valid && (step >= 4'd8);
-  assign result_update = product_valid && (step < 4'd8) && adapt_enable && !hold;
+  assign result_antenna = result_antenna_reg;
+  assign result_rotate = product_valid && result_rotate_phase;
+  assign result_update = product_valid && !result_rotate_phase && adapt_enable && !hold;
 
   // a rotation adds back the weight for the 16384 taken out of the cosine term.  The weight still
   // holds the value that was issued, since nothing writes that antenna in between.  An update
   // is scaled by 8 so both share one rounding point, and one adder takes the weight and the rounding
-  assign product_aligned_i = result_rotate ? 33'(product_i) : 33'(product_i) <<< 3;
-  assign product_aligned_q = result_rotate ? 33'(product_q) : 33'(product_q) <<< 3;
+  assign product_aligned_i = result_rotate_phase ? 33'(product_i) : 33'(product_i) <<< 3;
+  assign product_aligned_q = result_rotate_phase ? 33'(product_q) : 33'(product_q) <<< 3;
   assign sum_i = 19'((product_aligned_i + 33'(signed'({weights[result_antenna][31:16], 14'h2000}))) >>> 14);
   assign sum_q = 19'((product_aligned_q + 33'(signed'({weights[result_antenna][15:0], 14'h2000}))) >>> 14);
 
