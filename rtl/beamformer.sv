@@ -23,8 +23,8 @@ module beamformer (
   output logic [7:0]        queue_room,
   input  logic [3:0][31:0]  weights_a,
   input  logic [3:0][31:0]  weights_b,
-  input  logic [3:0][7:0]   weight_sizes_a,
-  input  logic [3:0][7:0]   weight_sizes_b,
+  input  logic [3:0]        weight_lead_a,
+  input  logic [3:0]        weight_lead_b,
   output logic              y_valid,
   output logic              y_carrier,
   output logic [9:0]        y_i,
@@ -203,32 +203,13 @@ module beamformer (
     .gated_clk   (evaluate_clk)
   );
 
-  // antennas whose weight is at least half the carrier's largest, from the sizes that weight_adapt writes in
+  // antennas whose weight is at least half the carrier's largest, from weight_adapt's sizes, which it writes in
   // the cycle after each load of a weight; they are final here, since a weight load comes at the latest in the
-  // cycle that sets symbol_done and a carrier is evaluated only after its busy has cleared.  Both carriers are
-  // compared in parallel, so the carrier's choice comes last.
-  logic [1:0][3:0][7:0] carrier_sizes;
-  logic [1:0][1:0][7:0] size_pair;
-  logic [1:0][7:0]      size_max;
-  logic [1:0][3:0]      carrier_lead;
-  logic [3:0]           weight_lead;
-  logic [3:0]           lead;
+  // cycle that sets symbol_done and a carrier is evaluated only after its busy has cleared
+  logic [3:0] weight_lead;
+  logic [3:0] lead;
 
-  always_comb begin
-    carrier_sizes[0] = weight_sizes_a;
-    carrier_sizes[1] = weight_sizes_b;
-    for (int c = 0; c < 2; c++) begin
-      for (int p = 0; p < 2; p++) begin
-        size_pair[c][p] = (carrier_sizes[c][2 * p + 1] > carrier_sizes[c][2 * p]) ? carrier_sizes[c][2 * p + 1]
-                                                                                 : carrier_sizes[c][2 * p];
-      end
-      size_max[c] = (size_pair[c][1] > size_pair[c][0]) ? size_pair[c][1] : size_pair[c][0];
-      for (int a = 0; a < 4; a++) begin
-        carrier_lead[c][a] = {carrier_sizes[c][a], 1'b0} >= {1'b0, size_max[c]};
-      end
-    end
-    weight_lead = evaluate_carrier ? carrier_lead[1] : carrier_lead[0];
-  end
+  assign weight_lead = evaluate_carrier ? weight_lead_b : weight_lead_a;
 
   always_ff @(posedge evaluate_clk) begin
     lead <= weight_lead;

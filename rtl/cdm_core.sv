@@ -683,8 +683,8 @@ module cdm_core #(
   logic [1:0]       adapt_clk;
   logic [3:0][31:0] weights_a;
   logic [3:0][31:0] weights_b;
-  logic [3:0][7:0]  weight_sizes_a;
-  logic [3:0][7:0]  weight_sizes_b;
+  logic [3:0]       weight_lead_a;
+  logic [3:0]       weight_lead_b;
   logic             y_valid;
   logic             y_carrier;
   logic [9:0]       y_i;
@@ -757,8 +757,8 @@ module cdm_core #(
     .queue_room        (queue_room),
     .weights_a         (weights_a),
     .weights_b         (weights_b),
-    .weight_sizes_a    (weight_sizes_a),
-    .weight_sizes_b    (weight_sizes_b),
+    .weight_lead_a     (weight_lead_a),
+    .weight_lead_b     (weight_lead_b),
     .y_valid           (y_valid),
     .y_carrier         (y_carrier),
     .y_i               (y_i),
@@ -808,7 +808,7 @@ module cdm_core #(
     .quarter_valid    (quarter_valid[0]),
     .quarter          (quarter_a),
     .weights          (weights_a),
-    .weight_sizes     (weight_sizes_a)
+    .weight_lead      (weight_lead_a)
   );
 
   clock_gate u_cg_adapt_b (
@@ -843,7 +843,7 @@ module cdm_core #(
     .quarter_valid    (quarter_valid[1]),
     .quarter          (quarter_b),
     .weights          (weights_b),
-    .weight_sizes     (weight_sizes_b)
+    .weight_lead      (weight_lead_b)
   );
 
   // replay control and symbol output

@@ -23,7 +23,7 @@ module weight_adapt (
   input  logic               quarter_valid,
   input  logic [1:0]         quarter,
   output logic [3:0][31:0]   weights,
-  output logic [3:0][7:0]    weight_sizes
+  output logic [3:0]         weight_lead
 );
 
   logic [3:0] step;
@@ -380,6 +380,7 @@ module weight_adapt (
   logic signed [15:0] weight_q_next;
   logic [3:0]         weight_load;
   logic [3:0]         size_load;
+  logic [3:0][7:0]    weight_size;
   logic signed [15:0] quarter_i [4];
   logic signed [15:0] quarter_q [4];
   logic [1:0]         reference;
@@ -498,9 +499,24 @@ module weight_adapt (
         end
       end
 
-      assign weight_sizes[a] = size;
+      assign weight_size[a] = size;
     end
   endgenerate
+
+  // antennas whose weight is at least half the largest, for the beamformer's grid; only these four bits
+  // leave the unit, so the sizes stay beside the weights
+  logic [1:0][7:0] size_pair;
+  logic [7:0]      size_max;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      size_pair[p] = (weight_size[2 * p + 1] > weight_size[2 * p]) ? weight_size[2 * p + 1] : weight_size[2 * p];
+    end
+    size_max = (size_pair[1] > size_pair[0]) ? size_pair[1] : size_pair[0];
+    for (int a = 0; a < 4; a++) begin
+      weight_lead[a] = {weight_size[a], 1'b0} >= {1'b0, size_max};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
