@@ -10,8 +10,9 @@ of the redesigned clock distribution (the specification's clock
 distribution section), F1 to F6 from the review of release 1.0, and P1
 onwards from the review of the low-power clock distribution of runs 36 to
 39, whose scripts stand at commit f4ea583 and are not in the present flow.
-G1 to G6 are cases found on release 1.0's function and constraints, and
-H1 and H2 on release 1.1's function.
+G1 to G6 are cases found on release 1.0's function and constraints,
+H1 and H2 on release 1.1's function, and H3 and H4 on the RTL of commit
+8faf7ca, which repaired H1 and H2.
 
 .. list-table::
    :header-rows: 1
@@ -441,3 +442,28 @@ H1 and H2 on release 1.1's function.
        metric measured against a level that follows the combiner's
        amplitude between 160 and 256.
      - test=shadow, scenes fast_shadow and shadow_turns
+   * - H3
+     - The leak ran on every symbol, so the combiner output settled short
+       of the decision by about ``2^18 / sum |z(a)|^2`` of its amplitude,
+       and the lock reference stopped at its floor of 160.  A clean
+       carrier on antenna 2 alone at 22.3 LSB settled at |y| of about 100
+       with a metric near 30, and never locked; both carriers on two
+       antennas at 18 LSB did not lock either.  Release 1.1 locked both.
+     - serious
+     - The leak runs only while the level is at least 5632, so a weak
+       carrier's output settles at about that level (a reference of 176)
+       and the metric measures the constellation's spread.
+     - test=shadow, scenes weak_one and weak_pair
+   * - H4
+     - The grid followed the mean time of all members.  After a start on
+       two antennas whose loops parted from the Gardner detector's
+       unstable point, the grid lay between their strobes, which belonged
+       to neighbouring transmitted symbols; when the antenna holding the
+       weight left the window, the other antenna's earlier symbol took
+       its place, and the replay committed 48 wrong decisions with LOST_B
+       at 0.
+     - serious
+     - The grid step sums the deviations of the members whose weight is
+       at least half the carrier's largest, or of every member when none
+       leads, so the grid stays with the antenna that holds the weight.
+     - test=shadow, scene parting

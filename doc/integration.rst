@@ -590,9 +590,11 @@ the views have no such path.  The item is open: the bound can name the
 synchronizers' first stages, or the check can compare over the endpoints
 that the views hold.
 
-On run 42 (release 1.2, not yet signed off) the sign-off passes, the
-view check fails the same 7 comparisons, and the power shares were not
-measured (runs/r42_release.rst).
+On run 42 (the RTL of commit 9ae7019, before the repairs of design
+review H3 and H4) the sign-off passes, the view check fails the same 7
+comparisons, and the power shares were not measured
+(runs/r42_release.rst).  Release 1.2's layout, run 43, has not reached
+the views yet (runs/r43_release.rst).
 
 Some checks do not apply or are left out.  The sign-off's lock, frozen,
 rebuilt, levels and record checks do not apply: the clone holds no locked

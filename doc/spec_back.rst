@@ -170,9 +170,13 @@ order, until none applies:
    ``grid = grid + 512 + (S >>> 2)``, where ``S`` is the sum of the
    ``dev`` of the leading members, or of every member when none of them
    leads.  A member leads when its weight is at least half the largest of
-   the carrier's four weights, ``2 |w(a)| >= max |w|``, with
-   ``|w| = |wI| + |wQ|`` in ones' complement (``-1 - x`` for a negative
-   ``x``), taken from the weights as the previous symbol left them.
+   the carrier's four weights, ``2 |w(a)| >= max |w|``, with the size
+   ``|w| = (|wI| >> 8) + (|wQ| >> 8)`` and magnitudes in ones' complement
+   (``-1 - x`` for a negative ``x``), taken from the weights as the
+   previous symbol left them.  weight_adapt writes each size in the cycle
+   after each load of the weight and compares the four, and the
+   beamformer registers the evaluated carrier's leading antennas with the
+   heads' ages.
 #. Lose.  With the grid valid, ``D > 128`` and no head within half a
    sample of the grid, ``grid_valid`` is cleared and no symbol is formed.
 #. Anchor.  Without a valid grid, when some head has ``d > 256``, the
@@ -319,7 +323,8 @@ Schedule, counted from the registered combiner output in cycle 0 (a value
    * - 6 to 9
      - rotation products of antenna ``a`` issued in cycle ``6 + a``
    * - 9 to 12
-     - rotated weight of antenna ``a`` written in cycle ``9 + a``
+     - rotated weight of antenna ``a`` written in cycle ``9 + a``, and its
+       size for the pairing grid in the cycle after
 
 The weights are complete in cycle 12, inside the bound of 14 cycles.  An
 assertion in weight_adapt fails when the rotated weights of a symbol are

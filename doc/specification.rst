@@ -510,14 +510,21 @@ commit names that reason.  These changes have been made since:
   previous run, and a change of the antenna set stopped both carriers
   while STATUS showed them locked.
 * after release 1.1, the beamformer pairs strobes on a symbol grid of
-  each carrier, which it saves and restores with the checkpoints, and
-  weight_adapt leaks the weights through the rotation factor and measures
-  the lock metric against a level that follows the combiner's amplitude
-  (see the back end's Pairing, Slicer and Adaptation sections), since
+  each carrier, which follows the members that hold the weight and which
+  it saves and restores with the checkpoints, and weight_adapt leaks the
+  weights through the rotation factor while the combiner's level is at
+  least 5632 and measures the lock metric against that level (see the
+  back end's Pairing, Slicer and Adaptation sections), since
   test=shadow's scenes fade, fast_shadow and shadow_turns failed on
   release 1.1 (design review H1 and H2): an antenna whose loop ran
   between the symbols of the others split each symbol in two, and a
   fast shadow of antenna 0 turned the decisions of the stretch a quarter.
+  The scenes weak_one, weak_pair and parting of the same run failed on
+  the RTL of commit 8faf7ca, which had the grid on the mean of all
+  members and a leak that always ran (design review H3 and H4): a
+  clean carrier on one antenna at 22.3 LSB or on two at 18 LSB never
+  locked, and a grid on the members' mean lay between two loops that
+  parted after a start, so the symbol numbering moved by one.
 
 Known open points of the frozen RTL are listed in the verification
 document (the surviving mutants and the weaknesses).
@@ -545,18 +552,16 @@ its 240 items, comparisons of the worst setup with the sign-off's, since
 the sign-off times the SPI input bound also to each input's own bond pad,
 which the views do not hold (runs/r41_release.rst).
 
-Release 1.2 is the design of run 42.  Its RTL is release 1.1's with the
-pairing grid, the weight leak and the lock reference listed above, and its
-layout is run 42's final database, made from an empty build with the
-shift-hold stage mending the slew of the SRAM inputs as well.  The
-sign-off command passes every check on that database (runs/r42_release.rst),
-and flow/targets.tcl passes on the same database (insertion delay
-3.25 ns, skew 0.68 ns, 96.6% of flops behind two levels of clock gates).
-Release 1.2 is not yet signed off: the power shares were not measured,
-since test=workload's replay window opened before sts_lock showed both
-carriers locked, and the bench's correction of that window needs the
-sign-off and the scripts to run again.  The view check fails as on
-release 1.1.
+Release 1.2 is to be the design of run 43.  Its RTL is release 1.1's
+with the pairing grid, the weight leak and the lock reference listed
+above, and its layout is run 43's final database, made from an empty
+build (runs/r43_release.rst).  Release 1.2 is not yet signed off.  Run 42
+laid out the RTL of commit 9ae7019, before the repairs of design review
+H3 and H4, and the sign-off command passed every check on that database
+(runs/r42_release.rst); its power shares were not measured, since
+test=workload's replay window opened before sts_lock showed both
+carriers locked, which the bench has since corrected, and the view check
+failed as on release 1.1.
 
 .. include:: spec_front.rst
 

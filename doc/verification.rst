@@ -326,7 +326,7 @@ those of the scene, which equal the transmitted symbol numbers.
        12 slots after the disable both carriers are enabled: no stale
        symbol, and both resume
    * - test=shadow
-     - four scenes, each from a chip reset.  shadow: full load for 950
+     - seven scenes, each from a chip reset.  shadow: full load for 950
        slots; antenna 2 of both carriers falls to a quarter of its gain
        from slot 250 while its path delay grows by a whole symbol, and
        comes back at slot 450 with the original delay, and from slot 500
@@ -343,7 +343,13 @@ those of the scene, which equal the transmitted symbol numbers.
        lock, and stays off for 197 symbols.  shadow_turns: each antenna in
        turn is shadowed to 0 for 800 symbols, from slot 350, with 60 slots
        between shadows, from antenna 0 on carrier A and from antenna 2 on
-       carrier B
+       carrier B.  weak_one (700 slots, CTRL = 0x004F): carrier A on
+       antenna 2 alone at 22.3 LSB, carrier B there at 36 LSB.  weak_pair
+       (700 slots, CTRL = 0x009F): both carriers on antennas 0 and 3 at
+       18 LSB.  parting (900 slots, CTRL = 0x003F): carrier B on antennas 0
+       and 1 at 30 LSB with path delays of -0.076 and -0.033 symbol, from
+       a start at which both timing loops lie near the Gardner detector's
+       unstable point and part in opposite directions
      - model and data checks with no excused stretch, and LOST_A and
        LOST_B must read 0.  Once a carrier shows lock on sts_lock it must
        keep it until the scene's last slot.  In shadow the delayed
@@ -436,9 +442,16 @@ Shadowing of one antenna
 The scenes fade, fast_shadow and shadow_turns of test=shadow hold the
 cases of design review H1 and H2.  Each fails on release 1.1 with the RTL
 matching the model in every symbol, and the run record of run 42 gives
-the figures.  On the present design every carrier of test=shadow's four
-scenes commits as many decisions as were transmitted, none of them wrong,
-with LOST_A and LOST_B at 0 and no loss of lock.
+the figures.  The scenes weak_one, weak_pair and parting hold H3 and H4.
+On the RTL of commit 8faf7ca, with the expected files of its own model,
+the RTL matched the model in every symbol and the run failed in each of
+the three: in weak_one carrier A never locked (sts_lock 10 at the end),
+in weak_pair neither carrier locked, and in parting carrier B lost lock
+in slot 516 and sent wrong decisions before its data was found again
+(the run record of run 43 gives the figures).  On the present design
+every carrier of test=shadow's seven scenes commits as many decisions as
+were transmitted, none of them wrong, with LOST_A and LOST_B at 0 and no
+loss of lock.
 
 Design review cases
 -------------------
@@ -526,6 +539,11 @@ since a failed assertion fails the run.
    * - H2, a fast shadow of the antenna with the most weight
      - test=shadow, scenes fast_shadow and shadow_turns (antenna 0 of
        carrier A first)
+   * - H3, a clean carrier on one or two antennas at a low level
+     - test=shadow, scenes weak_one and weak_pair, with no excused stretch
+       and lock kept
+   * - H4, a start on two antennas whose loops part
+     - test=shadow, scene parting, with no excused stretch and lock kept
 
 Running
 -------
@@ -569,12 +587,13 @@ Results
 -------
 
 Every run passes on the RTL with LANES = 5 in the sign-off bench check
-(``signoff run signoff/cdm_chip.toml --only lock,design,bench,coverage,mutants``
-on the RTL with the symbol grid, the weight leak and the lock reference).
-The symbol counts are those compared bit for bit with the model, and the
-times are the simulated time and the wall-clock time of each run in that
-check's logs.  The runs took 68 s together, against the check's guidance
-of 40 s, most of it test=shadow's four scenes.
+(``signoff run signoff/cdm_chip.toml --only bench,coverage,mutants -j 3``
+on the RTL of commit c8592ff, with the grid that follows the leading
+members and the leak that stops below a level of 5632).  The symbol
+counts are those compared bit for bit with the model, and the times are
+the simulated time and the wall-clock time of each run in that check's
+logs.  The runs took 69 s together, against the check's guidance of
+40 s, about half of it test=shadow's seven scenes.
 
 .. list-table::
    :header-rows: 1
@@ -588,74 +607,76 @@ of 40 s, most of it test=shadow's four scenes.
      - pass
      - 500 / 564
      - 470 us
-     - 2.7 s
+     - 2.6 s
    * - test=idle
      - pass
      - 0 / 0
      - 114 us
-     - 0.7 s
+     - 0.6 s
    * - test=partial
      - pass
      - 240 / 0
      - 312 us
-     - 1.7 s
+     - 1.2 s
    * - test=resets
      - pass
      - 137 / 202
-     - 722 us
-     - 3.8 s
+     - 723 us
+     - 3.6 s
    * - test=outage
      - pass
-     - 578 / 1,704
-     - 1.57 ms
-     - 8.5 s
+     - 587 / 1,704
+     - 1.58 ms
+     - 9.1 s
    * - test=offset
      - pass
      - 712 / 648
      - 827 us
-     - 7.5 s
+     - 3.9 s
    * - test=restart
      - pass
      - 281 / 601, then 168 / 325
      - 1.08 ms
-     - 8.8 s
+     - 5.3 s
    * - test=spi
      - pass
      - 140 / 0
-     - 680 us
-     - 2.8 s
+     - 679 us
+     - 2.2 s
    * - test=bist
      - pass
      - 76 / 140
      - 1.06 ms
-     - 5.5 s
+     - 3.7 s
    * - test=shadow
      - pass
-     - 790 / 854, then 676 / 676, then 1,297 / 1,361, then 3,778 / 3,842
-     - 4.69 ms
-     - 22.9 s
+     - 790 / 854, then 676 / 676, then 1,297 / 1,361, then 3,778 / 3,842, then 412 / 604, then 348 / 604, then 676 / 484
+     - 6.30 ms
+     - 33.6 s
    * - test=replay
      - pass
      - 490 / 554
      - 474 us
-     - 2.5 s
+     - 2.6 s
    * - test=bist_faults
      - pass
      - 0 / 0
      - 197 us
-     - 0.8 s
+     - 0.5 s
 
 test=workload prints:
 
 .. code-block:: text
 
-   FIGURE workload_start_ns 202663
+   FIGURE workload_start_ns 205223
    FIGURE workload_end_ns 358823
    replay window: carrier A 60.40, carrier B 60.46 core cycles per symbol
    FIGURE slot_cycles 60.43
 
-Both carriers replay from slot 332 to about slot 588 of the scene.  The
-window is found by polling STATUS, one SPI frame at a time.  The measured
+The window opens when the STATUS read that shows both carriers replaying
+has ended, and closes when a read shows neither replaying (from 205,223
+to 358,823 ns, slots 336 to 588 of the scene at 609.6 ns a slot).  It is
+found by polling STATUS, one SPI frame at a time.  The measured
 60.43 cycles per slot is close to the specification's 272 / 5 + 6 = 60.4
 and within the goal of 70, which leaves a replay gain of
 70.12 / 60.43 - 1 = 0.16 symbol per symbol time.
@@ -663,10 +684,10 @@ and within the goal of 70, which leaves a replay gain of
 Coverage and mutants
 --------------------
 
-``signoff run signoff/cdm_chip.toml --only coverage -v`` on the RTL with
-the symbol grid, the weight leak and the lock reference, with the present
-bench, gives 99.0% of the RTL's lines (1,926 of 1,945) and 97.1% of its
-branches (856 of 882), against 90% for each.  Most of what no run reaches
+``signoff run signoff/cdm_chip.toml --only bench,coverage,mutants -j 3``
+on the RTL of commit c8592ff, with the present bench, gives 98.8% of the
+RTL's lines (1,950 of 1,973) and 96.9% of its branches (867 of 895),
+against 90% for each.  Most of what no run reaches
 is saturation (the interpolator output, the timing and carrier loop
 filters, the frequency integrator, the lost counters and the negation of
 -32768), case defaults, and an abort in the first two cycles of a BIST
@@ -752,12 +773,11 @@ needed a failing memory:
        controller 0 stuck at 0
      - controller 0 never sets its fail flag
 
-On the RTL with the symbol grid, the weight leak and the lock reference,
-``signoff run signoff/cdm_chip.toml --only lock,design,bench,coverage,mutants``
-caught 27 of 30 mutants over all modules (90%, against 85%, with three
-more proved equivalent) and 18 of 20 in control logic (90%, against 70%),
-in 880 s.  Its survivors are the four of runs 40 and 41 in the table
-below and lose_here in the beamformer.
+On the RTL of commit c8592ff, the same check caught 27 of 30 mutants
+over all modules (90%, against 85%, with three more proved equivalent)
+and 18 of 20 in control logic (90%, against 70%), in about 710 s.  Its
+survivors are the four of runs 40 and 41 in the table below and
+lose_here in the beamformer.
 
 The run 28 sign-off left four survivors.  On the RTL after run 28, with
 the M9 rule in replay_ctrl, and with the present bench, ``signoff run
@@ -811,7 +831,7 @@ it differ at an output.
        BIST writes copy the value that read_data already holds.  The proof
        cuts the macro out and cannot see this
    * - control
-     - beamformer.sv:292, lose_here of carrier A stuck at 0 (the function
+     - beamformer.sv:307, lose_here of carrier A stuck at 0 (the function
        sign-off on the RTL with the symbol grid)
      - survives, and no better test is known.  The lose action needs a
        valid grid with no head within half a sample of it while nothing
@@ -1263,12 +1283,34 @@ Known weaknesses
   the shadow_turns scene with its first shadow at slot 200, 86 slots
   after carrier A locked (not kept as a scene), lost lock once on
   carrier A; the replay sent every decision right and no symbol was
-  lost.  The kept scene starts its shadows at slot 350.
-* The leak leaves the combiner output short of the decision by about
-  ``2^18 / sum |z(a)|^2`` of its amplitude, so weak strobes give a lower
-  soft-symbol amplitude, and below about half of the AGC's level the
-  lock metric's reference reaches its floor of 160 and the metric rises.
-  No run holds the signal that low.
+  lost.  The kept scene starts its shadows at slot 350.  A model sweep of
+  the fast_shadow case (antenna 0 of both carriers off within 5 symbols
+  for 200, from slot 300, 700 or 1,200, at noise levels 4, 15 and 30 and
+  three seeds of gains and delays; not kept as scenes) lost lock in 3 of
+  its 108 carrier runs, all on carrier A with the shadow at slot 300,
+  about 185 slots after lock, with every decision right and no symbol
+  lost; the model of commit 8faf7ca lost lock in 4.  Until the weight
+  has spread, the grid follows the antenna that holds it, so a shadowed
+  antenna in that time also moves the grid with its loop on noise.
+* With the leak running, the combiner output of a strong carrier settles
+  short of the decision by about ``2^18 / sum |z(a)|^2`` of its
+  amplitude, so the soft symbols' amplitude depends on the signal power
+  down to a level of about 5632 (``|yI| + |yQ|`` of 352), where the leak
+  stops.  The weights saturate below about 10 LSB on one antenna: in a
+  model sweep of one antenna at 8 to 40 LSB and of antenna pairs at 8 to
+  30 LSB (1,500 slots each, not kept), neither carrier locked at 8 LSB on
+  one antenna, as on release 1.1, and every carrier locked from 10 LSB on
+  one antenna and from 8 LSB on two, with no wrong decision.
+* The timing loop's gain grows with the square of the signal level, so at
+  low levels its integrator settles slowly after a start.  In the same
+  sweep, carrier A at 10 to 14 LSB on one antenna, and at 12 to 16 LSB
+  on two, locked and then lost lock between slots 1,200 and 1,370, with
+  every decision right, and had not locked again by slot 1,500.  At
+  14 LSB on one antenna its timing integrator moved from -1,419 to +137
+  over the 700 symbols before the loss, and the spread of the
+  constellation grew with it.  Release 1.1 did not lock carrier A on one antenna at
+  14 LSB or below within 1,500 slots.  No kept scene holds a carrier that
+  low.
 * A blocked stretch replayed by a protected replay keeps the weights of
   the moment lock returned.  The weights that grew while the carrier was
   out of lock can lie in any quarter, and only the comparison before the
@@ -1307,11 +1349,13 @@ Known weaknesses
   write_slot + 16 before the writer reaches the stale slot, so the
   M9 hazard has no outcome at the pins there either.  The scene checks
   the outcome that the interface description states, not the handshake.
-* The eleven runs before test=bist_faults took 35.8 to 45.8 s together
-  as sign-off measures them (rtl_simulation_s), against a target of
-  40 s, depending on the load of the machine, and the twelve took 46.8 s
-  in one check.  test=bist_faults adds about 1.1 s.  Over 40 s, sign-off
-  notes that gate simulation and mutants become slow.  With the kit's Verilog cell models (``make -f
+* The twelve runs take 69 s together as sign-off measures them
+  (rtl_simulation_s, the function sign-off on commit c8592ff), against
+  the check's guidance of 40 s; test=shadow's seven scenes take 33.6 s of
+  it.  Before test=shadow held its scenes of one antenna's shadow, the
+  eleven runs before test=bist_faults took 35.8 to 45.8 s, depending on
+  the load of the machine.  Over 40 s, sign-off notes that gate
+  simulation and mutants become slow.  With the kit's Verilog cell models (``make -f
   tb/bench.mk bench``) they take 60 to 68 s.  Most of the time goes to
   evaluating the gated clocks, and test=outage alone takes about a
   fifth of it.  The carrier and antenna switching in the tails of test=resets,

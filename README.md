@@ -21,36 +21,38 @@ pairs on the west and east, and the logic fills the core between them.
 
 ## Targets and results
 
-**Release 1.2** is run 42's design, to be released.  It repairs release 1.1's function
-when one antenna is shadowed: the beamformer pairs the strobes on a
-symbol grid of each carrier, the weights leak, so that they spread over
-every antenna that carries the signal, and the lock metric follows the
-combiner's amplitude (the specification's back end, design review H1 and
-H2).  test=shadow's scenes fade, fast_shadow and shadow_turns fail on
-release 1.1 and pass on release 1.2, each with every decision compared
-with the transmitted symbols, no excused stretch, LOST_A and LOST_B at 0
-and lock kept.
+**Release 1.2** repairs release 1.1's function when one antenna is
+shadowed, and is not signed off yet, and not tagged.  Its RTL is the
+present commit's:
 
-Release 1.2 is **not signed off yet, and not tagged**.  Run 42
-(runs/r42_release.rst) made the layout from an empty build in a clean
-clone (stages at commit 318a01a).  Its sign-off failed the electrical
-check at one SRAM input (0.762 ns of slew against 0.5952 ns), so the
-shift-hold stage now also mends the slew of macro inputs, and `make
-signoff THREADS=12 SIGNOFF_FLAGS=--record` ran again in a clean clone of
-commit 9ae7019, with the first make's build up to the second ECO round,
-whose inputs are unchanged (the stamps are content hashes).  The sign-off
-command gives **SIGNOFF PASS** (29 passed; lock, frozen, rebuilt, levels
-and record not applicable), and its figures are runs/signoff.csv.  Of the
-project's scripts, reset-x, scan-shift, scan-capture and gate-bist with
-faults pass, and flow/targets.tcl passes on the final database.  **make
-power-shares failed**: test=workload's replay window opened at the start
-of the SPI frame whose read showed both replays, while sts_lock still read
-00, so the idle and partial-load shares and the clock power by stage were
-not measured on run 42.  The bench now opens the window when that read has
-ended (commit d554ec5), which changes the bench's figure
-bench_workload_start_ns, so the sign-off and the scripts have to run again
-on run 42's layout before release 1.2 can be signed off and tagged.
-gate-bist test=bist passes.  The view check fails the same 7 setup comparisons as on run 41, since the sign-off times the SPI input bound to each input's own bond pad, which the views do not hold.  The open items stand in signoff/pending.
+* the beamformer pairs the strobes on a symbol grid of each carrier,
+  which follows the members that hold the weight (the specification's
+  back end, Pairing; design review H1 and H4);
+* the weights leak while the combiner's level is at least 5632, so that
+  they spread over every antenna that carries the signal, and a weak
+  carrier still settles at a level that the lock metric can measure
+  (Slicer and Adaptation; H2 and H3);
+* the lock metric follows the combiner's amplitude (H2).
+
+test=shadow plays seven scenes from a chip reset each, with every
+decision compared with the transmitted symbols, no excused stretch,
+LOST_A and LOST_B at 0 and lock kept: fade, fast_shadow and shadow_turns
+fail on release 1.1, and weak_one, weak_pair and parting fail on the RTL
+of commit 8faf7ca, the first form of the repair (runs/r43_release.rst).
+Every bench run passes on the present RTL.
+
+Run 43 (runs/r43_release.rst) is the layout of the present RTL, `make
+signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty build in a
+clean clone; it had not reached the sign-off when this commit was made,
+so release 1.2 has no sign-off figures of its own yet.  Run 42
+(runs/r42_release.rst) laid out the RTL of commit 9ae7019, before the
+repairs of H3 and H4; the sign-off command gave SIGNOFF PASS on it, and
+its figures stand in the table below as that RTL's, not as release
+1.2's.  On run 42, make power-shares stopped at test=workload's window,
+which the bench has since corrected (commit d554ec5), and the view check
+failed the same 7 setup comparisons as on run 41, since the sign-off times
+the SPI input bound to each input's own bond pad, which the views do not
+hold.  The open items stand in signoff/pending.
 
 **Release 1.1** is run 41's design (tag release-1.1, runs/r41_release.rst):
 the repairs of release 1.0 at a carrier's disable and enable and at a
@@ -63,7 +65,8 @@ signed off with no open item.
 
 To build a release, check out its tag in a clean clone and run
 `make signoff THREADS=12`.  The layout of release 1.2 is made by `make
-signoff THREADS=12` at the present commit.
+signoff THREADS=12` at the present commit.  Run 42's layout is made at
+commit 9ae7019 the same way.
 
 A distribution built for lower clock power (runs 36 to 39, commit
 f4ea583; runs/r36_clock_power.rst and runs/r37_eco_balance.rst) missed
@@ -75,9 +78,10 @@ The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
 release run leaves them out above 10,000 cells, since one of their parts
 had not ended after four hours on run 19.
 
-| target | specification | release 1.1 (run 41) | release 1.2 (run 42) | source |
+| target | specification | release 1.1 (run 41) | run 42 (RTL of commit 9ae7019, before the H3 and H4 repairs) | source |
 |---|---|---|---|---|
 | one antenna shadowed | costs no symbols (statement of work) | missed: in test=shadow's new scenes carrier B sends 703 decisions for 676 symbols with 26 wrong (fade), 200 and 202 decisions a quarter turn off (fast_shadow), and 3,543 wrong on carrier A (shadow_turns), with LOST at 0 | met: every decision of the four scenes of test=shadow right, none extra or missing, LOST_A and LOST_B 0, lock kept | runs 41 and 42, `make signoff` (bench); the release 1.1 figures from its model and RTL with the new scenes (runs/r42_release.rst) |
+| a clean carrier on one or two antennas locks; a start on two antennas whose loops part | every transmitted symbol once and right (statement of work) | in release 1.1's model: weak_one's carrier A is not locked by the end of the scene, weak_pair's carriers lock and send 156 decisions each, all right, and parting's carrier B sends 506 decisions for 484 symbols, 67 wrong | missed: on the RTL of 8faf7ca, which is run 42's RTL, weak_one's carrier A and both carriers of weak_pair never lock, and parting's carrier B loses lock in slot 516 and sends wrong decisions; the present RTL passes all three | test=shadow on the RTL of 8faf7ca and on the present RTL (runs/r43_release.rst); release 1.1's model by tests/cases/check_model.py |
 | core clock, slow corner | 8.695 ns | met: worst setup +0.393 ns (func and mbist, slow corner) | met: worst setup +0.275 ns (func and mbist, slow corner), with the specification's 0.3 ns of setup uncertainty | runs 41 and 42, `make signoff` |
 | hold, every corner | no negative slack | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | met: worst +0.081 ns (shift, func and mbist, fast corner) | runs 41 and 42, `make signoff` |
 | slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items | met: 28 of 28 items | runs 41 and 42, `make signoff` |
