@@ -394,8 +394,22 @@ module weight_adapt (
   // is scaled by 8 so both share one rounding point, and one adder takes the weight and the rounding
   assign product_aligned_i = result_rotate_phase ? 33'(product_i) : 33'(product_i) <<< 3;
   assign product_aligned_q = result_rotate_phase ? 33'(product_q) : 33'(product_q) <<< 3;
-  assign sum_i = 19'((product_aligned_i + 33'(signed'({weights[result_antenna][31:16], 14'h2000}))) >>> 14);
-  assign sum_q = 19'((product_aligned_q + 33'(signed'({weights[result_antenna][15:0], 14'h2000}))) >>> 14);
+  // (aligned + {w, 14'h2000}) >>> 14 is taken as aligned[32:14] + w + aligned[13], since the low 14 bits only
+  // carry, and exactly when bit 13 is set; the 19-bit sum selects its upper half on the lower half's carry
+  function automatic logic [18:0] add19(input logic [18:0] a, input logic [18:0] b, input logic carry_in);
+    logic [9:0] low;
+    logic [9:0] high_0;
+    logic [9:0] high_1;
+    low = {1'b0, a[8:0]} + {1'b0, b[8:0]} + 10'(carry_in);
+    high_0 = a[18:9] + b[18:9];
+    high_1 = a[18:9] + b[18:9] + 10'd1;
+    return {low[9] ? high_1 : high_0, low[8:0]};
+  endfunction
+
+  assign sum_i = signed'(add19(product_aligned_i[32:14], 19'(signed'(weights[result_antenna][31:16])),
+                               product_aligned_i[13]));
+  assign sum_q = signed'(add19(product_aligned_q[32:14], 19'(signed'(weights[result_antenna][15:0])),
+                               product_aligned_q[13]));
 
   function automatic logic signed [15:0] saturate16(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
