@@ -372,8 +372,6 @@ module weight_adapt (
   logic [1:0]         result_antenna;
   logic               result_rotate;
   logic               result_update;
-  logic signed [32:0] product_aligned_i;
-  logic signed [32:0] product_aligned_q;
   logic signed [18:0] sum_i;
   logic signed [18:0] sum_q;
   logic signed [15:0] weight_i_next;
@@ -391,11 +389,9 @@ module weight_adapt (
 
   // a rotation adds back the weight for the 16384 taken out of the cosine term.  The weight still
   // holds the value that was issued, since nothing writes that antenna in between.  An update
-  // is scaled by 8 so both share one rounding point, and one adder takes the weight and the rounding
-  assign product_aligned_i = result_rotate_phase ? 33'(product_i) : 33'(product_i) <<< 3;
-  assign product_aligned_q = result_rotate_phase ? 33'(product_q) : 33'(product_q) <<< 3;
-  // (aligned + {w, 14'h2000}) >>> 14 is taken as aligned[32:14] + w + aligned[13], since the low 14 bits only
-  // carry, and exactly when bit 13 is set; the 19-bit sum selects its upper half on the lower half's carry
+  // is scaled by 8 so both share one rounding point: (aligned + {w, 14'h2000}) >>> 14, taken as
+  // aligned[32:14] + w + aligned[13], since the low 14 bits only carry, and exactly when bit 13 is set.
+  // The 19-bit sum selects its upper half on the lower half's carry
   function automatic logic [18:0] add19(input logic [18:0] a, input logic [18:0] b, input logic carry_in);
     logic [9:0] low;
     logic [9:0] high_0;
@@ -406,10 +402,18 @@ module weight_adapt (
     return {low[9] ? high_1 : high_0, low[8:0]};
   endfunction
 
-  assign sum_i = signed'(add19(product_aligned_i[32:14], 19'(signed'(weights[result_antenna][31:16])),
-                               product_aligned_i[13]));
-  assign sum_q = signed'(add19(product_aligned_q[32:14], 19'(signed'(weights[result_antenna][15:0])),
-                               product_aligned_q[13]));
+  // both alignments are summed, and the phase selects the sum, so that the select's fanout is not ahead of
+  // the adders: a rotation takes the product's bits 29 to 14 with bit 13 as carry, an update (the product
+  // scaled by 8) its bits 29 to 11 with bit 10
+  logic signed [18:0] weight_wide_i;
+  logic signed [18:0] weight_wide_q;
+
+  assign weight_wide_i = 19'(signed'(weights[result_antenna][31:16]));
+  assign weight_wide_q = 19'(signed'(weights[result_antenna][15:0]));
+  assign sum_i = result_rotate_phase ? signed'(add19(19'(signed'(product_i[29:14])), weight_wide_i, product_i[13]))
+                                     : signed'(add19(product_i[29:11], weight_wide_i, product_i[10]));
+  assign sum_q = result_rotate_phase ? signed'(add19(19'(signed'(product_q[29:14])), weight_wide_q, product_q[13]))
+                                     : signed'(add19(product_q[29:11], weight_wide_q, product_q[10]));
 
   function automatic logic signed [15:0] saturate16(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
