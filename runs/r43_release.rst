@@ -148,9 +148,26 @@ after reading the worst paths, and the RTL was changed:
        away from the unit's multiplier
      - the comparison moved into weight_adapt, four bits leave the unit
        (c8592ff)
+   * - 5, c8592ff
+     - -0.31 ns at placement (run 42 -0.17 ns) and -0.49 ns after the
+       tree (run 42 -0.23 ns), then -2.27 ns at the global route before
+       repair and -2.00 ns after it (run 42 -0.78 ns), all on the weight
+       update: the rotate phase through the alignment mux (0.71 ns on a
+       long wire) and a 19-bit ripple of about 4.8 ns into the saturation
+     - the adder takes the aligned product's upper 19 bits with bit 13
+       as carry, in two halves with a carry select (dba385a); the sum is
+       the same, since the low 14 bits of the old 33-bit sum only carry,
+       exactly when bit 13 is set (checked on 200,000 random operands)
 
-The fifth start, at c8592ff, is run 43.  At placement its worst path is
--0.31 ns (flow estimate, ideal clocks; run 42 -0.17 ns), on the weight
-update of carrier A, with -15.4 ns in total (run 42 -0.61 ns).
-Synthesis gives 92,142 cells (beamformer 13,396, each weight_adapt about
-11,390), against run 42's 91,226.
+   * - 6, dba385a
+     - -0.10 ns at placement (run 42 -0.17 ns) and -0.38 ns after the tree
+       (run 42 -0.29 ns), then -1.24 ns at the end of the global route
+       (run 42 -0.78 ns), again on the weight update: the launching flop
+       result_rotate_phase took 0.53 ns more clock than the weight
+       register, and the rotate phase's fanout to the alignment mux took
+       1.7 ns ahead of the adder (an o21ai of 1.19 ns on its long wire)
+     - both alignments summed and the phase selecting the sum after the
+       adders (1114bd9); the same sums, checked on 300,000 random
+       operands of each kind
+
+The seventh start, at 1114bd9, is run 43.
