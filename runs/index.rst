@@ -459,3 +459,13 @@ records beside this table give the cause and the fix.
      - 0 router violations; DRC and LVS pass in the sign-off
      - 91,226 synthesized
      - 2.102
+   * - 43 release 1.2: the grid on the leading members and the leak that stops below a level of 5632, from an empty build (runs/r43_release.rst); seventh start after six stopped on their paths
+     - 1114bd9
+     - detailed route started, not finished when this row was written; no ECO, GDS or sign-off yet
+     - -0.73 at the global route
+     - -59.5 at the global route
+     - not timed after routing
+     - 0
+     - not routed yet
+     - 92,757 synthesized
+     - not measured

@@ -170,4 +170,40 @@ after reading the worst paths, and the RTL was changed:
        adders (1114bd9); the same sums, checked on 300,000 random
        operands of each kind
 
-The seventh start, at 1114bd9, is run 43.
+The seventh start, at 1114bd9, is run 43:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 43
+     - run 42
+   * - synthesis
+     - 92,757 cells (beamformer 13,412, weight_adapt 11,710 and 11,695)
+     - 91,226 cells
+   * - placement (flow timing, ideal clocks)
+     - worst -0.31 ns, -3.03 ns total, on u_timing.op_index to
+       u_interp's c2_0 (run 42's worst path there too)
+     - -0.17 ns, -0.61 ns total
+   * - after the tree's repair
+     - -0.46 ns on u_interp's c2_0[15]
+     - -0.23 ns on the same endpoint
+   * - global route
+     - -0.73 ns, -59.5 ns total, on u_timing.op_index[0] to u_interp's
+       c2_0[15]; no overflow (Metal2 31.2%, Metal3 28.7% of the
+       resources used)
+     - -0.78 ns, -58.5 ns total
+
+The weight update is no longer the worst path at any of these stages.
+runs/figures/r43_grt.png is the global route's database, drawn by
+flow/picture.py.
+
+Where the run stands
+--------------------
+
+The detailed route had started when this record was written, and the
+ECO rounds, the GDS and the sign-off had not run.  The build keeps each finished stage with its content stamp, so
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in a clean clone at
+the same commits' stage inputs resumes from the last finished stage.
+Release 1.2 has no sign-off figures yet, and the README's table gives run
+42's for the RTL of commit 9ae7019.

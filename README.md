@@ -148,11 +148,10 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit 4fa7f26 with an empty HOME passed 6 of 6 steps in 17 min 34 s
-(874 s for the function sign-off and placement side by side, 87 s for
-the flow's checks, 74 s for `signoff run --early`), beside run 42's ECO
-rounds.  Later commits change the shift-hold stage, which CI does not
-run, and documents.
+commit a88c692 with an empty HOME passed 6 of 6 steps in 17 min 1 s
+(855 s for the function sign-off and placement side by side, 86 s for
+the flow's checks, 63 s for `signoff run --early`), beside run 43's
+placement and tree stages.  Later commits change only documents.
 
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
