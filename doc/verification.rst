@@ -589,7 +589,9 @@ Results
 Every run passes on the RTL with LANES = 5 in the sign-off bench check
 (``signoff run signoff/cdm_chip.toml --only bench,coverage,mutants -j 3``
 on the RTL of commit c8592ff, with the grid that follows the leading
-members and the leak that stops below a level of 5632).  The symbol
+members and the leak that stops below a level of 5632; the later commits
+change only the structure of weight_adapt's weight adder, and every run
+passes on them too, 72 s together in the trial of .ci/run at a88c692).  The symbol
 counts are those compared bit for bit with the model, and the times are
 the simulated time and the wall-clock time of each run in that check's
 logs.  The runs took 69 s together, against the check's guidance of
@@ -684,10 +686,11 @@ and within the goal of 70, which leaves a replay gain of
 Coverage and mutants
 --------------------
 
-``signoff run signoff/cdm_chip.toml --only bench,coverage,mutants -j 3``
-on the RTL of commit c8592ff, with the present bench, gives 98.8% of the
-RTL's lines (1,950 of 1,973) and 96.9% of its branches (867 of 895),
-against 90% for each.  Most of what no run reaches
+The function sign-off of ``make ci`` (``signoff run signoff/cdm_chip.toml
+--only lock,design,bench,coverage,mutants``) in a trial of .ci/run on a
+clean clone of commit a88c692, whose RTL is the present one, gives 98.8%
+of the RTL's lines (1,960 of 1,983) and 96.9% of its branches (867 of
+895), against 90% for each.  Most of what no run reaches
 is saturation (the interpolator output, the timing and carrier loop
 filters, the frequency integrator, the lost counters and the negation of
 -32768), case defaults, and an abort in the first two cycles of a BIST
@@ -773,10 +776,10 @@ needed a failing memory:
        controller 0 stuck at 0
      - controller 0 never sets its fail flag
 
-On the RTL of commit c8592ff, the same check caught 27 of 30 mutants
-over all modules (90%, against 85%, with three more proved equivalent)
-and 18 of 20 in control logic (90%, against 70%), in about 710 s.  Its
-survivors are the four of runs 40 and 41 in the table below and
+In the same run the mutants check caught 27 of 30 mutants over all
+modules (90%, against 85%, with three more proved equivalent) and 18 of
+20 in control logic (90%, against 70%), as on the RTL of commit c8592ff.
+Its survivors are the four of runs 40 and 41 in the table below and
 lose_here in the beamformer.
 
 The run 28 sign-off left four survivors.  On the RTL after run 28, with
