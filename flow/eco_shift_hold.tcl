@@ -89,6 +89,45 @@ foreach pin $slow_pins {
     ([get_property $driver ref_name])"
 }
 
+# register clock-pin slew at the typical corner, on the same parasitics
+# The specification holds every register clock pin to 150 ps at the typical corner.  The ECO rounds' legalization
+# can leave a register far from its leaf buffer: on run 43's final database one flop of the JTAG reset synchronizer
+# stood 560 um from its leaf buffer, at 210 ps.  Each register clock pin over 97% of the limit gets a buffer of its
+# own beside it, so that the long wire ends at the buffer's input; its shift-mode hold is then repaired below.  A
+# buffer adds about 60 ps to the register's clock, and only shift mode's hold is repaired here, so the goal stays
+# near the limit: at 90% it took in eight core-clock datapath registers as well (118 to 144 ps on run 43's final
+# database), and at 97% the two flops of that synchronizer (146 and 210 ps), whose clock has a 50 ns period.
+set clock_slew_goal [expr {0.97 * 0.150}]
+proc typical_slew {pin} {
+  array set keys {-scenes typical}
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $rf $scenes max 0 6])}]
+    }
+  }
+  return $worst
+}
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set slew [typical_slew $pin]
+  if {$slew > $clock_slew_goal} {
+    lappend slow_clock_pins [list $pin $slew]
+  }
+}
+puts "eco: [llength $slow_clock_pins] register clock pins over [format %.3f $clock_slew_goal] ns at the typical corner"
+foreach item $slow_clock_pins {
+  lassign $item pin before_slew
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+    -location [list [to_microns $x] [to_microns $y]] -buffer_name eco_clock_slew_ -net_name eco_clock_slew_net_]
+  est::estimate_parasitic_net [get_nets -of_objects $pin]
+  sta::delays_invalid
+  puts "eco: [get_full_name $pin] [format %.3f $before_slew] ns, now [format %.3f [typical_slew $pin]] ns behind\
+    [get_full_name $buffer] (sg13g2_buf_4)"
+}
+
 # Registers and clock cells keep their masters and the setup side is left alone, so that only the hold buffers
 # change the netlist.
 repair_timing -hold -hold_margin 0.05
