@@ -6,9 +6,12 @@ with 66 pads on bond pads of 70 um, a seal ring and metal fill.  It holds
 one flat level with the pad ring and the core (u_core), so the board or
 package is its only integration level.
 
-Release 1.2 repairs the combining when one antenna is shadowed, which
-changes no port, register or timing of the interface.  Its layout is run
-42, whose figures are named where they appear.  Release 1.1 repaired
+Release 1.2 repairs the combining when one antenna is shadowed, when a
+clean carrier is weak on one or two antennas, and after a start on two
+antennas whose loops part, which changes no port, register or timing of
+the interface.  Its layout is run 43, whose figures are named where they
+appear, and it is not tagged while run 43 misses the core clock skew
+target.  Release 1.1 repaired
 release 1.0's carrier disable and enable and the antenna set, and bounded
 the SPI output timing, on run 41.  Every other figure here is release
 1.0's (run 35), and was not measured again on the later views.
@@ -590,11 +593,8 @@ the views have no such path.  The item is open: the bound can name the
 synchronizers' first stages, or the check can compare over the endpoints
 that the views hold.
 
-On run 42 (the RTL of commit 9ae7019, before the repairs of design
-review H3 and H4) the sign-off passes, the view check fails the same 7
-comparisons, and the power shares were not measured
-(runs/r42_release.rst).  Release 1.2's layout, run 43, has not reached
-the views yet (runs/r43_release.rst).
+On run 43, release 1.2's layout, the sign-off passes and the views are written; the view check had not run when this was written
+(runs/r43_release.rst).
 
 Some checks do not apply or are left out.  The sign-off's lock, frozen,
 rebuilt, levels and record checks do not apply: the clone holds no locked

@@ -552,16 +552,12 @@ its 240 items, comparisons of the worst setup with the sign-off's, since
 the sign-off times the SPI input bound also to each input's own bond pad,
 which the views do not hold (runs/r41_release.rst).
 
-Release 1.2 is to be the design of run 43.  Its RTL is release 1.1's
-with the pairing grid, the weight leak and the lock reference listed
-above, and its layout is run 43's final database, made from an empty
-build (runs/r43_release.rst).  Release 1.2 is not yet signed off.  Run 42
-laid out the RTL of commit 9ae7019, before the repairs of design review
-H3 and H4, and the sign-off command passed every check on that database
-(runs/r42_release.rst); its power shares were not measured, since
-test=workload's replay window opened before sts_lock showed both
-carriers locked, which the bench has since corrected, and the view check
-failed as on release 1.1.
+Release 1.2 is the design of run 43.  Its RTL is release 1.1's with the
+pairing grid, the weight leak and the lock reference listed above, and
+its layout is run 43's final database, made from an empty build with the
+shift-hold stage's buffers at register clock pins over 97% of the clock
+slew limit (runs/r43_release.rst).  The sign-off command passes every
+check on that database, and the project's targets are met there except the core clock skew, 0.75 ns against 0.7 ns, so release 1.2 is not yet tagged.  The power shares and the view check had not been measured on it when this was written (runs/r43_release.rst).
 
 .. include:: spec_front.rst
 

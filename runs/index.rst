@@ -460,12 +460,15 @@ records beside this table give the cause and the fix.
      - 91,226 synthesized
      - 2.102
    * - 43 release 1.2: the grid on the leading members and the leak that stops below a level of 5632, from an empty build (runs/r43_release.rst); seventh start after six stopped on their paths
-     - 1114bd9
-     - detailed route started, not finished when this row was written; no ECO, GDS or sign-off yet
-     - -0.73 at the global route
+     - b5fc1a4 (RTL of 1114bd9; layout to the second ECO round), 11ab258 (shift-hold stage with clock-pin buffers, and sign-off)
+     - final database; make signoff with --record: SIGNOFF PASS (29
+       passed), after a first sign-off that failed the clock slew of one
+       JTAG synchronizer flop; make targets misses the skew (0.75 ns)
+     - -0.73 at the global route; +0.022 at sign-off (extracted);
+       insertion delay 3.31 ns and skew 0.75 ns on the final database
      - -59.5 at the global route
-     - not timed after routing
+     - +0.109 (shift, fast corner) at sign-off
      - 0
-     - not routed yet
+     - 0 router violations; DRC and LVS pass in the sign-off
      - 92,757 synthesized
-     - not measured
+     - 2.139

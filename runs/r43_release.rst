@@ -198,12 +198,221 @@ The weight update is no longer the worst path at any of these stages.
 runs/figures/r43_grt.png is the global route's database, drawn by
 flow/picture.py.
 
-Where the run stands
---------------------
+The make
+--------
 
-The detailed route had started when this record was written, and the
-ECO rounds, the GDS and the sign-off had not run.  The build keeps each finished stage with its content stamp, so
-``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in a clean clone at
-the same commits' stage inputs resumes from the last finished stage.
-Release 1.2 has no sign-off figures yet, and the README's table gives run
-42's for the RTL of commit 9ae7019.
+The build of the first make, which had reached the detailed route, was
+lost with its machine, and ``make signoff THREADS=12
+SIGNOFF_FLAGS=--record`` ran again in a clean clone of b5fc1a4 from an
+empty build.  Its synthesis (92,757 cells) and global route (-0.73 ns,
+-59.5 ns total, no overflow) gave the figures above again.  About 3 h 50 min
+to the GDS, synthesis included: 7 min for global placement, 3 for detailed placement, 14 for
+the tree stage and its repair, 24 for the global route, 53 for the
+detailed route (0 router violations), 62 and 37 for the two ECO rounds
+with their extractions, antenna rounds and open-net stages, 17 for the
+shift-hold stage and 3 for the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 43
+     - run 42
+   * - first ECO round (sign-off parasitics)
+     - repair from -1.243 ns against the round's 0.3 ns setup margin
+       (-0.94 ns of slack) on u_timing's time_b_value to +0.149 ns
+       against it; 382 hold buffers
+     - -0.53 ns at the round's input; 429 hold buffers
+   * - second ECO round
+     - from -0.608 ns against the margin (about -0.31 ns of slack) to
+       -0.071 ns against it (about +0.23 ns) on u_adapt_b's weight_i[7];
+       131 hold buffers
+     - 135 hold buffers
+   * - shift-hold stage
+     - 1 hold buffer (above 0.04 ns, to 0.08 ns in shift mode at the
+       fast corner)
+     - 3
+   * - final database (make targets)
+     - insertion delay 3.31 ns, skew **0.75 ns** (target 0.7 ns),
+       utilization 52.6%, 96.5% of 14,551 flops behind two gate levels
+     - 3.25 ns, 0.68 ns, 52.1%, 96.6% of 14,469
+   * - cells in the layout
+     - 129,566 (91,383 logic)
+     - 126,623 (89,956 logic)
+   * - settle time (make targets)
+     - test_scan_en 33.96 ns at 20,069 pins (42.5 ns with a quarter
+       added), test_mode 5.25 ns at 3,140 pins (6.6 ns), against 80 ns
+     - 33.61 ns (42.0), 5.63 ns (7.0)
+
+The layout picture of the final database is runs/figures/r43_final.png.
+
+The first sign-off
+------------------
+
+The make's sign-off command, at b5fc1a4, passed every check up to the
+mutants (the slack check 60 of 60, the electrical check 28 of 28, IR,
+power and routing) and failed the clocks check at one register clock
+pin in every mode:
+
+.. code-block:: text
+
+   FAIL  clocks       27 of 30 items passed, 1250 s
+           fail slew/func/typ_1p20V_25C: 209.43 ps (at most 150), u_core.u_tap.u_chip_reset_sync.release_stage2$_DFF_PN0_/CLK; 1 of 14559 pins over
+
+The flop, the second stage of the JTAG reset synchronizer, stood at the
+core's top row (y = 2,419 um), 560 um from its leaf buffer
+clkbuf_2_2__f_jtag_tck_p2c_regs (a buf_8 at y = 1,856 um), with 0.235 pF
+of wire on the leaf net; the other six flops of that net stood within
+100 um of the buffer.  Its first stage, on another leaf net, stood beside
+it at 146 ps.  The ECO rounds and the shift-hold stage judged no clock
+pin's slew.  The make was stopped there, with the gate simulation, DRC
+and LVS not finished.
+
+The shift-hold stage now finds every register clock pin over 97% of the
+150 ps limit at the typical corner, on the sign-off's parasitics of the
+last round, and puts a buf_4 of its own beside it (commit 11ab258,
+flow/eco_shift_hold.tcl).  On run 43 that is the synchronizer's two
+flops (210 and 146 ps, 27 and 26 ps after the insertion on estimated
+wires).  A trial at 90% of the limit also took eight core-clock datapath
+registers (118 to 144 ps), whose clock would have been about 60 ps later
+with only shift mode's hold repaired in that stage, so the goal stays
+near the limit.  The jtag_tck period is 50 ns, and the synchronizer's
+hold from its first stage to its second read +0.284 ns at the fast
+corner on the trial database.
+
+The sign-off
+------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran in a clean clone
+of 11ab258, whose build was a copy of the first make's (the stamps are
+content hashes, and the shift-hold stage's script was the only input
+that changed).  make made the shift-hold stage, its antenna round,
+open-net stage and finish, and the GDS again, then the sign-off command,
+the project's scripts, the view check and the targets.
+The sign-off command gives SIGNOFF PASS and writes 17 figures to
+runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 519 s
+   PASS  electrical   28 of 28 items passed, 882 s
+   PASS  slack        60 of 60 items passed, 897 s
+   PASS  clocks       30 of 30 items passed, 1198 s
+   PASS  ir           2 of 2 items passed, 1632 s
+   PASS  mutants      2 of 2 items passed, 2032 s
+   PASS  gatesim      24 of 24 items passed, 2095 s
+   PASS  drc          3 of 3 items passed, 2257 s
+   PASS  lvs          25 of 25 items passed, 3630 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cdm_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 43 (release 1.2)
+     - run 41 (release 1.1)
+   * - setup, slow corner (func and mbist)
+     - +0.022 ns, u_adapt_b.result_antenna[1] to
+       g_weight[3].weight_i[7], the weight update through the 19-bit
+       carry-select adder (the next two paths +0.071 and +0.085 ns, the
+       same launch into two other weights)
+     - +0.393 ns
+   * - hold, fast corner
+     - +0.109 ns (shift), +0.111 ns (func and mbist)
+     - +0.077 ns (shift), +0.088 ns (func and mbist)
+   * - worst clock-pin slew (typical corner)
+     - 138 ps, u_timing.g_stream[5].history_reg[17]
+     - 131 ps
+   * - the sign-off's power figure (test=workload)
+     - 100.47 mW (52.39 mW of it clock)
+     - 103.19 mW
+   * - IR drop (VDD, VSS)
+     - 0.67%, 0.54%
+     - 0.69%
+   * - lines, branches
+     - 98.84%, 96.87%
+     - 98.9%, 96.7%
+   * - mutants caught (all, control)
+     - 90%, 90% (5 survivors, lose_here in the beamformer among them)
+     - 90%, 95%
+   * - bench time, all runs
+     - 76 s (the command's guidance is 40 s)
+     - 51 s
+   * - synthesized cells (the sign-off's count)
+     - 92,805
+     - 88,996
+   * - LVS
+     - 410,183 instances, 129,173 nets and 50 ports compared
+     - pass
+
+The worst setup path is the one that the fourth to seventh starts
+restructured.  Its margin is small: 0.022 ns against the specification's
+0.3 ns of setup uncertainty, which the sign-off subtracts first.
+
+The skew
+--------
+
+flow/targets.tcl on the final database (``make targets
+TARGET_STAGE=final``, extracted wires with the sign-off's capacitance
+scale, slow corner) misses the core clock skew target:
+
+.. code-block:: text
+
+   insertion_delay        pass  3.31 ns                      target 3.5 ns
+   skew                   FAIL  0.75 ns                      target 0.7 ns
+
+The earliest core-clock register is u_fifo_bist.log_entry[21] at
+2.56 ns and the latest u_adapt_b.product_q[16] at 3.31 ns (rise; 3.05
+and 3.82 ns, 0.77 ns, on falling edges).  Of the core-clock registers, 11
+stand above 3.26 ns, all products of u_adapt_b, and the median is about
+3.19 ns.  The ECO rounds balance the tree on their own extraction against
+the 99th percentile of the units: round 1 took the units from 2.820 to
+3.634 ns down to 2.989 to 3.277 ns with 2,047 delay cells, and nothing
+after that round judges the skew.  Run 42 read 0.68 ns on the same
+flow.  The miss needs a clock ECO on the routed database (the late
+products' cluster first), then the sign-off and the scripts again, and
+release 1.2 is not tagged until then.
+
+The project's scripts on the final database
+-------------------------------------------
+
+From the scripts' log of the same make, on the same final database, as
+far as it had run when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - reset-x
+     - pass: 17 outputs known
+   * - scan-shift
+     - pass: 8 chains of 1,806 to 1,808 flops, one lockup latch each
+   * - scan-capture
+     - pass: 14,447 flops agree with the reference, 11 masked, 0 in error
+   * - views
+     - written
+   * - gate-bist, power-shares, clock-power, view check
+     - running, no result yet
+
+What failed or went unchecked
+-----------------------------
+
+* The first sign-off failed the clocks check at one pin (above); the
+  second ran every check and passed.
+* make signoff fails at its last step: the skew target (above).
+* The worst setup slack is +0.022 ns, on the weight update.
+* The view check fails as on release 1.1: the sign-off times the SPI
+  input bound also to each input's own bond pad, which the views' netlist
+  does not hold.  This job changes no constraint.
+* The beamformer's lose action is reached by no run, and its mutant
+  survives (verification document, Coverage and mutants).
+* The bench takes 76 s in the sign-off, against the command's guidance
+  of 40 s.
+* A trial of .ci/run on a clean clone of 11ab258 with an empty HOME was
+  stopped in its third step, make check-flow, since the final-netlist
+  simulations, the power run and the release run beside it left the
+  machine short of memory; its first two steps had passed (the
+  multiplier's testbench in 5 s, and the function sign-off with the
+  flow through placement in 1,148 s, mutants included).

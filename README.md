@@ -12,22 +12,26 @@ reconverges and replays the history, so the soft-symbol port never carries a
 symbol that the outage withdraws.  Control is SPI, and memory BIST runs from
 a JTAG TAP.
 
-![layout of run 42's final database](runs/figures/r42_final.png)
+![layout of run 43's final database](runs/figures/r43_final.png)
 
-The picture is run 42's final database (release 1.2) before the
-shift-hold stage's change of one buffer, drawn by flow/picture.py from the
-final DEF.  The banks stand in strips on the north and south edges and in
-pairs on the west and east, and the logic fills the core between them.
+The picture is run 43's final database (release 1.2), drawn by
+flow/picture.py from the final DEF.  The banks stand in strips on the
+north and south edges and in pairs on the west and east, and the logic
+fills the core between them.
 
 ## Targets and results
 
-**Release 1.2** repairs release 1.1's function when one antenna is
-shadowed, and is not signed off yet, and not tagged.  Its RTL is the
-present commit's:
+**Release 1.2** is to be run 43's design (runs/r43_release.rst), and is
+not tagged yet: the sign-off command passes on run 43's final database,
+but the project's targets miss the core clock skew there (0.75 ns
+against 0.7 ns).  It repairs release 1.1's function when one
+antenna is shadowed, when a clean carrier is weak on one or two
+antennas, and after a start on two antennas whose timing loops part:
 
 * the beamformer pairs the strobes on a symbol grid of each carrier,
-  which follows the members that hold the weight (the specification's
-  back end, Pairing; design review H1 and H4);
+  which steps on the members whose weight is at least half the
+  carrier's largest (the specification's back end, Pairing; design
+  review H1 and H4);
 * the weights leak while the combiner's level is at least 5632, so that
   they spread over every antenna that carries the signal, and a weak
   carrier still settles at a level that the lock metric can measure
@@ -41,18 +45,13 @@ fail on release 1.1, and weak_one, weak_pair and parting fail on the RTL
 of commit 8faf7ca, the first form of the repair (runs/r43_release.rst).
 Every bench run passes on the present RTL.
 
-Run 43 (runs/r43_release.rst) is the layout of the present RTL, `make
-signoff THREADS=12 SIGNOFF_FLAGS=--record` from an empty build in a
-clean clone; it had not reached the sign-off when this commit was made,
-so release 1.2 has no sign-off figures of its own yet.  Run 42
-(runs/r42_release.rst) laid out the RTL of commit 9ae7019, before the
-repairs of H3 and H4; the sign-off command gave SIGNOFF PASS on it, and
-its figures stand in the table below as that RTL's, not as release
-1.2's.  On run 42, make power-shares stopped at test=workload's window,
-which the bench has since corrected (commit d554ec5), and the view check
-failed the same 7 setup comparisons as on run 41, since the sign-off times
-the SPI input bound to each input's own bond pad, which the views do not
-hold.  The open items stand in signoff/pending.
+Run 43 is `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean
+clone of commit 11ab258, on a build made from empty at commit b5fc1a4
+(whose stage inputs are the same up to the shift-hold stage), and make
+signoff fails at its last step, the targets, on the skew.  The
+sign-off command gave SIGNOFF PASS (29 passed); its release run
+(`signoff run --release`) at commit 8649181, which adds only the record,
+was still running when this commit was made.  On the same final database the project's scripts pass the scan shift and capture, the reset simulation and the views; the power shares, the clock power, the BIST simulations and the view check had not finished when this commit was made.  The open items stand in signoff/pending.
 
 **Release 1.1** is run 41's design (tag release-1.1, runs/r41_release.rst):
 the repairs of release 1.0 at a carrier's disable and enable and at a
@@ -64,9 +63,10 @@ run; the view check failed 7 of 240 items.
 signed off with no open item.
 
 To build a release, check out its tag in a clean clone and run
-`make signoff THREADS=12`.  The layout of release 1.2 is made by `make
-signoff THREADS=12` at the present commit.  Run 42's layout is made at
-commit 9ae7019 the same way.
+`make signoff THREADS=12`.  Run 43's layout is made by `make signoff
+THREADS=12` at the present commit.  Run 42 (runs/r42_release.rst), a layout of
+the RTL of commit 9ae7019 before the repairs of H3 and H4, is made at that
+commit the same way.
 
 A distribution built for lower clock power (runs 36 to 39, commit
 f4ea583; runs/r36_clock_power.rst and runs/r37_eco_balance.rst) missed
@@ -78,29 +78,29 @@ The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
 release run leaves them out above 10,000 cells, since one of their parts
 had not ended after four hours on run 19.
 
-| target | specification | release 1.1 (run 41) | run 42 (RTL of commit 9ae7019, before the H3 and H4 repairs) | source |
+| target | specification | release 1.1 (run 41) | release 1.2 (run 43) | source |
 |---|---|---|---|---|
-| one antenna shadowed | costs no symbols (statement of work) | missed: in test=shadow's new scenes carrier B sends 703 decisions for 676 symbols with 26 wrong (fade), 200 and 202 decisions a quarter turn off (fast_shadow), and 3,543 wrong on carrier A (shadow_turns), with LOST at 0 | met: every decision of the four scenes of test=shadow right, none extra or missing, LOST_A and LOST_B 0, lock kept | runs 41 and 42, `make signoff` (bench); the release 1.1 figures from its model and RTL with the new scenes (runs/r42_release.rst) |
-| a clean carrier on one or two antennas locks; a start on two antennas whose loops part | every transmitted symbol once and right (statement of work) | in release 1.1's model: weak_one's carrier A is not locked by the end of the scene, weak_pair's carriers lock and send 156 decisions each, all right, and parting's carrier B sends 506 decisions for 484 symbols, 67 wrong | missed: on the RTL of 8faf7ca, which is run 42's RTL, weak_one's carrier A and both carriers of weak_pair never lock, and parting's carrier B loses lock in slot 516 and sends wrong decisions; the present RTL passes all three | test=shadow on the RTL of 8faf7ca and on the present RTL (runs/r43_release.rst); release 1.1's model by tests/cases/check_model.py |
-| core clock, slow corner | 8.695 ns | met: worst setup +0.393 ns (func and mbist, slow corner) | met: worst setup +0.275 ns (func and mbist, slow corner), with the specification's 0.3 ns of setup uncertainty | runs 41 and 42, `make signoff` |
-| hold, every corner | no negative slack | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | met: worst +0.081 ns (shift, func and mbist, fast corner) | runs 41 and 42, `make signoff` |
-| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items | met: 28 of 28 items | runs 41 and 42, `make signoff` |
-| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items (worst clock slew 131 ps) | met: 30 of 30 items (worst clock slew 129 ps) | runs 41 and 42, `make signoff` |
-| antenna rule | no net over the ratio | met | met | runs 41 and 42, `make signoff` |
-| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.43 cycles at LANES = 5 | runs 41 and 42, `make signoff` (bench_slot_cycles in runs/signoff.csv) |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors) | met: 17 of 17 bench items, 99.0% of lines and 97.1% of branches, 90% of mutants caught over all modules and 90% in control logic (5 survivors; doc/verification.rst) | runs 41 and 42, `make signoff` |
-| utilization | 52% | 51.8% | 52.1% | runs 41 and 42, flow/targets.tcl |
-| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,948 synthesized; 126,363 in the layout (87,747 logic) | 91,226 synthesized; 126,623 in the layout (89,956 logic) | runs 41 and 42, flow/targets.tcl |
-| flops behind two levels of clock gates | at least 90% | 96.5% of 14,263 flops | 96.6% of 14,469 flops | runs 41 and 42, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | met: 3.39 ns | met: 3.25 ns | runs 41 and 42, flow/targets.tcl, capacitance scaled as the sign-off's |
-| core clock skew | 0.7 ns | met: 0.68 ns | met: 0.68 ns | runs 41 and 42, flow/targets.tcl, with the 5% derates |
-| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | runs 41 and 42 |
-| layout rules, whole chip | no marker | met: 0 markers; the kit's extra rules not run | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | runs 41 and 42, `make signoff` |
-| idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | not measured: make power-shares stopped at the workload window (above) | runs 41 and 42, `make power-shares`, final netlist, extracted parasitics |
-| partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | not measured (as idle) | runs 41 and 42, `make power-shares` |
-| static IR drop | 2% per rail at 1.25 x full load | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | met: 0.69% (VDD) and 0.51% (VSS) as the ir check reports them at the workload's power, so 0.87% and 0.63% at 1.25 times, since a static drop scales with the current | runs 41 and 42, `make signoff` |
-| scan shift through every chain | every chain shifts | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops | 8 chains of 1,796 to 1,798 flops pass on run 42's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,365 flops (11 off the chains hold shifted data) | runs 41 and 42, `make scan-shift`, `make scan-capture` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on run 41's final netlist | 17 outputs known on run 42's final netlist | runs 41 and 42, `make reset-x` |
+| one antenna shadowed | costs no symbols (statement of work) | missed: in test=shadow's new scenes carrier B sends 703 decisions for 676 symbols with 26 wrong (fade), 200 and 202 decisions a quarter turn off (fast_shadow), and 3,543 wrong on carrier A (shadow_turns), with LOST at 0 | met: every decision of the fade, fast_shadow and shadow_turns scenes right, none extra or missing, LOST_A and LOST_B 0, lock kept | runs 41 and 43, `make signoff` (bench); the release 1.1 figures from its model and RTL with the new scenes (runs/r42_release.rst) |
+| a clean carrier on one or two antennas locks; a start on two antennas whose loops part | every transmitted symbol once and right (statement of work) | in release 1.1's model: weak_one's carrier A is not locked by the end of the scene, weak_pair's carriers lock and send 156 decisions each, all right, and parting's carrier B sends 506 decisions for 484 symbols, 67 wrong | met: weak_one, weak_pair and parting pass, every decision right, LOST_A and LOST_B 0, lock kept; on the RTL of 8faf7ca weak_one's carrier A and both carriers of weak_pair never lock, and parting's carrier B loses lock in slot 516 and sends wrong decisions | test=shadow in run 43's `make signoff`, and on the RTL of 8faf7ca (runs/r43_release.rst); release 1.1's model by tests/cases/check_model.py |
+| core clock, slow corner | 8.695 ns | met: worst setup +0.393 ns (func and mbist, slow corner) | met: worst setup +0.022 ns (func and mbist, slow corner, the weight update in u_adapt_b), with the specification's 0.3 ns of setup uncertainty | runs 41 and 43, `make signoff` |
+| hold, every corner | no negative slack | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | met: worst +0.109 ns (shift mode, fast corner); +0.111 ns in func and mbist | runs 41 and 43, `make signoff` |
+| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items | met: 28 of 28 items | runs 41 and 43, `make signoff` |
+| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items (worst clock slew 131 ps) | met: 30 of 30 items (worst clock slew 138 ps), after the shift-hold stage buffered two JTAG synchronizer flops (209 ps on the first sign-off) | runs 41 and 43, `make signoff` |
+| antenna rule | no net over the ratio | met | met | runs 41 and 43, `make signoff` |
+| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.43 cycles at LANES = 5 | runs 41 and 43, `make signoff` (bench_slot_cycles in runs/signoff.csv) |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors) | met: 17 of 17 bench items, 98.84% of lines and 96.87% of branches, 90% of mutants caught over all modules and 90% in control logic (5 survivors; doc/verification.rst) | runs 41 and 43, `make signoff` |
+| utilization | 52% | 51.8% | 52.6% | runs 41 and 43, flow/targets.tcl |
+| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,948 synthesized; 126,363 in the layout (87,747 logic) | 92,757 synthesized; 129,566 in the layout (91,383 logic) | runs 41 and 43, flow/targets.tcl |
+| flops behind two levels of clock gates | at least 90% | 96.5% of 14,263 flops | 96.5% of 14,551 flops | runs 41 and 43, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | met: 3.39 ns | met: 3.31 ns | runs 41 and 43, flow/targets.tcl, capacitance scaled as the sign-off's |
+| core clock skew | 0.7 ns | met: 0.68 ns | **missed: 0.75 ns** (0.77 ns on falling edges), from 2.56 ns at u_fifo_bist.log_entry[21] to 3.31 ns at u_adapt_b.product_q[16] (signoff/pending) | runs 41 and 43, flow/targets.tcl, with the 5% derates |
+| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | runs 41 and 43 |
+| layout rules, whole chip | no marker | met: 0 markers; the kit's extra rules not run | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | runs 41 and 43, `make signoff` |
+| idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | not measured yet: make power-shares had not finished when this commit was made | runs 41 and 43, `make power-shares`, final netlist, extracted parasitics |
+| partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | not measured yet (as idle) | runs 41 and 43, `make power-shares` |
+| static IR drop | 2% per rail at 1.25 x full load | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | met: 0.67% (VDD) and 0.54% (VSS) as the ir check reports them at the workload's power, so 0.84% and 0.68% at 1.25 times, since a static drop scales with the current | runs 41 and 43, `make signoff` |
+| scan shift through every chain | every chain shifts | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops | 8 chains of 1,806 to 1,808 flops pass on run 43's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,447 flops (11 off the chains hold shifted data) | runs 41 and 43, `make scan-shift`, `make scan-capture` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on run 41's final netlist | 17 outputs known on run 43's final netlist | runs 41 and 43, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The planned size is corrected to about 88,500 synthesized cells, 2.9
@@ -128,7 +128,7 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
 | `make tree`, `make cts`, `make hold` | the clock distribution (leaf gate clusters, trunk, H-tree to sixteen taps, root gate copies at the taps with their drivers and cluster buffers, the tree builder on the other clocks, fanout splits, balancing with delay cells only at early units), setup and hold repair at both corners, then hold repair with the shift mode's constraints |
 | `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short); `ANTENNA_ROUNDS` limits the antenna rounds |
-| `make eco`, `make finish` | the ECO rounds on the routed database (`ECO_ROUNDS`, two by default): each finishes the round before, has `signoff run --only parasitics` extract it on a configuration that make writes from signoff/cdm_chip.toml, and repairs against those SPEFs (the global route stage's rebuffer chains taken out, the clock balanced again on the extracted wires against the 99th percentile of its units (late units first lose the delay cell above them or get a stronger buffer, then early units get delay cells), slew and load at half the Liberty limits, a buffer beside the driver of each net that repair leaves over half the slew limit and of each net of a failing setup path with over 0.5 ns of slew, setup and hold with the registers' masters held, unchanged cells held in place, rerouting, then antenna rounds that place a diode beside each violated gate pin, filler cells last, and any net that the round's own extraction finds open routed again); then the final database, DEF and netlist.  `ECO_PARASITICS=flow` repairs the first round against flow/extract.tcl's extraction instead; then the shift-hold stage (`make` target `build/pnr/10_eco_shift_closed.odb`, flow/eco_shift_hold.tcl) repairs shift mode's hold on the last round's routes against the sign-off's parasitics with hold buffers alone, routes the changed nets, and runs the antenna rounds and the open-net stage.  `FINISH_FROM=9_route` finishes a routed database without the ECO |
+| `make eco`, `make finish` | the ECO rounds on the routed database (`ECO_ROUNDS`, two by default): each finishes the round before, has `signoff run --only parasitics` extract it on a configuration that make writes from signoff/cdm_chip.toml, and repairs against those SPEFs (the global route stage's rebuffer chains taken out, the clock balanced again on the extracted wires against the 99th percentile of its units (late units first lose the delay cell above them or get a stronger buffer, then early units get delay cells), slew and load at half the Liberty limits, a buffer beside the driver of each net that repair leaves over half the slew limit and of each net of a failing setup path with over 0.5 ns of slew, setup and hold with the registers' masters held, unchanged cells held in place, rerouting, then antenna rounds that place a diode beside each violated gate pin, filler cells last, and any net that the round's own extraction finds open routed again); then the final database, DEF and netlist.  `ECO_PARASITICS=flow` repairs the first round against flow/extract.tcl's extraction instead; then the shift-hold stage (`make` target `build/pnr/10_eco_shift_closed.odb`, flow/eco_shift_hold.tcl) upsizes the drivers of SRAM inputs near their slew limit, puts a buffer beside each register clock pin over 97% of the 150 ps clock slew limit at the typical corner, repairs shift mode's hold on the last round's routes against the sign-off's parasitics with hold buffers alone, routes the changed nets, and runs the antenna rounds and the open-net stage.  `FINISH_FROM=9_route` finishes a routed database without the ECO |
 | `make gds` | the GDS: the kit's cell layouts, seal ring and metal fill (flow/gds.mk) |
 | `make views`, `make view-check` | the hand-off views (flow/views.mk): GDS, LEF abstract, Liberty for the slow, typical and fast corners as a late and an early model that carry the 5% derates (one session per corner), SPEF per corner, SDC per mode, the netlist with and without the physical-only cells, in `build/pnr/views`; the check reads them as an integrator would and compares the worst setup and hold with the sign-off's, and the Liberty views' ports with the port budgets |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset simulation on the final netlist (tb/gate.mk) |
