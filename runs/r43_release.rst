@@ -370,7 +370,13 @@ stand above 3.26 ns, all products of u_adapt_b, and the median is about
 the 99th percentile of the units: round 1 took the units from 2.820 to
 3.634 ns down to 2.989 to 3.277 ns with 2,047 delay cells, and nothing
 after that round judges the skew.  Run 42 read 0.68 ns on the same
-flow.  The miss needs a clock ECO on the routed database (the late
+flow.  The latest register's clock passes u_adapt_b.clk_copyroot6_drive
+(a buf_8 into 0.313 pF, 0.237 ns of slew), the cluster buffer
+clk_copyroot6_cluster0 (a buf_16, 0.416 ns) and a delay cell of the first
+round's balance (clk_10_eco_balance_1_1059265, a buf_2 of 0.245 ns) above
+its leaf gate u_mult.u_cg_sum.u_cell_copy12; the second round's balance
+left its units at 2.984 to 3.733 ns on its own extraction and took out 17
+delay cells above late units, not that one.  The miss needs a clock ECO on the routed database (the late
 products' cluster first), then the sign-off and the scripts again, and
 release 1.2 is not tagged until then.
 
