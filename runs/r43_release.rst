@@ -421,4 +421,8 @@ What failed or went unchecked
   simulations, the power run and the release run beside it left the
   machine short of memory; its first two steps had passed (the
   multiplier's testbench in 5 s, and the function sign-off with the
-  flow through placement in 1,148 s, mutants included).
+  flow through placement in 1,148 s, mutants included).  The three
+  remaining steps then ran in the same clone with the same empty HOME
+  and passed: make check-flow in 121 s, make early in 100 s and make
+  check-floorplan in 13 s (14,458 of 14,458 scan flops on a chain).  The
+  trial is therefore not one uninterrupted run of .ci/run.
