@@ -346,6 +346,20 @@ runs/signoff.csv:
      - 410,183 instances, 129,173 nets and 50 ports compared
      - pass
 
+The release run, ``signoff run signoff/cdm_chip.toml --release`` in a
+clean clone of 8649181 (the record's commit) on the same build, with its
+own output folder and beside the project's scripts, gives SIGNOFF PASS
+with 30 checks passed, the record among them (19 of 19 figures equal
+to runs/signoff.csv), in 3,964 s to the LVS:
+
+.. code-block:: text
+
+   PASS  lvs          25 of 25 items passed, 3964 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 33 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cdm_chip: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
 The worst setup path is the one that the fourth to seventh starts
 restructured.  Its margin is small: 0.022 ns against the specification's
 0.3 ns of setup uncertainty, which the sign-off subtracts first.

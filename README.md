@@ -49,9 +49,9 @@ Run 43 is `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean
 clone of commit 11ab258, on a build made from empty at commit b5fc1a4
 (whose stage inputs are the same up to the shift-hold stage), and make
 signoff fails at its last step, the targets, on the skew.  The
-sign-off command gave SIGNOFF PASS (29 passed); its release run
-(`signoff run --release`) at commit 8649181, which adds only the record,
-was still running when this commit was made.  On the same final database the project's scripts pass the scan shift and capture, the reset simulation and the views; the power shares, the clock power, the BIST simulations and the view check had not finished when this commit was made.  The open items stand in signoff/pending.
+sign-off command gave SIGNOFF PASS (29 passed), and so did its release
+run (`signoff run --release`, 30 passed, the record compared) at commit
+8649181, which adds only the record.  On the same final database the project's scripts pass the scan shift and capture, the reset simulation and the views; the power shares, the clock power, the BIST simulations and the view check had not finished when this commit was made.  The open items stand in signoff/pending.
 
 **Release 1.1** is run 41's design (tag release-1.1, runs/r41_release.rst):
 the repairs of release 1.0 at a carrier's disable and enable and at a
