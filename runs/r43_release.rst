@@ -350,7 +350,7 @@ The release run, ``signoff run signoff/cdm_chip.toml --release`` in a
 clean clone of 8649181 (the record's commit) on the same build, with its
 own output folder and beside the project's scripts, gives SIGNOFF PASS
 with 30 checks passed, the record among them (19 of 19 items, compared
-to runs/signoff.csv), in 3,964 s to the LVS:
+with runs/signoff.csv), in 3,964 s to the LVS:
 
 .. code-block:: text
 
