@@ -557,7 +557,7 @@ pairing grid, the weight leak and the lock reference listed above, and
 its layout is run 43's final database, made from an empty build with the
 shift-hold stage's buffers at register clock pins over 97% of the clock
 slew limit (runs/r43_release.rst).  The sign-off command passes every
-check on that database, and the project's targets are met there except the core clock skew, 0.75 ns against 0.7 ns, so release 1.2 is not yet tagged.  The power shares and the view check had not been measured on it when this was written (runs/r43_release.rst).
+check on that database, and the project's targets are met there except the core clock skew, 0.75 ns against 0.7 ns, so release 1.2 is not yet tagged.  The power shares are met there (idle 10.0% and partial load 42.3% of full load), and the view check had not run when this was written (runs/r43_release.rst).
 
 .. include:: spec_front.rst
 

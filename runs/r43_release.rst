@@ -413,7 +413,11 @@ far as it had run when this record was written:
      - pass: 14,447 flops agree with the reference, 11 masked, 0 in error
    * - views
      - written
-   * - gate-bist, power-shares, clock-power, view check
+   * - power-shares
+     - pass: idle 10.0% and partial load 42.3% of full load (cells and
+       SRAMs: 9.051, 38.068 and 90.071 mW; the clock tree 6.956 mW idle
+       and 27.654 mW at partial load; the pad ring left out of both)
+   * - gate-bist, clock-power, view check
      - running, no result yet
 
 What failed or went unchecked

@@ -51,7 +51,7 @@ clone of commit 11ab258, on a build made from empty at commit b5fc1a4
 signoff fails at its last step, the targets, on the skew.  The
 sign-off command gave SIGNOFF PASS (29 passed), and so did its release
 run (`signoff run --release`, 30 passed, the record compared) at commit
-8649181, which adds only the record.  On the same final database the project's scripts pass the scan shift and capture, the reset simulation and the views; the power shares, the clock power, the BIST simulations and the view check had not finished when this commit was made.  The open items stand in signoff/pending.
+8649181, which adds only the record.  On the same final database the project's scripts pass the scan shift and capture, the reset simulation and the power shares (idle 10.0% and partial load 42.3% of full load), and the views are written; the clock power by stage, the BIST simulations and the view check had not finished when this commit was made.  The open items stand in signoff/pending.
 
 **Release 1.1** is run 41's design (tag release-1.1, runs/r41_release.rst):
 the repairs of release 1.0 at a carrier's disable and enable and at a
@@ -96,8 +96,8 @@ had not ended after four hours on run 19.
 | core clock skew | 0.7 ns | met: 0.68 ns | **missed: 0.75 ns** (0.77 ns on falling edges), from 2.56 ns at u_fifo_bist.log_entry[21] to 3.31 ns at u_adapt_b.product_q[16] (signoff/pending) | runs 41 and 43, flow/targets.tcl, with the 5% derates |
 | global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | runs 41 and 43 |
 | layout rules, whole chip | no marker | met: 0 markers; the kit's extra rules not run | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | runs 41 and 43, `make signoff` |
-| idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | not measured yet: make power-shares had not finished when this commit was made | runs 41 and 43, `make power-shares`, final netlist, extracted parasitics |
-| partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | not measured yet (as idle) | runs 41 and 43, `make power-shares` |
+| idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | met: 10.0% (9.05 of 90.07 mW, cells and SRAMs) | runs 41 and 43, `make power-shares`, final netlist, extracted parasitics |
+| partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | met: 42.3% (38.07 of 90.07 mW, 27.65 mW of it the clock tree) | runs 41 and 43, `make power-shares` |
 | static IR drop | 2% per rail at 1.25 x full load | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | met: 0.67% (VDD) and 0.54% (VSS) as the ir check reports them at the workload's power, so 0.84% and 0.68% at 1.25 times, since a static drop scales with the current | runs 41 and 43, `make signoff` |
 | scan shift through every chain | every chain shifts | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops | 8 chains of 1,806 to 1,808 flops pass on run 43's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,447 flops (11 off the chains hold shifted data) | runs 41 and 43, `make scan-shift`, `make scan-capture` |
 | control outputs after reset, four-state | none unknown | 17 outputs known on run 41's final netlist | 17 outputs known on run 43's final netlist | runs 41 and 43, `make reset-x` |
