@@ -419,12 +419,13 @@ far as it had run when this record was written:
        and 27.654 mW at partial load; the pad ring left out of both)
    * - gate-bist test=bist_faults
      - pass (798 s)
+   * - gate-bist test=bist
+     - pass (4,151 s)
    * - clock-power
      - written: the clock group (12,047 cells) takes 53.98 mW at full
        load, 27.65 mW at partial load and 6.96 mW idle, its wire 22.4%,
        21.6% and 24.3% of that
-   * - gate-bist test=bist, view check, make targets as make signoff's
-       last step
+   * - view check, make targets as make signoff's last step
      - still running, or not yet started, when this record was written;
        the targets' figures above come from ``make targets
        TARGET_STAGE=final`` run on the same final database beside the

@@ -51,7 +51,7 @@ clone of commit 11ab258, on a build made from empty at commit b5fc1a4
 signoff fails at its last step, the targets, on the skew.  The
 sign-off command gave SIGNOFF PASS (29 passed), and so did its release
 run (`signoff run --release`, 30 passed, the record compared) at commit
-8649181, which adds only the record.  On the same final database the project's scripts pass the scan shift and capture, the reset simulation and the power shares (idle 10.0% and partial load 42.3% of full load), the BIST run with planted SRAM faults, and the clock power by stage and the views are written; the plain BIST simulation and the view check had not finished when this commit was made.  The open items stand in signoff/pending.
+8649181, which adds only the record.  On the same final database the project's scripts pass the scan shift and capture, the reset simulation and the power shares (idle 10.0% and partial load 42.3% of full load), both BIST runs through the TAP (with and without planted SRAM faults), and the clock power by stage and the views are written; the view check had not finished when this commit was made.  The open items stand in signoff/pending.
 
 **Release 1.1** is run 41's design (tag release-1.1, runs/r41_release.rst):
 the repairs of release 1.0 at a carrier's disable and enable and at a
