@@ -20,6 +20,9 @@ LEAK_BASE = 4096
 LEVEL_INIT = 8192
 LEVEL_FLOOR = 5120
 LEAK_LEVEL = 5632
+AMPLITUDE_INIT = 1023
+# each threshold that the strobe amplitude lies below doubles the timing loop's gain
+BOOST_LEVELS = (512, 362, 256, 181)
 
 
 def sat(value, bits):
@@ -69,30 +72,35 @@ class Stream:
         self.prev = (0, 0)
         self.prev_valid = False
         self.last_time = 0
+        self.amplitude = AMPLITUDE_INIT
         self.history = [(0, 0)] * 4
 
     def snapshot(self):
         return (self.position, self.adjust, self.integ, self.prev,
-                self.prev_valid, self.last_time)
+                self.prev_valid, self.last_time, self.amplitude)
 
     def restore(self, saved):
         (self.position, self.adjust, self.integ, self.prev,
-         self.prev_valid, self.last_time) = saved
+         self.prev_valid, self.last_time, self.amplitude) = saved
 
     def prime(self, x4, x5):
         self.history = self.history[2:] + [x4, x5]
 
     def loop(self, on, mid, kp, ki):
+        magnitude = [part if part >= 0 else -1 - part for part in on]
+        size = min(max(magnitude) + (min(magnitude) >> 1), AMPLITUDE_INIT)
+        self.amplitude += (size - self.amplitude) >> 4
+        boost = sum(self.amplitude < level for level in BOOST_LEVELS)
         if self.prev_valid:
             error = (mid[0] * (self.prev[0] - on[0])
                      + mid[1] * (self.prev[1] - on[1]))
         else:
             error = 0
         normalized = sat(error >> 4, 16)
-        self.integ = sat(self.integ + (normalized >> ki), 16)
+        self.integ = sat(self.integ + (normalized >> max(ki - boost, 0)), 16)
         self.prev = on
         self.prev_valid = True
-        return clamp((normalized >> kp) + (self.integ >> 4), -4096, 4096)
+        return clamp((normalized >> max(kp - boost, 0)) + (self.integ >> 4), -4096, 4096)
 
     def process(self, slot, x4, x5, kp, ki):
         """One slot's result; returns the strobes as (time, on-time value)."""

@@ -49,7 +49,7 @@ module gardner_timing (
   output logic [1:0]        ctrl_hold
 );
 
-  localparam int STATE_WIDTH = 86;
+  localparam int STATE_WIDTH = 96;
   localparam logic signed [17:0] STEP = 18'sd131072;
 
   // per-stream state
@@ -59,6 +59,7 @@ module gardner_timing (
   logic [7:0][23:0] prev;
   logic [7:0]       prev_valid;
   logic [7:0][12:0] last_time;
+  logic [7:0][9:0]  amplitude;
   logic [7:0][3:0][23:0] history;
   logic [7:0][15:0] expected_slot;
   logic [7:0][1:0]  prime;
@@ -263,6 +264,15 @@ module gardner_timing (
   logic [23:0]        chain_prev;
   logic               chain_prev_valid;
   logic               on_clk;
+  logic [10:0]        on_mag_i;
+  logic [10:0]        on_mag_q;
+  logic [10:0]        on_high;
+  logic [10:0]        on_low;
+  logic [11:0]        on_size;
+  logic [9:0]         size;
+  logic [9:0]         amplitude_sel;
+  logic [10:0]        amplitude_step;
+  logic [9:0]         amplitude_next;
 
   assign out_ctx = interp_out_tag[7:6];
   assign out_strobe = interp_out_tag[5];
@@ -279,11 +289,24 @@ module gardner_timing (
     .gated_clk   (on_clk)
   );
 
+  // strobe size: max + min / 2 of the magnitudes, each taken as v or -1 - v
+  assign on_mag_i = interp_out_i[10:0] ^ {11{interp_out_i[11]}};
+  assign on_mag_q = interp_out_q[10:0] ^ {11{interp_out_q[11]}};
+  assign on_high = (on_mag_i > on_mag_q) ? on_mag_i : on_mag_q;
+  assign on_low = (on_mag_i > on_mag_q) ? on_mag_q : on_mag_i;
+  assign on_size = 12'(on_high) + 12'(on_low[10:1]);
+
   always_ff @(posedge on_clk) begin
     current <= {interp_out_i, interp_out_q};
+    size <= (on_size > 12'd1023) ? 10'd1023 : on_size[9:0];
     chain_prev <= out_strobe ? current : prev[out_stream];
     chain_prev_valid <= out_strobe ? 1'b1 : prev_valid[out_stream];
   end
+
+  // amplitude average, stored with the strobe's own values
+  assign amplitude_sel = amplitude[out_stream];
+  assign amplitude_step = 11'(size) - 11'(amplitude_sel);
+  assign amplitude_next = amplitude_sel + 10'(signed'(amplitude_step) >>> 4);
 
   logic [4:1]         stage_valid;
   logic [5:0]         loop_tag;
@@ -301,6 +324,10 @@ module gardner_timing (
   logic signed [24:0] product_i;
   logic signed [24:0] product_q;
   logic               product_enable;
+  logic [9:0]         boost_amplitude;
+  logic [2:0]         boost;
+  logic [3:0]         ki_shift;
+  logic [3:0]         kp_shift;
   logic signed [15:0] error_next;
   logic signed [15:0] error_ki;
   logic signed [15:0] error_kp;
@@ -386,11 +413,19 @@ module gardner_timing (
     diff_valid <= chain_prev_valid && (out_kind == 2'd2);
   end
 
-  // stage 2: products
+  // stage 2: products, and the loop's shifts less the stream's boost
+  // The shifts are registered here, a stage ahead of their use, so that the boost adds nothing to the detector's
+  // stage.  The stream's amplitude already holds this strobe's own size.
+  assign boost_amplitude = amplitude[tag_1[2:0]];
+  assign boost = 3'(boost_amplitude < 10'd512) + 3'(boost_amplitude < 10'd362)
+               + 3'(boost_amplitude < 10'd256) + 3'(boost_amplitude < 10'd181);
+
   always_ff @(posedge g2_clk) begin
     product_i <= 25'(mid_i) * 25'(diff_i);
     product_q <= 25'(mid_q) * 25'(diff_q);
     product_enable <= diff_valid;
+    ki_shift <= (timing_ki_shift > 4'(boost)) ? timing_ki_shift - 4'(boost) : 4'd0;
+    kp_shift <= (timing_kp_shift > 4'(boost)) ? timing_kp_shift - 4'(boost) : 4'd0;
   end
 
   // stage 3: detector output
@@ -404,8 +439,8 @@ module gardner_timing (
                     : (error_shifted < -22'sd32768) ? -16'sd32768 : error_shifted[15:0];
 
   always_ff @(posedge g3_clk) begin
-    error_ki <= error_next >>> timing_ki_shift;
-    error_kp <= error_next >>> timing_kp_shift;
+    error_ki <= error_next >>> ki_shift;
+    error_kp <= error_next >>> kp_shift;
   end
 
   // The stream's integrator is selected as stage 3 registers the loop's terms.  A stream has one result in the
@@ -625,6 +660,7 @@ module gardner_timing (
       logic [23:0] prev_reg;
       logic        prev_valid_reg;
       logic [12:0] last_time_reg;
+      logic [9:0]  amplitude_reg;
       logic [3:0][23:0] history_reg;
 
       assign loaded = ctrl_load && (ctrl_carrier_reg == 1'(s / 4));
@@ -634,7 +670,7 @@ module gardner_timing (
       assign restore_value = saved[s / 4][ctrl_index][s % 4];
       assign stream_next[s] = {wb_position, wb_strobe ? correction : adjust_reg,
                                wb_strobe ? integ_chain : integ_reg,
-                               prev_reg, prev_valid_reg, last_time_reg};
+                               prev_reg, prev_valid_reg, last_time_reg, amplitude_reg};
 
       clock_gate u_cg_state (
         .clk         (stream_clk[s]),
@@ -645,13 +681,13 @@ module gardner_timing (
 
       always_ff @(posedge state_clk) begin
         if (loaded && ctrl_restore_reg) begin
-          {position_reg, adjust_reg, integ_reg} <= restore_value[85:38];
+          {position_reg, adjust_reg, integ_reg} <= restore_value[95:48];
         end else if (loaded) begin
           position_reg <= -18'sd65536;
           adjust_reg <= 14'd0;
           integ_reg <= 16'd0;
         end else begin
-          {position_reg, adjust_reg, integ_reg} <= stream_next[s][85:38];
+          {position_reg, adjust_reg, integ_reg} <= stream_next[s][95:48];
         end
       end
 
@@ -667,15 +703,17 @@ module gardner_timing (
 
       always_ff @(posedge strobe_clk) begin
         if (loaded && ctrl_restore_reg) begin
-          {prev_reg, prev_valid_reg, last_time_reg} <= restore_value[37:0];
+          {prev_reg, prev_valid_reg, last_time_reg, amplitude_reg} <= restore_value[47:0];
         end else if (loaded) begin
           prev_reg <= 24'd0;
           prev_valid_reg <= 1'b0;
           last_time_reg <= 13'd0;
+          amplitude_reg <= 10'd1023;
         end else begin
           prev_reg <= current;
           prev_valid_reg <= 1'b1;
           last_time_reg <= out_strobe ? ctx_time_b[out_ctx] : ctx_time_a[out_ctx];
+          amplitude_reg <= amplitude_next;
         end
       end
 
@@ -737,6 +775,7 @@ module gardner_timing (
       assign prev[s] = prev_reg;
       assign prev_valid[s] = prev_valid_reg;
       assign last_time[s] = last_time_reg;
+      assign amplitude[s] = amplitude_reg;
       assign history[s] = history_reg;
     end
   endgenerate
