@@ -44,6 +44,9 @@ Each stream has this state:
    * - ``last_time``
      - 13
      - time of the last strobe (see Pairing)
+   * - ``amp``
+     - 10 unsigned
+     - average size of the on-time interpolants
    * - ``h0`` to ``h3``
      - 4 x 2 x 12
      - filter outputs at sample indices ``2j - 4`` to ``2j - 1``
@@ -64,12 +67,23 @@ result is processed as follows:
    ``x[base+2]`` and the mid-point interpolant ``x[base-2]`` to
    ``x[base+1]``, both at the same ``mu``, so the mid-point lies exactly
    one sample before the strobe.
+#. Strobe size and boost.  Each part of the on-time interpolant counts
+   as ``|v| = v`` when ``v >= 0`` and ``-1 - v`` otherwise (11 bits), and
+   ``size = min(max(|on_I|, |on_Q|) + (min(|on_I|, |on_Q|) >> 1), 1023)``.
+   Then ``amp = amp + ((size - amp) >>> 4)``, and the boost ``b`` (0 to 4)
+   is the number of the levels 512, 362, 256 and 181 that the updated
+   ``amp`` lies below.
 #. Gardner detector: ``e = mid_I (prev_I - on_I) + mid_Q (prev_Q - on_Q)``,
    or 0 when ``prev_valid`` is low, and ``en = sat_16(e >>> 4)``.
-#. Loop filter, once per strobe in order:
-   ``integ = sat_16(integ + (en >>> timing_ki_shift))`` and
-   ``a = clamp((en >>> timing_kp_shift) + (integ >>> 4), -4096, 4096)``,
-   using the updated ``integ``.  The two shifted terms of ``en``
+#. Loop filter, once per strobe in order, with the shifts
+   ``ski = max(timing_ki_shift - b, 0)`` and
+   ``skp = max(timing_kp_shift - b, 0)``:
+   ``integ = sat_16(integ + (en >>> ski))`` and
+   ``a = clamp((en >>> skp) + (integ >>> 4), -4096, 4096)``,
+   using the updated ``integ``.  ``ski`` and ``skp`` are registered with
+   the detector's products, from the stream's ``amp`` and the
+   TIMING_GAIN fields of that cycle, so the boost adds no logic to the
+   detector's stage.  The two shifted terms of ``en``
    (``en_ki`` and ``en_kp``) are formed as the detector's stage registers
    them, and the stream's
    ``integ`` is selected there too.  Unsaturated,
@@ -85,10 +99,24 @@ result is processed as follows:
 The loop therefore applies each strobe's correction one strobe late, so
 the positions of both strobes of a slot are known before either is
 interpolated.  The step stays within 2 +- 1/16 samples, so a slot gives
-zero, one or two strobes (design review R3).  A start sets ``P = -65536``,
-``adj = 0``, ``integ = 0`` and ``prev_valid = 0``.  The timing loops are
-never held: a replay relies on them repeating their earlier course
-exactly.
+zero, one or two strobes (design review R3).
+
+The detector's slope grows with the square of the strobe amplitude, and
+each step of the boost doubles both terms of the loop.  The levels lie half
+an octave apart, so with both TIMING_GAIN shifts at 4 or more the loop
+gain stays between one and two times its value at an ``amp`` of 512 from
+there down to 128.  At 512 and above there is no boost.  ``size`` lies
+between about 1 and 1.12 times the interpolant's magnitude at any carrier
+phase.  A clean carrier gives an ``amp`` of about 20 per LSB of received
+amplitude on the symbol peak, so the boost starts below about 25 LSB per
+antenna and reaches 4 below about 9 LSB.  A stream on noise alone runs with
+a boost of 4.
+
+A start sets ``P = -65536``, ``adj = 0``, ``integ = 0``,
+``prev_valid = 0`` and ``amp = 1023``, so a strong carrier acquires with
+no boost.  The timing loops are never held: a replay relies on them
+repeating their earlier course exactly, so ``amp`` is saved and restored
+with the rest of the stream's state.
 
 Farrow cubic
 ~~~~~~~~~~~~
@@ -353,7 +381,8 @@ FIFO is written without gaps.
 Checkpoints are taken on a grid of slots.  At the end of every slot ``g``
 with ``g mod 64 = 63``, gardner_timing copies the state of the carrier's
 four streams (``P``, ``adj``, ``integ``, ``prev``, ``prev_valid``,
-``last_time``, 86 bits each) into checkpoint ``g[6]`` of that carrier.
+``last_time``, ``amp``, 96 bits each) into checkpoint ``g[6]`` of that
+carrier.
 It takes the first result of slot ``g`` only after the beamformer has
 ended slot ``g - 1`` (or at once when ``g`` is the first slot after a
 start), and saves when checkpoints are enabled at that moment, so the

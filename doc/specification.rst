@@ -525,6 +525,17 @@ commit names that reason.  These changes have been made since:
   clean carrier on one antenna at 22.3 LSB or on two at 18 LSB never
   locked, and a grid on the members' mean lay between two loops that
   parted after a start, so the symbol numbering moved by one.
+* after the RTL of run 43, each stream's timing loop takes a boost of its
+  gain from the average size of its strobes, which is saved with the
+  checkpoints (see the back end's Strobes and the timing loop).
+  gardner_timing registers the loop's two shifts, less the boost, with
+  the detector's products, so a new timing_kp_shift or timing_ki_shift
+  takes effect two stages ahead of the loop filter.  This was done since
+  clean carriers at 10 to 20 LSB per antenna lost lock with the signal
+  present in 111 of 528 model runs on one, two and four antennas (see
+  the known weaknesses in the verification document).  The loop gain fell with the square of the level, and an
+  integrator wound up during acquisition took over a thousand symbols to
+  return, so the strobes stayed off the symbol peak.
 
 Known open points of the frozen RTL are listed in the verification
 document (the surviving mutants and the weaknesses).

@@ -1304,16 +1304,20 @@ Known weaknesses
   30 LSB (1,500 slots each, not kept), neither carrier locked at 8 LSB on
   one antenna, as on release 1.1, and every carrier locked from 10 LSB on
   one antenna and from 8 LSB on two, with no wrong decision.
-* The timing loop's gain grows with the square of the signal level, so at
-  low levels its integrator settles slowly after a start.  In the same
-  sweep, carrier A at 10 to 14 LSB on one antenna, and at 12 to 16 LSB
-  on two, locked and then lost lock between slots 1,200 and 1,370, with
-  every decision right, and had not locked again by slot 1,500.  At
-  14 LSB on one antenna its timing integrator moved from -1,419 to +137
-  over the 700 symbols before the loss, and the spread of the
-  constellation grew with it.  Release 1.1 did not lock carrier A on one antenna at
-  14 LSB or below within 1,500 slots.  No kept scene holds a carrier that
-  low.
+* The timing loop's boost holds its gain within a factor of two of its
+  value at 25 LSB per antenna only down to about 6.4 LSB.  Below that the
+  gain falls with the square of the level again, and a stream on noise
+  alone runs at the largest boost, 16 times the gain that TIMING_GAIN
+  sets.  In a model sweep of clean carriers (noise 0.5 LSB rms) with
+  carrier A at 10 to 20 LSB in steps of 1 LSB and carrier B at 0.7 to 1.3
+  times that, on one antenna, on a pair and on four antennas with gains
+  0.7 to 1.0, eight seeds of delays, phases and data each, 3,600 slots
+  (528 carrier runs, not kept as scenes), every carrier locked, carrier A
+  within about 920 slots, and none lost lock, sent a wrong decision or counted
+  a symbol lost.  The one carrier that locked after slot 1,600 was
+  carrier B at 7.9 LSB on one antenna.  The same sweep on the model
+  without the boost lost lock in 111 of the 528 runs, with wrong
+  decisions in 88.
 * A blocked stretch replayed by a protected replay keeps the weights of
   the moment lock returned.  The weights that grew while the carrier was
   out of lock can lie in any quarter, and only the comparison before the
