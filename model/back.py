@@ -20,6 +20,10 @@ LEAK_BASE = 4096
 LEVEL_INIT = 8192
 LEVEL_FLOOR = 5120
 LEAK_LEVEL = 5632
+STRENGTH_SHIFT = 2
+WEAK_SHIFT = 2
+WEAK_BOOST = 2
+BLOCKED_SHIFT = 2
 
 
 def sat(value, bits):
@@ -132,6 +136,8 @@ class Adapter:
         self.weights = [(0, 0)] * 4
         self.freq = 0
         self.level = LEVEL_INIT
+        self.strength = [0] * 4
+        self.strongest = 0
 
     def start(self, antenna_enable):
         self.weights = [(0, 0)] * 4
@@ -141,6 +147,14 @@ class Adapter:
                 break
         self.freq = 0
         self.level = LEVEL_INIT
+        self.strength = [0] * 4
+        self.strongest = 0
+
+    def measure(self, z):
+        """Each antenna's strength, a short average of |zI| + |zQ| of its strobes, and the largest of the four."""
+        for a, (z_i, z_q) in enumerate(z):
+            self.strength[a] += (abs(z_i) + abs(z_q) - self.strength[a]) >> STRENGTH_SHIFT
+        self.strongest = max(self.strength)
 
     def combine(self, z):
         acc_i = 0
@@ -190,13 +204,25 @@ class Adapter:
             dphi = clamp((scaled >> settings["carrier_kp_shift"]) + (self.freq >> 4),
                          -2048, 2048)
         r_c = 16384 - ((dphi * dphi) >> 15)
-        # the leak follows the step size, so that the LMS refills it with the same error at any setting
-        if settings["adapt_enable"] and not hold and self.level >= LEAK_LEVEL:
-            r_c -= LEAK_BASE >> max(mu, 2)
         r_s = -dphi
-        self.weights = [(sat((u_i * r_c - u_q * r_s + 8192) >> 14, 16),
-                         sat((u_i * r_s + u_q * r_c + 8192) >> 14, 16))
-                        for u_i, u_q in updated]
+        # the leak follows the step size, so that the LMS refills it with the same error at any setting.  An
+        # antenna whose strobes are weak against the strongest one leaks below the level floor too, so a shadowed
+        # antenna gives up its weight while the others grow
+        leak = LEAK_BASE >> max(mu, 2)
+        weak_leak = LEAK_BASE >> max(mu - WEAK_BOOST, 2)
+        weights = []
+        for a, (u_i, u_q) in enumerate(updated):
+            weak = self.strength[a] << WEAK_SHIFT < self.strongest
+            running = settings["adapt_enable"] and not hold
+            if running and weak:
+                r_a = r_c - weak_leak
+            elif running and self.level >= LEAK_LEVEL:
+                r_a = r_c - leak
+            else:
+                r_a = r_c
+            weights.append((sat((u_i * r_a - u_q * r_s + 8192) >> 14, 16),
+                            sat((u_i * r_s + u_q * r_a + 8192) >> 14, 16)))
+        self.weights = weights
 
     def quarter_turn(self, q):
         turned = []
@@ -231,6 +257,9 @@ class Carrier:
         self.lost = 0
         self.events = []
         self.state = OFF
+        self.loss_strength = 0
+        self.blocked = False
+        self.replay_end = False
 
     def antennas(self):
         enable = self.settings["antenna_enable"]
@@ -399,6 +428,7 @@ class Carrier:
                 self.checkpoints[index] = None
         if self.protected and wrap_signed(slot - self.return_slot, 16) >= 0:
             self.protected = False
+            self.replay_end = True
             self.reference = self.number
 
     # one symbol
@@ -413,6 +443,7 @@ class Carrier:
         adapter = self.adapter
         y = adapter.combine(z)
         e, quadrant, metric, soft = adapter.decide(y)
+        adapter.measure(z)
         self.average += ((metric << 4) - self.average) >> 3
         n = self.number
         before_commit = wrap_signed(n - self.commit, 16) < 0
@@ -451,6 +482,10 @@ class Carrier:
                 self.state = OUTAGE
                 self.events.append(("lock_lost", n))
                 self.fifo_write = self.fifo_commit
+                # a loss in the first symbol after a protected replay belongs to the outage that it replayed
+                if not self.replay_end:
+                    self.loss_strength = adapter.strongest
+                    self.blocked = False
             else:
                 address = (n - self.offset) & 0x1FF
                 self.fifo[address & 0xFF] = soft
@@ -465,6 +500,9 @@ class Carrier:
                 self.state = LOCKED
                 self.events.append(("lock_gained", n))
                 outcome = self.lock_return(n, slot)
+            elif adapter.strongest << BLOCKED_SHIFT < self.loss_strength:
+                self.blocked = True
+        self.replay_end = False
         return outcome
 
     def advance_commit(self):
@@ -485,7 +523,9 @@ class Carrier:
             if best is None or wrap_signed(saved["k"] - self.checkpoints[best]["k"], 16) > 0:
                 best = index
         write_slot = self.write_slot_at_return(slot)
-        if (best is not None and self.settings["replay_enable"]
+        # only an outage in which the signal was blocked is replayed.  A loss with the signal present would
+        # form the same symbols again, so what it withdrew is counted as lost
+        if (best is not None and self.settings["replay_enable"] and self.blocked
                 and wrap_signed(write_slot - (self.checkpoints[best]["slot"] - 1), 16)
                 <= LAG_LIMIT):
             self.events.append(("rewind", self.checkpoints[best]["slot"] - 1, n))
