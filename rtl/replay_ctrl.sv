@@ -19,6 +19,7 @@ module replay_ctrl (
   input  logic [1:0][1:0]   quadrant,
   input  logic [1:0][7:0]   error_metric,
   input  logic [1:0]        weights_done,
+  input  logic [1:0][12:0]  strongest,
   input  logic              slot_end_valid,
   input  logic              slot_end_carrier,
   input  logic [15:0]       slot_end_slot,
@@ -229,6 +230,9 @@ module replay_ctrl (
       logic        freeze;
       logic        symbol_rules;
       logic [15:0] lost_add;
+      logic [12:0] loss_strength;
+      logic        blocked;
+      logic        replay_end;
 
       // lock detector, loaded with this symbol's metric in cycle 1
       logic signed [12:0] average_step;
@@ -296,7 +300,7 @@ module replay_ctrl (
         end else begin
           best <= best_next;
           any_candidate <= candidate != 2'b00;
-          rewind_ok <= replay_enable && any_candidate && (signed'(lag) <= 16'sd1000);
+          rewind_ok <= replay_enable && blocked && any_candidate && (signed'(lag) <= 16'sd1000);
         end
       end
 
@@ -424,6 +428,8 @@ module replay_ctrl (
           weights_seen <= 1'b0;
           restore_sequence <= 1'b0;
           restarted <= 1'b0;
+          blocked <= 1'b0;
+          replay_end <= 1'b0;
           replay_quadrant <= 2'd0;
           active <= 1'b0;
           protect_at_symbol <= 1'b0;
@@ -482,6 +488,10 @@ module replay_ctrl (
                   end
                 end else if (!protect && high) begin
                   state <= OUTAGE;
+                  // a loss in the first symbol after a protected replay belongs to the outage that it replayed
+                  if (!replay_end) begin
+                    blocked <= 1'b0;
+                  end
                 end else begin
                   need_write <= 1'b1;
                 end
@@ -498,11 +508,16 @@ module replay_ctrl (
                     write_on <= 1'b0;
                     gap <= 1'b1;
                   end
+                end else if ({strongest[c], 2'b00} < 15'(loss_strength)) begin
+                  // the strongest antenna below a quarter of its strength at the loss: the signal was blocked, and
+                  // only then is the stretch replayed, since with the signal present a replay forms the same symbols
+                  blocked <= 1'b1;
                 end
               end
               default: begin
               end
             endcase
+            replay_end <= 1'b0;
           end
 
           // committed decision back from the FIFO
@@ -604,6 +619,7 @@ module replay_ctrl (
             end
             if (protect_ends) begin
               protect <= 1'b0;
+              replay_end <= 1'b1;
             end
             if (replaying && signed'(write_slot - slot_end_slot) <= 16'sd2) begin
               replaying <= 1'b0;
@@ -650,6 +666,7 @@ module replay_ctrl (
           counts <= '0;
           carrier_target_slot <= 16'd0;
           carrier_target_restore <= 1'b0;
+          loss_strength <= 13'd0;
         end else begin
           if (symbol_event) begin
             average <= average_next;
@@ -662,6 +679,9 @@ module replay_ctrl (
           if (locked_writing) begin
             if (!protect && high) begin
               fifo_next <= commit_addr;
+              if (!replay_end) begin
+                loss_strength <= strongest[c];
+              end
             end else begin
               fifo_next <= symbol_addr + 9'd1;
               if (protect) begin

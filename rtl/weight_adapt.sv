@@ -23,7 +23,8 @@ module weight_adapt (
   input  logic               quarter_valid,
   input  logic [1:0]         quarter,
   output logic [3:0][31:0]   weights,
-  output logic [3:0]         weight_lead
+  output logic [3:0]         weight_lead,
+  output logic [12:0]        strongest
 );
 
   logic [3:0] step;
@@ -160,6 +161,91 @@ module weight_adapt (
     end
   end
 
+  // antenna strengths, strength + ((|zI| + |zQ| - strength) >>> 2) taken as (|zI| + |zQ| + 3 strength) >> 2,
+  // written at the end of cycle 0
+  logic             strength_clk;
+  logic [3:0][12:0] strength;
+
+  clock_gate u_cg_strength (
+    .clk         (clk),
+    .enable      (start | y_valid),
+    .test_enable (test_en),
+    .gated_clk   (strength_clk)
+  );
+
+  genvar s;
+  generate
+    for (s = 0; s < 4; s++) begin : g_strength
+      logic signed [11:0] part_i;
+      logic signed [11:0] part_q;
+      logic [11:0]        size_i;
+      logic [11:0]        size_q;
+      logic [14:0]        blend;
+
+      assign part_i = symbol_z[s][23:12];
+      assign part_q = symbol_z[s][11:0];
+      assign size_i = part_i[11] ? 12'(-part_i) : 12'(part_i);
+      assign size_q = part_q[11] ? 12'(-part_q) : 12'(part_q);
+      assign blend = 15'(size_i) + 15'(size_q) + 15'({strength[s], 1'b0}) + 15'(strength[s]);
+
+      always_ff @(posedge strength_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          strength[s] <= 13'd0;
+        end else if (start) begin
+          strength[s] <= 13'd0;
+        end else begin
+          strength[s] <= 13'(blend >> 2);
+        end
+      end
+    end
+  endgenerate
+
+  // strongest antenna in cycle 2, for the leak and for replay_ctrl's outage test
+  logic             strongest_clk;
+  logic [1:0][12:0] strength_pair;
+  logic [12:0]      strongest_next;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      strength_pair[p] = (strength[2 * p + 1] > strength[2 * p]) ? strength[2 * p + 1] : strength[2 * p];
+    end
+    strongest_next = (strength_pair[1] > strength_pair[0]) ? strength_pair[1] : strength_pair[0];
+  end
+
+  clock_gate u_cg_strongest (
+    .clk         (clk),
+    .enable      (start | (step == 4'd1)),
+    .test_enable (test_en),
+    .gated_clk   (strongest_clk)
+  );
+
+  always_ff @(posedge strongest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strongest <= 13'd0;
+    end else if (start) begin
+      strongest <= 13'd0;
+    end else begin
+      strongest <= strongest_next;
+    end
+  end
+
+  // antennas below a quarter of the strongest, in cycle 3
+  logic       weak_clk;
+  logic [3:0] weak_antenna;
+
+  clock_gate u_cg_weak (
+    .clk         (clk),
+    .enable      (step == 4'd2),
+    .test_enable (test_en),
+    .gated_clk   (weak_clk)
+  );
+
+  always_ff @(posedge weak_clk) begin
+    for (int a = 0; a < 4; a++) begin
+      weak_antenna[a] <= {strength[a], 2'b00} < 15'(strongest);
+    end
+  end
+
   // phase error and mu e
   logic signed [15:0] step_i;
   logic signed [15:0] step_q;
@@ -248,9 +334,12 @@ module weight_adapt (
   logic [11:0]        dphi_magnitude;
   logic [22:0]        dphi_square;
   logic signed [11:0] factor_c_offset;
+  logic signed [11:0] factor_c_weak;
   logic signed [12:0] factor_s;
   logic [3:0]         leak_shift;
   logic [10:0]        leak;
+  logic [3:0]         weak_shift;
+  logic [10:0]        weak_leak;
 
   assign dphi_magnitude = dphi[12] ? 12'(-dphi) : 12'(dphi);
 
@@ -273,12 +362,18 @@ module weight_adapt (
   );
 
   // weight leak while the lms runs, the same condition as the update, and while the level that this symbol
-  // wrote in cycle 1 is at least 5632, scaled with the step size
+  // wrote in cycle 1 is at least 5632, scaled with the step size.  Both factors are kept, and each antenna's
+  // operand takes its own
   assign leak_shift = (mu_shift < 4'd2) ? 4'd2 : mu_shift;
   assign leak = (adapt_enable && !hold && level >= 14'd5632) ? 11'(13'd4096 >> leak_shift) : 11'd0;
 
+  // a weak antenna leaks four times as fast, at most 1024, whatever the level
+  assign weak_shift = (mu_shift < 4'd4) ? 4'd2 : mu_shift - 4'd2;
+  assign weak_leak = (adapt_enable && !hold) ? 11'(13'd4096 >> weak_shift) : 11'd0;
+
   always_ff @(posedge factor_clk) begin
     factor_c_offset <= -12'(dphi_square >> 15) - 12'(leak);
+    factor_c_weak <= -12'(dphi_square >> 15) - 12'(weak_leak);
     factor_s <= -dphi;
   end
 
@@ -343,7 +438,7 @@ module weight_adapt (
 
   always_ff @(posedge operand_b_clk) begin
     if (operand_rotate) begin
-      mult_b_i <= 13'(factor_c_offset);
+      mult_b_i <= weak_antenna[mult_antenna] ? 13'(factor_c_weak) : 13'(factor_c_offset);
       mult_b_q <= factor_s;
     end else begin
       mult_b_i <= 13'(z_i);
