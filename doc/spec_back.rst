@@ -243,12 +243,22 @@ of lock.  Each carrier keeps ``level`` (14 bits, in 1/16 of
 before the symbol's update.  Then
 ``level = clamp(level + (((|yI| + |yQ|) << 4) - level) >>> 3, 5120, 8192)``.
 The reference therefore stays between 160 and 256, and at 256 the metric
-is ``(|eI| + |eQ|) >>> 2``.  Since the weight leak stops while ``level`` is
-below 5632 (see Adaptation), the output of a clean carrier settles with
-``level`` at about 5632 or more, a reference of 176 or more, at any signal
-level at which the weights reach that amplitude, so the metric measures
-the spread of the constellation and not the signal power.  A blocked carrier still gives a metric of
+is ``(|eI| + |eQ|) >>> 2``.  Since the weight leak of every antenna that
+is not weak stops while ``level`` is below 5632 (see Adaptation), the
+output of a clean carrier settles with ``level`` at about 5632 or more, a
+reference of 176 or more, at any signal level at which the weights reach
+that amplitude, so the metric measures the spread of the constellation
+and not the signal power.  A blocked carrier still gives a metric of
 about 80 or more, far above the outage threshold.
+
+Each carrier also keeps the strength of each antenna's strobes,
+``s(a)`` (13 bits, reset and start 0), a short average of the members'
+strobes in symbol_z, where an antenna without a strobe counts as 0:
+``s(a) = s(a) + ((|zI(a)| + |zQ(a)| - s(a)) >>> 2)``.  ``smax`` (13 bits,
+reset and start 0) is the largest of the four after the update, and
+antenna ``a`` is weak when ``4 s(a) < smax``.  The weak antennas set the
+leak (see Adaptation), and ``smax`` tells replay_ctrl whether a lost
+carrier's signal was blocked (see Rewind rule).
 
 Adaptation and carrier loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,24 +286,36 @@ cycles 2 to 5.
   ``dphi = clamp(freq >>> 4, -2048, 2048)``.
 * Rotation factor ``r = (16384 - ((dphi * dphi) >>> 15) - leak, -dphi)``,
   which is ``exp(-j dphi)`` to second order, less the leak below.
-* Leak: while the LMS runs and the ``level`` that the symbol wrote in
-  cycle 1 is at least 5632, the cosine part of ``r`` is lowered by
-  ``4096 >> max(mu_shift, 2)`` (64 at the reset ADAPT_MU), so every weight
-  shrinks by ``2^-(mu_shift + 2)`` per symbol.  The LMS refills what the
-  leak takes along the combining direction, so the weight spreads over
-  every antenna that carries the signal, in proportion to its amplitude,
-  within a few hundred symbols of lock.  With the leak running, the
-  combiner output settles short of the decision by about
-  ``2^18 / sum |z(a)|^2`` of its amplitude, the leak over the LMS gain,
-  which does not depend on ``mu_shift``.  Where that would take the output
-  below a level of 5632 (``|yI| + |yQ|`` about 352), the leak stops while
-  the level is below 5632 and the LMS alone raises the output, so a weak
-  carrier settles at about that level instead.  While held, or with
-  adaptation disabled, there is no leak.
-* ``w(a) = sat_16((u(a) r + 8192) >>> 14)`` per component.  The multiplier
-  takes ``r - 16384`` in place of ``r``, so both parts of the factor fit in
-  13 bits, and ``u(a)`` is added back after the product, which gives
-  ``sat_16(u(a) + ((u(a) (r - 16384) + 8192) >>> 14))``, the same value.
+* Leak: while the LMS runs, the cosine part of antenna ``a``'s factor
+  ``r(a)`` is lowered by a leak.  For a weak antenna it is
+  ``4096 >> max(mu_shift - 2, 2)`` (256 at the reset ADAPT_MU) at any
+  level.  For any other antenna it is ``4096 >> max(mu_shift, 2)`` (64)
+  while the ``level`` that the symbol wrote in cycle 1 is at least 5632,
+  and 0 below.  The leak of 64 shrinks a weight by ``2^-(mu_shift + 2)``
+  per symbol.  The LMS refills what the leak takes along the combining
+  direction, so the weight spreads over every antenna that carries the
+  signal, in proportion to its amplitude, within a few hundred symbols of
+  lock.  With the leak running, the combiner output settles short of the
+  decision by about ``2^18 / sum |z(a)|^2`` of its amplitude, the leak
+  over the LMS gain, which does not depend on ``mu_shift``.  Where that
+  would take the output below a level of 5632 (``|yI| + |yQ|`` about
+  352), the leak stops while the level is below 5632 and the LMS alone
+  raises the output, so a weak carrier settles at about that level
+  instead.  A shadowed antenna is weak within a few symbols and loses
+  its weight at four times the rate, about ``2^-6`` per symbol at the
+  reset ADAPT_MU, whatever the level, so it also stops leading the
+  pairing grid while the others grow, and its return adds little to
+  their weights.  The strongest antenna is never weak, so the leak of a
+  carrier on one antenna, or on antennas of equal strength, still stops
+  at the level of 5632.  While held, or with adaptation disabled, there
+  is no leak.
+* ``w(a) = sat_16((u(a) r(a) + 8192) >>> 14)`` per component.  The
+  multiplier takes ``r(a) - 16384`` in place of ``r(a)``, so both parts of
+  the factor fit in 13 bits, and ``u(a)`` is added back after the product,
+  which gives ``sat_16(u(a) + ((u(a) (r(a) - 16384) + 8192) >>> 14))``, the
+  same value.  Both cosine parts, with the weak and with the level leak,
+  are registered in cycle 5, and each antenna's operand selects its own
+  by the antenna's weak bit.
 
 A start sets ``w = (8192, 0)`` for the lowest enabled antenna, 0 for the
 others, and ``freq = 0``.  A quarter turn ``q`` multiplies all four
@@ -309,17 +331,19 @@ Schedule, counted from the registered combiner output in cycle 0 (a value
      - register
    * - 1
      - decision, ``e``, soft symbol, ``m`` (to replay_ctrl) and
-       ``|yI| + |yQ|``; ``level`` written at the end of the cycle
+       ``|yI| + |yQ|``, and the four strengths ``s(a)``; ``level``
+       written at the end of the cycle
    * - 2
      - the loop's two terms ``(pe << 5) >>> carrier_ki_shift`` and
-       ``(pe << 5) >>> carrier_kp_shift``, and ``me``; update products of
-       antenna ``a`` issued in cycle ``2 + a``
+       ``(pe << 5) >>> carrier_kp_shift``, ``me`` and ``smax`` (to
+       replay_ctrl); update products of antenna ``a`` issued in cycle
+       ``2 + a``
    * - 3
-     - ``freq`` and ``dphi``
+     - ``freq``, ``dphi`` and the four weak bits
    * - 4
      - ``dphi * dphi``
    * - 5
-     - rotation factor; ``u(a)`` written in cycle ``5 + a``
+     - both rotation factors; ``u(a)`` written in cycle ``5 + a``
    * - 6 to 9
      - rotation products of antenna ``a`` issued in cycle ``6 + a``
    * - 9 to 12
@@ -393,10 +417,13 @@ symbol, after the lock detector has taken its ``m``:
   symbols exist, or ``cm = n + 1`` while protected (below).
 * Locked, writing, not protected, ``avg`` high: lock is lost
   (lock_lost), the state is outage, the FIFO write address returns to the
-  commit point and the symbol is not written.
+  commit point and the symbol is not written.  ``loss_s`` takes the
+  symbol's ``smax`` and ``blocked`` is cleared, except in the first
+  symbol after a protected replay, which keeps both.
 * Outage: nothing is written, and the carrier loop is frozen, so
   ``freq`` keeps the value that it had in lock.  When ``avg`` is low,
   lock returns (lock_gained) and the rewind rule below is applied.
+  Otherwise ``blocked`` is set when ``4 smax < loss_s``.
 
 While writing has not started after a loss, each symbol formed is counted
 as lost.
@@ -423,9 +450,21 @@ Rewind rule
 
 When lock returns in symbol ``n_r`` of slot ``s_r``, the restore point is
 the newest valid checkpoint with ``k <= cm``.  It is used when replay is
-enabled and ``write_slot - (g - 1) <= 1000`` (the lag, with the filter's
-window of 16 slots, stays below 1016 of the bank's 1024 slots, which
-leaves the front end's bound of 1006 for the first job).  Then:
+enabled, ``blocked`` is set and ``write_slot - (g - 1) <= 1000`` (the
+lag, with the filter's window of 16 slots, stays below 1016 of the
+bank's 1024 slots, which leaves the front end's bound of 1006 for the
+first job).
+
+A loss is thus replayed only as an outage, in which the strongest
+antenna fell below a quarter of its strength at the loss, so the signal
+was blocked.  Where lock is lost with the signal present, the strobes
+and members of a replay would be those formed before, and a replay
+would commit the same off-peak or shifted symbols with the weights of
+the moment lock returned.  Such a loss is handled as one beyond the lag
+limit, and its symbols from the commit point on are counted as lost.
+A protected replay ends with ``avg`` still high when the replayed
+stretch is not yet clean, and the loss in the next symbol is the same
+outage, so it keeps ``blocked`` and is replayed again.  In a replay:
 
 * the carrier's pipeline is drained, gardner_timing and the beamformer
   restore checkpoint ``g[6]`` and the front end's pointer is rewound to
@@ -446,7 +485,38 @@ lost at once (symbols_lost), every checkpoint is invalidated, the state
 is locked and writing starts at the next valid checkpoint.  The restore
 point is therefore at most 64 slots before the commit point and about 64
 to 128 symbols before the outage was seen, and the tentative symbols that
-an outage withdraws are always replayed (design review R2, R8).
+an outage withdraws within the lag limit are always replayed (design
+review R2, R8).  The port then carries every committed symbol once, and
+resumes after a gap of the symbols counted as lost.  The count is of the
+symbols formed, so a timing loop that slipped a whole symbol in the
+stretch makes it differ by one from the transmitted symbols that the
+port misses.
+
+replay_ctrl keeps for each carrier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - reset
+     - meaning
+   * - ``loss_s``
+     - 13
+     - 0
+     - ``smax`` of the symbol that lost lock
+   * - ``blocked``
+     - 1
+     - 0
+     - the strongest antenna fell below a quarter of ``loss_s`` in the outage
+   * - ``replay_end``
+     - 1
+     - 0
+     - set at the slot end that ends a protected replay, cleared by the next symbol's rules
+
+Both ``blocked`` and ``loss_s`` are written with the symbol rules in
+cycle 2, from ``smax`` in cycle 2, and the lag test's register takes
+``blocked`` a cycle later, well before the next symbol.
 
 A carrier enable, and the end of a capture restart for an enabled carrier,
 start the carrier: the state is acquiring, timing, pairing and weights
@@ -690,6 +760,14 @@ weight_adapt:
      - out
      - 4 x 32
      - to the beamformer
+   * - weight_lead
+     - out
+     - 4
+     - leading antennas, to the beamformer
+   * - strongest
+     - out
+     - 13
+     - ``smax``, cycle 2, to replay_ctrl
 
 replay_ctrl:
 
@@ -712,7 +790,7 @@ replay_ctrl:
      - in
      - 1, 1, 16
      - from the beamformer
-   * - decision_valid, soft_i, soft_q, quadrant, error_metric, weights_done
+   * - decision_valid, soft_i, soft_q, quadrant, error_metric, weights_done, strongest
      - in
      - per carrier
      - from u_adapt_a and u_adapt_b

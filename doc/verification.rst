@@ -1282,19 +1282,20 @@ Known weaknesses
 
 * The leak spreads the weight over the antennas within a few hundred
   symbols of lock, not at once.  A fast, full shadow of the antenna that
-  holds the most weight soon after lock still loses lock.  A model run of
-  the shadow_turns scene with its first shadow at slot 200, 86 slots
-  after carrier A locked (not kept as a scene), lost lock once on
-  carrier A; the replay sent every decision right and no symbol was
-  lost.  The kept scene starts its shadows at slot 350.  A model sweep of
-  the fast_shadow case (antenna 0 of both carriers off within 5 symbols
-  for 200, from slot 300, 700 or 1,200, at noise levels 4, 15 and 30 and
-  three seeds of gains and delays; not kept as scenes) lost lock in 3 of
-  its 108 carrier runs, all on carrier A with the shadow at slot 300,
-  about 185 slots after lock, with every decision right and no symbol
-  lost; the model of commit 8faf7ca lost lock in 4.  Until the weight
-  has spread, the grid follows the antenna that holds it, so a shadowed
-  antenna in that time also moves the grid with its loop on noise.
+  holds the most weight soon after lock can still lose lock as the
+  antenna falls, and since the other antennas keep their signal, the
+  loss is not replayed and its symbols are counted as lost.  A model
+  sweep of 48 seeds of one input (carrier A at 30 LSB with gains 1.00,
+  0.75, 0.79 and 0.81, carrier B at 45.9 LSB, clean, antenna 0 of both
+  carriers off within 5 symbols for 150, 220 slots after both locked;
+  seeds of symbol data, noise, phases, sample timing and carrier B's
+  delays; not kept as scenes) lost lock on carrier A in 5 runs, each as
+  antenna 0 fell, with every decision right and 100 to 334 symbols
+  counted as lost.  The model of the previous rule, whose leak stopped
+  for every antenna below the level of 5632, lost lock in 9 of the same
+  runs, 4 of them when antenna 0 returned, and replayed each loss with
+  every decision right.  Until the weight has spread, the grid follows
+  the antenna that holds it.
 * With the leak running, the combiner output of a strong carrier settles
   short of the decision by about ``2^18 / sum |z(a)|^2`` of its
   amplitude, so the soft symbols' amplitude depends on the signal power
@@ -1314,14 +1315,28 @@ Known weaknesses
   constellation grew with it.  Release 1.1 did not lock carrier A on one antenna at
   14 LSB or below within 1,500 slots.  No kept scene holds a carrier that
   low.
-* A blocked stretch replayed by a protected replay keeps the weights of
-  the moment lock returned.  The weights that grew while the carrier was
-  out of lock can lie in any quarter, and only the comparison before the
-  commit point holds them to the earlier decisions, so a replay over a
-  stretch where the carrier lost lock with signal present can still send
-  wrong decisions there without counting them as lost.  In the kept
-  scenes no carrier with one antenna shadowed loses lock, and neither does
-  test=shadow's first scene, where three antennas fade together.
+* A loss of lock is replayed only when the strongest antenna's strength
+  falls below a quarter of its value at the loss.  With heavy noise the
+  margin is small on both sides: in test=workload's blocked stretch
+  (noise level 30) the strength fell to about a sixth, and in model runs
+  of clean carriers at 10 to 11.6 LSB on one or two antennas that lost
+  lock with the signal present (timing loops off the symbol peak; not
+  kept as scenes) it fell to as little as 0.32 of its value at the loss.  A stretch
+  blocked so briefly, or so noisy, that the strength stays above a
+  quarter is counted as lost instead of replayed.  A loss in the symbol
+  that follows a protected replay is replayed as part of the same
+  outage, whatever the signal, so a carrier whose replay ends with the
+  signal present but off the peak can still commit wrong decisions
+  there without counting them.  No kept scene loses lock with the
+  signal present, so the rule that counts such a loss as lost is seen
+  in the model only.
+* A loss with the signal present counts the symbols that were formed
+  from the commit point to the return of lock.  A timing loop that
+  slipped a whole symbol in that stretch makes LOST differ by one from
+  the transmitted symbols missing at the port (the model of a clean
+  carrier at 10 LSB on antenna 3 counted 1,016 for 1,015 missing), and
+  writing starts again with no quarter comparison, as after an outage
+  beyond the lag limit.
 * A replay sends the symbols of a fully blocked stretch as decisions on
   noise, and the stretch is not counted as lost.  The runs excuse these
   decisions in the data check (carrier B in test=outage has about 600
