@@ -23,7 +23,7 @@ LEAK_LEVEL = 5632
 STRENGTH_SHIFT = 2
 WEAK_SHIFT = 2
 WEAK_BOOST = 2
-BLOCKED_SHIFT = 2
+BLOCKED_SHIFT = 3
 
 
 def sat(value, bits):
@@ -257,7 +257,6 @@ class Carrier:
         self.lost = 0
         self.events = []
         self.state = OFF
-        self.loss_strength = 0
         self.blocked = False
         self.replay_end = False
 
@@ -417,7 +416,8 @@ class Carrier:
                 pending = [bool(q) and wrap_signed(horizon - q[0][0], 13) > 0
                            for q in self.queues]
                 self.checkpoints[index] = {"streams": snapshot, "pending": pending,
-                                           "grid": self.grid, "k": self.number, "slot": slot}
+                                           "grid": self.grid, "k": self.number, "slot": slot,
+                                           "strength": [s >> BLOCKED_SHIFT for s in self.adapter.strength]}
                 if self.state == LOCKED and not self.write_on:
                     self.write_on = True
                     self.gap = False
@@ -483,9 +483,7 @@ class Carrier:
                 self.events.append(("lock_lost", n))
                 self.fifo_write = self.fifo_commit
                 # a loss in the first symbol after a protected replay belongs to the outage that it replayed
-                if not self.replay_end:
-                    self.loss_strength = adapter.strongest
-                    self.blocked = False
+                self.blocked = self.fallen() or (self.replay_end and self.blocked)
             else:
                 address = (n - self.offset) & 0x1FF
                 self.fifo[address & 0xFF] = soft
@@ -500,7 +498,7 @@ class Carrier:
                 self.state = LOCKED
                 self.events.append(("lock_gained", n))
                 outcome = self.lock_return(n, slot)
-            elif adapter.strongest << BLOCKED_SHIFT < self.loss_strength:
+            elif self.fallen():
                 self.blocked = True
         self.replay_end = False
         return outcome
@@ -515,16 +513,28 @@ class Carrier:
         self.lost = min(0xFFFF, self.lost + count)
         self.events.append(("symbols_lost", count))
 
-    def lock_return(self, n, slot):
+    def restore_point(self):
+        """Newest valid checkpoint at or before the commit point, or None."""
         best = None
         for index, saved in enumerate(self.checkpoints):
             if saved is None or wrap_signed(self.commit - saved["k"], 16) < 0:
                 continue
             if best is None or wrap_signed(saved["k"] - self.checkpoints[best]["k"], 16) > 0:
                 best = index
+        return best
+
+    def fallen(self):
+        """Some antenna's strength is below an eighth of what the restore point recorded."""
+        best = self.restore_point()
+        if best is None:
+            return False
+        return any(now < saved for now, saved in zip(self.adapter.strength, self.checkpoints[best]["strength"]))
+
+    def lock_return(self, n, slot):
+        best = self.restore_point()
         write_slot = self.write_slot_at_return(slot)
-        # only an outage in which the signal was blocked is replayed.  A loss with the signal present would
-        # form the same symbols again, so what it withdrew is counted as lost
+        # only an outage in which an antenna lost its signal is replayed.  A loss with the signal present on
+        # every antenna would form the same symbols again, so what it withdrew is counted as lost
         if (best is not None and self.settings["replay_enable"] and self.blocked
                 and wrap_signed(write_slot - (self.checkpoints[best]["slot"] - 1), 16)
                 <= LAG_LIMIT):
