@@ -703,7 +703,7 @@ module cdm_core #(
   logic [1:0][1:0]  quadrant;
   logic [1:0][7:0]  error_metric;
   logic [1:0]       weights_done;
-  logic [1:0][12:0] strongest;
+  logic [1:0][3:0][12:0] strength;
   logic [1:0]       quarter_valid;
   logic [1:0]       quarter_a;
   logic [1:0]       quarter_b;
@@ -810,7 +810,7 @@ module cdm_core #(
     .quarter          (quarter_a),
     .weights          (weights_a),
     .weight_lead      (weight_lead_a),
-    .strongest        (strongest[0])
+    .strength         (strength[0])
   );
 
   clock_gate u_cg_adapt_b (
@@ -846,7 +846,7 @@ module cdm_core #(
     .quarter          (quarter_b),
     .weights          (weights_b),
     .weight_lead      (weight_lead_b),
-    .strongest        (strongest[1])
+    .strength         (strength[1])
   );
 
   // replay control and symbol output
@@ -905,7 +905,7 @@ module cdm_core #(
     .quadrant           (quadrant),
     .error_metric       (error_metric),
     .weights_done       (weights_done),
-    .strongest          (strongest),
+    .strength           (strength),
     .slot_end_valid     (slot_end_valid),
     .slot_end_carrier   (slot_end_carrier),
     .slot_end_slot      (slot_end_slot),

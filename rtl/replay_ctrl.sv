@@ -19,7 +19,7 @@ module replay_ctrl (
   input  logic [1:0][1:0]   quadrant,
   input  logic [1:0][7:0]   error_metric,
   input  logic [1:0]        weights_done,
-  input  logic [1:0][12:0]  strongest,
+  input  logic [1:0][3:0][12:0] strength,
   input  logic              slot_end_valid,
   input  logic              slot_end_carrier,
   input  logic [15:0]       slot_end_slot,
@@ -210,6 +210,7 @@ module replay_ctrl (
       logic [1:0]  cp_valid;
       logic [1:0][15:0] cp_number;
       logic [1:0][15:0] cp_slot;
+      logic [1:0][3:0][9:0] cp_strength;
       logic        enabled;
       logic        enabled_seen;
       logic        enable_seen;
@@ -230,7 +231,6 @@ module replay_ctrl (
       logic        freeze;
       logic        symbol_rules;
       logic [15:0] lost_add;
-      logic [12:0] loss_strength;
       logic        blocked;
       logic        replay_end;
 
@@ -282,6 +282,8 @@ module replay_ctrl (
       logic [15:0] restore_slot;
       logic [15:0] lag;
       logic        rewind_ok;
+      logic [3:0]  below;
+      logic        fallen;
 
       assign cm_minus_0 = commit_number - cp_number[0];
       assign cm_minus_1 = commit_number - cp_number[1];
@@ -292,15 +294,24 @@ module replay_ctrl (
       assign restore_slot = cp_slot[best] - 16'd1;
       assign lag = write_slot - restore_slot;
 
+      // antennas below an eighth of their strength at the restore point, with this symbol's strengths in cycle 1
+      always_comb begin
+        for (int a = 0; a < 4; a++) begin
+          below[a] = strength[c][a] < 13'(cp_strength[best][a]);
+        end
+      end
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           best <= 1'b0;
           any_candidate <= 1'b0;
           rewind_ok <= 1'b0;
+          fallen <= 1'b0;
         end else begin
           best <= best_next;
           any_candidate <= candidate != 2'b00;
           rewind_ok <= replay_enable && blocked && any_candidate && (signed'(lag) <= 16'sd1000);
+          fallen <= any_candidate && below != 4'd0;
         end
       end
 
@@ -489,9 +500,7 @@ module replay_ctrl (
                 end else if (!protect && high) begin
                   state <= OUTAGE;
                   // a loss in the first symbol after a protected replay belongs to the outage that it replayed
-                  if (!replay_end) begin
-                    blocked <= 1'b0;
-                  end
+                  blocked <= fallen || (replay_end && blocked);
                 end else begin
                   need_write <= 1'b1;
                 end
@@ -508,9 +517,9 @@ module replay_ctrl (
                     write_on <= 1'b0;
                     gap <= 1'b1;
                   end
-                end else if ({strongest[c], 2'b00} < 15'(loss_strength)) begin
-                  // the strongest antenna below a quarter of its strength at the loss: the signal was blocked, and
-                  // only then is the stretch replayed, since with the signal present a replay forms the same symbols
+                end else if (fallen) begin
+                  // an antenna lost its signal after the restore point, and only then is the stretch replayed,
+                  // since with the signal present on every antenna a replay forms the same symbols
                   blocked <= 1'b1;
                 end
               end
@@ -666,7 +675,6 @@ module replay_ctrl (
           counts <= '0;
           carrier_target_slot <= 16'd0;
           carrier_target_restore <= 1'b0;
-          loss_strength <= 13'd0;
         end else begin
           if (symbol_event) begin
             average <= average_next;
@@ -679,9 +687,6 @@ module replay_ctrl (
           if (locked_writing) begin
             if (!protect && high) begin
               fifo_next <= commit_addr;
-              if (!replay_end) begin
-                loss_strength <= strongest[c];
-              end
             end else begin
               fifo_next <= symbol_addr + 9'd1;
               if (protect) begin
@@ -769,6 +774,9 @@ module replay_ctrl (
       always_ff @(posedge record_clk) begin
         cp_number[slot_end_slot[6]] <= number;
         cp_slot[slot_end_slot[6]] <= slot_end_slot;
+        for (int a = 0; a < 4; a++) begin
+          cp_strength[slot_end_slot[6]][a] <= 10'(strength[c][a] >> 3);
+        end
       end
 
       clock_gate u_cg_symbol (

@@ -24,7 +24,7 @@ module weight_adapt (
   input  logic [1:0]         quarter,
   output logic [3:0][31:0]   weights,
   output logic [3:0]         weight_lead,
-  output logic [12:0]        strongest
+  output logic [3:0][12:0]   strength
 );
 
   logic [3:0] step;
@@ -164,7 +164,6 @@ module weight_adapt (
   // antenna strengths, strength + ((|zI| + |zQ| - strength) >>> 2) taken as (|zI| + |zQ| + 3 strength) >> 2,
   // written at the end of cycle 0
   logic             strength_clk;
-  logic [3:0][12:0] strength;
 
   clock_gate u_cg_strength (
     .clk         (clk),
@@ -200,8 +199,9 @@ module weight_adapt (
     end
   endgenerate
 
-  // strongest antenna in cycle 2, for the leak and for replay_ctrl's outage test
+  // strongest antenna in cycle 2, for the leak
   logic             strongest_clk;
+  logic [12:0]      strongest;
   logic [1:0][12:0] strength_pair;
   logic [12:0]      strongest_next;
 
