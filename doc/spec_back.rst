@@ -257,8 +257,9 @@ strobes in symbol_z, where an antenna without a strobe counts as 0:
 ``s(a) = s(a) + ((|zI(a)| + |zQ(a)| - s(a)) >>> 2)``.  ``smax`` (13 bits,
 reset and start 0) is the largest of the four after the update, and
 antenna ``a`` is weak when ``4 s(a) < smax``.  The weak antennas set the
-leak (see Adaptation), and ``smax`` tells replay_ctrl whether a lost
-carrier's signal was blocked (see Rewind rule).
+leak (see Adaptation).  The four strengths also go to replay_ctrl, which
+keeps them with the checkpoints and tells from them whether an antenna
+lost its signal after a loss of lock (see Rewind rule).
 
 Adaptation and carrier loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,13 +332,12 @@ Schedule, counted from the registered combiner output in cycle 0 (a value
      - register
    * - 1
      - decision, ``e``, soft symbol, ``m`` (to replay_ctrl) and
-       ``|yI| + |yQ|``, and the four strengths ``s(a)``; ``level``
-       written at the end of the cycle
+       ``|yI| + |yQ|``, and the four strengths ``s(a)`` (to
+       replay_ctrl); ``level`` written at the end of the cycle
    * - 2
      - the loop's two terms ``(pe << 5) >>> carrier_ki_shift`` and
-       ``(pe << 5) >>> carrier_kp_shift``, ``me`` and ``smax`` (to
-       replay_ctrl); update products of antenna ``a`` issued in cycle
-       ``2 + a``
+       ``(pe << 5) >>> carrier_kp_shift``, ``me`` and ``smax``; update
+       products of antenna ``a`` issued in cycle ``2 + a``
    * - 3
      - ``freq``, ``dphi`` and the four weak bits
    * - 4
@@ -384,10 +384,11 @@ start), and saves when checkpoints are enabled at that moment, so the
 decision does not depend on how far timing runs ahead of the symbols.  At
 a slot end where gardner_timing saved the checkpoint (slot_end_saved),
 the beamformer records which antennas still hold a strobe older than the
-horizon (``d > 0``) and the carrier's grid, and replay_ctrl records ``k = n`` of the next symbol
-and ``g`` and marks the checkpoint valid if checkpoints are still
-enabled, or invalid if they are not.  A slot end without a save changes
-no record.  Checkpoints are enabled in every state except outage, so two
+horizon (``d > 0``) and the carrier's grid, and replay_ctrl records
+``k = n`` of the next symbol, ``g`` and ``cs(a) = s(a) >> 3`` of each
+antenna (10 bits), and marks the checkpoint valid if checkpoints are
+still enabled, or invalid if they are not.  A slot end without a save
+changes no record.  Checkpoints are enabled in every state except outage, so two
 checkpoints, 64 and 128 slots old, exist before the outage is seen, and
 an outage keeps the checkpoints recorded before it.  The one exception is
 a checkpoint saved before the outage is seen in a slot that ends in the
@@ -417,13 +418,18 @@ symbol, after the lock detector has taken its ``m``:
   symbols exist, or ``cm = n + 1`` while protected (below).
 * Locked, writing, not protected, ``avg`` high: lock is lost
   (lock_lost), the state is outage, the FIFO write address returns to the
-  commit point and the symbol is not written.  ``loss_s`` takes the
-  symbol's ``smax`` and ``blocked`` is cleared, except in the first
-  symbol after a protected replay, which keeps both.
+  commit point and the symbol is not written.  ``blocked`` takes
+  ``fallen``, or keeps a set value in the first symbol after a protected
+  replay.
 * Outage: nothing is written, and the carrier loop is frozen, so
   ``freq`` keeps the value that it had in lock.  When ``avg`` is low,
   lock returns (lock_gained) and the rewind rule below is applied.
-  Otherwise ``blocked`` is set when ``4 smax < loss_s``.
+  Otherwise ``blocked`` is set when ``fallen`` is.
+
+``fallen`` holds for a symbol when a restore point exists (see Rewind
+rule) and some antenna ``a`` has ``s(a) < cs(a)`` of the restore point,
+with the strengths after the symbol's update.  An antenna that is not
+enabled has ``s(a) = 0`` and never falls.
 
 While writing has not started after a loss, each symbol formed is counted
 as lost.
@@ -455,16 +461,23 @@ lag, with the filter's window of 16 slots, stays below 1016 of the
 bank's 1024 slots, which leaves the front end's bound of 1006 for the
 first job).
 
-A loss is thus replayed only as an outage, in which the strongest
-antenna fell below a quarter of its strength at the loss, so the signal
-was blocked.  Where lock is lost with the signal present, the strobes
-and members of a replay would be those formed before, and a replay
-would commit the same off-peak or shifted symbols with the weights of
-the moment lock returned.  Such a loss is handled as one beyond the lag
-limit, and its symbols from the commit point on are counted as lost.
-A protected replay ends with ``avg`` still high when the replayed
-stretch is not yet clean, and the loss in the next symbol is the same
-outage, so it keeps ``blocked`` and is replayed again.  In a replay:
+A loss is thus replayed only as an outage, in which some antenna fell
+below an eighth of its strength at the restore point, from the symbol
+that lost lock to the one before lock returned.  This covers a carrier
+blocked on every antenna and the shadow of one antenna while the others
+keep the signal.  The strength at the restore point is taken and not the
+one at the loss, because the loss is usually seen 10 to 20 symbols after
+a fast shadow has taken the antenna to 0, while the restore point lies
+before the commit point, normally 32 symbols or more before the loss.
+Where lock is lost with the signal present on every antenna, the strobes
+and members of a replay would be those formed before, and a replay would
+commit the same off-peak or shifted symbols with the weights of the
+moment lock returned.  Such a loss is handled as one beyond the lag limit, and its symbols from the
+commit point on are counted as lost.  A protected replay ends with
+``avg`` still high when the replayed stretch is not yet clean, and the
+loss in the next symbol is the same outage, whose restore point now lies
+in the replayed stretch, so it keeps ``blocked`` and is replayed again.
+In a replay:
 
 * the carrier's pipeline is drained, gardner_timing and the beamformer
   restore checkpoint ``g[6]`` and the front end's pointer is rewound to
@@ -501,22 +514,28 @@ replay_ctrl keeps for each carrier:
      - width
      - reset
      - meaning
-   * - ``loss_s``
-     - 13
+   * - ``cs(a)``
+     - 2 x 4 x 10
+     - none
+     - ``s(a) >> 3`` of each antenna with each checkpoint record
+   * - ``fallen``
+     - 1
      - 0
-     - ``smax`` of the symbol that lost lock
+     - some antenna below ``cs(a)`` of the restore point, in cycle 2
    * - ``blocked``
      - 1
      - 0
-     - the strongest antenna fell below a quarter of ``loss_s`` in the outage
+     - an antenna fell in the outage, so the loss may be replayed
    * - ``replay_end``
      - 1
      - 0
      - set at the slot end that ends a protected replay, cleared by the next symbol's rules
 
-Both ``blocked`` and ``loss_s`` are written with the symbol rules in
-cycle 2, from ``smax`` in cycle 2, and the lag test's register takes
-``blocked`` a cycle later, well before the next symbol.
+``fallen`` is registered every cycle from the strengths, which
+weight_adapt writes at the end of cycle 0, and from the registered
+restore point, so in cycle 2 it holds for the symbol's own strengths.
+``blocked`` is written with the symbol rules in cycle 2, and the lag
+test's register takes it a cycle later, well before the next symbol.
 
 A carrier enable, and the end of a capture restart for an enabled carrier,
 start the carrier: the state is acquiring, timing, pairing and weights
@@ -764,10 +783,10 @@ weight_adapt:
      - out
      - 4
      - leading antennas, to the beamformer
-   * - strongest
+   * - strength
      - out
-     - 13
-     - ``smax``, cycle 2, to replay_ctrl
+     - 4 x 13
+     - ``s(a)``, written at the end of cycle 0, to replay_ctrl
 
 replay_ctrl:
 
@@ -790,7 +809,7 @@ replay_ctrl:
      - in
      - 1, 1, 16
      - from the beamformer
-   * - decision_valid, soft_i, soft_q, quadrant, error_metric, weights_done, strongest
+   * - decision_valid, soft_i, soft_q, quadrant, error_metric, weights_done, strength
      - in
      - per carrier
      - from u_adapt_a and u_adapt_b

@@ -1283,19 +1283,19 @@ Known weaknesses
 * The leak spreads the weight over the antennas within a few hundred
   symbols of lock, not at once.  A fast, full shadow of the antenna that
   holds the most weight soon after lock can still lose lock as the
-  antenna falls, and since the other antennas keep their signal, the
-  loss is not replayed and its symbols are counted as lost.  A model
-  sweep of 48 seeds of one input (carrier A at 30 LSB with gains 1.00,
-  0.75, 0.79 and 0.81, carrier B at 45.9 LSB, clean, antenna 0 of both
+  antenna falls, and the loss is replayed.  A model sweep of 48 seeds of
+  one input (carrier A at 30 LSB with gains 1.00, 0.75, 0.79 and 0.81
+  and delays -0.052, 0.055, -0.018 and -0.003 symbol, carrier B at
+  45.9 LSB with gains 1.00, 0.99, 0.85 and 0.90, clean, antenna 0 of both
   carriers off within 5 symbols for 150, 220 slots after both locked;
   seeds of symbol data, noise, phases, sample timing and carrier B's
-  delays; not kept as scenes) lost lock on carrier A in 5 runs, each as
-  antenna 0 fell, with every decision right and 100 to 334 symbols
-  counted as lost.  The model of the previous rule, whose leak stopped
-  for every antenna below the level of 5632, lost lock in 9 of the same
-  runs, 4 of them when antenna 0 returned, and replayed each loss with
-  every decision right.  Until the weight has spread, the grid follows
-  the antenna that holds it.
+  delays; not kept as scenes) lost lock on carrier A in 8 runs, each
+  15 to 23 slots after antenna 0 began to fall and none when it
+  returned.  Every loss was replayed with every decision right and LOST
+  at 0.  Until the weight has spread, the grid follows the antenna that
+  holds it.  No kept scene loses lock in a shadow of one antenna, so the
+  bench sees the per-antenna outage test only in the blocked stretches
+  of test=outage, workload, replay and rewind_restart.
 * With the leak running, the combiner output of a strong carrier settles
   short of the decision by about ``2^18 / sum |z(a)|^2`` of its
   amplitude, so the soft symbols' amplitude depends on the signal power
@@ -1315,21 +1315,25 @@ Known weaknesses
   constellation grew with it.  Release 1.1 did not lock carrier A on one antenna at
   14 LSB or below within 1,500 slots.  No kept scene holds a carrier that
   low.
-* A loss of lock is replayed only when the strongest antenna's strength
-  falls below a quarter of its value at the loss.  With heavy noise the
-  margin is small on both sides: in test=workload's blocked stretch
-  (noise level 30) the strength fell to about a sixth, and in model runs
-  of clean carriers at 10 to 11.6 LSB on one or two antennas that lost
-  lock with the signal present (timing loops off the symbol peak; not
-  kept as scenes) it fell to as little as 0.32 of its value at the loss.  A stretch
-  blocked so briefly, or so noisy, that the strength stays above a
-  quarter is counted as lost instead of replayed.  A loss in the symbol
-  that follows a protected replay is replayed as part of the same
-  outage, whatever the signal, so a carrier whose replay ends with the
-  signal present but off the peak can still commit wrong decisions
-  there without counting them.  No kept scene loses lock with the
-  signal present, so the rule that counts such a loss as lost is seen
-  in the model only.
+* A loss of lock is replayed only when some antenna's strength falls
+  below an eighth of its value at the restore point during the outage.
+  In the model, the blocked stretches of test=outage, workload, replay
+  and rewind_restart took the lowest antenna to 0.02 to 0.06 of its value
+  (test=workload, noise level 30, is the highest), the fast shadows of
+  the sweep above to 0.005 or less, and clean carriers that lost lock
+  with the signal present (one antenna at 10 LSB, two at 10.5 and
+  11.6 LSB; timing loops off the symbol peak; not kept as scenes) to
+  0.33 to 0.35 at the least.  A stretch blocked so briefly, or so
+  noisy, that every antenna stays above an eighth is counted as lost
+  instead of replayed, and a carrier whose strobes fall below an eighth
+  with the signal present would be replayed.  Only falls are seen: a
+  loss of lock as a shadowed antenna returns is counted as lost, which
+  the sweep above did not show.  A loss in the symbol that follows a
+  protected replay is replayed as part of the same outage, whatever the
+  signal, so a carrier whose replay ends with the signal present but off
+  the peak can still commit wrong decisions there without counting them.
+  No kept scene loses lock with the signal present, so the rule that
+  counts such a loss as lost is seen in the model only.
 * A loss with the signal present counts the symbols that were formed
   from the commit point to the return of lock.  A timing loop that
   slipped a whole symbol in that stretch makes LOST differ by one from
