@@ -446,14 +446,17 @@ H1 and H2 on release 1.1's function, and H3 and H4 on the RTL of commit
      - The leak ran on every symbol, so the combiner output settled short
        of the decision by about ``2^18 / sum |z(a)|^2`` of its amplitude,
        and the lock reference stopped at its floor of 160.  A clean
-       carrier on antenna 2 alone at 22.3 LSB settled at |y| of about 100
+       carrier on antenna 2 alone at 22.3 LSB settled at ``|y|`` of about 100
        with a metric near 30, and never locked; both carriers on two
        antennas at 18 LSB did not lock either.  Release 1.1 locked both.
      - serious
      - The leak runs only while the level is at least 5632, so a weak
        carrier's output settles at about that level (a reference of 176)
-       and the metric measures the constellation's spread.
-     - test=shadow, scenes weak_one and weak_pair
+       and the metric measures the constellation's spread.  An antenna
+       below a quarter of the carrier's strongest leaks four times as
+       fast at any level, so a shadowed antenna still gives up its
+       weight, and the strongest antenna never does.
+     - test=shadow, scenes weak_one, weak_pair and fast_shadow
    * - H4
      - The grid followed the mean time of all members.  After a start on
        two antennas whose loops parted from the Gardner detector's

@@ -525,6 +525,18 @@ commit names that reason.  These changes have been made since:
   clean carrier on one antenna at 22.3 LSB or on two at 18 LSB never
   locked, and a grid on the members' mean lay between two loops that
   parted after a start, so the symbol numbering moved by one.
+* after run 43, weight_adapt leaks the weight of an antenna whose
+  strobes fall below a quarter of the carrier's strongest antenna four
+  times as fast and at any level, and replay_ctrl replays a loss of lock
+  only when some antenna fell below an eighth of its strength at the
+  restore point, and counts the withdrawn symbols as lost otherwise (see
+  the back end's Adaptation and Rewind rule sections).  On the RTL of run 43, whose leak stopped
+  for every antenna below the level of 5632, a fast shadow of antenna 0
+  soon after lock kept that antenna's weight, and its return took the
+  carrier out of lock.  After a loss of lock with the signal present on
+  every antenna, the protected replay committed the same off-peak
+  symbols again, with wrong decisions and a symbol sent twice and no
+  loss counted.
 
 Known open points of the frozen RTL are listed in the verification
 document (the surviving mutants and the weaknesses).
@@ -553,7 +565,8 @@ the sign-off times the SPI input bound also to each input's own bond pad,
 which the views do not hold (runs/r41_release.rst).
 
 Release 1.2 is the design of run 43.  Its RTL is release 1.1's with the
-pairing grid, the weight leak and the lock reference listed above, and
+pairing grid, the weight leak at the level of 5632 and the lock
+reference listed above, without the changes made after run 43, and
 its layout is run 43's final database, made from an empty build with the
 shift-hold stage's buffers at register clock pins over 97% of the clock
 slew limit (runs/r43_release.rst).  The sign-off command passes every

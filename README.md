@@ -38,6 +38,14 @@ antennas, and after a start on two antennas whose timing loops part:
   (Slicer and Adaptation; H2 and H3);
 * the lock metric follows the combiner's amplitude (H2).
 
+The present RTL, which run 43 has not laid out, adds two rules.  The
+weight of an antenna whose strobes fall below a quarter of the carrier's
+strongest antenna leaks four times as fast at any level, so a shadowed
+antenna gives up its weight even while the level is below 5632
+(Adaptation; H3).  A loss of lock is replayed only when some antenna
+fell below an eighth of its strength at the restore point, and otherwise
+the withdrawn symbols are counted in LOST_A or LOST_B (Rewind rule).
+
 test=shadow plays seven scenes from a chip reset each, with every
 decision compared with the transmitted symbols, no excused stretch,
 LOST_A and LOST_B at 0 and lock kept: fade, fast_shadow and shadow_turns
