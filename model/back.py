@@ -23,6 +23,10 @@ LEAK_LEVEL = 5632
 AMPLITUDE_INIT = 1023
 # each threshold that the strobe amplitude lies below doubles the timing loop's gain
 BOOST_LEVELS = (512, 362, 256, 181)
+STRENGTH_SHIFT = 2
+WEAK_SHIFT = 2
+WEAK_BOOST = 2
+BLOCKED_SHIFT = 3
 
 
 def sat(value, bits):
@@ -140,6 +144,8 @@ class Adapter:
         self.weights = [(0, 0)] * 4
         self.freq = 0
         self.level = LEVEL_INIT
+        self.strength = [0] * 4
+        self.strongest = 0
 
     def start(self, antenna_enable):
         self.weights = [(0, 0)] * 4
@@ -149,6 +155,14 @@ class Adapter:
                 break
         self.freq = 0
         self.level = LEVEL_INIT
+        self.strength = [0] * 4
+        self.strongest = 0
+
+    def measure(self, z):
+        """Each antenna's strength, a short average of |zI| + |zQ| of its strobes, and the largest of the four."""
+        for a, (z_i, z_q) in enumerate(z):
+            self.strength[a] += (abs(z_i) + abs(z_q) - self.strength[a]) >> STRENGTH_SHIFT
+        self.strongest = max(self.strength)
 
     def combine(self, z):
         acc_i = 0
@@ -198,13 +212,25 @@ class Adapter:
             dphi = clamp((scaled >> settings["carrier_kp_shift"]) + (self.freq >> 4),
                          -2048, 2048)
         r_c = 16384 - ((dphi * dphi) >> 15)
-        # the leak follows the step size, so that the LMS refills it with the same error at any setting
-        if settings["adapt_enable"] and not hold and self.level >= LEAK_LEVEL:
-            r_c -= LEAK_BASE >> max(mu, 2)
         r_s = -dphi
-        self.weights = [(sat((u_i * r_c - u_q * r_s + 8192) >> 14, 16),
-                         sat((u_i * r_s + u_q * r_c + 8192) >> 14, 16))
-                        for u_i, u_q in updated]
+        # the leak follows the step size, so that the LMS refills it with the same error at any setting.  An
+        # antenna whose strobes are weak against the strongest one leaks below the level floor too, so a shadowed
+        # antenna gives up its weight while the others grow
+        leak = LEAK_BASE >> max(mu, 2)
+        weak_leak = LEAK_BASE >> max(mu - WEAK_BOOST, 2)
+        weights = []
+        for a, (u_i, u_q) in enumerate(updated):
+            weak = self.strength[a] << WEAK_SHIFT < self.strongest
+            running = settings["adapt_enable"] and not hold
+            if running and weak:
+                r_a = r_c - weak_leak
+            elif running and self.level >= LEAK_LEVEL:
+                r_a = r_c - leak
+            else:
+                r_a = r_c
+            weights.append((sat((u_i * r_a - u_q * r_s + 8192) >> 14, 16),
+                            sat((u_i * r_s + u_q * r_a + 8192) >> 14, 16)))
+        self.weights = weights
 
     def quarter_turn(self, q):
         turned = []
@@ -239,6 +265,8 @@ class Carrier:
         self.lost = 0
         self.events = []
         self.state = OFF
+        self.blocked = False
+        self.replay_end = False
 
     def antennas(self):
         enable = self.settings["antenna_enable"]
@@ -396,7 +424,8 @@ class Carrier:
                 pending = [bool(q) and wrap_signed(horizon - q[0][0], 13) > 0
                            for q in self.queues]
                 self.checkpoints[index] = {"streams": snapshot, "pending": pending,
-                                           "grid": self.grid, "k": self.number, "slot": slot}
+                                           "grid": self.grid, "k": self.number, "slot": slot,
+                                           "strength": [s >> BLOCKED_SHIFT for s in self.adapter.strength]}
                 if self.state == LOCKED and not self.write_on:
                     self.write_on = True
                     self.gap = False
@@ -407,6 +436,7 @@ class Carrier:
                 self.checkpoints[index] = None
         if self.protected and wrap_signed(slot - self.return_slot, 16) >= 0:
             self.protected = False
+            self.replay_end = True
             self.reference = self.number
 
     # one symbol
@@ -421,6 +451,7 @@ class Carrier:
         adapter = self.adapter
         y = adapter.combine(z)
         e, quadrant, metric, soft = adapter.decide(y)
+        adapter.measure(z)
         self.average += ((metric << 4) - self.average) >> 3
         n = self.number
         before_commit = wrap_signed(n - self.commit, 16) < 0
@@ -459,6 +490,8 @@ class Carrier:
                 self.state = OUTAGE
                 self.events.append(("lock_lost", n))
                 self.fifo_write = self.fifo_commit
+                # a loss in the first symbol after a protected replay belongs to the outage that it replayed
+                self.blocked = self.fallen() or (self.replay_end and self.blocked)
             else:
                 address = (n - self.offset) & 0x1FF
                 self.fifo[address & 0xFF] = soft
@@ -473,6 +506,9 @@ class Carrier:
                 self.state = LOCKED
                 self.events.append(("lock_gained", n))
                 outcome = self.lock_return(n, slot)
+            elif self.fallen():
+                self.blocked = True
+        self.replay_end = False
         return outcome
 
     def advance_commit(self):
@@ -485,15 +521,29 @@ class Carrier:
         self.lost = min(0xFFFF, self.lost + count)
         self.events.append(("symbols_lost", count))
 
-    def lock_return(self, n, slot):
+    def restore_point(self):
+        """Newest valid checkpoint at or before the commit point, or None."""
         best = None
         for index, saved in enumerate(self.checkpoints):
             if saved is None or wrap_signed(self.commit - saved["k"], 16) < 0:
                 continue
             if best is None or wrap_signed(saved["k"] - self.checkpoints[best]["k"], 16) > 0:
                 best = index
+        return best
+
+    def fallen(self):
+        """Some antenna's strength is below an eighth of what the restore point recorded."""
+        best = self.restore_point()
+        if best is None:
+            return False
+        return any(now < saved for now, saved in zip(self.adapter.strength, self.checkpoints[best]["strength"]))
+
+    def lock_return(self, n, slot):
+        best = self.restore_point()
         write_slot = self.write_slot_at_return(slot)
-        if (best is not None and self.settings["replay_enable"]
+        # only an outage in which an antenna lost its signal is replayed.  A loss with the signal present on
+        # every antenna would form the same symbols again, so what it withdrew is counted as lost
+        if (best is not None and self.settings["replay_enable"] and self.blocked
                 and wrap_signed(write_slot - (self.checkpoints[best]["slot"] - 1), 16)
                 <= LAG_LIMIT):
             self.events.append(("rewind", self.checkpoints[best]["slot"] - 1, n))

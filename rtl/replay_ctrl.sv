@@ -19,6 +19,7 @@ module replay_ctrl (
   input  logic [1:0][1:0]   quadrant,
   input  logic [1:0][7:0]   error_metric,
   input  logic [1:0]        weights_done,
+  input  logic [1:0][3:0][12:0] strength,
   input  logic              slot_end_valid,
   input  logic              slot_end_carrier,
   input  logic [15:0]       slot_end_slot,
@@ -209,6 +210,7 @@ module replay_ctrl (
       logic [1:0]  cp_valid;
       logic [1:0][15:0] cp_number;
       logic [1:0][15:0] cp_slot;
+      logic [1:0][3:0][9:0] cp_strength;
       logic        enabled;
       logic        enabled_seen;
       logic        enable_seen;
@@ -229,6 +231,8 @@ module replay_ctrl (
       logic        freeze;
       logic        symbol_rules;
       logic [15:0] lost_add;
+      logic        blocked;
+      logic        replay_end;
 
       // lock detector, loaded with this symbol's metric in cycle 1
       logic signed [12:0] average_step;
@@ -278,6 +282,8 @@ module replay_ctrl (
       logic [15:0] restore_slot;
       logic [15:0] lag;
       logic        rewind_ok;
+      logic [3:0]  below;
+      logic        fallen;
 
       assign cm_minus_0 = commit_number - cp_number[0];
       assign cm_minus_1 = commit_number - cp_number[1];
@@ -288,15 +294,24 @@ module replay_ctrl (
       assign restore_slot = cp_slot[best] - 16'd1;
       assign lag = write_slot - restore_slot;
 
+      // antennas below an eighth of their strength at the restore point, with this symbol's strengths in cycle 1
+      always_comb begin
+        for (int a = 0; a < 4; a++) begin
+          below[a] = strength[c][a] < 13'(cp_strength[best][a]);
+        end
+      end
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           best <= 1'b0;
           any_candidate <= 1'b0;
           rewind_ok <= 1'b0;
+          fallen <= 1'b0;
         end else begin
           best <= best_next;
           any_candidate <= candidate != 2'b00;
-          rewind_ok <= replay_enable && any_candidate && (signed'(lag) <= 16'sd1000);
+          rewind_ok <= replay_enable && blocked && any_candidate && (signed'(lag) <= 16'sd1000);
+          fallen <= any_candidate && below != 4'd0;
         end
       end
 
@@ -424,6 +439,8 @@ module replay_ctrl (
           weights_seen <= 1'b0;
           restore_sequence <= 1'b0;
           restarted <= 1'b0;
+          blocked <= 1'b0;
+          replay_end <= 1'b0;
           replay_quadrant <= 2'd0;
           active <= 1'b0;
           protect_at_symbol <= 1'b0;
@@ -482,6 +499,8 @@ module replay_ctrl (
                   end
                 end else if (!protect && high) begin
                   state <= OUTAGE;
+                  // a loss in the first symbol after a protected replay belongs to the outage that it replayed
+                  blocked <= fallen || (replay_end && blocked);
                 end else begin
                   need_write <= 1'b1;
                 end
@@ -498,11 +517,16 @@ module replay_ctrl (
                     write_on <= 1'b0;
                     gap <= 1'b1;
                   end
+                end else if (fallen) begin
+                  // an antenna lost its signal after the restore point, and only then is the stretch replayed,
+                  // since with the signal present on every antenna a replay forms the same symbols
+                  blocked <= 1'b1;
                 end
               end
               default: begin
               end
             endcase
+            replay_end <= 1'b0;
           end
 
           // committed decision back from the FIFO
@@ -604,6 +628,7 @@ module replay_ctrl (
             end
             if (protect_ends) begin
               protect <= 1'b0;
+              replay_end <= 1'b1;
             end
             if (replaying && signed'(write_slot - slot_end_slot) <= 16'sd2) begin
               replaying <= 1'b0;
@@ -749,6 +774,9 @@ module replay_ctrl (
       always_ff @(posedge record_clk) begin
         cp_number[slot_end_slot[6]] <= number;
         cp_slot[slot_end_slot[6]] <= slot_end_slot;
+        for (int a = 0; a < 4; a++) begin
+          cp_strength[slot_end_slot[6]][a] <= 10'(strength[c][a] >> 3);
+        end
       end
 
       clock_gate u_cg_symbol (
