@@ -342,6 +342,100 @@ def parting():
     return scene
 
 
+# clean carriers held for this many slots after the later of the two locks in the model
+HELD = 2000
+
+EQUAL = (1.0, 1.0, 1.0, 1.0)
+ALIGNED = (0.0, 0.0, 0.0, 0.0)
+
+
+def held_scene(name, ctrl, locked, position=(0.37, 0.81)):
+    scene = Scene(name, locked + HELD, BETA)
+    scene.spi_write(0, CTRL, ctrl)
+    scene.noise = CLEAN_NOISE
+    scene.position = [sample_delay(part) for part in position]
+    return scene
+
+
+# antenna 0 of both carriers falls to 0 over 5 symbols 220 slots after carrier A locks in slot 502,
+# stays off for 150 and comes back over 5, while it still holds most of carrier A's weight
+def early_shadow():
+    locked = 502
+    scene = held_scene("early_shadow", 0x0FF, locked, (0.08, 0.34))
+    clean_carrier(scene, 0, 30, (1.00, 0.75, 0.79, 0.81), (-0.052, 0.055, -0.018, -0.003))
+    clean_carrier(scene, 1, 45.9, (1.00, 0.99, 0.85, 0.90), ALIGNED)
+    scene.symbol_seed = [0x02015E65, 0x7E6D11CB]
+    scene.noise_seed = [0x43167642 ^ (s * 0x1000193) for s in range(8)]
+    block(scene, [0, 4], locked + 220, locked + 220 + 5 + 150, ramp=5)
+    return scene
+
+
+# both carriers at 10.5 LSB on antennas 1 and 2
+def pair_10():
+    scene = held_scene("pair_10", 0x06F, 1008, (0.12, 0.55))
+    clean_carrier(scene, 0, 10.5, EQUAL, (0.0, -0.037, -0.028, 0.0))
+    clean_carrier(scene, 1, 10.5, EQUAL, ALIGNED)
+    return scene
+
+
+# both carriers at 10.0 LSB on antenna 3 alone
+def one_10():
+    scene = held_scene("one_10", 0x08F, 821)
+    clean_carrier(scene, 0, 10.0, EQUAL, (0.0, 0.0, 0.0, -0.050))
+    clean_carrier(scene, 1, 10.0, EQUAL, ALIGNED)
+    return scene
+
+
+# carrier A at 20.3 LSB on four antennas of unequal gain, carrier B at 13.5 LSB on each
+def four_20():
+    scene = held_scene("four_20", 0x0FF, 676, (0.063, 0.81))
+    clean_carrier(scene, 0, 20.3, (1.00, 0.79, 0.89, 0.71), (-0.025, 0.050, 0.008, 0.047))
+    clean_carrier(scene, 1, 13.5, EQUAL, ALIGNED)
+    scene.symbol_seed[0] = 0x05ACBBA3
+    return scene
+
+
+# both carriers at 11.6 LSB on antennas 1 and 2
+def pair_12():
+    scene = held_scene("pair_12", 0x06F, 544)
+    clean_carrier(scene, 0, 11.6, EQUAL, (0.0, -0.059, -0.065, 0.0))
+    clean_carrier(scene, 1, 11.6, EQUAL, ALIGNED)
+    return scene
+
+
+# both carriers at 13.8 LSB on antenna 1 alone
+def one_14():
+    scene = held_scene("one_14", 0x02F, 582, (0.12, 0.55))
+    for carrier in range(2):
+        clean_carrier(scene, carrier, 13.8, EQUAL, ALIGNED)
+    return scene
+
+
+# both carriers at 14 LSB on four antennas with gains from 0.71 to 1.00
+def four_14():
+    scene = held_scene("four_14", 0x0FF, 726, (0.11, 0.70))
+    clean_carrier(scene, 0, 14, (1.00, 0.71, 0.85, 0.78), ALIGNED)
+    clean_carrier(scene, 1, 14, (0.80, 1.00, 0.71, 0.90), ALIGNED)
+    return scene
+
+
+# both carriers at 18 LSB on antennas 0 and 2
+def pair_18():
+    scene = held_scene("pair_18", 0x05F, 629, (0.68, 0.09))
+    for carrier in range(2):
+        clean_carrier(scene, carrier, 18, EQUAL, ALIGNED)
+    scene.symbol_seed = [0x4F149B21, 0x552CE70F]
+    return scene
+
+
+# both carriers at 14 LSB on antennas 0 and 1
+def pair_14():
+    scene = held_scene("pair_14", 0x03F, 638, (0.12, 0.55))
+    for carrier in range(2):
+        clean_carrier(scene, carrier, 14, EQUAL, ALIGNED)
+    return scene
+
+
 def settings(ctrl):
     return {
         "antenna_enable": (ctrl >> 4) & 0xF,
@@ -473,10 +567,20 @@ SCENES = {
     "weak_one": weak_one,
     "weak_pair": weak_pair,
     "parting": parting,
+    "early_shadow": early_shadow,
+    "pair_10": pair_10,
+    "one_10": one_10,
+    "four_20": four_20,
+    "pair_12": pair_12,
+    "one_14": one_14,
+    "four_14": four_14,
+    "pair_18": pair_18,
+    "pair_14": pair_14,
 }
 
-# scenes without excused stretches, in which the model loses no symbol and sends no wrong decision
-CLEAN = ("shadow", "fade", "shadow_turns", "fast_shadow", "weak_one", "weak_pair", "parting")
+# scenes without excused stretches, in which the model must lose no symbol, send no wrong decision and keep lock
+HELD_SCENES = ("early_shadow", "pair_10", "one_10", "four_20", "pair_12", "one_14", "four_14", "pair_18", "pair_14")
+CLEAN = ("shadow", "fade", "shadow_turns", "fast_shadow", "weak_one", "weak_pair", "parting") + HELD_SCENES
 
 
 def main():
