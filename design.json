@@ -86,6 +86,7 @@
       "+test=spi",
       "+test=bist",
       "+test=shadow",
+      "+test=held",
       "+test=replay",
       "+test=bist_faults +sram_fault=g_bank[0]:300:46:1,g_bank[4]:20:7:0,g_bank[6]:129:27:0,g_bank[3]:77:50:1,g_bank[3]:77:35:1,g_bank[7]:77:2:1,u_ram_b:200:13:0"
     ]

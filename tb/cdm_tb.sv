@@ -32,6 +32,8 @@ module cdm_tb;
   localparam int MARK_SETUP_RESTART = 4;
   localparam int MARK_REPLAY_LIMIT = 5;
   localparam string STEADY_SCENES [6] = '{"fade", "fast_shadow", "shadow_turns", "weak_one", "weak_pair", "parting"};
+  localparam string HELD_SCENES [9] = '{"early_shadow", "pair_10", "one_10", "four_20", "pair_12", "one_14", "four_14",
+                                         "pair_18", "pair_14"};
 
   // pins
   logic       core_clk;
@@ -918,6 +920,20 @@ module cdm_tb;
     end
   endtask
 
+  // clean carriers at 10 to 20 LSB per antenna held 2,000 slots after lock, and a fast shadow soon after lock.
+  // The model's LOST values are read as well, but every transmitted symbol must arrive, so both must be 0
+  task automatic test_held();
+    logic [15:0] lost;
+    foreach (HELD_SCENES[i]) begin
+      if (i > 0) next_scene();
+      steady_scene(HELD_SCENES[i]);
+      spi_read(LOST_A, lost);
+      if (lost != 16'h0000) fail($sformatf("%s: LOST_A reads %0d", HELD_SCENES[i], lost));
+      spi_read(LOST_B, lost);
+      if (lost != 16'h0000) fail($sformatf("%s: LOST_B reads %0d", HELD_SCENES[i], lost));
+    end
+  endtask
+
   // carrier enables and antenna set changes in the tail of a scene
 
   localparam int STALE_SLOTS = 32;
@@ -1481,6 +1497,7 @@ module cdm_tb;
       "bist_faults": test_bist_faults();
       "offset": test_offset();
       "shadow": test_shadow();
+      "held": test_held();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

@@ -209,9 +209,11 @@ module symbol_sink (
     acquired_once[c] = 1'b0;
   endfunction
 
-  // a new scene: alignments, excused stretches and skips start again, and the data check counts
-  // received symbols from the scene's first
+  // a new scene: alignments, excused stretches, skips and the report limits start again, and the data
+  // check counts received symbols from the scene's first
   function automatic void new_scene();
+    reports = 0;
+    model_reports = 0;
     for (int c = 0; c < 2; c++) begin
       scene_base[c] = count[c];
       forget(c);
