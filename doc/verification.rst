@@ -355,6 +355,16 @@ those of the scene, which equal the transmitted symbol numbers.
        keep it until the scene's last slot.  In shadow the delayed
        antenna 2 costs no symbol and the symbols continue on antenna 2
        alone for the last 250 slots
+   * - test=held
+     - nine scenes of clean carriers (noise of about 0.5 LSB rms), each
+       from a chip reset with every register at its reset value and one
+       write of CTRL, and each 2,000 slots longer than the later lock of
+       the two carriers in the model.  early_shadow has a fast shadow of
+       antenna 0 soon after lock, and the other eight hold carriers at 10
+       to 20 LSB per antenna (see Clean carriers held after lock)
+     - as test=shadow: model and data checks with no excused stretch, and
+       lock kept from the first lock to the scene's last slot.  LOST_A
+       and LOST_B must read 0 after each scene, whatever the model gives
    * - test=replay
      - full load for 650 slots with carrier offsets of +3000 Hz and
        -2500 Hz, every antenna blocked from slot 260 to 300
@@ -452,6 +462,120 @@ in slot 516 and sent wrong decisions before its data was found again
 every carrier of test=shadow's seven scenes commits as many decisions as
 were transmitted, none of them wrong, with LOST_A and LOST_B at 0 and no
 loss of lock.
+
+Clean carriers held after lock
+------------------------------
+
+test=held holds clean carriers for 2,000 slots after lock.  In eight of
+its scenes the level is 10 to 20 LSB per antenna, where the Gardner
+detector's gain is low and a timing integrator wound up during
+acquisition returns slowly.  The ninth, early_shadow, takes antenna 0
+away within 5 symbols while it still holds most of carrier A's weight.
+Levels are the peak amplitude of each component of the received pulse in
+LSB of the 8-bit samples, and gains are parts of that level.  Path delays
+are zero where none is given.  Each scene's length is the later lock of
+its two carriers in the model plus 2,000 slots.  The timing phases and seeds of
+tests/cases/gen_cases.py were chosen with the model, and the lock slots
+below are the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - CTRL, slots
+     - carriers
+   * - early_shadow
+     - 0x00FF, 2,502
+     - A at 30 LSB with gains 1.00, 0.75, 0.79 and 0.81 and path delays
+       -0.052, 0.055, -0.018 and -0.003 symbol, B at 45.9 LSB with gains
+       1.00, 0.99, 0.85 and 0.90.  Antenna 0 of both falls to 0 over 5
+       symbols from slot 722, 220 slots after A locks, stays off for 150
+       symbols and comes back over 5
+   * - pair_10
+     - 0x006F, 3,008
+     - both at 10.5 LSB on antennas 1 and 2, A's path delays -0.037 and
+       -0.028 symbol
+   * - one_10
+     - 0x008F, 2,821
+     - both at 10.0 LSB on antenna 3, A's path delay -0.050 symbol
+   * - four_20
+     - 0x00FF, 2,676
+     - A at 20.3 LSB with gains 1.00, 0.79, 0.89 and 0.71 and path delays
+       -0.025, 0.050, 0.008 and 0.047 symbol, B at 13.5 LSB on each
+       antenna
+   * - pair_12
+     - 0x006F, 2,544
+     - both at 11.6 LSB on antennas 1 and 2, A's path delays -0.059 and
+       -0.065 symbol
+   * - one_14
+     - 0x002F, 2,582
+     - both at 13.8 LSB on antenna 1
+   * - four_14
+     - 0x00FF, 2,726
+     - both at 14 LSB, A with gains 1.00, 0.71, 0.85 and 0.78, B with
+       0.80, 1.00, 0.71 and 0.90
+   * - pair_18
+     - 0x005F, 2,629
+     - both at 18 LSB on antennas 0 and 2
+   * - pair_14
+     - 0x003F, 2,638
+     - both at 14 LSB on antennas 0 and 1
+
+On the present design the run fails in every scene, and it stays in the
+bench as a listed miss until the back end keeps such carriers locked.
+The RTL matches the model in every symbol of every scene.  The table
+gives the model's slots and the figures of tests/cases/check_model.py,
+and the bench reports the same faults: the lost lock on sts_lock two
+slots after the model's slot, the wrong decisions, the symbol sent twice
+and the turned quarter in the data check, and nonzero LOST_A or LOST_B.
+``make -f tb/bench.mk model-check`` fails on the same nine scenes and
+passes test=shadow's seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - carrier, lock gained, lost, back
+     - outcome
+   * - early_shadow
+     - A: 502, 743, 1,286
+     - the protected replay sends 89 wrong decisions, LOST_A 0
+   * - pair_10
+     - A: 1,008, 1,718, 2,556.  B: 404, 1,256, 2,273
+     - A's replay sends 806 wrong decisions, one symbol twice and the
+       later decisions a quarter turn off, LOST_A 0.  B comes back beyond
+       the lag limit, LOST_B 1,080
+   * - one_10
+     - A: 821, 1,385, 2,321.  B: 780, 1,864, 2,273
+     - A's replay sends 992 wrong decisions, one symbol twice and the
+       later decisions a quarter turn off, LOST_A 0.  B's replay sends
+       every decision right
+   * - four_20
+     - A: 676, 1,157, 2,030
+     - the replay sends 47 wrong decisions, LOST_A 0
+   * - pair_12
+     - A: 544, 1,333, 2,397
+     - back beyond the lag limit, LOST_A 1,132
+   * - one_14
+     - A: 582, 1,229, 2,294
+     - back beyond the lag limit, LOST_A 1,108
+   * - four_14
+     - A: 726, 1,385, 2,317
+     - the replay sends 808 wrong decisions, one symbol twice and the
+       later decisions a quarter turn off, LOST_A 0
+   * - pair_18
+     - B: 629, 1,196, 1,865
+     - the replay sends 29 wrong decisions, LOST_B 0
+   * - pair_14
+     - A: 638, 1,263, 2,298
+     - back beyond the lag limit, LOST_A 1,074
+
+The other carrier of each scene keeps lock and sends every decision
+right, apart from one_10's carrier B, which loses lock once.
+
+The check that LOST_A and LOST_B read 0 is new in this run.  It fails in
+pair_10, pair_12, one_14 and pair_14 with the values above and passes in
+the other five scenes.
 
 Design review cases
 -------------------
@@ -1295,6 +1419,9 @@ Known weaknesses
   lost; the model of commit 8faf7ca lost lock in 4.  Until the weight
   has spread, the grid follows the antenna that holds it, so a shadowed
   antenna in that time also moves the grid with its loop on noise.
+  test=held's scene early_shadow is such a case in which the replay
+  does not keep every decision right (see Clean carriers held after
+  lock).
 * With the leak running, the combiner output of a strong carrier settles
   short of the decision by about ``2^18 / sum |z(a)|^2`` of its
   amplitude, so the soft symbols' amplitude depends on the signal power
@@ -1303,7 +1430,8 @@ Known weaknesses
   model sweep of one antenna at 8 to 40 LSB and of antenna pairs at 8 to
   30 LSB (1,500 slots each, not kept), neither carrier locked at 8 LSB on
   one antenna, as on release 1.1, and every carrier locked from 10 LSB on
-  one antenna and from 8 LSB on two, with no wrong decision.
+  one antenna and from 8 LSB on two, with no wrong decision within the
+  1,500 slots.
 * The timing loop's gain grows with the square of the signal level, so at
   low levels its integrator settles slowly after a start.  In the same
   sweep, carrier A at 10 to 14 LSB on one antenna, and at 12 to 16 LSB
@@ -1312,16 +1440,20 @@ Known weaknesses
   14 LSB on one antenna its timing integrator moved from -1,419 to +137
   over the 700 symbols before the loss, and the spread of the
   constellation grew with it.  Release 1.1 did not lock carrier A on one antenna at
-  14 LSB or below within 1,500 slots.  No kept scene holds a carrier that
-  low.
+  14 LSB or below within 1,500 slots.  test=held holds carriers at 10 to
+  20 LSB for 2,000 slots after lock, and in each of its eight such scenes
+  a carrier loses lock with signal present.  Where lock returns within the
+  lag limit the replay sends 29 to 992 wrong decisions uncounted, in three
+  scenes with one symbol sent twice, and where it returns beyond the limit
+  1,074 to 1,132 symbols of a clean carrier are counted lost.
 * A blocked stretch replayed by a protected replay keeps the weights of
   the moment lock returned.  The weights that grew while the carrier was
   out of lock can lie in any quarter, and only the comparison before the
   commit point holds them to the earlier decisions, so a replay over a
   stretch where the carrier lost lock with signal present can still send
-  wrong decisions there without counting them as lost.  In the kept
-  scenes no carrier with one antenna shadowed loses lock, and neither does
-  test=shadow's first scene, where three antennas fade together.
+  wrong decisions there without counting them as lost.  In test=shadow
+  no carrier loses lock, and test=held shows the outcome in six of its
+  scenes.
 * A replay sends the symbols of a fully blocked stretch as decisions on
   noise, and the stretch is not counted as lost.  The runs excuse these
   decisions in the data check (carrier B in test=outage has about 600
@@ -1369,3 +1501,9 @@ Known weaknesses
   without the switching and 110.8 s with it on a shared machine, so the
   load decided more than the added slots, and rtl_simulation_s can be
   expected about 5% higher than before.
+* test=held takes 168 s (16.0 ms simulated) with the kit's cell models,
+  more than the other twelve runs together (149 s), because its nine
+  scenes hold 24,126 slots.  ``make -f tb/bench.mk bench`` took 317 s for
+  all thirteen runs on a shared machine.  The scenes cannot be shorter,
+  since both carriers must be held 2,000 slots after lock, and the later
+  of the two locks only in slot 502 to 1,008.
