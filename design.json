@@ -77,7 +77,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
       "+test=partial",
       "+test=resets",
       "+test=outage",

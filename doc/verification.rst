@@ -206,8 +206,10 @@ those of the scene, which equal the transmitted symbol numbers.
        (mean core cycles per symbol at the port in that window, averaged
        over the two carriers), FIGURE workload_start_ns and FIGURE
        workload_end_ns, which bound the full-load window used for power
-   * - test=idle
-     - CTRL = 0x0110 (antenna 0 and AGC, no carrier) for 100 slots
+   * - test=spi, idle scene
+     - after test=spi's scene and a chip reset, CTRL = 0x0110 (antenna 0
+       and AGC, no carrier) for 100 slots; +test=idle plays it alone for
+       the power runs
      - no symbols, STATUS shows capture running and nothing else, agc_rf[0]
        and agc_if[0] toggle, sts_lock low
    * - test=partial

@@ -2,7 +2,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_PERIOD ?= 8.695
-BENCH_TESTS ?= workload idle partial resets outage offset restart spi bist shadow held replay bist_faults
+BENCH_TESTS ?= workload partial resets outage offset restart spi bist shadow held replay bist_faults
 
 # stuck-at cells for test=bist_faults, as in design.json
 BENCH_ARGS_bist_faults = +sram_fault=g_bank[0]:300:46:1,g_bank[4]:20:7:0,g_bank[6]:129:27:0,g_bank[3]:77:50:1,g_bank[3]:77:35:1,g_bank[7]:77:2:1,u_ram_b:200:13:0

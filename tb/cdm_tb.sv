@@ -383,19 +383,28 @@ module cdm_tb;
 
   task automatic test_idle();
     logic [15:0] status;
+    int base [0:1];
+    int toggles_rf;
+    int toggles_if;
+    base[0] = u_sink.count[0];
+    base[1] = u_sink.count[1];
+    toggles_rf = u_sink.toggles_rf[0];
+    toggles_if = u_sink.toggles_if[0];
     start_scene("idle", 1'b0, 1'b0);
     wait (u_source.slot >= u_source.scene_slots / 2);
     spi_read(STATUS, status);
     if (status[6] != 1'b1) fail($sformatf("idle: STATUS 0x%04h, capture not running", status));
     if (status[5:0] != 6'h00) fail($sformatf("idle: STATUS 0x%04h shows lock, outage or replay", status));
     end_scene(1'b1);
-    if (u_sink.count[0] != 0 || u_sink.count[1] != 0)
-      fail($sformatf("idle: %0d and %0d symbols sent with no carrier enabled", u_sink.count[0], u_sink.count[1]));
-    if (u_sink.toggles_rf[0] < 4 || u_sink.toggles_if[0] < 4)
-      fail($sformatf("idle: AGC outputs of antenna 0 toggled %0d (RF) and %0d (IF) times", u_sink.toggles_rf[0],
-                     u_sink.toggles_if[0]));
+    if (u_sink.count[0] != base[0] || u_sink.count[1] != base[1])
+      fail($sformatf("idle: %0d and %0d symbols sent with no carrier enabled", u_sink.count[0] - base[0],
+                     u_sink.count[1] - base[1]));
+    if (u_sink.toggles_rf[0] - toggles_rf < 4 || u_sink.toggles_if[0] - toggles_if < 4)
+      fail($sformatf("idle: AGC outputs of antenna 0 toggled %0d (RF) and %0d (IF) times", u_sink.toggles_rf[0] - toggles_rf,
+                     u_sink.toggles_if[0] - toggles_if));
     if (sts_lock != 2'b00) fail("idle: sts_lock set with no carrier enabled");
-    check_sent();
+    spi_check(SENT_A, 16'h0000, 16'hFFFF, "idle: SENT_A with no carrier enabled");
+    spi_check(SENT_B, 16'h0000, 16'hFFFF, "idle: SENT_B with no carrier enabled");
   endtask
 
   task automatic test_partial();
@@ -560,6 +569,10 @@ module cdm_tb;
     model_registers();
     check_sent();
     spi_check(SENT_B, 16'h0000, 16'hFFFF, "SENT_B with carrier B off");
+
+    // the idle scene follows from a chip reset, since the bench has room for twelve runs only
+    next_scene();
+    test_idle();
   endtask
 
   int sent_base [0:1];
