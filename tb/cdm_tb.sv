@@ -32,6 +32,8 @@ module cdm_tb;
   localparam int MARK_SETUP_RESTART = 4;
   localparam int MARK_REPLAY_LIMIT = 5;
   localparam string STEADY_SCENES [6] = '{"fade", "fast_shadow", "shadow_turns", "weak_one", "weak_pair", "parting"};
+  localparam string HELD_SCENES [9] = '{"early_shadow", "pair_10", "one_10", "four_20", "pair_12", "one_14", "four_14",
+                                         "pair_18", "pair_14"};
 
   // pins
   logic       core_clk;
@@ -381,19 +383,28 @@ module cdm_tb;
 
   task automatic test_idle();
     logic [15:0] status;
+    int base [0:1];
+    int toggles_rf;
+    int toggles_if;
+    base[0] = u_sink.count[0];
+    base[1] = u_sink.count[1];
+    toggles_rf = u_sink.toggles_rf[0];
+    toggles_if = u_sink.toggles_if[0];
     start_scene("idle", 1'b0, 1'b0);
     wait (u_source.slot >= u_source.scene_slots / 2);
     spi_read(STATUS, status);
     if (status[6] != 1'b1) fail($sformatf("idle: STATUS 0x%04h, capture not running", status));
     if (status[5:0] != 6'h00) fail($sformatf("idle: STATUS 0x%04h shows lock, outage or replay", status));
     end_scene(1'b1);
-    if (u_sink.count[0] != 0 || u_sink.count[1] != 0)
-      fail($sformatf("idle: %0d and %0d symbols sent with no carrier enabled", u_sink.count[0], u_sink.count[1]));
-    if (u_sink.toggles_rf[0] < 4 || u_sink.toggles_if[0] < 4)
-      fail($sformatf("idle: AGC outputs of antenna 0 toggled %0d (RF) and %0d (IF) times", u_sink.toggles_rf[0],
-                     u_sink.toggles_if[0]));
+    if (u_sink.count[0] != base[0] || u_sink.count[1] != base[1])
+      fail($sformatf("idle: %0d and %0d symbols sent with no carrier enabled", u_sink.count[0] - base[0],
+                     u_sink.count[1] - base[1]));
+    if (u_sink.toggles_rf[0] - toggles_rf < 4 || u_sink.toggles_if[0] - toggles_if < 4)
+      fail($sformatf("idle: AGC outputs of antenna 0 toggled %0d (RF) and %0d (IF) times", u_sink.toggles_rf[0] - toggles_rf,
+                     u_sink.toggles_if[0] - toggles_if));
     if (sts_lock != 2'b00) fail("idle: sts_lock set with no carrier enabled");
-    check_sent();
+    spi_check(SENT_A, 16'h0000, 16'hFFFF, "idle: SENT_A with no carrier enabled");
+    spi_check(SENT_B, 16'h0000, 16'hFFFF, "idle: SENT_B with no carrier enabled");
   endtask
 
   task automatic test_partial();
@@ -558,6 +569,10 @@ module cdm_tb;
     model_registers();
     check_sent();
     spi_check(SENT_B, 16'h0000, 16'hFFFF, "SENT_B with carrier B off");
+
+    // the idle scene follows from a chip reset, since the bench has room for twelve runs only
+    next_scene();
+    test_idle();
   endtask
 
   int sent_base [0:1];
@@ -915,6 +930,20 @@ module cdm_tb;
     foreach (STEADY_SCENES[i]) begin
       next_scene();
       steady_scene(STEADY_SCENES[i]);
+    end
+  endtask
+
+  // clean carriers at 10 to 20 LSB per antenna held 2,000 slots after lock, and a fast shadow soon after lock.
+  // The model's LOST values are read as well, but every transmitted symbol must arrive, so both must be 0
+  task automatic test_held();
+    logic [15:0] lost;
+    foreach (HELD_SCENES[i]) begin
+      if (i > 0) next_scene();
+      steady_scene(HELD_SCENES[i]);
+      spi_read(LOST_A, lost);
+      if (lost != 16'h0000) fail($sformatf("%s: LOST_A reads %0d", HELD_SCENES[i], lost));
+      spi_read(LOST_B, lost);
+      if (lost != 16'h0000) fail($sformatf("%s: LOST_B reads %0d", HELD_SCENES[i], lost));
     end
   endtask
 
@@ -1481,6 +1510,7 @@ module cdm_tb;
       "bist_faults": test_bist_faults();
       "offset": test_offset();
       "shadow": test_shadow();
+      "held": test_held();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();
