@@ -269,15 +269,18 @@ of lock.  Each carrier keeps ``level`` (14 bits, in 1/16 of
 ``ref = level >> 5``, and the lock metric is
 ``m = min(255, (|ref - |yI|| + |ref - |yQ||) >>> 2)``, with the level
 before the symbol's update.  Then
-``level = clamp(level + (((|yI| + |yQ|) << 4) - level) >>> 3, 5120, 8192)``.
-The reference therefore stays between 160 and 256, and at 256 the metric
-is ``(|eI| + |eQ|) >>> 2``.  Since the weight leak of every antenna that
+``level = clamp(level + (((|yI| + |yQ|) << 4) - level) >>> 3, floor, 8192)``,
+where ``floor`` is 3072 while the carrier is shadowed and 5120 otherwise.
+The reference therefore stays between 96 and 256, or 160 and 256 when
+the carrier is not shadowed, and at 256 the metric is
+``(|eI| + |eQ|) >>> 2``.  Since the weight leak of every antenna that
 is not weak stops while ``level`` is below 5632 (see Adaptation), the
 output of a clean carrier settles with ``level`` at about 5632 or more, a
 reference of 176 or more, at any signal level at which the weights reach
 that amplitude, so the metric measures the spread of the constellation
 and not the signal power.  A blocked carrier still gives a metric of
-about 80 or more, far above the outage threshold.
+about 80 or more, far above the outage threshold, and about 45 while it
+is shadowed, since every antenna then falls to the noise together.
 
 Each carrier also keeps the strength of each antenna's strobes,
 ``s(a)`` (13 bits, reset and start 0), a short average of the members'
@@ -285,7 +288,12 @@ strobes in symbol_z, where an antenna without a strobe counts as 0:
 ``s(a) = s(a) + ((|zI(a)| + |zQ(a)| - s(a)) >>> 2)``.  ``smax`` (13 bits,
 reset and start 0) is the largest of the four after the update, and
 antenna ``a`` is weak when ``4 s(a) < smax``.  The weak antennas set the
-leak (see Adaptation).  The four strengths also go to replay_ctrl, which
+leak (see Adaptation).  The carrier is shadowed (a register, reset and
+start 0, in cycle 4 of the schedule) when some enabled antenna
+was weak at the symbol before, so a fast shadow of the antenna that
+holds most of the weight lowers the reference with the combiner's
+output while the LMS grows the other weights, instead of taking the
+carrier out of lock.  The four strengths also go to replay_ctrl, which
 keeps them with the checkpoints and tells from them whether an antenna
 lost its signal after a loss of lock (see Rewind rule).
 
@@ -369,7 +377,7 @@ Schedule, counted from the registered combiner output in cycle 0 (a value
    * - 3
      - ``freq``, ``dphi`` and the four weak bits
    * - 4
-     - ``dphi * dphi``
+     - ``dphi * dphi`` and shadowed
    * - 5
      - both rotation factors; ``u(a)`` written in cycle ``5 + a``
    * - 6 to 9

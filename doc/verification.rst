@@ -1407,21 +1407,28 @@ Known weaknesses
 ----------------
 
 * The leak spreads the weight over the antennas within a few hundred
-  symbols of lock, not at once.  A fast, full shadow of the antenna that
-  holds the most weight soon after lock can still lose lock as the
-  antenna falls, and the loss is replayed.  A model sweep of 48 seeds of
-  one input (carrier A at 30 LSB with gains 1.00, 0.75, 0.79 and 0.81
-  and delays -0.052, 0.055, -0.018 and -0.003 symbol, carrier B at
-  45.9 LSB with gains 1.00, 0.99, 0.85 and 0.90, clean, antenna 0 of both
-  carriers off within 5 symbols for 150, 220 slots after both locked;
-  seeds of symbol data, noise, phases, sample timing and carrier B's
-  delays; not kept as scenes) lost lock on carrier A in 8 runs, each
-  15 to 23 slots after antenna 0 began to fall and none when it
-  returned.  Every loss was replayed with every decision right and LOST
-  at 0.  Until the weight has spread, the grid follows the antenna that
-  holds it.  No kept scene loses lock in a shadow of one antenna, so the
-  bench sees the per-antenna outage test only in the blocked stretches
-  of test=outage, workload, replay and rewind_restart.
+  symbols of lock, not at once, and a fast, full shadow of the antenna
+  that holds the most weight soon after lock takes most of the
+  combiner's output with it.  The lower level floor of a shadowed carrier
+  holds lock through such a fall when the other antennas are members of
+  its symbols.  A model sweep of 48 seeds of one input (carrier A at
+  30 LSB with gains 1.00, 0.75, 0.79 and 0.81 and delays -0.052, 0.055,
+  -0.018 and -0.003 symbol, carrier B at 45.9 LSB with gains 1.00, 0.99,
+  0.85 and 0.90, clean, antenna 0 of both carriers off within 5 symbols
+  for 150, 220 slots after both locked; seeds of symbol data, noise,
+  phases, sample timing and carrier B's delays; not kept as scenes) lost
+  lock once, on carrier A of seed 25, 16 slots after antenna 0 began to
+  fall, with no wrong decision and no symbol lost before the run ended
+  400 slots after antenna 0 returned without lock found again.  The
+  strengths of that carrier's antennas 2 and 3 read 0 from lock on, so
+  its symbols were formed from antennas 0 and 1 alone, and antenna 1's
+  strength fell with antenna 0's.  Without the lower floor the same
+  sweep lost lock in 7 runs as antenna 0 fell, 6 of them replayed with
+  every decision right.  A floor of 2048 in place of 3072 held seed 25
+  in lock on noise alone, with 93 wrong decisions, since the metric of a
+  blocked carrier then lies at the outage threshold.  The bench sees the
+  per-antenna outage test only in the blocked stretches of test=outage,
+  workload, replay and rewind_restart.
 * With the leak running, the combiner output of a strong carrier settles
   short of the decision by about ``2^18 / sum |z(a)|^2`` of its
   amplitude, so the soft symbols' amplitude depends on the signal power

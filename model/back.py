@@ -19,6 +19,7 @@ SYMBOL_TIME = 512
 LEAK_BASE = 4096
 LEVEL_INIT = 8192
 LEVEL_FLOOR = 5120
+SHADOW_FLOOR = 3072
 LEAK_LEVEL = 5632
 AMPLITUDE_INIT = 1023
 # each threshold that the strobe amplitude lies below doubles the timing loop's gain
@@ -146,6 +147,8 @@ class Adapter:
         self.level = LEVEL_INIT
         self.strength = [0] * 4
         self.strongest = 0
+        self.enable = 0
+        self.shadowed = False
 
     def start(self, antenna_enable):
         self.weights = [(0, 0)] * 4
@@ -157,6 +160,8 @@ class Adapter:
         self.level = LEVEL_INIT
         self.strength = [0] * 4
         self.strongest = 0
+        self.enable = antenna_enable
+        self.shadowed = False
 
     def measure(self, z):
         """Each antenna's strength, a short average of |zI| + |zQ| of its strobes, and the largest of the four."""
@@ -183,7 +188,8 @@ class Adapter:
         reference = self.level >> 5
         metric = min(255, (abs(reference - abs(y_i)) + abs(reference - abs(y_q))) >> 2)
         total = abs(y_i) + abs(y_q)
-        self.level = clamp(self.level + (((total << 4) - self.level) >> 3), LEVEL_FLOOR, LEVEL_INIT)
+        floor = SHADOW_FLOOR if self.shadowed else LEVEL_FLOOR
+        self.level = clamp(self.level + (((total << 4) - self.level) >> 3), floor, LEVEL_INIT)
         soft = (y_i >> 2, y_q >> 2)
         return e, quadrant, metric, soft
 
@@ -231,6 +237,7 @@ class Adapter:
             weights.append((sat((u_i * r_a - u_q * r_s + 8192) >> 14, 16),
                             sat((u_i * r_s + u_q * r_a + 8192) >> 14, 16)))
         self.weights = weights
+        self.shadowed = any(self.enable >> a & 1 and self.strength[a] << WEAK_SHIFT < self.strongest for a in range(4))
 
     def quarter_turn(self, q):
         turned = []

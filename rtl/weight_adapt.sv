@@ -135,14 +135,17 @@ module weight_adapt (
   // amplitude level, written at the end of cycle 1 from the registered |yI| + |yQ|
   // level + ((16 amplitude - level) >>> 3) is taken as (16 amplitude + 7 level) >> 3, one adder tree
   logic        level_clk;
+  logic        shadowed;
   logic [16:0] level_sum;
   logic [13:0] level_blend;
   logic [13:0] level_next;
+  logic [13:0] level_floor;
 
   assign level_sum = 17'({amplitude, 4'd0}) + 17'({level, 3'd0}) - 17'(level);
   assign level_blend = 14'(level_sum >> 3);
+  assign level_floor = shadowed ? 14'd3072 : 14'd5120;
   assign level_next = (level_blend > 14'd8192) ? 14'd8192
-                    : (level_blend < 14'd5120) ? 14'd5120 : level_blend;
+                    : (level_blend < level_floor) ? level_floor : level_blend;
 
   clock_gate u_cg_level (
     .clk         (clk),
@@ -243,6 +246,27 @@ module weight_adapt (
   always_ff @(posedge weak_clk) begin
     for (int a = 0; a < 4; a++) begin
       weak_antenna[a] <= {strength[a], 2'b00} < 15'(strongest);
+    end
+  end
+
+  // some enabled antenna weak, in cycle 4; the next symbol's level may then fall to the lower floor, so that a
+  // shadow of the antenna that holds the weight is not taken for a loss of the carrier
+  logic shadowed_clk;
+
+  clock_gate u_cg_shadowed (
+    .clk         (clk),
+    .enable      (start | (step == 4'd3)),
+    .test_enable (test_en),
+    .gated_clk   (shadowed_clk)
+  );
+
+  always_ff @(posedge shadowed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadowed <= 1'b0;
+    end else if (start) begin
+      shadowed <= 1'b0;
+    end else begin
+      shadowed <= |(weak_antenna & antenna_enable);
     end
   end
 
