@@ -11,8 +11,9 @@ distribution section), F1 to F6 from the review of release 1.0, and P1
 onwards from the review of the low-power clock distribution of runs 36 to
 39, whose scripts stand at commit f4ea583 and are not in the present flow.
 G1 to G6 are cases found on release 1.0's function and constraints,
-H1 and H2 on release 1.1's function, and H3 and H4 on the RTL of commit
-8faf7ca, which repaired H1 and H2.
+H1 and H2 on release 1.1's function, H3 and H4 on the RTL of commit
+8faf7ca, which repaired H1 and H2, and H5 to H8 on the RTL of commit
+c0a40f4, run 43's design.
 
 .. list-table::
    :header-rows: 1
@@ -470,3 +471,49 @@ H1 and H2 on release 1.1's function, and H3 and H4 on the RTL of commit
        at least half the carrier's largest, or of every member when none
        leads, so the grid stays with the antenna that holds the weight.
      - test=shadow, scene parting
+   * - H5
+     - The Gardner error is the product of two interpolants, so the timing
+       loop's gains fell with the square of the signal level.  At 10 to
+       20 LSB per antenna an integrator wound up during acquisition took
+       over a thousand symbols to return, the strobes left the symbol peak
+       and lock was lost with a clean carrier present (111 of 528 model
+       runs on one, two and four antennas).
+     - serious
+     - Each stream keeps an average of its strobes' size, saved with the
+       checkpoints, and the loop's shifts are lowered by one for each of
+       the levels 512, 362, 256 and 181 that it lies below, which holds
+       the gain within a factor of two down to about 6.4 LSB.
+     - test=held, scenes pair_10, one_10, four_20, pair_12, one_14,
+       four_14, pair_18 and pair_14
+   * - H6
+     - The leak stopped for every antenna while the level was below 5632.
+       A fast shadow of the antenna that held the weight took the level
+       there, so that antenna kept its weight and its lead in the grid,
+       and its return took the carrier out of lock.
+     - serious
+     - An antenna below a quarter of the carrier's strongest leaks four
+       times as fast at any level.
+     - test=shadow, scene fast_shadow; test=held, scene early_shadow
+   * - H7
+     - A protected replay committed every symbol that it formed.  After a
+       loss of lock with the signal present it formed the same off-peak
+       strobes again, and sent wrong decisions and a symbol twice with
+       LOST at 0 (1,023 wrong decisions on one antenna at 10 LSB).
+     - serious
+     - A loss is replayed only when some antenna's strength falls below
+       an eighth of its value at the restore point, and the withdrawn
+       symbols are counted as lost otherwise.
+     - model runs only (the verification document's known weaknesses);
+       the bench sees the rule in the blocked stretches of test=outage,
+       workload and replay, and in test=restart's scene rewind_restart
+   * - H8
+     - Soon after lock the weight still lies mostly on the antenna that a
+       start gives it, and a fast shadow of that antenna took the
+       combiner's output below the lock reference's floor of 160, so lock
+       was lost as the antenna fell (7 of 48 model runs).
+     - serious
+     - While some enabled antenna is weak the level's floor is 3072, a
+       reference of 96, so the reference follows the combiner's output
+       down while the LMS grows the other weights.  A blocked carrier
+       still reads about 45, above the outage threshold.
+     - test=held, scene early_shadow

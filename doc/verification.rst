@@ -361,7 +361,7 @@ those of the scene, which equal the transmitted symbol numbers.
      - nine scenes of clean carriers (noise of about 0.5 LSB rms), each
        from a chip reset with every register at its reset value and one
        write of CTRL, and each 2,000 slots longer than the later lock of
-       the two carriers in the model.  early_shadow has a fast shadow of
+       the two carriers in the model of commit c0a40f4.  early_shadow has a fast shadow of
        antenna 0 soon after lock, and the other eight hold carriers at 10
        to 20 LSB per antenna (see Clean carriers held after lock)
      - as test=shadow: model and data checks with no excused stretch, and
@@ -476,9 +476,10 @@ away within 5 symbols while it still holds most of carrier A's weight.
 Levels are the peak amplitude of each component of the received pulse in
 LSB of the 8-bit samples, and gains are parts of that level.  Path delays
 are zero where none is given.  Each scene's length is the later lock of
-its two carriers in the model plus 2,000 slots.  The timing phases and seeds of
-tests/cases/gen_cases.py were chosen with the model, and the lock slots
-below are the model's.
+its two carriers in the model of commit c0a40f4 (run 43's design) plus
+2,000 slots, and the present design locks earlier, so it holds them
+longer.  The timing phases and seeds of tests/cases/gen_cases.py were
+chosen with that model, so that every scene fails on that design.
 
 .. list-table::
    :header-rows: 1
@@ -523,22 +524,30 @@ below are the model's.
      - 0x003F, 2,638
      - both at 14 LSB on antennas 0 and 1
 
-On the present design the run fails in every scene, and it stays in the
-bench as a listed miss until the back end keeps such carriers locked.
-The RTL matches the model in every symbol of every scene.  The table
-gives the model's slots and the figures of tests/cases/check_model.py,
-and the bench reports the same faults: the lost lock on sts_lock two
-slots after the model's slot, the wrong decisions, the symbol sent twice
-and the turned quarter in the data check, and nonzero LOST_A or LOST_B.
-``make -f tb/bench.mk model-check`` fails on the same nine scenes and
-passes test=shadow's seven.
+On the present design every scene passes: each carrier keeps lock from
+its first lock to the end of the scene, every decision on the pins is the
+transmitted symbol, and LOST_A and LOST_B read 0.  The model's first
+locks, carrier A then B, are early_shadow 279 and 115, pair_10 430 and
+390, one_10 795 and 811, four_20 473 and 92, pair_12 317 and 282, one_14
+318 and 324, four_14 267 and 160, pair_18 74 and 301, and pair_14 267
+and 185.  early_shadow's shadow therefore comes 443 slots after carrier
+A's lock on the present design, where it came 220 slots after it on
+run 43's; the 48-seed sweep in the known weaknesses puts the shadow 220
+slots after lock on the present model.
+
+On the RTL of commit c0a40f4 the run fails in every scene.  There the RTL
+matches that commit's model in every symbol, and the table gives that
+model's slots and the figures of tests/cases/check_model.py.  The bench
+reports the same faults: the lost lock on sts_lock two slots after the
+model's slot, the wrong decisions, the symbol sent twice and the turned
+quarter in the data check, and nonzero LOST_A or LOST_B.
 
 .. list-table::
    :header-rows: 1
 
    * - scene
      - carrier, lock gained, lost, back
-     - outcome
+     - outcome on commit c0a40f4
    * - early_shadow
      - A: 502, 743, 1,286
      - the protected replay sends 89 wrong decisions, LOST_A 0
@@ -575,9 +584,8 @@ passes test=shadow's seven.
 The other carrier of each scene keeps lock and sends every decision
 right, apart from one_10's carrier B, which loses lock once.
 
-The check that LOST_A and LOST_B read 0 is new in this run.  It fails in
-pair_10, pair_12, one_14 and pair_14 with the values above and passes in
-the other five scenes.
+The check that LOST_A and LOST_B read 0 after each scene fails on that
+design in pair_10, pair_12, one_14 and pair_14 with the values above.
 
 Design review cases
 -------------------
@@ -1525,9 +1533,10 @@ Known weaknesses
   without the switching and 110.8 s with it on a shared machine, so the
   load decided more than the added slots, and rtl_simulation_s can be
   expected about 5% higher than before.
-* test=held takes 168 s (16.0 ms simulated) with the kit's cell models,
-  more than the other twelve runs together (149 s), because its nine
-  scenes hold 24,126 slots.  ``make -f tb/bench.mk bench`` took 317 s for
-  all thirteen runs on a shared machine.  The scenes cannot be shorter,
-  since both carriers must be held 2,000 slots after lock, and the later
-  of the two locks only in slot 502 to 1,008.
+* test=held takes 134 s (15 ms simulated) with the kit's cell models,
+  more than the other eleven runs together (117 s), because its nine
+  scenes hold 24,126 slots.  ``make -f tb/bench.mk bench`` took 251 s for
+  all twelve runs at commit e678735 on a shared machine, against the
+  sign-off command's guidance of 40 s.  The scenes are sized from the
+  locks of run 43's design, so that they fail there, and could be
+  shortened by about 600 slots each for the present design only.
