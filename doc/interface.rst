@@ -214,7 +214,9 @@ SPI registers
      - TIMING_GAIN
      - read, write
      - 0x0085
-     - [3:0] proportional shift, [7:4] integral shift
+     - [3:0] proportional shift, [7:4] integral shift, each lowered by up
+       to 4 for a weak stream (the specification's Strobes and the timing
+       loop)
    * - 0x09
      - LOCK_LEVEL
      - read, write
