@@ -76,7 +76,10 @@ set_max_delay -ignore_clock_latency 15.0 -to [get_ports test_bist_fail]
 # it reaches the first stage, and spi_miso loads two core edges later, so the three periods take 26.085 ns of the
 # interface's 40 ns and leave 13.9 ns to these two bounds.  Both count the clock latency from the core_clk pin, so
 # that the skew between the first stage and the spi_miso register is held as well.
-set_max_delay 2.4 -from $spi_inputs
+# The input bound names the first stages, because without an end point it also timed each pin to its own bond pad,
+# which the hand-off netlist does not hold.
+set spi_first_stages [get_pins u_core.u_regs.u_pin_sync.sync_stage1*/D]
+set_max_delay 2.4 -from $spi_inputs -to $spi_first_stages
 set_false_path -hold -from $spi_inputs
 set_max_delay 11.5 -to [get_ports spi_miso]
 

@@ -585,13 +585,15 @@ On run 41 (release 1.1) the sign-off and every script but the view check
 pass.  The view check passes 233 items, every model and port budget item
 among them, and fails 7 comparisons of the worst setup with the
 sign-off's: at the typical and fast corners in func and mbist, and at
-every corner in shift mode.  The sign-off times the 2.4 ns bound from the
+every corner in shift mode.  The sign-off timed the 2.4 ns bound from the
 SPI inputs also to the pin of each input's own bond pad (0.097 ns of port
-wire, slack 2.303 ns at the typical corner), and that is its worst setup
+wire, slack 2.303 ns at the typical corner), and that was its worst setup
 wherever the core's is larger.  The views' netlist holds no bond pads, so
-the views have no such path.  The item is open: the bound can name the
-synchronizers' first stages, or the check can compare over the endpoints
-that the views hold.
+the views have no such path.  The bound now ends on the data pins of the
+three first synchronizer stages, so the sign-off and the views time the
+same paths, and the check replays it at the board without those end
+points, which the model holds behind its input pins.  The view check has
+not yet run on a layout made with this bound.
 
 On run 43, release 1.2's layout, the sign-off passes and the views are written; the view check had not run when this was written
 (runs/r43_release.rst).
