@@ -17,7 +17,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE clock-power gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco finish check-floorplan check-flow early ci signoff-function function-and-place check-routes
+.PHONY: FORCE clock-power gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco trim finish check-floorplan check-flow early ci signoff-function function-and-place check-routes
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs.  Each make writes
@@ -185,9 +185,40 @@ $(PNR_DIR)/10_eco_shift.odb: $(STAMP_DIR)/eco_shift.sha
 	$(call stage,eco_shift_antenna,flow/eco_antenna.tcl)
 $(eval $(call eco_opens,10_eco_shift))
 
-FINISH_FROM ?= 10_eco_shift_closed
+# The clock trim brings the core clock's skew and insertion delay within the specification's on the shift-hold
+# stage's routes, judged on that stage's own extraction (the open-net stage's SPEF), since the rounds balance the tree
+# ahead of their repair and routing, which moved it again (run 43: 0.75 ns of skew).  Each mode's slack, the skew and
+# the clock-pin slew of the trimmed routes are then checked on their own extraction.
+$(PNR_DIR)/reports/10_eco_shift_closed.spef: $(PNR_DIR)/10_eco_shift_closed.odb ;
+$(eval $(call inputs,clock_trim,flow/eco_clock_trim.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/route_check.tcl \
+  $(COMMON) $(SDC) $(PNR_DIR)/10_eco_shift_closed.odb $(PNR_DIR)/reports/10_eco_shift_closed.spef))
+$(PNR_DIR)/10_eco_trim.odb: override export ECO_FROM := 10_eco_shift_closed
+$(PNR_DIR)/10_eco_trim.odb: override export ECO_NAME := 10_eco_trim
+$(PNR_DIR)/10_eco_trim.odb: $(STAMP_DIR)/clock_trim.sha
+	$(call stage,clock_trim,flow/eco_clock_trim.tcl)
+	$(call stage,clock_trim_antenna,flow/eco_antenna.tcl)
+$(eval $(call eco_opens,10_eco_trim))
+
+CLOCK_CHECK_MODES := func mbist shift
+$(eval $(call inputs,clock_trim_check,flow/eco_clock_check.tcl $(COMMON) $(SDC) $(PNR_DIR)/10_eco_trim_closed.odb))
+$(PNR_DIR)/reports/clock_trim_check.txt: override export CLOCK_CHECK_STAGE := 10_eco_trim_closed
+$(PNR_DIR)/reports/clock_trim_check.txt: $(STAMP_DIR)/clock_trim_check.sha
+	@mkdir -p $(PNR_DIR)/logs
+	@for mode in $(CLOCK_CHECK_MODES); do \
+	  echo "clock_trim_check: flow/eco_clock_check.tcl, $$mode"; \
+	  CHECK_MODE=$$mode $(OPENROAD) flow/eco_clock_check.tcl > $(PNR_DIR)/logs/clock_trim_check_$$mode.log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/logs/clock_trim_check_$$mode.log; \
+	         echo "clock_trim_check: failed, see $(PNR_DIR)/logs/clock_trim_check_$$mode.log"; exit 1; }; \
+	done
+	@cat $(CLOCK_CHECK_MODES:%=$(PNR_DIR)/reports/10_eco_trim_closed_check_%.txt) > $@
+	@cat $@
+
+FINISH_FROM ?= 10_eco_trim_closed
 export FINISH_FROM
 $(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/$(FINISH_FROM).odb))
+ifeq ($(FINISH_FROM),10_eco_trim_closed)
+$(PNR_DIR)/final.odb: $(PNR_DIR)/reports/clock_trim_check.txt
+endif
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan_replace: $(PNR_DIR)/2_scan.odb
@@ -201,6 +232,7 @@ hold: $(PNR_DIR)/7_hold.odb
 grt: $(PNR_DIR)/8_grt.odb
 route: $(PNR_DIR)/9_route.odb
 eco: $(PNR_DIR)/10_eco_closed.odb
+trim: $(PNR_DIR)/10_eco_trim_closed.odb
 finish: $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
