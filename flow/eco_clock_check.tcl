@@ -38,15 +38,18 @@ foreach {name side corner} {setup max slow hold min fast} {
 }
 
 # core clock latency at the slow corner, as flow/targets.tcl reads it
-sta::redirect_string_begin
-report_clock_latency -clock core_clk -scenes slow
-set text [sta::redirect_string_end]
-puts $report $text
-if {[regexp {([\d.]+)\s+([\d.]+)\s+latency} $text match low high]} {
+# In shift mode core_clk also clocks the sample domain through its clock multiplexer, so the figure is read in the
+# other modes only.
+if {$mode ne "shift"} {
+  sta::redirect_string_begin
+  report_clock_latency -clock core_clk -scenes slow
+  set text [sta::redirect_string_end]
+  puts $report $text
+  if {![regexp {([\d.]+)\s+([\d.]+)\s+latency} $text match low high]} {
+    error "clock trim check: the latency report of core_clk was not read"
+  }
   result insertion_delay [expr {$high <= 3.5}] "$high ns" "3.5 ns"
   result skew [expr {$high - $low <= 0.7}] [format "%.3f ns" [expr {$high - $low}]] "0.7 ns"
-} else {
-  error "clock trim check: the latency report of core_clk was not read"
 }
 
 # register clock pins at the typical corner

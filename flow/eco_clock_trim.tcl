@@ -136,9 +136,11 @@ proc merge_spans {a b} {
 }
 
 proc net_span {net} {
-  global tree_children tree_sinks span sink_spans
+  global tree_children tree_sinks span sink_spans sink_count
   set merged {1e9 -1e9 1e9 -1e9}
+  set sink_count($net) 0
   if {[info exists tree_sinks($net)]} {
+    incr sink_count($net) [llength $tree_sinks($net)]
     foreach iterm $tree_sinks($net) {
       set value [sink_span $iterm]
       if {$value eq {}} {
@@ -151,6 +153,7 @@ proc net_span {net} {
   if {[info exists tree_children($net)]} {
     foreach item $tree_children($net) {
       set merged [merge_spans $merged $span([lindex $item 1])]
+      incr sink_count($net) $sink_count([lindex $item 1])
     }
   }
   set span($net) $merged
@@ -205,10 +208,11 @@ proc subtree_sinks {net} {
 }
 
 # window tests on a span: no worse than an earlier span, and how late it is
+# The 3 ps allow for the small change in load on a driving net whose other loads are outside the window already.
 proc no_worse {value old} {
   global window
   foreach {low high} $value {old_low old_high} $old {bottom top} $window {
-    if {$low < min($old_low, $bottom) || $high > max($old_high, $top)} {
+    if {$low < min($old_low, $bottom) - 0.003 || $high > max($old_high, $top) + 0.003} {
       return 0
     }
   }
@@ -602,15 +606,16 @@ proc lift {iterm old_span} {
 }
 
 # The highest early nodes that fit the window once lifted are lifted earliest first.  Where a lift fails, the
-# node's children are tried in the next round.
+# node's children are tried in the next round.  Each lift times every sink on its driving net again, so a node
+# whose driving net has more than 256 sinks below it is left for its children.
 proc early_nodes {nets} {
-  global tree_children tree_sinks span sink_spans
+  global tree_children tree_sinks span sink_spans sink_count
   set found {}
   set queue $nets
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set routed_as_is [regexp {^clk_(root|htree)} [$net getName]]
+    set routed_as_is [expr {[regexp {^clk_(root|htree)} [$net getName]] || $sink_count($net) > 256}]
     set items {}
     if {[info exists tree_children($net)]} {
       foreach item $tree_children($net) {
