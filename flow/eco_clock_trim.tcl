@@ -208,7 +208,13 @@ proc subtree_sinks {net} {
 }
 
 # window tests on a span: no worse than an earlier span, and how late it is
-# The 3 ps allow for the small change in load on a driving net whose other loads are outside the window already.
+# A span may not leave the window, or move further out than it stood when the stage began.  The 3 ps allow for the
+# small change in load on a driving net whose other loads are outside the window already.
+proc reference_span {net current} {
+  global start_span
+  return [expr {[info exists start_span($net)] ? $start_span($net) : $current}]
+}
+
 proc no_worse {value old} {
   global window
   foreach {low high} $value {old_low old_high} $old {bottom top} $window {
@@ -282,6 +288,7 @@ puts "clock trim: [walk_clock_tree $clock_root] clock nets below clk_root"
 foreach net [lreverse $tree_order] {
   net_span $net
 }
+array set start_span [array get span]
 puts "clock trim: [array size sink_spans] of the core clock's [dict size $sinks] sinks below clk_root"
 core_clock_latency "core clock latency at the input"
 
@@ -362,7 +369,7 @@ proc try_swap {inst master net sink} {
   global tree_parent span sink_spans
   set driving $tree_parent($net)
   set old [[$inst getMaster] getName]
-  set old_span $span($driving)
+  set old_span [reference_span $driving $span($driving)]
   set old_lateness [lateness $sink_spans($sink)]
   set below [subtree_sinks $driving]
   set before [register_slacks $below]
@@ -522,10 +529,10 @@ proc earliness {value} {
 # sink on the driving net stays within the window or no worse than before, and their registers keep their slack,
 # since the driving net's load and wires change with it.
 proc lift {iterm old_span} {
-  global span slower added inserted eco_name lifted_by_swap
+  global span slower added inserted eco_name lifted_by_swap swapped
   set inst [$iterm getInst]
   set parent [$iterm getNet]
-  set parent_span $span($parent)
+  set parent_span [reference_span $parent $span($parent)]
   set below [subtree_sinks $parent]
   set before [register_slacks $below]
   if {[is_delay_cell $inst]} {
@@ -548,6 +555,7 @@ proc lift {iterm old_span} {
       refresh_spans $parent
     }
     if {$kept ne $old} {
+      dict set swapped [$inst getName] $kept
       incr lifted_by_swap
       return 1
     }
@@ -667,8 +675,29 @@ for {set round 1} {$round <= 3 && [llength $nodes] > 0} {incr round} {
 puts "clock trim: [llength $added] delay cells added and $lifted_by_swap delay cells made slower above early subtrees"
 
 # the trimmed tree on extracted and estimated wires
+# Each change is judged on its driving net alone, and on the tree stage's database a trial drew the earliest sink
+# 0.1 ns down elsewhere, so the whole tree is read again here.  Where either edge's skew or the insertion delay
+# comes out worse than at the input, every change is undone and the routes stay as they are.
 rebuild_spans
 report_span "after the trim, new nets estimated"
+lassign $start_span($clock_root) rise_low rise_high fall_low fall_high
+lassign $span($clock_root) new_rise_low new_rise_high new_fall_low new_fall_high
+if {$new_rise_high - $new_rise_low > $rise_high - $rise_low + 0.003
+    || $new_fall_high - $new_fall_low > $fall_high - $fall_low + 0.003
+    || $new_rise_high > max($rise_high, $insertion_goal) + 0.003} {
+  puts "clock trim: the trimmed tree reads worse than the input, every change is undone"
+  foreach name $added {
+    remove_buffers $name
+  }
+  foreach {name master} $swapped {
+    replace_cell [get_cells $name] [lindex [dict get $before $name] 1]
+  }
+  set added {}
+  set swapped [dict create]
+  sta::delays_invalid
+  rebuild_spans
+  report_span "after the changes were undone"
+}
 core_clock_latency "core clock latency after the trim, new nets estimated"
 report_worst_slack -max
 report_worst_slack -min
