@@ -515,8 +515,10 @@ chosen with that model, so that every scene fails on that design.
      - both at 13.8 LSB on antenna 1
    * - four_14
      - 0x00FF, 2,726
-     - both at 14 LSB, A with gains 1.00, 0.71, 0.85 and 0.78, B with
-       0.80, 1.00, 0.71 and 0.90
+     - A at 14 LSB with gains 1.00, 0.71, 0.85 and 0.78, B at 42 LSB
+       with gains 1.00, 0.24, 1.00 and 1.00, so that B's antenna 1 lies at
+       about a quarter of the strongest antenna's strength and its weak
+       bit changes often (the model changes it in 410 symbols)
    * - pair_18
      - 0x005F, 2,629
      - both at 18 LSB on antennas 0 and 2
@@ -529,7 +531,7 @@ its first lock to the end of the scene, every decision on the pins is the
 transmitted symbol, and LOST_A and LOST_B read 0.  The model's first
 locks, carrier A then B, are early_shadow 279 and 115, pair_10 430 and
 390, one_10 795 and 811, four_20 473 and 92, pair_12 317 and 282, one_14
-318 and 324, four_14 267 and 160, pair_18 74 and 301, and pair_14 267
+318 and 324, four_14 267 and 51, pair_18 74 and 301, and pair_14 267
 and 185.  early_shadow's shadow therefore comes 443 slots after carrier
 A's lock on the present design, where it came 220 slots after it on
 run 43's; the 48-seed sweep in the known weaknesses puts the shadow 220
@@ -915,6 +917,20 @@ modules (90%, against 85%, with three more proved equivalent) and 18 of
 20 in control logic (90%, against 70%), as on the RTL of commit c8592ff.
 Its survivors are the four of runs 40 and 41 in the table below and
 lose_here in the beamformer.
+
+On the RTL of commit 596d60f, ``signoff run signoff/cdm_chip.toml --only
+lock,design,bench,coverage,mutants -j 3`` passed every item: 26 of 30
+mutants caught over all modules (87%, against 85%, with three more proved
+equivalent) and 18 of 20 in control logic (90%, against 70%).  Its
+survivors are five of the table below, at the lines of that commit
+(replay_ctrl.sv:815, gardner_timing.sv:557, symbol_ram.sv:45,
+beamformer.sv:307, mf_lane.sv:180), and one new one: bit 3 of carrier
+B's strongest strength inverted in the weak comparison of weight_adapt.
+test=held's scene four_14 now puts carrier B's antenna 1 at about a
+quarter of the strongest, so that its weak bit changes often, and a
+bench with that mutant in u_adapt_b alone fails the run on model
+mismatches of carrier B (the first at symbol 108 of four_14, 10.4 ms);
+the check itself has not been run again since.
 
 The run 28 sign-off left four survivors.  On the RTL after run 28, with
 the M9 rule in replay_ctrl, and with the present bench, ``signoff run

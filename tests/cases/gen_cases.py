@@ -411,11 +411,12 @@ def one_14():
     return scene
 
 
-# both carriers at 14 LSB on four antennas with gains from 0.71 to 1.00
+# carrier A at 14 LSB on four antennas with gains from 0.71 to 1.00.  Carrier B's antenna 1 sits at about a quarter
+# of the others' strength, so that its weak bit changes often
 def four_14():
     scene = held_scene("four_14", 0x0FF, 726, (0.11, 0.70))
     clean_carrier(scene, 0, 14, (1.00, 0.71, 0.85, 0.78), ALIGNED)
-    clean_carrier(scene, 1, 14, (0.80, 1.00, 0.71, 0.90), ALIGNED)
+    clean_carrier(scene, 1, 42, (1.00, 0.24, 1.00, 1.00), ALIGNED)
     return scene
 
 
