@@ -1458,10 +1458,12 @@ Known weaknesses
   amplitude, so the soft symbols' amplitude depends on the signal power
   down to a level of about 5632 (``|yI| + |yQ|`` of 352), where the leak
   stops.  The weights saturate below about 10 LSB on one antenna: in a
-  model sweep of one antenna at 8 to 40 LSB and of antenna pairs at 8 to
-  30 LSB (1,500 slots each, not kept), neither carrier locked at 8 LSB on
-  one antenna, as on release 1.1, and every carrier locked from 10 LSB on
-  one antenna and from 8 LSB on two, with no wrong decision.
+  model sweep of run 43's design with one antenna at 8 to 40 LSB and
+  antenna pairs at 8 to 30 LSB (1,500 slots each, not kept), neither
+  carrier locked at 8 LSB on one antenna, as on release 1.1.  Carriers
+  that locked from 10 LSB on one antenna there could still lose lock
+  later with the signal present, as test=held shows on that design; the
+  present design's sweep is given in the next item.
 * The timing loop's boost holds its gain within a factor of two of its
   value at 25 LSB per antenna only down to about 6.4 LSB.  Below that the
   gain falls with the square of the level again, and a stream on noise

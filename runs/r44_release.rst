@@ -1,0 +1,105 @@
+Run 44: release 1.2, weak carriers held in lock and a shadow soon after lock
+============================================================================
+
+Run 44 is the layout of the RTL that repairs run 43's design (commit
+c0a40f4) in the cases below (design review H5 to H8), made from an empty
+build, with the SPI input bound ending on its synchronizers and a clock
+trim stage after the shift-hold stage.  It is to be the design of record
+of release 1.2.
+
+Cause and fix
+-------------
+
+H5.  The Gardner error is the product of two interpolants, so the timing
+loop's gains fell with the square of the signal level.  At 10 to 20 LSB
+per antenna an integrator wound up during acquisition took over a
+thousand symbols to return, the strobes stayed off the symbol peak, and a
+clean carrier lost lock with its signal present.  Each stream now keeps
+``amp``, an average of its strobes' size (the larger part plus half the
+smaller), saved with the checkpoints, and both loop shifts are lowered by
+one for each of the levels 512, 362, 256 and 181 that ``amp`` lies below.
+
+H6.  The leak stopped for every antenna while the combiner's level was
+below 5632.  A fast shadow of the antenna that held the weight took the
+level there, so that antenna kept its weight and its lead in the grid,
+and its return took the carrier out of lock.  Each carrier now keeps a
+four-symbol strength per antenna, and an antenna below a quarter of the
+strongest leaks four times as fast at any level.
+
+H7.  A protected replay committed every symbol that it formed.  After a
+loss with the signal present it formed the same off-peak strobes again
+and sent wrong decisions and a symbol twice, with LOST at 0.  replay_ctrl
+now keeps each antenna's strength with the checkpoints, and a loss is
+replayed only when some antenna fell below an eighth of its strength at
+the restore point; otherwise the withdrawn symbols are counted as lost.
+
+H8.  Soon after lock the weight lies mostly on the antenna that a start
+gives it, and a fast shadow of that antenna took the combiner's output
+below the lock reference's floor of 160.  While some enabled antenna is
+weak the level's floor is now 3072, a reference of 96, so the reference
+follows the output down while the LMS grows the other weights.  A floor
+of 2048 was tried first on the model and held a carrier in lock on noise
+alone (93 wrong decisions in one of 48 sweep runs), since the metric of
+a blocked carrier then lies at the outage threshold.
+
+The changes are in rtl/gardner_timing.sv, rtl/weight_adapt.sv,
+rtl/replay_ctrl.sv and rtl/cdm_core.sv, in model/back.py and in the
+specification's back end, and every expected file of the bench was
+written again from the model.
+
+The tests
+---------
+
+test=held plays nine scenes of clean carriers from a chip reset each,
+held 2,000 slots after the later lock of run 43's design, with every
+decision compared with the transmitted symbols, no excused stretch, lock
+kept and LOST_A and LOST_B read as 0 (doc/verification.rst, Clean
+carriers held after lock).  On the RTL of commit c0a40f4, with the
+expected files of that commit's model, the RTL matched the model in every
+symbol and the run failed every scene: lock lost with the signal present,
+29 to 992 wrong decisions with LOST at 0, a symbol sent twice in three
+scenes, or over a thousand symbols of a clean carrier counted lost.  On
+the present RTL every bench run passes (``make -f tb/bench.mk bench`` at
+commit e678735, 251 s on a loaded machine).  The idle scene moved into
+test=spi, since the bench has room for twelve runs.
+
+The function sign-off on the RTL of commit 596d60f (``signoff run
+signoff/cdm_chip.toml --only lock,design,bench,coverage,mutants -j 3``):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 1824 s
+           note: the runs took 136 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 1859 s
+   PASS  mutants      2 of 2 items passed, 3106 s
+
+Its one new survivor, bit 3 of carrier B's strongest strength inverted in
+the weak comparison, is killed by test=held's four_14 scene, whose
+carrier B has one antenna at about a quarter of the others.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - run 43 (cells, flops)
+     - run 44 (cells, flops)
+   * - gardner_timing
+     - 14,421, 3,730
+     - 15,544, 3,988
+   * - weight_adapt (each)
+     - 11,695 and 11,710, 690
+     - 13,330 and 13,377, 772
+   * - replay_ctrl
+     - 5,701, 648
+     - 6,566, 814
+   * - total
+     - 92,757, 14,551
+     - 98,441, 15,139
+
+Both columns are make synth's units table (build/synth/units.txt), of
+commits c0a40f4 and e678735.

@@ -21,45 +21,44 @@ fills the core between them.
 
 ## Targets and results
 
-**Release 1.2** is to be run 43's design (runs/r43_release.rst), and is
-not tagged yet: the sign-off command passes on run 43's final database,
-but the project's targets miss the core clock skew there (0.75 ns
-against 0.7 ns).  It repairs release 1.1's function when one
-antenna is shadowed, when a clean carrier is weak on one or two
-antennas, and after a start on two antennas whose timing loops part:
+**Release 1.2** is to be run 44's design (runs/r44_release.rst), a
+layout of the present RTL made from an empty build, and is not tagged:
+LAYOUT_STATUS  It repairs release 1.1's function when one antenna is
+shadowed, when a clean carrier is weak, and after a start on two antennas
+whose timing loops part, in these rules of the specification's back end:
 
 * the beamformer pairs the strobes on a symbol grid of each carrier,
   which steps on the members whose weight is at least half the
-  carrier's largest (the specification's back end, Pairing; design
-  review H1 and H4);
-* the weights leak while the combiner's level is at least 5632, so that
-  they spread over every antenna that carries the signal, and a weak
-  carrier still settles at a level that the lock metric can measure
-  (Slicer and Adaptation; H2 and H3);
-* the lock metric follows the combiner's amplitude (H2).
+  carrier's largest (Pairing; design review H1 and H4);
+* the weights leak while the combiner's level is at least 5632, and the
+  weight of an antenna whose strobes fall below a quarter of the
+  carrier's strongest antenna leaks four times as fast at any level
+  (Adaptation; H2, H3 and H6);
+* the lock metric follows the combiner's amplitude, down to a reference
+  of 96 while some enabled antenna is weak and of 160 otherwise (Slicer,
+  error and lock metric; H2 and H8);
+* each timing loop's gain is raised by up to 16 times as its strobes'
+  average size falls, so that it stays within a factor of two of its
+  value at 25 LSB per antenna down to about 6.4 LSB (Strobes and the
+  timing loop; H5);
+* a loss of lock is replayed only when some antenna fell below an eighth
+  of its strength at the restore point, and otherwise the withdrawn
+  symbols are counted in LOST_A or LOST_B (Rewind rule; H7).
 
-The present RTL, which run 43 has not laid out, adds two rules.  The
-weight of an antenna whose strobes fall below a quarter of the carrier's
-strongest antenna leaks four times as fast at any level, so a shadowed
-antenna gives up its weight even while the level is below 5632
-(Adaptation; H3).  A loss of lock is replayed only when some antenna
-fell below an eighth of its strength at the restore point, and otherwise
-the withdrawn symbols are counted in LOST_A or LOST_B (Rewind rule).
+test=shadow plays seven scenes and test=held nine, each from a chip
+reset, with every decision compared with the transmitted symbols, no
+excused stretch, LOST_A and LOST_B at 0 and lock kept.  fade,
+fast_shadow and shadow_turns fail on release 1.1, weak_one, weak_pair
+and parting on the RTL of commit 8faf7ca, and every scene of test=held
+(clean carriers at 10 to 20 LSB per antenna on one, two and four
+antennas, and a fast shadow of antenna 0 soon after lock) on the RTL of
+commit c0a40f4, run 43's design.  Every bench run passes on the present
+RTL.
 
-test=shadow plays seven scenes from a chip reset each, with every
-decision compared with the transmitted symbols, no excused stretch,
-LOST_A and LOST_B at 0 and lock kept: fade, fast_shadow and shadow_turns
-fail on release 1.1, and weak_one, weak_pair and parting fail on the RTL
-of commit 8faf7ca, the first form of the repair (runs/r43_release.rst).
-Every bench run passes on the present RTL.
-
-Run 43 is `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean
-clone of commit 11ab258, on a build made from empty at commit b5fc1a4
-(whose stage inputs are the same up to the shift-hold stage), and make
-signoff fails at its last step, the targets, on the skew.  The
-sign-off command gave SIGNOFF PASS (29 passed), and so did its release
-run (`signoff run --release`, 30 passed, the record compared) at commit
-8649181, which adds only the record.  On the same final database the project's scripts pass the scan shift and capture, the reset simulation and the power shares (idle 10.0% and partial load 42.3% of full load), both BIST runs through the TAP (with and without planted SRAM faults), and the clock power by stage and the views are written; the view check had not finished when this commit was made.  The open items stand in signoff/pending.
+Run 43 (runs/r43_release.rst) laid out the RTL of commit c0a40f4.  The
+sign-off command passed on its final database, but make targets read a
+core clock skew of 0.75 ns against 0.7 ns, and its RTL has the faults
+that H5 to H8 describe, so it is not released.
 
 **Release 1.1** is run 41's design (tag release-1.1, runs/r41_release.rst):
 the repairs of release 1.0 at a carrier's disable and enable and at a
