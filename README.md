@@ -155,14 +155,10 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit a88c692 with an empty HOME passed 6 of 6 steps in 17 min 1 s
-(855 s for the function sign-off and placement side by side, 86 s for
-the flow's checks, 63 s for `signoff run --early`), beside run 43's
-placement and tree stages.  On a clean clone of commit 11ab258, which
-changes the shift-hold stage (outside `make ci`), a trial with an empty
-HOME passed its first two steps (1,153 s) and was stopped for memory
-beside run 43's sign-off scripts; its last three steps then passed in
-the same clone (234 s).  Later commits change only documents and the
+commit adcacb7 with an empty HOME passed 6 of 6 steps in 28 min (1,503 s
+for the function sign-off and placement side by side, 72 s for the
+flow's checks, 85 s for `signoff run --early`), beside two layouts of
+eight threads each.  Later commits change only documents and the
 record.
 
 Documents are in `doc/`: the specification (with the floorplan and clocking),
