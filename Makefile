@@ -185,12 +185,12 @@ $(PNR_DIR)/10_eco_shift.odb: $(STAMP_DIR)/eco_shift.sha
 	$(call stage,eco_shift_antenna,flow/eco_antenna.tcl)
 $(eval $(call eco_opens,10_eco_shift))
 
-# The clock trim brings the core clock's skew and insertion delay within the specification's on the shift-hold
+# The clock trim brings the core clock's skew within the specification's on the shift-hold
 # stage's routes, judged on that stage's own extraction (the open-net stage's SPEF), since the rounds balance the tree
 # ahead of their repair and routing, which moved it again (run 43: 0.75 ns of skew).  Each mode's slack, the skew and
 # the clock-pin slew of the trimmed routes are then checked on their own extraction.
 $(PNR_DIR)/reports/10_eco_shift_closed.spef: $(PNR_DIR)/10_eco_shift_closed.odb ;
-$(eval $(call inputs,clock_trim,flow/eco_clock_trim.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/route_check.tcl \
+$(eval $(call inputs,clock_trim,flow/eco_clock_trim.tcl flow/clock_tree.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/route_check.tcl \
   $(COMMON) $(SDC) $(PNR_DIR)/10_eco_shift_closed.odb $(PNR_DIR)/reports/10_eco_shift_closed.spef))
 $(PNR_DIR)/10_eco_trim.odb: override export ECO_FROM := 10_eco_shift_closed
 $(PNR_DIR)/10_eco_trim.odb: override export ECO_NAME := 10_eco_trim

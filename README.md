@@ -85,29 +85,29 @@ The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
 release run leaves them out above 10,000 cells, since one of their parts
 had not ended after four hours on run 19.
 
-| target | specification | release 1.1 (run 41) | release 1.2 (run 43) | source |
+| target | specification | release 1.1 (run 41) | release 1.2 (run 44) | source |
 |---|---|---|---|---|
-| one antenna shadowed | costs no symbols (statement of work) | missed: in test=shadow's new scenes carrier B sends 703 decisions for 676 symbols with 26 wrong (fade), 200 and 202 decisions a quarter turn off (fast_shadow), and 3,543 wrong on carrier A (shadow_turns), with LOST at 0 | met: every decision of the fade, fast_shadow and shadow_turns scenes right, none extra or missing, LOST_A and LOST_B 0, lock kept | runs 41 and 43, `make signoff` (bench); the release 1.1 figures from its model and RTL with the new scenes (runs/r42_release.rst) |
-| a clean carrier on one or two antennas locks; a start on two antennas whose loops part | every transmitted symbol once and right (statement of work) | in release 1.1's model: weak_one's carrier A is not locked by the end of the scene, weak_pair's carriers lock and send 156 decisions each, all right, and parting's carrier B sends 506 decisions for 484 symbols, 67 wrong | met: weak_one, weak_pair and parting pass, every decision right, LOST_A and LOST_B 0, lock kept; on the RTL of 8faf7ca weak_one's carrier A and both carriers of weak_pair never lock, and parting's carrier B loses lock in slot 516 and sends wrong decisions | test=shadow in run 43's `make signoff`, and on the RTL of 8faf7ca (runs/r43_release.rst); release 1.1's model by tests/cases/check_model.py |
-| core clock, slow corner | 8.695 ns | met: worst setup +0.393 ns (func and mbist, slow corner) | met: worst setup +0.022 ns (func and mbist, slow corner, the weight update in u_adapt_b), with the specification's 0.3 ns of setup uncertainty | runs 41 and 43, `make signoff` |
-| hold, every corner | no negative slack | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | met: worst +0.109 ns (shift mode, fast corner); +0.111 ns in func and mbist | runs 41 and 43, `make signoff` |
-| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items | met: 28 of 28 items | runs 41 and 43, `make signoff` |
-| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items (worst clock slew 131 ps) | met: 30 of 30 items (worst clock slew 138 ps), after the shift-hold stage buffered two JTAG synchronizer flops (209 ps on the first sign-off) | runs 41 and 43, `make signoff` |
-| antenna rule | no net over the ratio | met | met | runs 41 and 43, `make signoff` |
-| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.43 cycles at LANES = 5 | runs 41 and 43, `make signoff` (bench_slot_cycles in runs/signoff.csv) |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors) | met: 17 of 17 bench items, 98.84% of lines and 96.87% of branches, 90% of mutants caught over all modules and 90% in control logic (5 survivors; doc/verification.rst) | runs 41 and 43, `make signoff` |
-| utilization | 52% | 51.8% | 52.6% | runs 41 and 43, flow/targets.tcl |
-| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,948 synthesized; 126,363 in the layout (87,747 logic) | 92,757 synthesized; 129,566 in the layout (91,383 logic) | runs 41 and 43, flow/targets.tcl |
-| flops behind two levels of clock gates | at least 90% | 96.5% of 14,263 flops | 96.5% of 14,551 flops | runs 41 and 43, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | met: 3.39 ns | met: 3.31 ns | runs 41 and 43, flow/targets.tcl, capacitance scaled as the sign-off's |
-| core clock skew | 0.7 ns | met: 0.68 ns | **missed: 0.75 ns** (0.77 ns on falling edges), from 2.56 ns at u_fifo_bist.log_entry[21] to 3.31 ns at u_adapt_b.product_q[16] (signoff/pending) | runs 41 and 43, flow/targets.tcl, with the 5% derates |
-| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | runs 41 and 43 |
-| layout rules, whole chip | no marker | met: 0 markers; the kit's extra rules not run | met: 0 markers from the kit's deck (front end, back end, wells and density) on the GDS with seal ring and fill; the kit's extra rules not run | runs 41 and 43, `make signoff` |
-| idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | met: 10.0% (9.05 of 90.07 mW, cells and SRAMs) | runs 41 and 43, `make power-shares`, final netlist, extracted parasitics |
-| partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | met: 42.3% (38.07 of 90.07 mW, 27.65 mW of it the clock tree) | runs 41 and 43, `make power-shares` |
-| static IR drop | 2% per rail at 1.25 x full load | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | met: 0.67% (VDD) and 0.54% (VSS) as the ir check reports them at the workload's power, so 0.84% and 0.68% at 1.25 times, since a static drop scales with the current | runs 41 and 43, `make signoff` |
-| scan shift through every chain | every chain shifts | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops | 8 chains of 1,806 to 1,808 flops pass on run 43's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,447 flops (11 off the chains hold shifted data) | runs 41 and 43, `make scan-shift`, `make scan-capture` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on run 41's final netlist | 17 outputs known on run 43's final netlist | runs 41 and 43, `make reset-x` |
+| one antenna shadowed | costs no symbols (statement of work) | missed: in test=shadow's new scenes carrier B sends 703 decisions for 676 symbols with 26 wrong (fade), 200 and 202 decisions a quarter turn off (fast_shadow), and 3,543 wrong on carrier A (shadow_turns), with LOST at 0 | met in the bench: every decision of the fade, fast_shadow, shadow_turns and early_shadow scenes right, none extra or missing, LOST_A and LOST_B 0, lock kept; early_shadow fails on run 43's RTL (lock lost as antenna 0 falls, 89 wrong decisions with LOST_A 0) | bench at commit e678735 and the function sign-off of commit 596d60f; run 43's RTL with test=held (runs/r44_release.rst) |
+| a clean carrier on one or two antennas locks; a start on two antennas whose loops part | every transmitted symbol once and right (statement of work) | in release 1.1's model: weak_one's carrier A is not locked by the end of the scene, weak_pair's carriers lock and send 156 decisions each, all right, and parting's carrier B sends 506 decisions for 484 symbols, 67 wrong | met in the bench: weak_one, weak_pair and parting, and test=held's eight scenes of clean carriers at 10 to 20 LSB per antenna on one, two and four antennas held 2,000 slots after lock, pass with every decision right, LOST_A and LOST_B 0, lock kept; each of those eight fails on run 43's RTL (lock lost with the signal present, up to 992 wrong decisions with LOST 0, or over a thousand symbols counted lost) | bench at commit e678735 and the function sign-off of commit 596d60f; run 43's RTL with test=held (runs/r44_release.rst) |
+| core clock, slow corner | 8.695 ns | met: worst setup +0.393 ns (func and mbist, slow corner) | not yet measured: run 44 has not reached its final database at this commit; -0.80 ns at the global route (run 43: -0.73 ns there, +0.022 ns at sign-off) | run 44's global route stage; runs 41 and 43, `make signoff` |
+| hold, every corner | no negative slack | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
+| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
+| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items (worst clock slew 131 ps) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
+| antenna rule | no net over the ratio | met | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
+| slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.43 cycles at LANES = 5 | run 41, `make signoff`; the function sign-off of commit 596d60f (bench_slot_cycles) |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors) | met: 17 of 17 bench items, 98.92% of lines and 96.99% of branches, 87% of mutants caught over all modules and 90% in control logic (6 survivors, one of which test=held's four_14 scene now kills; doc/verification.rst) | run 41, `make signoff`; the function sign-off of commit 596d60f (`signoff run --only lock,design,bench,coverage,mutants`) |
+| utilization | 52% | 51.8% | not yet measured: run 44 has not reached its final database at this commit; 49% after placement | run 41, flow/targets.tcl; run 44's placement stage |
+| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,948 synthesized; 126,363 in the layout (87,747 logic) | 98,441 synthesized; the layout's count not yet measured | run 41, flow/targets.tcl; run 44's synthesis |
+| flops behind two levels of clock gates | at least 90% | 96.5% of 14,263 flops | not yet measured: run 44 has not reached its final database at this commit; 15,139 flops synthesized | run 41, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | met: 3.39 ns | not yet measured: run 44 has not reached its final database at this commit | run 41, flow/targets.tcl |
+| core clock skew | 0.7 ns | met: 0.68 ns | not yet measured: run 44 has not reached its final database at this commit (run 43: 0.75 ns, missed) | run 41, flow/targets.tcl, with the 5% derates |
+| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | 0 overflow at the global route; 0 router violations after the detailed route; the ECO rounds not finished at this commit | runs 41 and 44 |
+| layout rules, whole chip | no marker | met: 0 markers; the kit's extra rules not run | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
+| idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make power-shares` |
+| partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make power-shares` |
+| static IR drop | 2% per rail at 1.25 x full load | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
+| scan shift through every chain | every chain shifts | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops | not yet measured: run 44 has not reached its final database at this commit | run 41, `make scan-shift`, `make scan-capture` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on run 41's final netlist | not yet measured: run 44 has not reached its final database at this commit | run 41, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The planned size is corrected to about 88,500 synthesized cells, 2.9
@@ -135,7 +135,7 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
 | `make tree`, `make cts`, `make hold` | the clock distribution (leaf gate clusters, trunk, H-tree to sixteen taps, root gate copies at the taps with their drivers and cluster buffers, the tree builder on the other clocks, fanout splits, balancing with delay cells only at early units), setup and hold repair at both corners, then hold repair with the shift mode's constraints |
 | `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short); `ANTENNA_ROUNDS` limits the antenna rounds |
-| `make eco`, `make finish` | the ECO rounds on the routed database (`ECO_ROUNDS`, two by default): each finishes the round before, has `signoff run --only parasitics` extract it on a configuration that make writes from signoff/cdm_chip.toml, and repairs against those SPEFs (the global route stage's rebuffer chains taken out, the clock balanced again on the extracted wires against the 99th percentile of its units (late units first lose the delay cell above them or get a stronger buffer, then early units get delay cells), slew and load at half the Liberty limits, a buffer beside the driver of each net that repair leaves over half the slew limit and of each net of a failing setup path with over 0.5 ns of slew, setup and hold with the registers' masters held, unchanged cells held in place, rerouting, then antenna rounds that place a diode beside each violated gate pin, filler cells last, and any net that the round's own extraction finds open routed again); then the final database, DEF and netlist.  `ECO_PARASITICS=flow` repairs the first round against flow/extract.tcl's extraction instead; then the shift-hold stage (`make` target `build/pnr/10_eco_shift_closed.odb`, flow/eco_shift_hold.tcl) upsizes the drivers of SRAM inputs near their slew limit, puts a buffer beside each register clock pin over 97% of the 150 ps clock slew limit at the typical corner, repairs shift mode's hold on the last round's routes against the sign-off's parasitics with hold buffers alone, routes the changed nets, and runs the antenna rounds and the open-net stage; then the clock trim (`make trim`, flow/eco_clock_trim.tcl) measures the core clock's latency on that stage's own extraction as `make targets` does, rising and falling edges apart, makes delay cells and buffers above late registers faster by a swap of master, lifts early subtrees with a delay cell, each change kept only where the sinks on its driving net stay in a window of 0.55 ns under 3.45 ns and their registers keep their setup and hold slack, routes the changed nets, runs the antenna rounds and the open-net stage, and reports each mode's setup, hold, skew and clock-pin slew on the result (flow/eco_clock_check.tcl).  `FINISH_FROM=9_route` finishes a routed database without the ECO |
+| `make eco`, `make finish` | the ECO rounds on the routed database (`ECO_ROUNDS`, two by default): each finishes the round before, has `signoff run --only parasitics` extract it on a configuration that make writes from signoff/cdm_chip.toml, and repairs against those SPEFs (the global route stage's rebuffer chains taken out, the clock balanced again on the extracted wires against the 99th percentile of its units (late units first lose the delay cell above them or get a stronger buffer, then early units get delay cells), slew and load at half the Liberty limits, a buffer beside the driver of each net that repair leaves over half the slew limit and of each net of a failing setup path with over 0.5 ns of slew, setup and hold with the registers' masters held, unchanged cells held in place, rerouting, then antenna rounds that place a diode beside each violated gate pin, filler cells last, and any net that the round's own extraction finds open routed again); then the final database, DEF and netlist.  `ECO_PARASITICS=flow` repairs the first round against flow/extract.tcl's extraction instead; then the shift-hold stage (`make` target `build/pnr/10_eco_shift_closed.odb`, flow/eco_shift_hold.tcl) upsizes the drivers of SRAM inputs near their slew limit, puts a buffer beside each register clock pin over 97% of the 150 ps clock slew limit at the typical corner, repairs shift mode's hold on the last round's routes against the sign-off's parasitics with hold buffers alone, routes the changed nets, and runs the antenna rounds and the open-net stage; then the clock trim (`make trim`, flow/eco_clock_trim.tcl) reads the core clock's latency at every sink on that stage's own extraction at the slow corner, rising and falling edges apart, and while either edge's skew is over 0.66 ns takes out the nearest delay cell of the tree stage or an ECO round above the latest sink (where its sinks stay above the earliest and keep 0.05 ns of setup slack) or else upsizes a buffer there to buf_16 (kept only where the skew falls), routes the changed nets, runs the antenna rounds and the open-net stage, and reports each mode's setup, hold, skew and clock-pin slew on the result (flow/eco_clock_check.tcl).  `FINISH_FROM=9_route` finishes a routed database without the ECO |
 | `make gds` | the GDS: the kit's cell layouts, seal ring and metal fill (flow/gds.mk) |
 | `make views`, `make view-check` | the hand-off views (flow/views.mk): GDS, LEF abstract, Liberty for the slow, typical and fast corners as a late and an early model that carry the 5% derates (one session per corner), SPEF per corner, SDC per mode, the netlist with and without the physical-only cells, in `build/pnr/views`; the check reads them as an integrator would and compares the worst setup and hold with the sign-off's, and the Liberty views' ports with the port budgets |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset simulation on the final netlist (tb/gate.mk) |
