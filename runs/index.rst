@@ -472,3 +472,13 @@ records beside this table give the cause and the fix.
      - 0 router violations; DRC and LVS pass in the sign-off
      - 92,757 synthesized
      - 2.139
+   * - 44 release 1.2: the timing loop's gain, the weak antennas' leak and floor, and the replay only after an antenna fell, from an empty build (runs/r44_release.rst)
+     - e678735 (layout to the shift-hold stage); the clock trim of the present commit
+     - in the ECO rounds at this commit
+     - -0.80 at the global route
+     - -51.0 at the global route
+     - not yet measured
+     - 0
+     - 0 router violations after the detailed route
+     - 98,441 synthesized
+     - 1.527 synthesized

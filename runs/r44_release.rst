@@ -103,3 +103,64 @@ Synthesis
 
 Both columns are make synth's units table (build/synth/units.txt), of
 commits c0a40f4 and e678735.
+
+The layout
+----------
+
+``make build/pnr/10_eco_shift_closed.odb THREADS=8`` in a clean clone of
+commit e678735, from an empty build, beside a remake of run 43's layout
+(commit c0a40f4, also eight threads) on which the clock trim below was
+tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis to placement
+     - about 12 min
+     - 98,441 cells, 49% utilization, worst setup -0.15 ns (estimated
+       wires)
+   * - clock tree, repair, shift hold
+     - 457 s, 331 s, 85 s
+     - worst setup -0.12 ns after the repair
+   * - global route
+     - 1,080 s
+     - 0 overflow, worst setup -0.80 ns (run 43: -0.73 ns)
+   * - detailed route
+     - 4,146 s
+     - 0 violations after the antenna rounds
+   * - first ECO round
+     - 276 s extraction, 1,345 s, 1,457 s antenna rounds
+     - clock units balanced to 2.917 to 3.247 ns
+
+The clock trim
+--------------
+
+On run 43's final database make targets read 0.75 ns of skew on the
+rising edge and 0.77 ns on the falling edge.  The remake of run 43's
+layout read the same at its shift-hold stage (rising 2.561 to 3.315 ns,
+falling 3.051 to 3.818 ns at the slow corner).  The three latest
+registers, u_adapt_b's product_i[14], product_q[15] and product_q[16],
+hang on one leaf gate behind a buf_2 that the first ECO round's balance
+put there (0.245 ns), and the next latest lies 0.057 ns earlier.  The
+earliest are six BIST log registers of u_fifo_bist.
+
+A first form of the trim stage, which judged every change by the sinks
+on its driving net and lifted early subtrees with delay cells, upsized 76
+clock cells without moving the latest sink, and then tried 1,563 lifts at
+20 to 30 s each; it was stopped.  The stage now walks from the latest
+sink alone.  On a copy of the remake's shift-hold stage, with new nets
+estimated:
+
+.. code-block:: text
+
+   clock trim: input, rising edge 2.561 to 3.315 ns (skew 0.754), falling edge 3.051 to 3.818 ns (skew 0.767)
+   clock trim: after the delay cell clk_10_eco_balance_1_1059265 above u_core.u_adapt_b.product_q\[16\]$_DFF_P_ was taken out, rising edge 2.561 to 3.258 ns (skew 0.697), falling edge 3.051 to 3.740 ns (skew 0.689)
+   clock trim: after the delay cell clk_10_eco_balance_1_15059405 above ...value\[82\]$_DFF_P_ was taken out, rising edge 2.561 to 3.234 ns (skew 0.673), falling edge 3.051 to 3.740 ns (skew 0.689)
+   clock trim: after the delay cell clk_10_eco2_balance_2_2062725 above u_core.u_adapt_b.product_i\[17\]$_DFF_P_ was taken out, rising edge 2.561 to 3.227 ns (skew 0.667), falling edge 3.051 to 3.728 ns (skew 0.678)
+
+A try that also lifted the earliest group with a delay cell after the
+router had started lost the clock at every sink in the timer, so the
+stage makes late sinks earlier only.

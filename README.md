@@ -23,7 +23,10 @@ fills the core between them.
 
 **Release 1.2** is to be run 44's design (runs/r44_release.rst), a
 layout of the present RTL made from an empty build, and is not tagged:
-LAYOUT_STATUS  It repairs release 1.1's function when one antenna is
+at this commit run 44 is routed, with 0 overflow at the global route
+and 0 router violations, and is in its ECO rounds, so the sign-off
+command, the project's scripts and make targets have not run on it
+(signoff/pending).  It repairs release 1.1's function when one antenna is
 shadowed, when a clean carrier is weak, and after a start on two antennas
 whose timing loops part, in these rules of the specification's back end:
 
@@ -70,8 +73,9 @@ run; the view check failed 7 of 240 items.
 signed off with no open item.
 
 To build a release, check out its tag in a clean clone and run
-`make signoff THREADS=12`.  Run 43's layout is made by `make signoff
-THREADS=12` at the present commit.  Run 42 (runs/r42_release.rst), a layout of
+`make signoff THREADS=12`.  Run 44's layout is made by `make signoff
+THREADS=8` at the present commit, and run 43's by `make signoff
+THREADS=12` at commit c0a40f4.  Run 42 (runs/r42_release.rst), a layout of
 the RTL of commit 9ae7019 before the repairs of H3 and H4, is made at that
 commit the same way.
 
