@@ -161,6 +161,25 @@ estimated:
    clock trim: after the delay cell clk_10_eco_balance_1_15059405 above ...value\[82\]$_DFF_P_ was taken out, rising edge 2.561 to 3.234 ns (skew 0.673), falling edge 3.051 to 3.740 ns (skew 0.689)
    clock trim: after the delay cell clk_10_eco2_balance_2_2062725 above u_core.u_adapt_b.product_i\[17\]$_DFF_P_ was taken out, rising edge 2.561 to 3.227 ns (skew 0.667), falling edge 3.051 to 3.728 ns (skew 0.678)
 
+The stage went on to 0.660 and 0.658 ns (6 delay cells taken out, 2
+buffers upsized) and stopped inside its goal of 0.66 ns.  It then routed
+the 10 changed nets (0 violations after the third pass), and the antenna
+rounds and the open-net stage found nothing to do; the stage took 693 s
+and the three after it 136 s at six threads.  make targets on the result
+(copied as a final database, so that it is extracted):
+
+.. code-block:: text
+
+   insertion_delay        pass  3.22 ns                      target 3.5 ns
+   skew                   pass  0.66 ns                      target 0.7 ns
+
+and the falling edge reads 3.05 to 3.72 ns (0.67 ns).  The stage's check
+on its own extraction read, in func mode, setup -0.226 ns at the slow
+corner, as the stage read on its input before any change (-0.23 ns;
+run 43's sign-off read +0.022 ns on the same layout's sign-off
+extraction), hold +0.092 ns at the fast corner and a worst clock-pin slew
+of 141 ps, and in shift mode setup +2.818 ns and hold +0.079 ns.
+
 A try that also lifted the earliest group with a delay cell after the
 router had started lost the clock at every sink in the timer, so the
 stage makes late sinks earlier only.
