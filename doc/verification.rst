@@ -722,16 +722,14 @@ CI runs it ahead of the function sign-off.
 Results
 -------
 
-Every run passes on the RTL with LANES = 5 in the sign-off bench check
-(``signoff run signoff/cdm_chip.toml --only bench,coverage,mutants -j 3``
-on the RTL of commit c8592ff, with the grid that follows the leading
-members and the leak that stops below a level of 5632; the later commits
-change only the structure of weight_adapt's weight adder, and every run
-passes on them too, 72 s together in the trial of .ci/run at a88c692).  The symbol
-counts are those compared bit for bit with the model, and the times are
-the simulated time and the wall-clock time of each run in that check's
-logs.  The runs took 69 s together, against the check's guidance of
-40 s, about half of it test=shadow's seven scenes.
+Every run passes on the RTL with LANES = 5 in the function sign-off of
+commit 596d60f (``signoff run signoff/cdm_chip.toml --only
+lock,design,bench,coverage,mutants -j 3``); the later commits change
+test=held's four_14 scene, on which the bench passes too.  The symbol
+counts are those compared bit for bit with the model over the whole
+run, and the times are the simulated time and the wall-clock time of
+each run in that check's logs.  The runs took 136 s together, against
+the check's guidance of 40 s, about half of it test=held's nine scenes.
 
 .. list-table::
    :header-rows: 1
@@ -745,62 +743,62 @@ logs.  The runs took 69 s together, against the check's guidance of
      - pass
      - 500 / 564
      - 470 us
-     - 2.6 s
-   * - test=idle
-     - pass
-     - 0 / 0
-     - 114 us
-     - 0.6 s
+     - 2.7 s
    * - test=partial
      - pass
      - 240 / 0
      - 312 us
-     - 1.2 s
+     - 2.0 s
    * - test=resets
      - pass
      - 137 / 202
-     - 723 us
-     - 3.6 s
+     - 721 us
+     - 3.7 s
    * - test=outage
      - pass
      - 587 / 1,704
-     - 1.58 ms
-     - 9.1 s
+     - 2.0 ms
+     - 8.2 s
    * - test=offset
      - pass
      - 712 / 648
      - 827 us
-     - 3.9 s
+     - 3.8 s
    * - test=restart
      - pass
-     - 281 / 601, then 168 / 325
-     - 1.08 ms
-     - 5.3 s
-   * - test=spi
+     - 449 / 926
+     - 1.0 ms
+     - 4.8 s
+   * - test=spi (with the idle scene)
      - pass
      - 140 / 0
-     - 679 us
-     - 2.2 s
+     - 793 us
+     - 2.8 s
    * - test=bist
      - pass
      - 76 / 140
-     - 1.06 ms
-     - 3.7 s
+     - 1.0 ms
+     - 4.3 s
    * - test=shadow
      - pass
-     - 790 / 854, then 676 / 676, then 1,297 / 1,361, then 3,778 / 3,842, then 412 / 604, then 348 / 604, then 676 / 484
-     - 6.30 ms
-     - 33.6 s
+     - 8,169 / 8,489
+     - 6.0 ms
+     - 30.7 s
+   * - test=held
+     - pass
+     - 20,318 / 20,894
+     - 15 ms
+     - 70.7 s
    * - test=replay
      - pass
      - 490 / 554
-     - 474 us
-     - 2.6 s
+     - 501 us
+     - 2.4 s
    * - test=bist_faults
      - pass
      - 0 / 0
      - 197 us
-     - 0.5 s
+     - 0.7 s
 
 test=workload prints:
 
