@@ -310,24 +310,28 @@ clock-power:
 
 # The whole sign-off: every stage to the GDS, the sign-off command in every mode and corner, the project's own
 # scripts and the hand-off views with their check.  Each part runs whatever the others gave, and any miss fails the
-# target.  The sign-off command runs alone: with the final-netlist simulations and the power run beside it, the
-# kernel stopped its 13 GB process for want of memory on runs 34 and 35.  The simulations (one make, so that their
-# shared models and bench are built once), the power shares and the views then run side by side, and the view
-# check, which reads the sign-off's report, and the targets come last.  SIGNOFF_FLAGS=--record records the run.
+# target.  The final-netlist simulations (one make, so that their shared models and bench are built once) run beside
+# the sign-off command; the power shares, the clock power and the views come after it, since with the power run beside
+# its 13 GB process the kernel stopped the command for want of memory on runs 34 and 35.  The view check, which reads
+# the sign-off's report, and the targets come last.  SIGNOFF_FLAGS=--record records the run.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	@mkdir -p $(PNR_DIR)/logs
 	@status=0; \
+	$(MAKE) --no-print-directory -k gate-simulations > $(PNR_DIR)/logs/signoff_simulations.log 2>&1 & sims=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(PNR_DIR)/logs/signoff_run.log 2>&1 || status=1; \
 	cat $(PNR_DIR)/logs/signoff_run.log; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-scripts > $(PNR_DIR)/logs/signoff_scripts.log 2>&1 || status=1; \
+	wait $$sims || status=1; \
+	cat $(PNR_DIR)/logs/signoff_simulations.log; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-power-views > $(PNR_DIR)/logs/signoff_scripts.log 2>&1 || status=1; \
 	cat $(PNR_DIR)/logs/signoff_scripts.log; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory targets TARGET_STAGE=final || status=1; \
 	exit $$status
 
-.PHONY: signoff-scripts gate-simulations
-signoff-scripts: gate-simulations clock-power views
+.PHONY: signoff-scripts signoff-power-views gate-simulations
+signoff-scripts: gate-simulations signoff-power-views
+signoff-power-views: clock-power views
 
 gate-simulations: $(PNR_DIR)/final.odb
 	$(MAKE) --no-print-directory -k -j 5 -f tb/gate.mk scan-shift scan-capture gate-bist gate-bist-faults reset-x \
