@@ -310,20 +310,25 @@ clock-power:
 
 # The whole sign-off: every stage to the GDS, the sign-off command in every mode and corner, the project's own
 # scripts and the hand-off views with their check.  Each part runs whatever the others gave, and any miss fails the
-# target.  The final-netlist simulations (one make, so that their shared models and bench are built once) run beside
-# the sign-off command; the power shares, the clock power and the views come after it, since with the power run beside
-# its 13 GB process the kernel stopped the command for want of memory on runs 34 and 35.  The view check, which reads
-# the sign-off's report, and the targets come last.  SIGNOFF_FLAGS=--record records the run.
+# target.  The final-netlist simulations (one make, so that their shared models and bench are built once) start
+# beside the sign-off command, and the power shares, clock power and views SIGNOFF_SCRIPTS_DELAY seconds later: the
+# simulations' bench build takes about 13 GB for its first eight minutes (run 44's trial on its placed netlist), the
+# command about 13 GB, and with the power run's build beside both the kernel stopped the command for want of memory
+# on runs 34 and 35.  The view check, which reads the sign-off's report, and the targets come last.
+# SIGNOFF_FLAGS=--record records the run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SCRIPTS_DELAY ?= 600
 signoff: gds
 	@mkdir -p $(PNR_DIR)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory -k gate-simulations > $(PNR_DIR)/logs/signoff_simulations.log 2>&1 & sims=$$!; \
+	{ sleep $(SIGNOFF_SCRIPTS_DELAY); \
+	  $(MAKE) --no-print-directory -k -j 2 signoff-power-views > $(PNR_DIR)/logs/signoff_scripts.log 2>&1; } & scripts=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(PNR_DIR)/logs/signoff_run.log 2>&1 || status=1; \
 	cat $(PNR_DIR)/logs/signoff_run.log; \
 	wait $$sims || status=1; \
 	cat $(PNR_DIR)/logs/signoff_simulations.log; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-power-views > $(PNR_DIR)/logs/signoff_scripts.log 2>&1 || status=1; \
+	wait $$scripts || status=1; \
 	cat $(PNR_DIR)/logs/signoff_scripts.log; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory targets TARGET_STAGE=final || status=1; \

@@ -146,7 +146,7 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make scan-capture`, `make gate-bist`, `make gate-bist-faults` | one load, capture and unload of the chains against a simulation of the synthesized netlist, and the memory BIST runs through the TAP with and without planted SRAM faults, on the final netlist (doc/gate_level.rst) |
 | `make clock-power` | the clock group by stage of the distribution (trunk, H-tree, root gate copies and drivers, cluster buffers, leaf gate copies, the tree stage's and the ECO's delay cells, clock wire) on the final netlist after `make power-shares`; `CLOCK_POWER_STAGE=7_tree` estimates a tree stage with the activity of the last `make power-shares` mapped by name (flow/clock_power.tcl) |
 | `make power-shares` | idle and partial-load power as shares of full load on the final netlist, with power by group and unit and leakage for the three workloads (flow/power.mk, about 60 minutes) |
-| `make signoff` | everything to the GDS with the ECO rounds, then `signoff run` in every mode and corner with the final-netlist simulations above beside it, then the power shares, the clock power by stage and the views, the view check and `make targets`; `SIGNOFF_FLAGS=--record` records the run in runs/signoff.csv |
+| `make signoff` | everything to the GDS with the ECO rounds, then `signoff run` in every mode and corner with the final-netlist simulations above beside it and the power shares, the clock power by stage and the views starting ten minutes later, then the view check and `make targets`; `SIGNOFF_FLAGS=--record` records the run in runs/signoff.csv |
 | `make check-flow`, `make check-floorplan` | the flow's own gates (constraints of every mode, macros, supplies) and the floorplan and scan check |
 | `make check-routes` | the ECO's route guard (every net of two or more pins has wires) on a saved checkpoint, `ROUTE_CHECK_STAGE=9_route` by default |
 | `make targets` | utilization, cell count against the plan, clock gating, insertion delay and skew against the specification (`TARGET_STAGE=7_tree` after the tree, `final` on the routed database with extracted wires) |
