@@ -17,7 +17,7 @@ COMMON := flow/common.tcl
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/cdm_chip.toml
 
-.PHONY: FORCE clock-power gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco trim finish check-floorplan check-flow early ci signoff-function function-and-place check-routes
+.PHONY: FORCE clock-power gds views signoff scan-shift scan-capture gate-bist gate-bist-faults reset-x power-shares picture targets all synth floorplan scan_replace pdn gplace stitch place tree cts hold grt route eco trim setup finish check-floorplan check-flow early ci signoff-function function-and-place check-routes
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 # $(call inputs,STAGE,FILES) keeps build/stamps/STAGE.sha, rewritten only when a hash differs.  Each make writes
@@ -213,10 +213,25 @@ $(PNR_DIR)/reports/clock_trim_check.txt: $(STAMP_DIR)/clock_trim_check.sha
 	@cat $(CLOCK_CHECK_MODES:%=$(PNR_DIR)/reports/10_eco_trim_closed_check_%.txt) > $@
 	@cat $@
 
-FINISH_FROM ?= 10_eco_trim_closed
+# Setup on the final routes: the sign-off's parasitics of the trimmed routes, buffers on the slow nets of paths
+# within 0.1 ns of a miss, sizing, hold repair and the changed nets routed again (flow/eco_setup.tcl), since the
+# last round's own reroute, the shift-hold stage and the trim move wires and clocks after its repair (run 44: -0.074 ns
+# at sign-off on the second round's finished routes).
+$(eval $(call signoff_parasitics,_setup,10_eco_trim_closed))
+$(eval $(call inputs,eco_setup,flow/eco_setup.tcl flow/eco_antenna.tcl flow/antenna_diodes.tcl flow/route_check.tcl \
+  $(COMMON) $(SDC) $(PNR_DIR)/10_eco_trim_closed.odb $(call eco_spefs,_setup,$(SIGNOFF_CORNERS))))
+$(PNR_DIR)/10_eco_setup.odb: override export ECO_FROM := 10_eco_trim_closed
+$(PNR_DIR)/10_eco_setup.odb: override export ECO_NAME := 10_eco_setup
+$(PNR_DIR)/10_eco_setup.odb: override export ECO_SPEF_DIR := $(PNR_DIR)/so_eco_setup/parasitics
+$(PNR_DIR)/10_eco_setup.odb: $(STAMP_DIR)/eco_setup.sha
+	$(call stage,eco_setup,flow/eco_setup.tcl)
+	$(call stage,eco_setup_antenna,flow/eco_antenna.tcl)
+$(eval $(call eco_opens,10_eco_setup))
+
+FINISH_FROM ?= 10_eco_setup_closed
 export FINISH_FROM
 $(eval $(call inputs,finish,flow/finish.tcl $(COMMON) $(PNR_DIR)/$(FINISH_FROM).odb))
-ifeq ($(FINISH_FROM),10_eco_trim_closed)
+ifneq ($(filter $(FINISH_FROM),10_eco_trim_closed 10_eco_setup_closed),)
 $(PNR_DIR)/final.odb: $(PNR_DIR)/reports/clock_trim_check.txt
 endif
 
@@ -233,6 +248,7 @@ grt: $(PNR_DIR)/8_grt.odb
 route: $(PNR_DIR)/9_route.odb
 eco: $(PNR_DIR)/10_eco_closed.odb
 trim: $(PNR_DIR)/10_eco_trim_closed.odb
+setup: $(PNR_DIR)/10_eco_setup_closed.odb
 finish: $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha

@@ -107,10 +107,17 @@ commits c0a40f4 and e678735.
 The layout
 ----------
 
-``make build/pnr/10_eco_shift_closed.odb THREADS=8`` in a clean clone of
-commit e678735, from an empty build, beside a remake of run 43's layout
-(commit c0a40f4, also eight threads) on which the clock trim below was
-tried:
+The first make of run 44 (eight threads, from an empty build) had reached
+the shift-hold stage when its machine and build were lost.  The layout
+was then made again from an empty build: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 501198c, which was
+stopped as it reached the sign-off command, and the same make in a clean
+clone of commit 44defcd on the same build from there on.  The two commits
+differ in the make target's order of the sign-off command and the
+scripts and in documents, so that every stage up to the GDS was taken as
+the first make built it (the stamps are content hashes).  Synthesis,
+placement, the global route, the detailed route and the first ECO round
+gave the same figures as the lost make.
 
 .. list-table::
    :header-rows: 1
@@ -119,21 +126,47 @@ tried:
      - time
      - figures
    * - synthesis to placement
-     - about 12 min
+     - about 17 min
      - 98,441 cells, 49% utilization, worst setup -0.15 ns (estimated
        wires)
    * - clock tree, repair, shift hold
-     - 457 s, 331 s, 85 s
-     - worst setup -0.12 ns after the repair
+     - 542 s, 333 s, 75 s
+     - 53% utilization, worst setup -0.12 ns after the repair
    * - global route
-     - 1,080 s
+     - 1,237 s
      - 0 overflow, worst setup -0.80 ns (run 43: -0.73 ns)
    * - detailed route
-     - 4,146 s
+     - 3,791 s
      - 0 violations after the antenna rounds
    * - first ECO round
-     - 276 s extraction, 1,345 s, 1,457 s antenna rounds
-     - clock units balanced to 2.917 to 3.247 ns
+     - 440 s extraction, 1,728 s, 1,762 s antenna rounds, 790 s open-net
+       stage (one H-tree net routed again)
+     - clock units balanced to 2.917 to 3.247 ns (1,987 delay cells);
+       setup repaired to -0.102 ns against the round's 0.3 ns margin on
+       u_adapt_b's weight_q; 246 hold buffers
+   * - second ECO round
+     - 487 s, 1,065 s, 849 s, 827 s
+     - units 2.912 to 3.206 ns; setup -0.205 ns against the margin;
+       104 hold buffers
+   * - shift-hold stage
+     - 477 s extraction, 745 s, 167 s, 57 s
+     - 0 SRAM inputs and 0 register clock pins to mend; 3 hold buffers
+   * - clock trim
+     - 786 s, 187 s, 71 s
+     - 2 delay cells taken out and 3 buffers upsized; rising edge 2.552
+       to 3.189 ns (0.637 ns), falling edge 2.976 to 3.659 ns (0.683 ns)
+       on the stage's estimate of the new nets
+   * - finish and GDS
+     - 13 s, 224 s
+     - 415,576 cells in the GDS
+
+The stage's check on its own extraction (build/pnr/reports/
+clock_trim_check.txt) reads, in func and mbist, setup -0.305 ns at the
+slow corner, hold +0.090 ns at the fast corner, 3.19 ns of insertion,
+0.64 ns of skew on rising edges and 0.68 ns on falling edges, and a worst
+clock-pin slew of 135.8 ps.  The flow's extraction reads setup worse
+than the sign-off's (run 43: -0.23 ns there against +0.022 ns at
+sign-off).
 
 The clock trim
 --------------

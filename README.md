@@ -139,7 +139,7 @@ rumur for `make model`, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitch and detailed placement, one checkpoint each in `build/pnr` |
 | `make tree`, `make cts`, `make hold` | the clock distribution (leaf gate clusters, trunk, H-tree to sixteen taps, root gate copies at the taps with their drivers and cluster buffers, the tree builder on the other clocks, fanout splits, balancing with delay cells only at early units), setup and hold repair at both corners, then hold repair with the shift mode's constraints |
 | `make grt`, `make route` | global routing with setup repair, antenna repair and filler cells; detailed routing with antenna rounds on the routed wires (`DRT_ITERATIONS` cuts it short); `ANTENNA_ROUNDS` limits the antenna rounds |
-| `make eco`, `make finish` | the ECO rounds on the routed database (`ECO_ROUNDS`, two by default): each finishes the round before, has `signoff run --only parasitics` extract it on a configuration that make writes from signoff/cdm_chip.toml, and repairs against those SPEFs (the global route stage's rebuffer chains taken out, the clock balanced again on the extracted wires against the 99th percentile of its units (late units first lose the delay cell above them or get a stronger buffer, then early units get delay cells), slew and load at half the Liberty limits, a buffer beside the driver of each net that repair leaves over half the slew limit and of each net of a failing setup path with over 0.5 ns of slew, setup and hold with the registers' masters held, unchanged cells held in place, rerouting, then antenna rounds that place a diode beside each violated gate pin, filler cells last, and any net that the round's own extraction finds open routed again); then the final database, DEF and netlist.  `ECO_PARASITICS=flow` repairs the first round against flow/extract.tcl's extraction instead; then the shift-hold stage (`make` target `build/pnr/10_eco_shift_closed.odb`, flow/eco_shift_hold.tcl) upsizes the drivers of SRAM inputs near their slew limit, puts a buffer beside each register clock pin over 97% of the 150 ps clock slew limit at the typical corner, repairs shift mode's hold on the last round's routes against the sign-off's parasitics with hold buffers alone, routes the changed nets, and runs the antenna rounds and the open-net stage; then the clock trim (`make trim`, flow/eco_clock_trim.tcl) reads the core clock's latency at every sink on that stage's own extraction at the slow corner, rising and falling edges apart, and while either edge's skew is over 0.66 ns takes out the nearest delay cell of the tree stage or an ECO round above the latest sink (where its sinks stay above the earliest and keep 0.05 ns of setup slack) or else upsizes a buffer there to buf_16 (kept only where the skew falls), routes the changed nets, runs the antenna rounds and the open-net stage, and reports each mode's setup, hold, skew and clock-pin slew on the result (flow/eco_clock_check.tcl).  `FINISH_FROM=9_route` finishes a routed database without the ECO |
+| `make eco`, `make finish` | the ECO rounds on the routed database (`ECO_ROUNDS`, two by default): each finishes the round before, has `signoff run --only parasitics` extract it on a configuration that make writes from signoff/cdm_chip.toml, and repairs against those SPEFs (the global route stage's rebuffer chains taken out, the clock balanced again on the extracted wires against the 99th percentile of its units (late units first lose the delay cell above them or get a stronger buffer, then early units get delay cells), slew and load at half the Liberty limits, a buffer beside the driver of each net that repair leaves over half the slew limit and of each net of a failing setup path with over 0.5 ns of slew, setup and hold with the registers' masters held, unchanged cells held in place, rerouting, then antenna rounds that place a diode beside each violated gate pin, filler cells last, and any net that the round's own extraction finds open routed again); then the final database, DEF and netlist.  `ECO_PARASITICS=flow` repairs the first round against flow/extract.tcl's extraction instead; then the shift-hold stage (`make` target `build/pnr/10_eco_shift_closed.odb`, flow/eco_shift_hold.tcl) upsizes the drivers of SRAM inputs near their slew limit, puts a buffer beside each register clock pin over 97% of the 150 ps clock slew limit at the typical corner, repairs shift mode's hold on the last round's routes against the sign-off's parasitics with hold buffers alone, routes the changed nets, and runs the antenna rounds and the open-net stage; then the clock trim (`make trim`, flow/eco_clock_trim.tcl) reads the core clock's latency at every sink on that stage's own extraction at the slow corner, rising and falling edges apart, and while either edge's skew is over 0.66 ns takes out the nearest delay cell of the tree stage or an ECO round above the latest sink (where its sinks stay above the earliest and keep 0.05 ns of setup slack) or else upsizes a buffer there to buf_16 (kept only where the skew falls), routes the changed nets, runs the antenna rounds and the open-net stage, and reports each mode's setup, hold, skew and clock-pin slew on the result (flow/eco_clock_check.tcl); then the setup stage (`make setup`, flow/eco_setup.tcl) reads the sign-off's parasitics of the trimmed routes, puts a buffer beside the driver of each net over 0.4 ns of slew on more than 20 fF of wire on a path within 0.1 ns of a setup miss, sizes with the registers held, repairs hold, routes the changed nets, and runs the antenna rounds and the open-net stage.  `FINISH_FROM=9_route` finishes a routed database without the ECO |
 | `make gds` | the GDS: the kit's cell layouts, seal ring and metal fill (flow/gds.mk) |
 | `make views`, `make view-check` | the hand-off views (flow/views.mk): GDS, LEF abstract, Liberty for the slow, typical and fast corners as a late and an early model that carry the 5% derates (one session per corner), SPEF per corner, SDC per mode, the netlist with and without the physical-only cells, in `build/pnr/views`; the check reads them as an integrator would and compares the worst setup and hold with the sign-off's, and the Liberty views' ports with the port budgets |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset simulation on the final netlist (tb/gate.mk) |
