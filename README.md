@@ -12,9 +12,10 @@ reconverges and replays the history, so the soft-symbol port never carries a
 symbol that the outage withdraws.  Control is SPI, and memory BIST runs from
 a JTAG TAP.
 
-![layout of run 43's final database](runs/figures/r43_final.png)
+![layout of run 44's final database](runs/figures/r44_final.png)
 
-The picture is run 43's final database (release 1.2), drawn by
+The picture is run 44's final database at commit 44defcd (to be release
+1.2 once the setup stage has run), drawn by
 flow/picture.py from the final DEF.  The banks stand in strips on the
 north and south edges and in pairs on the west and east, and the logic
 fills the core between them.
@@ -22,10 +23,16 @@ fills the core between them.
 ## Targets and results
 
 **Release 1.2** is to be run 44's design (runs/r44_release.rst), a
-layout of the present RTL made from an empty build, and is not tagged:
-at this commit run 44 is routed, with 0 overflow at the global route
-and 0 router violations, and is in its ECO rounds, so the sign-off
-command, the project's scripts and make targets have not run on it
+layout of the present RTL made from an empty build, and is not tagged.
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit 44defcd,
+whose flow ends with the clock trim, meets every target of make targets
+(core clock skew 0.64 ns, insertion delay 3.19 ns) and passes every
+check of the sign-off command but one: setup reads -0.074 ns in func
+and mbist at the slow corner, on 9 endpoints of u_adapt_b's weight
+update.  The setup stage that now follows the clock trim
+(flow/eco_setup.tcl, commit 2764e7a) read +0.128 ns of setup and
++0.077 ns of hold at sign-off on a copy of those routes; make signoff
+with it, and the release run, have not yet run
 (signoff/pending).  It repairs release 1.1's function when one antenna is
 shadowed, when a clean carrier is weak, and after a start on two antennas
 whose timing loops part, in these rules of the specification's back end:
@@ -74,7 +81,8 @@ signed off with no open item.
 
 To build a release, check out its tag in a clean clone and run
 `make signoff THREADS=12`.  Run 44's layout is made by `make signoff
-THREADS=8` at the present commit, and run 43's by `make signoff
+THREADS=8` at the present commit (at commit 44defcd without the setup
+stage), and run 43's by `make signoff
 THREADS=12` at commit c0a40f4.  Run 42 (runs/r42_release.rst), a layout of
 the RTL of commit 9ae7019 before the repairs of H3 and H4, is made at that
 commit the same way.
@@ -89,29 +97,29 @@ The kit's extra DRC rules are left out (`decks.extra_rules = false`), as a
 release run leaves them out above 10,000 cells, since one of their parts
 had not ended after four hours on run 19.
 
-| target | specification | release 1.1 (run 41) | release 1.2 (run 44) | source |
+| target | specification | release 1.1 (run 41) | run 44, to be release 1.2 (commit 44defcd, without the setup stage) | source |
 |---|---|---|---|---|
 | one antenna shadowed | costs no symbols (statement of work) | missed: in test=shadow's new scenes carrier B sends 703 decisions for 676 symbols with 26 wrong (fade), 200 and 202 decisions a quarter turn off (fast_shadow), and 3,543 wrong on carrier A (shadow_turns), with LOST at 0 | met in the bench: every decision of the fade, fast_shadow, shadow_turns and early_shadow scenes right, none extra or missing, LOST_A and LOST_B 0, lock kept; early_shadow fails on run 43's RTL (lock lost as antenna 0 falls, 89 wrong decisions with LOST_A 0) | bench at commit e678735 and the function sign-off of commit 596d60f; run 43's RTL with test=held (runs/r44_release.rst) |
 | a clean carrier on one or two antennas locks; a start on two antennas whose loops part | every transmitted symbol once and right (statement of work) | in release 1.1's model: weak_one's carrier A is not locked by the end of the scene, weak_pair's carriers lock and send 156 decisions each, all right, and parting's carrier B sends 506 decisions for 484 symbols, 67 wrong | met in the bench: weak_one, weak_pair and parting, and test=held's eight scenes of clean carriers at 10 to 20 LSB per antenna on one, two and four antennas held 2,000 slots after lock, pass with every decision right, LOST_A and LOST_B 0, lock kept; each of those eight fails on run 43's RTL (lock lost with the signal present, up to 992 wrong decisions with LOST 0, or over a thousand symbols counted lost) | bench at commit e678735 and the function sign-off of commit 596d60f; run 43's RTL with test=held (runs/r44_release.rst) |
-| core clock, slow corner | 8.695 ns | met: worst setup +0.393 ns (func and mbist, slow corner) | not yet measured: run 44 has not reached its final database at this commit; -0.80 ns at the global route (run 43: -0.73 ns there, +0.022 ns at sign-off) | run 44's global route stage; runs 41 and 43, `make signoff` |
-| hold, every corner | no negative slack | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
-| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
-| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items (worst clock slew 131 ps) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
-| antenna rule | no net over the ratio | met | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
+| core clock, slow corner | 8.695 ns | met: worst setup +0.393 ns (func and mbist, slow corner) | missed: worst setup -0.074 ns (func and mbist, slow corner), 9 of 38,530 endpoints of u_adapt_b's weight update; the setup stage on a copy of the same routes: +0.128 ns (`signoff run --only parasitics,slack`) | run 41, `make signoff`; run 44, `make signoff` at commit 44defcd and the setup stage's trial (runs/r44_release.rst) |
+| hold, every corner | no negative slack | met: worst +0.077 ns (shift mode, fast corner); +0.088 ns in func and mbist | met: worst +0.077 ns (shift mode, fast corner); +0.106 ns in func and mbist; +0.077 ns after the setup stage's trial | runs 41 and 44, `make signoff` |
+| slew, load and fanout | Liberty's and the SDC's limits | met: 28 of 28 items | met: 28 of 28 items | runs 41 and 44, `make signoff` |
+| clock-pin slew, typical corner | at most 150 ps | met: 30 of 30 items (worst clock slew 131 ps) | met: 30 of 30 items (worst clock slew 132.7 ps) | runs 41 and 44, `make signoff` |
+| antenna rule | no net over the ratio | met | met | runs 41 and 44, `make signoff` |
 | slot time (FIGURE slot_cycles) | at most 70 cycles | 60.48 cycles at LANES = 5 | 60.43 cycles at LANES = 5 | run 41, `make signoff`; the function sign-off of commit 596d60f (bench_slot_cycles) |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | met: 17 of 17 bench items, 98.9% of lines and 96.7% of branches, 90% of mutants caught over all modules and 95% in control logic (4 survivors) | met: 17 of 17 bench items, 98.92% of lines and 96.99% of branches, 87% of mutants caught over all modules and 90% in control logic (6 survivors, one of which test=held's four_14 scene now kills; doc/verification.rst) | run 41, `make signoff`; the function sign-off of commit 596d60f (`signoff run --only lock,design,bench,coverage,mutants`) |
-| utilization | 52% | 51.8% | not yet measured: run 44 has not reached its final database at this commit; 49% after placement | run 41, flow/targets.tcl; run 44's placement stage |
-| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,948 synthesized; 126,363 in the layout (87,747 logic) | 98,441 synthesized; the layout's count not yet measured | run 41, flow/targets.tcl; run 44's synthesis |
-| flops behind two levels of clock gates | at least 90% | 96.5% of 14,263 flops | not yet measured: run 44 has not reached its final database at this commit; 15,139 flops synthesized | run 41, flow/targets.tcl |
-| core insertion delay from the pad | 3.5 ns | met: 3.39 ns | not yet measured: run 44 has not reached its final database at this commit | run 41, flow/targets.tcl |
-| core clock skew | 0.7 ns | met: 0.68 ns | not yet measured: run 44 has not reached its final database at this commit (run 43: 0.75 ns, missed) | run 41, flow/targets.tcl, with the 5% derates |
-| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | 0 overflow at the global route; 0 router violations after the detailed route; the ECO rounds not finished at this commit | runs 41 and 44 |
-| layout rules, whole chip | no marker | met: 0 markers; the kit's extra rules not run | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
+| utilization | 52% | 51.8% | 54.2% (within the specification's 3 points) | runs 41 and 44, flow/targets.tcl |
+| cell count | about 88,500 synthesized (corrected from the first estimate of 31,000); ceiling 177,000 | 88,948 synthesized; 126,363 in the layout (87,747 logic) | 98,441 synthesized (98,489 in the sign-off's count); 135,929 in the layout (96,961 logic) | runs 41 and 44, flow/targets.tcl |
+| flops behind two levels of clock gates | at least 90% | 96.5% of 14,263 flops | 96.6% of 15,139 flops | runs 41 and 44, flow/targets.tcl |
+| core insertion delay from the pad | 3.5 ns | met: 3.39 ns | met: 3.19 ns | runs 41 and 44, flow/targets.tcl |
+| core clock skew | 0.7 ns | met: 0.68 ns | met: 0.64 ns (0.68 ns on falling edges in the clock trim's check; run 43: 0.75 ns, missed) | runs 41 and 44, flow/targets.tcl, with the 5% derates |
+| global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | 0 overflow; 0 router violations after the detailed route, each ECO round, the shift-hold stage and the clock trim | runs 41 and 44 |
+| layout rules, whole chip | no marker | met: 0 markers; the kit's extra rules not run | met: 0 markers; the kit's extra rules not run | runs 41 and 44, `make signoff` |
 | idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make power-shares` |
 | partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make power-shares` |
-| static IR drop | 2% per rail at 1.25 x full load | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make signoff` |
-| scan shift through every chain | every chain shifts | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops | not yet measured: run 44 has not reached its final database at this commit | run 41, `make scan-shift`, `make scan-capture` |
-| control outputs after reset, four-state | none unknown | 17 outputs known on run 41's final netlist | not yet measured: run 44 has not reached its final database at this commit | run 41, `make reset-x` |
+| static IR drop | 2% per rail at 1.25 x full load | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | met: 0.72% as the ir check reports it at the workload's power | runs 41 and 44, `make signoff` |
+| scan shift through every chain | every chain shifts | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops | 8 chains of 1,880 to 1,881 flops pass on run 44's final netlist; one load, capture and unload agrees with the synthesized netlist on 15,035 flops (11 masked) | runs 41 and 44, `make scan-shift`, `make scan-capture` |
+| control outputs after reset, four-state | none unknown | 17 outputs known on run 41's final netlist | 17 outputs known on run 44's final netlist | runs 41 and 44, `make reset-x` |
 
 The design is one flat level, so there is no flat timing across levels to
 run.  The planned size is corrected to about 88,500 synthesized cells, 2.9
