@@ -473,12 +473,15 @@ records beside this table give the cause and the fix.
      - 92,757 synthesized
      - 2.139
    * - 44 release 1.2: the timing loop's gain, the weak antennas' leak and floor, and the replay only after an antenna fell, from an empty build (runs/r44_release.rst)
-     - e678735 (layout to the shift-hold stage); the clock trim of the present commit
-     - in the ECO rounds at this commit
-     - -0.80 at the global route
+     - 501198c (layout to the GDS), 44defcd (sign-off and scripts); the setup stage of commit 2764e7a on a copy and in the build
+     - final database; make signoff with --record: SIGNOFF FAIL (29
+       passed, slack failed); make targets passes (skew 0.64 ns)
+     - -0.80 at the global route; -0.074 at sign-off (extracted);
+       +0.128 after the setup stage's trial; insertion delay 3.19 ns
+       and skew 0.64 ns on the final database
      - -51.0 at the global route
-     - not yet measured
+     - +0.077 (shift, fast corner) at sign-off
      - 0
-     - 0 router violations after the detailed route
+     - 0 router violations; DRC and LVS pass in the sign-off
      - 98,441 synthesized
-     - 1.527 synthesized
+     - 2.239

@@ -216,3 +216,101 @@ of 141 ps, and in shift mode setup +2.818 ns and hold +0.079 ns.
 A try that also lifted the earliest group with a delay cell after the
 router had started lost the clock at every sink in the timer, so the
 stage makes late sinks earlier only.
+
+The sign-off of the trimmed layout
+----------------------------------
+
+The sign-off command in ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+at commit 44defcd, on the final database finished from the clock trim,
+with the final-netlist simulations beside it and the power shares and
+views from ten minutes later (build/pnr/logs/signoff_run.log):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 970 s
+   PASS  parasitics   3 of 3 items passed, 1128 s
+   PASS  electrical   28 of 28 items passed, 1132 s
+   FAIL  slack        58 of 60 items passed, 1158 s
+           fail setup/func/slow_1p08V_125C: -0.07415 ns (at least 0), u_core.u_adapt_b.result_antenna[1]$_DFF_PN0_/Q to u_core.u_adapt_b.g_weight[3].weight_q[6]$_DFFE_PN0P_/D; 9 of 38530 endpoints miss, by 0.2948 ns in all
+           fail setup/mbist/slow_1p08V_125C: (the same path)
+   PASS  clocks       30 of 30 items passed, 1546 s
+   PASS  power        5 of 5 items passed, 2185 s
+   PASS  routing      6 of 6 items passed, 2381 s
+   PASS  ir           2 of 2 items passed, 2882 s
+   PASS  drc          3 of 3 items passed, 3209 s
+   PASS  mutants      2 of 2 items passed, 3402 s
+   PASS  gatesim      24 of 24 items passed, 4339 s
+   PASS  lvs          25 of 25 items passed, 4871 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cdm_chip (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, record
+
+The other checks (lock, design, size, placement, structure, antenna,
+equiv, crossings, grid, corners, coverage, macros, exceptions,
+constrained, sdc, rtl, goals, faults) passed.  Hold is +0.077 ns at
+worst (shift mode, fast corner), +0.106 ns in func and mbist; the worst
+clock-pin slew 132.7 ps at the typical corner; the static drop 0.72%
+on VDD; the power of the workload 101.84 mW; coverage 98.92% of lines and
+96.99% of branches; mutants 90% over all modules and 90% in control
+logic (5 survivors, listed in the verification document).
+
+make targets on the same final database (``make targets
+TARGET_STAGE=final``, run beside the make's scripts):
+
+.. code-block:: text
+
+   utilization            pass  54.2%                        target 52% (within 3 points)
+   cells                  report  98441 synthesized, 135929 in the layout (96961 logic) plan about 88,500 synthesized
+   gated_two_levels       pass  96.6% of 15139 flops         target at least 90%
+   insertion_delay        pass  3.19 ns                      target 3.5 ns
+   skew                   pass  0.64 ns                      target 0.7 ns
+   TARGETS PASS
+
+The setup miss
+--------------
+
+The same path read -0.074 ns in a sign-off run of the second ECO round's
+finished routes (``--only size,placement,routing,power,slack,
+constrained,exceptions`` on build/pnr/so_eco_shift.toml), so neither
+the shift-hold stage nor the trim made it.  The second round repaired
+it to -0.205 ns against its 0.3 ns margin on the first round's
+extraction, and its own reroute took the rest.  The launch register
+u_adapt_b.result_antenna[1] sits 0.31 ns later on the tree than the
+weight registers (a delay cell of the first round's balance above it),
+and the path's worst stage is an a221oi_1, which has no larger size,
+driving 47 fF of routed wire with 0.97 ns of slew and 0.67 ns of delay.
+The rounds put a buffer on such a net only above 50 fF of wire, and the
+resizer's own buffering fails on routed databases (RSZ-0075).
+
+The setup stage (flow/eco_setup.tcl, commit 2764e7a) follows the trim.
+It reads the sign-off's parasitics of the trimmed routes, buffers each
+net of a path within 0.1 ns of a miss that has over 0.4 ns of slew on
+more than 20 fF of wire, sizes with the registers' masters held,
+repairs hold, and routes the changed nets, then runs the antenna rounds
+and the open-net stage.  On a copy of the trimmed routes, with the
+sign-off's SPEFs of the final database:
+
+.. code-block:: text
+
+   worst slack max -0.30
+   eco setup: 61 endpoints within 0.1 ns of a setup miss
+   eco setup: eco_setup_65527 (sg13g2_buf_2) drives _026793_, 0.038 pF, 0.980 ns before, 0.162 ns now
+   worst slack max -0.18
+   worst slack max 0.04
+   worst slack min 0.09
+   eco setup: 4 cells new or changed, 44 nets routed again
+
+(the flow's timing reads about 0.25 ns worse than the sign-off's, which
+removes the clock's reconvergence pessimism).  The router ended with 0
+violations, the antenna rounds and the open-net stage found nothing,
+and ``signoff run --only parasitics,slack`` on the finished copy read:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 644 s
+   PASS  slack        60 of 60 items passed, 646 s
+   figures: period_ns=8.695 setup_slack_ns=0.12783 hold_slack_ns=0.07699
+
+``make setup THREADS=8`` in a clean clone of commit 2764e7a on run 44's
+build then made the stage's checkpoints there (501 s for the sign-off's
+extraction, 778 s, 180 s and 72 s) with the same log lines.  The finish,
+the GDS and make signoff with the stage have not run.
