@@ -314,3 +314,21 @@ and ``signoff run --only parasitics,slack`` on the finished copy read:
 build then made the stage's checkpoints there (501 s for the sign-off's
 extraction, 778 s, 180 s and 72 s) with the same log lines.  The finish,
 the GDS and make signoff with the stage have not run.
+
+The view check
+--------------
+
+``make view-check`` on the views of the same final database and the
+sign-off's report (run in the clone of commit 44defcd beside the make's
+last scripts; the make runs it again as its last step but one):
+
+.. code-block:: text
+
+   PASS budget/fast/spi_miso: setup slack 7.597 ns in the model, 7.597 flat; hold 2.844 and 2.844
+   PASS model/fast/spi_miso: model slack less flat slack -0.000 ns setup, +0.000 ns hold (tolerance 0.050)
+   VIEW CHECK PASS
+
+240 of 240 items pass.  Runs 41 and 42 failed 7 items, since the SPI
+input bound had no end point and the sign-off also timed each SPI input
+to its own bond pad; the bound now ends on the three first synchronizer
+stages (commit 0a4a28e).

@@ -29,7 +29,8 @@ whose flow ends with the clock trim, meets every target of make targets
 (core clock skew 0.64 ns, insertion delay 3.19 ns) and passes every
 check of the sign-off command but one: setup reads -0.074 ns in func
 and mbist at the slow corner, on 9 endpoints of u_adapt_b's weight
-update.  The setup stage that now follows the clock trim
+update.  With the SPI input bound ending on its synchronizers, the view
+check passes 240 of 240 items on that final database.  The setup stage that now follows the clock trim
 (flow/eco_setup.tcl, commit 2764e7a) read +0.128 ns of setup and
 +0.077 ns of hold at sign-off on a copy of those routes; make signoff
 with it, and the release run, have not yet run
