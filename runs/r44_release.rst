@@ -332,3 +332,51 @@ last scripts; the make runs it again as its last step but one):
 input bound had no end point and the sign-off also timed each SPI input
 to its own bond pad; the bound now ends on the three first synchronizer
 stages (commit 0a4a28e).
+
+The project's scripts on the final database
+-------------------------------------------
+
+From the same make's logs (build/pnr/logs/signoff_simulations.log and
+signoff_scripts.log), on the final netlist and database of commit
+44defcd:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - reset-x
+     - pass: 17 outputs known
+   * - scan-shift
+     - pass: 8 chains of 1,880 to 1,881 flops, one lockup latch each
+   * - scan-capture
+     - pass: 15,035 flops agree with the reference, 11 masked, 0 in error
+   * - gate-bist test=bist_faults
+     - pass
+   * - gate-bist test=bist
+     - pass (4,759 s of simulation, beside the sign-off command)
+   * - views
+     - written
+   * - power-shares
+     - pass: idle 9.5% and partial load 42.7% of full load (cells and
+       SRAMs: 8.725, 39.020 and 91.432 mW; the clock tree 6.639 mW idle
+       and 28.478 mW at partial load; the pad ring left out of both)
+   * - clock-power, and the make's own view check and targets
+     - still running when this record was written; the view check and
+       make targets above ran on the same final database beside them
+
+A trial of .ci/run on a clean clone of commit e41cc48 with an empty HOME
+passed 6 of 6 steps in 28 min beside the end of this make.
+
+What failed or is still open
+----------------------------
+
+* Setup at sign-off misses by 0.074 ns in func and mbist at the slow
+  corner on the trimmed layout (above); the setup stage that mends it
+  has run only on a copy and as far as its own checkpoints in the
+  build, so make signoff with it, the record of that run, the release
+  run and the tag are still to come (signoff/pending).
+* The sign-off's bench takes 187 s against the command's guidance of
+  40 s, about half of it test=held's nine scenes, which makes gatesim
+  slow (4,339 s).
+* The five mutant survivors of the verification document stand.

@@ -30,7 +30,9 @@ whose flow ends with the clock trim, meets every target of make targets
 check of the sign-off command but one: setup reads -0.074 ns in func
 and mbist at the slow corner, on 9 endpoints of u_adapt_b's weight
 update.  With the SPI input bound ending on its synchronizers, the view
-check passes 240 of 240 items on that final database.  The setup stage that now follows the clock trim
+check passes 240 of 240 items on that final database, and scan shift
+and capture, the four-state reset, both memory BIST runs and the power
+shares pass on its final netlist.  The setup stage that now follows the clock trim
 (flow/eco_setup.tcl, commit 2764e7a) read +0.128 ns of setup and
 +0.077 ns of hold at sign-off on a copy of those routes; make signoff
 with it, and the release run, have not yet run
@@ -116,8 +118,8 @@ had not ended after four hours on run 19.
 | core clock skew | 0.7 ns | met: 0.68 ns | met: 0.64 ns (0.68 ns on falling edges in the clock trim's check; run 43: 0.75 ns, missed) | runs 41 and 44, flow/targets.tcl, with the 5% derates |
 | global route overflow, router violations | none | 0 overflow; 0 router violations after the detailed route, each ECO round and the shift-hold stage | 0 overflow; 0 router violations after the detailed route, each ECO round, the shift-hold stage and the clock trim | runs 41 and 44 |
 | layout rules, whole chip | no marker | met: 0 markers; the kit's extra rules not run | met: 0 markers; the kit's extra rules not run | runs 41 and 44, `make signoff` |
-| idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make power-shares` |
-| partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | not yet measured: run 44 has not reached its final database at this commit | run 41, `make power-shares` |
+| idle power / full load | at most 15% | met: 9.9% (9.22 of 92.97 mW, cells and SRAMs) | met: 9.5% (8.73 of 91.43 mW, cells and SRAMs) | runs 41 and 44, `make power-shares` |
+| partial load / full load | at most 45% | met: 43.1% (40.11 of 92.97 mW, 29.97 mW of it the clock tree) | met: 42.7% (39.02 of 91.43 mW, 28.48 mW of it the clock tree) | runs 41 and 44, `make power-shares` |
 | static IR drop | 2% per rail at 1.25 x full load | met: 0.69% as the ir check reports it at the workload's power (0.87% at 1.25 times) | met: 0.72% as the ir check reports it at the workload's power | runs 41 and 44, `make signoff` |
 | scan shift through every chain | every chain shifts | 8 chains of 1,770 to 1,772 flops pass on run 41's final netlist; one load, capture and unload agrees with the synthesized netlist on 14,159 flops | 8 chains of 1,880 to 1,881 flops pass on run 44's final netlist; one load, capture and unload agrees with the synthesized netlist on 15,035 flops (11 masked) | runs 41 and 44, `make scan-shift`, `make scan-capture` |
 | control outputs after reset, four-state | none unknown | 17 outputs known on run 41's final netlist | 17 outputs known on run 44's final netlist | runs 41 and 44, `make reset-x` |
@@ -168,11 +170,10 @@ A stage reruns when the content of its inputs changes, whatever their dates.
 `make ci` runs the function sign-off (bench, coverage and mutants)
 beside synthesis and placement, then the flow's checks, `signoff run
 --early` and the floorplan check.  A trial of .ci/run on a clean clone of
-commit adcacb7 with an empty HOME passed 6 of 6 steps in 28 min (1,503 s
-for the function sign-off and placement side by side, 72 s for the
-flow's checks, 85 s for `signoff run --early`), beside two layouts of
-eight threads each.  Later commits change only documents and the
-record.
+commit e41cc48 with an empty HOME passed 6 of 6 steps in 28 min (1,421 s
+for the function sign-off and placement side by side, 136 s for the
+flow's checks, 96 s for `signoff run --early`), beside the end of run
+44's make signoff.  Later commits change only documents and the record.
 
 Documents are in `doc/`: the specification (with the floorplan and clocking),
 the interface, the design review, verification and the floorplan.  Runs that
